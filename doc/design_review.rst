@@ -1,0 +1,165 @@
+Effingham-EQ design review
+==========================
+
+The architecture was reviewed against the statement of work before design work
+started, by reviewers who had no part in it. They worked concrete cases through
+it, recomputed its budgets and reported only faults that they could show. Each
+fault below was fixed in the specification, and the last column names the test
+or run that covers it. The bench runs are those of ``tb/effingham_eq_tb.sv``.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A source that sends whenever ``smp_ready`` is high fills both ping-pong
+       halves. Each burst then waits about 150 cycles in the sample buffer and
+       up to 30 in the term buffer, and the latency settles at 890 to 1,050
+       cycles against 800 (1,480 against 1,100 at 4 multipliers).
+     - serious
+     - The sequencer paces admission, so that a burst arriving at full rate
+       reaches each stage as it frees and the latency is the sum of the
+       correlator, ACS and output times. R10 refines the rule.
+     - ``+test=workload`` (FIGURE latency_cycles and FIGURE burst_cycles
+       against 800 and 340) and ``+test=gaps`` (random gaps and random
+       ``llr_ready``).
+   * - R2
+     - FM word k held the metrics of s(k-1) while the backward registers at
+       step k held s(k), so each LLR mixed two symbols, and the backward pass
+       ran a 148th step that nothing used.
+     - serious
+     - Step k moves s(k-1) to s(k), and FM word k holds s(k). The backward pass
+       starts from the values of s(147) and runs 147 steps. The LLR of symbol
+       k uses FM word k and the backward registers before step k.
+     - All runs check each LLR, tail symbols included, against the
+       bit-exact reference model. The mutant check must catch a mutant on the
+       FM address or the step count.
+   * - R3
+     - The next header arrives while the correlator still uses the current
+       taps, and the next c is formed while the ACS still uses the current
+       one. With one copy of each, later bursts are equalized with another
+       burst's channel.
+     - serious
+     - The taps travel at words 148 and 149 of each antenna's sample buffer
+       and c at word 148 of the term buffer, in the ping-pong halves.
+     - ``+test=workload`` with different taps and channels in each burst,
+       all LLRs checked against the model.
+   * - R4
+     - ``rst_ctrl_n`` asserted alone just before a ``clk_core`` edge cleared
+       ``eq_regs`` at once, and its outputs reached core flops over paths timed
+       only from ``clk_ctrl`` edges, so a sequencer state could split.
+       ``rst_core_n`` alone did the same to values read by the control side.
+     - serious
+     - In functional mode each reset synchronizer asserts and releases on its
+       domain's clock edge, and ``test_mode`` bypasses it. The minimum
+       reset lengths include the synchronizer cycles.
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_radio`` and
+       ``+test=reset_all``: each reset alone at random phases in mid-burst and mid-access, and
+       together, at the minimum length, with an access in the first cycle
+       after release. STA recovery and removal checks on the reset pins.
+   * - R5
+     - A spare flop on a gated leaf (the counter bank's, for example) became
+       revision B's HALVE bit. A write between bursts met a closed gate, the
+       bit read back 0 and no LLR was halved, and moving its clock pin in
+       revision B would change the clock tree.
+     - serious
+     - Spare flops take ungated leaves. The flops of revision B's gate list
+       are chosen by name and take the clock of the register bank that they
+       join.
+     - Revision B's bench run writes HALVE between bursts, reads it back and
+       checks halved LLRs. The frozen table of
+       ``signoff/effingham_eq_revb.toml`` holds the clock tree.
+   * - R6
+     - With the correlator in band B and band A nearly empty, band B started
+       at about 63% and the ACS and LLR column between FM0 and FM1 at 80% or
+       more, before the 15 to 20% that the clock tree and repair add. The
+       densest logic would not route.
+     - serious
+     - The correlator moves to band A and its registered write requests cross
+       row M. Band heights follow the logic, so that each band starts near 52%
+       and neither above 58%. The ACS and LLR unit spread wider than an FM
+       macro.
+     - The floorplan check in CI prints each band's starting density and
+       fails above 58%. The first placement run records the density map and
+       the layout picture.
+   * - R7
+     - Scan came after the power grid, and scan flop replacement fails on
+       this kit once the grid exists.
+     - minor
+     - Scan flops are swapped in right after the floorplan, before the grid,
+       and chains are stitched by location after global placement.
+     - The flow order, run in CI through global placement.
+   * - R8
+     - The fallback for the reorder buffers, rotated at the east end of band
+       B, does not fit, because a rotated 256 x 32 macro is 416.64 um tall and
+       band B about 340 um.
+     - minor
+     - Rotated RB0 and RB1 stand at the east ends of rows M and N, spanning
+       both rows and band B, and the north pin gap moves with them.
+     - The first floorplan run, if the rows do not fit the outline.
+
+A second review of the fixed architecture found four more faults.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - With ``llr_ready``, ``axi_bready`` and ``axi_rready`` registered before
+       use, the block learns of a transfer one cycle late. Its output register
+       then either shows the same beat again, which a ready receiver takes a
+       second time, or moves on before the beat was taken, which loses it.
+     - serious
+     - These three inputs control the load of their output registers
+       directly. The other handshake inputs stay registered.
+     - ``+test=gaps`` (random ``llr_ready``) and ``+test=axi`` (random
+       ``axi_bready`` and ``axi_rready``).
+   * - R10
+     - Admission timed from the previous header lets a burst arrive complete
+       before the correlator frees after a burst whose samples came with gaps,
+       and at 4 multipliers, where the correlator is the slower stage. Bursts
+       then wait in the buffers and the latency limit is broken.
+     - serious
+     - A header is admitted only when a sample half is free, its last sample
+       at full rate cannot arrive before the correlator frees, and its terms
+       cannot be ready before the ACS frees. The sequencer decides this from
+       countdowns of the remaining correlator and ACS work.
+     - ``+test=gaps`` (gaps inside bursts, latency checked).
+   * - R11
+     - A reset of one domain alone reaches the other synchronous domain
+       through reset-to-output arcs of the crossing registers, which static
+       timing analysis does not check as paths into that domain.
+     - serious
+     - Registers that drive a core/control crossing reset synchronously
+       through their data input, from the synchronized reset of their domain,
+       and sit on ungated clocks.
+     - The reset runs (``+test=reset_core``, ``+test=reset_ctrl``,
+       ``+test=reset_all``) and STA of the crossings as ordinary setup and
+       hold paths.
+   * - R12
+     - Revision B's HALVE bit can change in the middle of a burst, so that
+       one burst leaves with two LLR scales.
+     - serious
+     - A per-burst register in revision A samples the bit at the start of
+       each backward pass and holds it until the burst's last LLR. Revision B
+       adds only the CTRL flop.
+     - Revision B's bench run, written with revision B.
+
+The reviewers also worked through the branch-metric formula and its
+per-symbol terms, the transposed backward matrix, the multiplier count, the
+12-bit modular bound with revision B's offset of 256, the Gray labelling, the
+halving, the SRAM areas and read time, the ACS loop with the parallel compare,
+the port budgets, the pass-through, the core/control crossing, the carrier
+count and the spare-cell count, and found them sound. The static IR drop was
+not checked, because the architecture gave no strap widths. It is measured on
+the routed design.

@@ -1,0 +1,773 @@
+Effingham-EQ specification
+==========================
+
+Design
+------
+
+Effingham-EQ (top module ``effingham_eq``) is the uplink soft-output diversity
+equalizer of the GSM/EDGE baseband pool. It receives 8PSK bursts from two
+antennas, whose channels an upstream prefilter has already shortened to two
+taps, and delivers three soft bits per symbol to the channel decoder. The block
+runs max-log forward and backward recursions over an eight-state trellis on
+``clk_core`` (133.3 MHz) in IHP SG13G2. It holds about 31,000 placed cells and
+ten single-port SRAMs, and it also carries the 72-bit downlink bus from the
+modulator to the radio interface through two register stages on a separate
+clock.
+
+The block sustains one burst every 340 cycles. The chip has one equalizer for 192
+carriers, which deliver 192 x 8 bursts per 4.615 ms frame, or 332,800 bursts a
+second, against 392,000 a second at 340 cycles. The last LLR of a burst leaves
+within 800 cycles of its last sample when the decoder applies no backpressure.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 16 50 18
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Sample input
+     - ``eq_input``
+     - Takes the sample stream and writes taps and samples to the free half of
+       the sample buffers.
+     - IB0-IB3 (write)
+   * - Correlator
+     - ``eq_correlator``
+     - Correlates samples with taps on ``CORR_MULTS`` signed 10 x 10 bit
+       multipliers and sums over antennas. It forms a and b per symbol and c
+       per burst.
+     - IB (read), TB (write)
+   * - Branch-metric unit
+     - ``eq_bmu``
+     - Rotates a, b and c by the eight 8PSK points and forms the 64 branch
+       metrics of a step, transposed in the backward pass.
+     - TB (read)
+   * - Add-compare-select
+     - ``eq_acs``
+     - Holds the eight 12-bit state metrics and runs the forward pass and then
+       the backward pass. It contains the pass controller and instantiates the
+       BMU and the LLR unit.
+     - FM (write)
+   * - LLR unit
+     - ``eq_llr``
+     - Adds forward and backward metrics and forms three max-log bit LLRs in
+       6-bit sign-magnitude.
+     - FM (read), RB (write)
+   * - Reorder and output
+     - ``eq_llr_out``
+     - Reads the LLRs in symbol order and drives the LLR stream.
+     - RB (read)
+   * - Burst sequencer
+     - ``eq_sequencer``
+     - Admits bursts, starts and hands over each stage and owns the ping-pong
+       selects.
+     -
+   * - Registers
+     - ``eq_regs``
+     - AXI4-Lite slave on ``clk_ctrl`` with control, status and counters.
+     -
+   * - Pass-through
+     - ``eq_passthru``
+     - Two register stages on ``clk_radio``.
+     -
+   * - Wrappers
+     - ``eq_sram_256x32``, ``eq_sram_256x48``, ``eq_sram_256x64``,
+       ``eq_clock_gate``, ``eq_sync``, ``eq_reset_sync``, ``eq_eco_const``
+     - Kit SRAMs, clock gates, synchronizers and kept tie cells.
+     -
+
+``CORR_MULTS`` is 8. Trial synthesis may set it between 4 and 16, and the
+schedule below gives the figures for 4.
+
+The add-compare-select (ACS) loop is one adder and one comparison deep. Each
+state adds its eight candidates, compares all 28 pairs at once and selects the
+winner with a one-hot AND-OR, because a three-level compare tree does not fit
+the period. State metrics are 12-bit modular with no normalization. The BMU
+transposes the branch-metric matrix in the backward pass, so the ACS adders are
+wired the same way in both passes and the loop has no direction multiplexer.
+Each state-metric register drives eight adders, the LLR unit and the FM write
+register through a buffer tree that counts against the loop budget.
+
+Bursts and trellis
+------------------
+
+A burst arrives as two header beats followed by 148 sample beats. The first
+header beat carries antenna 0's taps h0 and h1 and the second carries antenna
+1's. Each sample beat carries one symbol period of both antennas. Each field is
+a 10-bit two's-complement I or Q value. The bit layout and the framing rules are
+given in *Effingham-EQ interface*, section Sample stream.
+
+The prefilter has already removed the 3pi/8 symbol rotation, so the trellis
+state is the previous symbol and every state can follow every state. State l
+(0 to 7) is the symbol with phase index l, whose point is exp(j pi l / 4).
+
+Step k (0 to 147) uses the terms of sample k and moves the trellis from state
+s(k-1) to s(k). The forward pass starts from eight equal metrics, runs 148 steps
+and writes the metrics of s(k) to FM word k after step k. The backward pass
+starts from the start values of s(147) and runs 147 steps, with the terms of
+steps 147 down to 1. The LLR of symbol k combines FM word k with the backward
+registers as they stand before backward step k, so symbol 147 takes the start
+values and symbol 0 takes the registers after step 1. LLRs are therefore formed
+from symbol 147 down to symbol 0.
+
+::
+
+   alpha(-1, s) = 0                                            all s
+   alpha(k, p)  = max over q of ( alpha(k-1, q) + gamma(k, q, p) )   k = 0 .. 147
+   beta(147, s) = start value of s
+   beta(k-1, q) = max over p of ( beta(k, p) + gamma(k, q, p) )      k = 147 .. 1
+
+All metric arithmetic is modulo 4096. The ACS computes
+new(j) = max over i of (old(i) + G(i, j)), with G(i, j) = gamma(k, i, j) in the
+forward pass and G(i, j) = gamma(k, j, i) in the backward pass.
+
+Numerics
+--------
+
+The model and the RTL must agree bit for bit. In this section ``>>>`` is an
+arithmetic right shift, which rounds toward minus infinity, and sat16 saturates
+to the 16-bit signed range.
+
+Correlator terms
+~~~~~~~~~~~~~~~~
+
+The Euclidean branch metric, summed over the two antennas, negated, halved and stripped
+of the terms common to all branches, is
+
+::
+
+   gamma(q, p) = Re{a* p} + Re{b* q} - Re{c p q*}
+   a = sum h0* y        b = sum h1* y        c = sum h0 h1*
+
+where y is the sample of one antenna, h0 and h1 are that antenna's taps, p is
+the symbol of the step and q the previous symbol. Larger metrics are better. For
+symbol k the correlator forms, summing over antennas n = 0 and 1,
+
+::
+
+   ar = sum (h0r yr + h0i yi)        ai = sum (h0r yi - h0i yr)
+   br = sum (h1r yr + h1i yi)        bi = sum (h1r yi - h1i yr)
+   cr = sum (h0r h1r + h0i h1i)      ci = sum (h0i h1r - h0r h1i)     once per burst
+
+and stores sat16(sum >>> SHIFT) of each. SHIFT is the value of CTRL.SHIFT that
+the correlator samples when it starts the burst. One burst uses one SHIFT for
+all its terms and for c. A symbol needs 16 real products and c needs 8.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The BMU clamps each of ar, ai, br, bi, cr and ci to the range -120 to 120 and
+then forms the rotation terms for phase index m and phase difference d.
+
+::
+
+   D(x) = (181 x) >>> 8                         181/256 approximates cos(pi/4)
+   A[0] = ar   A[1] = D(ar + ai)   A[2] = ai    A[3] = D(ai - ar)
+   C[0] = cr   C[1] = D(cr - ci)   C[2] = -ci   C[3] = -D(cr + ci)
+   A[m+4] = -A[m]   C[d+4] = -C[d]              m, d = 0 .. 3
+   gamma(k, q, p) = A[p] + B[q] - C[(p - q) mod 8]
+
+B is formed from br and bi as A is from ar and ai. A, B and C lie in -170 to
+170, so gamma lies in -510 to 510. In the backward pass the BMU swaps A and B
+and uses C[(i - j) mod 8], which presents G(i, j) = gamma(k, j, i) to the same
+adders.
+
+.. list-table:: Widths
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Quantity
+     - Width
+     - Range
+   * - Sample and tap components
+     - 10-bit signed
+     - -512 to 511
+   * - Product of two components
+     - 20-bit signed
+     - up to 2^18 in magnitude
+   * - Full sum of four products (ar to ci)
+     - 22-bit signed
+     - up to 2^20 in magnitude
+   * - SHIFT
+     - 4-bit unsigned
+     - 0 to 15
+   * - Stored term, sat16(sum >>> SHIFT)
+     - 16-bit signed
+     - -32,768 to 32,767
+   * - Clamped term
+     - 8-bit signed
+     - -120 to 120
+   * - A, B, C
+     - 9-bit signed
+     - -170 to 170
+   * - gamma
+     - 10-bit signed
+     - -510 to 510
+   * - State metrics alpha, beta and sums S
+     - 12-bit modular
+     - spread below 2^11
+   * - LLR magnitude before scaling
+     - 11-bit unsigned
+     - 0 to 2,040
+   * - LLR field
+     - 6-bit sign-magnitude
+     - magnitude 0 to 31
+
+Metric bound
+~~~~~~~~~~~~
+
+Because the trellis is fully connected, each metric after a step lies
+between the largest metric before the step plus the smallest gamma and that
+metric plus the largest gamma. The spread of the metrics after any step is
+therefore at most the range of gamma, 1,020. The start spread is 0 for the
+forward pass, and for the backward pass 0 in revision A and 256 in revision B,
+both below 1,020. The spread before any step is thus at most 1,020, and two
+candidates for one state differ by at most 1,020 + 1,020 = 2,040. A sum
+S(s) = alpha(k, s) + beta(k, s) has a spread of at most 2,040 as well.
+
+Since 2,040 < 2^11 = 2,048, the difference of two 12-bit residues read as a
+signed 12-bit number equals the true difference. Comparisons in the ACS, maxima
+in the LLR unit and the LLR differences are therefore exact, and the metrics
+need no normalization. Revision B's offset of 256 is covered by the same bound.
+
+LLRs
+~~~~
+
+For symbol k the LLR unit forms S(s) = (alpha(k, s) + beta(k, s)) mod 4096 for
+the eight states. States carry the Gray labels of 3GPP TS 45.004, section on
+8PSK symbol mapping, where bit 0 is d(3k), bit 1 is d(3k+1) and bit 2 is
+d(3k+2).
+
+.. list-table:: Gray labels
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - State
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Bits 0, 1, 2
+     - 1 1 1
+     - 0 1 1
+     - 0 1 0
+     - 0 0 0
+     - 0 0 1
+     - 1 0 1
+     - 1 0 0
+     - 1 1 0
+
+For bit i, L is the signed 12-bit reading of the largest S over states whose
+bit i is 0 minus the largest S over states whose bit i is 1, with maxima taken
+by modular comparison. The output field is formed as follows.
+
+::
+
+   sign    = (L < 0)
+   mag     = |L|                     0 .. 2040
+   scaled  = mag >> 3                fixed scale of 1/8
+   scaled  = scaled >> 1             only when HALVE is set (revision B)
+   out_mag = min(scaled, 31)
+   field   = {sign, out_mag[4:0]}
+
+A positive L favours a bit value of 0, so the sign bit is the hard decision. The
+field -0 (sign 1, magnitude 0) occurs and is emitted as it stands. Halving
+shifts the magnitude, which rounds toward zero, and it comes before
+saturation. The three fields of a symbol form one 18-bit word in the layout of
+``llr_data`` (*Effingham-EQ interface*, section LLR stream).
+
+Memories
+--------
+
+The ten SRAMs are kit macros behind wrappers. ``A_DLY`` is tied high, the BIST
+pins are tied inactive and ``scan_en`` holds the macro enable off. A request
+(enable, write enable, address, write data) presented in cycle n is taken at the
+edge that ends cycle n. The read word is in the wrapper's capture register
+during cycle n+2 and stays there until the next capture. The capture register
+is placed at the macro pins, loads in each cycle and has no logic ahead of it,
+because read data settles only 5.1 to 5.4 ns after the clock at the slow corner
+(an estimate from the macro model).
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Name
+     - Macro
+     - Contents
+   * - IB0, IB1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - One ping-pong half of the samples, antenna 0 and antenna 1. Word k is
+       sample k, words 148 and 149 are that antenna's h0 and h1, each as
+       {Q, I} in bits 19:0.
+   * - IB2, IB3
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - The other half, arranged the same way.
+   * - TB0, TB1
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Term ping-pong. Word k (0 to 147) is {bi, br, ai, ar} with ar in bits
+       15:0. Word 148 is {0, 0, ci, cr}.
+   * - FM0, FM1
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - One 96-bit forward-metric word, not ping-pong. FM0 holds states 0 to 3
+       and FM1 states 4 to 7, each as 4 x 12 bits with the lowest state in
+       bits 11:0.
+   * - RB0, RB1
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - LLR ping-pong. Word k is the 18-bit LLR word of symbol k, written in
+       descending order by the backward pass and read in ascending order by
+       the output.
+
+The next burst's header arrives while the current burst is still in the
+correlator and the ACS, so the per-burst values travel with their burst in the
+ping-pong memories. The taps stay at words 148 and 149 of their antenna's
+sample buffer, and c stays at word 148 of the term buffer. The ACS reads TB word
+148 first, then words 0 to 147 for the forward pass and words 147 down to 1 for
+the backward pass.
+
+Burst schedule
+--------------
+
+The stages run store-and-forward on the ping-pong memories. A stage starts only
+when its source half holds a complete burst and its destination half is free.
+The table gives each stage's work and its share of the 800-cycle latency, from
+the cycle in which the last sample is taken to the cycle in which the last LLR
+is transferred, counted in ``clk_core`` cycles at ``CORR_MULTS`` = 8 with
+``llr_ready`` held high. Each share runs from the previous stage's handover to
+its own handover.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Stage
+     - Work
+     - Share
+   * - Input, from the last sample to its IB write and the handover
+     -
+     - 4
+   * - Correlator, 148 x 2 multiply cycles for a and b, 1 for c, tap reads and
+       pipeline
+     - 297
+     - 312
+   * - ACS, c read, 148 forward steps, turnaround, 147 backward steps and the
+       LLR pipeline to the last RB write
+     - 295
+     - 318
+   * - Output, RB read latency and 148 beats
+     - 148
+     - 156
+   * - Margin
+     -
+     - 10
+   * - Total
+     - 740
+     - 800
+
+The output cannot start before the backward pass has produced symbol 0, because
+symbol 0 leaves first. With ``llr_ready`` high, a burst's 148 beats leave on
+consecutive cycles. The ACS sets the burst interval, which must not exceed 340
+cycles. At 4 multipliers the correlator's work doubles to 594 cycles and its
+share becomes 609. The correlator then sets the interval (about 620 cycles),
+the latency limit is 1,100 cycles and the chip's carrier count falls to match.
+
+Admission
+~~~~~~~~~
+
+The sequencer raises ``smp_ready`` for a new header only when all of the
+following hold.
+
+1. A sample half is free.
+2. The burst's last sample, arriving at full rate, cannot arrive before the
+   correlator is free for it.
+3. The burst's terms, from a correlator that starts at that moment, cannot be
+   ready before the ACS is free for them.
+
+The sequencer keeps countdowns of the remaining cycles of correlator and ACS
+work, including bursts already queued for each, and compares them with the
+earliest arrival of the last sample (149 cycles after the header's first beat)
+plus the input and correlator times. Once a header is taken,
+``smp_ready`` stays high until the burst's last sample has been taken, and a
+burst whose samples arrive with gaps only reaches each stage later than
+planned. With ``llr_ready`` high, a burst admitted this way does not wait in a
+buffer, so its latency is the sum of the shares above.
+
+A source that sends whenever ``smp_ready`` is high would otherwise fill both
+halves, and each burst would wait in the buffers. Timing admission from the
+previous header fails as well, after a slow burst and whenever the correlator is
+the slower stage, as it is at 4 multipliers.
+
+The countdowns assume that ``llr_ready`` stays high from the moment of the
+decision, and the ACS countdown includes any wait for an RB half that the
+output is still reading. When ``llr_ready`` is held low, the output keeps its
+RB half and the stages behind it wait for their halves in turn. A stage that
+waits for a memory half has no known end, so no header is admitted while one
+waits. The block then takes samples only as admission allows, and nothing is
+overwritten or lost. The latency limit applies to a burst when ``llr_ready``
+stays high from its header to its last LLR.
+
+The testbench's workload run offers bursts back to back with ``llr_ready``
+high and prints ``FIGURE burst_cycles N``, the mean interval between burst ends
+at the output, and ``FIGURE latency_cycles N``, the largest latency as defined
+above. The limits bound them at 340 and 800.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 13 13 13 17 22 22
+
+   * - Clock
+     - Frequency
+     - Period
+     - Uncertainty, setup and hold
+     - Source
+     - Sinks
+   * - ``clk_core``
+     - 133.3 MHz
+     - 7.5 ns
+     - 225 ps, 50 ps
+     - Port
+     - Datapath, sequencer, SRAMs, status and counters
+   * - ``clk_ctrl``
+     - 66.7 MHz
+     - 15 ns
+     - 450 ps, 50 ps
+     - Port, synchronous at half ``clk_core``, rising edges aligned with every
+       other ``clk_core`` rising edge
+     - ``eq_regs``
+   * - ``clk_radio``
+     - 122.88 MHz
+     - 8.138 ns
+     - 250 ps, 50 ps
+     - Port, asynchronous to both others
+     - ``eq_passthru``
+
+Timing is at the slow corner, 1.08 V and 125 C. Paths between ``clk_core`` and
+``clk_ctrl`` are timed as ordinary synchronous paths, with no synchronizer and
+no exception. The closest edge pair leaves 7.5 ns, and the two clock trees are
+balanced to each other. Only values held in registers cross. The core reads
+the control register, and the control side reads the core's status flags and
+32-bit counters, so no one-cycle core event can fall between control edges. ``clk_radio`` shares nothing with the other domains except the test
+ports.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset port (``rst_core_n``, ``rst_ctrl_n``,
+``rst_radio_n``). In functional mode ``eq_reset_sync`` samples the port as data
+through two flops on the domain's clock, so the synchronized reset asserts and
+releases at the second or third edge after the port changes. When
+``test_mode`` is 1 the port bypasses the flops. The synchronized reset clears
+the domain's flops through their asynchronous reset pins, with one exception.
+
+Registers that drive a path between ``clk_core`` and ``clk_ctrl``, in either
+direction, reset synchronously through their data input from the synchronized reset
+of their domain, and sit on ungated clocks. A reset arriving on a reset pin
+would reach the other domain through a reset-to-output arc, which static timing
+analysis does not check as a path into the other domain, and an asynchronous
+assertion could change such a path at any instant and split a state of the
+other domain. Through the data input, the change starts at a clock edge and is
+an ordinary setup and hold path. A synchronous reset needs a clock edge, which
+is why these registers are never gated.
+
+A reset must be held low for at least four cycles of its domain's clock.
+The synchronizer then holds its output low for at least two edges, which clears
+the registers that reset through their data input. All other registers clear
+as soon as the synchronized reset falls, and no pipeline or handshake of one
+domain needs the other domain's clock to clear.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Reset
+     - Minimum
+     - Own domain
+     - Other domains
+   * - ``rst_core_n``
+     - 30 ns
+     - All bursts in flight are dropped and are not output. ``smp_ready`` and
+       ``llr_valid`` fall with the synchronized reset and stay low until it
+       releases. STATUS, BURSTS and FRAME_ERRORS clear and read 0.
+     - CTRL keeps its value and AXI accesses continue.
+   * - ``rst_ctrl_n``
+     - 60 ns
+     - CTRL returns to its reset values (ENABLE 1, SHIFT 11). The AXI ready
+       and valid outputs are 0, and an access in progress is dropped without
+       a response.
+     - Core traffic continues. The core sees the reset values from the next
+       core edge, and a burst keeps the SHIFT that its correlator sampled.
+   * - ``rst_radio_n``
+     - 32.6 ns
+     - ``pt_out_valid`` and the first stage's valid clear. Data and sideband
+       bits need not clear.
+     - None.
+
+No port accepts a transfer while the logic behind it is in reset. When the
+resets are asserted together, each must meet its minimum, and they may be
+released in either order. The core reads ENABLE only when it admits a header
+and SHIFT only when a correlator starts, at least 150 cycles after a header,
+and CTRL takes its reset values by the fourth ``clk_ctrl`` edge after
+``rst_ctrl_n`` falls. A core released first can therefore see an
+unreset ENABLE for a few cycles at power-up, which can only delay
+``smp_ready``.
+
+Modes, scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has two timing modes. In ``func``, ``scan_en`` and ``test_mode`` are
+0. In ``shift``, both are 1 and all three clocks run at 50 ns (20 MHz) from
+their ports.
+
+Every flop is a scan flop. There are ten chains (chains 0 to 7 on
+``clk_core``, chain 8 on ``clk_ctrl`` and chain 9 on ``clk_radio``), stitched by
+location after global placement. No chain mixes clock domains, so no lockup
+latch is needed. ``test_mode`` opens all clock gates and bypasses the reset
+synchronizers, so that the reset ports act directly during test and shifting
+through the synchronizer flops cannot reset the chains. ``scan_en`` holds the
+SRAM enables off inside the wrappers, so that shifting cannot write an array.
+
+``eq_clock_gate`` wraps the kit's ``sg13g2_slgcp_1``, with ``GATE`` on the
+enable and ``SCE`` on ``test_mode``. Each unit's clock is gated while the unit
+is idle, and each wide register bank is gated from its enable. Registers on a
+core/control crossing and spare flops take ungated clock leaves.
+
+Timing budgets
+--------------
+
+.. list-table:: Budgets at the slow corner
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Path
+     - Budget
+     - Design
+   * - ACS loop
+     - 7.5 ns less 225 ps uncertainty and 5% derate, about 6.9 ns
+     - About 5.0 to 5.4 ns with the parallel compare (estimate). A three-level
+       compare tree would need 7.7 to 8 ns.
+   * - SRAM read
+     - About 1.5 ns after the read data settles
+     - Capture register at the macro pins
+   * - Sample input and output
+     - 4.3 ns inside the block
+     - Registers at the pins
+   * - LLR output
+     - 3.2 ns inside the block
+     - Registers at the pins, ``llr_ready`` into the output register load
+   * - AXI
+     - 7.75 ns inside the block on ``clk_ctrl``
+     - Registers at the pins, ``axi_bready`` and ``axi_rready`` into the
+       response register load
+   * - Pass-through, stage to stage
+     - About 7.9 ns across about 1.9 mm
+     - Repeaters in band A
+   * - Core/control crossing
+     - 7.5 ns less uncertainty
+     - Registers at both ends
+
+The inside budgets follow from the external port delays in *Effingham-EQ
+interface*, section Ports, which count from the mean clock arrival at the port
+registers.
+
+Floorplan and clocking
+----------------------
+
+The core is a rectangle with an aspect ratio of 2.2:1, long side east-west, to
+fit the slot between the modulator and the radio interface. Its size follows
+from the first synthesis by this rule.
+
+::
+
+   A_core = A_cells / 0.52 + A_macros + A_keepout
+   width  = sqrt(2.2 A_core)          height = width / 2.2
+
+A_cells is the standard-cell area with spare cells, and without fill, decap and
+antenna diodes, taken after scan and spare insertion and before the clock tree.
+A_macros is the area of the ten SRAMs and A_keepout that of their placement
+keep-outs. Utilization is A_cells over A_core less A_macros and A_keepout. It
+starts at 52%, and the band heights are chosen so that each band starts near 52%
+and neither above 58%.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Planning estimate
+     - First synthesis
+   * - Standard-cell area A_cells
+     - 450,000 um2
+     - to be measured
+   * - SRAM area A_macros
+     - 625,000 um2
+     - to be measured
+   * - Keep-out area A_keepout
+     - 150,000 um2
+     - to be measured
+   * - Core outline
+     - 1,900 x 865 um
+     - to be measured
+   * - Starting density of band A and band B
+     - 52% each
+     - to be measured
+
+The SRAMs stand in three rows along the long side with their pins facing the
+logic they serve. Data flows north through the rows and from west to east inside
+band B.
+
+::
+
+                   north: llr_* and axi_* in gaps of row N
+   +---------------------------------------------------------------------+
+   | [TB1 pins S]        [FM1 pins S]           [RB1 pins S]              | row N
+   |  TB ports  BMU  |  ACS  LLR  (wider than FM)  |  reorder output regs | band B
+   | [TB0 pins N]        [FM0 pins N]           [RB0 pins N]              | row M
+   | pt stage 1   input writer, IB registers, correlator     pt stage 2   | band A
+   | [IB0 pins N] [IB1 pins N]  (smp gap)  [IB2 pins N] [IB3 pins N]      | row S
+   +---------------------------------------------------------------------+
+    west: pt_in_*     south: smp_*, clocks, resets, test     east: pt_out_*
+
+Band A holds the input writer, the sample read registers, the correlator and
+the pass-through. The correlator's registered write requests cross row M in a
+gap to the term buffers' port registers in band B. Band B holds the term-buffer
+ports, the BMU, the ACS and LLR unit, the reorder and output, the registers and
+the sequencer. The ACS and LLR unit need about 280,000 um2 of placement area
+and spread wider than the 596 um of an FM macro.
+
+Placement keep-outs are at least 20 um on a macro's pin side, and a macro sits
+flush with the core edge where its row meets it. If the rows do not fit the
+outline, RB0 and RB1 move to the east ends of rows M and N, rotated by 90
+degrees (the macro's LEF allows R90), spanning both rows and band B, and the
+north pin gap moves with them. A rotated 256 x 32 macro is 416.64 um tall, which
+band B alone cannot hold.
+
+The north side carries 119 pins (``llr_*`` and ``axi_*``), which need 57 um at a
+pitch of 0.48 um. The gaps in row N give them at least 70 um in all. The south
+side carries ``smp_*`` through the gap in row S, together with ``clk_core``,
+``clk_ctrl``, their resets and the test ports. ``pt_in_*`` are on the west side,
+and ``pt_out_*``, ``clk_radio`` and ``rst_radio_n`` on the east side.
+
+The pass-through's first stage sits at the west pins and its second at the east
+pins. The bus runs in band A on Metal2 to Metal5 with repeaters there, and
+crosses macros only on Metal5. The ``clk_radio`` tree is balanced between the
+two ends, so that both stages lie near its mean arrival. The ``clk_core`` and
+``clk_ctrl`` trees enter from the south and are balanced to each other, and the
+port registers of each interface are placed at its pins.
+
+Signals route on Metal1 to Metal5. Power enters on TopMetal2 pins. TopMetal1
+and TopMetal2 straps cover the core and join the Metal1 rails, and each SRAM
+gets Metal5 straps across its Metal4 supply pins, joined to TopMetal1. The
+static IR drop must stay within 3% on each rail. Strap widths and pitch are set
+in the power-grid script, and the drop is measured on the routed design.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells make up 3% of instances, about 930 cells or 93 groups. A group
+holds two inverters, two NAND2, two NOR2, one AOI21, two MUX2 and one scan
+flop, with inputs tied. Every standard-cell site must lie within 80 um of a
+complete group, measured in a straight line. A staggered lattice with rows 120
+um apart and groups 138 um apart along a row, offset by half a pitch in
+alternate rows, meets this. Further groups are placed near the LLR saturation
+stage, the registers and the ACS, sized from revision B's gate list. A spare
+flop takes an ungated leaf of its domain's clock and joins that domain's chain.
+
+Implementation flow
+~~~~~~~~~~~~~~~~~~~
+
+The block is one flat level. A partition would put revision B's control bit on
+a new partition port, and 31,000 cells route flat in a few hours. The flow runs
+one script per stage, each saving a database, in this order: synthesis,
+floorplan with macros and pins, scan flop replacement, power grid, global
+placement with chains stitched by location, spare cells, detailed placement,
+clock tree, routing, finishing and the revision B ECO. Scan flops are swapped in
+before the power grid, because the replacement fails on this kit once the grid
+exists. The sign-off configurations are ``signoff/effingham_eq.toml`` and, for
+revision B, ``signoff/effingham_eq_revb.toml``.
+
+Cell estimate
+-------------
+
+The figures below are an estimate made before synthesis, and the first
+synthesis replaces them.
+
+.. list-table:: Cells per unit (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - ``eq_input``
+     - 600
+   * - ``eq_correlator``
+     - 4,500
+   * - ``eq_bmu``
+     - 4,800
+   * - ``eq_acs``, without BMU and LLR unit
+     - 9,000
+   * - ``eq_llr``
+     - 2,200
+   * - ``eq_llr_out``
+     - 500
+   * - ``eq_sequencer``
+     - 500
+   * - ``eq_regs``
+     - 800
+   * - ``eq_passthru``, with repeaters
+     - 500
+   * - Wrappers, capture registers, clock gates and synchronizers
+     - 700
+   * - Spare groups
+     - 930
+   * - Clock tree, fanout buffers and timing repair
+     - 6,000
+   * - Total
+     - about 31,000
+
+Revision B
+----------
+
+Revision B is a metal-only respin of revision A's routed database for the next
+stepping. It makes two changes and meets every target of A. It uses only spare
+cells and tie-offs, adds, moves or resizes no instance, and leaves all layers
+through Contact unchanged, which an XOR of the two GDS files shows. Revision B
+is delivered as an RTL patch and an ECO script on A's database, with a separate
+sign-off configuration that has the same limits and a frozen table. Spare-cell
+coverage is measured on both revisions.
+
+The first change starts the backward recursion from the known tail state, the
+symbol of the tail bits (1, 1, 1), which is state 0. Revision A loads eight
+equal start values. Revision B loads state 0 with 256 and the other seven with
+0. Bit 8 of each state's start value comes from a separate kept tie
+cell (``eq_eco_const``), all tied low in A. Revision B reconnects state
+0's bit in metal to a logic-1 tie-off, so the loop's logic is untouched.
+
+The second change halves each LLR magnitude, rounding toward zero, between the
+fixed scale and the saturation. CTRL bit 1 (HALVE) is reserved in A and reads 0.
+Revision A provides the following.
+
+* A kept tie-low cell inside ``eq_regs`` stands in for the HALVE flop. Its
+  output net ``halve_bit`` feeds the CTRL read-data term for bit 1 and the core
+  side.
+* The CTRL write enable for byte 0 and the CTRL read select exist as nets.
+* In the core, a per-burst register samples ``halve_bit`` at the start of each
+  backward pass and holds it until the burst's last LLR, so that a burst cannot
+  have two LLR scales. It drives the halving multiplexer of ``eq_llr``. Both stay in
+  A's netlist, because synthesis cannot see through the kept tie cell.
+* Paths that revision B touches keep at least 1 ns of setup slack in A.
+
+Revision B's gate list, in outline, is one spare scan flop on an ungated
+``clk_ctrl`` leaf, which is the clock of the CTRL bank that it joins, a MUX2 that
+holds its value except on a byte-0 write of CTRL, and a gate pair for its
+synchronous reset. Its output replaces the tie on ``halve_bit``. The flop
+drives a crossing into the core, so it follows the synchronous-reset rule.
+Revision B's testbench run writes HALVE between bursts, reads it back and checks
+the halved LLRs.
