@@ -60,7 +60,7 @@ module eq_input (
   logic       sampling_next;
   logic [7:0] index_next;
 
-  assign expect_second_next = header;
+  assign expect_second_next = header | (expect_second & ~beat);
   assign sampling_next      = second | (sampling & ~last & ~header);
   assign index_next         = header ? 8'd0 : index + {7'd0, sample};
 

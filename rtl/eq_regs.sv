@@ -47,29 +47,26 @@ module eq_regs (
   // a write completes when both slots are full and the B register is empty or emptied at this edge
   assign write_fire = aw_pending & w_pending & (~axi_bvalid | axi_bready);
 
+  // a slot takes its next beat only after the B response of the write in flight has been taken
+  logic aw_pending_next;
+  logic w_pending_next;
+  logic bvalid_next;
+
+  assign aw_pending_next = aw_pending ? ~write_fire : aw_take;
+  assign w_pending_next  = w_pending ? ~write_fire : w_take;
+  assign bvalid_next     = write_fire | (axi_bvalid & ~axi_bready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_pending  <= 1'b0;
       axi_awready <= 1'b0;
-    end else if (aw_pending) begin
-      aw_pending  <= ~write_fire;
-      axi_awready <= write_fire;
+      w_pending   <= 1'b0;
+      axi_wready  <= 1'b0;
     end else begin
-      aw_pending  <= aw_take;
-      axi_awready <= ~aw_take;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      w_pending  <= 1'b0;
-      axi_wready <= 1'b0;
-    end else if (w_pending) begin
-      w_pending  <= ~write_fire;
-      axi_wready <= write_fire;
-    end else begin
-      w_pending  <= w_take;
-      axi_wready <= ~w_take;
+      aw_pending  <= aw_pending_next;
+      axi_awready <= ~aw_pending_next & ~bvalid_next;
+      w_pending   <= w_pending_next;
+      axi_wready  <= ~w_pending_next & ~bvalid_next;
     end
   end
 
@@ -95,7 +92,7 @@ module eq_regs (
     if (!rst_n) begin
       axi_bvalid <= 1'b0;
     end else begin
-      axi_bvalid <= write_fire | (axi_bvalid & ~axi_bready);
+      axi_bvalid <= bvalid_next;
     end
   end
 
@@ -158,16 +155,20 @@ module eq_regs (
   // the R register loads when empty or when its beat is taken at this edge
   assign read_load = ar_pending & (~axi_rvalid | axi_rready);
 
+  // the slot takes its next address only after the R beat of the read in flight has been taken
+  logic ar_pending_next;
+  logic rvalid_next;
+
+  assign ar_pending_next = ar_pending ? ~read_load : ar_take;
+  assign rvalid_next     = read_load | (axi_rvalid & ~axi_rready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_pending  <= 1'b0;
       axi_arready <= 1'b0;
-    end else if (ar_pending) begin
-      ar_pending  <= ~read_load;
-      axi_arready <= read_load;
     end else begin
-      ar_pending  <= ar_take;
-      axi_arready <= ~ar_take;
+      ar_pending  <= ar_pending_next;
+      axi_arready <= ~ar_pending_next & ~rvalid_next;
     end
   end
 
@@ -202,7 +203,7 @@ module eq_regs (
     if (!rst_n) begin
       axi_rvalid <= 1'b0;
     end else begin
-      axi_rvalid <= ar_pending | (axi_rvalid & ~axi_rready);
+      axi_rvalid <= rvalid_next;
     end
   end
 
