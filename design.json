@@ -36,6 +36,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",

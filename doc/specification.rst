@@ -510,7 +510,10 @@ domain needs the other domain's clock to clear.
        bits need not clear.
      - None.
 
-No port accepts a transfer while the logic behind it is in reset. When the
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_core_n`` rises, with ENABLE at 1, ``smp_ready`` rises for a header by the
+eighth ``clk_core`` edge, because every stage is empty and no countdown of
+earlier work survives the reset. When the
 resets are asserted together, each must meet its minimum, and they may be
 released in either order. The core reads ENABLE only when it admits a header
 and SHIFT only when a correlator starts, at least 150 cycles after a header,
