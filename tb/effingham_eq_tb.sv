@@ -6,6 +6,8 @@ module effingham_eq_tb;
   localparam int BURST_BEATS = 150;
   localparam int SYMBOLS = 148;
   localparam int LATENCY_LIMIT = 800;
+  localparam int ACS_SHARE = 318;
+  localparam int RELEASE_EDGES = 8;
   localparam int ENABLE_DELAY = 8;
   localparam real RADIO_RESET_NS = 32.6;
 
@@ -21,6 +23,10 @@ module effingham_eq_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_SEGMENTS = 3;
+
+  localparam int CORE = 0;
+  localparam int CONTROL = 1;
+  localparam int RADIO = 2;
 
   // ports
   logic clk_core;
@@ -315,20 +321,25 @@ module effingham_eq_tb;
   always @(posedge clk_core) core_sync <= {core_sync[1:0], rst_core_n};
   always @(posedge clk_ctrl) ctrl_sync <= {ctrl_sync[1:0], rst_ctrl_n};
 
+  // with test_mode set the port acts at once
   function automatic bit core_held();
-    return !core_sync[1] && !core_sync[2];
+    return (test_mode && !rst_core_n) || (!core_sync[1] && !core_sync[2]);
   endfunction
 
   function automatic bit core_touched();
-    return !core_sync[1] || !core_sync[2];
+    return (test_mode && !rst_core_n) || !core_sync[1] || !core_sync[2];
   endfunction
 
   function automatic bit ctrl_held();
-    return !ctrl_sync[1] && !ctrl_sync[2];
+    return (test_mode && !rst_ctrl_n) || (!ctrl_sync[1] && !ctrl_sync[2]);
   endfunction
 
   function automatic bit ctrl_touched();
-    return !ctrl_sync[1] || !ctrl_sync[2];
+    return (test_mode && !rst_ctrl_n) || !ctrl_sync[1] || !ctrl_sync[2];
+  endfunction
+
+  function automatic bit radio_bypassed();
+    return test_mode && !rst_radio_n;
   endfunction
 
   // core monitor state
@@ -336,6 +347,7 @@ module effingham_eq_tb;
     int burst;
     int header_cycle;
     int last_sample_cycle;
+    bit back_to_back;
   } pending_t;
 
   int core_cycle;
@@ -371,6 +383,31 @@ module effingham_eq_tb;
   int bursts_dropped;
   int outputs_cut;
 
+  // back-to-back bursts: the header offered from the cycle after the previous burst's last sample,
+  // every beat at full rate, ENABLE at 1 and no control reset
+  int offer_cycle;
+  bit offer_open;
+  int header_offer_cycle;
+  int burst_last_cycle;
+  int admission_upset_cycle;
+  int intervals_checked;
+  int interval_max;
+
+  // smp_ready after a core reset
+  int release_edges;
+  bit release_watch;
+  int releases_checked;
+  int enable_settled_cycle;
+
+  always @(posedge clk_core) release_edges++;
+
+  always @(negedge rst_core_n) release_watch = 1'b0;
+
+  always @(posedge rst_core_n) begin
+    release_edges = 0;
+    release_watch = enable_model && core_cycle >= enable_settled_cycle;
+  end
+
   function automatic void core_monitor();
     bit held;
     bit touched;
@@ -394,6 +431,7 @@ module effingham_eq_tb;
       if (llr_valid) fail("llr_valid is high while the core is in reset");
       parse_count = 0;
       pending.delete();
+      burst_last_cycle = -1;
       llr_position = 0;
       frame_errors_seen = 0;
       bursts_done = 0;
@@ -405,6 +443,18 @@ module effingham_eq_tb;
     end
     core_was_held = 1'b0;
     if (!core_live) return;
+
+    if (release_watch && release_edges >= 1) begin
+      if (smp_ready) begin
+        release_watch = 1'b0;
+        releases_checked++;
+      end else if (release_edges >= RELEASE_EDGES) begin
+        release_watch = 1'b0;
+        fail($sformatf("smp_ready still low %0d clk_core edges after rst_core_n rose, with CTRL.ENABLE at 1",
+                       release_edges));
+      end
+    end
+    if (!enable_model || ctrl_touched()) admission_upset_cycle = core_cycle;
 
     if (ctrl_touched() && ((smp_valid && smp_ready) || (llr_valid && llr_ready))) core_moves_in_ctrl_reset++;
 
@@ -436,9 +486,12 @@ module effingham_eq_tb;
     if (!llr_ready) last_ready_low = core_cycle;
 
     // sample beat
+    if (smp_valid && !offer_open) offer_cycle = core_cycle;
+    offer_open = smp_valid && !smp_ready;
     if (smp_valid && smp_ready) begin
       if (smp_first) begin
         headers_taken++;
+        header_offer_cycle = offer_cycle;
         if (!enable_model && core_cycle > enable_off_cycle + ENABLE_DELAY)
           fail("header taken while CTRL.ENABLE is 0");
         if (parse_count != 0) frame_errors_seen++;
@@ -458,6 +511,10 @@ module effingham_eq_tb;
             entry.burst = index;
             entry.header_cycle = parse_header_cycle;
             entry.last_sample_cycle = core_cycle;
+            entry.back_to_back = burst_last_cycle >= 0 && header_offer_cycle <= burst_last_cycle + 1
+                                 && core_cycle - parse_header_cycle == BURST_BEATS - 1
+                                 && admission_upset_cycle + 16 < burst_last_cycle;
+            burst_last_cycle = core_cycle;
             pending.push_back(entry);
           end
         end
@@ -485,6 +542,17 @@ module effingham_eq_tb;
           llr_position = 0;
           pending.pop_front();
           bursts_done++;
+          // admission lets a back-to-back burst reach the ACS just as it frees, so with llr_ready high
+          // from its header on, the burst ends at most one ACS share after the previous one
+          if (entry.back_to_back && end_cycles.size() > 0 && last_ready_low < entry.header_cycle) begin
+            intervals_checked++;
+            if (core_cycle - end_cycles[end_cycles.size() - 1] > interval_max)
+              interval_max = core_cycle - end_cycles[end_cycles.size() - 1];
+            if (core_cycle - end_cycles[end_cycles.size() - 1] > ACS_SHARE)
+              fail($sformatf("burst %0d offered back to back with llr_ready high ended %0d cycles after the previous one, over %0d (header taken at cycle %0d, last sample at %0d)",
+                             entry.burst, core_cycle - end_cycles[end_cycles.size() - 1], ACS_SHARE,
+                             entry.header_cycle, entry.last_sample_cycle));
+          end
           end_cycles.push_back(core_cycle);
           if (core_cycle - entry.last_sample_cycle > latency_max) latency_max = core_cycle - entry.last_sample_cycle;
           if (check_latency && last_ready_low < entry.header_cycle) begin
@@ -616,14 +684,14 @@ module effingham_eq_tb;
     stage_t incoming;
     incoming = {pt_in_valid, 1'b1, pt_in_side, pt_in_data};
     radio_sync <= {radio_sync[1:0], rst_radio_n};
-    if (!radio_sync[1] || !radio_sync[0]) begin
+    if (!radio_sync[1] || !radio_sync[0] || radio_bypassed()) begin
       fast_first <= '0;
       fast_second <= '0;
     end else begin
       fast_first <= incoming;
       fast_second <= fast_first;
     end
-    if (!radio_sync[2] || !radio_sync[1]) begin
+    if (!radio_sync[2] || !radio_sync[1] || radio_bypassed()) begin
       slow_first <= '0;
       slow_second <= '0;
     end else begin
@@ -633,14 +701,16 @@ module effingham_eq_tb;
   end
 
   always @(negedge clk_radio) begin
-    if (!radio_sync[1] && !radio_sync[2]) begin
+    if (radio_bypassed() || (!radio_sync[1] && !radio_sync[2])) begin
       radio_live = 1'b1;
       if (!radio_was_held) radio_reset_count++;
       radio_was_held = 1'b1;
     end else begin
       radio_was_held = 1'b0;
     end
-    if (radio_live) begin
+    if (radio_live && radio_bypassed()) begin
+      if (pt_out_valid) fail("pt_out_valid high while rst_radio_n is low with test_mode 1");
+    end else if (radio_live) begin
       radio_checked++;
       if (pt_out_valid) radio_valid_seen++;
       if (fast_second.valid == slow_second.valid && pt_out_valid != fast_second.valid)
@@ -841,7 +911,10 @@ module effingham_eq_tb;
     address_done = 1'b0;
     data_done = 1'b0;
     cycles = 0;
-    if (address[7:2] == 6'd0 && strobe[0] && data[0]) enable_model = 1'b1;
+    if (address[7:2] == 6'd0 && strobe[0] && data[0]) begin
+      if (!enable_model) enable_settled_cycle = 32'h7FFF_FFFF;
+      enable_model = 1'b1;
+    end
 
     while (!(address_done && data_done)) begin
       axi_awvalid = !address_done && cycles >= address_wait;
@@ -880,6 +953,8 @@ module effingham_eq_tb;
     axi_bready = 1'b0;
     if (cycles > 200) fail($sformatf("AXI write to %h timed out", address));
     done = taken;
+    if (taken && address[7:2] == 6'd0 && strobe[0] && data[0] && enable_settled_cycle > core_cycle + 2)
+      enable_settled_cycle = core_cycle + 2;
     if (taken && response == OKAY && address[7:2] == 6'd0 && strobe[0] && !data[0]) begin
       enable_model = 1'b0;
       enable_off_cycle = core_cycle;
@@ -1023,14 +1098,111 @@ module effingham_eq_tb;
     #(0.1 + (radio_period - 0.3) * real'(pick(main_random, 0, 999)) / 1000.0);
   endtask
 
+  // in test mode each reset port bypasses its synchronizer, so the domain's outputs must fall
+  // between the assertion and the next edge of its clock. The instant avoids every edge of that
+  // clock and of clk_core, on which the monitors sample. test_mode returns to 0 while the port is
+  // still low and the synchronizer has taken the reset, so the release is the functional one.
+  function automatic bit outputs_live(input int domain);
+    case (domain)
+      CORE: return smp_ready && llr_valid;
+      CONTROL: return axi_awready && axi_wready && axi_arready;
+      default: return pt_out_valid;
+    endcase
+  endfunction
+
+  function automatic bit outputs_quiet(input int domain);
+    case (domain)
+      CORE: return !smp_ready && !llr_valid;
+      CONTROL: return !axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid;
+      default: return !pt_out_valid;
+    endcase
+  endfunction
+
+  task automatic bypass_reset(input int domain);
+    real period;
+    real asserted;
+    real edge_before;
+    string name;
+    case (domain)
+      CORE: name = "rst_core_n";
+      CONTROL: name = "rst_ctrl_n";
+      default: name = "rst_radio_n";
+    endcase
+    period = domain == RADIO ? radio_period : core_period;
+
+    core_align();
+    test_mode = 1'b1;
+    case (domain)
+      CORE: core_wait(2);
+      CONTROL: ctrl_wait(2);
+      default: repeat (2) radio_next();
+    endcase
+
+    // a quarter period after a rising edge: the next edges come a quarter and three quarters on
+    #(period * (0.3 + 0.4 * real'(pick(main_random, 0, 999)) / 1000.0));
+    if (domain == CONTROL && pick(main_random, 0, 1) == 1) #(core_period);
+    if (!outputs_live(domain)) fail($sformatf("bench: outputs of the %s domain not active before the reset", name));
+    edge_before = domain == CORE ? last_core_rise : domain == CONTROL ? last_ctrl_rise : last_radio_rise;
+    asserted = $realtime;
+    case (domain)
+      CORE: rst_core_n = 1'b0;
+      CONTROL: begin
+        rst_ctrl_n = 1'b0;
+        if (!enable_model || enable_settled_cycle > core_cycle) enable_settled_cycle = core_cycle + 10;
+        enable_model = 1'b1;
+        ctrl_model = CTRL_RESET;
+      end
+      default: rst_radio_n = 1'b0;
+    endcase
+    #(0.1);
+    if ((domain == CORE ? last_core_rise : domain == CONTROL ? last_ctrl_rise : last_radio_rise) != edge_before)
+      fail("bench: a clock edge came between the reset and its check");
+    else if (!outputs_quiet(domain))
+      case (domain)
+        CORE: fail($sformatf("%s fell with test_mode 1, and before the next clk_core edge smp_ready is %b, llr_valid %b",
+                             name, smp_ready, llr_valid));
+        CONTROL: fail($sformatf("%s fell with test_mode 1, and before the next clk_ctrl edge awready %b wready %b arready %b bvalid %b rvalid %b",
+                                name, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+        default: fail($sformatf("%s fell with test_mode 1, and before the next clk_radio edge pt_out_valid is %b", name,
+                                pt_out_valid));
+      endcase
+    $display("%s asserted with test_mode 1 at %0.3f ns, %0.3f ns after the clock edge", name, asserted,
+             asserted - edge_before);
+
+    case (domain)
+      CORE: #(4.0 * core_period);
+      CONTROL: #(8.0 * core_period);
+      default: #(RADIO_RESET_NS);
+    endcase
+    core_align();
+    test_mode = 1'b0;
+    case (domain)
+      CORE: begin
+        #(0.3 * core_period);
+        rst_core_n = 1'b1;
+      end
+      CONTROL: begin
+        #(0.3 * core_period);
+        rst_ctrl_n = 1'b1;
+      end
+      default: begin
+        radio_next();
+        rst_radio_n = 1'b1;
+        radio_force = 3;
+      end
+    endcase
+  endtask
+
   task automatic pulse_core_reset();
     rst_core_n = 1'b0;
     #(4.0 * core_period);
     rst_core_n = 1'b1;
   endtask
 
+  // CTRL takes its reset values by the fourth clk_ctrl edge
   task automatic pulse_ctrl_reset();
     rst_ctrl_n = 1'b0;
+    if (!enable_model || enable_settled_cycle > core_cycle) enable_settled_cycle = core_cycle + 10;
     enable_model = 1'b1;
     ctrl_model = CTRL_RESET;
     #(8.0 * core_period);
@@ -1044,11 +1216,18 @@ module effingham_eq_tb;
     radio_force = 3;
   endtask
 
+  // the resets start high so that the synchronized resets fall after power-up. A synchronizer
+  // that starts at 0 would give no falling edge, and in simulation the flops behind a closed clock
+  // gate would then keep their start values.
   task automatic initial_reset();
+    rst_core_n = 1'b1;
+    rst_ctrl_n = 1'b1;
+    rst_radio_n = 1'b1;
+    #(4.0 * core_period + 0.3);
     rst_core_n = 1'b0;
     rst_ctrl_n = 1'b0;
     rst_radio_n = 1'b0;
-    #(12.0 * core_period + 0.3);
+    #(12.0 * core_period);
     rst_core_n = 1'b1;
     rst_ctrl_n = 1'b1;
     #(0.2);
@@ -1064,6 +1243,7 @@ module effingham_eq_tb;
     if (core_reset_count > 1)
       $display("%s: %0d bursts dropped by core resets, %0d of them cut while leaving", test_name, bursts_dropped,
                outputs_cut);
+    $display("%s: smp_ready checked after %0d core resets", test_name, releases_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -1077,6 +1257,7 @@ module effingham_eq_tb;
     load_case("nominal");
     program_ctrl((32'(case_shift) << 8) | 32'h1);
     ready_mode = READY_HIGH;
+    check_latency = 1'b1;
     radio_percent = 75;
     repeats = (12 + case_bursts - 1) / case_bursts;
     core_align();
@@ -1092,6 +1273,9 @@ module effingham_eq_tb;
       $display("FIGURE burst_cycles %0d", burst_cycles);
       $display("FIGURE latency_cycles %0d", latency_max);
     end
+    if (intervals_checked < repeats * case_bursts - 1)
+      fail($sformatf("workload: only %0d bursts ended back to back", intervals_checked));
+    $display("workload: %0d back-to-back intervals checked, the longest %0d cycles", intervals_checked, interval_max);
     check_idle_registers();
   endtask
 
@@ -1126,11 +1310,34 @@ module effingham_eq_tb;
         sent++;
       end
     end
+
+    // a slow burst, then three back to back, with llr_ready high
+    ready_mode = READY_HIGH;
+    core_wait(2);
+    send_burst(0, 40, pick(main_random, 2, 10));
+    for (int burst = 1; burst < 4; burst++) send_burst(burst % case_bursts, 0, 1);
+    sent += 4;
+    wait_drained(3000 * case_bursts);
+
+    // llr_ready low for several burst times while bursts are offered back to back, so that every
+    // stage fills and waits for its memory half
+    fork
+      for (int burst = 4; burst < 11; burst++) send_burst(burst % case_bursts, 0, 1);
+      begin
+        core_wait(pick(main_random, 100, 400));
+        ready_mode = READY_LOW;
+        core_wait(pick(main_random, 1200, 1600));
+        ready_mode = READY_HIGH;
+      end
+    join
+    sent += 7;
     wait_drained(3000 * case_bursts);
     if (bursts_done != sent) fail($sformatf("gaps: %0d bursts done of %0d", bursts_done, sent));
+    if (intervals_checked < 3) fail($sformatf("gaps: only %0d bursts ended back to back", intervals_checked));
     if (latency_checked == 0) fail("gaps: no burst saw llr_ready high from header to last LLR");
     $display("gaps: %0d bursts, %0d with llr_ready high throughout, their largest latency %0d cycles", bursts_done,
              latency_checked, latency_checked_max);
+    $display("gaps: %0d back-to-back intervals checked, the longest %0d cycles", intervals_checked, interval_max);
     check_idle_registers();
   endtask
 
@@ -1341,6 +1548,24 @@ module effingham_eq_tb;
     wait_drained(3000 * case_bursts);
     if (!counters_were_set) fail("reset_core: no reset met non-zero counters");
     check_idle_registers();
+
+    // a core reset in test mode while a burst waits at the output
+    ready_mode = READY_LOW;
+    core_align();
+    send_burst(0, 0, 1);
+    for (int cycle = 0; !(llr_valid && smp_ready); cycle++) begin
+      if (cycle == 2000) begin
+        fail("reset_core: no llr beat waiting at the output");
+        break;
+      end
+      core_next();
+    end
+    bypass_reset(CORE);
+    ready_mode = READY_RANDOM;
+    core_wait(RELEASE_EDGES + 4);
+    if (releases_checked != core_reset_count)
+      fail($sformatf("reset_core: smp_ready checked after %0d of %0d core resets", releases_checked, core_reset_count));
+    check_idle_registers();
   endtask
 
   task automatic run_reset_ctrl();
@@ -1407,6 +1632,10 @@ module effingham_eq_tb;
     if (core_moves_in_ctrl_reset == 0) fail("reset_ctrl: no core transfer during a control reset");
     read_expect(CTRL, CTRL_RESET, OKAY);
     check_idle_registers();
+
+    program_ctrl(32'h0000_0500);
+    bypass_reset(CONTROL);
+    read_expect(CTRL, CTRL_RESET, OKAY);
   endtask
 
   task automatic run_reset_radio();
@@ -1436,6 +1665,11 @@ module effingham_eq_tb;
     join
     wait_drained(3000 * case_bursts);
     check_idle_registers();
+
+    radio_percent = 100;
+    repeat (4) radio_next();
+    bypass_reset(RADIO);
+    repeat (6) radio_next();
   endtask
 
   task automatic run_reset_all();
@@ -1599,6 +1833,17 @@ module effingham_eq_tb;
     arready_early = 1'b0;
     bursts_dropped = 0;
     outputs_cut = 0;
+    offer_cycle = 0;
+    offer_open = 1'b0;
+    header_offer_cycle = 0;
+    burst_last_cycle = -1;
+    admission_upset_cycle = 0;
+    intervals_checked = 0;
+    interval_max = 0;
+    release_edges = 0;
+    release_watch = 1'b0;
+    releases_checked = 0;
+    enable_settled_cycle = 10;
     ctrl_cycle = 0;
     ctrl_live = 1'b0;
     ctrl_was_held = 1'b0;
