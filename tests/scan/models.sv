@@ -16,7 +16,7 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-// shift never reads the array, so the macro reads as zero
+// shift never reads the array, so the macro reads as zero and only its enable is watched
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -39,9 +39,14 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
 
   assign A_DOUT = '0;
 
+  // scan_en must hold the array off, or shift would overwrite the stored words
+  always @(posedge A_CLK)
+    if (A_MEN !== 1'b0)
+      $display("SRAM ENABLED IN SHIFT: %m");
+
 endmodule
 
-// shift never reads the array, so the macro reads as zero
+// shift never reads the array, so the macro reads as zero and only its enable is watched
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -64,9 +69,14 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 
   assign A_DOUT = '0;
 
+  // scan_en must hold the array off, or shift would overwrite the stored words
+  always @(posedge A_CLK)
+    if (A_MEN !== 1'b0)
+      $display("SRAM ENABLED IN SHIFT: %m");
+
 endmodule
 
-// shift never reads the array, so the macro reads as zero
+// shift never reads the array, so the macro reads as zero and only its enable is watched
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -88,5 +98,10 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 );
 
   assign A_DOUT = '0;
+
+  // scan_en must hold the array off, or shift would overwrite the stored words
+  always @(posedge A_CLK)
+    if (A_MEN !== 1'b0)
+      $display("SRAM ENABLED IN SHIFT: %m");
 
 endmodule
