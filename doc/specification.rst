@@ -388,6 +388,9 @@ following hold.
 3. The burst's terms, from a correlator that starts at that moment, cannot be
    ready before the ACS is free for them.
 
+``smp_ready`` rises for a header as soon as conditions 1 to 3 hold, so bursts
+sent back to back end one ACS stage time (at most 318 cycles) apart.
+
 The sequencer keeps countdowns of the remaining cycles of correlator and ACS
 work, including bursts already queued for each, and compares them with the
 earliest arrival of the last sample (149 cycles after the header's first beat)
