@@ -1,0 +1,71 @@
+THREADS ?= 8
+CORR_MULTS ?= 8
+OUT ?= build/effingham_eq
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export THREADS CORR_MULTS OUT RTL
+
+STAGE = flow/stage.sh
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+COMMON = flow/config.tcl flow/util.tcl
+SDC = constraints/func.sdc constraints/common.sdc
+
+.PHONY: synth floorplan scan pdn global_place stitch spares detail_place repair place \
+	image ci-flow check-floorplan ci clean
+
+synth:
+	@$(STAGE) 1_synth $(OUT)/1_synth.v "yosys -c flow/synth.tcl" -- \
+		flow/synth.tcl flow/abc.script flow/config.tcl $(RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(RTL)"
+
+floorplan: synth
+	@$(STAGE) 2_floorplan $(OUT)/2_floorplan.odb "$(OPENROAD) flow/floorplan.tcl" -- \
+		$(OUT)/1_synth.hash flow/floorplan.tcl $(COMMON) $(SDC)
+
+scan: floorplan
+	@$(STAGE) 3_scan $(OUT)/3_scan.odb "$(OPENROAD) flow/scan.tcl" -- \
+		$(OUT)/2_floorplan.hash flow/scan.tcl $(COMMON) $(SDC)
+
+pdn: scan
+	@$(STAGE) 4_pdn $(OUT)/4_pdn.odb "$(OPENROAD) flow/pdn.tcl" -- \
+		$(OUT)/3_scan.hash flow/pdn.tcl $(COMMON) $(SDC)
+
+global_place: pdn
+	@$(STAGE) 5_global_place $(OUT)/5_global_place.odb "$(OPENROAD) flow/global_place.tcl" -- \
+		$(OUT)/4_pdn.hash flow/global_place.tcl $(COMMON) $(SDC)
+
+stitch: global_place
+	@$(STAGE) 6_stitch $(OUT)/6_stitch.odb "$(OPENROAD) flow/stitch.tcl" -- \
+		$(OUT)/5_global_place.hash flow/stitch.tcl $(COMMON) $(SDC)
+
+spares: stitch
+	@$(STAGE) 7_spares $(OUT)/7_spares.odb "$(OPENROAD) flow/spares.tcl" -- \
+		$(OUT)/6_stitch.hash flow/spares.tcl $(COMMON) $(SDC)
+
+detail_place: spares
+	@$(STAGE) 8_detail_place $(OUT)/8_detail_place.odb "$(OPENROAD) flow/detail_place.tcl" -- \
+		$(OUT)/7_spares.hash flow/detail_place.tcl $(COMMON) $(SDC)
+
+repair: detail_place
+	@$(STAGE) 9_repair $(OUT)/9_repair.odb "$(OPENROAD) flow/repair.tcl" -- \
+		$(OUT)/8_detail_place.hash flow/repair.tcl $(COMMON) $(SDC)
+
+place: repair
+
+image: place
+	@$(STAGE) placed_image $(OUT)/placed.png \
+		"$(OPENROAD) flow/image.tcl && klayout -zz -r flow/image.py -rd def_file=$(OUT)/placed.def -rd png_file=$(OUT)/placed.png" -- \
+		$(OUT)/9_repair.hash flow/image.tcl flow/image.py $(COMMON)
+
+# the landing checks: sign-off's constraints in both modes, the macros and the supplies
+ci-flow: detail_place
+	@$(STAGE) ci_flow $(OUT)/ci_flow.rpt \
+		"STAGE=8_detail_place MODE=func $(OPENROAD) flow/ci_checks.tcl && STAGE=8_detail_place MODE=shift $(OPENROAD) flow/ci_checks.tcl" -- \
+		$(OUT)/8_detail_place.hash flow/ci_checks.tcl $(COMMON) $(SDC) constraints/shift.sdc
+
+check-floorplan: detail_place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(OUT)

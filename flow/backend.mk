@@ -1,0 +1,40 @@
+VIEWS = $(OUT)/views
+CORNERS = slow fast
+
+.PHONY: cts route final views final-image check-clocks
+
+cts: repair
+	@$(STAGE) 10_cts $(OUT)/10_cts.odb "$(OPENROAD) flow/cts.tcl" -- \
+		$(OUT)/9_repair.hash flow/cts.tcl $(COMMON) $(SDC)
+
+route: cts
+	@$(STAGE) 11_route $(OUT)/11_route.odb "$(OPENROAD) flow/route.tcl" -- \
+		$(OUT)/10_cts.hash flow/route.tcl $(COMMON) $(SDC)
+
+final: route
+	@$(STAGE) 12_final $(OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \
+		$(OUT)/11_route.hash flow/finish.tcl $(COMMON) $(SDC)
+
+# Each corner's timing model comes from a session of its own, since with several corners
+# loaded every model takes the slow corner's clock-to-output.
+views: final
+	@$(STAGE) views $(VIEWS)/effingham_eq.lef \
+		"mkdir -p $(VIEWS) && \
+		cp $(OUT)/final.gds $(VIEWS)/effingham_eq.gds && \
+		cp $(OUT)/final.v $(VIEWS)/effingham_eq.v && \
+		cp $(OUT)/final.sdc $(VIEWS)/effingham_eq.sdc && \
+		$(foreach corner,$(CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/finish.tcl &&) \
+		cp $(OUT)/final.lef $(VIEWS)/effingham_eq.lef" -- \
+		$(OUT)/12_final.hash flow/finish.tcl $(COMMON) $(SDC)
+
+final-image: final
+	@$(STAGE) final_image $(OUT)/final.png \
+		"klayout -zz -r flow/image.py -rd def_file=$(OUT)/final.def -rd png_file=$(OUT)/final.png" -- \
+		$(OUT)/12_final.hash flow/image.py
+
+# insertion delay and skew of each tree, at the crossing and across the pass-through
+check-clocks: final
+	@for corner in $(CORNERS); do \
+		CORNER=$$corner CHECK_DB=$(OUT)/final.odb CHECK_SPEF=$(OUT)/final_$$corner.spef \
+			$(OPENROAD) scripts/check_clocks.tcl || exit 1; \
+	done

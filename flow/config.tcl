@@ -1,0 +1,77 @@
+set design effingham_eq
+set out $::env(OUT)
+set threads $::env(THREADS)
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set sram_lefs {}
+set sram_libs_slow {}
+foreach master $sram_masters {
+  lappend sram_lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend sram_libs_slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+
+# synthesis
+set dont_use {
+  sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_IOPad* sg13g2_antennanp
+}
+set synth_period_ps 7500
+
+# floorplan
+set utilization 0.52
+set band_density_limit 0.58
+set aspect 2.2
+set core_margin_x 10.08
+set core_margin_y 11.34
+set keepout_pin_side 20.0
+set keepout_other_side 4.0
+set north_gap_min 70.0
+set row_m_gap 40.0
+set row_s_gap_min 60.0
+
+# units placed in band A, between rows S and M; every other unit goes to band B
+set band_a_units {eq_input eq_correlator eq_passthru}
+
+# routing layers, signals up to Metal5 and supplies above
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set max_signal_layer Metal5
+
+# scan
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set chain_clocks {
+  0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_core
+  8 clk_ctrl 9 clk_radio
+}
+
+# spares
+set spare_group {
+  inverter sg13g2_inv_1 inverter sg13g2_inv_1
+  nand sg13g2_nand2_1 nand sg13g2_nand2_1
+  nor sg13g2_nor2_1 nor sg13g2_nor2_1
+  aoi sg13g2_a21oi_1
+  mux sg13g2_mux2_1 mux sg13g2_mux2_1
+  flop sg13g2_sdfrbpq_1
+}
+set spare_fraction 0.03
+set spare_reach 80.0
+
+# placement
+set place_density 0.60

@@ -1,0 +1,31 @@
+source flow/util.tcl
+load_stage 8_detail_place
+
+set dont_use_cells {}
+foreach pattern $dont_use {
+  lappend dont_use_cells {*}[get_lib_cells */$pattern -quiet]
+}
+set_dont_use $dont_use_cells
+
+# slew, capacitance and fanout, then setup; the clock nets stay ideal until the tree is built
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+
+# legalization moves cells off the repaired paths, so a second round repairs what it undid
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+save_stage 9_repair
+
+report_checks -path_group clk_core -group_path_count 10 -endpoint_path_count 1 -format end > $out/9_repair.paths
+report_checks -path_group clk_core -group_path_count 3 -fields {fanout capacitance slew} -digits 3 >> $out/9_repair.paths
+write_report 9_repair [concat \
+  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
+  [clock_slack_lines]]

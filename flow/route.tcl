@@ -1,0 +1,99 @@
+source flow/util.tcl
+
+# the tree exists, so the port budgets count from its mean arrival
+set ::clock_tree_built 1
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty -corner slow $cell_lib_slow
+foreach lib $sram_libs_slow {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+read_db $out/10_cts.odb
+read_flow_constraints
+set_parasitics
+# The raw resets are bounded to one period from the mean clock arrival, which the test-mode
+# bypass of the reset synchronizers cannot meet once the tree adds its latency. The bypass is
+# static in both sign-off modes, so the flow holds test_mode at 0 from here on and leaves scan_en
+# free for the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+
+set dont_use_cells {}
+foreach pattern $dont_use {
+  lappend dont_use_cells {*}[get_lib_cells */$pattern -quiet]
+}
+set_dont_use $dont_use_cells
+
+# Metal2 and Metal3 keep most of their tracks for pin access, which more than halved the
+# detailed routing time on this kit against an even reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route, with the overflow table kept for the report
+tee -variable global_log [list global_route -congestion_iterations 50 -congestion_report_file $out/11_route.congestion -verbose]
+set file [open $out/11_route.global w]
+puts $file $global_log
+close $file
+set overflow none
+foreach line [split $global_log "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq "none"} {
+  error "no overflow total in the global route's report"
+}
+
+estimate_parasitics -global_routing
+set global_lines {}
+foreach corner {slow fast} {
+  foreach clock {clk_core clk_ctrl clk_radio} {
+    foreach {check delay} {setup max hold min} {
+      set path [find_timing_paths -scenes $corner -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 1]
+      set worst [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+      lappend global_lines "global_${check}_wns_${clock}_$corner $worst"
+    }
+  }
+}
+puts [join $global_lines "\n"]
+
+# diodes where the global routes break the antenna rules
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# The router's threads are pinned to the flow's share of the machine.
+set_thread_count $threads
+detailed_route -output_drc $out/11_route.drc -top_routing_layer $max_signal_layer -verbose 1
+
+# Detailed routing can break the rules again on long nets, and each round of repair costs
+# another pass of the router.
+set antenna_rounds 0
+while {[check_antennas -report_file $out/11_route.antenna] && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_route -output_drc $out/11_route.drc -top_routing_layer $max_signal_layer -verbose 1
+  incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $out/11_route.antenna]
+set router_violations [drt::detailed_route_num_drvs]
+
+# plain fill cells only, since decap cells break Metal1 spacing on this kit
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+connect_supplies
+
+save_stage 11_route
+
+write_report 11_route [concat \
+  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
+  [list "global_route_overflow $overflow" "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations $router_violations"] \
+  $global_lines]

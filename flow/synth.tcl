@@ -1,0 +1,87 @@
+source flow/config.tcl
+yosys -import
+
+# kit cells and memories as black boxes
+proc read_kit_cells {} {
+  read_liberty -lib $::cell_lib_slow
+  foreach lib $::sram_libs_slow {
+    read_liberty -lib $lib
+  }
+}
+read_kit_cells
+
+# instance paths of the units, which the floorplan uses to size its bands
+read_slang -j $threads --best-effort-hierarchy --top $design -G CORR_MULTS=$::env(CORR_MULTS) {*}$::env(RTL)
+set units [open $out/1_synth.units w]
+foreach module [lsort [tee -q -s result.string select -list-mod *]] {
+  if {[regexp {^([^$]+)\$[^.]+\.(.+)$} $module -> type path]} {
+    puts $units "$path $type"
+  }
+}
+close $units
+design -reset
+read_kit_cells
+
+read_slang -j $threads --top $design -G CORR_MULTS=$::env(CORR_MULTS) {*}$::env(RTL)
+hierarchy -check -top $design
+
+synth -flatten -top $design -extra-map +/choices/kogge-stone.v -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+
+# registers take the names of the RTL variables they drive
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $cell_lib_slow {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints [open $out/1_synth.abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 0.02"
+close $constraints
+abc -script flow/abc.script -liberty $cell_lib_slow {*}$dont_use_args \
+  -constr $out/1_synth.abc.constr -D $synth_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+opt_clean -purge
+
+set liberty_args [list -liberty $cell_lib_slow]
+foreach lib $sram_libs_slow {
+  lappend liberty_args -liberty $lib
+}
+tee -o $out/1_synth.stat stat {*}$liberty_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# cell count and area without the buffers that the floorplan removes
+package require json
+set all [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args]]
+set logic [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args t:sg13g2_* t:sg13g2_buf_* %d]]
+set flops [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args t:sg13g2_*df*]]
+set macros [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args t:RM_*]]
+proc figure {stats key} {
+  if {[dict exists $stats design]} {
+    return [dict get $stats design $key]
+  }
+  return [dict get $stats modules "\\$::design" $key]
+}
+set report [open $out/1_synth.rpt w]
+puts $report "corr_mults $::env(CORR_MULTS)"
+puts $report "cells_all [figure $all num_cells]"
+puts $report "cells_no_buffers [figure $logic num_cells]"
+puts $report "area_no_buffers_um2 [format %.0f [figure $logic area]]"
+puts $report "flops [figure $flops num_cells]"
+puts $report "macros [figure $macros num_cells]"
+puts $report "macro_area_um2 [format %.0f [figure $macros area]]"
+close $report

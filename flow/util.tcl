@@ -1,0 +1,200 @@
+source flow/config.tcl
+set_thread_count $threads
+
+proc read_kit {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+  read_liberty $::cell_lib_slow
+  foreach lib $::sram_libs_slow {
+    read_liberty $lib
+  }
+}
+
+# The flow leaves scan_en and test_mode free, so that shift paths are timed and repaired too.
+# Sign-off's modes hold them by case analysis.
+proc read_flow_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  # the radio clock shares no functional path with the others, but the free test inputs
+  # carry a delay on all three clocks
+  set_clock_groups -asynchronous -group {clk_core clk_ctrl} -group clk_radio
+  # The test inputs only change with the clocks stopped between shift and capture, so their
+  # own setup is not timed at speed. Their hold and the shift paths behind them are.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+proc set_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc load_stage {name} {
+  read_kit
+  read_db $::out/$name.odb
+  read_flow_constraints
+  set_parasitics
+}
+
+proc save_stage {name} {
+  write_db $::out/$name.odb
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc is_standard_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} {
+    return 0
+  }
+  return [expr {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]] && [$master getName] ne "sg13g2_antennanp"}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    if {[is_standard_cell $inst]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+# worst and total negative slack of each clock, as lines of the stage report
+proc clock_slack_lines {} {
+  set lines {}
+  foreach clock {clk_core clk_ctrl clk_radio} {
+    set path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+    set worst [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
+    set total 0.0
+    foreach item [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set total [expr {$total + [get_property $item slack]}]
+    }
+    lappend lines "setup_wns_$clock $worst"
+    lappend lines "setup_tns_$clock [format %.3f $total]"
+  }
+  return $lines
+}
+
+proc write_report {name lines} {
+  set file [open $::out/$name.rpt w]
+  foreach line $lines {
+    puts $file $line
+  }
+  close $file
+  puts [join $lines "\n"]
+}
+
+# the plan's memories, found by master and by instance name
+set memory_roles {
+  IB0 {RM_IHPSG13_1P_256x32_c2_bm_bist ib 0}
+  IB1 {RM_IHPSG13_1P_256x32_c2_bm_bist ib 1}
+  IB2 {RM_IHPSG13_1P_256x32_c2_bm_bist ib 2}
+  IB3 {RM_IHPSG13_1P_256x32_c2_bm_bist ib 3}
+  TB0 {RM_IHPSG13_1P_256x64_c2_bm_bist tb 0}
+  TB1 {RM_IHPSG13_1P_256x64_c2_bm_bist tb 1}
+  FM0 {RM_IHPSG13_1P_256x48_c2_bm_bist fm 0}
+  FM1 {RM_IHPSG13_1P_256x48_c2_bm_bist fm 1}
+  RB0 {RM_IHPSG13_1P_256x32_c2_bm_bist rb 0}
+  RB1 {RM_IHPSG13_1P_256x32_c2_bm_bist rb 1}
+}
+
+proc find_memories {} {
+  set found {}
+  set macros {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  dict for {role spec} $::memory_roles {
+    lassign $spec master prefix index
+    set matches {}
+    foreach inst $macros {
+      set name [string tolower [$inst getName]]
+      if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[^a-z\])${prefix}_?\\\[?${index}(\\\]|\[^0-9\]|$)" $name]} {
+        lappend matches $inst
+      }
+    }
+    if {[llength $matches] != 1} {
+      error "memory $role: [llength $matches] instances of $master match the name '$prefix$index'"
+    }
+    dict set found $role [lindex $matches 0]
+  }
+  if {[dict size $found] != [llength $macros]} {
+    error "[llength $macros] macros in the design, but the plan names [dict size $found]"
+  }
+  return $found
+}
+
+# the clock port behind a clock net, through clock gates and buffers
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# global_connect passes over dont_touch instances, so their flags are lifted around it
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# tie-low cells of one spare group, at most eight loads each as the kit's fanout limit asks
+proc spare_ties_low {} {
+  set low 0
+  foreach {kind master} $::spare_group {
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {$kind eq "flop" && [$mterm getName] ne "D"} continue
+      incr low
+    }
+  }
+  return [expr {int(ceil($low / 8.0))}]
+}
