@@ -38,7 +38,7 @@ set core_margin_y 11.34
 set keepout_pin_side 20.0
 set keepout_other_side 4.0
 set north_gap_min 70.0
-set row_m_gap 40.0
+set row_m_gap 120.0
 set row_s_gap_min 60.0
 
 # units placed in band A, between rows S and M; every other unit goes to band B

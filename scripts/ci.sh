@@ -27,7 +27,7 @@ step() {
 step function signoff run signoff/effingham_eq.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci-function
 step xcheck bash scripts/xcheck.sh
 step flow make ci-flow THREADS="$jobs"
-step early signoff run signoff/effingham_eq.toml -j "$jobs" --early build/effingham_eq/3_place.odb --out build/signoff/ci-early
+step early signoff run signoff/effingham_eq.toml -j "$jobs" --early build/effingham_eq/8_detail_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan THREADS="$jobs"
 
 echo "$passed passed, $failed failed"
