@@ -5,7 +5,7 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_ctrl"]]
 
 [files]
-synth = "build/effingham_eq/synth.v"
+synth = "build/effingham_eq/1_synth.v"
 odb = "build/effingham_eq/final.odb"
 gds = "build/effingham_eq/final.gds"
 
@@ -25,3 +25,23 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# each raw reset is sampled as data by the two-flop synchronizer of its own domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ctrl_n", "rst_radio_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted and released through eq_reset_sync on their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n", "rst_radio_n"]
+modes = ["shift"]
+reason = "shift holds the resets inactive by case analysis, and test_mode carries them past the synchronizers"
+
+# scan is stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
