@@ -1,0 +1,38 @@
+Runs
+====
+
+Timing is at slow_1p08V_125C with the specified uncertainties and 5% derates,
+clk_core unless named. Placement runs use ideal clocks and placement
+parasitics. A dash means the run did not reach the stage that gives the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+   * - 001a, row M channel 40 um
+     - fcc6f95
+     - repair after placement
+     - -0.10
+     - -1.38
+     - -
+     - 8,875 (trial global route)
+     - -
+     - 692,010
+   * - 001b, row M channel 120 um
+     - flow/config.tcl after fcc6f95
+     - repair after placement
+     - -0.012
+     - -0.012
+     - -
+     - about 18% lower than 001a (20-iteration trial)
+     - -
+     - 688,893
