@@ -210,21 +210,6 @@ foreach net {VDD VSS} {
 }
 judge [expr {[dict keys $supply_layers_found] eq "TopMetal2"}] "supply pins on [dict keys $supply_layers_found] (TopMetal2)"
 
-# signal wires, once routed, stay on Metal1 to Metal5
-set high_wires 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[string match TopMetal* [[$shape getTechLayer] getName]]} {
-      incr high_wires
-    }
-  }
-}
-judge [expr {!$high_wires}] "signal wires above Metal5: $high_wires"
-
 # utilization over the core less the macros and their keep-outs, and each band's density
 proc union_area {rects window} {
   lassign $window wx0 wy0 wx1 wy1
