@@ -9,7 +9,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
-.PHONY: synth floorplan scan pdn global_place stitch spares detail_place repair place \
+.PHONY: signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
 	image ci-flow check-floorplan ci clean
 
 synth:
@@ -69,3 +69,7 @@ ci:
 
 clean:
 	rm -rf $(OUT)
+
+# the whole sign-off from a clean checkout: every stage to GDS, then the signoff command and own checks
+signoff: final
+	bash scripts/signoff.sh

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# sign-off of the final layout: the signoff command, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${THREADS:-8}
+db=build/effingham_eq/final.odb
+log=build/signoff-own
+mkdir -p "$log"
+failed=()
+
+run() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" >"$log/$name.log" 2>&1; then
+    tail -n 3 "$log/$name.log"
+  else
+    tail -n 15 "$log/$name.log"
+    failed+=("$name")
+  fi
+}
+
+run signoff signoff run signoff/effingham_eq.toml -j "$jobs" --out build/signoff/effingham_eq
+run scan_shift bash scripts/scan_shift.sh "$db"
+run xcheck bash scripts/xcheck.sh
+run targets env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_targets.tcl
+for corner in slow_1p08V_125C fast_1p32V_m40C; do
+  run "clocks_$corner" env CHECK_DB="$db" CORNER="$corner" \
+    CHECK_SPEF="build/signoff/effingham_eq/parasitics/$corner.spef" \
+    openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clocks.tcl
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "own checks or sign-off failed: ${failed[*]}"
+  exit 1
+fi
+echo "sign-off and own checks passed"
