@@ -1,5 +1,7 @@
 VIEWS = $(OUT)/views
-CORNERS = slow fast
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+MODES = func shift
 
 .PHONY: cts route final views final-image check-clocks
 
@@ -22,10 +24,10 @@ views: final
 		"mkdir -p $(VIEWS) && \
 		cp $(OUT)/final.gds $(VIEWS)/effingham_eq.gds && \
 		cp $(OUT)/final.v $(VIEWS)/effingham_eq.v && \
-		cp $(OUT)/final.sdc $(VIEWS)/effingham_eq.sdc && \
-		$(foreach corner,$(CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/finish.tcl &&) \
+		$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/finish.tcl && ) \
+		$(foreach mode,$(MODES),VIEW_MODE=$(mode) $(OPENROAD) flow/finish.tcl && ) \
 		cp $(OUT)/final.lef $(VIEWS)/effingham_eq.lef" -- \
-		$(OUT)/12_final.hash flow/finish.tcl $(COMMON) $(SDC)
+		$(OUT)/12_final.hash flow/finish.tcl $(COMMON) $(SDC) constraints/shift.sdc
 
 final-image: final
 	@$(STAGE) final_image $(OUT)/final.png \
@@ -34,7 +36,7 @@ final-image: final
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final
-	@for corner in $(CORNERS); do \
+	@for corner in $(TIMED_CORNERS); do \
 		CORNER=$$corner CHECK_DB=$(OUT)/final.odb CHECK_SPEF=$(OUT)/final_$$corner.spef \
 			$(OPENROAD) scripts/check_clocks.tcl || exit 1; \
 	done

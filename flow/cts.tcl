@@ -27,10 +27,13 @@ set_dont_use $dont_use_cells
 
 # The kit's fanout limit of 8 holds on clock nets too. Leaves take at most 8 sinks, and every
 # branching point gets a buffer, without which the radio tree drove 16 and 32 loads from one.
+# The clock nets take no wider rule: with one, global routing stopped to drop the rule from
+# one congested clock net after another.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets \
   -distance_between_buffers 150 -branching_point_buffers_distance 30 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8}
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none
 
+detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -118,6 +121,15 @@ proc delay_points {iterms} {
   return $points
 }
 
+# Delay buffers stand beside the load they drive, so that the chain adds no long wire.
+proc load_location {net loads} {
+  if {$loads eq "all"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
 proc mean_latency {pins} {
   set total 0.0
   foreach pin $pins {
@@ -138,11 +150,13 @@ proc delay_group {label terminals measured target} {
     set points [delay_points $terminals]
     for {set k 0} {$k < $count} {incr k} {
       dict for {net loads} $points {
+        set location [load_location $net $loads]
         if {$loads eq "all"} {
-          insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -buffer_name clock_delay -net_name clock_delay
+          insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -location $location \
+            -buffer_name clock_delay -net_name clock_delay
         } else {
           insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
-            -buffer_name clock_delay -net_name clock_delay
+            -location $location -buffer_name clock_delay -net_name clock_delay
         }
       }
       set points [delay_points $terminals]
@@ -261,6 +275,7 @@ if {![llength $core_crossing] || ![llength $ctrl_crossing]} {
   error "no registers found on paths between clk_core and clk_ctrl"
 }
 set ctrl_port_net [[[block] findBTerm clk_ctrl] getNet]
+array unset terminal_cache
 delay_group clk_ctrl.crossing [terminals $ctrl_port_net] $ctrl_crossing [mean_latency $core_crossing]
 
 # the pass-through's first stage at the west pins and its second at the east pins
@@ -301,7 +316,39 @@ read_flow_constraints
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 0.0
+# Repair before the tree left strings of single-load rebuffer cells on the trellis loop, which
+# later repair could not undo. They are taken out by name, because remove_buffers with no
+# names strips every buffer, the clock tree too.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : ""}]
+}
+set chained {}
+foreach inst [[block] getInsts] {
+  if {![string match rebuffer* [$inst getName]] || ![is_clock_buffer $inst]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set driver [$input_net getFirstOutput]
+  set next [single_load [[$inst findITerm X] getNet]]
+  if {($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [single_load $input_net] ne "") ||
+      ($next ne "" && [string match rebuffer* [[$next getInst] getName]])} {
+    lappend chained [$inst getName]
+  }
+}
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+
+# The kit allows 2.5 ns of slew, at which long single-load nets cost over a nanosecond, so
+# slew is repaired against 40% of that before timing.
+estimate_parasitics -placement
+repair_design -slew_margin 60
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
 detailed_placement
@@ -311,24 +358,22 @@ connect_supplies
 estimate_parasitics -placement
 save_stage 10_cts
 
-set paths [open $out/10_cts.paths w]
+file delete $out/10_cts.paths
 foreach corner {slow fast} {
-  puts $paths "corner $corner"
-  puts $paths [report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end]
-  puts $paths [report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end]
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $out/10_cts.paths
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $out/10_cts.paths
 }
-close $paths
 report_checks -scenes slow -path_delay max -path_group clk_core -fields {fanout capacitance slew} -digits 3 >> $out/10_cts.paths
 report_checks -scenes fast -path_delay min -path_group clk_core -fields {fanout capacitance slew} -digits 3 >> $out/10_cts.paths
 
 set lines [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]]
 set clock_buffers 0
 foreach inst [[block] getInsts] {
-  if {[is_clock_buffer $inst] && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+  if {[is_clock_buffer $inst] && [set net [[$inst findITerm X] getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers"
+lappend lines "clock_buffers $clock_buffers" "rebuffers_removed [llength $chained]"
 lappend lines {*}$balance_lines
 foreach corner {slow fast} {
   foreach clock {clk_core clk_ctrl clk_radio} {

@@ -1,11 +1,23 @@
 source flow/util.tcl
 
 set ::clock_tree_built 1
-set corner_libs [dict create \
-  slow [concat [list $cell_lib_slow] $sram_libs_slow] \
-  fast [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
-    [lmap master $sram_masters {string cat $kit/sg13g2_sram/lib/ $master _fast_1p32V_m55C.lib}]]]
 set views $out/views
+
+# Corners by the kit's names. The flow's extraction rules are nominal, so slow and fast take
+# 12% more and 12% less capacitance, the spread of the kit's other rule sets.
+set corners {}
+foreach {corner cells memories scale} {
+  slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C 1.12
+  typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C 1.0
+  fast_1p32V_m40C fast_1p32V_m40C fast_1p32V_m55C 0.88
+} {
+  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  foreach master $sram_masters {
+    lappend libs $kit/sg13g2_sram/lib/${master}_$memories.lib
+  }
+  dict set corners $corner [dict create libs $libs scale $scale]
+}
+set timed_corners {slow_1p08V_125C fast_1p32V_m40C}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -17,23 +29,36 @@ foreach lef $sram_lefs {
 # driving cell, which write_timing_model would count into every arc.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
-  foreach lib [dict get $corner_libs $corner] {
+  foreach lib [dict get $corners $corner libs] {
     read_liberty $lib
   }
   read_db $out/final.odb
-  set_parasitics
+  read_spef $out/final_$corner.spef
   proc set_driving_cell {args} {}
   read_sdc constraints/func.sdc
-  read_spef $out/final_$corner.spef
   file mkdir $views
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
   file copy -force $out/final_$corner.spef $views/${design}_$corner.spef
   exit
 }
 
-define_corners {*}[dict keys $corner_libs]
-dict for {corner libs} $corner_libs {
-  foreach lib $libs {
+# the constraints of each mode as sign-off reads them, for hand-off
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  foreach lib [dict get $corners slow_1p08V_125C libs] {
+    read_liberty $lib
+  }
+  read_db $out/final.odb
+  read_spef $out/final_slow_1p08V_125C.spef
+  read_sdc constraints/$mode.sdc
+  file mkdir $views
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+  exit
+}
+
+define_corners {*}$timed_corners
+foreach corner $timed_corners {
+  foreach lib [dict get $corners $corner libs] {
     read_liberty -corner $corner $lib
   }
 }
@@ -68,35 +93,33 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=
   -rd seal_file= -rd layer_map= -rd out_file=$out/final.gds -rd tech_file=$out/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py > $out/final_gds.log 2>@1
 
-# The flow's extraction rules are nominal. Slow and fast take 12% more and 12% less
-# capacitance, the spread of the kit's other rule sets.
-set capacitance_scale {slow 1.12 fast 0.88}
+# parasitics, one file for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $out/final.spef
 set file [open $out/final.spef]
 set nominal [read $file]
 close $file
-dict for {corner scale} $capacitance_scale {
+dict for {corner settings} $corners {
   set file [open $out/final_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT [dict get $settings scale] PF"]
   close $file
+}
+foreach corner $timed_corners {
   read_spef -corner $corner $out/final_$corner.spef
 }
-report_parasitic_annotation > $out/12_final.annotation
+report_parasitic_annotation -report_unannotated > $out/12_final.annotation
 
-set paths [open $out/12_final.paths w]
-foreach corner {slow fast} {
-  puts $paths "corner $corner"
-  puts $paths [report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end]
-  puts $paths [report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end]
+file delete $out/12_final.paths
+foreach corner $timed_corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $out/12_final.paths
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $out/12_final.paths
 }
-close $paths
-report_checks -scenes slow -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_final.paths
-report_checks -scenes fast -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_final.paths
+report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_final.paths
+report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_final.paths
 
 set lines [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]]
-foreach corner {slow fast} {
+foreach corner $timed_corners {
   foreach clock {clk_core clk_ctrl clk_radio} {
     foreach {check delay} {setup max hold min} {
       set total 0.0
@@ -111,7 +134,7 @@ foreach corner {slow fast} {
   }
 }
 
-# router markers of the last detailed route
+# markers left by the last detailed route
 set file [open $out/11_route.drc]
 set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
@@ -128,14 +151,17 @@ foreach net [[block] getNets] {
     incr index
   }
 }
-lappend lines [format "wire_length_um %.0f" [microns [tcl::mathop::+ {*}$layer_length]]]
+set total 0
 foreach layer $layers value $layer_length {
-  if {$value > 0} {
+  if {[$layer getType] eq "ROUTING"} {
+    incr total $value
+  }
+}
+lappend lines [format "wire_length_um %.0f" [microns $total]]
+foreach layer $layers value $layer_length {
+  if {[$layer getType] eq "ROUTING" && $value > 0} {
     lappend lines [format "wire_length_[$layer getName]_um %.0f" [microns $value]]
   }
 }
-
-# the functional constraints as read, for hand-off
-write_sdc -no_timestamp $out/final.sdc
 
 write_report 12_final $lines

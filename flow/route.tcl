@@ -73,14 +73,14 @@ check_placement -verbose
 
 # The router's threads are pinned to the flow's share of the machine.
 set_thread_count $threads
-detailed_route -output_drc $out/11_route.drc -top_routing_layer $max_signal_layer -verbose 1
+detailed_route -output_drc $out/11_route.drc -verbose 1
 
 # Detailed routing can break the rules again on long nets, and each round of repair costs
 # another pass of the router.
 set antenna_rounds 0
 while {[check_antennas -report_file $out/11_route.antenna] && $antenna_rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_route -output_drc $out/11_route.drc -top_routing_layer $max_signal_layer -verbose 1
+  detailed_route -output_drc $out/11_route.drc -verbose 1
   incr antenna_rounds
 }
 set antenna_nets [check_antennas -report_file $out/11_route.antenna]

@@ -47,7 +47,7 @@ Before and after
      - 773
    * - Mutants caught (all, control)
      - not run
-     - 25 of 30, 19 of 20; 28 of 30, 20 of 20 after the bench was sharpened
+     - 26 of 30, 19 of 20; 28 of 30, 20 of 20 after the bench was sharpened
    * - Coverage, lines and branches
      - not run
      - 100%, 99.6%
