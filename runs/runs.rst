@@ -36,3 +36,12 @@ figure.
      - about 18% lower than 001a (20-iteration trial)
      - -
      - 688,893
+   * - 003, clock trees and global route
+     - flow/cts.tcl, flow/route.tcl (first versions)
+     - global route, stopped with congestion
+     - +0.015 after the tree
+     - 0
+     - +0.048 (fast)
+     - 10,600 (84% in row M)
+     - -
+     - 741,300 after the tree
