@@ -80,5 +80,12 @@ to -0.012 ns.
   trellis.metric[0][32]_reg/D (sg13g2_sdfrbpq_1)    6.91    6.92   -0.01 (VIOLATED)
   trellis.metric[0][23]_reg/D (sg13g2_sdfrbpq_1)    6.92    6.92    0.00 (MET)
 
+.. image:: 001-placed.png
+   :width: 100%
+
+The picture (``make image``) shows the three memory rows and the two bands of
+standard cells between them, with cells also filling the channels of rows N
+and S.
+
 Not checked in this run: hold (no clock tree yet), the fast corner, routing.
 Row M remains the congestion hot spot and is the open risk for routing.

@@ -10,10 +10,11 @@ interface through two register stages on a clock of its own. The block holds
 ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow.
 
-![Placed layout](runs/001-placed.png)
+![Placed layout, run 001](doc/images/placed.png)
 
-The design is **not signed off**. The routed pass and the sign-off run are
-still open; see Status below.
+The design is **not signed off**. It is placed, with clock trees built, but
+global routing still overflows across the middle memory row (run 003), so
+there is no routed database, GDS or full `signoff run` yet; see Status below.
 
 ## Targets and results
 
@@ -21,7 +22,7 @@ still open; see Status below.
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 311 cycles | bench `+test=workload`, RTL at 952bc1c and later |
 | Latency, last sample to last LLR | at most 800 cycles | 773 cycles | bench `+test=workload` |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | WNS -0.012 ns placed, ideal clocks | run 001, after fcc6f95 |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | WNS -0.012 ns placed, ideal clocks; +0.015 ns after the clock tree | runs 001 and 003 |
 | Control clock | 15 ns | WNS +5.55 ns placed | run 001 |
 | Radio clock | 8.138 ns | WNS +2.60 ns placed | run 001 |
 | Outline | 2.2:1, long side east-west | die 2127.84 x 967.68 um (2.199) | run 001 |
@@ -31,7 +32,8 @@ still open; see Status below.
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
 | Static IR drop | 3% per rail | not measured yet | |
-| Hold, fast corner | no violation | not measured yet (no clock tree in run 001) | |
+| Hold, fast corner | no violation | +0.048 ns (clk_core), +0.026 ns (clk_ctrl) after the tree, placement parasitics | run 003 |
+| Routing | no overflow, no DRC | global route overflow 10,600, 84% in row M | run 003 |
 
 ## Status
 
@@ -41,7 +43,16 @@ constraints for both modes, and the flow from synthesis to a repaired,
 detail-placed database on the designed floorplan.
 
 Open:
-- Clock trees, routing, GDS and the full `signoff run` (in progress).
+- Routing. Global routing overflows where nets cross the middle memory row,
+  because units are placed across the bands without fences (run 003 gives
+  the figures and the fix: placement regions per band). Detailed routing,
+  GDS, the hand-off views and the full `signoff run` follow from it.
+- The first pass-through stage is placed at the east end beside the second
+  instead of at the west pins, and the spare share falls to 2.79% once the
+  clock tree is in (check_targets).
+- The clk_core and clk_ctrl trees are not yet balanced to each other
+  (insertion 3.1 to 3.5 ns against 1.4 to 1.6 ns); the crossing paths meet
+  timing with the propagated clocks.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The carry-save compare that keeps the ACS loop inside the period
   costs most of it; `CORR_MULTS` = 4 would save about 5,000 cells but breaks
@@ -49,7 +60,11 @@ Open:
 - Two mutants survive: the scan-enable hold of the SRAM wrappers, which no
   port-level test can see (the scan shift simulation covers it instead), and
   an extra read of one sample buffer that changes no output.
-- Revision B (the ECO) is not started.
+- Revision B (the ECO) is not started. Revision A carries its provisions:
+  kept tie cells for bit 8 of the backward start values, the reserved HALVE
+  bit with its write enable, read select and written data bit, and the
+  per-burst HALVE register sampled at the start of each backward pass.
+- The RTL is not frozen yet; the routed pass comes first.
 
 ## Required tools
 
@@ -73,6 +88,8 @@ The flow, one stage per script, each saving a database in
 
     make synth floorplan scan pdn global_place stitch spares detail_place repair
     make image                  # placed layout picture
+    make cts route final views  # clock trees, routing, GDS and hand-off views
+    make signoff                # everything to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
