@@ -73,3 +73,4 @@ clean:
 # the whole sign-off from a clean checkout: every stage to GDS, then the signoff command and own checks
 signoff: final
 	bash scripts/signoff.sh
+include flow/backend.mk

@@ -3,7 +3,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 MODES = func shift
 
-.PHONY: cts route final views final-image check-clocks
+.PHONY: cts route final views check-clocks
 
 cts: repair
 	@$(STAGE) 10_cts $(OUT)/10_cts.odb "$(OPENROAD) flow/cts.tcl" -- \
@@ -28,11 +28,6 @@ views: final
 		$(foreach mode,$(MODES),VIEW_MODE=$(mode) $(OPENROAD) flow/finish.tcl && ) \
 		cp $(OUT)/final.lef $(VIEWS)/effingham_eq.lef" -- \
 		$(OUT)/12_final.hash flow/finish.tcl $(COMMON) $(SDC) constraints/shift.sdc
-
-final-image: final
-	@$(STAGE) final_image $(OUT)/final.png \
-		"klayout -zz -r flow/image.py -rd def_file=$(OUT)/final.def -rd png_file=$(OUT)/final.png" -- \
-		$(OUT)/12_final.hash flow/image.py
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final

@@ -1,19 +1,19 @@
 source flow/util.tcl
 
 # both corners, so that repair after the tree sees setup at the slow one and hold at the fast one
-define_corners slow fast
+define_corners slow_1p08V_125C fast_1p32V_m40C
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty -corner slow $cell_lib_slow
+read_liberty -corner slow_1p08V_125C $cell_lib_slow
 foreach lib $sram_libs_slow {
-  read_liberty -corner slow $lib
+  read_liberty -corner slow_1p08V_125C $lib
 }
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 read_db $out/9_repair.odb
 read_flow_constraints
@@ -42,7 +42,7 @@ set delay_cell sg13g2_buf_4
 set delay_step 0.12
 set clock_gate_pattern sg13g2_*lgcp*
 
-proc is_clock_buffer {inst} {
+proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
@@ -63,7 +63,7 @@ proc terminals {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
     set inst [$iterm getInst]
-    if {[is_clock_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
+    if {[is_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
       # the tree's dummy loads are buffers with nothing on their output
       set below [[$inst findITerm X] getNet]
       if {$below ne "NULL"} {
@@ -79,7 +79,7 @@ proc terminals {net} {
 
 proc driving_buffer {net} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
     return ""
   }
   return [$driver getInst]
@@ -153,10 +153,10 @@ proc delay_group {label terminals measured target} {
         set location [load_location $net $loads]
         if {$loads eq "all"} {
           insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -location $location \
-            -buffer_name clock_delay -net_name clock_delay
+            -buffer_name clock_delay -net_name clock_delay_net
         } else {
           insert_buffer -buffer_cell $::delay_cell -net [get_nets [$net getName]] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
-            -location $location -buffer_name clock_delay -net_name clock_delay
+            -location $location -buffer_name clock_delay -net_name clock_delay_net
         }
       }
       set points [delay_points $terminals]
@@ -330,7 +330,7 @@ proc single_load {net} {
 }
 set chained {}
 foreach inst [[block] getInsts] {
-  if {![string match rebuffer* [$inst getName]] || ![is_clock_buffer $inst]} continue
+  if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} continue
   set input_net [[$inst findITerm A] getNet]
   set driver [$input_net getFirstOutput]
   set next [single_load [[$inst findITerm X] getNet]]
@@ -359,23 +359,23 @@ estimate_parasitics -placement
 save_stage 10_cts
 
 file delete $out/10_cts.paths
-foreach corner {slow fast} {
+foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $out/10_cts.paths
   report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $out/10_cts.paths
 }
-report_checks -scenes slow -path_delay max -path_group clk_core -fields {fanout capacitance slew} -digits 3 >> $out/10_cts.paths
-report_checks -scenes fast -path_delay min -path_group clk_core -fields {fanout capacitance slew} -digits 3 >> $out/10_cts.paths
+report_checks -scenes slow_1p08V_125C -path_delay max -path_group clk_core -fields {fanout capacitance slew} -digits 3 >> $out/10_cts.paths
+report_checks -scenes fast_1p32V_m40C -path_delay min -path_group clk_core -fields {fanout capacitance slew} -digits 3 >> $out/10_cts.paths
 
 set lines [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]]
 set clock_buffers 0
 foreach inst [[block] getInsts] {
-  if {[is_clock_buffer $inst] && [set net [[$inst findITerm X] getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+  if {[is_buffer $inst] && [set net [[$inst findITerm X] getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
     incr clock_buffers
   }
 }
 lappend lines "clock_buffers $clock_buffers" "rebuffers_removed [llength $chained]"
 lappend lines {*}$balance_lines
-foreach corner {slow fast} {
+foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {
     foreach {check delay} {setup max hold min} {
       set worst none

@@ -3,8 +3,8 @@ source flow/util.tcl
 set ::clock_tree_built 1
 set views $out/views
 
-# Corners by the kit's names. The flow's extraction rules are nominal, so slow and fast take
-# 12% more and 12% less capacitance, the spread of the kit's other rule sets.
+# Corners by the kit's names. The extraction rules are nominal, so the slow and fast corners
+# take 12% more and 12% less capacitance, as sign-off's extraction does.
 set corners {}
 foreach {corner cells memories scale} {
   slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C 1.12
@@ -163,5 +163,19 @@ foreach layer $layers value $layer_length {
     lappend lines [format "wire_length_[$layer getName]_um %.0f" [microns $value]]
   }
 }
+
+# layout picture: cells, memories and wiring, without fill, names or labels
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::show [string map [list @file $out/final.png] {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  save_image -resolution 1.0 @file
+}] false
 
 write_report 12_final $lines

@@ -2,19 +2,19 @@ source flow/util.tcl
 
 # the tree exists, so the port budgets count from its mean arrival
 set ::clock_tree_built 1
-define_corners slow fast
+define_corners slow_1p08V_125C fast_1p32V_m40C
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty -corner slow $cell_lib_slow
+read_liberty -corner slow_1p08V_125C $cell_lib_slow
 foreach lib $sram_libs_slow {
-  read_liberty -corner slow $lib
+  read_liberty -corner slow_1p08V_125C $lib
 }
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 read_db $out/10_cts.odb
 read_flow_constraints
@@ -31,8 +31,8 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# Metal2 and Metal3 keep most of their tracks for pin access, which more than halved the
-# detailed routing time on this kit against an even reserve.
+# Metal2 and Metal3 keep most of their tracks in reserve for pin access, where detailed
+# routing spends most of its time on this kit.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -54,18 +54,35 @@ if {$overflow eq "none"} {
   error "no overflow total in the global route's report"
 }
 
-estimate_parasitics -global_routing
-set global_lines {}
-foreach corner {slow fast} {
-  foreach clock {clk_core clk_ctrl clk_radio} {
-    foreach {check delay} {setup max hold min} {
-      set path [find_timing_paths -scenes $corner -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 1]
-      set worst [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
-      lappend global_lines "global_${check}_wns_${clock}_$corner $worst"
+proc slack_lines {prefix} {
+  set lines {}
+  foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+    foreach clock {clk_core clk_ctrl clk_radio} {
+      foreach {check delay} {setup max hold min} {
+        set path [find_timing_paths -scenes $corner -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 1]
+        set worst [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
+        lappend lines "${prefix}_${check}_wns_${clock}_$corner $worst"
+      }
     }
   }
+  puts [join $lines "\n"]
+  return $lines
 }
-puts [join $global_lines "\n"]
+
+estimate_parasitics -global_routing
+set global_lines [slack_lines global]
+
+# Repair against the global routes where they leave a miss. Cells that move get their routes
+# redone incrementally.
+if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin 0.03
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/11_route.congestion
+  estimate_parasitics -global_routing
+  lappend global_lines {*}[slack_lines repaired]
+}
 
 # diodes where the global routes break the antenna rules
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
