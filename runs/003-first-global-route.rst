@@ -7,21 +7,47 @@ routing (flow/cts.tcl and flow/route.tcl, 8 threads).
 Clock trees
 -----------
 
-The three trees were built with the fanout limit of 8, the SDC sourced again
-after the tree, and setup and hold repaired at the slow and fast corners.
-Figures from ``10_cts.rpt`` (placement parasitics)::
+The three trees were built with the fanout limit of 8, then balanced per
+clock-gate group and per memory by buffers ahead of each gate, and the
+clk_ctrl root was delayed to match clk_core at the crossing registers. The SDC
+was sourced again after the tree and setup and hold were repaired at the slow
+and fast corners. Chains of single-load buffers that the placement repair had
+strung on the ACS loop (up to 17 in series) were removed first, which took the
+loop from -0.24 to +0.03 ns. Figures after the tree (placement parasitics,
+57,504 instances, 743,879 um2):
 
-  setup_wns_clk_core_slow 0.015     hold_wns_clk_core_fast 0.048
-  setup_wns_clk_ctrl_slow 3.920     hold_wns_clk_ctrl_fast 0.026
-  setup_wns_clk_radio_slow 2.787    hold_wns_clk_radio_fast 0.113
-  instances 57350   clock_buffers 1043
-  balance_clk_core 3.091 3.492
-  balance_clk_ctrl 1.395 1.566
+.. list-table::
+   :header-rows: 1
 
-clk_core reaches its sinks 3.1 to 3.5 ns after the port and clk_ctrl 1.4 to
-1.6 ns, so the two trees are not yet balanced to each other as the
-specification plans. The crossing paths still meet setup and hold, because
-they are timed with the propagated clocks.
+   * - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - clk_core
+     - +0.033
+     - +0.089
+     - +1.860
+     - +0.050
+   * - clk_ctrl
+     - +4.043
+     - +0.126
+     - +5.967
+     - +0.051
+   * - clk_radio
+     - +2.788
+     - +0.342
+     - +3.394
+     - +0.114
+
+``scripts/check_clocks.tcl`` on the tree (slow corner): clk_core insertion
+3.10 to 3.53 ns (skew 0.43), clk_ctrl mean 3.33 ns (skew 0.20), clk_radio
+0.736 ns (skew 0.013); clk_core against clk_ctrl at the crossing registers
+0.036 ns on the mean and 0.227 ns for the worst pair; the two pass-through
+stages 0.000 ns apart. Two memories are clocked up to 0.18 ns after the
+balance target, because one delay buffer at a memory pin adds 0.17 to 0.37 ns.
+The raw reset paths are thin: rst_core_n reaches its synchronizer with
++0.63 ns once the tree adds its latency.
 
 Global route
 ------------
@@ -37,9 +63,11 @@ iterations::
   Metal5    369381  179941    48.71%     6 /  2 /  671
   Total    1019342  547077    53.67%    15 / 20 / 10600
 
-Trials of the layer adjustments (Metal2 0.3 to 0.65, Metal3 0.3 to 0.5,
-0.1 to 0.15 above) moved the total overflow between 4,900 and 9,700 after the
-first pass, but none removed it, so the adjustments are not the cause.
+The stage failed twice, after 706 s and 717 s. Trials of the layer
+adjustments at 30 iterations gave a total overflow of 9,715 (Metal2 0.65,
+Metal3 0.5, 0.15 above), 6,168 (0.45, 0.35, 0.1) and 4,889 (0.3, 0.3, 0.1),
+and reserving nothing in the channels did not help, so the adjustments are
+not the cause.
 
 Diagnosis
 ---------
@@ -47,10 +75,13 @@ Diagnosis
 Sorting the overflow of ``11_route.congestion`` by place shows that 8,950 of
 the 10,600 (84%) lie in row M, the middle memory row, and 7,626 of those are
 vertical. Over a memory only the horizontal Metal5 is free, so every net
-between band A and band B must cross row M in its channels. Too many do: of
-the correlator's 837 flip-flops, 520 were placed in band B, and the sequencer
-and the trellis are split across the row as well. The floorplan assigns units
-to bands only in its density figures; the placer has no fence, and the
+between band A and band B must cross row M in its 310 um of channels (120 and
+190 um), about 1,250 tracks on Metal2 and Metal4. About 1,000 nets cross it,
+counted by pin span on the repaired placement, and about 78% of the overflow
+lies over the memories, where there is no vertical capacity at all. Of the
+correlator's 837 flip-flops, 520 were placed in band B, and the sequencer and
+the trellis are split across the row as well. The floorplan assigns units to
+bands only in its density figures. The placer has no fence, and the
 correlator's writes to the term buffers pull it north.
 
 Next fix

@@ -39,9 +39,9 @@ figure.
    * - 003, clock trees and global route
      - flow/cts.tcl, flow/route.tcl (first versions)
      - global route, stopped with congestion
-     - +0.015 after the tree
+     - +0.033 after the tree
      - 0
-     - +0.048 (fast)
+     - +0.050 (fast)
      - 10,600 (84% in row M)
      - -
-     - 741,300 after the tree
+     - 743,879 after the tree

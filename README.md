@@ -22,7 +22,7 @@ there is no routed database, GDS or full `signoff run` yet; see Status below.
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 311 cycles | bench `+test=workload`, RTL at 952bc1c and later |
 | Latency, last sample to last LLR | at most 800 cycles | 773 cycles | bench `+test=workload` |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | WNS -0.012 ns placed, ideal clocks; +0.015 ns after the clock tree | runs 001 and 003 |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | WNS -0.012 ns placed, ideal clocks; +0.033 ns after the clock tree | runs 001 and 003 |
 | Control clock | 15 ns | WNS +5.55 ns placed | run 001 |
 | Radio clock | 8.138 ns | WNS +2.60 ns placed | run 001 |
 | Outline | 2.2:1, long side east-west | die 2127.84 x 967.68 um (2.199) | run 001 |
@@ -32,7 +32,8 @@ there is no routed database, GDS or full `signoff run` yet; see Status below.
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
 | Static IR drop | 3% per rail | not measured yet | |
-| Hold, fast corner | no violation | +0.048 ns (clk_core), +0.026 ns (clk_ctrl) after the tree, placement parasitics | run 003 |
+| Hold, fast corner | no violation | +0.050 ns (clk_core), +0.051 ns (clk_ctrl) after the tree, placement parasitics | run 003 |
+| Clock trees | clk_ctrl balanced to clk_core | 0.036 ns apart at the crossing registers (worst pair 0.227) | run 003 |
 | Routing | no overflow, no DRC | global route overflow 10,600, 84% in row M | run 003 |
 
 ## Status
@@ -50,9 +51,8 @@ Open:
 - The first pass-through stage is placed at the east end beside the second
   instead of at the west pins, and the spare share falls to 2.79% once the
   clock tree is in (check_targets).
-- The clk_core and clk_ctrl trees are not yet balanced to each other
-  (insertion 3.1 to 3.5 ns against 1.4 to 1.6 ns); the crossing paths meet
-  timing with the propagated clocks.
+- The raw reset inputs keep only +0.63 ns against their one-period bound
+  once the tree adds 3.3 ns of latency (run 003).
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The carry-save compare that keeps the ACS loop inside the period
   costs most of it; `CORR_MULTS` = 4 would save about 5,000 cells but breaks
