@@ -608,22 +608,22 @@ and neither above 58%.
 
    * - Quantity
      - Planning estimate
-     - First synthesis
+     - First synthesis (run 001)
    * - Standard-cell area A_cells
      - 450,000 um2
-     - to be measured
+     - 647,492 um2 (581,764 synthesized, 39,235 scan, 26,494 spare)
    * - SRAM area A_macros
      - 625,000 um2
-     - to be measured
+     - 624,992 um2
    * - Keep-out area A_keepout
      - 150,000 um2
-     - to be measured
+     - 120,262 um2
    * - Core outline
      - 1,900 x 865 um
-     - to be measured
+     - 2,107.68 x 945.00 um (die 2,127.84 x 967.68 um)
    * - Starting density of band A and band B
      - 52% each
-     - to be measured
+     - 51.9% each (utilization 51.9%)
 
 The SRAMs stand in three rows along the long side with their pins facing the
 logic they serve. Data flows north through the rows and from west to east inside
