@@ -43,6 +43,9 @@ set row_s_gap_min 60.0
 
 # units placed in band A, between rows S and M; every other unit goes to band B
 set band_a_units {eq_input eq_correlator eq_passthru}
+# top-level instances that serve band A: the correlator's clock gate and the radio reset
+# synchronizer beside the pass-through
+set band_a_instances {correlator_gate radio_reset_sync}
 
 # routing layers, signals up to Metal5 and supplies above
 set signal_layers Metal2-Metal5
@@ -71,6 +74,10 @@ set spare_group {
   flop sg13g2_sdfrbpq_1
 }
 set spare_fraction 0.03
+# instances grow after the spares go in, by repair, the clock trees and routing repair: from
+# 50,164 to 57,504 (1.146) by the end of the clock tree stage in run 003, so the groups are
+# sized for 1.20 to keep the share at the end
+set spare_instance_growth 1.20
 set spare_reach 80.0
 
 # placement

@@ -316,32 +316,8 @@ read_flow_constraints
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
-# Repair before the tree left strings of single-load rebuffer cells on the trellis loop, which
-# later repair could not undo. They are taken out by name, because remove_buffers with no
-# names strips every buffer, the clock tree too.
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return [expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : ""}]
-}
-set chained {}
-foreach inst [[block] getInsts] {
-  if {![string match rebuffer* [$inst getName]] || ![is_buffer $inst]} continue
-  set input_net [[$inst findITerm A] getNet]
-  set driver [$input_net getFirstOutput]
-  set next [single_load [[$inst findITerm X] getNet]]
-  if {($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [single_load $input_net] ne "") ||
-      ($next ne "" && [string match rebuffer* [[$next getInst] getName]])} {
-    lappend chained [$inst getName]
-  }
-}
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
+# strings of single-load rebuffer cells that repair may have left (see util.tcl)
+set chained [remove_rebuffer_chains]
 
 # The kit allows 2.5 ns of slew, at which long single-load nets cost over a nanosecond, so
 # slew is repaired against 40% of that before timing.
@@ -373,7 +349,7 @@ foreach inst [[block] getInsts] {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers" "rebuffers_removed [llength $chained]"
+lappend lines "clock_buffers $clock_buffers" "rebuffers_removed $chained"
 lappend lines {*}$balance_lines
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {

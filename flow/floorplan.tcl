@@ -73,68 +73,8 @@ set start_area [expr {$cell_area + $scan_area + $spare_area}]
 
 # memories and the units whose flops set the band of each cell
 set memories [find_memories]
-set units {}
-set unit_file [open $out/1_synth.units]
-foreach line [split [string trim [read $unit_file]] "\n"] {
-  dict set units [lindex $line 0] [lindex $line 1]
-}
-close $unit_file
-
-proc unit_band {name} {
-  set parts [split [plain_name $name] .]
-  for {set depth [expr {[llength $parts] - 1}]} {$depth > 0} {incr depth -1} {
-    set path [join [lrange $parts 0 [expr {$depth - 1}]] .]
-    if {[dict exists $::units $path]} {
-      if {[dict get $::units $path] in $::band_a_units} {
-        return A
-      }
-      if {[dict exists $::wrapper_band $path]} {
-        return [dict get $::wrapper_band $path]
-      }
-    }
-  }
-  return B
-}
-
-set wrapper_band {}
-dict for {role inst} $memories {
-  set path [join [lrange [split [$inst getName] .] 0 end-1] .]
-  dict set wrapper_band $path [expr {[string match IB* $role] ? "A" : "B"}]
-}
-
-# Each gate takes the band of the register or memory it feeds, found by walking back
-# from their inputs, so that the bands can be sized to the logic they carry.
-set band {}
-set queue {}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set role [lindex [dict keys [dict filter $memories value $inst]] 0]
-    dict set band [$inst getName] [expr {[string match IB* $role] ? "A" : "B"}]
-    lappend queue $inst
-  } elseif {[$master isSequential]} {
-    dict set band [$inst getName] [unit_band [$inst getName]]
-    lappend queue $inst
-  }
-}
-while {[llength $queue]} {
-  set next {}
-  foreach inst $queue {
-    set label [dict get $band [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set source [$driver getInst]
-      if {[dict exists $band [$source getName]] || [[$source getMaster] isSequential]} continue
-      dict set band [$source getName] $label
-      lappend next $source
-    }
-  }
-  set queue $next
-}
+# the band of each cell sets the size of the bands
+set band [band_labels]
 set band_area {A 0.0 B 0.0}
 foreach inst [[block] getInsts] {
   if {![is_standard_cell $inst]} continue

@@ -1,7 +1,108 @@
 source flow/util.tcl
 load_stage 4_pdn
 
+# Each band's cells are held in their band, band A from the south edge to the middle of row M
+# and band B from there to the north edge, so that only the nets between the bands cross row
+# M. The placer honours a region only as a power domain's, takes a region as the box around
+# it, and keeps the other cells out of it. It also takes every fixed cell's and keep-out's
+# area off a region's, wherever it stands. Band A cannot bear that at all, band B can, so band
+# B is the region and band A's cells are placed outside it. For band B the placer then raises
+# the target density to 1.0 (warning GPL-0302); after routability-driven spreading its
+# cells stood at 55 to 73% in 100 um squares (run 004). A second pass that held band A's
+# cells and spread band B's diverged (GPL-0305). No region is left behind, so that the
+# buffers of later stages, which join no group, may stand anywhere.
+set memories [find_memories]
+set middle_box [[dict get $memories TB0] getBBox]
+set middle [expr {([$middle_box yMin] + [$middle_box yMax]) / 2}]
+set core [[block] getCoreArea]
+set row_m_bottom [$middle_box yMin]
+set keepouts {}
+foreach blockage [[block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+  odb::dbBlockage_destroy $blockage
+}
+set region [odb::dbRegion_create [block] band_b]
+odb::dbBox_create $region [$core xMin] $row_m_bottom [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region band_b]
+$group setType POWER_DOMAIN
+set domain [odb::dbPowerDomain_create [block] band_b]
+$domain setGroup $group
+set band_count {A 0 B 0}
+set band_a_cells {}
+dict for {name label} [band_labels] {
+  dict incr band_count $label
+  set inst [[block] findInst $name]
+  if {$label eq "B"} {
+    $group addInst $inst
+  } else {
+    lappend band_a_cells $inst
+  }
+}
+
 global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
+
+proc count_misplaced {band_a_cells middle} {
+  set in_a {}
+  foreach inst $band_a_cells {
+    dict set in_a $inst 1
+  }
+  set misplaced {A 0 B 0}
+  foreach inst [[block] getInsts] {
+    if {![is_standard_cell $inst]} continue
+    set label [expr {[dict exists $in_a $inst] ? "A" : "B"}]
+    set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+    if {($label eq "A") != ($y < $middle)} {
+      dict incr misplaced $label
+    }
+  }
+  return $misplaced
+}
+
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+odb::dbPowerDomain_destroy $domain
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+foreach keepout $keepouts {
+  lassign $keepout x0 y0 x1 y1 soft density
+  set blockage [odb::dbBlockage_create [block] $x0 $y0 $x1 $y1]
+  if {$soft} {
+    $blockage setSoft
+  }
+  $blockage setMaxDensity $density
+}
+
+set misplaced [count_misplaced $band_a_cells $middle]
+
+# The pass-through's first stage stands at the west pins and its second at the east pins, as
+# the plan asks. The placer would leave the first stage anywhere along the bus, since its input
+# and output nets weigh the same; detailed placement legalizes these places.
+set pass_moved 0
+foreach inst [[block] getInsts] {
+  set name [plain_name [$inst getName]]
+  if {[string match passthru.first_* $name]} {
+    set pin_net [[$inst findITerm D] getNet]
+    set side west
+  } elseif {[string match passthru.out_* $name]} {
+    set pin_net [[$inst findITerm Q] getNet]
+    set side east
+  } else {
+    continue
+  }
+  set bterms [$pin_net getBTerms]
+  if {[llength $bterms] != 1} {
+    error "$name: its [expr {$side eq "west" ? "input" : "output"}] net reaches [llength $bterms] ports, not one"
+  }
+  set pin_box [[lindex $bterms 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
+  set x [expr {$side eq "west" ? [$core xMin] : [$core xMax] - $width}]
+  $inst setLocation $x $y
+  incr pass_moved
+}
 
 # Synthesis leaves one tie cell for each constant, with thousands of loads. Each gets split
 # into ties of at most eight neighbouring loads, placed among them.
@@ -54,5 +155,7 @@ estimate_parasitics -placement
 save_stage 5_global_place
 
 write_report 5_global_place [concat \
-  [list "ties_added $ties_added" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
+  [list "band_a_cells [dict get $band_count A]" "band_b_cells [dict get $band_count B]" \
+    "outside_their_band_a [dict get $misplaced A]" "outside_their_band_b [dict get $misplaced B]" \
+    "pass_through_flops_moved $pass_moved" "ties_added $ties_added" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
   [clock_slack_lines]]

@@ -7,16 +7,25 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# slew, capacitance and fanout, then setup; the clock nets stay ideal until the tree is built
+# Slew, capacitance and fanout, then setup; the clock nets stay ideal until the tree is built.
+# The kit allows 2.5 ns of slew, at which a weak gate on a long net costs over a nanosecond
+# (an xnor2_1 took 1.39 ns on the trellis loop in run 004), so slew is repaired against 40%
+# of the limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 60
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+set chained [remove_rebuffer_chains]
+estimate_parasitics -placement
+repair_design -slew_margin 60
 detailed_placement
 
 # legalization moves cells off the repaired paths, so a second round repairs what it undid
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
+incr chained [remove_rebuffer_chains]
+estimate_parasitics -placement
+repair_design -slew_margin 60
 detailed_placement
 check_placement -verbose
 connect_supplies
@@ -27,5 +36,5 @@ save_stage 9_repair
 report_checks -path_group clk_core -group_path_count 10 -endpoint_path_count 1 -format end > $out/9_repair.paths
 report_checks -path_group clk_core -group_path_count 3 -fields {fanout capacitance slew} -digits 3 >> $out/9_repair.paths
 write_report 9_repair [concat \
-  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
+  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "rebuffers_removed $chained"] \
   [clock_slack_lines]]

@@ -77,7 +77,7 @@ set global_lines [slack_lines global]
 if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin 0.03
+  repair_timing -hold -hold_margin 0.05
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/11_route.congestion
   estimate_parasitics -global_routing

@@ -153,7 +153,7 @@ foreach inst [[block] getInsts] {
   }
 }
 set group_size [expr {[llength $spare_group] / 2}]
-set wanted [expr {int(ceil($spare_fraction * $cells / ((1.0 - $spare_fraction) * $group_size)))}]
+set wanted [expr {int(ceil($spare_fraction * $cells * $spare_instance_growth / ((1.0 - $spare_fraction) * $group_size)))}]
 while {1} {
   set worst [tcl::mathfunc::max {*}$nearest]
   if {$worst <= $reach && [llength $points] >= $wanted} break

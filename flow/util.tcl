@@ -198,3 +198,109 @@ proc spare_ties_low {} {
   }
   return [expr {int(ceil($low / 8.0))}]
 }
+
+# The band of each standard cell, A or B. A register takes the band of its unit (band A
+# units by type, plus the top-level instances that config.tcl names), a memory wrapper's
+# register that of its memory, and a gate that of the register or memory it feeds, found by
+# walking back from their inputs. Cells that feed nothing labelled stay in band B.
+proc band_labels {} {
+  set units {}
+  set unit_file [open $::out/1_synth.units]
+  foreach line [split [string trim [read $unit_file]] "\n"] {
+    dict set units [lindex $line 0] [lindex $line 1]
+  }
+  close $unit_file
+  set memories [find_memories]
+  set wrapper_band {}
+  dict for {role inst} $memories {
+    set path [join [lrange [split [$inst getName] .] 0 end-1] .]
+    dict set wrapper_band $path [expr {[string match IB* $role] ? "A" : "B"}]
+  }
+  set band {}
+  set queue {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set role [lindex [dict keys [dict filter $memories value $inst]] 0]
+      dict set band [$inst getName] [expr {[string match IB* $role] ? "A" : "B"}]
+      lappend queue $inst
+    } elseif {[$master isSequential]} {
+      set parts [split [plain_name [$inst getName]] .]
+      set label B
+      for {set depth [expr {[llength $parts] - 1}]} {$depth > 0} {incr depth -1} {
+        set path [join [lrange $parts 0 [expr {$depth - 1}]] .]
+        if {$path in $::band_a_instances} {
+          set label A
+          break
+        }
+        if {[dict exists $units $path]} {
+          if {[dict get $units $path] in $::band_a_units} {
+            set label A
+            break
+          }
+          if {[dict exists $wrapper_band $path]} {
+            set label [dict get $wrapper_band $path]
+            break
+          }
+        }
+      }
+      dict set band [$inst getName] $label
+      lappend queue $inst
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      set label [dict get $band [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {[dict exists $band [$source getName]] || [[$source getMaster] isSequential]} continue
+        dict set band [$source getName] $label
+        lappend next $source
+      }
+    }
+    set queue $next
+  }
+  foreach inst [[block] getInsts] {
+    if {[is_standard_cell $inst] && ![dict exists $band [$inst getName]]} {
+      dict set band [$inst getName] B
+    }
+  }
+  return $band
+}
+
+# Setup repair strings single-load rebuffer cells on the trellis loop, up to 16 in series
+# (1.6 ns, run 004), which later repair does not undo. They are taken out by name, because
+# remove_buffers with no names strips every buffer, the clock tree too. Returns the count.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    set next [single_input_load [[$inst findITerm X] getNet]]
+    if {($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [single_input_load $input_net] ne "") ||
+        ($next ne "" && [string match rebuffer* [[$next getInst] getName]])} {
+      lappend chained [$inst getName]
+    }
+  }
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
+
+proc single_input_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : ""}]
+}
