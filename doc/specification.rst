@@ -648,6 +648,12 @@ ports, the BMU, the ACS and LLR unit, the reorder and output, the registers and
 the sequencer. The ACS and LLR unit need about 280,000 um2 of placement area
 and spread wider than the 596 um of an FM macro.
 
+Global placement holds each band's cells in their band: band A's units, with the
+correlator's clock gate, the radio reset synchronizer and the gates that feed
+them, between the south edge and the middle of row M, and all other cells north
+of it. The hold ends with global placement, so that the buffers of later stages
+may stand anywhere.
+
 Placement keep-outs are at least 20 um on a macro's pin side, and a macro sits
 flush with the core edge where its row meets it. If the rows do not fit the
 outline, RB0 and RB1 move to the east ends of rows M and N, rotated by 90
@@ -685,6 +691,8 @@ um apart and groups 138 um apart along a row, offset by half a pitch in
 alternate rows, meets this. Further groups are placed near the LLR saturation
 stage, the registers and the ACS, sized from revision B's gate list. A spare
 flop takes an ungated leaf of its domain's clock and joins that domain's chain.
+Its domain is that of the nearest scan flop on its own side of row M, so that
+no clock tree crosses row M for a spare.
 
 Implementation flow
 ~~~~~~~~~~~~~~~~~~~
@@ -694,7 +702,8 @@ a new partition port, and 31,000 cells route flat in a few hours. The flow runs
 one script per stage, each saving a database, in this order: synthesis,
 floorplan with macros and pins, scan flop replacement, power grid, global
 placement with chains stitched by location, spare cells, detailed placement,
-clock tree, routing, finishing and the revision B ECO. Scan flops are swapped in
+clock tree, routing, a timing ECO on the routed database, finishing and the
+revision B ECO. Scan flops are swapped in
 before the power grid, because the replacement fails on this kit once the grid
 exists. The sign-off configurations are ``signoff/effingham_eq.toml`` and, for
 revision B, ``signoff/effingham_eq_revb.toml``.

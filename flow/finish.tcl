@@ -62,7 +62,7 @@ foreach corner $timed_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/11_route.odb
+read_db $out/12_eco.odb
 # sign-off's functional mode, with scan and test inputs held by case analysis
 read_sdc constraints/func.sdc
 set_parasitics
@@ -108,15 +108,15 @@ dict for {corner settings} $corners {
 foreach corner $timed_corners {
   read_spef -corner $corner $out/final_$corner.spef
 }
-report_parasitic_annotation -report_unannotated > $out/12_final.annotation
+report_parasitic_annotation -report_unannotated > $out/13_final.annotation
 
-file delete $out/12_final.paths
+file delete $out/13_final.paths
 foreach corner $timed_corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $out/12_final.paths
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $out/12_final.paths
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $out/13_final.paths
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $out/13_final.paths
 }
-report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_final.paths
-report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_final.paths
+report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/13_final.paths
+report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/13_final.paths
 
 set lines [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]]
 foreach corner $timed_corners {
@@ -135,7 +135,7 @@ foreach corner $timed_corners {
 }
 
 # markers left by the last detailed route
-set file [open $out/11_route.drc]
+set file [open $out/12_eco.drc]
 set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 lappend lines "router_violations $router_violations"
@@ -178,4 +178,4 @@ gui::show [string map [list @file $out/final.png] {
   save_image -resolution 1.0 @file
 }] false
 
-write_report 12_final $lines
+write_report 13_final $lines

@@ -40,7 +40,65 @@ dict for {name label} [band_labels] {
   }
 }
 
+# The pass-through's first stage stands at the west pins and its second at the east pins, as
+# the plan asks; the placer would leave the first stage anywhere along the bus, since its
+# input and output nets weigh the same. The stages are put in legal rows at the core's edges
+# before global placement and held there during it, so that the placer leaves room around
+# them: put there afterwards, they crowded the edges and legalizing took the radio tree's
+# buffers across row M (49 radio clock nets crossed it in runs 005 and 006).
+set rows_by_y {}
+foreach row [[block] getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] [$row getOrient]
+}
+set row_ys [lsort -integer [dict keys $rows_by_y]]
+set pass_flops {}
+foreach inst [[block] getInsts] {
+  set name [plain_name [$inst getName]]
+  if {[string match passthru.first_* $name]} {
+    set pin_net [[$inst findITerm D] getNet]
+    set side west
+  } elseif {[string match passthru.out_* $name]} {
+    set pin_net [[$inst findITerm Q] getNet]
+    set side east
+  } else {
+    continue
+  }
+  set bterms [$pin_net getBTerms]
+  if {[llength $bterms] != 1} {
+    error "$name: its [expr {$side eq "west" ? "input" : "output"}] net reaches [llength $bterms] ports, not one"
+  }
+  set pin_box [[lindex $bterms 0] getBBox]
+  lappend pass_flops [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $side $inst]
+}
+set next_x {}
+foreach item [lsort -integer -index 0 $pass_flops] {
+  lassign $item pin_y side inst
+  set height [[$inst getMaster] getHeight]
+  set width [[$inst getMaster] getWidth]
+  set row_y [lindex $row_ys 0]
+  foreach candidate $row_ys {
+    if {abs($candidate + $height / 2 - $pin_y) < abs($row_y + $height / 2 - $pin_y)} {
+      set row_y $candidate
+    }
+  }
+  set key "$side $row_y"
+  if {$side eq "west"} {
+    set x [expr {[dict exists $next_x $key] ? [dict get $next_x $key] : [$core xMin]}]
+    dict set next_x $key [expr {$x + $width}]
+  } else {
+    set x [expr {([dict exists $next_x $key] ? [dict get $next_x $key] : [$core xMax]) - $width}]
+    dict set next_x $key $x
+  }
+  $inst setOrient [dict get $rows_by_y $row_y]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+}
+set pass_moved [llength $pass_flops]
+
 global_placement -density $place_density -timing_driven -routability_driven -keep_resize_below_overflow 0
+foreach item $pass_flops {
+  [lindex $item 2] setPlacementStatus PLACED
+}
 
 proc count_misplaced {band_a_cells middle} {
   set in_a {}
@@ -76,34 +134,6 @@ foreach keepout $keepouts {
 
 set misplaced [count_misplaced $band_a_cells $middle]
 
-# The pass-through's first stage stands at the west pins and its second at the east pins, as
-# the plan asks. The placer would leave the first stage anywhere along the bus, since its input
-# and output nets weigh the same; detailed placement legalizes these places.
-set pass_moved 0
-foreach inst [[block] getInsts] {
-  set name [plain_name [$inst getName]]
-  if {[string match passthru.first_* $name]} {
-    set pin_net [[$inst findITerm D] getNet]
-    set side west
-  } elseif {[string match passthru.out_* $name]} {
-    set pin_net [[$inst findITerm Q] getNet]
-    set side east
-  } else {
-    continue
-  }
-  set bterms [$pin_net getBTerms]
-  if {[llength $bterms] != 1} {
-    error "$name: its [expr {$side eq "west" ? "input" : "output"}] net reaches [llength $bterms] ports, not one"
-  }
-  set pin_box [[lindex $bterms 0] getBBox]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
-  set x [expr {$side eq "west" ? [$core xMin] : [$core xMax] - $width}]
-  $inst setLocation $x $y
-  incr pass_moved
-}
-
 # Synthesis leaves one tie cell for each constant, with thousands of loads. Each gets split
 # into ties of at most eight neighbouring loads, placed among them.
 set ties_added 0
@@ -116,7 +146,7 @@ foreach inst [[block] getInsts] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {$iterm eq $output} continue
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     lappend loads [list [expr {([$box yMin] / [dbu 40.0])}] [$box xMin] [$box yMin] $iterm]
   }
   foreach bterm [$net getBTerms] {
@@ -124,11 +154,24 @@ foreach inst [[block] getInsts] {
     lappend loads [list [expr {([$box yMin] / [dbu 40.0])}] [$box xMin] [$box yMin] $bterm]
   }
   if {[llength $loads] <= 8} continue
+  # Chunks are formed inside each 40 um band of rows, so that no tie net spans a memory row
+  # (48 tie nets crossed row M in run 004 when chunks ran on from one band of rows to the next).
   set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  set chunks {}
+  set chunk {}
+  foreach load $loads {
+    if {[llength $chunk] == 8 || ([llength $chunk] && [lindex $chunk end 0] != [lindex $load 0])} {
+      lappend chunks $chunk
+      set chunk {}
+    }
+    lappend chunk $load
+  }
+  lappend chunks $chunk
   set pin [[$output getMTerm] getName]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set chunk [lrange $loads $first [expr {$first + 7}]]
-    if {$first == 0} {
+  set first 0
+  foreach chunk $chunks {
+    incr first
+    if {$first == 1} {
       set tie $inst
       set chunk_net $net
     } else {
@@ -144,6 +187,15 @@ foreach inst [[block] getInsts] {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 2}]] / [llength $chunk]}]
+    # A tie for memory pins would stand on the memory, and legalizing took it to the far side
+    # of row M (48 tie nets crossed it in run 005), so it goes to the nearer edge of the
+    # keep-out, which is the pin side. Loads are placed by their pins, not their cells.
+    foreach blockage [[block] getBlockages] {
+      set box [$blockage getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [$master getHeight] : [$box yMax]}]
+      }
+    }
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
   }

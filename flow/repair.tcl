@@ -7,6 +7,12 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
+# Legalizing may move a cell at most 80 um up or down (240 um sideways), so that no cell is
+# taken across a memory row (140 um with its keep-outs) to the far band, while a buffer that
+# repair put on a memory can still leave it (with 30 um, 13 long-wire buffers found no place
+# in run 006).
+set legal_displacement {240 80}
+
 # Slew, capacitance and fanout, then setup; the clock nets stay ideal until the tree is built.
 # The kit allows 2.5 ns of slew, at which a weak gate on a long net costs over a nanosecond
 # (an xnor2_1 took 1.39 ns on the trellis loop in run 004), so slew is repaired against 40%
@@ -18,7 +24,7 @@ repair_timing -setup -setup_margin 0.0
 set chained [remove_rebuffer_chains]
 estimate_parasitics -placement
 repair_design -slew_margin 60
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 # legalization moves cells off the repaired paths, so a second round repairs what it undid
 estimate_parasitics -placement
@@ -26,7 +32,7 @@ repair_timing -setup -setup_margin 0.0
 incr chained [remove_rebuffer_chains]
 estimate_parasitics -placement
 repair_design -slew_margin 60
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 connect_supplies
 

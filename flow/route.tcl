@@ -31,16 +31,20 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# Metal2 and Metal3 keep most of their tracks in reserve for pin access, where detailed
-# routing spends most of its time on this kit.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 and Metal3 keep part of their tracks in reserve for pin access, where detailed
+# routing spends most of its time on this kit. The vertical tracks through row M's channels
+# bind here, so less is reserved than the 0.65, 0.5 and 0.15 that served smaller blocks: at 30
+# iterations those gave an overflow of 9,715 and these 6,168 on the placement of run 003.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# global route, with the overflow table kept for the report
-tee -variable global_log [list global_route -congestion_iterations 50 -congestion_report_file $out/11_route.congestion -verbose]
+# Global route, with the overflow table kept for the report. Routing goes on to detailed
+# routing and the GDS whatever the overflow, which the report gives, so that every later
+# stage and check runs on the result.
+tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/11_route.congestion -verbose]
 set file [open $out/11_route.global w]
 puts $file $global_log
 close $file
@@ -72,13 +76,19 @@ proc slack_lines {prefix} {
 estimate_parasitics -global_routing
 set global_lines [slack_lines global]
 
-# Repair against the global routes where they leave a miss. Cells that move get their routes
-# redone incrementally.
-if {[sta::worst_slack_cmd max] < 0.0 || [sta::worst_slack_cmd min] < 0.0} {
+# Setup is repaired against the global routes where they leave a miss, and cells that move get
+# their routes redone incrementally. Hold waits for the extracted routes of the ECO stage: at
+# global route the clock nets read up to 1 ns of skew that the tree did not have, and hold
+# buffers put in against it took setup from -0.82 to -2.05 ns in run 005.
+if {[sta::worst_slack_cmd max] < 0.0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin 0.05
-  detailed_placement
+  remove_rebuffer_chains
+  # at most 80 um up or down, so that no cell crosses a memory row (see cts.tcl)
+  if {[catch {detailed_placement -max_displacement {240 80}} message]} {
+    puts "bounded legalization failed ($message); legalizing without the bound"
+    detailed_placement
+  }
   global_route -end_incremental -congestion_report_file $out/11_route.congestion
   estimate_parasitics -global_routing
   lappend global_lines {*}[slack_lines repaired]

@@ -180,12 +180,18 @@ proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# A spare flop takes the clock of the nearest scan flop on its own side of row M: across the
+# row, the radio flops at the band A ends drew 49 radio tree nets over row M (run 005).
+set row_m_box [[dict get [find_memories] TB0] getBBox]
+set row_m_middle [microns [expr {([$row_m_box yMin] + [$row_m_box yMax]) / 2}]]
 proc nearest_flop {x y} {
   set best ""
   set distance 1e30
+  set side [expr {$y < $::row_m_middle}]
   dict for {root flops} $::scan_flops_by_clock {
     foreach inst $flops {
       lassign [inst_center $inst] fx fy
+      if {($fy < $::row_m_middle) != $side} continue
       set d [expr {($fx - $x) ** 2 + ($fy - $y) ** 2}]
       if {$d < $distance} {
         set distance $d

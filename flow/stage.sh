@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs one stage of the flow unless the hash of its inputs matches the one kept beside its
 # output. Inputs are files and settings; a stage's own hash file stands for its output in
-# the next stage's inputs, so a change reruns every stage after it.
+# the next stage's inputs, so a change reruns every stage after it. Files in the build folder
+# are named relative to it, so that a build folder can be moved or copied.
 # usage: flow/stage.sh STAGE OUTPUT COMMAND -- INPUT...
 set -euo pipefail
 stage=$1
@@ -16,7 +17,7 @@ hash=$(
     for input in "$@"; do
       case $input in
         *=*) echo "setting $input" ;;
-        *) echo "file $input $(sha256sum < "$input" | cut -d' ' -f1)" ;;
+        *) echo "file ${input#"$OUT"/} $(sha256sum < "$input" | cut -d' ' -f1)" ;;
       esac
     done
   } | sha256sum | cut -d' ' -f1
