@@ -33,21 +33,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -repair_clo
   -distance_between_buffers 150 -branching_point_buffers_distance 30 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none
 
-# After the tree is built, legalizing may move a cell at most 80 um up or down (240 um
-# sideways), so that no cell is taken across a memory row to the far band. The tree's own
-# buffers are legalized first without that bound, since the builder puts some on memories
-# (one found no place within it in run 006).
-set legal_displacement {240 80}
-# Where a crowded spot leaves cells no place within the bound (hold buffers near the sequencer
-# in run 006), the cells are legalized without it, and the report counts such rounds.
-set unbounded_legalizations 0
-proc legalize {} {
-  if {[catch {detailed_placement -max_displacement $::legal_displacement} message]} {
-    puts "bounded legalization failed ($message); legalizing without the bound"
-    incr ::unbounded_legalizations
-    detailed_placement
-  }
-}
+
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -161,7 +147,9 @@ proc delay_group {label terminals measured target} {
   set step $::delay_step
   set added 0
   while {$target - $mean > 0.5 * $step && $added < 60} {
-    set count [expr {$added ? max(1, int(round(($target - $mean) / $step))) : 1}]
+    # at most eight at a time, since a first step measured too small once asked for so many
+    # that clk_ctrl overshot to 11.5 ns (run 006)
+    set count [expr {$added ? min(8, max(1, int(round(($target - $mean) / $step)))) : 1}]
     set points [delay_points $terminals]
     for {set k 0} {$k < $count} {incr k} {
       dict for {net loads} $points {
@@ -318,7 +306,7 @@ foreach inst [[block] getInsts] {
     [[$inst findITerm X] getNet] setSigType CLOCK
   }
 }
-legalize
+detailed_placement
 
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
 # read again now that the tree exists.
@@ -348,7 +336,7 @@ repair_design -slew_margin 60
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 
-legalize
+detailed_placement
 check_placement -verbose
 connect_supplies
 
@@ -370,7 +358,7 @@ foreach inst [[block] getInsts] {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers" "rebuffers_removed $chained" "unbounded_legalizations $unbounded_legalizations"
+lappend lines "clock_buffers $clock_buffers" "rebuffers_removed $chained"
 lappend lines {*}$balance_lines
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {

@@ -112,22 +112,31 @@ if {$setup_miss || $hold_miss} {
     set chained [remove_rebuffer_chains]
   }
   repair_timing -hold -hold_margin 0.05
-  # at most 80 um up or down, so that no cell crosses a memory row (see cts.tcl)
-  if {[catch {detailed_placement -max_displacement {240 80}} message]} {
-    puts "bounded legalization failed ($message); legalizing without the bound"
-    detailed_placement
-  }
+  detailed_placement
   check_placement -verbose
 
   # Nets whose pins or cells changed lose their wiring and are routed anew; new nets have none.
   # This runs again after the diodes go in, since legalizing them moves neighbours, whose old
   # wires would no longer meet their pins (DRT-1010).
+  # Nets on memory pins and ports are routed anew as well: the router's short jogs onto their
+  # off-grid pins read back as non-orthogonal wires that it cannot take up (DRT-1010).
+  proc on_memory {net} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+    return 0
+  }
   proc destroy_touched_wires {} {
     set count 0
     foreach net [[block] getNets] {
       if {[$net isSpecial]} continue
       set name [$net getName]
-      if {![dict exists $::before $name] || [dict get $::before $name] ne [net_signature $net]} {
+      if {![dict exists $::before $name] || [dict get $::before $name] ne [net_signature $net] || [on_memory $net]} {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }

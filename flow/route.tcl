@@ -84,11 +84,7 @@ if {[sta::worst_slack_cmd max] < 0.0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
   remove_rebuffer_chains
-  # at most 80 um up or down, so that no cell crosses a memory row (see cts.tcl)
-  if {[catch {detailed_placement -max_displacement {240 80}} message]} {
-    puts "bounded legalization failed ($message); legalizing without the bound"
-    detailed_placement
-  }
+  detailed_placement
   global_route -end_incremental -congestion_report_file $out/11_route.congestion
   estimate_parasitics -global_routing
   lappend global_lines {*}[slack_lines repaired]
