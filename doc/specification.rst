@@ -708,6 +708,16 @@ before the power grid, because the replacement fails on this kit once the grid
 exists. The sign-off configurations are ``signoff/effingham_eq.toml`` and, for
 revision B, ``signoff/effingham_eq_revb.toml``.
 
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit 21a3a52, the last change to
+``rtl/``. The first routed passes (runs 005 and 006) called for no RTL change:
+the setup miss they leave lies on the trellis loop, which met timing after the
+clock tree in run 003 with the same RTL, and comes from placement and clock
+skew inside the trellis group. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
 Cell estimate
 -------------
 

@@ -146,7 +146,9 @@ if {$setup_miss || $hold_miss} {
     return $count
   }
   destroy_touched_wires
-  global_route -end_incremental -congestion_report_file $out/12_eco.congestion
+  # As in the routing stage, detailed routing goes on with whatever overflow is left, which
+  # the log gives; the first ECO of run 006 stopped here with congestion (GRT-0116).
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/12_eco.congestion
 
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   check_placement -verbose

@@ -12,59 +12,69 @@ OpenROAD flow.
 
 ![Placed layout, run 001](doc/images/placed.png)
 
-The design is **not signed off**. It is placed, with clock trees built, but
-global routing still overflows across the middle memory row (run 003), so
-there is no routed database, GDS or full `signoff run` yet; see Status below.
+The design is **not signed off**. The whole flow now runs from a clean
+checkout to a routed database: run 006 routed with no global overflow and no
+detailed-routing violation, but the trellis loop misses setup by 2.6 ns on the
+extracted routes before the timing ECO. See Status below and `runs/`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Burst interval | at most 340 cycles | 311 cycles | bench `+test=workload`, RTL at 952bc1c and later |
+| Burst interval | at most 340 cycles | 311 cycles | bench `+test=workload`, RTL at 21a3a52 |
 | Latency, last sample to last LLR | at most 800 cycles | 773 cycles | bench `+test=workload` |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | WNS -0.012 ns placed, ideal clocks; +0.033 ns after the clock tree | runs 001 and 003 |
-| Control clock | 15 ns | WNS +5.55 ns placed | run 001 |
-| Radio clock | 8.138 ns | WNS +2.60 ns placed | run 001 |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.152 ns placed (ideal clocks), -0.369 ns after the tree, -2.576 ns on the extracted routes | run 006 |
+| Control clock | 15 ns | +4.017 ns after the tree, +3.94 ns extracted | run 006 |
+| Radio clock | 8.138 ns | +2.799 ns after the tree, +2.578 ns extracted | run 006 |
+| Hold, fast corner | no violation | after the tree +0.047 (clk_core), +0.065 (clk_ctrl), +0.105 (clk_radio); extracted -0.27, -0.005, -0.535 before the ECO | run 006 |
 | Outline | 2.2:1, long side east-west | die 2127.84 x 967.68 um (2.199) | run 001 |
-| Starting utilization | 52% | 51.9% (bands 51.9% and 51.9%) | run 001 |
-| Placed cells | about 31,000 (estimate) | 54,518 instances after repair | run 001 |
-| Spare cells | 3% of instances, every site within 80 um of a group | 160 groups, 3.19% at insertion, worst site 75.4 um | run 001 |
+| Starting utilization | 52% | 51.9% (bands 52.0% and 51.9%) | run 006 floorplan |
+| Placed cells | about 31,000 (estimate) | 58,818 instances after the tree | run 006 |
+| Spare cells | 3% of instances, every site within 80 um of a group | 181 groups, 3.59% at insertion, worst site 63.1 um from a group centre | run 006 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
+| Routing | no overflow, no DRC | global overflow 0, router violations 0, antenna nets 0 | run 006, 11_route |
 | Static IR drop | 3% per rail | not measured yet | |
-| Hold, fast corner | no violation | +0.050 ns (clk_core), +0.051 ns (clk_ctrl) after the tree, placement parasitics | run 003 |
-| Clock trees | clk_ctrl balanced to clk_core | 0.036 ns apart at the crossing registers (worst pair 0.227) | run 003 |
-| Routing | no overflow, no DRC | global route overflow 10,600, 84% in row M | run 003 |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL, the
-self-checking testbench (twelve runs, every LLR checked against the model),
-constraints for both modes, and the flow from synthesis to a repaired,
-detail-placed database on the designed floorplan.
+Closed: the specification, the reference model, the full RTL (frozen at
+21a3a52, see the specification's RTL freeze section), the self-checking
+testbench (twelve runs, every LLR checked against the model), constraints for
+both modes, and the flow from synthesis through placement, clock trees,
+routing, a timing ECO on the routed database, finishing and hand-off views.
+Global placement holds each band's cells in their band, which took the nets
+across the middle memory row from about 1,000 to 226 and the global-route
+overflow from 10,600 to 0 (runs 003 to 006).
 
 Open:
-- Routing. Global routing overflows where nets cross the middle memory row,
-  because units are placed across the bands without fences (run 003 gives
-  the figures and the fix: placement regions per band). Detailed routing,
-  GDS, the hand-off views and the full `signoff run` follow from it.
-- The first pass-through stage is placed at the east end beside the second
-  instead of at the west pins, and the spare share falls to 2.79% once the
-  clock tree is in (check_targets).
-- The raw reset inputs keep only +0.63 ns against their one-period bound
-  once the tree adds 3.3 ns of latency (run 003).
-- The placed cell count is about 1.8 times the specification's estimate of
+- Setup on clk_core. The trellis loop misses by 0.37 ns after the tree and by
+  2.6 ns on the extracted routes of run 006: setup repair on the global routes
+  made it worse (-0.67 to -1.43 ns), and weak gates drive long routes (an
+  xor2_1 took 2.1 ns on 0.2 pF). The ECO stage repairs by sizing only, because
+  buffering on the routed database fails (RSZ-0074).
+- The radio tree crosses the middle memory row 71 times although all its
+  sinks lie in band A, and the pass-through's hold misses by up to 0.54 ns on
+  the extracted routes before the ECO.
+- The full `signoff run` on run 006's GDS; the open items with their figures
+  are in `signoff/pending`.
+- The placed cell count is about 1.9 times the specification's estimate of
   31,000. The carry-save compare that keeps the ACS loop inside the period
   costs most of it; `CORR_MULTS` = 4 would save about 5,000 cells but breaks
   the 340-cycle burst interval, so it stays at 8.
 - Two mutants survive: the scan-enable hold of the SRAM wrappers, which no
   port-level test can see (the scan shift simulation covers it instead), and
   an extra read of one sample buffer that changes no output.
+- The signoff command's mutant run once failed in CI with "Text file busy"
+  while the machine was loaded, and passed when run again; it is not a
+  fault of the design.
 - Revision B (the ECO) is not started. Revision A carries its provisions:
   kept tie cells for bit 8 of the backward start values, the reserved HALVE
   bit with its write enable, read select and written data bit, and the
   per-burst HALVE register sampled at the start of each backward pass.
-- The RTL is not frozen yet; the routed pass comes first.
+- Clock-pin slew is checked by `signoff` (clocks); the SDC sets no
+  `set_max_transition -clock_path`, so the project has no check of its own
+  for it.
 
 ## Required tools
 
@@ -88,7 +98,7 @@ The flow, one stage per script, each saving a database in
 
     make synth floorplan scan pdn global_place stitch spares detail_place repair
     make image                  # placed layout picture
-    make cts route final views  # clock trees, routing, GDS and hand-off views
+    make cts route eco final views  # clock trees, routing, timing ECO, GDS and hand-off views
     make signoff                # everything to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
 
