@@ -1,8 +1,8 @@
 source flow/util.tcl
 
 # Timing ECO on the routed database: the routes are extracted at both corners, setup and hold
-# are repaired against those parasitics, and only the nets that the repair touched are routed
-# again. Writes 12_eco.odb, which the finishing stage reads.
+# are repaired against those parasitics by sizing, pin swaps and hold buffers, and the design
+# is routed again. Writes 12_eco.odb, which the finishing stage reads.
 
 set ::clock_tree_built 1
 define_corners slow_1p08V_125C fast_1p32V_m40C
@@ -32,8 +32,7 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# The same layers and reserves as the routing stage, so that incremental global routing
-# sees the capacity that the first pass saw.
+# the same layers and reserves as the routing stage
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
@@ -103,10 +102,9 @@ set touched 0
 set chained 0
 if {$setup_miss || $hold_miss} {
   remove_fillers
-  global_route -start_incremental
-  # No new buffers for setup: on a routed database the resizer builds buffer trees from global
-  # routes that the routed nets no longer carry (RSZ-0074), so setup is repaired by sizing,
-  # pin swaps and cloning. Hold buffers go in beside their loads.
+  # No new buffers for setup: with global routes loaded the resizer builds buffer trees from
+  # them and stopped on the routed database (RSZ-0074), so setup is repaired by sizing and
+  # pin swaps. Hold buffers go in beside their loads.
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
     set chained [remove_rebuffer_chains]
@@ -115,44 +113,22 @@ if {$setup_miss || $hold_miss} {
   detailed_placement
   check_placement -verbose
 
-  # Nets whose pins or cells changed lose their wiring and are routed anew; new nets have none.
-  # This runs again after the diodes go in, since legalizing them moves neighbours, whose old
-  # wires would no longer meet their pins (DRT-1010).
-  # Nets on memory pins and ports are routed anew as well: the router's short jogs onto their
-  # off-grid pins read back as non-orthogonal wires that it cannot take up (DRT-1010).
-  proc on_memory {net} {
-    if {[llength [$net getBTerms]]} {
-      return 1
+  # Every net is then routed anew from a fresh global route. Rerouting only the touched nets
+  # did not serve: the incremental global route ended congested and the detailed router then
+  # refused its guides (DRT-0352, run 006), and the router's jogs onto off-grid memory and port
+  # pins read back as wires that it cannot take up (DRT-1010).
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_signature $net]} {
+      incr touched
     }
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        return 1
-      }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    return 0
   }
-  proc destroy_touched_wires {} {
-    set count 0
-    foreach net [[block] getNets] {
-      if {[$net isSpecial]} continue
-      set name [$net getName]
-      if {![dict exists $::before $name] || [dict get $::before $name] ne [net_signature $net] || [on_memory $net]} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        incr count
-      }
-    }
-    return $count
-  }
-  destroy_touched_wires
-  # As in the routing stage, detailed routing goes on with whatever overflow is left, which
-  # the log gives; the first ECO of run 006 stopped here with congestion (GRT-0116).
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/12_eco.congestion
-
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/12_eco.congestion
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   check_placement -verbose
-  set touched [destroy_touched_wires]
   set_thread_count $threads
   detailed_route -output_drc $out/12_eco.drc -verbose 1
   set antenna_rounds 0
@@ -181,5 +157,5 @@ set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 write_report 12_eco [concat \
   [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
-  [list "nets_rerouted $touched" "rebuffers_removed $chained" "router_violations $router_violations"] \
+  [list "nets_changed $touched" "rebuffers_removed $chained" "router_violations $router_violations"] \
   $lines]

@@ -45,3 +45,30 @@ figure.
      - 10,600 (84% in row M)
      - -
      - 743,879 after the tree
+   * - 004, bands held in global placement
+     - 569363d
+     - global route, stopped with congestion
+     - -0.353 after the tree
+     - -
+     - +0.050 (fast)
+     - 2,751
+     - -
+     - 766,328 after the tree
+   * - 005, lower global-route reserves
+     - 569363d and the changes of 92b0e8f
+     - detailed route, 0 violations (no database kept)
+     - -0.245 after the tree; -2.049 after repair at global route
+     - -
+     - +0.049 (fast) after the tree
+     - 0
+     - 0
+     - 764,648 after the tree
+   * - 006, routed
+     - 1876cf9 and 7216ae2
+     - routed; timing ECO, GDS and sign-off run in progress
+     - -0.369 after the tree; -2.576 extracted before the ECO
+     - -643.0 extracted before the ECO
+     - -0.535 (radio, fast) extracted before the ECO
+     - 0
+     - 0 (router)
+     - 768,070 routed
