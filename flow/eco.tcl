@@ -102,6 +102,9 @@ set touched 0
 set chained 0
 if {$setup_miss || $hold_miss} {
   remove_fillers
+  # The global router follows every change in incremental mode; outside it, a pin swap
+  # crashed it (segmentation fault in addDirtyNet, run 006).
+  global_route -start_incremental
   # No new buffers for setup: with global routes loaded the resizer builds buffer trees from
   # them and stopped on the routed database (RSZ-0074), so setup is repaired by sizing and
   # pin swaps. Hold buffers go in beside their loads.
@@ -112,6 +115,7 @@ if {$setup_miss || $hold_miss} {
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement -verbose
+  global_route -end_incremental -allow_congestion
 
   # Every net is then routed anew from a fresh global route. Rerouting only the touched nets
   # did not serve: the incremental global route ended congested and the detailed router then
