@@ -63,12 +63,12 @@ figure.
      - 0
      - 0
      - 764,648 after the tree
-   * - 006, routed
-     - 1876cf9 and 7216ae2
-     - routed; timing ECO, GDS and sign-off run in progress
-     - -0.369 after the tree; -2.576 extracted before the ECO
-     - -643.0 extracted before the ECO
-     - -0.535 (radio, fast) extracted before the ECO
+   * - 006, routed, ECO, GDS, sign-off run
+     - 9775b38
+     - full sign-off run, SIGNOFF FAIL
+     - -1.672 (sign-off); -2.576 extracted before the ECO
+     - -103.9 (sign-off)
+     - -0.208 (sign-off, fast)
      - 0
-     - 0 (router)
-     - 768,070 routed
+     - 0 (router); 57,564 deck markers, nearly all minimum area
+     - 778,681 final

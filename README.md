@@ -10,12 +10,14 @@ interface through two register stages on a clock of its own. The block holds
 ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow.
 
-![Placed layout, run 001](doc/images/placed.png)
+![Routed layout, run 006](doc/images/routed.png)
 
-The design is **not signed off**. The whole flow now runs from a clean
-checkout to a routed database: run 006 routed with no global overflow and no
-detailed-routing violation, but the trellis loop misses setup by 2.6 ns on the
-extracted routes before the timing ECO. See Status below and `runs/`.
+The design is **not signed off**. The whole flow runs from a clean checkout
+to GDS, and the full `signoff run` ran on run 006's layout in both modes: 22
+checks pass (among them gatesim, equiv, lvs, power and ir); setup misses by
+1.67 ns on the trellis loop, hold by 0.21 ns on the pass-through inputs, and
+the GDS carries minimum-area markers. See Status, `signoff/pending` and
+`runs/006-routed.rst`.
 
 ## Targets and results
 
@@ -23,18 +25,19 @@ extracted routes before the timing ECO. See Status below and `runs/`.
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 311 cycles | bench `+test=workload`, RTL at 21a3a52 |
 | Latency, last sample to last LLR | at most 800 cycles | 773 cycles | bench `+test=workload` |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.152 ns placed (ideal clocks), -0.369 ns after the tree, -2.576 ns on the extracted routes | run 006 |
-| Control clock | 15 ns | +4.017 ns after the tree, +3.94 ns extracted | run 006 |
-| Radio clock | 8.138 ns | +2.799 ns after the tree, +2.578 ns extracted | run 006 |
-| Hold, fast corner | no violation | after the tree +0.047 (clk_core), +0.065 (clk_ctrl), +0.105 (clk_radio); extracted -0.27, -0.005, -0.535 before the ECO | run 006 |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.152 ns placed (ideal clocks), -0.369 ns after the tree, -1.672 ns at sign-off | run 006 |
+| Control clock | 15 ns | +3.94 ns after the ECO, extracted | run 006 |
+| Radio clock | 8.138 ns | +2.439 ns after the ECO, extracted | run 006 |
+| Hold | no violation | -0.208 ns at sign-off (pt_in to the first pass-through stage, fast) | run 006 |
 | Outline | 2.2:1, long side east-west | die 2127.84 x 967.68 um (2.199) | run 001 |
 | Starting utilization | 52% | 51.9% (bands 52.0% and 51.9%) | run 006 floorplan |
 | Placed cells | about 31,000 (estimate) | 58,818 instances after the tree | run 006 |
-| Spare cells | 3% of instances, every site within 80 um of a group | 181 groups, 3.59% at insertion, worst site 63.1 um from a group centre | run 006 |
+| Spare cells | 3% of instances, every site within 80 um of a group | 3.05% of final instances, worst site 88.4 um | run 006, check_targets |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
-| Routing | no overflow, no DRC | global overflow 0, router violations 0, antenna nets 0 | run 006, 11_route |
-| Static IR drop | 3% per rail | not measured yet | |
+| Routing | no overflow, no DRC | global overflow 0, router violations 0, antenna clean; the deck finds 57,564 minimum-area and 3 spacing markers | run 006 |
+| Static IR drop | 3% per rail | passes `signoff` ir | run 006 |
+| Power | | 92.1 mW on the workload | run 006, `signoff` power |
 
 ## Status
 
@@ -47,17 +50,20 @@ Global placement holds each band's cells in their band, which took the nets
 across the middle memory row from about 1,000 to 226 and the global-route
 overflow from 10,600 to 0 (runs 003 to 006).
 
-Open:
-- Setup on clk_core. The trellis loop misses by 0.37 ns after the tree and by
-  2.6 ns on the extracted routes of run 006: setup repair on the global routes
-  made it worse (-0.67 to -1.43 ns), and weak gates drive long routes (an
-  xor2_1 took 2.1 ns on 0.2 pF). The ECO stage repairs by sizing only, because
-  buffering on the routed database fails (RSZ-0074).
+Open (figures in `signoff/pending` and `runs/006-routed.rst`):
+- Setup on clk_core: -1.672 ns at sign-off on the trellis loop. Setup repair
+  on the global routes made it worse (-0.67 to -1.43 ns), weak gates drive
+  long routes (an xor2_1 took 2.1 ns on 0.2 pF), and the ECO stage repairs by
+  sizing only, because buffering stopped on the routed database (RSZ-0074).
 - The radio tree crosses the middle memory row 71 times although all its
-  sinks lie in band A, and the pass-through's hold misses by up to 0.54 ns on
-  the extracted routes before the ECO.
-- The full `signoff run` on run 006's GDS; the open items with their figures
-  are in `signoff/pending`.
+  sinks lie in band A: port skew 1.22 ns, clock-pin slew 438 ps, and hold
+  -0.208 ns on the pass-through inputs.
+- Minimum-area markers in the GDS: the ECO stage extracts before it saves,
+  which drops the router's patches.
+- Electrical misses on hold buffers (up to 461 fF), allow entries for the
+  constant AXI responses and unread address bits, the resets' shift-mode
+  crossing entry, the spare reach after routing (88.4 um) and the project's
+  clock check, which stops on the radio tree's single root buffer.
 - The placed cell count is about 1.9 times the specification's estimate of
   31,000. The carry-save compare that keeps the ACS loop inside the period
   costs most of it; `CORR_MULTS` = 4 would save about 5,000 cells but breaks
