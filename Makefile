@@ -74,3 +74,5 @@ clean:
 signoff: final
 	bash scripts/signoff.sh
 include flow/backend.mk
+include flow/views.mk
+include flow/revb.mk

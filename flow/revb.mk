@@ -1,0 +1,1 @@
+.PHONY: eco_revb
