@@ -50,7 +50,7 @@ module effingham_eq #(
   localparam int COUPLING_CYCLES = (SYMBOL_CYCLES > 1) ? SYMBOL_CYCLES / 2 : 1;
   localparam int INPUT_CYCLES    = 152;
   localparam int CORR_CYCLES     = 9 + COUPLING_CYCLES + 148 * SYMBOL_CYCLES;
-  localparam int ACS_CYCLES      = 310;
+  localparam int ACS_CYCLES      = 311;
 
   // scan chains are stitched by the flow
   logic [9:0] scan_unused;

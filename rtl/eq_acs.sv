@@ -34,8 +34,11 @@ module eq_acs (
   localparam int TERM_ARRIVAL = 2;
   localparam int C_SELECT = READ_C + TERM_ARRIVAL;
   localparam int C_LOAD = READ_C + TERM_ARRIVAL + 3;
-  localparam int FORWARD_INIT = READ_FORWARD + TERM_ARRIVAL + 3;
-  localparam int BACKWARD_INIT = READ_BACKWARD + TERM_ARRIVAL + 3;
+  localparam int PASS_FORWARD = READ_FORWARD + TERM_ARRIVAL + 3;
+  localparam int PASS_BACKWARD = READ_BACKWARD + TERM_ARRIVAL + 3;
+  // a pass starts when its first branch terms reach the branch registers
+  localparam int FORWARD_INIT = PASS_FORWARD + 1;
+  localparam int BACKWARD_INIT = PASS_BACKWARD + 1;
   localparam int FM_WRITE = FORWARD_INIT + 3;
   localparam int FM_WRITE_END = FM_WRITE + SYMBOLS - 1;
   localparam int FM_READ = BACKWARD_INIT;
@@ -52,6 +55,8 @@ module eq_acs (
   logic       term_swap;
   logic       c_select;
   logic       c_load;
+  logic       pass_load;
+  logic       pass_backward;
   logic       init;
   logic       init_backward;
   logic       llr_enable;
@@ -59,11 +64,15 @@ module eq_acs (
   logic       group_clk;
   logic       c_clk;
   logic       pass_clk;
+  logic       diff_clk;
   logic       llr_clk;
 
   logic [3:0][7:0][9:0] branch;
   logic [27:0][9:0]     branch_diff;
   logic [3:0][8:0]      next_bias;
+  logic [3:0][7:0][9:0] branch_reg;
+  logic [27:0][9:0]     branch_diff_reg;
+  logic [3:0][8:0]      next_bias_reg;
 
   logic [11:0] metric [8];
   logic [11:0] metric_next [8];
@@ -96,9 +105,16 @@ module eq_acs (
 
   eq_clock_gate pass_gate (
     .clk      (clk),
-    .enable   (init),
+    .enable   (pass_load),
     .test_mode(test_mode),
     .gclk     (pass_clk)
+  );
+
+  eq_clock_gate diff_gate (
+    .clk      (clk),
+    .enable   (init),
+    .test_mode(test_mode),
+    .gclk     (diff_clk)
   );
 
   eq_clock_gate llr_gate (
@@ -122,6 +138,8 @@ module eq_acs (
       term_swap <= 1'b0;
       c_select <= 1'b0;
       c_load <= 1'b0;
+      pass_load <= 1'b0;
+      pass_backward <= 1'b0;
       init <= 1'b0;
       init_backward <= 1'b0;
       llr_enable <= 1'b0;
@@ -145,6 +163,8 @@ module eq_acs (
       term_swap <= cycle_next >= 9'(READ_BACKWARD + TERM_ARRIVAL);
       c_select <= cycle_next == 9'(C_SELECT);
       c_load <= cycle_next == 9'(C_LOAD);
+      pass_load <= cycle_next == 9'(PASS_FORWARD) || cycle_next == 9'(PASS_BACKWARD);
+      pass_backward <= cycle_next == 9'(PASS_BACKWARD);
       init <= cycle_next == 9'(FORWARD_INIT) || cycle_next == 9'(BACKWARD_INIT);
       init_backward <= cycle_next == 9'(BACKWARD_INIT);
       llr_enable <= in_range(cycle_next, BACKWARD_INIT, LAST - 1);
@@ -168,11 +188,22 @@ module eq_acs (
     .term_valid   (term_valid),
     .term_swap    (term_swap),
     .c_select     (c_select),
-    .pass_backward(init_backward),
+    .pass_backward(pass_backward),
     .branch       (branch),
     .branch_diff  (branch_diff),
     .next_bias    (next_bias)
   );
+
+  // Branch terms are registered here, beside the candidate adders, to keep the BMU
+  // subtraction and its wires out of the loop. Each pass starts one cycle later for it.
+  always_ff @(posedge group_clk) begin
+    branch_reg <= branch;
+    next_bias_reg <= next_bias;
+  end
+
+  always_ff @(posedge diff_clk) begin
+    branch_diff_reg <= branch_diff;
+  end
 
   // Each metric register holds the state metric plus the next step's own term
   // of that state (bias). Two candidates of a state then differ by a metric
@@ -186,9 +217,9 @@ module eq_acs (
       int          pair;
       for (int d = 0; d < 8; d++) begin
         if (j < 4)
-          candidate[j][d] = metric[(j - d) & 7] + widen(branch[j][d]);
+          candidate[j][d] = metric[(j - d) & 7] + widen(branch_reg[j][d]);
         else
-          candidate[j][d] = metric[(j - d) & 7] - widen(branch[j - 4][(d + 4) & 7]);
+          candidate[j][d] = metric[(j - d) & 7] - widen(branch_reg[j - 4][(d + 4) & 7]);
       end
       pair = 0;
       for (int m = 0; m < 8; m++) begin
@@ -205,7 +236,7 @@ module eq_acs (
           second = ORDER[n];
           left = metric[(j - first) & 7];
           right = ~metric[(j - second) & 7];
-          offset = widen(branch_diff[pair]);
+          offset = widen(branch_diff_reg[pair]);
           partial = left ^ right ^ offset;
           carry = (left & right) | (left & offset) | (right & offset);
           sum = partial + {carry[10:0], 1'b1};
@@ -233,9 +264,9 @@ module eq_acs (
       logic [11:0] start_value;
       start_value = {3'b000, init_backward & start_bit8[j], 8'h00};
       if (j < 4)
-        init_value[j] = start_value + {{3{next_bias[j][8]}}, next_bias[j]};
+        init_value[j] = start_value + {{3{next_bias_reg[j][8]}}, next_bias_reg[j]};
       else
-        init_value[j] = start_value - {{3{next_bias[j - 4][8]}}, next_bias[j - 4]};
+        init_value[j] = start_value - {{3{next_bias_reg[j - 4][8]}}, next_bias_reg[j - 4]};
     end
   end
 
@@ -244,7 +275,7 @@ module eq_acs (
       metric[j] <= init ? init_value[j] : metric_next[j];
     end
     for (int j = 0; j < 4; j++) begin
-      bias[j] <= next_bias[j];
+      bias[j] <= next_bias_reg[j];
     end
   end
 
