@@ -80,8 +80,8 @@ def run_point(rng, snr, bursts):
         taps, samples = channel.quantize(taps_float, received, scale)
 
         fields = eq_model.equalize(taps, samples)
-        halved = eq_model.equalize(taps, samples, halve=True)
-        revision_b = eq_model.equalize(taps, samples, halve=False, start_bit8=1 << eq_model.TAIL_STATE)
+        revision_b = eq_model.equalize(taps, samples, revision="B")
+        halved = eq_model.equalize(taps, samples, halve=True, revision="B")
         model_bits = signs(fields)
         float_bits = float_equalize(taps, samples)
 
@@ -91,7 +91,7 @@ def run_point(rng, snr, bursts):
         totals["revision_b"] += count_errors(signs(revision_b), bits)
         totals["differ"] += count_errors(model_bits, float_bits)
         totals["tail"] += sum(model_bits[3 * k + bit] != 1 for k in TAIL_SYMBOLS for bit in range(3))
-        totals["halve"] += count_errors(signs(halved), model_bits)
+        totals["halve"] += count_errors(signs(halved), signs(revision_b))
     return totals
 
 

@@ -4,8 +4,9 @@ A burst is given as taps and samples of two antennas. taps[n] is ((h0 I, h0 Q), 
 antenna n, samples[k][n] is (I, Q) of symbol k at antenna n, all 10-bit signed integers.
 equalize(taps, samples) returns the 148 LLR triples (bit 0, bit 1, bit 2) as 6-bit sign-magnitude
 fields, and pack_llr() turns a triple into the 18-bit llr_data word. Revision A uses the defaults.
-Revision B passes halve=True when CTRL.HALVE is set and start_bit8=0x01, which starts the tail
-state 256 above the others. trace_burst() also returns the stored terms, the term and
+revision="B" starts the backward pass with the tail state 256 above the other seven, and
+halve=True, which only revision B has, stands for CTRL.HALVE set. trace_burst() also returns the
+stored terms, the term and
 forward-metric words and the unscaled LLRs, and split_stream() applies the input framing rules
 to a stream of (smp_first, smp_data) beats. Every step checks that the 12-bit modular metrics
 agree with exact integers, and raises AssertionError where a compared difference reaches 2048.
@@ -32,6 +33,8 @@ GRAY_LABELS = (
     (1, 1, 0),
 )
 TAIL_STATE = 0
+TAIL_START = 256
+REVISIONS = ("A", "B")
 
 
 def check(condition, message):
@@ -200,8 +203,15 @@ def pack_llr(fields):
 
 # trellis
 
-def run_trellis(terms, coupling, halve=False, start_bit8=0):
+def start_metrics(revision):
+    check(revision in REVISIONS, "revision is A or B")
+    tail = TAIL_START if revision == "B" else 0
+    return [tail if state == TAIL_STATE else 0 for state in range(STATES)]
+
+
+def run_trellis(terms, coupling, halve=False, revision="A"):
     check(len(terms) == SYMBOLS, "148 term words per burst")
+    check(revision == "B" or not halve, "revision A has no HALVE bit")
     coupling_terms = coupling_rotations(coupling)
 
     forward_metrics = []
@@ -213,7 +223,7 @@ def run_trellis(terms, coupling, halve=False, start_bit8=0):
         forward_metrics.append((metrics, exact))
 
     llr_values = [None] * SYMBOLS
-    metrics = [((start_bit8 >> s) & 1) << 8 for s in range(STATES)]
+    metrics = start_metrics(revision)
     exact = list(metrics)
     for k in range(SYMBOLS - 1, -1, -1):
         alpha, alpha_exact = forward_metrics[k]
@@ -232,9 +242,9 @@ def run_trellis(terms, coupling, halve=False, start_bit8=0):
     return fields, llr_values, forward_words
 
 
-def trace_burst(taps, samples, shift=SHIFT_RESET, halve=False, start_bit8=0):
+def trace_burst(taps, samples, shift=SHIFT_RESET, halve=False, revision="A"):
     terms, coupling = correlate(taps, samples, shift)
-    fields, llr_values, forward_words = run_trellis(terms, coupling, halve, start_bit8)
+    fields, llr_values, forward_words = run_trellis(terms, coupling, halve, revision)
     return {
         "terms": terms,
         "coupling": coupling,
@@ -246,9 +256,9 @@ def trace_burst(taps, samples, shift=SHIFT_RESET, halve=False, start_bit8=0):
     }
 
 
-def equalize(taps, samples, shift=SHIFT_RESET, halve=False, start_bit8=0):
+def equalize(taps, samples, shift=SHIFT_RESET, halve=False, revision="A"):
     terms, coupling = correlate(taps, samples, shift)
-    return run_trellis(terms, coupling, halve, start_bit8)[0]
+    return run_trellis(terms, coupling, halve, revision)[0]
 
 
 # input stream
