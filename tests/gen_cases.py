@@ -5,8 +5,9 @@
 
 For every case CASE it writes CASE.in.hex (one beat a line, {smp_first, smp_data[39:0]}),
 CASE.out.hex (one llr_data beat a line, complete bursts only) and CASE.count.hex (input beats,
-output beats, framing errors and the SHIFT to program, one a line). The expected outputs come
-from model/eq_model.py.
+output beats, framing errors and the SHIFT to program, one a line). Revision B's bench drives the
+same inputs and expects revb_CASE.out.hex with CTRL.HALVE at 0 and revb_CASE.halve.hex with it at
+1. The expected outputs come from model/eq_model.py.
 """
 
 import pathlib
@@ -163,6 +164,27 @@ def statistics(traces, bursts):
     return counts
 
 
+def revision_b_statistics(revision_a, revision_b, halved):
+    """How strongly each of revision B's two changes shows in the expected words."""
+    fields = eq_model.SYMBOLS
+    per_burst = [sum(first != second for first, second in zip(revision_a[start:start + fields],
+                                                              revision_b[start:start + fields]))
+                 for start in range(0, len(revision_a), fields)]
+    counts = {"tail_words": sum(per_burst), "tail_fewest": min(per_burst),
+              "halved_words": sum(first != second for first, second in zip(revision_b, halved)),
+              "before_saturation": 0, "negative_odd": 0}
+    for whole, half in zip(revision_b, halved):
+        for position in range(3):
+            field = whole >> (6 * position) & 0x3F
+            half_field = half >> (6 * position) & 0x3F
+            magnitude = half_field & 0x1F
+
+            # saturating first would leave 15 where the halved magnitude reached 16 or more
+            counts["before_saturation"] += field & 0x1F == eq_model.LLR_LIMIT and magnitude > eq_model.LLR_LIMIT // 2
+            counts["negative_odd"] += field >> 5 and field & 1 and field & 0x1F < eq_model.LLR_LIMIT
+    return counts
+
+
 def write_case(directory, name, beats, shift):
     bursts, errors = eq_model.split_stream(beats)
     traces = [eq_model.trace_burst(taps, samples, shift) for taps, samples in bursts]
@@ -178,12 +200,26 @@ def write_case(directory, name, beats, shift):
         handle.write(COMMENT)
         handle.writelines("%08x\n" % value for value in (len(beats), len(outputs), errors, shift))
 
+    # revision B, with HALVE clear and set
+    words = {}
+    for halve, suffix in ((False, ".out.hex"), (True, ".halve.hex")):
+        words[halve] = [word for taps, samples in bursts
+                        for word in eq_model.trace_burst(taps, samples, shift, halve, "B")["llr_words"]]
+        with open(directory / ("revb_" + name + suffix), "w", newline="\n") as handle:
+            handle.write(COMMENT)
+            handle.writelines("%05x\n" % word for word in words[halve])
+
     counts = statistics(traces, bursts)
+    counts.update(revision_b_statistics(outputs, words[False], words[True]))
     print("%-8s bursts %2d  in %5d  out %5d  errors %d  shift %2d  peak %3d  clipped %4d  clamped %5d  "
           "llr31 %5d  -0 %3d  +0 %4d  largest %4d  sat16 %s" % (
               name, len(bursts), len(beats), len(outputs), errors, shift, counts["peak"], counts["clipped"],
               counts["clamped"], counts["llr31"], counts["minus0"], counts["plus0"], counts["largest"],
               " ".join(sorted(counts["sat16"])) or "none"))
+    print("%-8s revision B: %d words differ from A, every burst by at least %d; halving changes %d words, "
+          "%d fields halved ahead of saturation, %d negative fields rounded toward zero" % (
+              name, counts["tail_words"], counts["tail_fewest"], counts["halved_words"], counts["before_saturation"],
+              counts["negative_odd"]))
     counts["errors"] = errors
     return bursts, counts
 
@@ -215,6 +251,12 @@ def main():
                 failures.append("%s: samples clip or leave the range unused" % name)
         if not counts["minus0"]:
             failures.append("%s: no -0 LLR" % name)
+        if counts["tail_fewest"] == 0:
+            failures.append("%s: a burst whose LLRs are the same in both revisions" % name)
+        if counts["halved_words"] < len(bursts) * eq_model.SYMBOLS // 2 or not counts["negative_odd"]:
+            failures.append("%s: too few LLRs show the halving" % name)
+        if peak is None and counts["before_saturation"] < 10:
+            failures.append("extreme: too few LLRs halved ahead of saturation")
 
     for failure in failures:
         print("FAIL: " + failure)
