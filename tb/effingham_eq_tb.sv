@@ -2,6 +2,12 @@
 
 module effingham_eq_tb;
 
+`ifdef EQ_REVISION_B
+  localparam bit REVISION_B = 1'b1;
+`else
+  localparam bit REVISION_B = 1'b0;
+`endif
+
   localparam int MAX_BEATS = 16384;
   localparam int BURST_BEATS = 150;
   localparam int SYMBOLS = 148;
@@ -10,12 +16,17 @@ module effingham_eq_tb;
   localparam int RELEASE_EDGES = 8;
   localparam int ENABLE_DELAY = 8;
   localparam real RADIO_RESET_NS = 32.6;
+  localparam int HISTORY = 65536;
+  // The backward pass samples HALVE as it starts, after the burst's last sample and at least its
+  // 147 steps before symbol 0's LLR can leave. The bench allows a few cycles more.
+  localparam int HALVE_LEAD = 140;
 
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] STATUS = 8'h04;
   localparam logic [7:0] BURSTS = 8'h08;
   localparam logic [7:0] FRAME_ERRORS = 8'h0C;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0B01;
+  localparam logic [31:0] HALVE = 32'h0000_0002;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -170,6 +181,7 @@ module effingham_eq_tb;
   // case vectors
   logic [41:0] in_mem [MAX_BEATS];
   logic [18:0] out_mem [MAX_BEATS];
+  logic [18:0] halve_mem [MAX_BEATS];
   logic [31:0] count_mem [4];
   int burst_of_last_beat [MAX_BEATS];
   int burst_start [$];
@@ -191,12 +203,18 @@ module effingham_eq_tb;
     for (int i = 0; i < MAX_BEATS; i++) begin
       in_mem[i] = {1'b1, 41'b0};
       out_mem[i] = {1'b1, 18'b0};
+      halve_mem[i] = {1'b1, 18'b0};
       burst_of_last_beat[i] = -1;
     end
     for (int i = 0; i < 4; i++) count_mem[i] = 32'hFFFF_FFFF;
     $readmemh({base, ".count.hex"}, count_mem);
     $readmemh({base, ".in.hex"}, in_mem);
-    $readmemh({base, ".out.hex"}, out_mem);
+    if (REVISION_B) begin
+      $readmemh({"tests/cases/revb_", name, ".out.hex"}, out_mem);
+      $readmemh({"tests/cases/revb_", name, ".halve.hex"}, halve_mem);
+    end else begin
+      $readmemh({base, ".out.hex"}, out_mem);
+    end
 
     in_beats = int'(count_mem[0]);
     out_beats = int'(count_mem[1]);
@@ -211,6 +229,8 @@ module effingham_eq_tb;
       fail($sformatf("%s.in.hex does not hold exactly %0d beats", name, in_beats));
     if ((out_beats > 0 && out_mem[out_beats - 1][18]) || !out_mem[out_beats][18])
       fail($sformatf("%s.out.hex does not hold exactly %0d beats", name, out_beats));
+    if (REVISION_B && ((out_beats > 0 && halve_mem[out_beats - 1][18]) || !halve_mem[out_beats][18]))
+      fail($sformatf("revb_%s.halve.hex does not hold exactly %0d beats", name, out_beats));
 
     // framing of the stream, by the same rules as the block
     burst_start.delete();
@@ -342,6 +362,29 @@ module effingham_eq_tb;
     return test_mode && !rst_radio_n;
   endfunction
 
+  // HALVE as far as the bench can know it. A write to it may land at any edge while it is in
+  // flight, and a control reset may leave the old value until the port rises again. In revision
+  // A the bit ignores writes, so only 0 is ever possible.
+  logic halve_model;
+  bit halve_writing;
+  logic halve_written;
+  logic [1:0] halve_reset_mask;
+  int ctrl_reset_asserts;
+
+  function automatic logic [1:0] halve_possible();
+    logic [1:0] mask;
+    mask = 2'b01 << halve_model;
+    if (halve_writing) mask |= 2'b01 << halve_written;
+    if (!rst_ctrl_n) mask |= halve_reset_mask;
+    return mask;
+  endfunction
+
+  function automatic void ctrl_reset_asserted();
+    halve_reset_mask = halve_possible();
+    halve_model = 1'b0;
+    ctrl_reset_asserts++;
+  endfunction
+
   // core monitor state
   typedef struct packed {
     int burst;
@@ -383,6 +426,15 @@ module effingham_eq_tb;
   int bursts_dropped;
   int outputs_cut;
 
+  // LLR scales: HALVE as it may have been in each cycle, the values that the burst leaving may
+  // have sampled, and those that its LLRs so far agree with
+  logic [1:0] halve_history [HISTORY];
+  logic [1:0] burst_halve_mask;
+  logic [1:0] scale_left;
+  int halved_bursts;
+  int whole_bursts;
+  int either_bursts;
+
   // back-to-back bursts: the header offered from the cycle after the previous burst's last sample,
   // every beat at full rate, ENABLE at 1 and no control reset
   int offer_cycle;
@@ -414,8 +466,10 @@ module effingham_eq_tb;
     pending_t entry;
     int index;
     logic [18:0] expected;
+    logic [18:0] halved;
 
     core_cycle++;
+    halve_history[core_cycle % HISTORY] = halve_possible();
     held = core_held();
     touched = core_touched();
 
@@ -530,10 +584,33 @@ module effingham_eq_tb;
       end else begin
         entry = pending[0];
         expected = out_mem[entry.burst * SYMBOLS + llr_position];
+        halved = halve_mem[entry.burst * SYMBOLS + llr_position];
         llr_beats_checked++;
-        if (llr_data != expected[17:0])
-          fail($sformatf("case %s burst %0d symbol %0d: llr_data %h, model %h", case_name, entry.burst,
-                         llr_position, llr_data, expected[17:0]));
+
+        // every LLR of a burst has one scale, the HALVE value sampled for that burst
+        if (llr_position == 0) begin
+          burst_halve_mask = 2'b00;
+          for (int cycle = entry.last_sample_cycle; cycle <= core_cycle - HALVE_LEAD; cycle++)
+            burst_halve_mask |= halve_history[cycle % HISTORY];
+          if (burst_halve_mask == 2'b00) begin
+            fail($sformatf("burst %0d: first LLR %0d cycles after the last sample", entry.burst,
+                           core_cycle - entry.last_sample_cycle));
+            burst_halve_mask = 2'b11;
+          end
+          scale_left = burst_halve_mask;
+        end
+        if (llr_data != expected[17:0]) scale_left[0] = 1'b0;
+        if (llr_data != halved[17:0]) scale_left[1] = 1'b0;
+        if (scale_left == 2'b00) begin
+          if (!REVISION_B)
+            fail($sformatf("case %s burst %0d symbol %0d: llr_data %h, model %h", case_name, entry.burst,
+                           llr_position, llr_data, expected[17:0]));
+          else
+            fail($sformatf("case %s burst %0d symbol %0d: llr_data %h, model %h with HALVE 0 and %h with HALVE 1, burst may take HALVE %s",
+                           case_name, entry.burst, llr_position, llr_data, expected[17:0], halved[17:0],
+                           burst_halve_mask == 2'b11 ? "0 or 1" : burst_halve_mask == 2'b10 ? "1" : "0"));
+          scale_left = burst_halve_mask;
+        end
         if (llr_last != (llr_position == SYMBOLS - 1))
           fail($sformatf("case %s burst %0d symbol %0d: llr_last %b", case_name, entry.burst, llr_position,
                          llr_last));
@@ -542,6 +619,9 @@ module effingham_eq_tb;
           llr_position = 0;
           pending.pop_front();
           bursts_done++;
+          if (scale_left == 2'b10) halved_bursts++;
+          if (scale_left == 2'b01) whole_bursts++;
+          if (burst_halve_mask == 2'b11) either_bursts++;
           // admission lets a back-to-back burst reach the ACS just as it frees, so with llr_ready high
           // from its header on, the burst ends at most one ACS share after the previous one
           if (entry.back_to_back && end_cycles.size() > 0 && last_ready_low < entry.header_cycle) begin
@@ -893,6 +973,7 @@ module effingham_eq_tb;
     int seen;
     int cycles;
     int epoch;
+    int asserts;
     bit address_done;
     bit data_done;
     bit early;
@@ -902,6 +983,11 @@ module effingham_eq_tb;
     write_busy = 1'b1;
     ctrl_align();
     epoch = ctrl_reset_count;
+    asserts = ctrl_reset_asserts;
+    if (REVISION_B && address[7:2] == 6'd0 && strobe[0]) begin
+      halve_writing = 1'b1;
+      halve_written = data[1];
+    end
     done = 1'b0;
     response = 2'b11;
     address_wait = pick(axi_random, 0, 5);
@@ -953,6 +1039,8 @@ module effingham_eq_tb;
     axi_bready = 1'b0;
     if (cycles > 200) fail($sformatf("AXI write to %h timed out", address));
     done = taken;
+    if (halve_writing && taken && response == OKAY && asserts == ctrl_reset_asserts) halve_model = halve_written;
+    halve_writing = 1'b0;
     if (taken && address[7:2] == 6'd0 && strobe[0] && data[0] && enable_settled_cycle > core_cycle + 2)
       enable_settled_cycle = core_cycle + 2;
     if (taken && response == OKAY && address[7:2] == 6'd0 && strobe[0] && !data[0]) begin
@@ -1028,6 +1116,7 @@ module effingham_eq_tb;
     logic [31:0] value;
     value = old;
     if (strobe[0]) value[0] = data[0];
+    if (strobe[0] && REVISION_B) value[1] = data[1];
     if (strobe[1]) value[11:8] = data[11:8];
     return value;
   endfunction
@@ -1147,6 +1236,7 @@ module effingham_eq_tb;
     case (domain)
       CORE: rst_core_n = 1'b0;
       CONTROL: begin
+        ctrl_reset_asserted();
         rst_ctrl_n = 1'b0;
         if (!enable_model || enable_settled_cycle > core_cycle) enable_settled_cycle = core_cycle + 10;
         enable_model = 1'b1;
@@ -1201,6 +1291,7 @@ module effingham_eq_tb;
 
   // CTRL takes its reset values by the fourth clk_ctrl edge
   task automatic pulse_ctrl_reset();
+    ctrl_reset_asserted();
     rst_ctrl_n = 1'b0;
     if (!enable_model || enable_settled_cycle > core_cycle) enable_settled_cycle = core_cycle + 10;
     enable_model = 1'b1;
@@ -1224,6 +1315,7 @@ module effingham_eq_tb;
     rst_ctrl_n = 1'b1;
     rst_radio_n = 1'b1;
     #(4.0 * core_period + 0.3);
+    ctrl_reset_asserted();
     rst_core_n = 1'b0;
     rst_ctrl_n = 1'b0;
     rst_radio_n = 1'b0;
@@ -1387,17 +1479,17 @@ module effingham_eq_tb;
     ctrl_model = CTRL_RESET;
     for (int strobe = 0; strobe < 16; strobe++) begin
       data = next_random(main_random);
-      data[1] = 1'b1;
+      data[1] = REVISION_B ? !ctrl_model[1] : 1'b1;
       data[0] = strobe[2];
       address = {6'd0, 2'(pick(main_random, 0, 3))};
       write_expect(address, data, 4'(strobe), OKAY);
       read_expect(CTRL, ctrl_model, OKAY);
     end
 
-    // HALVE stays 0 in revision A
+    // HALVE is written only in revision B, and stays 0 in A
     write_expect(CTRL, 32'hFFFF_FFFF, 4'b0001, OKAY);
     read_expect(CTRL, ctrl_model, OKAY);
-    if (ctrl_model[1]) fail("bench: HALVE in the CTRL model");
+    if (ctrl_model[1] != REVISION_B) fail("bench: HALVE in the CTRL model");
 
     // read-only and unmapped writes
     addresses = '{STATUS, BURSTS, FRAME_ERRORS, 8'h0E, 8'h10, 8'h7C, 8'hFF};
@@ -1576,7 +1668,7 @@ module effingham_eq_tb;
     load_case("nominal");
 
     // idle core, CTRL away from its reset value
-    program_ctrl(32'h0000_0500);
+    program_ctrl(32'h0000_0500 | (REVISION_B ? HALVE : 32'd0));
     fork
       axi_read(CTRL, data, response, done);
       begin
@@ -1586,7 +1678,8 @@ module effingham_eq_tb;
         read_expect(CTRL, CTRL_RESET, OKAY);
       end
     join
-    if (done && (response != OKAY || data != 32'h0000_0500)) fail($sformatf("CTRL read before reset: %h", data));
+    if (done && (response != OKAY || data != (32'h0000_0500 | (REVISION_B ? HALVE : 32'd0))))
+      fail($sformatf("CTRL read before reset: %h", data));
 
     // with traffic
     ready_mode = READY_RANDOM;
@@ -1604,7 +1697,7 @@ module effingham_eq_tb;
           count_before = ctrl_reset_count;
           core_wait(pick(main_random, 150, 1100));
           if (event_index % 2 == 0) begin
-            write_expect(CTRL, 32'h0000_0B00, 4'b0011, OKAY);
+            write_expect(CTRL, 32'h0000_0B00 | (REVISION_B ? HALVE : 32'd0), 4'b0011, OKAY);
             core_wait(pick(main_random, 0, 200));
           end
           fork
@@ -1613,7 +1706,7 @@ module effingham_eq_tb;
                 0: axi_read(STATUS, data, response, done);
                 1: axi_read(BURSTS, data, response, done);
                 2: axi_read(CTRL, data, response, done);
-                default: axi_write(CTRL, 32'h0000_0B00, 4'b0011, response, done);
+                default: axi_write(CTRL, 32'h0000_0B00 | (REVISION_B ? HALVE : 32'd0), 4'b0011, response, done);
               endcase
             end
             begin
@@ -1633,7 +1726,7 @@ module effingham_eq_tb;
     read_expect(CTRL, CTRL_RESET, OKAY);
     check_idle_registers();
 
-    program_ctrl(32'h0000_0500);
+    program_ctrl(32'h0000_0500 | (REVISION_B ? HALVE : 32'd0));
     bypass_reset(CONTROL);
     read_expect(CTRL, CTRL_RESET, OKAY);
   endtask
@@ -1750,6 +1843,104 @@ module effingham_eq_tb;
     check_idle_registers();
   endtask
 
+  // Waits until the given burst's LLRs are leaving and at least the given symbol has left
+  task automatic wait_leaving(input int burst, input int symbol);
+    for (int cycle = 0; !(pending.size() > 0 && pending[0].burst == burst && llr_position >= symbol); cycle++) begin
+      if (cycle == 3000) begin
+        fail($sformatf("halve: burst %0d never reached symbol %0d at the output", burst, symbol));
+        return;
+      end
+      core_next();
+    end
+  endtask
+
+  task automatic write_halve(input bit value, output bit leaving, output bit arriving);
+    write_expect(CTRL, (ctrl_model & ~HALVE) | (value ? HALVE : 32'd0), 4'b0001, OKAY);
+    leaving = llr_position != 0;
+    arriving = parse_count != 0;
+    read_expect(CTRL, ctrl_model, OKAY);
+  endtask
+
+  task automatic run_halve();
+    int expected_halved;
+    int writes_leaving;
+    int writes_arriving;
+    int bursts_before;
+    int either_before;
+    bit leaving;
+    bit arriving;
+    bit source_done;
+    load_case("nominal");
+    ready_mode = READY_HIGH;
+    radio_percent = 40;
+
+    // between bursts, each burst on its own
+    for (int burst = 0; burst < 4; burst++) begin
+      program_ctrl((32'(case_shift) << 8) | 32'h1 | (burst % 2 == 0 ? HALVE : 32'd0));
+      core_align();
+      send_burst(burst, 0, 1);
+      wait_drained(3000);
+    end
+    expected_halved = REVISION_B ? 2 : 0;
+    if (halved_bursts != expected_halved || whole_bursts != 4 - expected_halved)
+      fail($sformatf("halve: %0d bursts halved and %0d whole after writes between bursts, expected %0d and %0d",
+                     halved_bursts, whole_bursts, expected_halved, 4 - expected_halved));
+
+    // HALVE flipped while a burst's LLRs leave: that burst keeps its scale, and the next, whose
+    // header follows the write, takes the new one
+    for (int burst = 4; burst < 8; burst++) begin
+      fork
+        send_burst(burst, 0, 1);
+        begin
+          wait_leaving(burst, pick(main_random, 1, 100));
+          write_halve(!ctrl_model[1], leaving, arriving);
+          if (!leaving) fail($sformatf("halve: the write to HALVE ended after burst %0d had left", burst));
+        end
+      join
+    end
+    wait_drained(3000);
+    expected_halved = REVISION_B ? 4 : 0;
+    if (halved_bursts != expected_halved || whole_bursts != 8 - expected_halved || either_bursts != 0)
+      fail($sformatf("halve: %0d bursts halved, %0d whole and %0d open after writes inside bursts, expected %0d, %0d and 0",
+                     halved_bursts, whole_bursts, either_bursts, expected_halved, 8 - expected_halved));
+
+    // back to back with random llr_ready, HALVE written at random instants, often in pairs so
+    // that some bursts see no write while they may sample it
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    writes_leaving = 0;
+    writes_arriving = 0;
+    source_done = 1'b0;
+    bursts_before = bursts_done;
+    either_before = either_bursts;
+    fork
+      begin
+        core_align();
+        for (int burst = 0; burst < 2 * case_bursts; burst++) send_burst(burst % case_bursts, 0, 1);
+        source_done = 1'b1;
+      end
+      while (!source_done) begin
+        core_wait(pick(main_random, 0, 1) == 0 ? pick(main_random, 20, 120) : pick(main_random, 600, 1500));
+        write_halve(1'(pick(main_random, 0, 1)), leaving, arriving);
+        writes_leaving += leaving;
+        writes_arriving += arriving;
+      end
+    join
+    wait_drained(3000 * case_bursts);
+    $display("halve: %0d bursts halved, %0d whole, %0d of them open to either value; %0d writes ended while LLRs left, %0d while samples arrived",
+             halved_bursts, whole_bursts, either_bursts, writes_leaving, writes_arriving);
+    if (writes_leaving < 3 || writes_arriving < 3)
+      fail($sformatf("halve: only %0d writes while LLRs left and %0d while samples arrived", writes_leaving,
+                     writes_arriving));
+    if (bursts_done - bursts_before - (either_bursts - either_before) < 4)
+      fail($sformatf("halve: only %0d of %0d bursts saw no write while they could sample HALVE",
+                     bursts_done - bursts_before - (either_bursts - either_before), bursts_done - bursts_before));
+    if (REVISION_B ? (halved_bursts < 6 || whole_bursts < 6) : halved_bursts != 0)
+      fail($sformatf("halve: %0d bursts halved and %0d whole", halved_bursts, whole_bursts));
+    program_ctrl(CTRL_RESET);
+    check_idle_registers();
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1823,6 +2014,16 @@ module effingham_eq_tb;
     latency_checked_max = 0;
     enable_model = 1'b1;
     enable_off_cycle = 0;
+    halve_model = 1'b0;
+    halve_writing = 1'b0;
+    halve_written = 1'b0;
+    halve_reset_mask = 2'b00;
+    ctrl_reset_asserts = 0;
+    burst_halve_mask = 2'b01;
+    scale_left = 2'b01;
+    halved_bursts = 0;
+    whole_bursts = 0;
+    either_bursts = 0;
     core_moves_in_ctrl_reset = 0;
     llr_beats_checked = 0;
     llr_gap = 1'b0;
@@ -1898,6 +2099,7 @@ module effingham_eq_tb;
       "extreme": run_case("extreme", 85, 2, 1'b0);
       "shift": run_case("shift", 70, 5, 1'b1);
       "framing": run_case("framing", 75, 5, 1'b0);
+      "halve": run_halve();
       "axi": run_axi();
       "passthru": run_passthru();
       "reset_core": run_reset_core();
