@@ -379,6 +379,11 @@ module effingham_eq_tb;
     return mask;
   endfunction
 
+  function automatic string halve_values(input logic [1:0] mask);
+    if (mask == 2'b11) return "0 or 1";
+    return mask == 2'b10 ? "1" : "0";
+  endfunction
+
   function automatic void ctrl_reset_asserted();
     halve_reset_mask = halve_possible();
     halve_model = 1'b0;
@@ -608,7 +613,7 @@ module effingham_eq_tb;
           else
             fail($sformatf("case %s burst %0d symbol %0d: llr_data %h, model %h with HALVE 0 and %h with HALVE 1, burst may take HALVE %s",
                            case_name, entry.burst, llr_position, llr_data, expected[17:0], halved[17:0],
-                           burst_halve_mask == 2'b11 ? "0 or 1" : burst_halve_mask == 2'b10 ? "1" : "0"));
+                           halve_values(burst_halve_mask)));
           scale_left = burst_halve_mask;
         end
         if (llr_last != (llr_position == SYMBOLS - 1))
