@@ -764,9 +764,9 @@ Revision B is a metal-only respin of revision A's routed database for the next
 stepping. It makes two changes and meets every target of A. It uses only spare
 cells and tie-offs, adds, moves or resizes no instance, and leaves all layers
 through Contact unchanged, which an XOR of the two GDS files shows. Revision B
-is delivered as an RTL patch and an ECO script on A's database, with a separate
-sign-off configuration that has the same limits and a frozen table. Spare-cell
-coverage is measured on both revisions.
+is delivered as an RTL patch (``eco/revb.patch``) and an ECO script on A's
+database, with a separate sign-off configuration that has the same limits and a
+frozen table. Spare-cell coverage is measured on both revisions.
 
 The first change starts the backward recursion from the known tail state, the
 symbol of the tail bits (1, 1, 1), which is state 0. Revision A loads eight
@@ -776,8 +776,8 @@ cell (``eq_eco_const``), all tied low in A. Revision B reconnects state
 0's bit in metal to a logic-1 tie-off, so the loop's logic is untouched.
 
 The second change halves each LLR magnitude, rounding toward zero, between the
-fixed scale and the saturation. CTRL bit 1 (HALVE) is reserved in A and reads 0.
-Revision A provides the following.
+fixed scale and the saturation, while CTRL bit 1 (HALVE) is set. HALVE is
+reserved in A and reads 0. Revision A provides the following.
 
 * A kept tie-low cell inside ``eq_regs`` stands in for the HALVE flop. Its
   output net ``halve_bit`` feeds the CTRL read-data term for bit 1 and the core
@@ -789,10 +789,106 @@ Revision A provides the following.
   A's netlist, because synthesis cannot see through the kept tie cell.
 * Paths that revision B touches keep at least 1 ns of setup slack in A.
 
-Revision B's gate list, in outline, is one spare scan flop on an ungated
-``clk_ctrl`` leaf, which is the clock of the CTRL bank that it joins, a MUX2 that
-holds its value except on a byte-0 write of CTRL, and a gate pair for its
-synchronous reset. Its output replaces the tie on ``halve_bit``. The flop
-drives a crossing into the core, so it follows the synchronous-reset rule.
-Revision B's testbench run writes HALVE between bursts, reads it back and checks
-the halved LLRs.
+Register map difference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only CTRL bit 1 differs. CTRL keeps its address, its other fields and its reset
+value of 0x0000_0B01 in both revisions.
+
+.. list-table:: CTRL bit 1 (HALVE)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Property
+     - Revision A
+     - Revision B
+   * - Access
+     - Reserved, reads 0, ignores writes
+     - RW, loaded from ``axi_wdata[1]`` by a CTRL write with ``axi_wstrb[0]`` set
+   * - Reset
+     - 0
+     - 0, cleared by ``rst_ctrl_n`` with the other CTRL fields
+   * - Effect
+     - None
+     - Every LLR of a burst whose backward pass starts while HALVE is 1 is
+       halved
+
+A burst takes the HALVE value held when its backward pass starts. That instant
+lies after the burst's last sample, because the pass starts from symbol 147, and
+at least 147 cycles before its first LLR leaves, because symbol 0's LLR is the
+last of the pass. A write in the middle of a burst therefore acts from the
+next burst on, and a write that meets the start gives either value (review row
+R12). A control reset alone clears HALVE, and a burst whose backward pass has
+started keeps the value it took.
+
+Gate list
+~~~~~~~~~
+
+The RTL patch and the ECO make the same change. In ``eq_regs`` the tie cell
+``halve_tie`` gives way to a flop on the ungated control clock, reset through its
+data input like ENABLE and SHIFT:
+
+::
+
+   halve_hold = ctrl_byte0_write ? w_halve : halve_bit
+   halve_bit  <= rst_n & halve_hold          at each clk_ctrl edge
+
+Here ``rst_n`` is the synchronized control reset (``ctrl_rst_n`` at the top).
+The flop drives a crossing into the core, so it follows the synchronous-reset
+rule and sits on an ungated leaf. In the top level, ``start_bit8_ties[0]`` takes
+the value 1. The ECO builds this from the cells below. The four gate-level cells
+come from one complete spare group whose flop is clocked by ``clk_ctrl``, the
+one nearest the CTRL flops of ``eq_regs``.
+
+.. list-table:: Revision B's cells
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Role
+     - Cell
+     - Connections in revision B
+   * - Hold
+     - spare ``sg13g2_mux2_1``
+     - S from ``registers.ctrl_byte0_write``, A1 from ``registers.w_halve``,
+       A0 from the flop's Q
+   * - Reset
+     - spare ``sg13g2_nand2_1``
+     - A from the MUX2's X, B from ``ctrl_rst_n``
+   * - Reset
+     - spare ``sg13g2_inv_1``
+     - A from the NAND2's Y, Y to the flop's D
+   * - HALVE flop
+     - spare ``sg13g2_sdfrbpq_1``
+     - Q drives every load of ``halve_bit`` and still feeds the next flop of
+       scan chain 8. CLK, SCD, SCE and RESET_B stay as placed in A, RESET_B
+       on its tie-high.
+   * - Tail state
+     - ``sg13g2_tiehi`` of the spare group nearest the loads of
+       ``start_bit8[0]``
+     - Drives those loads
+
+The tie-low cells ``registers.halve_tie`` and ``start_bit8_ties[0].tie`` stay in
+place with no load. Every input of the spare cells that the list does not name
+stays on its tie net. The ECO script reports the spare group and tie-high that
+it takes, and the integration notes name them.
+
+Revision B's build
+~~~~~~~~~~~~~~~~~~
+
+``make rtl_revb`` applies ``eco/revb.patch`` to a copy of A's RTL in
+``build/revb/rtl``, and ``make synth_revb`` synthesizes that copy with A's
+synthesis script into ``build/revb/1_synth.v``. The design description
+``design_revb.json`` names the patched copy and builds the testbench with
+``EQ_REVISION_B`` defined. The bench then expects the LLRs of
+``tests/cases/revb_*.hex``, with HALVE clear and set, and CTRL bit 1 becomes
+writable in its register model. For each burst it accepts the scale of any
+HALVE value that was possible between the burst's last sample and 140 cycles
+before its first LLR, and it requires all of the burst's LLRs to take one
+scale. The run ``+test=halve`` writes HALVE between bursts, while a burst's LLRs
+leave and at random instants of back-to-back traffic, and reads it back after
+each write. It takes the place of A's second ``+test=gaps`` seed, since the
+bench has at most twelve runs. ``signoff/effingham_eq_revb.toml`` signs off
+revision B with A's limits. Its frozen table keeps A's ports, placement, base
+layers, clock tree, pins, pin order and outline, and freezes Contact, TopVia1,
+TopMetal1, TopVia2 and TopMetal2, so that only Metal1 to Metal5 and Via1 to Via4
+can change.
