@@ -83,11 +83,15 @@ schedule below gives the figures for 4.
 The add-compare-select (ACS) loop is one adder and one comparison deep. Each
 state adds its eight candidates, compares all 28 pairs at once and selects the
 winner with a one-hot AND-OR, because a three-level compare tree does not fit
-the period. State metrics are 12-bit modular with no normalization. The BMU
+the period. The branch terms come from registers at the ACS inputs, so the loop
+runs from a state-metric register through one adder, the compare and the select
+back to the register, and the BMU's subtraction of the C term and its wires stay
+outside it. State metrics are 12-bit modular with no normalization. The BMU
 transposes the branch-metric matrix in the backward pass, so the ACS adders are
 wired the same way in both passes and the loop has no direction multiplexer.
-Each state-metric register drives eight adders, the LLR unit and the FM write
-register through a buffer tree that counts against the loop budget.
+Each state-metric register drives eight candidate adders, the compares of every
+state and the FM write register, which also gives the LLR unit its backward
+metrics, through a buffer tree that counts against the loop budget.
 
 Bursts and trellis
 ------------------
@@ -376,6 +380,50 @@ cycles. At 4 multipliers the correlator's work doubles to 594 cycles and its
 share becomes 609. The correlator then sets the interval (about 620 cycles),
 the latency limit is 1,100 cycles and the chip's carrier count falls to match.
 
+ACS pass
+~~~~~~~~
+
+The ACS counts the cycles after its start pulse, which falls in cycle 0. The
+BMU forms the branch terms of a step in the cycle before the step, and the
+registers at the ACS inputs hold them during the step, so each pass starts one
+cycle after the BMU loads its table of C. A step in cycle n updates the state
+metrics at the edge that ends cycle n, and memory requests are timed as in
+section Memories. The done pulse in cycle 311 hands the burst to the output,
+and the sequencer's countdown of ACS work (``ACS_CYCLES``) uses that count.
+
+.. list-table:: ACS schedule
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cycles
+     - Event
+   * - 1
+     - TB read of word 148 (c)
+   * - 2 to 149
+     - TB reads of words 0 to 147
+   * - 7
+     - The BMU loads the forward table of C
+   * - 8
+     - The state metrics load the forward start values
+   * - 9 to 156
+     - Forward steps 0 to 147
+   * - 11 to 158
+     - FM writes of words 0 to 147
+   * - 153 to 299
+     - TB reads of words 147 down to 1
+   * - 158
+     - The BMU loads the backward table of C
+   * - 159
+     - The state metrics load the backward start values, and HALVE is sampled
+   * - 159 to 306
+     - FM reads of words 147 down to 0
+   * - 160 to 306
+     - Backward steps 147 down to 1
+   * - 164 to 311
+     - RB writes of the LLRs of symbols 147 down to 0
+   * - 311
+     - Done pulse
+
 Admission
 ~~~~~~~~~
 
@@ -417,7 +465,10 @@ stays high from its header to its last LLR.
 The testbench's workload run offers bursts back to back with ``llr_ready``
 high and prints ``FIGURE burst_cycles N``, the mean interval between burst ends
 at the output, and ``FIGURE latency_cycles N``, the largest latency as defined
-above. The limits bound them at 340 and 800.
+above. The limits bound them at 340 and 800. With the RTL at commit 0a0748a the
+workload run gives a burst interval of 312 cycles and a largest latency of 774
+cycles (``signoff run --only lock,design,bench``, run folder
+``build/signoff/rtl-loop-bench``).
 
 Clocks, resets and modes
 ------------------------
@@ -711,12 +762,13 @@ revision B, ``signoff/effingham_eq_revb.toml``.
 RTL freeze
 ----------
 
-The RTL of revision A is frozen at commit 21a3a52, the last change to
-``rtl/``. The first routed passes (runs 005 and 006) called for no RTL change:
-the setup miss they leave lies on the trellis loop, which met timing after the
-clock tree in run 003 with the same RTL, and comes from placement and clock
-skew inside the trellis group. From the freeze on, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL of revision A is frozen at commit 0a0748a, the last change to
+``rtl/``. That change registers the branch terms at the ACS inputs and moves
+the ACS pass by one cycle. Its reason is run 006's worst sign-off path (setup
+-1.672 ns at the slow corner), which started at a pass-term register of the BMU
+and ran through the subtraction of the C term and the wires from the BMU into
+the candidate adders, compare and select. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 Cell estimate
 -------------

@@ -23,8 +23,8 @@ the GDS carries minimum-area markers. See Status, `signoff/pending` and
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Burst interval | at most 340 cycles | 311 cycles | bench `+test=workload`, RTL at 21a3a52 |
-| Latency, last sample to last LLR | at most 800 cycles | 773 cycles | bench `+test=workload` |
+| Burst interval | at most 340 cycles | 312 cycles | bench `+test=workload`, RTL at 0a0748a |
+| Latency, last sample to last LLR | at most 800 cycles | 774 cycles | bench `+test=workload`, RTL at 0a0748a |
 | Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.152 ns placed (ideal clocks), -0.369 ns after the tree, -1.672 ns at sign-off | run 006 |
 | Control clock | 15 ns | +3.94 ns after the ECO, extracted | run 006 |
 | Radio clock | 8.138 ns | +2.439 ns after the ECO, extracted | run 006 |
@@ -42,7 +42,7 @@ the GDS carries minimum-area markers. See Status, `signoff/pending` and
 ## Status
 
 Closed: the specification, the reference model, the full RTL (frozen at
-21a3a52, see the specification's RTL freeze section), the self-checking
+0a0748a, see the specification's RTL freeze section), the self-checking
 testbench (twelve runs, every LLR checked against the model), constraints for
 both modes, and the flow from synthesis through placement, clock trees,
 routing, a timing ECO on the routed database, finishing and hand-off views.
