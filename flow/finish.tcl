@@ -1,7 +1,6 @@
 source flow/util.tcl
 
 set ::clock_tree_built 1
-set views $out/views
 
 # Corners by the kit's names. The extraction rules are nominal, so the slow and fast corners
 # take 12% more and 12% less capacitance, as sign-off's extraction does.
@@ -23,37 +22,6 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
-}
-
-# A timing view is written in a session with its corner alone, and without the boundary's
-# driving cell, which write_timing_model would count into every arc.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  foreach lib [dict get $corners $corner libs] {
-    read_liberty $lib
-  }
-  read_db $out/final.odb
-  read_spef $out/final_$corner.spef
-  proc set_driving_cell {args} {}
-  read_sdc constraints/func.sdc
-  file mkdir $views
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-  file copy -force $out/final_$corner.spef $views/${design}_$corner.spef
-  exit
-}
-
-# the constraints of each mode as sign-off reads them, for hand-off
-if {[info exists ::env(VIEW_MODE)]} {
-  set mode $::env(VIEW_MODE)
-  foreach lib [dict get $corners slow_1p08V_125C libs] {
-    read_liberty $lib
-  }
-  read_db $out/final.odb
-  read_spef $out/final_slow_1p08V_125C.spef
-  read_sdc constraints/$mode.sdc
-  file mkdir $views
-  write_sdc -no_timestamp $views/${design}_$mode.sdc
-  exit
 }
 
 define_corners {*}$timed_corners
