@@ -7,3 +7,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# electrical limits
+# a tenth of the core period, where a gate is about 0.3 ns slower at the slow corner than on a sharp edge
+set_max_transition 0.750 [current_design]
+# just under the 0.47 pF at which sg13g2_buf_4, the port driver, reaches 0.75 ns at the slow corner
+set_max_capacitance 0.450 [current_design]
+# the kit's Liberty limit, which holds on clock nets too
+set_max_fanout 8 [current_design]
+# A tree held to 200 ps at the slow corner keeps every clock pin within 150 ps at the typical
+# corner, since the clock cells' slew there is at least 1.5 times the typical one. OpenSTA's
+# slew checks pass over this limit, so scripts/check_clock_slew.tcl measures it.
+set_max_transition -clock_path 0.200 [all_clocks]

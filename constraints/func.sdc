@@ -8,6 +8,13 @@ create_clock -name clk_ctrl -period 15.0 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.450 [get_clocks clk_ctrl]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_ctrl]
 
+# The chip aligns the clk_core and clk_ctrl ports to within 0.1 ns, which is added to the
+# larger of the two clocks' own uncertainties on every path between them.
+set_clock_uncertainty -setup 0.550 -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_clock_uncertainty -setup 0.550 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.150 -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_clock_uncertainty -hold 0.150 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+
 # radio clock
 create_clock -name clk_radio -period 8.138 [get_ports clk_radio]
 set_clock_uncertainty -setup 0.250 [get_clocks clk_radio]

@@ -5,6 +5,12 @@ foreach clock {clk_core clk_ctrl clk_radio} {
   set_clock_uncertainty -hold 0.050 [get_clocks $clock]
 }
 
+# the port alignment of clk_core and clk_ctrl, as in func
+set_clock_uncertainty -setup 0.550 -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_clock_uncertainty -setup 0.550 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.150 -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_clock_uncertainty -hold 0.150 -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+
 # shift mode: scan enable and the test bypasses are on
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
