@@ -14,7 +14,7 @@ SDC = constraints/func.sdc constraints/common.sdc
 
 synth:
 	@$(STAGE) 1_synth $(OUT)/1_synth.v "yosys -c flow/synth.tcl" -- \
-		flow/synth.tcl flow/abc.script flow/config.tcl $(RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(RTL)"
+		flow/synth.tcl flow/abc.script flow/abc_area.script flow/config.tcl $(RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(RTL)"
 
 floorplan: synth
 	@$(STAGE) 2_floorplan $(OUT)/2_floorplan.odb "$(OPENROAD) flow/floorplan.tcl" -- \

@@ -40,6 +40,10 @@ set keepout_other_side 4.0
 set north_gap_min 70.0
 set row_m_gap 120.0
 set row_s_gap_min 60.0
+# FM0 stands lower than the rest of row M, so that band B is taller between FM0 and FM1,
+# where the trellis loop has its fence; band A keeps a channel of this height under FM0
+# for the radio tree's trunk and the pass-through bus
+set fm0_channel 40.0
 
 # units placed in band A, between rows S and M; every other unit goes to band B
 set band_a_units {eq_input eq_correlator eq_passthru}
@@ -82,3 +86,5 @@ set spare_reach 80.0
 
 # placement
 set place_density 0.60
+# the trellis loop's fence is sized for this density of its cells
+set fence_density 0.70

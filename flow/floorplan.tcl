@@ -115,8 +115,9 @@ proc macro_places {core_width core_height band_a} {
   dict set places TB1 [list 0.0 $row_n R0]
   dict set places FM1 [list $fm_x $row_n R0]
   dict set places RB1 [list $rb_x $row_n R0]
+  set fm0_y [expr {min($row_m, $height + $::keepout_pin_side + $::fm0_channel + $::keepout_other_side)}]
   dict set places TB0 [list 0.0 $row_m MX]
-  dict set places FM0 [list $fm_x $row_m MX]
+  dict set places FM0 [list $fm_x $fm0_y MX]
   dict set places RB0 [list $rb_x $row_m MX]
   set pair [expr {2.0 * $::keepout_other_side}]
   dict set places IB0 [list 0.0 0.0 MX]
@@ -222,19 +223,34 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round([core_height_for $core_width] / $row_height) * $row_height}]
 
 # Band A runs from the south edge to the middle of row M and band B from there to the north
-# edge, so that each takes the row gaps on its own side.
+# edge, so that each takes the row gaps on its own side. Over the lowered FM0, band B reaches
+# down to FM0's middle.
 proc band_windows {core_width core_height band_a} {
-  upvar #0 height height
+  upvar #0 height height width width
+  set places [macro_places $core_width $core_height $band_a]
   set middle [expr {1.5 * $height + $band_a}]
-  return [list [list 0 0 $core_width $middle] [list 0 $middle $core_width $core_height]]
+  lassign [dict get $places FM0] fm_x fm_y
+  set fm_middle [expr {$fm_y + 0.5 * $height}]
+  set fm_right [expr {$fm_x + [dict get $width FM0]}]
+  set band_a [list [list 0 0 $core_width $fm_middle] [list 0 $fm_middle $fm_x $middle] [list $fm_right $fm_middle $core_width $middle]]
+  set band_b [list [list 0 $middle $core_width $core_height]]
+  if {$fm_middle < $middle} {
+    lappend band_b [list $fm_x $fm_middle $fm_right $middle]
+  }
+  return [list $band_a $band_b]
 }
 
 proc band_free {core_width core_height band_a} {
   set rects [blocked_rects [macro_places $core_width $core_height $band_a]]
   set free {}
-  foreach window [band_windows $core_width $core_height $band_a] {
-    lassign $window x0 y0 x1 y1
-    lappend free [expr {($x1 - $x0) * ($y1 - $y0) - [covered_area $rects $window]}]
+  foreach windows [band_windows $core_width $core_height $band_a] {
+    set area 0.0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$x0 >= $x1 || $y0 >= $y1} continue
+      set area [expr {$area + ($x1 - $x0) * ($y1 - $y0) - [covered_area $rects $window]}]
+    }
+    lappend free $area
   }
   return $free
 }

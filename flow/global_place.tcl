@@ -28,11 +28,28 @@ set group [odb::dbGroup_create $region band_b]
 $group setType POWER_DOMAIN
 set domain [odb::dbPowerDomain_create [block] band_b]
 $domain setGroup $group
+
+# The trellis loop gets a fence of its own between FM0 and FM1, nested in band B's region.
+set loop_cells [trellis_loop_cells]
+lassign [trellis_fence $loop_cells] fence_x0 fence_y0 fence_x1 fence_y1 loop_area
+set fence_region [odb::dbRegion_create [block] trellis_loop]
+odb::dbBox_create $fence_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+set fence_group [odb::dbGroup_create $fence_region trellis_loop]
+$fence_group setType POWER_DOMAIN
+set fence_domain [odb::dbPowerDomain_create [block] trellis_loop]
+$fence_domain setGroup $fence_group
+set in_loop {}
+foreach inst $loop_cells {
+  dict set in_loop $inst 1
+  $fence_group addInst $inst
+}
+
 set band_count {A 0 B 0}
 set band_a_cells {}
 dict for {name label} [band_labels] {
   dict incr band_count $label
   set inst [[block] findInst $name]
+  if {[dict exists $in_loop $inst]} continue
   if {$label eq "B"} {
     $group addInst $inst
   } else {
@@ -123,6 +140,12 @@ foreach inst [$group getInsts] {
 odb::dbPowerDomain_destroy $domain
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+foreach inst [$fence_group getInsts] {
+  $fence_group removeInst $inst
+}
+odb::dbPowerDomain_destroy $fence_domain
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence_region
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1 soft density
   set blockage [odb::dbBlockage_create [block] $x0 $y0 $x1 $y1]
@@ -133,6 +156,7 @@ foreach keepout $keepouts {
 }
 
 set misplaced [count_misplaced $band_a_cells $middle]
+set loop_figures [loop_placement_lines $loop_cells [list $fence_x0 $fence_y0 $fence_x1 $fence_y1] $loop_area]
 
 # Synthesis leaves one tie cell for each constant, with thousands of loads. Each gets split
 # into ties of at most eight neighbouring loads, placed among them.
@@ -210,4 +234,5 @@ write_report 5_global_place [concat \
   [list "band_a_cells [dict get $band_count A]" "band_b_cells [dict get $band_count B]" \
     "outside_their_band_a [dict get $misplaced A]" "outside_their_band_b [dict get $misplaced B]" \
     "pass_through_flops_moved $pass_moved" "ties_added $ties_added" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
+  $loop_figures \
   [clock_slack_lines]]

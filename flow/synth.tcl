@@ -22,14 +22,22 @@ close $units
 design -reset
 read_kit_cells
 
-read_slang -j $threads --top $design -G CORR_MULTS=$::env(CORR_MULTS) {*}$::env(RTL)
+read_slang -j $threads --best-effort-hierarchy --top $design -G CORR_MULTS=$::env(CORR_MULTS) {*}$::env(RTL)
 hierarchy -check -top $design
 
-synth -flatten -top $design -extra-map +/choices/kogge-stone.v -run :fine
+# Synthesis by unit. The trellis loop and the LLR adders behind it get fast adders and
+# delay-oriented mapping. Every other unit is mapped for area, with the default adders and
+# Booth multipliers, which took the correlator from 128,000 to 105,000 um2.
+set fast {eq_acs$* eq_llr$*}
+set slow {* eq_acs$* %d eq_llr$* %d}
+select -assert-mod-count 2 {*}$fast
+
+synth -top $design -booth -run :fine
 opt -fast -full
 memory_map
 opt -full
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+techmap -map +/techmap.v -map +/choices/kogge-stone.v {*}$fast
+techmap -map +/techmap.v {*}$slow
 opt -fast
 
 # registers take the names of the RTL variables they drive
@@ -49,23 +57,48 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 0.02"
 close $constraints
 abc -script flow/abc.script -liberty $cell_lib_slow {*}$dont_use_args \
-  -constr $out/1_synth.abc.constr -D $synth_period_ps
+  -constr $out/1_synth.abc.constr -D $synth_period_ps {*}$fast
+abc -script flow/abc_area.script -liberty $cell_lib_slow {*}$dont_use_args \
+  -constr $out/1_synth.abc.constr -D $synth_period_ps {*}$slow
 
+# cells and area of each unit, before the hierarchy goes
+set liberty_args [list -liberty $cell_lib_slow]
+foreach lib $sram_libs_slow {
+  lappend liberty_args -liberty $lib
+}
+tee -o $out/1_synth.units.stat stat {*}$liberty_args
+package require json
+set unit_stats [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args]]
+set unit_lines {}
+dict for {module stats} [dict get $unit_stats modules] {
+  set cells 0
+  set buffers 0
+  dict for {type count} [dict get $stats num_cells_by_type] {
+    if {[string match sg13g2_* $type]} {
+      incr cells $count
+    }
+    if {[string match sg13g2_buf_* $type]} {
+      incr buffers $count
+    }
+  }
+  if {$cells < 100} continue
+  set name [string trimleft $module \\]
+  lappend unit_lines [format "unit %s cells %d buffers %d area_um2 %.0f" [lindex [split $name \$] 1] $cells $buffers [dict get $stats area]]
+}
+
+# cells keep their unit's instance path through the flattening
+yosys rename -enumerate -pattern cell% t:*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 opt_clean -purge
 
-set liberty_args [list -liberty $cell_lib_slow]
-foreach lib $sram_libs_slow {
-  lappend liberty_args -liberty $lib
-}
 tee -o $out/1_synth.stat stat {*}$liberty_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
 
 # cell count and area without the buffers that the floorplan removes
-package require json
 set all [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args]]
 set logic [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args t:sg13g2_* t:sg13g2_buf_* %d]]
 set flops [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args t:sg13g2_*df*]]
@@ -84,4 +117,7 @@ puts $report "area_no_buffers_um2 [format %.0f [figure $logic area]]"
 puts $report "flops [figure $flops num_cells]"
 puts $report "macros [figure $macros num_cells]"
 puts $report "macro_area_um2 [format %.0f [figure $macros area]]"
+foreach line [lsort $unit_lines] {
+  puts $report $line
+}
 close $report

@@ -304,3 +304,124 @@ proc single_input_load {net} {
   }
   return [expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : ""}]
 }
+
+# The trellis loop: the state-metric registers and the cone of logic back to the registers
+# that feed it (the metric registers themselves, the branch registers and the pass controls).
+proc trellis_loop_cells {} {
+  set loop {}
+  set queue {}
+  foreach inst [[block] getInsts] {
+    if {[string match {trellis.metric\[*\]_reg} [plain_name [$inst getName]]]} {
+      dict set loop $inst 1
+      lappend queue $inst
+    }
+  }
+  if {![llength $queue]} {
+    error "no state-metric registers (trellis.metric\[*\]_reg) in the design"
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {[dict exists $loop $source] || ![is_standard_cell $source]} continue
+        set master [[$source getMaster] getName]
+        if {[string match sg13g2_tie* $master]} continue
+        dict set loop $source 1
+        if {![[$source getMaster] isSequential]} {
+          lappend next $source
+        }
+      }
+    }
+    set queue $next
+  }
+  return [dict keys $loop]
+}
+
+# The loop's fence: between the pin-side keep-outs of FM0 and FM1, centred on them, as wide
+# as the loop's cells need at the fence density. Returns the box in database units.
+proc trellis_fence {loop_cells} {
+  set memories [find_memories]
+  set fm0 [[dict get $memories FM0] getBBox]
+  set fm1 [[dict get $memories FM1] getBBox]
+  set area 0.0
+  foreach inst $loop_cells {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  set y0 [expr {[$fm0 yMax] + [dbu $::keepout_pin_side]}]
+  set y1 [expr {[$fm1 yMin] - [dbu $::keepout_pin_side]}]
+  set width [dbu [expr {$area / $::fence_density / [microns [expr {$y1 - $y0}]]}]]
+  set centre [expr {([$fm0 xMin] + [$fm0 xMax]) / 2}]
+  set site [[lindex [[block] getRows] 0] getSite]
+  set pitch [$site getWidth]
+  set x0 [expr {($centre - $width / 2) / $pitch * $pitch}]
+  set row_height [$site getHeight]
+  set core [[block] getCoreArea]
+  set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $row_height)) * $row_height}]
+  set y1 [expr {[$core yMin] + ($y1 - [$core yMin]) / $row_height * $row_height}]
+  return [list $x0 $y0 [expr {$x0 + $width / $pitch * $pitch}] $y1 $area]
+}
+
+# fence, the loop cells' box and their longest net, as lines of a stage report
+proc loop_placement_lines {loop_cells fence area} {
+  lassign $fence fx0 fy0 fx1 fy1
+  set x0 1e30
+  set y0 1e30
+  set x1 -1e30
+  set y1 -1e30
+  set inside 0
+  set in_loop {}
+  foreach inst $loop_cells {
+    dict set in_loop $inst 1
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    if {$cx >= $fx0 && $cx <= $fx1 && $cy >= $fy0 && $cy <= $fy1} {
+      incr inside
+    }
+  }
+  set longest 0
+  set longest_net ""
+  foreach inst $loop_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set nx0 1e30
+      set ny0 1e30
+      set nx1 -1e30
+      set ny1 -1e30
+      set loop_loads 0
+      foreach load [$net getITerms] {
+        if {![dict exists $in_loop [$load getInst]]} continue
+        incr loop_loads
+        set box [[$load getInst] getBBox]
+        set nx0 [expr {min($nx0, [$box xMin])}]
+        set ny0 [expr {min($ny0, [$box yMin])}]
+        set nx1 [expr {max($nx1, [$box xMax])}]
+        set ny1 [expr {max($ny1, [$box yMax])}]
+      }
+      if {$loop_loads < 2} continue
+      set span [expr {$nx1 - $nx0 + $ny1 - $ny0}]
+      if {$span > $longest} {
+        set longest $span
+        set longest_net [$net getName]
+      }
+    }
+  }
+  return [list \
+    [format "loop_cells %d area_um2 %.0f" [llength $loop_cells] $area] \
+    [format "loop_fence_um %.1f %.1f %.1f %.1f (%.1f x %.1f)" [microns $fx0] [microns $fy0] [microns $fx1] [microns $fy1] [microns [expr {$fx1 - $fx0}]] [microns [expr {$fy1 - $fy0}]]] \
+    [format "loop_cells_inside_fence %d" $inside] \
+    [format "loop_cells_box_um %.1f %.1f %.1f %.1f (%.1f x %.1f)" [microns $x0] [microns $y0] [microns $x1] [microns $y1] [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]] \
+    [format "loop_longest_net_um %.1f %s" [microns $longest] $longest_net]]
+}
