@@ -21,7 +21,7 @@ close $unit_file
 # buffers that technology mapping added; placement and repair buffer again where needed
 set buffers {}
 foreach inst [[block] getInsts] {
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [string match _* [$inst getName]]} {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     lappend buffers [$inst getName]
   }
 }
