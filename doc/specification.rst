@@ -937,8 +937,9 @@ writable in its register model. For each burst it accepts the scale of any
 HALVE value that was possible between the burst's last sample and 140 cycles
 before its first LLR, and it requires all of the burst's LLRs to take one
 scale. The run ``+test=halve`` writes HALVE between bursts, while a burst's LLRs
-leave and at random instants of back-to-back traffic, and reads it back after
-each write. It takes the place of A's second ``+test=gaps`` seed, since the
+leave, inside a burst's backward pass (120 cycles before its first LLR is due)
+and at random instants of back-to-back traffic, and reads it back after each
+write. It takes the place of A's second ``+test=gaps`` seed, since the
 bench has at most twelve runs. ``signoff/effingham_eq_revb.toml`` signs off
 revision B with A's limits. Its frozen table keeps A's ports, placement, base
 layers, clock tree, pins, pin order and outline, and freezes Contact, TopVia1,

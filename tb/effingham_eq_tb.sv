@@ -436,6 +436,7 @@ module effingham_eq_tb;
   logic [1:0] halve_history [HISTORY];
   logic [1:0] burst_halve_mask;
   logic [1:0] scale_left;
+  int first_llr_delay;
   int halved_bursts;
   int whole_bursts;
   int either_bursts;
@@ -603,6 +604,7 @@ module effingham_eq_tb;
             burst_halve_mask = 2'b11;
           end
           scale_left = burst_halve_mask;
+          first_llr_delay = core_cycle - entry.last_sample_cycle;
         end
         if (llr_data != expected[17:0]) scale_left[0] = 1'b0;
         if (llr_data != halved[17:0]) scale_left[1] = 1'b0;
@@ -1872,6 +1874,8 @@ module effingham_eq_tb;
     int writes_arriving;
     int bursts_before;
     int either_before;
+    int delay;
+    int last_sample;
     bit leaving;
     bit arriving;
     bit source_done;
@@ -1908,6 +1912,29 @@ module effingham_eq_tb;
     if (halved_bursts != expected_halved || whole_bursts != 8 - expected_halved || either_bursts != 0)
       fail($sformatf("halve: %0d bursts halved, %0d whole and %0d open after writes inside bursts, expected %0d, %0d and 0",
                      halved_bursts, whole_bursts, either_bursts, expected_halved, 8 - expected_halved));
+
+    // HALVE flipped 120 cycles before the first LLR is due, which is inside the backward pass
+    // and after the burst has sampled it, so that the burst keeps the old value. The delay to the
+    // first LLR is the one measured on the isolated bursts above.
+    delay = first_llr_delay;
+    for (int burst = 8; burst < 12; burst++) begin
+      send_burst(burst, 0, 1);
+      core_next();
+      if (pending.size() == 0 || pending[pending.size() - 1].burst != burst) begin
+        fail($sformatf("halve: burst %0d not pending after its last sample", burst));
+      end else begin
+        last_sample = pending[pending.size() - 1].last_sample_cycle;
+        while (core_cycle < last_sample + delay - 120) core_next();
+        write_halve(!ctrl_model[1], leaving, arriving);
+        if (leaving || pending.size() == 0)
+          fail($sformatf("halve: the write inside burst %0d's backward pass ended after its LLRs began to leave", burst));
+      end
+      wait_drained(3000);
+    end
+    expected_halved = REVISION_B ? 6 : 0;
+    if (halved_bursts != expected_halved || whole_bursts != 12 - expected_halved || either_bursts != 0)
+      fail($sformatf("halve: %0d bursts halved, %0d whole and %0d open after writes inside backward passes, expected %0d, %0d and 0",
+                     halved_bursts, whole_bursts, either_bursts, expected_halved, 12 - expected_halved));
 
     // back to back with random llr_ready, HALVE written at random instants, often in pairs so
     // that some bursts see no write while they may sample it
@@ -2026,6 +2053,7 @@ module effingham_eq_tb;
     ctrl_reset_asserts = 0;
     burst_halve_mask = 2'b01;
     scale_left = 2'b01;
+    first_llr_delay = 0;
     halved_bursts = 0;
     whole_bursts = 0;
     either_bursts = 0;
