@@ -15,7 +15,7 @@ set_max_transition 0.750 [current_design]
 set_max_capacitance 0.450 [current_design]
 # the kit's Liberty limit, which holds on clock nets too
 set_max_fanout 8 [current_design]
-# A tree held to 200 ps at the slow corner keeps every clock pin within 150 ps at the typical
-# corner, since the clock cells' slew there is at least 1.5 times the typical one. OpenSTA's
+# A tree held to 180 ps at the slow corner keeps every clock pin within 150 ps at the typical
+# corner, where a slew made by a long wire is only about 1.2 times faster (run 006). OpenSTA's
 # slew checks pass over this limit, so scripts/check_clock_slew.tcl measures it.
-set_max_transition -clock_path 0.200 [all_clocks]
+set_max_transition -clock_path 0.180 [all_clocks]
