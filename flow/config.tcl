@@ -88,3 +88,6 @@ set spare_reach 80.0
 set place_density 0.60
 # the trellis loop's fence is sized for this density of its cells
 set fence_density 0.70
+
+# routing starts detailed routing only where global routing left clk_core this close to met
+set route_setup_floor -0.10

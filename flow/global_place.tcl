@@ -117,7 +117,7 @@ foreach item $pass_flops {
   [lindex $item 2] setPlacementStatus PLACED
 }
 
-proc count_misplaced {band_a_cells middle} {
+proc count_misplaced {band_a_cells} {
   set in_a {}
   foreach inst $band_a_cells {
     dict set in_a $inst 1
@@ -126,8 +126,10 @@ proc count_misplaced {band_a_cells middle} {
   foreach inst [[block] getInsts] {
     if {![is_standard_cell $inst]} continue
     set label [expr {[dict exists $in_a $inst] ? "A" : "B"}]
-    set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
-    if {($label eq "A") != ($y < $middle)} {
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {($label eq "A") == [in_band_b $x $y]} {
       dict incr misplaced $label
     }
   }
@@ -155,7 +157,7 @@ foreach keepout $keepouts {
   $blockage setMaxDensity $density
 }
 
-set misplaced [count_misplaced $band_a_cells $middle]
+set misplaced [count_misplaced $band_a_cells]
 set loop_figures [loop_placement_lines $loop_cells [list $fence_x0 $fence_y0 $fence_x1 $fence_y1] $loop_area]
 
 # Synthesis leaves one tie cell for each constant, with thousands of loads. Each gets split

@@ -10,11 +10,12 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 connect_supplies
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Metal1 rails under TopMetal1 and TopMetal2 straps over the whole core, pins on TopMetal2
-define_pdn_grid -name core -voltage_domains Core -pins TopMetal2
+# Metal1 rails under TopMetal1 and TopMetal2 straps over the whole core. The TopMetal2 straps
+# run east-west to the die's edges, where the chip's grid joins them.
+define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 50.4 -offset 12.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -27,6 +28,35 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Supply pins only at the ends of the TopMetal2 straps on the west and east die edges, so that
+# the static drop is judged from the points where the chip feeds the block.
+set die [[block] getDieArea]
+set pin_length [dbu 4.0]
+set strap_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+set feed_points 0
+foreach name {VDD VSS} {
+  set net [[block] findNet $name]
+  set bterm [$net get1stBTerm]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+      if {[$wire xMin] > [$die xMin] || [$wire xMax] < [$die xMax]} continue
+      foreach x0 [list [$die xMin] [expr {[$die xMax] - $pin_length}]] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $strap_layer $x0 [$wire yMin] [expr {$x0 + $pin_length}] [$wire yMax]
+        $pin setPlacementStatus FIRM
+        incr feed_points
+      }
+    }
+  }
+}
+
 save_stage 4_pdn
 
 set unconnected 0
@@ -37,4 +67,4 @@ foreach inst [[block] getInsts] {
     }
   }
 }
-write_report 4_pdn [list "supply_pins_unconnected $unconnected"]
+write_report 4_pdn [list "supply_pins_unconnected $unconnected" "feed_points $feed_points"]

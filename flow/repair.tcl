@@ -13,25 +13,26 @@ set_dont_use $dont_use_cells
 # in run 006).
 set legal_displacement {240 80}
 
-# Slew, capacitance and fanout, then setup; the clock nets stay ideal until the tree is built.
-# The kit allows 2.5 ns of slew, at which a weak gate on a long net costs over a nanosecond
-# (an xnor2_1 took 1.39 ns on the trellis loop in run 004), so slew is repaired against 40%
-# of the limit.
+# Slew, capacitance and fanout against the constraints' limits, with a fifth kept in reserve
+# for the wires that routing adds, then setup. The clock nets stay ideal until the tree is
+# built, so setup keeps a margin for the tree's skew inside the trellis (about 0.15 ns) and the
+# 5% derate on the unshared part of its insertion (about 0.15 ns).
+set setup_margin 0.3
 estimate_parasitics -placement
-repair_design -slew_margin 60
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
-set chained [remove_rebuffer_chains]
+repair_timing -setup -setup_margin $setup_margin
+set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-repair_design -slew_margin 60
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement $legal_displacement
 
 # legalization moves cells off the repaired paths, so a second round repairs what it undid
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
-incr chained [remove_rebuffer_chains]
+repair_timing -setup -setup_margin $setup_margin
+incr chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-repair_design -slew_margin 60
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 connect_supplies
@@ -42,5 +43,5 @@ save_stage 9_repair
 report_checks -path_group clk_core -group_path_count 10 -endpoint_path_count 1 -format end > $out/9_repair.paths
 report_checks -path_group clk_core -group_path_count 3 -fields {fanout capacitance slew} -digits 3 >> $out/9_repair.paths
 write_report 9_repair [concat \
-  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "rebuffers_removed $chained"] \
+  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "chain_buffers_removed $chained"] \
   [clock_slack_lines]]

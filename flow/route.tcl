@@ -41,9 +41,9 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global route, with the overflow table kept for the report. Routing goes on to detailed
-# routing and the GDS whatever the overflow, which the report gives, so that every later
-# stage and check runs on the result.
+# Global route, with the overflow table kept for the report. Detailed routing starts only
+# from a global route without overflow, so an overflow saves the database for reading and
+# stops the stage.
 tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/11_route.congestion -verbose]
 set file [open $out/11_route.global w]
 puts $file $global_log
@@ -73,21 +73,20 @@ proc slack_lines {prefix} {
   return $lines
 }
 
+# Setup is judged here, not repaired: repair against global routes took run 006 from -0.67 to
+# -1.43 ns. The 20 worst endpoints are kept, to be set against their extracted slack later.
 estimate_parasitics -global_routing
 set global_lines [slack_lines global]
-
-# Setup is repaired against the global routes where they leave a miss, and cells that move get
-# their routes redone incrementally. Hold waits for the extracted routes of the ECO stage: at
-# global route the clock nets read up to 1 ns of skew that the tree did not have, and hold
-# buffers put in against it took setup from -0.82 to -2.05 ns in run 005.
-if {[sta::worst_slack_cmd max] < 0.0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0
-  remove_rebuffer_chains
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/11_route.congestion
-  estimate_parasitics -global_routing
-  lappend global_lines {*}[slack_lines repaired]
+set file [open $out/11_route.endpoints w]
+foreach path [find_timing_paths -scenes slow_1p08V_125C -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1] {
+  puts $file "[get_full_name [get_property $path endpoint]] [format %.3f [get_property $path slack]]"
+}
+close $file
+set core_wns [get_property [lindex [find_timing_paths -scenes slow_1p08V_125C -path_group clk_core -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+if {$overflow > 0 || $core_wns < $route_setup_floor} {
+  save_stage 11_route_global
+  write_report 11_route [concat [list "global_route_overflow $overflow"] $global_lines]
+  error [format "global route: overflow %d, clk_core setup %.3f ns (detailed routing needs no overflow and at least %.2f ns)" $overflow $core_wns $route_setup_floor]
 }
 
 # diodes where the global routes break the antenna rules

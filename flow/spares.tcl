@@ -180,18 +180,22 @@ proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-# A spare flop takes the clock of the nearest scan flop on its own side of row M: across the
-# row, the radio flops at the band A ends drew 49 radio tree nets over row M (run 005).
-set row_m_box [[dict get [find_memories] TB0] getBBox]
-set row_m_middle [microns [expr {([$row_m_box yMin] + [$row_m_box yMax]) / 2}]]
+# A spare flop takes the clock of the nearest scan flop in its own band: across row M, the
+# radio flops at the band A ends drew 49 radio tree nets over the row (run 005).
+set flop_band {}
+dict for {root flops} $scan_flops_by_clock {
+  foreach inst $flops {
+    dict set flop_band $inst [in_band_b {*}[inst_center $inst]]
+  }
+}
 proc nearest_flop {x y} {
   set best ""
   set distance 1e30
-  set side [expr {$y < $::row_m_middle}]
+  set side [in_band_b $x $y]
   dict for {root flops} $::scan_flops_by_clock {
     foreach inst $flops {
       lassign [inst_center $inst] fx fy
-      if {($fy < $::row_m_middle) != $side} continue
+      if {[dict get $::flop_band $inst] != $side} continue
       set d [expr {($fx - $x) ** 2 + ($fy - $y) ** 2}]
       if {$d < $distance} {
         set distance $d
@@ -219,6 +223,12 @@ proc row_at {x y} {
   }
   return $best
 }
+
+set row_orient {}
+foreach row [[block] getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set site_width [microns [[[lindex [[block] getRows] 0] getSite] getWidth]]
 
 set scan_enable [[[block] findBTerm scan_en] getNet]
 set group 0
@@ -259,9 +269,12 @@ foreach point $points {
   set members {}
   foreach slot {0 1 2} {
     set x [expr {$px - [lindex $line_width $slot] / 2.0}]
+    set x [expr {$row_x0 + round(($x - $row_x0) / $site_width) * $site_width}]
+    set y [dbu [lindex $lines $slot]]
     foreach {name master} [lindex $line_cells $slot] {
       set inst [odb::dbInst_create [block] [$db findMaster $master] ${prefix}_$name]
-      $inst setLocation [dbu $x] [dbu [lindex $lines $slot]]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation [dbu $x] $y
       $inst setPlacementStatus PLACED
       set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
       dict set members $name $inst

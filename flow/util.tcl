@@ -274,22 +274,36 @@ proc band_labels {} {
   return $band
 }
 
-# Setup repair strings single-load rebuffer cells on the trellis loop, up to 16 in series
-# (1.6 ns, run 004), which later repair does not undo. They are taken out by name, because
-# remove_buffers with no names strips every buffer, the clock tree too. Returns the count.
-proc remove_rebuffer_chains {} {
+# Setup repair can string single-load rebuffer cells in series (16 on the trellis loop, 1.6 ns,
+# run 004), which later repair does not undo. A string is taken out only where it stands on a
+# path that still fails after repair, three buffers or more in a row on that path. They go by
+# name, because remove_buffers with no names strips every buffer, the clock tree too. Returns
+# the count.
+proc remove_chains_on_failing_paths {} {
   set chained {}
-  foreach inst [[block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set input_net [[$inst findITerm A] getNet]
-    set driver [$input_net getFirstOutput]
-    set next [single_input_load [[$inst findITerm X] getNet]]
-    if {($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [single_input_load $input_net] ne "") ||
-        ($next ne "" && [string match rebuffer* [[$next getInst] getName]])} {
-      lappend chained [$inst getName]
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set run {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[string match rebuffer* $name] && [string match sg13g2_buf_* [get_property $inst ref_name]]} {
+        lappend run $name
+        continue
+      }
+      if {[llength $run] >= 3} {
+        lappend chained {*}$run
+      }
+      set run {}
+    }
+    if {[llength $run] >= 3} {
+      lappend chained {*}$run
     }
   }
+  set chained [lsort -unique $chained]
   if {[llength $chained]} {
+    puts "removing [llength $chained] chained rebuffer cells on failing paths"
     remove_buffers {*}$chained
   }
   return [llength $chained]
@@ -424,4 +438,19 @@ proc loop_placement_lines {loop_cells fence area} {
     [format "loop_cells_inside_fence %d" $inside] \
     [format "loop_cells_box_um %.1f %.1f %.1f %.1f (%.1f x %.1f)" [microns $x0] [microns $y0] [microns $x1] [microns $y1] [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]] \
     [format "loop_longest_net_um %.1f %s" [microns $longest] $longest_net]]
+}
+
+# Band B lies above the middle of row M, and over the lowered FM0 above FM0's middle.
+# Takes a point in microns.
+proc in_band_b {x y} {
+  set memories [find_memories]
+  set row_m [[dict get $memories TB0] getBBox]
+  set fm0 [[dict get $memories FM0] getBBox]
+  if {$y > [microns [expr {([$row_m yMin] + [$row_m yMax]) / 2}]]} {
+    return 1
+  }
+  return [expr {$x >= [microns [$fm0 xMin]] && $x <= [microns [$fm0 xMax]] && $y > [microns [expr {([$fm0 yMin] + [$fm0 yMax]) / 2}]]}]
+}
+proc remove_rebuffer_chains {} {
+  return [remove_chains_on_failing_paths]
 }
