@@ -1,128 +1,372 @@
 Effingham-EQ integration notes
 ==============================
 
-Effingham-EQ is delivered as a hardened block (``effingham_eq``) for the slot
-between the modulator and the radio interface. This page lists what the chip
-level must provide and what it receives. Port behaviour and registers are
-given in the interface description, and the design itself in the
-specification.
-
-Hand-off views
---------------
-
-``make views`` builds every view from a clean checkout into
-``build/effingham_eq/views/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - Layout
-     - ``effingham_eq.gds``
-   * - Abstract
-     - ``effingham_eq.lef``
-   * - Timing model, one per corner
-     - ``effingham_eq_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
-       ``_fast_1p32V_m40C.lib``
-   * - Netlist with scan
-     - ``effingham_eq.v``
-   * - Parasitics, one per corner
-     - ``effingham_eq_CORNER.spef``
-   * - Constraints
-     - ``effingham_eq_func.sdc``, ``effingham_eq_shift.sdc``
-
-Each timing model is written in a session with that corner alone loaded,
-because with several corners loaded the fast model takes the slow clock-to-output
-delays and hides hold misses at the chip level.
+Effingham-EQ (``effingham_eq``) is delivered to the chip as a hardened block for
+the slot between the modulator and the radio interface. It comes in two
+revisions. Revision A tapes out first, and revision B is a metal-only respin of
+A's routed database for the next stepping. Both revisions have the same outline,
+pins, supplies, clocks and scan chains, so the chip can take either layout
+without a change at its level. Port behaviour and the registers are specified in
+*Effingham-EQ interface*, and the design in *Effingham-EQ specification*.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 2,127.84 x 967.68 um (aspect 2.2:1), long side
-east-west. Signal pins are on Metal2 (north and south edges) and Metal3 (east
-and west edges). The block routes signals on Metal1 to Metal5 only. TopMetal1
-and TopMetal2 carry power, and the chip grid joins the block on its TopMetal2
-straps (``VDD``, ``VSS``), which run north-south at a pitch of 50.4 um.
+The outline is a rectangle with its long side east-west. Signal pins are on
+Metal2 on the north and south edges and on Metal3 on the west and east edges.
+The block routes signals on Metal1 to Metal5, and its abstract obstructs every
+layer from Metal1 to TopMetal2 over the whole outline, so the chip routes
+nothing across the block. The tables below are written from a final database by
+``make doc-pins`` (``scripts/pin_table.tcl``). The floorplan script gives each
+group of ports a stretch of its edge between the memories, and the pin placer
+orders the pins inside it, so their positions can move between runs. The tables
+must therefore be written again from the run that is delivered. Revision B
+keeps the pins and the outline of A, which its sign-off configuration holds
+against A's database.
 
-.. list-table::
+.. include:: integration_pins.inc
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage. Both
+enter on the TopMetal2 straps listed above, which run east-west across the
+block. TopMetal1 straps join them to the Metal1 rails of the standard cells, and
+Metal5 straps over each memory join its supply pins to TopMetal1.
+
+The chip's grid feeds the block at the ends of its TopMetal2 straps on the west
+and east edges, and at no other point. The block's static IR drop is judged with
+sources at those feed points only, and is held to 3% of the supply on each rail
+(the specification's limit). This is the block's share. The drop of the chip's
+own grid up to the feed points adds to it, so the chip must budget that part
+separately. The figure with these feed points comes from the run of record. Run
+006 read 0.18% (2.2 mV), but it was fed along every TopMetal2 strap, which is not
+the arrangement delivered, and that figure does not apply.
+
+Clocks
+------
+
+The block takes three clocks at its ports (``clk_core``, ``clk_ctrl`` and
+``clk_radio``) and builds a tree for each inside. ``clk_radio`` is asynchronous
+to the other two and shares no path with them except through the test ports.
+
+The insertion delay of a clock is its arrival at a register's clock pin after an
+edge at the block's port, taken midway between the early and the late arrival.
+It is measured with the extracted parasitics of one corner at a time, and from
+the pin itself, since the chip's own driver takes the place of the driving cell
+that the constraints assume. The mean over all registers of a clock is the
+reference for every port delay of that clock (see Port timing), so the chip
+should deliver each clock to the block earlier than to its own registers by that
+mean. The timing models give the earliest and the latest register arrival,
+without derates, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of each clock pin.
+
+.. list-table:: Insertion delay, run 006 (ns)
    :header-rows: 1
+   :widths: 20 24 20 18 18
 
-   * - Edge
-     - Ports
-   * - North
-     - ``axi_*``, ``llr_*``, through a gap in the north memory row
-   * - South
-     - ``smp_*``, ``clk_core``, ``clk_ctrl``, ``rst_core_n``,
-       ``rst_ctrl_n``, ``scan_en``, ``test_mode``, ``scan_in[9:0]``,
-       ``scan_out[9:0]``
-   * - West
-     - ``pt_in_*``
-   * - East
-     - ``pt_out_*``, ``clk_radio``, ``rst_radio_n``
+   * - Clock
+     - Corner
+     - Mean at registers
+     - Earliest
+     - Latest
+   * - ``clk_core``
+     - slow_1p08V_125C
+     - 3.250
+     - 2.903
+     - 3.898
+   * - ``clk_core``
+     - typ_1p20V_25C
+     - 2.038
+     - 1.806
+     - 2.485
+   * - ``clk_core``
+     - fast_1p32V_m40C
+     - 1.364
+     - 1.198
+     - 1.704
+   * - ``clk_ctrl``
+     - slow_1p08V_125C
+     - 3.023
+     - 2.975
+     - 3.123
+   * - ``clk_ctrl``
+     - typ_1p20V_25C
+     - 1.871
+     - 1.848
+     - 1.923
+   * - ``clk_ctrl``
+     - fast_1p32V_m40C
+     - 1.253
+     - 1.233
+     - 1.278
+   * - ``clk_radio``
+     - slow_1p08V_125C
+     - 2.655
+     - 1.752
+     - 3.886
+   * - ``clk_radio``
+     - typ_1p20V_25C
+     - 1.748
+     - 1.124
+     - 2.641
+   * - ``clk_radio``
+     - fast_1p32V_m40C
+     - 1.226
+     - 0.768
+     - 1.908
 
-Clocks and resets
------------------
+The earliest and latest arrivals are those of run 006's timing models. The means
+were measured on run 006's final database and parasitics with the models'
+constraints, which keep the 5% derates. Sign-off's means for run 006 are 0.21 to
+0.31 ns longer at the slow corner (3.521, 3.233 and 2.968 ns), because they
+include the ``sg13g2_buf_4`` that the constraints place on each clock port. Run
+006 predates the designed trees of the closure runs and is not the delivered
+layout, so these figures show the method and the size only. The delivered
+figures come from the run of record and its views.
 
-``clk_ctrl`` must be ``clk_core`` divided by two outside the block, with its
-rising edges aligned to every other rising edge of ``clk_core``. The block
-times paths between the two as synchronous, so the chip's clock network must
-deliver both roots with the same latency to within the skew that the chip
-budget gives the block (the block balances its own two trees to each other).
-``clk_radio`` is asynchronous to both and shares no functional path with them.
+Clock alignment
+---------------
 
-Each reset is active low, asynchronous at the pin, and taken through a
-two-flop synchronizer on its own clock, so the clocks must run while a reset
-is asserted. The minimum lengths are four cycles of the domain's clock
-(``rst_core_n`` 30 ns, ``rst_ctrl_n`` 60 ns, ``rst_radio_n`` 32.6 ns).
+``clk_ctrl`` is ``clk_core`` divided by two outside the block, and the block
+times every path between the two clocks as synchronous on their rising edges.
+The chip must deliver each rising edge of ``clk_ctrl`` to its port within
+0.1 ns of the coinciding rising edge of ``clk_core`` at its port, either one
+first, at every corner and in both modes. The figure covers the divider and the
+chip's clock network up to the two ports. Where the chip advances a clock to
+meet the block's insertion delay (see Clocks), it advances both by the same
+amount, so that the ports stay aligned.
+
+The block's constraints add the 0.1 ns to the clock uncertainty of every path
+between the two clocks, in both directions and for setup and hold, and the
+block balances its two trees to each other at the crossing registers. The chip
+therefore needs no other allowance for the crossing. A chip that cannot hold
+0.1 ns needs the block's constraints and timing views rebuilt with its own
+figure.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port (``rst_core_n``,
+``rst_ctrl_n``, ``rst_radio_n``). A reset is asynchronous at the pin and is taken
+in through a synchronizer on its own domain's clock, so that clock must run while
+the reset is asserted. The minimum length of each reset, what a reset of one
+domain alone does to that domain and to the others, and the order in which the
+resets may be released are given in *Effingham-EQ specification*, section
+Resets. In shift mode ``test_mode`` carries the reset ports past the
+synchronizers, and the resets are held inactive.
 
 Port timing
 -----------
 
-Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to
-drive 20 fF. The external delays below count from the mean clock arrival at
-the block's port registers, so the chip's clock network should meet the block
-at that latency, which the timing models give.
+Every input is constrained as driven by ``sg13g2_buf_4`` and every output as
+driving 20 fF. Each external delay counts from the mean arrival of its clock at
+the block's registers, which the constraints express as a reference to the
+register clock pin nearest that mean at all three corners. The maximum input
+delay is the latest time after that edge at which an input settles, and the
+minimum the earliest time at which it may change. The maximum output delay is
+the time that the chip's path from an output to its own register takes, so the
+output must settle that long before the next edge.
 
-.. list-table::
+.. list-table:: Functional mode (``func``)
    :header-rows: 1
+   :widths: 30 14 14 14 28
 
    * - Ports
      - Clock
-     - External delay (ns)
-   * - ``smp_*``
+     - Input, max / min (ns)
+     - Output, max / min (ns)
+     - Note
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
      - ``clk_core``
-     - 3.0 in and out
-   * - ``llr_*``
+     - 3.0 / 0.0
+     -
+     - South, from the prefilter
+   * - ``smp_ready``
      - ``clk_core``
-     - 4.1 in and out
-   * - ``axi_*``
+     -
+     - 3.0 / 0.0
+     -
+   * - ``llr_valid``, ``llr_data``, ``llr_last``
+     - ``clk_core``
+     -
+     - 4.1 / 0.0
+     - North, to the decoder
+   * - ``llr_ready``
+     - ``clk_core``
+     - 4.1 / 0.0
+     -
+     -
+   * - AXI4-Lite inputs (``axi_*valid``, ``axi_*addr``, ``axi_wdata``,
+       ``axi_wstrb``, ``axi_bready``, ``axi_rready``)
      - ``clk_ctrl``
-     - 6.8 in and out
-   * - ``pt_in_*``
+     - 6.8 / 0.0
+     -
+     - North
+   * - AXI4-Lite outputs (``axi_*ready``, ``axi_bvalid``, ``axi_bresp``,
+       ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``)
+     - ``clk_ctrl``
+     -
+     - 6.8 / 0.0
+     -
+   * - ``pt_in_data``, ``pt_in_valid``, ``pt_in_side``
      - ``clk_radio``
-     - 3.7 in
-   * - ``pt_out_*``
+     - 3.7 / 0.0
+     -
+     - West
+   * - ``pt_out_data``, ``pt_out_valid``, ``pt_out_side``
      - ``clk_radio``
-     - 3.7 out
-   * - ``scan_*``, ``test_mode``
-     - each chain's clock
+     -
+     - 3.7 / 0.0
+     - East
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - 3.0 / 0.0
+     - 3.0 / 0.0
      - 40% of the period
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_ctrl``
+     - 6.0 / 0.0
+     - 6.0 / 0.0
+     - 40% of the period
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_radio``
+     - 3.255 / 0.0
+     - 3.255 / 0.0
+     - 40% of the period
+   * - ``scan_en``, ``test_mode``
+     - all three
+     - 3.0, 6.0 and 3.256 / 0.0
+     -
+     - Held at 0 in this mode
+   * - ``rst_core_n``, ``rst_ctrl_n``, ``rst_radio_n``
+     - own domain
+     - 3.0, 6.0 and 3.255 / 0.0
+     -
+     - See below
 
-Test
-----
+Each reset port is bounded to one period of its own clock from the port to the
+first synchronizer stage (7.5, 15.0 and 8.138 ns), with clock latency ignored,
+and has no hold check, because that stage may go metastable by design.
 
-Scan uses ten chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on
-``clk_core``, 8 on ``clk_ctrl`` and 9 on ``clk_radio``. In shift mode
-``scan_en`` and ``test_mode`` are 1, every clock runs at 20 MHz, and the
-resets are held inactive. ``test_mode`` opens every clock gate and bypasses
-the reset synchronizers. ``scan_en`` holds the memories disabled. The memory
-BIST ports are tied inactive inside the block.
+In shift mode (``shift``) all three clocks run at 50 ns from their ports, and
+``scan_en``, ``test_mode`` and the three resets are held at 1. Every data and
+test port has an external delay of 20.0 ns max and 0.0 min (40% of the period)
+on the clock of its interface. The sample and LLR ports, ``scan_en``,
+``test_mode`` and chains 0 to 7 are on ``clk_core``, the AXI ports and chain 8
+on ``clk_ctrl``, and the pass-through ports and chain 9 on ``clk_radio``.
+
+Scan and shift mode
+-------------------
+
+Every flop of the block is a scan flop, and the flow stitches them into ten
+chains by location after placement. No chain mixes clock domains, so no chain
+has a lockup latch. A chain's order is that of the delivered netlist, and
+changes from run to run.
+
+.. list-table:: Scan chains, run 006
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - 341, 325, 326, 345, 333, 332, 324 and 338
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_ctrl``
+     - 66
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_radio``
+     - 154
+
+To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, holds the three
+resets high and runs the clocks at up to 20 MHz, each from its own port.
+``test_mode`` opens every clock gate and carries the reset ports past the
+synchronizers, so that shifting through a synchronizer cannot reset a chain.
+``scan_en`` holds the memory enables off, so that shifting cannot write an
+array. The memory BIST ports are tied inactive inside the block. The chain
+lengths above are from run 006's scan shift simulation through every chain, and
+include the spare flops, which join the chain of their domain.
+
+Registers
+---------
+
+The register map is given in *Effingham-EQ interface*, section Registers.
+Revision B differs only in CTRL bit 1 (HALVE), which is reserved and reads 0 in
+revision A and halves each LLR in revision B.
+
+Views
+-----
+
+``make views`` builds revision A's views from its final database into
+``build/effingham_eq/views/``, and ``make views_revb`` builds revision B's from
+B's final database into ``build/revb/views/``. Both run the flow up to their
+final database first if it is not up to date, and take one recipe
+(``flow/views.mk`` and ``flow/views.tcl``).
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``effingham_eq.gds``
+     - Layout, as written by the final stage
+   * - ``effingham_eq.lef``
+     - Abstract with pins, supply pins and obstructions
+   * - ``effingham_eq.v``
+     - Netlist with scan, without filler cells and without supply
+       connections
+   * - ``effingham_eq_CORNER.lib``
+     - Timing model for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - ``effingham_eq_CORNER.spef``
+     - Parasitics of the same three corners
+   * - ``effingham_eq_func.sdc``, ``effingham_eq_shift.sdc``
+     - Constraints by mode, as sign-off reads them
+
+The abstract is written by ``write_abstract_lef`` with every occupied layer
+obstructed in full. The constraints are written by ``write_sdc`` after the
+mode's constraints have been read with all three corners and their parasitics
+loaded, so each port delay refers to one register pin (``-reference_pin``) that
+serves every corner. They hold the block's own limits and exceptions and can be
+used for flat timing of the chip with the netlist and the parasitics.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+with only its own corner's libraries and parasitics loaded. With several corners
+in one session, every model takes the slow corner's clock-to-output delays, and
+the fast model would then hide hold misses at the chip. The models are written
+from the functional constraints without their ``set_driving_cell`` lines
+(``views/model/effingham_eq_func_undriven.sdc``), because a driving cell on the
+clock ports is counted into every arc. With it, the fast model's ``clk_core``
+insertion read 75 ps longer and its clock-to-output 60 ps longer on run 006.
+OpenSTA has no command that removes a driving cell once set, so the lines are
+taken out of the written constraints. ``write_timing_model`` gives the supply
+ports as plain inputs, and they are rewritten as ``pg_pin`` groups with a
+``voltage_map`` at the corner's voltage. The models cover functional mode only,
+and keep the constraints' 5% derates and propagated clocks.
+
+The parasitics are the final stage's extraction with the nominal rules, with
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
+
+The last step of the recipe, ``scripts/check_views.tcl``, loads the netlist, the
+abstract and each timing model and compares their pins and directions with the
+top-level ports of the revision's RTL, elaborated by Yosys. Ports inserted by
+the flow are allowed only as the ``[[inserted]]`` entry of the sign-off
+configuration lists them (the scan ports, which the RTL also declares). It also
+requires a shape on every pin, a power and a ground pin in the abstract and in
+each model, and obstructions on Metal1 to Metal5. Any difference fails the
+recipe, and the result is written to ``views.rpt`` beside the views.
 
 Revision B
 ----------
 
-Revision B changes metal only. Its outline, pins, timing views and scan
-chains are those of revision A, and the chip can take either GDS without a
-change at its level. The software-visible difference is the HALVE bit of
-CTRL, which reads 0 in revision A.
+Revision B changes metal only. Its outline, pins, timing views and scan chains
+are those of revision A, and the chip can take either GDS without a change at
+its level. The software-visible difference is the HALVE bit of CTRL, which reads
+0 in revision A.

@@ -25,3 +25,10 @@ views views_revb:
 		$(VIEW_OUT)/final.odb $(VIEW_OUT)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/final_$(corner).spef) \
 		flow/views.tcl scripts/check_views.tcl $(COMMON) $(SDC) constraints/shift.sdc \
 		signoff/effingham_eq.toml $(VIEW_RTL)
+
+.PHONY: doc-pins
+
+# outline, pin and supply tables of the integration notes, from revision A's final database;
+# PIN_SOURCE names the run in the generated file
+doc-pins: final
+	$(OPENROAD) scripts/pin_table.tcl
