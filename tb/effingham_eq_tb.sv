@@ -17,8 +17,8 @@ module effingham_eq_tb;
   localparam int ENABLE_DELAY = 8;
   localparam real RADIO_RESET_NS = 32.6;
   localparam int HISTORY = 65536;
-  // The backward pass samples HALVE as it starts, after the burst's last sample and at least its
-  // 147 steps before symbol 0's LLR can leave. The bench allows a few cycles more.
+  // the backward pass samples HALVE as it starts, after the burst's last sample and at least its
+  // 147 steps before symbol 0's LLR can leave, and the bench allows a few cycles more
   localparam int HALVE_LEAD = 140;
 
   localparam logic [7:0] CTRL = 8'h00;
@@ -1850,7 +1850,6 @@ module effingham_eq_tb;
     check_idle_registers();
   endtask
 
-  // Waits until the given burst's LLRs are leaving and at least the given symbol has left
   task automatic wait_leaving(input int burst, input int symbol);
     for (int cycle = 0; !(pending.size() > 0 && pending[0].burst == burst && llr_position >= symbol); cycle++) begin
       if (cycle == 3000) begin
