@@ -30,14 +30,17 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the core voltage. Both
-enter on the TopMetal2 straps listed above, which run east-west across the
-block. TopMetal1 straps join them to the Metal1 rails of the standard cells, and
-Metal5 straps over each memory join its supply pins to TopMetal1.
+enter on TopMetal2 straps that run east-west across the whole die, each net at a
+pitch of 50.4 um, and the supply pins are the ends of those straps on the west
+and east die edges. TopMetal1 straps join them to the Metal1 rails of the
+standard cells, and Metal5 straps over each memory join its supply pins to
+TopMetal1. In run 006, whose supply table is shown above, the straps still ended
+at the core edge and each whole strap was a pin.
 
-The chip's grid feeds the block at the ends of its TopMetal2 straps on the west
-and east edges, and at no other point. The block's static IR drop is judged with
-sources at those feed points only, and is held to 3% of the supply on each rail
-(the specification's limit). This is the block's share. The drop of the chip's
+The chip's grid feeds the block at those pins and at no other point, and
+sign-off judges the block's static IR drop with the pins as its only sources.
+The drop is held to 3% of the supply on each rail (the specification's limit),
+which is the block's share. The drop of the chip's
 own grid up to the feed points adds to it, so the chip must budget that part
 separately. The figure with these feed points comes from the run of record. Run
 006 read 0.18% (2.2 mV), but it was fed along every TopMetal2 strap, which is not

@@ -121,15 +121,15 @@ foreach row $rows {
 }
 lappend lines ""
 
-# supply straps: their layer, run and ends, which are the feed points
+# supply pins: where they touch the die edge, which is where the chip feeds the block
 lappend lines ".. list-table:: Supply pins"
 lappend lines "   :header-rows: 1"
 lappend lines ""
 lappend lines "   * - Net"
 lappend lines "     - Layer"
-lappend lines "     - Straps"
-lappend lines "     - Run"
-lappend lines "     - Ends (um)"
+lappend lines "     - Shapes"
+lappend lines "     - Die edges"
+lappend lines "     - Shape size (um)"
 lappend lines "     - Centers (um)"
 foreach net [lsort [dict keys $supplies]] {
   set by_layer {}
@@ -137,17 +137,30 @@ foreach net [lsort [dict keys $supplies]] {
     dict lappend by_layer [[$box getTechLayer] getName] $box
   }
   dict for {layer boxes} $by_layer {
+    set edges {}
+    set sizes {}
+    set x_centers {}
+    set y_centers {}
+    foreach box $boxes {
+      if {![catch {edge_of $box} found]} {
+        lappend edges [lindex $found 0]
+      }
+      lappend sizes "[um [$box getDX]] x [um [$box getDY]]"
+      lappend x_centers [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend y_centers [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set edges [lsort -unique $edges]
+    # shapes that run east-west are listed by their y, others by their x
     set first [lindex $boxes 0]
-    set across [expr {[$first getDX] > [$first getDY]}]
-    set ends [lsort -unique [lmap box $boxes {expr {$across ? "[um [$box xMin]] and [um [$box xMax]]" : "[um [$box yMin]] and [um [$box yMax]]"}}]]
-    set centers [lsort -real [lmap box $boxes {microns [expr {$across ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]}]]
+    set axis [expr {[$first getDX] > [$first getDY] ? "y" : "x"}]
+    set centers [lsort -unique -real [set ${axis}_centers]]
     set pitches [lsort -unique [lmap a [lrange $centers 0 end-1] b [lrange $centers 1 end] {format %.2f [expr {$b - $a}]}]]
     lappend lines "   * - ``$net``"
     lappend lines "     - $layer"
     lappend lines "     - [llength $boxes]"
-    lappend lines "     - [expr {$across ? "east-west" : "north-south"}]"
-    lappend lines "     - [expr {$across ? "x" : "y"} ] [join $ends {; }]"
-    lappend lines "     - [format %.2f [lindex $centers 0]] to [format %.2f [lindex $centers end]], pitch [join $pitches {, }]"
+    lappend lines "     - [expr {[llength $edges] ? [join $edges {, }] : {none}}]"
+    lappend lines "     - [join [lsort -unique $sizes] {, }]"
+    lappend lines "     - $axis [format %.2f [lindex $centers 0]] to [format %.2f [lindex $centers end]], pitch [join $pitches {, }]"
   }
 }
 
