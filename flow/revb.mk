@@ -12,4 +12,4 @@ rtl_revb:
 
 synth_revb: rtl_revb
 	@OUT=$(REVB_OUT) $(STAGE) 1_synth $(REVB_OUT)/1_synth.v "RTL='$(REVB_RTL)' yosys -c flow/synth.tcl" -- \
-		flow/synth.tcl flow/abc.script flow/config.tcl $(REVB_RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(REVB_RTL)"
+		flow/synth.tcl flow/abc.script flow/abc_area.script flow/config.tcl $(REVB_RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(REVB_RTL)"
