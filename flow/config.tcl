@@ -86,8 +86,9 @@ set spare_reach 80.0
 
 # placement
 set place_density 0.60
-# the trellis loop's fence is sized for this density of its cells
-set fence_density 0.70
+# The trellis loop's fence is sized for this density of its cells. At 0.70 the placer raised
+# its target to 0.83 inside the fence (GPL-0302, run 007), before repair adds its buffers.
+set fence_density 0.62
 
 # routing starts detailed routing only where global routing left clk_core this close to met
 set route_setup_floor -0.10
