@@ -354,6 +354,14 @@ ports as plain inputs, and they are rewritten as ``pg_pin`` groups with a
 ``voltage_map`` at the corner's voltage. The models cover functional mode only,
 and keep the constraints' 5% derates and propagated clocks.
 
+The clock-to-output, setup and hold arcs of a model include the block's own
+insertion delay. With ideal clocks at the chip, OpenSTA takes the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs off them, as if the
+block's trees had no delay. On run 006's fast model, ``llr_valid`` then followed
+``clk_core`` by -0.197 ns, against 1.508 ns with propagated clocks. Port timing
+between the chip and the block is therefore only meaningful with the chip's
+clocks propagated.
+
 The parasitics are the final stage's extraction with the nominal rules, with
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
 
