@@ -347,7 +347,8 @@ the fast model would then hide hold misses at the chip. The models are written
 from the functional constraints without their ``set_driving_cell`` lines
 (``views/model/effingham_eq_func_undriven.sdc``), because a driving cell on the
 clock ports is counted into every arc. With it, the fast model's ``clk_core``
-insertion read 75 ps longer and its clock-to-output 60 ps longer on run 006.
+insertion read 75 to 80 ps longer and its clock-to-output 60 ps longer on run
+006.
 OpenSTA has no command that removes a driving cell once set, so the lines are
 taken out of the written constraints. ``write_timing_model`` gives the supply
 ports as plain inputs, and they are rewritten as ``pg_pin`` groups with a
@@ -372,7 +373,7 @@ the flow are allowed only as the ``[[inserted]]`` entry of the sign-off
 configuration lists them (the scan ports, which the RTL also declares). It also
 requires a shape on every pin, a power and a ground pin in the abstract and in
 each model, and obstructions on Metal1 to Metal5. Any difference fails the
-recipe, and the result is written to ``views.rpt`` beside the views.
+recipe, and the result is written to ``views.rpt`` beside the views folder.
 
 Revision B
 ----------
