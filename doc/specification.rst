@@ -627,12 +627,59 @@ Timing budgets
      - About 7.9 ns across about 1.9 mm
      - Repeaters in band A
    * - Core/control crossing
-     - 7.5 ns less uncertainty
+     - 7.5 ns less the crossing's uncertainty, which includes the port
+       alignment given in *Effingham-EQ integration notes*, section Clock
+       alignment
      - Registers at both ends
 
 The inside budgets follow from the external port delays in *Effingham-EQ
 interface*, section Ports, which count from the mean clock arrival at the port
 registers.
+
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+The constraints of both modes set the limits below at every corner, in addition
+to the kit's Liberty limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Limit
+     - Value
+     - Reason
+   * - Data transition
+     - 0.75 ns
+     - A tenth of the core period. A gate driven at this slew is about 0.3 ns
+       slower at the slow corner than with a sharp edge.
+   * - Clock-path transition
+     - 180 ps
+     - Keeps every clock pin within 150 ps at the typical corner (below)
+   * - Capacitance
+     - 0.45 pF
+     - Just under the 0.47 pF at which ``sg13g2_buf_4``, the port driver,
+       reaches 0.75 ns at the slow corner
+   * - Fanout
+     - 8
+     - The kit's Liberty limit, which holds on clock nets too
+
+Sign-off holds every register clock pin to 150 ps at the typical corner, while
+the trees are built and repaired at the slow corner, so the clock-path limit is
+set for the slow corner. In the kit's Liberty, the output transition of
+``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16`` and ``sg13g2_slgcp_1`` is
+1.50 to 1.65 times larger at the slow corner than at the typical corner, for
+input transitions up to 0.33 ns and typical output transitions between 0.1 and
+0.3 ns. Where a long wire makes most of the slew, the ratio follows the
+extracted RC instead, and on the routed nets of run 006 it fell to 1.21. A pin
+at 180 ps at the slow corner is therefore at most 180 / 1.21 = 149 ps at the
+typical corner.
+
+OpenSTA's slew checks, and sign-off's electrical check with them, pass over a
+clock-path limit. The project's clock-slew check therefore reads the slew at
+every pin of every tree (port, buffers, gates, muxes, register and memory clock
+pins) in both modes at all three corners on the final layout, and holds it to
+180 ps, and at the typical corner to 150 ps.
 
 Floorplan and clocking
 ----------------------
@@ -655,38 +702,50 @@ and neither above 58%.
 
 .. list-table:: Outline
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Quantity
      - Planning estimate
      - First synthesis (run 001)
+     - Synthesis by unit (run 007)
    * - Standard-cell area A_cells
      - 450,000 um2
      - 647,492 um2 (581,764 synthesized, 39,235 scan, 26,494 spare)
+     - 624,255 um2 (551,592 synthesized, 48,481 scan, 24,182 spare)
    * - SRAM area A_macros
      - 625,000 um2
+     - 624,992 um2
      - 624,992 um2
    * - Keep-out area A_keepout
      - 150,000 um2
      - 120,262 um2
+     - 120,261 um2
    * - Core outline
      - 1,900 x 865 um
      - 2,107.68 x 945.00 um (die 2,127.84 x 967.68 um)
+     - 2,084.16 x 933.66 um (die 2,104.32 x 956.34 um)
    * - Starting density of band A and band B
      - 52% each
      - 51.9% each (utilization 51.9%)
+     - 51.9% and 52.0% (utilization 52.0%)
+
+The outline of the first synthesis is the ceiling (die area at most 2,060,000
+um2). Synthesis by unit, with the branch-term registers in, shrank the cells by
+5%, so the core shrank with them to hold 52%.
 
 The SRAMs stand in three rows along the long side with their pins facing the
 logic they serve. Data flows north through the rows and from west to east inside
-band B.
+band B. FM0 stands lower than the rest of row M, so that band B is taller
+between FM0 and FM1, where the trellis loop sits.
 
 ::
 
                    north: llr_* and axi_* in gaps of row N
    +---------------------------------------------------------------------+
    | [TB1 pins S]        [FM1 pins S]           [RB1 pins S]              | row N
-   |  TB ports  BMU  |  ACS  LLR  (wider than FM)  |  reorder output regs | band B
-   | [TB0 pins N]        [FM0 pins N]           [RB0 pins N]              | row M
+   |  TB ports  BMU  | trellis loop fence, LLR |  reorder output regs     | band B
+   | [TB0 pins N]    |                         |          [RB0 pins N]    | row M
+   |                      [FM0 pins N]                                    |
    | pt stage 1   input writer, IB registers, correlator     pt stage 2   | band A
    | [IB0 pins N] [IB1 pins N]  (smp gap)  [IB2 pins N] [IB3 pins N]      | row S
    +---------------------------------------------------------------------+
@@ -699,11 +758,21 @@ ports, the BMU, the ACS and LLR unit, the reorder and output, the registers and
 the sequencer. The ACS and LLR unit need about 280,000 um2 of placement area
 and spread wider than the 596 um of an FM macro.
 
+FM0 leaves band A a channel of 40 um between its keep-out and row S's, for the
+``clk_radio`` trunk and the pass-through bus, so that band B between the
+keep-outs of FM0 and FM1 is about 470 um tall. The trellis loop, which is the
+state-metric registers and the logic back to the registers that feed them (the
+branch registers, the candidate adders, the compare and the select), takes a
+fence of its own there, centred on the FM macros. Its width is set by the loop's
+cell area at a density of 62%, and the LLR unit and the rest of band B are
+placed around it.
+
 Global placement holds each band's cells in their band: band A's units, with the
 correlator's clock gate, the radio reset synchronizer and the gates that feed
-them, between the south edge and the middle of row M, and all other cells north
-of it. The hold ends with global placement, so that the buffers of later stages
-may stand anywhere.
+them, between the south edge and the middle of row M (over FM0, the middle of
+FM0), and all other cells north of it. The loop's cells are held in their fence.
+The hold ends with global placement, so that the buffers of later stages may
+stand anywhere.
 
 Placement keep-outs are at least 20 um on a macro's pin side, and a macro sits
 flush with the core edge where its row meets it. If the rows do not fit the
@@ -725,11 +794,14 @@ two ends, so that both stages lie near its mean arrival. The ``clk_core`` and
 ``clk_ctrl`` trees enter from the south and are balanced to each other, and the
 port registers of each interface are placed at its pins.
 
-Signals route on Metal1 to Metal5. Power enters on TopMetal2 pins. TopMetal1
-and TopMetal2 straps cover the core and join the Metal1 rails, and each SRAM
-gets Metal5 straps across its Metal4 supply pins, joined to TopMetal1. The
-static IR drop must stay within 3% on each rail. Strap widths and pitch are set
-in the power-grid script, and the drop is measured on the routed design.
+Signals route on Metal1 to Metal5. TopMetal1 straps (north-south) and
+TopMetal2 straps (east-west), 2.2 um wide at a pitch of 50.4 um, cover the core
+and join the Metal1 rails, and each SRAM gets Metal5 straps across its Metal4
+supply pins, joined to TopMetal1. The TopMetal2 straps run to the west and east
+die edges, where the chip's grid joins them, and the block's supply pins are
+only there, at the strap ends (37 straps, 74 feed points). The static IR drop
+must stay within 3% on each rail, measured from those feed points on the routed
+design.
 
 Spare cells
 ~~~~~~~~~~~
@@ -742,8 +814,10 @@ um apart and groups 138 um apart along a row, offset by half a pitch in
 alternate rows, meets this. Further groups are placed near the LLR saturation
 stage, the registers and the ACS, sized from revision B's gate list. A spare
 flop takes an ungated leaf of its domain's clock and joins that domain's chain.
-Its domain is that of the nearest scan flop on its own side of row M, so that
-no clock tree crosses row M for a spare.
+Its domain is that of the nearest scan flop in its own band, so that no clock
+tree crosses row M for a spare. The groups are fixed where the first
+legalization puts them, so that later legalizations cannot move them away from
+the sites they serve.
 
 Implementation flow
 ~~~~~~~~~~~~~~~~~~~

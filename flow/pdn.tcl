@@ -28,33 +28,19 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Supply pins only at the ends of the TopMetal2 straps on the west and east die edges, so that
-# the static drop is judged from the points where the chip feeds the block.
-set die [[block] getDieArea]
-set pin_length [dbu 4.0]
-set strap_layer [[[ord::get_db] getTech] findLayer TopMetal2]
+# With no pin layer given, pdngen makes supply pins only where straps reach the die edge:
+# the ends of the TopMetal2 straps on the west and east edges. The static drop is then judged
+# from the points where the chip feeds the block.
 set feed_points 0
 foreach name {VDD VSS} {
-  set net [[block] findNet $name]
-  set bterm [$net get1stBTerm]
-  if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $name]
-  }
-  $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
-  $bterm setIoType INOUT
-  $bterm setSpecial
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
-      if {[$wire xMin] > [$die xMin] || [$wire xMax] < [$die xMax]} continue
-      foreach x0 [list [$die xMin] [expr {[$die xMax] - $pin_length}]] {
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $strap_layer $x0 [$wire yMin] [expr {$x0 + $pin_length}] [$wire yMax]
-        $pin setPlacementStatus FIRM
-        incr feed_points
-      }
+  foreach bterm [[[block] findNet $name] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      incr feed_points [llength [$pin getBoxes]]
     }
   }
+}
+if {!$feed_points} {
+  error "the grid has no supply pins at the die edges"
 }
 
 save_stage 4_pdn

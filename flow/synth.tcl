@@ -70,9 +70,11 @@ tee -o $out/1_synth.units.stat stat {*}$liberty_args
 package require json
 set unit_stats [json::json2dict [tee -q -s result.string stat -json {*}$liberty_args]]
 set unit_lines {}
-dict for {module stats} [dict get $unit_stats modules] {
+set module_stats [dict get $unit_stats modules]
+dict for {module stats} $module_stats {
   set cells 0
   set buffers 0
+  set area [dict get $stats area]
   dict for {type count} [dict get $stats num_cells_by_type] {
     if {[string match sg13g2_* $type]} {
       incr cells $count
@@ -80,10 +82,16 @@ dict for {module stats} [dict get $unit_stats modules] {
     if {[string match sg13g2_buf_* $type]} {
       incr buffers $count
     }
+    if {[dict exists $module_stats "\\$type"]} {
+      set area [expr {$area - $count * [dict get $module_stats "\\$type" area]}]
+    }
   }
   if {$cells < 100} continue
-  set name [string trimleft $module \\]
-  lappend unit_lines [format "unit %s cells %d buffers %d area_um2 %.0f" [lindex [split $name \$] 1] $cells $buffers [dict get $stats area]]
+  set path [lindex [split [string trimleft $module \\] \$] 1]
+  if {$path eq ""} {
+    set path top
+  }
+  lappend unit_lines [format "unit %s cells %d buffers %d area_um2 %.0f" $path $cells $buffers $area]
 }
 
 # cells keep their unit's instance path through the flattening
