@@ -8,6 +8,8 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/fin
 set corner $::env(CORNER)
 set corner_libs [dict create \
   slow_1p08V_125C [concat [list $cell_lib_slow] $sram_libs_slow] \
+  typ_1p20V_25C [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
+    [lmap master $sram_masters {string cat $kit/sg13g2_sram/lib/ $master _typ_1p20V_25C.lib}]] \
   fast_1p32V_m40C [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
     [lmap master $sram_masters {string cat $kit/sg13g2_sram/lib/ $master _fast_1p32V_m55C.lib}]]]
 if {![dict exists $corner_libs $corner]} {
@@ -46,9 +48,23 @@ proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-    error "no clock arrival at [get_full_name $pin]"
+    return ""
   }
   return [expr {($early + $late) / 2.0}]
+}
+
+# latencies of the named sinks, or a failure for each sink that has none
+proc latencies {label pins} {
+  set values {}
+  foreach pin $pins {
+    set value [latency $pin]
+    if {$value eq ""} {
+      fail "$label: no clock arrival at [get_full_name $pin]"
+    } else {
+      lappend values $value
+    }
+  }
+  return $values
 }
 
 proc summary {values} {
@@ -57,25 +73,28 @@ proc summary {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+proc is_sink {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || ([$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]])}]
+}
+
 # sinks of each clock: register and memory clock pins, clock gates left out
 set sinks {}
+set registers {}
 foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set pin_name A_CLK
-  } elseif {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} {
-    set pin_name CLK
-  } else {
-    continue
-  }
+  if {![is_sink $inst]} continue
+  set pin_name [expr {[[$inst getMaster] isBlock] ? "A_CLK" : "CLK"}]
   if {[$inst findITerm $pin_name] eq "NULL"} continue
   set pin [get_pins [$inst getName]/$pin_name]
   foreach clock [get_property $pin clocks] {
     dict lappend sinks [get_name $clock] $pin
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend registers [get_name $clock] $pin
+    }
   }
 }
 
-# a tree: the port drives buffers only, and no net of the tree has more than eight loads
+# A tree: no sink hangs on the port net itself. Antenna diodes and the root buffer or gate may.
 foreach clock {clk_core clk_ctrl clk_radio} {
   if {![dict exists $sinks $clock]} {
     fail "$clock reaches no register"
@@ -84,18 +103,52 @@ foreach clock {clk_core clk_ctrl clk_radio} {
   set port_net [[[block] findBTerm $clock] getNet]
   set direct 0
   foreach iterm [$port_net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[is_sink [$iterm getInst]]} {
       incr direct
     }
   }
   if {$direct} {
     fail "$clock has no tree: its port drives $direct sinks directly"
-    continue
   }
-  lassign [summary [lmap pin [dict get $sinks $clock] {latency $pin}]] low mean high
+  set values [latencies $clock [dict get $sinks $clock]]
+  if {![llength $values]} continue
+  lassign [summary $values] low mean high
   puts [format "%s_sinks %d" $clock [llength [dict get $sinks $clock]]]
   puts [format "%s_insertion_ns min %.3f mean %.3f max %.3f" $clock $low $mean $high]
   puts [format "%s_skew_ns %.3f" $clock [expr {$high - $low}]]
+}
+
+# The trellis loop closes in one cycle through the state-metric registers and the branch
+# registers beside its adders, so skew among them comes straight off the loop's 7.5 ns. The
+# designed tree aims at 150 ps there.
+set trellis_skew_limit 0.150
+set metric_pins {}
+set branch_pins {}
+foreach pin [dict get $sinks clk_core] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[string match {trellis.metric\[*} $name]} {
+    lappend metric_pins $pin
+  } elseif {[string match {trellis.branch_reg\[*} $name] || [string match {trellis.branch_diff_reg\[*} $name]
+            || [string match {trellis.next_bias_reg\[*} $name]} {
+    lappend branch_pins $pin
+  }
+}
+puts [format "trellis_registers metric %d branch %d" [llength $metric_pins] [llength $branch_pins]]
+if {![llength $metric_pins]} {
+  fail "trellis: no state-metric registers (trellis.metric) on clk_core"
+}
+if {![llength $branch_pins]} {
+  fail "trellis: no branch registers (trellis.branch_reg, branch_diff_reg, next_bias_reg) on clk_core"
+}
+set values [latencies trellis [concat $metric_pins $branch_pins]]
+if {[llength $values]} {
+  lassign [summary $values] low mean high
+  set skew [expr {$high - $low}]
+  puts [format "trellis_insertion_ns min %.3f mean %.3f max %.3f" $low $mean $high]
+  puts [format "trellis_skew_ns %.3f (limit %.3f)" $skew $trellis_skew_limit]
+  if {$skew > $trellis_skew_limit} {
+    fail [format "trellis skew %.3f ns over %.3f" $skew $trellis_skew_limit]
+  }
 }
 
 # registers on timed paths between the core and control clocks
@@ -109,17 +162,22 @@ proc crossing {from to} {
   }
   return [lsort -unique $pairs]
 }
-set pairs [concat [crossing clk_core clk_ctrl] [crossing clk_ctrl clk_core]]
-if {![llength [crossing clk_core clk_ctrl]] || ![llength [crossing clk_ctrl clk_core]]} {
-  fail "no register paths found in both directions between clk_core and clk_ctrl"
+set core_to_ctrl [crossing clk_core clk_ctrl]
+set ctrl_to_core [crossing clk_ctrl clk_core]
+if {![llength $core_to_ctrl] || ![llength $ctrl_to_core]} {
+  fail "crossing: no register paths found in both directions between clk_core and clk_ctrl"
 } else {
   set core_side {}
   set ctrl_side {}
   set worst 0.0
-  foreach pair $pairs {
+  foreach pair [concat $core_to_ctrl $ctrl_to_core] {
     lassign $pair launch capture
     set launch_latency [latency [get_pins $launch/CLK]]
     set capture_latency [latency [get_pins $capture/CLK]]
+    if {$launch_latency eq "" || $capture_latency eq ""} {
+      fail "crossing: no clock arrival at $launch or $capture"
+      continue
+    }
     if {abs($capture_latency - $launch_latency) > abs($worst)} {
       set worst [expr {$capture_latency - $launch_latency}]
     }
@@ -128,15 +186,20 @@ if {![llength [crossing clk_core clk_ctrl]] || ![llength [crossing clk_ctrl clk_
       dict set [expr {$clock eq "clk_core" ? "core_side" : "ctrl_side"}] $name $value
     }
   }
-  lassign [summary [dict values $core_side]] core_low core_mean core_high
-  lassign [summary [dict values $ctrl_side]] ctrl_low ctrl_mean ctrl_high
-  puts [format "crossing_registers clk_core %d clk_ctrl %d pairs %d" [dict size $core_side] [dict size $ctrl_side] [llength $pairs]]
-  puts [format "crossing_insertion_ns clk_core mean %.3f (%.3f to %.3f) clk_ctrl mean %.3f (%.3f to %.3f)" \
-    $core_mean $core_low $core_high $ctrl_mean $ctrl_low $ctrl_high]
-  puts [format "crossing_skew_ns mean %.3f worst_pair %.3f" [expr {$ctrl_mean - $core_mean}] $worst]
+  if {[dict size $core_side] && [dict size $ctrl_side]} {
+    lassign [summary [dict values $core_side]] core_low core_mean core_high
+    lassign [summary [dict values $ctrl_side]] ctrl_low ctrl_mean ctrl_high
+    puts [format "crossing_registers clk_core %d clk_ctrl %d pairs %d" [dict size $core_side] [dict size $ctrl_side] \
+      [expr {[llength $core_to_ctrl] + [llength $ctrl_to_core]}]]
+    puts [format "crossing_insertion_ns clk_core mean %.3f (%.3f to %.3f) clk_ctrl mean %.3f (%.3f to %.3f)" \
+      $core_mean $core_low $core_high $ctrl_mean $ctrl_low $ctrl_high]
+    puts [format "crossing_skew_ns mean %.3f worst_pair %.3f" [expr {$ctrl_mean - $core_mean}] $worst]
+  }
 }
 
-# the pass-through's two stages: the registers after its inputs and before its outputs
+# The pass-through's two stages: the registers after its inputs and before its outputs. Port
+# budgets count from the radio registers' mean arrival, and sign-off holds every register on a
+# port path to 3% of the period or 0.5 ns of that mean, whichever is larger, in a block with macros.
 set pass_inputs [get_ports {pt_in_data[*] pt_in_valid pt_in_side[*]}]
 set pass_outputs [get_ports {pt_out_data[*] pt_out_valid pt_out_side[*]}]
 set west {}
@@ -155,15 +218,31 @@ foreach path [find_timing_paths -to $pass_outputs -group_path_count 1000 -endpoi
 }
 set west [lsort -unique $west]
 set east [lsort -unique $east]
+set radio_values [expr {[dict exists $registers clk_radio] ? [latencies clk_radio [dict get $registers clk_radio]] : {}}]
+set west_values [latencies "pass-through west" [lmap name $west {get_pins $name/CLK}]]
+set east_values [latencies "pass-through east" [lmap name $east {get_pins $name/CLK}]]
 if {[llength $west] != [llength $pass_inputs] || [llength $east] != [llength $pass_outputs]} {
   fail "pass-through stages: [llength $west] registers behind [llength $pass_inputs] inputs, [llength $east] ahead of [llength $pass_outputs] outputs"
+} elseif {![llength $radio_values] || ![llength $west_values] || ![llength $east_values]} {
+  fail "pass-through stages: no arrivals to compare"
 } else {
-  lassign [summary [lmap name $west {latency [get_pins $name/CLK]}]] west_low west_mean west_high
-  lassign [summary [lmap name $east {latency [get_pins $name/CLK]}]] east_low east_mean east_high
-  puts [format "pass_stage_insertion_ns west mean %.3f (%.3f to %.3f) east mean %.3f (%.3f to %.3f)" \
-    $west_mean $west_low $west_high $east_mean $east_low $east_high]
-  puts [format "pass_stage_skew_ns mean %.3f spread %.3f" [expr {$east_mean - $west_mean}] \
-    [expr {max($west_high, $east_high) - min($west_low, $east_low)}]]
+  set window [expr {max(0.03 * [get_property [get_clocks clk_radio] period], 0.5)}]
+  lassign [summary $radio_values] radio_low radio_mean radio_high
+  lassign [summary $west_values] west_low west_mean west_high
+  lassign [summary $east_values] east_low east_mean east_high
+  set worst 0.0
+  foreach value [concat $west_values $east_values] {
+    if {abs($value - $radio_mean) > abs($worst)} {
+      set worst [expr {$value - $radio_mean}]
+    }
+  }
+  puts [format "pass_stage_insertion_ns radio mean %.3f west mean %.3f (%.3f to %.3f) east mean %.3f (%.3f to %.3f)" \
+    $radio_mean $west_mean $west_low $west_high $east_mean $east_low $east_high]
+  puts [format "pass_stage_offset_ns west %.3f east %.3f worst_register %.3f (window %.3f)" \
+    [expr {$west_mean - $radio_mean}] [expr {$east_mean - $radio_mean}] $worst $window]
+  if {abs($worst) > $window} {
+    fail [format "pass-through stage register %.3f ns from the radio mean, window %.3f" $worst $window]
+  }
 }
 
 if {[llength $failures]} {

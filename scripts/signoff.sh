@@ -25,10 +25,14 @@ run signoff signoff run signoff/effingham_eq.toml -j "$jobs" --out build/signoff
 run scan_shift bash scripts/scan_shift.sh "$db"
 run xcheck bash scripts/xcheck.sh
 run targets env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_targets.tcl
-for corner in slow_1p08V_125C fast_1p32V_m40C; do
-  run "clocks_$corner" env CHECK_DB="$db" CORNER="$corner" \
-    CHECK_SPEF="build/signoff/effingham_eq/parasitics/$corner.spef" \
+for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+  spef=build/signoff/effingham_eq/parasitics/$corner.spef
+  run "clocks_$corner" env CHECK_DB="$db" CORNER="$corner" CHECK_SPEF="$spef" \
     openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clocks.tcl
+  for mode in func shift; do
+    run "clock_slew_${mode}_$corner" env CHECK_DB="$db" MODE="$mode" CORNER="$corner" CHECK_SPEF="$spef" \
+      openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clock_slew.tcl
+  done
 done
 
 if [ ${#failed[@]} -gt 0 ]; then
