@@ -676,10 +676,11 @@ at 180 ps at the slow corner is therefore at most 180 / 1.21 = 149 ps at the
 typical corner.
 
 OpenSTA's slew checks, and sign-off's electrical check with them, pass over a
-clock-path limit. The project's clock-slew check therefore reads the slew at
+clock-path limit. ``scripts/check_clock_slew.tcl`` therefore reads the slew at
 every pin of every tree (port, buffers, gates, muxes, register and memory clock
-pins) in both modes at all three corners on the final layout, and holds it to
-180 ps, and at the typical corner to 150 ps.
+pins) in both modes at all three corners on the final layout, holds it to
+180 ps and at the typical corner to 150 ps, and fails ``make signoff`` where a
+pin is over.
 
 Floorplan and clocking
 ----------------------
