@@ -153,7 +153,10 @@ A second review of the fixed architecture found four more faults.
      - A per-burst register in revision A samples the bit at the start of
        each backward pass and holds it until the burst's last LLR. Revision B
        adds only the CTRL flop.
-     - Revision B's bench run, written with revision B.
+     - Revision B's bench run ``+test=halve``, which writes HALVE between
+       bursts, while a burst's LLRs leave, inside a backward pass and at
+       random instants, reads it back, and checks that each burst's LLRs
+       take one scale that the burst could have sampled.
 
 The reviewers also worked through the branch-metric formula and its
 per-symbol terms, the transposed backward matrix, the multiplier count, the
