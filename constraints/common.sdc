@@ -9,10 +9,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # electrical limits
-# a tenth of the core period, where a gate is about 0.3 ns slower at the slow corner than on a sharp edge
-set_max_transition 0.750 [current_design]
-# just under the 0.47 pF at which sg13g2_buf_4, the port driver, reaches 0.75 ns at the slow corner
-set_max_capacitance 0.450 [current_design]
+# An eighth of the core period. 0.75 ns cost 2% more cells in repairing run 006's placement,
+# for no setup gain.
+set_max_transition 1.000 [current_design]
+# just under the 0.63 pF at which sg13g2_buf_4, the port driver, reaches 1.0 ns at the slow corner
+set_max_capacitance 0.600 [current_design]
 # the kit's Liberty limit, which holds on clock nets too
 set_max_fanout 8 [current_design]
 # A tree held to 180 ps at the slow corner keeps every clock pin within 150 ps at the typical

@@ -650,16 +650,18 @@ to the kit's Liberty limits.
      - Value
      - Reason
    * - Data transition
-     - 0.75 ns
-     - A tenth of the core period. A gate driven at this slew is about 0.3 ns
-       slower at the slow corner than with a sharp edge.
+     - 1.0 ns
+     - An eighth of the core period. A gate driven at this slew is about
+       0.37 ns slower at the slow corner than with a sharp edge. A limit of
+       0.75 ns cost 2% more cells in repairing run 006's placement, for no
+       setup gain.
    * - Clock-path transition
      - 180 ps
      - Keeps every clock pin within 150 ps at the typical corner (below)
    * - Capacitance
-     - 0.45 pF
-     - Just under the 0.47 pF at which ``sg13g2_buf_4``, the port driver,
-       reaches 0.75 ns at the slow corner
+     - 0.6 pF
+     - Just under the 0.63 pF at which ``sg13g2_buf_4``, the port driver,
+       reaches 1.0 ns at the slow corner
    * - Fanout
      - 8
      - The kit's Liberty limit, which holds on clock nets too
