@@ -15,6 +15,7 @@ module effingham_eq_tb;
   localparam int ACS_SHARE = 318;
   localparam int RELEASE_EDGES = 8;
   localparam int ENABLE_DELAY = 8;
+  localparam int OUTPUT_LEAD = 8;
   localparam real RADIO_RESET_NS = 32.6;
   localparam int HISTORY = 65536;
   // the backward pass samples HALVE as it starts, after the burst's last sample and at least its
@@ -431,6 +432,12 @@ module effingham_eq_tb;
   int bursts_dropped;
   int outputs_cut;
 
+  // llr_data between bursts
+  int idle_start;
+  int idle_change;
+  logic [17:0] idle_data;
+  int idle_gaps_checked;
+
   // LLR scales: HALVE as it may have been in each cycle, the values that the burst leaving may
   // have sampled, and those that its LLRs so far agree with
   logic [1:0] halve_history [HISTORY];
@@ -498,6 +505,7 @@ module effingham_eq_tb;
       end_cycles.delete();
       previous_llr_valid = 1'b0;
       previous_llr_ready = 1'b0;
+      idle_start = -1;
       last_progress = core_cycle;
       return;
     end
@@ -537,6 +545,23 @@ module effingham_eq_tb;
         fail("smp_ready high between bursts while CTRL.ENABLE is 0");
     end
     llr_gap = llr_position != 0 && !llr_valid;
+
+    // the output unit's clock is gated while it holds no burst, so once a burst's last beat has
+    // left, llr_data keeps that beat until the unit starts on the next burst. The start may come a
+    // few cycles before the first beat is offered, since the unit reads its memory first.
+    if (idle_start >= 0 && (touched || test_mode)) begin
+      idle_start = -1;
+    end else if (idle_start >= 0 && llr_valid) begin
+      if (core_cycle - idle_start > OUTPUT_LEAD + 2) idle_gaps_checked++;
+      idle_start = -1;
+    end else if (idle_start >= 0) begin
+      if (idle_change < 0 && llr_data != idle_data) idle_change = core_cycle;
+      if (idle_change >= 0 && core_cycle - idle_change > OUTPUT_LEAD) begin
+        fail($sformatf("llr_data changed from the last beat %h to %h %0d cycles after a burst left, with no beat offered in the %0d cycles since",
+                       idle_data, llr_data, idle_change - idle_start, OUTPUT_LEAD));
+        idle_start = -1;
+      end
+    end
     smp_gap = parse_count != 0 && !smp_ready;
     enable_ignored = !enable_model && parse_count == 0 && smp_ready;
     previous_llr_valid = llr_valid;
@@ -625,6 +650,9 @@ module effingham_eq_tb;
         if (llr_position == SYMBOLS) begin
           llr_position = 0;
           pending.pop_front();
+          idle_start = core_cycle;
+          idle_change = -1;
+          idle_data = llr_data;
           bursts_done++;
           if (scale_left == 2'b10) halved_bursts++;
           if (scale_left == 2'b01) whole_bursts++;
@@ -1342,7 +1370,8 @@ module effingham_eq_tb;
     if (core_reset_count > 1)
       $display("%s: %0d bursts dropped by core resets, %0d of them cut while leaving", test_name, bursts_dropped,
                outputs_cut);
-    $display("%s: smp_ready checked after %0d core resets", test_name, releases_checked);
+    $display("%s: smp_ready checked after %0d core resets, llr_data held through %0d gaps between bursts", test_name,
+             releases_checked, idle_gaps_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -2066,6 +2095,10 @@ module effingham_eq_tb;
     arready_early = 1'b0;
     bursts_dropped = 0;
     outputs_cut = 0;
+    idle_start = -1;
+    idle_change = -1;
+    idle_data = '0;
+    idle_gaps_checked = 0;
     offer_cycle = 0;
     offer_open = 1'b0;
     header_offer_cycle = 0;
