@@ -68,24 +68,24 @@ Open (figures in `signoff/pending` and `runs/006-routed.rst`):
   31,000. The carry-save compare that keeps the ACS loop inside the period
   costs most of it; `CORR_MULTS` = 4 would save about 5,000 cells but breaks
   the 340-cycle burst interval, so it stays at 8.
-- Four mutants survive the bench (`signoff run --only mutants` on revision
-  A's default draw and on revision B's default draw and seed 2). None of them
-  changes what the specification defines at the ports.
-  - FM0's macro enable not held off by `scan_en`. A burst reads only words
-    that it has written itself, and in the netlist a shift replaces every
-    flop's content, so no port shows whether shifting wrote an array. The
-    scan shift simulation does not check the macro enables either.
-  - `ib_read[3]` stuck at 1, a read of IB3 in every cycle that does not
-    write it. A read leaves the array unchanged and the correlator uses IB3's
-    data only after a request of its own, so only the power changes, and the
-    specification sets no power figure.
-  - The correlator's clock-gate enable stuck at 1 (revision B, seed 2). The
-    correlator is then clocked while idle, which costs power only, because no
-    port shows its registers.
-  - `acs_free` stuck at 1 in `acs_waiting` (revision B, seed 2), which is
-    equivalent. The ACS starts only with a free RB half and fills only that
-    half, at its done pulse, so it is never busy while both RB halves hold
-    bursts. The command's proof did not finish in its time.
+- Four mutants survive the bench (`signoff run --only mutants`, default draw
+  and seed 2 of both revisions). None of them changes what the specification
+  defines at the ports.
+  - FM0's macro enable not held off by `scan_en` (default draw). A burst
+    reads only words that it has written itself, and in the netlist a shift
+    replaces every flop's content, so no port shows whether shifting wrote an
+    array. The scan shift simulation does not check the macro enables either.
+  - `ib_read[3]` stuck at 1 (default draw), a read of IB3 in every cycle that
+    does not write it. A read leaves the array unchanged and the correlator
+    uses IB3's data only after a request of its own, so only the power
+    changes, and the specification sets no power figure.
+  - The correlator's clock-gate enable stuck at 1 (seed 2). The correlator is
+    then clocked while idle, which costs power only, because no port shows
+    its registers.
+  - `acs_free` stuck at 1 in `acs_waiting` (seed 2), which is equivalent. The
+    ACS starts only with a free RB half and fills only that half, at its done
+    pulse, so it is never busy while both RB halves hold bursts. The
+    command's proof did not finish in its time.
 - The signoff command's mutant run once failed in CI with "Text file busy"
   while the machine was loaded, and passed when run again; it is not a
   fault of the design.
