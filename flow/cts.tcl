@@ -25,35 +25,469 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# The kit's fanout limit of 8 holds on clock nets too. Leaves take at most 8 sinks, and every
-# branching point gets a buffer, without which the radio tree drove 16 and 32 loads from one.
-# The clock nets take no wider rule: with one, global routing stopped to drop the rule from
-# one congested clock net after another.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets \
-  -distance_between_buffers 150 -branching_point_buffers_distance 30 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none
+# rows and bands
+set memories [find_memories]
+proc row_box {roles} {
+  set boxes [lmap role $roles {[dict get $::memories $role] getBBox}]
+  return [list \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+lassign [row_box {IB0 IB1 IB2 IB3}] - - - row_s_top
+lassign [row_box {TB0 FM0 RB0}] - row_m_bottom - row_m_top
+lassign [row_box {TB1 FM1 RB1}] - row_n_bottom - -
+set core [[block] getCoreArea]
 
+# The middle lines lie inside their bands over the whole width, band A's in the channel under
+# a lowered FM0 too.
+set band_middle [dict create A [expr {($row_s_top + $row_m_bottom) / 2}] B [expr {($row_m_top + $row_n_bottom) / 2}]]
 
-detailed_placement
-estimate_parasitics -placement
-set_propagated_clock [all_clocks]
-
-# clock tree structure, seen from the sinks
-set delay_cell sg13g2_buf_4
-set delay_step 0.12
-set clock_gate_pattern sg13g2_*lgcp*
+# band B above the middle of row M, and over FM0 above FM0's own middle (as in_band_b)
+lassign [row_box TB0] - tb0_bottom - tb0_top
+set row_m_middle [expr {($tb0_bottom + $tb0_top) / 2}]
+lassign [row_box FM0] fm0_left fm0_bottom fm0_right fm0_top
+proc band_of {x y} {
+  if {$y > $::row_m_middle || ($x >= $::fm0_left && $x <= $::fm0_right && $y > ($::fm0_bottom + $::fm0_top) / 2)} {
+    return B
+  }
+  return A
+}
 
 proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
 proc is_clock_gate {inst} {
-  return [string match $::clock_gate_pattern [[$inst getMaster] getName]]
+  return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+
+# the stock builder's dummy loads drive nothing
+proc is_dummy {inst} {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+
+proc iterm_location {iterm} {
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Trunk buffers are placed at their points and legalized with the rest. They stay inside the
+# core, so that the one at a port does not fall outside the rows.
+set trunk_cell sg13g2_buf_16
+proc trunk_buffer {name input x y {cell ""}} {
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::trunk_cell : $cell}]]
+  set inst [odb::dbInst_create [block] $master $name]
+  set x [expr {min(max($x, [$::core xMin] + [$master getWidth]), [$::core xMax] - 2 * [$master getWidth])}]
+  set y [expr {min(max($y, [$::core yMin] + [$master getHeight]), [$::core yMax] - 2 * [$master getHeight])}]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# The trellis: the state-metric registers of the add-compare-select unit and every register
+# that launches a path into them.
+proc launch_registers {insts} {
+  set found {}
+  set seen {}
+  set queue [lmap inst $insts {$inst findITerm D}]
+  while {[llength $queue]} {
+    set next {}
+    foreach iterm $queue {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next $input
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+set unit_file [open $out/1_synth.units]
+set acs_paths {}
+foreach line [split [string trim [read $unit_file]] "\n"] {
+  if {[lindex $line 1] eq "eq_acs"} {
+    lappend acs_paths [lindex $line 0]
+  }
+}
+close $unit_file
+if {[llength $acs_paths] != 1} {
+  error "[llength $acs_paths] instances of eq_acs in the netlist, not one"
+}
+set metric_registers {}
+foreach inst [[block] getInsts] {
+  if {[string match "[lindex $acs_paths 0].metric*" [plain_name [$inst getName]]] && [[$inst getMaster] isSequential]} {
+    lappend metric_registers $inst
+  }
+}
+if {![llength $metric_registers]} {
+  error "no state-metric registers found under [lindex $acs_paths 0]"
+}
+set trellis {}
+foreach inst [concat $metric_registers [launch_registers $metric_registers]] {
+  dict set trellis [$inst getName] 1
+}
+
+# A tree below a port or a clock gate: from its driver, repeaters along the middle of a band
+# to the centre of each band's registers (a path to the other band climbs over row M at the
+# end), then in each band a binary tree along the band's middle down to regions of about
+# region_width. Registers hang on the region taps, and the stock builder makes the trees below
+# them. Every band is reached through the same number of stages, which is returned.
+set trunk_span 400.0
+set region_width 300.0
+set trunk_nets {}
+set leaf_nets {}
+set memory_pins {}
+proc build_tree {label input origin_x origin_y with_root} {
+  set registers {}
+  set gates {}
+  foreach iterm [$input getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend ::memory_pins [list $input $iterm]
+      $iterm disconnect
+    } elseif {[is_clock_gate $inst]} {
+      lappend gates $iterm
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+      $iterm disconnect
+    } else {
+      error "$label drives [$inst getName] ([[$inst getMaster] getName]), which is neither a register, a gate nor a memory"
+    }
+  }
+  if {![llength $registers]} {
+    error "$label clocks no register"
+  }
+
+  # The trellis registers of a tree share one tap, so that the stock builder balances them
+  # among themselves.
+  set sinks {}
+  foreach iterm $registers {
+    lassign [iterm_location $iterm] x y
+    set group [band_of $x $y]
+    if {[dict exists $::trellis [[$iterm getInst] getName]]} {
+      append group _trellis
+    }
+    dict lappend sinks $group [list $x $iterm]
+  }
+  set stages [dict create $input 0]
+  set first_net [llength $::trunk_nets]
+  set driver $input
+  if {$with_root} {
+    set driver [trunk_buffer ${label}_root $input $origin_x $origin_y]
+  }
+
+  # repeater points from the driver to each band's centre
+  set span [dbu $::trunk_span]
+  set own_band [band_of $origin_x $origin_y]
+  set paths {}
+  dict for {group items} $sinks {
+    set band [string index $group 0]
+    set xs [lmap item $items {lindex $item 0}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set centre [expr {($low + $high) / 2}]
+    set y [dict get $::band_middle $own_band]
+    set count [expr {max(1, int(ceil(abs($centre - $origin_x) / double($span))))}]
+    # A gate drives only a buffer beside it.
+    set points {}
+    set first [expr {$with_root || abs($centre - $origin_x) < [dbu 50.0] ? 1 : 0}]
+    for {set k $first} {$k <= $count} {incr k} {
+      lappend points [list [expr {$origin_x + ($centre - $origin_x) * $k / $count}] $y]
+    }
+    if {$band ne $own_band} {
+      lappend points [list $centre [dict get $::band_middle $band]]
+    }
+    dict set paths $group [list $points $low $high]
+  }
+  dict for {group path} $paths {
+    lassign $path points low high
+    set depth 0
+    while {![string match *_trellis $group] && ($high - $low) / (1 << $depth) > [dbu $::region_width]} {
+      incr depth
+    }
+    dict lappend paths $group $depth
+  }
+  # A trellis tap is left out of the count, since the stock tree below it is deeper than those
+  # below the region taps.
+  set longest 0
+  dict for {group path} $paths {
+    if {![string match *_trellis $group] || [dict size $paths] == 1} {
+      set longest [expr {max($longest, [llength [lindex $path 0]] + [lindex $path 3])}]
+    }
+  }
+
+  dict for {group path} $paths {
+    lassign $path points low high depth
+    # the same number of stages to every band's taps, the extra repeaters at the start
+    while {[llength $points] + $depth < $longest} {
+      set points [linsert $points 0 [lindex $points 0]]
+    }
+    set net $driver
+    set k 0
+    foreach point $points {
+      dict set stages $net [expr {[llength $points] - $k + $depth}]
+      # the slow gate cell drives a light buffer
+      set cell [expr {$net eq $input && !$with_root ? "sg13g2_buf_8" : ""}]
+      set net [trunk_buffer ${label}_${group}_trunk_[incr k] $net {*}$point $cell]
+    }
+
+    # Binary tree along the band. Each node splits its registers at their median in x, so
+    # that every tap gets about as many registers and the stock trees below are equally deep.
+    set y [dict get $::band_middle [string index $group 0]]
+    set level [list [list [lsort -integer -index 0 [dict get $sinks $group]] $net]]
+    for {set index 1} {$index <= $depth} {incr index} {
+      set nodes {}
+      set node 0
+      foreach parent $level {
+        lassign $parent items parent_net
+        dict set stages $parent_net [expr {$depth - $index + 1}]
+        set half [expr {[llength $items] / 2}]
+        foreach part [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]] {
+          if {![llength $part]} continue
+          set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / [llength $part]}]
+          set tap [trunk_buffer ${label}_${group}_tree_${index}_[incr node] $parent_net $x $y]
+          lappend nodes [list $part $tap]
+        }
+      }
+      set level $nodes
+    }
+    foreach node $level {
+      lassign $node items net
+      dict set stages $net 0
+      foreach item $items {
+        [lindex $item 1] connect $net
+      }
+      lappend ::leaf_nets [$net getName]
+    }
+  }
+
+  if {$with_root} {
+    dict unset stages $input
+  }
+
+  # Each gate gets its own tree first, then hangs on the net of this tree whose stages below
+  # match its own, so that gated and free registers see the same number of stages. Of those
+  # nets the nearest is taken, with one stage counted as 1000 um.
+  set own_nets [lrange $::trunk_nets $first_net end]
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set gate_stages [expr {1 + [place_gate $gate]}]
+    lassign [iterm_location $iterm] x y
+    $iterm disconnect
+    set chosen ""
+    set best ""
+    dict for {net below} $stages {
+      set loads 0
+      foreach load [$net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      if {$loads >= 8 || $below == 0} continue
+      set driver_pin [$net getFirstOutput]
+      if {$driver_pin eq "NULL"} {
+        lassign [list $origin_x $origin_y] net_x net_y
+      } else {
+        lassign [iterm_location $driver_pin] net_x net_y
+      }
+      set cost [expr {abs($below - $gate_stages) * [dbu 1000.0] + abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set chosen $net
+      }
+    }
+    if {$chosen eq ""} {
+      error "no net of $label has room for [$gate getName]"
+    }
+    $iterm connect $chosen
+  }
+
+  foreach net $own_nets {
+    if {[dict get $stages $net] == 0} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > 8} {
+      error "trunk net [$net getName] has $loads loads, above the kit's fanout limit of 8"
+    }
+  }
+  return $longest
+}
+
+# A clock gate stands at its registers' centroid in x, on the middle line of the band that
+# holds most of them, where its tree's first buffer goes.
+proc place_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set xs {}
+  set bands {A 0 B 0}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    dict incr bands [band_of $x $y]
+  }
+  if {![llength $xs]} {
+    error "clock gate [$gate getName] clocks no register"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [dict get $::band_middle [expr {[dict get $bands A] > [dict get $bands B] ? "A" : "B"}]]
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  set label [string map {. _ \\ {}} [plain_name [$gate getName]]]
+  return [build_tree $label $net $x $y 0]
+}
+
+foreach clock {clk_core clk_ctrl clk_radio} {
+  set bterm [[block] findBTerm $clock]
+  set box [$bterm getBBox]
+  build_tree $clock [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1
+}
+set leaf_nets [lsort -unique $leaf_nets]
+
+# trunk nets at double width and spacing on Metal4 and Metal5
+create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The stock builder makes only the trees below the taps. The kit's fanout limit of 8 holds on
+# clock nets too, so leaves take at most 8 sinks. Its trees take no wider rule:
+# with one, global routing stopped to drop the rule from one congested clock net after another.
+clock_tree_synthesis -clk_nets $leaf_nets \
+  -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets \
+  -distance_between_buffers 150 -branching_point_buffers_distance 30 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none
+
+# nets of a clock's register tree that drive register clock pins, gates excluded
+proc register_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      set registers 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          set below [[$inst findITerm X] getNet]
+          if {$below ne "NULL"} {
+            lappend next $below
+          }
+        } elseif {[[$inst getMaster] isSequential] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+          incr registers
+        }
+      }
+      if {$registers} {
+        lappend leaves [list $net $loads]
+      }
+    }
+    set queue $next
+  }
+  return $leaves
+}
+
+proc mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# the clock pins of the registers that take a memory's read data
+proc capture_clocks {memory} {
+  set pins {}
+  foreach output [$memory getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$inst getMaster] isSequential] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+        dict set pins [$inst getName] [sta_pin [$inst findITerm CLK]]
+      }
+    }
+  }
+  if {![dict size $pins]} {
+    error "no register takes the read data of [$memory getName]"
+  }
+  return [dict values $pins]
+}
+
+# A memory clock pin goes on a leaf of its own register tree that has room. Of the leaves
+# within 150 um of the pin, or else the nearest, it takes the one whose arrival is closest to
+# that of the registers that capture its read data.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set memory_reach [dbu 150.0]
+set memory_lines {}
+foreach item $memory_pins {
+  lassign $item root iterm
+  lassign [iterm_location $iterm] x y
+  set capture [capture_clocks [$iterm getInst]]
+  set candidates {}
+  foreach leaf [register_leaves $root] {
+    lassign $leaf net loads
+    if {$loads >= 8} continue
+    set driver [$net getFirstOutput]
+    lassign [iterm_location $driver] leaf_x leaf_y
+    lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] [get_property [sta_pin $driver] arrival_max_rise] $net]
+  }
+  if {![llength $candidates]} {
+    error "no leaf below [$root getName] has room for [[$iterm getInst] getName]"
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set reach [expr {max($memory_reach, [lindex $candidates 0 0])}]
+  set target [mean_latency $capture]
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate distance arrival net
+    if {$distance > $reach} break
+    if {$chosen eq "" || abs($arrival - $target) < abs([lindex $chosen 1] - $target)} {
+      set chosen $candidate
+    }
+  }
+  lassign $chosen distance arrival net
+  $iterm connect $net
+  lappend memory_lines [list [$iterm getInst] [sta_pin $iterm] $capture]
+  puts [format "memory %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] [microns $distance]]
+}
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock tree structure, seen from the sinks
+set delay_cell sg13g2_buf_4
+set delay_step 0.12
 
 # sinks and clock gate inputs that a net reaches through buffers
 proc terminals {net} {
@@ -64,12 +498,9 @@ proc terminals {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
     set inst [$iterm getInst]
+    if {[is_dummy $inst]} continue
     if {[is_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
-      # the tree's dummy loads are buffers with nothing on their output
-      set below [[$inst findITerm X] getNet]
-      if {$below ne "NULL"} {
-        lappend found {*}[terminals $below]
-      }
+      lappend found {*}[terminals [[$inst findITerm X] getNet]]
     } else {
       lappend found $iterm
     }
@@ -131,14 +562,6 @@ proc load_location {net loads} {
   return [list [microns $x] [microns $y]]
 }
 
-proc mean_latency {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 # Adds buffers ahead of the given terminals until the mean latency at the measured pins comes
 # within half a buffer of the target, measured late at the slow corner.
 proc delay_group {label terminals measured target} {
@@ -176,81 +599,49 @@ proc delay_group {label terminals measured target} {
   puts [format "balance %s: %.3f to %.3f ns, target %.3f, %d buffers" $label $before $mean $target $added]
   lappend ::balance_lines [format "balance_%s %.3f %.3f" $label $before $mean]
 }
+set balance_lines {}
 
-# Each clock gate, each memory and the ungated registers of a clock form a group of sinks.
-# A gate's group holds the sinks below it down to the next gate.
-proc clock_groups {port} {
-  set groups {}
-  set queue [list [list [[[block] findBTerm $port] getNet] $port {}]]
+# the register and memory clock pins of a clock, and the gate or port above each
+proc clock_sinks {clock} {
+  set sinks {}
+  set queue [list [list [[[block] findBTerm $clock] getNet] $clock]]
   while {[llength $queue]} {
     set next {}
     foreach item $queue {
-      lassign $item net label parents
-      array unset ::terminal_cache
-      foreach iterm [terminals $net] {
+      lassign $item net group
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_clock_gate $inst]} {
-          set gate [plain_name [$inst getName]]
-          dict set groups $gate [list terminals [list $iterm] measured {} parents [concat $parents [list $label]]]
-          lappend next [list [[$inst findITerm GCLK] getNet] $gate [concat $parents [list $label]]]
-        } elseif {[[$inst getMaster] isBlock]} {
-          set memory [plain_name [$inst getName]]
-          dict set groups $memory [list terminals [list $iterm] measured [list [sta_pin $iterm]] parents [concat $parents [list $label]]]
-        } elseif {$label eq $port} {
-          dict lappend groups $port.registers.iterms $iterm
+        if {[is_dummy $inst]} {
+          continue
+        } elseif {[is_buffer $inst]} {
+          lappend next [list [[$inst findITerm X] getNet] $group]
+        } elseif {[is_clock_gate $inst]} {
+          lappend next [list [[$inst findITerm GCLK] getNet] $inst]
         } else {
-          dict set groups $label measured [concat [dict get $groups $label measured] [list [sta_pin $iterm]]]
+          lappend sinks [list $iterm $group]
         }
       }
     }
     set queue $next
   }
-  set iterms [dict get $groups $port.registers.iterms]
-  dict unset groups $port.registers.iterms
-  dict set groups $port [list terminals $iterms measured [lmap iterm $iterms {sta_pin $iterm}] parents {}]
-  return $groups
+  return $sinks
 }
 
-# Delay goes ahead of a gate, never after it, so that the gate's enable gains the same time.
-# A gate takes the least delay that any group below it still needs.
-proc balance_clock {port} {
-  set groups [clock_groups $port]
-  set target 0.0
-  dict for {label group} $groups {
-    if {[llength [dict get $group measured]]} {
-      set target [expr {max($target, [mean_latency [dict get $group measured]])}]
-    }
-  }
-  set order [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
-    [lmap label [dict keys $groups] {list $label [dict get $groups $label parents]}]]
-  foreach item $order {
-    set label [lindex $item 0]
-    set measured {}
-    dict for {other group} $groups {
-      if {$other eq $label || ($label ne $port && $label in [dict get $group parents])} {
-        if {[llength [dict get $group measured]]} {
-          lappend measured [dict get $group measured]
-        }
-      }
-    }
-    if {![llength $measured]} continue
-    set need 1e9
-    set representative {}
-    foreach pins $measured {
-      set gap [expr {$target - [mean_latency $pins]}]
-      if {$gap < $need} {
-        set need $gap
-        set representative $pins
-      }
-    }
-    delay_group $label [dict get $groups $label terminals] $representative [expr {[mean_latency $representative] + $need}]
+# Trellis registers clocked below different gates are balanced to the latest of those groups;
+# no other group is padded.
+set trellis_groups {}
+foreach item [clock_sinks clk_core] {
+  lassign $item iterm group
+  if {[dict exists $trellis [[$iterm getInst] getName]]} {
+    dict lappend trellis_groups $group [sta_pin $iterm]
   }
 }
-
-set balance_lines {}
-balance_clock clk_core
-balance_clock clk_ctrl
-balance_clock clk_radio
+set latest [tcl::mathfunc::max {*}[lmap {group pins} $trellis_groups {mean_latency $pins}]]
+dict for {group pins} $trellis_groups {
+  if {$group eq "clk_core"} continue
+  delay_group trellis.[plain_name [$group getName]] [list [$group findITerm CLK]] $pins $latest
+}
 
 # Paths between the core and control clocks are timed as synchronous, so the control tree is
 # delayed at its root until its crossing registers see the core tree's latency at theirs.
@@ -281,7 +672,9 @@ set ctrl_port_net [[[block] findBTerm clk_ctrl] getNet]
 array unset terminal_cache
 delay_group clk_ctrl.crossing [terminals $ctrl_port_net] $ctrl_crossing [mean_latency $core_crossing]
 
-# the pass-through's first stage at the west pins and its second at the east pins
+# The pass-through's first stage stands at the west pins and its second at the east pins. The
+# trunk reaches both through the same number of stages, and the earlier stage is delayed to
+# the later one only by what their leaf trees leave.
 set pass_inputs [get_ports {pt_in_data[*] pt_in_valid pt_in_side[*]}]
 set pass_outputs [get_ports {pt_out_data[*] pt_out_valid pt_out_side[*]}]
 set west_stage [lsort -unique [lmap path [find_timing_paths -from $pass_inputs -group_path_count 1000 -endpoint_path_count 1] {
@@ -307,7 +700,108 @@ foreach inst [[block] getInsts] {
   }
 }
 detailed_placement
+estimate_parasitics -placement
 
+# figures of the trees, late arrivals at the slow corner
+proc summary {values} {
+  set sorted [lsort -real $values]
+  return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}] [lindex $sorted end]]
+}
+
+# the nets of a clock's tree, from the port through buffers and gates
+proc tree_nets {clock} {
+  set nets {}
+  set queue [list [[[block] findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    lappend nets {*}$queue
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_dummy $inst]} continue
+        if {[is_buffer $inst]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[is_clock_gate $inst]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return $nets
+}
+
+# nets with pins in both bands, which therefore cross row M
+proc row_m_crossings {clock} {
+  set crossing 0
+  foreach net [tree_nets $clock] {
+    set bands {}
+    foreach iterm [$net getITerms] {
+      dict set bands [band_of {*}[iterm_location $iterm]] 1
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict set bands [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+    }
+    if {[dict size $bands] > 1} {
+      incr crossing
+    }
+  }
+  return $crossing
+}
+
+# the worst slew at any pin of a clock's tree
+proc tree_slew {clock} {
+  set worst 0.0
+  foreach net [tree_nets $clock] {
+    foreach iterm [$net getITerms] {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc tree_lines {} {
+  set lines {}
+  set slews {}
+  foreach clock {clk_core clk_ctrl clk_radio} {
+    set pins [lmap item [clock_sinks $clock] {sta_pin [lindex $item 0]}]
+    lassign [summary [lmap pin $pins {get_property $pin arrival_max_rise}]] low mean high
+    lappend lines [format "%s_insertion_ns %.3f %.3f %.3f (%d sinks)" $clock $low $mean $high [llength $pins]]
+    lappend lines [format "%s_skew_ns %.3f" $clock [expr {$high - $low}]]
+    lappend slews {*}[lmap pin $pins {get_property $pin slew_max}]
+  }
+  set pins {}
+  foreach item [clock_sinks clk_core] {
+    if {[dict exists $::trellis [[[lindex $item 0] getInst] getName]]} {
+      lappend pins [sta_pin [lindex $item 0]]
+    }
+  }
+  lassign [summary [lmap pin $pins {get_property $pin arrival_max_rise}]] low mean high
+  lappend lines [format "trellis_insertion_ns %.3f %.3f %.3f (%d registers)" $low $mean $high [llength $pins]]
+  lappend lines [format "trellis_skew_ns %.3f" [expr {$high - $low}]]
+  lassign [summary [lmap pin $::core_crossing {get_property $pin arrival_max_rise}]] core_low core_mean core_high
+  lassign [summary [lmap pin $::ctrl_crossing {get_property $pin arrival_max_rise}]] ctrl_low ctrl_mean ctrl_high
+  lappend lines [format "crossing_clk_core_ns %.3f %.3f %.3f" $core_low $core_mean $core_high]
+  lappend lines [format "crossing_clk_ctrl_ns %.3f %.3f %.3f" $ctrl_low $ctrl_mean $ctrl_high]
+  lassign [summary [lmap pin $::west_clock {get_property $pin arrival_max_rise}]] west_low west_mean west_high
+  lassign [summary [lmap pin $::east_clock {get_property $pin arrival_max_rise}]] east_low east_mean east_high
+  set radio_mean [lindex [summary [lmap item [clock_sinks clk_radio] {get_property [sta_pin [lindex $item 0]] arrival_max_rise}]] 1]
+  lappend lines [format "pass_stage_1_ns %.3f %.3f %.3f" $west_low $west_mean $west_high]
+  lappend lines [format "pass_stage_2_ns %.3f %.3f %.3f" $east_low $east_mean $east_high]
+  lappend lines [format "pass_stage_from_radio_mean_ns %.3f %.3f" \
+    [expr {max(abs($west_low - $radio_mean), abs($west_high - $radio_mean))}] [expr {max(abs($east_low - $radio_mean), abs($east_high - $radio_mean))}]]
+  foreach item $::memory_lines {
+    lassign $item memory pin capture
+    lappend lines [format "memory_%s_ns %.3f capture %.3f" [plain_name [$memory getName]] [get_property $pin arrival_max_rise] [mean_latency $capture]]
+  }
+  lappend lines "clk_radio_row_m_crossings [row_m_crossings clk_radio]"
+  lappend lines [format "clock_pin_slew_worst_ns %.3f" [tcl::mathfunc::max {*}$slews]]
+  lappend lines [format "clock_tree_slew_worst_ns %.3f" [tcl::mathfunc::max {*}[lmap clock {clk_core clk_ctrl clk_radio} {tree_slew $clock}]]]
+  return $lines
+}
+set tree_lines [tree_lines]
+puts [join $tree_lines "\n"]
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
 # read again now that the tree exists.
 set ::clock_tree_built 1
@@ -319,22 +813,19 @@ read_flow_constraints
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
-# strings of single-load rebuffer cells that repair may have left (see util.tcl)
-set chained [remove_rebuffer_chains]
-
-# The kit allows 2.5 ns of slew, at which long single-load nets cost over a nanosecond, so
-# slew is repaired against 40% of that before timing.
-estimate_parasitics -placement
-repair_design -slew_margin 60
+# Slew, capacitance and fanout against the constraints' limits with a fifth kept for the
+# wires that routing adds, then setup and hold. Design rules are repaired again after each
+# step that adds cells, hold buffers included.
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
-# Setup repair strings new rebuffer chains (eight buf_1 in series, 1.1 ns, on the trellis loop
-# in run 004), so they are taken out and the nets they leave are repaired for slew once more.
-incr chained [remove_rebuffer_chains]
+set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-repair_design -slew_margin 60
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 
 detailed_placement
 check_placement -verbose
@@ -358,8 +849,8 @@ foreach inst [[block] getInsts] {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers" "rebuffers_removed $chained"
-lappend lines {*}$balance_lines
+lappend lines "clock_buffers $clock_buffers" "chain_buffers_removed $chained"
+lappend lines {*}$balance_lines {*}$tree_lines
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {
     foreach {check delay} {setup max hold min} {
