@@ -83,6 +83,20 @@ proc iterm_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The first row above row M (band B) or below it (band A) at x, clear of the memory and its
+# keep-out. Where x falls in a gap of the row, the row's own edge is taken.
+proc row_m_edge {x band} {
+  set edge [expr {$band eq "B" ? $::row_m_top : $::row_m_bottom}]
+  foreach role {TB0 FM0 RB0} {
+    set box [[dict get $::memories $role] getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      set edge [expr {$band eq "B" ? [$box yMax] : [$box yMin]}]
+    }
+  }
+  set clearance [dbu [expr {$::keepout_pin_side + 10.0}]]
+  return [expr {$band eq "B" ? $edge + $clearance : $edge - $clearance}]
+}
+
 # Trunk buffers are placed at their points and legalized with the rest. They stay inside the
 # core, so that the one at a port does not fall outside the rows.
 set trunk_cell sg13g2_buf_16
@@ -154,17 +168,18 @@ foreach inst [concat $metric_registers [launch_registers $metric_registers]] {
   dict set trellis [$inst getName] 1
 }
 
-# A tree below a port or a clock gate: from its driver, repeaters along the middle of a band
-# to the centre of each band's registers (a path to the other band climbs over row M at the
-# end), then in each band a binary tree along the band's middle down to regions of about
+# A tree below a port or a clock gate: a root buffer at the driver, repeaters along the middle
+# of a band to the centre of each band's registers (a path to the other band climbs over row M
+# at the end), then in each band a binary tree along the band's middle down to regions of about
 # region_width. Registers hang on the region taps, and the stock builder makes the trees below
-# them. Every band is reached through the same number of stages, which is returned.
-set trunk_span 400.0
+# them. Every band is reached through the same number of stages, which is returned. No buffer
+# of the trunk drives more than about trunk_span of wire to each of its loads.
+set trunk_span 250.0
 set region_width 300.0
 set trunk_nets {}
 set leaf_nets {}
 set memory_pins {}
-proc build_tree {label input origin_x origin_y with_root} {
+proc build_tree {label input origin_x origin_y root_cell} {
   set registers {}
   set gates {}
   foreach iterm [$input getITerms] {
@@ -197,90 +212,64 @@ proc build_tree {label input origin_x origin_y with_root} {
     }
     dict lappend sinks $group [list $x $iterm]
   }
-  set stages [dict create $input 0]
   set first_net [llength $::trunk_nets]
-  set driver $input
-  if {$with_root} {
-    set driver [trunk_buffer ${label}_root $input $origin_x $origin_y]
-  }
+  set root [trunk_buffer ${label}_root $input $origin_x $origin_y $root_cell]
+  set stages {}
 
-  # repeater points from the driver to each band's centre
+  # repeater points from the root to each band's centre, and the tree below each centre
   set span [dbu $::trunk_span]
   set own_band [band_of $origin_x $origin_y]
-  set paths {}
+  set plans {}
   dict for {group items} $sinks {
     set band [string index $group 0]
     set xs [lmap item $items {lindex $item 0}]
-    set low [tcl::mathfunc::min {*}$xs]
-    set high [tcl::mathfunc::max {*}$xs]
-    set centre [expr {($low + $high) / 2}]
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [dict get $::band_middle $own_band]
     set count [expr {max(1, int(ceil(abs($centre - $origin_x) / double($span))))}]
-    # A gate drives only a buffer beside it.
     set points {}
-    set first [expr {$with_root || abs($centre - $origin_x) < [dbu 50.0] ? 1 : 0}]
-    for {set k $first} {$k <= $count} {incr k} {
+    for {set k 1} {$k <= $count} {incr k} {
       lappend points [list [expr {$origin_x + ($centre - $origin_x) * $k / $count}] $y]
     }
     if {$band ne $own_band} {
+      # a repeater where the climb leaves the memory row, when the band's middle is far above
+      set edge [row_m_edge $centre $band]
+      if {abs([dict get $::band_middle $band] - $edge) > $span / 2} {
+        lappend points [list $centre $edge]
+      }
       lappend points [list $centre [dict get $::band_middle $band]]
     }
-    dict set paths $group [list $points $low $high]
+    set levels [expr {[string match *_trellis $group] ? [list] : [split_levels $items $centre]}]
+    dict set plans $group [list $points $levels [tree_stages $levels]]
   }
-  dict for {group path} $paths {
-    lassign $path points low high
-    set depth 0
-    while {![string match *_trellis $group] && ($high - $low) / (1 << $depth) > [dbu $::region_width]} {
-      incr depth
-    }
-    dict lappend paths $group $depth
-  }
+
   # A trellis tap is left out of the count, since the stock tree below it is deeper than those
   # below the region taps.
   set longest 0
-  dict for {group path} $paths {
-    if {![string match *_trellis $group] || [dict size $paths] == 1} {
-      set longest [expr {max($longest, [llength [lindex $path 0]] + [lindex $path 3])}]
+  dict for {group plan} $plans {
+    if {![string match *_trellis $group] || [dict size $plans] == 1} {
+      set longest [expr {max($longest, [llength [lindex $plan 0]] + [lindex $plan 2])}]
     }
   }
 
-  dict for {group path} $paths {
-    lassign $path points low high depth
+  dict for {group plan} $plans {
+    lassign $plan points levels below
     # the same number of stages to every band's taps, the extra repeaters at the start
-    while {[llength $points] + $depth < $longest} {
+    while {[llength $points] + $below < $longest} {
       set points [linsert $points 0 [lindex $points 0]]
     }
-    set net $driver
+    set net $root
     set k 0
     foreach point $points {
-      dict set stages $net [expr {[llength $points] - $k + $depth}]
-      # the slow gate cell drives a light buffer
-      set cell [expr {$net eq $input && !$with_root ? "sg13g2_buf_8" : ""}]
-      set net [trunk_buffer ${label}_${group}_trunk_[incr k] $net {*}$point $cell]
+      dict set stages $net [expr {[llength $points] - $k + $below}]
+      set net [trunk_buffer ${label}_${group}_trunk_[incr k] $net {*}$point]
     }
-
-    # Binary tree along the band. Each node splits its registers at their median in x, so
-    # that every tap gets about as many registers and the stock trees below are equally deep.
     set y [dict get $::band_middle [string index $group 0]]
-    set level [list [list [lsort -integer -index 0 [dict get $sinks $group]] $net]]
-    for {set index 1} {$index <= $depth} {incr index} {
-      set nodes {}
-      set node 0
-      foreach parent $level {
-        lassign $parent items parent_net
-        dict set stages $parent_net [expr {$depth - $index + 1}]
-        set half [expr {[llength $items] / 2}]
-        foreach part [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]] {
-          if {![llength $part]} continue
-          set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / [llength $part]}]
-          set tap [trunk_buffer ${label}_${group}_tree_${index}_[incr node] $parent_net $x $y]
-          lappend nodes [list $part $tap]
-        }
-      }
-      set level $nodes
+    if {![llength $levels]} {
+      set levels [list [list [list [dict get $sinks $group] [lindex $points end 0] -1]]]
     }
-    foreach node $level {
-      lassign $node items net
+    set taps [build_levels ${label}_${group} $levels $net $y stages]
+    foreach tap $taps {
+      lassign $tap items net
       dict set stages $net 0
       foreach item $items {
         [lindex $item 1] connect $net
@@ -288,15 +277,11 @@ proc build_tree {label input origin_x origin_y with_root} {
       lappend ::leaf_nets [$net getName]
     }
   }
-
-  if {$with_root} {
-    dict unset stages $input
-  }
+  set own_nets [lrange $::trunk_nets $first_net end]
 
   # Each gate gets its own tree first, then hangs on the net of this tree whose stages below
-  # match its own, so that gated and free registers see the same number of stages. Of those
-  # nets the nearest is taken, with one stage counted as 1000 um.
-  set own_nets [lrange $::trunk_nets $first_net end]
+  # match its own, counting the repeaters that its distance needs. Of those nets the nearest is
+  # taken, with one stage counted as 1000 um.
   foreach iterm $gates {
     set gate [$iterm getInst]
     set gate_stages [expr {1 + [place_gate $gate]}]
@@ -310,22 +295,24 @@ proc build_tree {label input origin_x origin_y with_root} {
         incr loads [$load isInputSignal]
       }
       if {$loads >= 8 || $below == 0} continue
-      set driver_pin [$net getFirstOutput]
-      if {$driver_pin eq "NULL"} {
-        lassign [list $origin_x $origin_y] net_x net_y
-      } else {
-        lassign [iterm_location $driver_pin] net_x net_y
-      }
-      set cost [expr {abs($below - $gate_stages) * [dbu 1000.0] + abs($net_x - $x) + abs($net_y - $y)}]
+      lassign [iterm_location [$net getFirstOutput]] net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      set repeaters [expr {max(0, int(ceil($distance / double($span))) - 1)}]
+      set cost [expr {abs($below - $gate_stages - $repeaters) * [dbu 1000.0] + $distance}]
       if {$best eq "" || $cost < $best} {
         set best $cost
-        set chosen $net
+        set chosen [list $net $repeaters $net_x $net_y]
       }
     }
     if {$chosen eq ""} {
       error "no net of $label has room for [$gate getName]"
     }
-    $iterm connect $chosen
+    lassign $chosen net repeaters net_x net_y
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      set fraction [expr {double($k) / ($repeaters + 1)}]
+      set net [trunk_buffer ${label}_to_[$gate getId]_$k $net [expr {round($net_x + ($x - $net_x) * $fraction)}] [expr {round($net_y + ($y - $net_y) * $fraction)}]]
+    }
+    $iterm connect $net
   }
 
   foreach net $own_nets {
@@ -338,7 +325,108 @@ proc build_tree {label input origin_x origin_y with_root} {
       error "trunk net [$net getName] has $loads loads, above the kit's fanout limit of 8"
     }
   }
-  return $longest
+  return [expr {$longest + 1}]
+}
+
+# The levels of a band's binary tree, from the centre down to regions of about region_width.
+# A node splits its registers near their median in x, at the widest gap between the first and
+# the third quarter, so that taps get about as many registers and no tap spans a gap. Each
+# node is {registers x parent}.
+proc split_levels {items centre} {
+  set items [lsort -integer -index 0 $items]
+  set width [expr {[lindex $items end 0] - [lindex $items 0 0]}]
+  set depth 0
+  while {$width / (1 << $depth) > [dbu $::region_width]} {
+    incr depth
+  }
+  set levels [list [list [list $items $centre -1]]]
+  for {set index 1} {$index <= $depth} {incr index} {
+    set nodes {}
+    set parent 0
+    foreach node [lindex $levels end] {
+      set part [lindex $node 0]
+      set count [llength $part]
+      if {$count < 2} {
+        lappend nodes [list $part [lindex $node 1] $parent]
+        incr parent
+        continue
+      }
+      set spread [expr {[lindex $part end 0] - [lindex $part 0 0]}]
+      set cut [expr {$count / 2}]
+      set score ""
+      for {set k [expr {max(1, $count / 4)}]} {$k <= max(1, 3 * $count / 4)} {incr k} {
+        set gap [expr {[lindex $part $k 0] - [lindex $part [expr {$k - 1}] 0]}]
+        set value [expr {$gap - 0.5 * $spread * abs($k - $count / 2.0) / $count}]
+        if {$score eq "" || $value > $score} {
+          set score $value
+          set cut $k
+        }
+      }
+      foreach half [list [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 0}]] / [llength $half]}]
+        lappend nodes [list $half $x $parent]
+      }
+      incr parent
+    }
+    lappend levels $nodes
+  }
+  return $levels
+}
+
+# repeaters that each level puts between a node and its children, the same for the whole level
+proc level_repeaters {levels} {
+  set counts {}
+  for {set index 1} {$index < [llength $levels]} {incr index} {
+    set count 0
+    foreach node [lindex $levels $index] {
+      lassign $node - x parent
+      set distance [expr {abs($x - [lindex $levels [expr {$index - 1}] $parent 1])}]
+      set count [expr {max($count, int(ceil($distance / [dbu $::trunk_span])) - 1)}]
+    }
+    lappend counts $count
+  }
+  return $counts
+}
+
+proc tree_stages {levels} {
+  if {![llength $levels]} {
+    return 0
+  }
+  return [expr {[llength $levels] - 1 + [tcl::mathop::+ 0 {*}[level_repeaters $levels]]}]
+}
+
+# Buffers of a band's binary tree below the net at its centre. Records the stages below each
+# net and returns the taps as {registers net}.
+proc build_levels {label levels input y stages_name} {
+  upvar $stages_name stages
+  set counts [level_repeaters $levels]
+  set nets [list $input]
+  set remaining [tree_stages $levels]
+  for {set index 1} {$index < [llength $levels]} {incr index} {
+    set count [lindex $counts [expr {$index - 1}]]
+    set parents [lindex $levels [expr {$index - 1}]]
+    set next {}
+    set node 0
+    foreach child [lindex $levels $index] {
+      lassign $child - x parent
+      set net [lindex $nets $parent]
+      set parent_x [lindex $parents $parent 1]
+      incr node
+      for {set k 1} {$k <= $count + 1} {incr k} {
+        dict set stages $net [expr {$remaining - $k + 1}]
+        set point [expr {round($parent_x + ($x - $parent_x) * double($k) / ($count + 1))}]
+        set net [trunk_buffer ${label}_tree_${index}_${node}_$k $net $point $y]
+      }
+      lappend next $net
+    }
+    set remaining [expr {$remaining - $count - 1}]
+    set nets $next
+  }
+  set taps {}
+  foreach node [lindex $levels end] net $nets {
+    lappend taps [list [lindex $node 0] $net]
+  }
+  return $taps
 }
 
 # A clock gate stands at its registers' centroid in x, on the middle line of the band that
@@ -361,13 +449,13 @@ proc place_gate {gate} {
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   set label [string map {. _ \\ {}} [plain_name [$gate getName]]]
-  return [build_tree $label $net $x $y 0]
+  return [build_tree $label $net $x $y sg13g2_buf_8]
 }
 
 foreach clock {clk_core clk_ctrl clk_radio} {
   set bterm [[block] findBTerm $clock]
   set box [$bterm getBBox]
-  build_tree $clock [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1
+  build_tree $clock [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $trunk_cell
 }
 set leaf_nets [lsort -unique $leaf_nets]
 
