@@ -443,13 +443,15 @@ proc loop_placement_lines {loop_cells fence area} {
 # Band B lies above the middle of row M, and over the lowered FM0 above FM0's middle.
 # Takes a point in microns.
 proc in_band_b {x y} {
-  set memories [find_memories]
-  set row_m [[dict get $memories TB0] getBBox]
-  set fm0 [[dict get $memories FM0] getBBox]
-  if {$y > [microns [expr {([$row_m yMin] + [$row_m yMax]) / 2}]]} {
-    return 1
+  if {![info exists ::band_b_bounds]} {
+    set memories [find_memories]
+    set row_m [[dict get $memories TB0] getBBox]
+    set fm0 [[dict get $memories FM0] getBBox]
+    set ::band_b_bounds [list [microns [expr {([$row_m yMin] + [$row_m yMax]) / 2}]] \
+      [microns [$fm0 xMin]] [microns [$fm0 xMax]] [microns [expr {([$fm0 yMin] + [$fm0 yMax]) / 2}]]]
   }
-  return [expr {$x >= [microns [$fm0 xMin]] && $x <= [microns [$fm0 xMax]] && $y > [microns [expr {([$fm0 yMin] + [$fm0 yMax]) / 2}]]}]
+  lassign $::band_b_bounds middle fm_x0 fm_x1 fm_middle
+  return [expr {$y > $middle || ($x >= $fm_x0 && $x <= $fm_x1 && $y > $fm_middle)}]
 }
 proc remove_rebuffer_chains {} {
   return [remove_chains_on_failing_paths]

@@ -150,10 +150,8 @@ set sides {
   west {pt_in_*}
   east {pt_out_* clk_radio rst_radio_n}
 }
-set m_low 1e30
-foreach box [dict get $row_boxes M] {
-  set m_low [expr {min($m_low, [lindex $box 1])}]
-}
+# band A's top at the edges, where the pass-through pins are: row M less the lowered FM0
+set m_low [lindex [box_um [[dict get $memories TB0] getBBox]] 1]
 set s_high 0.0
 foreach box [dict get $row_boxes S] {
   set s_high [expr {max($s_high, [lindex $box 3])}]
@@ -251,23 +249,29 @@ set obstacles $blocked
 dict for {role inst} $memories {
   lappend obstacles [box_um [$inst getBBox]]
 }
-set m_high 0.0
-foreach box [dict get $row_boxes M] {
-  set m_high [expr {max($m_high, [lindex $box 3])}]
-}
-set middle [expr {($m_low + $m_high) / 2.0}]
-set windows [list all $core A [list $cx0 $cy0 $cx1 $middle] B [list $cx0 $middle $cx1 $cy1]]
+# band B lies above the middle of row M, and over the lowered FM0 above FM0's middle
+lassign [box_um [[dict get $memories TB0] getBBox]] tx0 ty0 tx1 ty1
+set middle [expr {($ty0 + $ty1) / 2.0}]
+lassign [box_um [[dict get $memories FM0] getBBox]] fx0 fy0 fx1 fy1
+set fm_middle [expr {($fy0 + $fy1) / 2.0}]
+set windows [list all [list $core] \
+  A [list [list $cx0 $cy0 $cx1 $fm_middle] [list $cx0 $fm_middle $fx0 $middle] [list $fx1 $fm_middle $cx1 $middle]] \
+  B [list [list $cx0 $middle $cx1 $cy1] [list $fx0 $fm_middle $fx1 $middle]]]
 set used {all 0.0 A 0.0 B 0.0}
 foreach cell $cells {
   lassign $cell inst x0 y0 x1 y1
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  set band [expr {($y0 + $y1) / 2.0 < $middle ? "A" : "B"}]
+  set band [expr {[in_band_b [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] ? "B" : "A"}]
   dict set used all [expr {[dict get $used all] + $area}]
   dict set used $band [expr {[dict get $used $band] + $area}]
 }
-foreach {name window} $windows {
-  lassign $window x0 y0 x1 y1
-  set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $obstacles $window]}]
+foreach {name rects} $windows {
+  set free 0.0
+  foreach window $rects {
+    lassign $window x0 y0 x1 y1
+    if {$x0 >= $x1 || $y0 >= $y1} continue
+    set free [expr {$free + ($x1 - $x0) * ($y1 - $y0) - [union_area $obstacles $window]}]
+  }
   dict set density $name [expr {[dict get $used $name] / $free}]
   puts [format "figure %s: cells %.0f um2, free %.0f um2, density %.3f" $name [dict get $used $name] $free [dict get $density $name]]
 }
