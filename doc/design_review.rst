@@ -166,3 +166,102 @@ the port budgets, the pass-through, the core/control crossing, the carrier
 count and the spare-cell count, and found them sound. The static IR drop was
 not checked, because the architecture gave no strap widths. It is measured on
 the routed design.
+
+Review of the first routed design
+---------------------------------
+
+The routed design of run 006, with its flow, constraints and records, was read
+as a hand-off would be read, without running the flow. Each row gives the
+failing case, the fix now in the specification and the run that shows it.
+
+.. list-table:: Review of run 006
+   :header-rows: 1
+   :widths: 5 37 30 28
+
+   * - ID
+     - Failing case
+     - Fix
+     - Shown by
+   * - H1
+     - The branch terms were formed combinationally from the BMU's pass and
+       step registers and fed the candidate adders, so the BMU register, a
+       subtractor and the wire from the BMU sat inside the 7.5 ns loop. Run
+       006's worst sign-off path (setup -1.672 ns) started at a pass-term
+       register, with an xor2_1 taking 2.13 ns to drive 0.200 pF.
+     - The branch terms are registered at the ACS inputs (RTL freeze at
+       0a0748a). The loop is state-metric register, one add, the compare and
+       the select. The ACS pass moves by one cycle.
+     - The bench with every LLR against the model, burst interval 312 and
+       latency 774 cycles. Synthesis of 0a0748a has no path from a BMU
+       register to a state-metric register.
+   * - H2
+     - Band B was about 360 um tall between keep-outs, so the trellis spread
+       into a strip of 1,100 um and loop nets ran about 1 mm. No sizing on the
+       routed database recovers a wire-bound loop.
+     - FM0 is lowered into band A, so that band B is about 470 um tall between
+       FM0 and FM1, and the loop has a fence of its own there.
+     - The global placement report gives the fence, the loop cells' box and
+       the longest loop net (runs 007 and 008).
+   * - H3
+     - The radio tree was the stock builder's, and 71 of its nets crossed row
+       M although all 155 sinks lie in band A. The pass-through stages arrived
+       1.28 ns apart, port skew was 1.22 ns, clock-pin slew 438 ps, and pt_in
+       hold failed by 0.21 ns.
+     - A root at the east port and a trunk along the middle of band A, found
+       from the memory rows, with the stock builder only below the taps.
+     - The clock-tree stage report and ``scripts/check_clocks.tcl``: radio
+       nets across row M, pass-through stage arrivals.
+   * - H4
+     - clk_core was balanced by padding every gate group to the latest, for
+       3.19 to 4.16 ns of insertion and 0.97 ns of skew. The derate on the
+       unshared part cost about 0.3 ns on every path between groups.
+     - A designed trunk on Metal4 and Metal5 at double width and spacing,
+       gates at their registers, SRAM clock pins on the register tree, and
+       about 150 ps of skew inside the trellis.
+     - The clock-tree stage report: insertion per tree and trellis skew.
+   * - H5
+     - No SDC set a slew, capacitance or fanout limit, so repair worked to
+       1.0 ns of data slew and the tree reached 438 to 655 ps at clock pins.
+       The core/control crossing carried no allowance for port alignment.
+     - Limits in the SDC of both modes (0.75 ns, 0.45 pF, fanout 8, 180 ps on
+       clock paths at the slow corner), the port alignment of 0.1 ns in the
+       integration notes and in the crossing's uncertainty.
+     - Sign-off's electrical and clocks checks and
+       ``scripts/check_clock_slew.tcl``, which reads every tree pin at every
+       corner and mode.
+   * - H6
+     - Setup repair on global routes took setup from -0.67 to -1.43 ns, and
+       routing went on with overflow. The ECO extracted before saving, which
+       dropped the router's patches (57,564 minimum-area markers), rerouted the
+       whole design, sized only, and added hold buffers with no slew repair.
+     - No setup repair on global routes, a stop on overflow or on a clk_core
+       miss beyond 0.1 ns, and an incremental ECO that may buffer, repairs
+       design rules after hold and saves before extraction.
+     - Sign-off's routing, drc and electrical checks, and the ECO report's
+       estimate against its extracted result.
+   * - H7
+     - Spare groups stayed movable, and every later legalization could move
+       them. Their reach grew from 63.1 um to 88.4 um against 80.
+     - Groups are fixed where the first legalization puts them.
+     - ``scripts/check_targets.tcl`` and ``scripts/check_spares.tcl`` after
+       routing, on both revisions.
+   * - H8
+     - The static drop was fed over every TopMetal2 strap, which shows little.
+     - Supply pins only at the TopMetal2 strap ends on the west and east die
+       edges, where the chip's grid joins the block.
+     - Sign-off's ir check, at most 3% per rail.
+   * - H9
+     - The correlator took about 13,000 cells against about 4,500 planned,
+       because every adder was mapped as Kogge-Stone and the whole flat
+       netlist was mapped for delay.
+     - Synthesis by unit: fast adders and delay mapping for the trellis loop
+       and LLR unit, area mapping and Booth multipliers elsewhere.
+     - The synthesis report's cells and area per unit (run 007: correlator
+       7,256 cells, 104,557 um2).
+   * - H10
+     - The README and run records mixed figures from different commits and
+       build folders, and no sign-off from a clean checkout was recorded.
+     - One run of record, ``make signoff`` from a clean checkout at a named
+       commit and a pinned thread count, from which the README takes its
+       figures.
+     - The run of record in ``runs/``.
