@@ -10,7 +10,7 @@ COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
 .PHONY: signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
-	image ci-flow check-floorplan ci clean
+	image picture ci-flow check-floorplan ci clean
 
 synth:
 	@$(STAGE) 1_synth $(OUT)/1_synth.v "yosys -c flow/synth.tcl" -- \
@@ -76,3 +76,8 @@ signoff: final
 include flow/backend.mk
 include flow/views.mk
 include flow/revb.mk
+
+# a cell picture of any stage's database, the trellis loop in red
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_CELLS=$(PICTURE_DB:.odb=.cells) $(OPENROAD) scripts/placement_picture.tcl
+	python3 scripts/placement_picture.py $(PICTURE_DB:.odb=.cells) $(PICTURE_PNG)
