@@ -13,3 +13,37 @@ rtl_revb:
 synth_revb: rtl_revb
 	@OUT=$(REVB_OUT) $(STAGE) 1_synth $(REVB_OUT)/1_synth.v "RTL='$(REVB_RTL)' yosys -c flow/synth.tcl" -- \
 		flow/synth.tcl flow/abc.script flow/abc_area.script flow/config.tcl $(REVB_RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(REVB_RTL)"
+
+.PHONY: final_revb check-xor-revb check-spares check-spares-revb check-revb-bad-inputs
+
+# Revision B in metal on A's final database, written where the finishing stage reads it, so
+# that B's GDS, netlist, LEF and parasitics come from the same script as A's.
+eco_revb: final
+	@OUT=$(REVB_OUT) $(STAGE) eco_revb $(REVB_OUT)/12_eco.odb "BASE=$(OUT) $(OPENROAD) flow/eco_revb.tcl" -- \
+		$(OUT)/13_final.hash flow/eco_revb.tcl $(COMMON) $(SDC)
+
+final_revb: eco_revb
+	@OUT=$(REVB_OUT) $(STAGE) 13_final $(REVB_OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \
+		$(REVB_OUT)/eco_revb.hash flow/finish.tcl $(COMMON) $(SDC)
+
+# B against A: every layer through Contact identical, metal differences listed
+check-xor-revb: final_revb
+	$(PYTHON_EXE) scripts/xor_gds.py $(OUT)/final.gds $(REVB_OUT)/final.gds $(REVB_OUT)/xor.rpt
+
+# spare-cell coverage of each revision, and the groups that B took
+check-spares: final
+	DB=$(OUT)/final.odb $(OPENROAD) scripts/check_spares.tcl
+
+check-spares-revb: final_revb
+	DB=$(REVB_OUT)/final.odb BASE_DB=$(OUT)/final.odb $(OPENROAD) scripts/check_spares.tcl
+
+# Both checks seen to fail: B's GDS with one Activ box added, and B's database without the
+# spare groups around the core's centre.
+check-revb-bad-inputs: final_revb
+	mkdir -p $(REVB_OUT)/bad
+	$(PYTHON_EXE) tests/revb/add_activ.py $(REVB_OUT)/final.gds $(REVB_OUT)/bad/activ.gds
+	! $(PYTHON_EXE) scripts/xor_gds.py $(OUT)/final.gds $(REVB_OUT)/bad/activ.gds > $(REVB_OUT)/bad/xor.log
+	grep "XOR FAIL: 1 layers through Contact differ: Activ.drawing" $(REVB_OUT)/bad/xor.log
+	DB=$(REVB_OUT)/final.odb BAD_OUT=$(REVB_OUT)/bad/spares.odb $(OPENROAD) tests/revb/remove_spares.tcl
+	! DB=$(REVB_OUT)/bad/spares.odb $(OPENROAD) scripts/check_spares.tcl > $(REVB_OUT)/bad/spares.log
+	grep "^FAIL reach" $(REVB_OUT)/bad/spares.log
