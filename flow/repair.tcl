@@ -7,12 +7,10 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# Legalizing may move a cell at most 80 um up or down (240 um sideways), so that no cell is
-# taken across a memory row (140 um with its keep-outs) to the far band, while a buffer that
-# repair put on a memory can still leave it (with 30 um, 13 long-wire buffers found no place
-# in run 006).
-set legal_displacement {240 80}
-
+# Legalizing was bounded to 80 um up or down in run 006, to keep cells from crossing a
+# memory row, but the trellis fence leaves too little room inside it for that bound: 603 cells
+# found no site (DPL-0036, run 008). The bands' global placement holds the cells on their
+# side, so legalizing is unbounded.
 # Slew, capacitance and fanout against the constraints' limits, with a fifth kept in reserve
 # for the wires that routing adds, then setup. The clock nets stay ideal until the tree is
 # built, so setup keeps a margin for the tree's skew inside the trellis (about 0.15 ns) and the
@@ -25,7 +23,7 @@ repair_timing -setup -setup_margin $setup_margin
 set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 
 # legalization moves cells off the repaired paths, so a second round repairs what it undid
 estimate_parasitics -placement
@@ -33,7 +31,7 @@ repair_timing -setup -setup_margin $setup_margin
 incr chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 check_placement -verbose
 connect_supplies
 
