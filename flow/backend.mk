@@ -8,8 +8,8 @@ cts: repair
 		$(OUT)/9_repair.hash flow/cts.tcl $(COMMON) $(SDC)
 
 route: cts
-	@$(STAGE) 11_route $(OUT)/11_route.odb "$(OPENROAD) flow/route.tcl" -- \
-		$(OUT)/10_cts.hash flow/route.tcl $(COMMON) $(SDC)
+	@$(STAGE) 11_route $(OUT)/11_route.odb "ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) $(OPENROAD) flow/route.tcl" -- \
+		$(OUT)/10_cts.hash flow/route.tcl $(COMMON) $(SDC) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
 
 # setup and hold repaired against the extracted routes, and only the touched nets routed again
 eco: route

@@ -83,6 +83,10 @@ foreach path [find_timing_paths -scenes slow_1p08V_125C -path_delay max -sort_by
 }
 close $file
 set core_wns [get_property [lindex [find_timing_paths -scenes slow_1p08V_125C -path_group clk_core -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+# an exploratory run may route further from closure, named on make's command line
+if {[info exists ::env(ROUTE_SETUP_FLOOR)] && $::env(ROUTE_SETUP_FLOOR) ne ""} {
+  set route_setup_floor $::env(ROUTE_SETUP_FLOOR)
+}
 if {$overflow > 0 || $core_wns < $route_setup_floor} {
   save_stage 11_route_global
   write_report 11_route [concat [list "global_route_overflow $overflow"] $global_lines]
