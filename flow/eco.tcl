@@ -22,9 +22,6 @@ foreach master $sram_masters {
 read_db $out/11_route.odb
 read_flow_constraints
 set_parasitics
-# as in the clock-tree and routing stages: the test-mode bypass of the reset synchronizers is
-# static in both sign-off modes
-set_case_analysis 0 [get_ports test_mode]
 
 set dont_use_cells {}
 foreach pattern $dont_use {

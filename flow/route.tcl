@@ -19,11 +19,6 @@ foreach master $sram_masters {
 read_db $out/10_cts.odb
 read_flow_constraints
 set_parasitics
-# The raw resets are bounded to one period from the mean clock arrival, which the test-mode
-# bypass of the reset synchronizers cannot meet once the tree adds its latency. The bypass is
-# static in both sign-off modes, so the flow holds test_mode at 0 from here on and leaves scan_en
-# free for the shift paths.
-set_case_analysis 0 [get_ports test_mode]
 
 set dont_use_cells {}
 foreach pattern $dont_use {

@@ -13,18 +13,11 @@ proc read_kit {} {
   }
 }
 
-# The flow leaves scan_en and test_mode free, so that shift paths are timed and repaired too.
-# Sign-off's modes hold them by case analysis.
+# The flow reads sign-off's func constraints and nothing else. Shift differs from func only by
+# case analysis on scan_en and test_mode, and OpenSTA checks hold at the scan inputs (SCD) with
+# scan_en held at 0 too, so repairing func hold repairs the chains' hold as well.
 proc read_flow_constraints {} {
   read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  # the radio clock shares no functional path with the others, but the free test inputs
-  # carry a delay on all three clocks
-  set_clock_groups -asynchronous -group {clk_core clk_ctrl} -group clk_radio
-  # The test inputs only change with the clocks stopped between shift and capture, so their
-  # own setup is not timed at speed. Their hold and the shift paths behind them are.
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 proc set_parasitics {} {
