@@ -382,3 +382,64 @@ Revision B changes metal only. Its outline, pins, timing views and scan chains
 are those of revision A, and the chip can take either GDS without a change at
 its level. The software-visible difference is the HALVE bit of CTRL, which reads
 0 in revision A.
+
+``make final_revb`` builds revision B from revision A's final database into
+``build/revb/``. The ECO script ``flow/eco_revb.tcl`` reconnects spare cells
+and tie-offs by query and writes B's routed database, and A's finishing script
+then writes B's GDS, netlist, abstract and parasitics from it, so that both
+revisions are streamed the same way. The script adds, moves and resizes no
+instance, keeps the fill cells of A, and stops if any of that changes. Only the
+nets whose pins change lose their wires, together with the nets whose router
+jogs onto off-grid memory and port pins the detailed router cannot read back
+(DRT-1010). The detailed router can still move wires of other nets on Metal1
+to Metal5. Its report ``build/revb/eco_revb.rpt`` names the spare cells that it
+took.
+
+.. list-table:: Spare cells taken by revision B on run 006's routed database
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Role
+     - Instance
+   * - HALVE flop
+     - ``spare_142_flop0``, on the ungated ``clk_ctrl`` leaf
+       ``clknet_3_6_0_clk_ctrl_regs``
+   * - Hold multiplexer
+     - ``spare_142_mux0``
+   * - Synchronous reset
+     - ``spare_142_nand0`` and ``spare_142_inverter0``
+   * - Tail state's start bit
+     - ``spare_5_tie_high``
+
+These names hold for run 006. The ECO picks its cells by rule on whatever A
+database it is given, so the names for the released revision A are those of
+its own ``eco_revb.rpt``.
+
+On run 006's routed database the ECO routed with no violation and no antenna
+miss, and the XOR was empty on every drawn layer through Contact. The router
+also moved wires of other nets, mostly on Metal2 and Metal3 (10,498 and 8,390
+differing shapes). The HALVE flop's paths kept 5.11 ns of setup slack at its
+data input and 5.55 ns at its output at the slow corner with B's extracted
+parasitics. Spare coverage missed its reach on both revisions: 3.07% and
+83.2 um on A, 3.05% and 96.6 um on B, where the group taken for HALVE leaves
+the worst site. That database is run 006's routing stage, because its final
+database lacks the router's patches, and it stands in until revision A's final
+database exists.
+
+.. list-table:: Revision B checks
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Check
+   * - ``make check-xor-revb``
+     - XOR of B's GDS against A's in KLayout. Every layer through Contact must
+       be identical. The layers come from the kit's KLayout layer table, and
+       the metal layers' differences are listed.
+   * - ``make check-spares``, ``make check-spares-revb``
+     - Share of unused spare cells (at least 3%) and the worst standard-cell
+       site's distance to all cells of a complete unused group (at most 80 um)
+       on each revision, and the groups that B changed.
+   * - ``make check-revb-bad-inputs``
+     - Both checks above must fail, on B's GDS with one added Activ box and on
+       B's database without the spare groups around the core's centre.
