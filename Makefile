@@ -71,7 +71,7 @@ clean:
 	rm -rf $(OUT)
 
 # the whole sign-off from a clean checkout: every stage to GDS, then the signoff command and own checks
-signoff: final
+signoff: final final_revb
 	bash scripts/signoff.sh
 include flow/backend.mk
 include flow/views.mk

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 jobs=${THREADS:-8}
 db=build/effingham_eq/final.odb
+db_gds=build/effingham_eq/final.gds
 log=build/signoff-own
 mkdir -p "$log"
 failed=()
@@ -34,6 +35,12 @@ for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
       openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clock_slew.tcl
   done
 done
+
+# revision B: its own sign-off, the XOR against A and spare coverage on both revisions
+run signoff_revb signoff run signoff/effingham_eq_revb.toml -j "$jobs" --out build/signoff/effingham_eq_revb
+run xor_revb "$PYTHON_EXE" scripts/xor_gds.py "$db_gds" build/revb/final.gds build/revb/xor.rpt
+run spares env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
+run spares_revb env DB=build/revb/final.odb BASE_DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "own checks or sign-off failed: ${failed[*]}"
