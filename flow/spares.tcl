@@ -162,6 +162,27 @@ while {1} {
   add_point $point
 }
 
+# One more group at each unit that revision B changes (the CTRL register bank, the LLR
+# saturation and the state-metric registers), so that the group an ECO takes there leaves
+# the lattice complete: B took the lattice group next to CTRL in a trial on run 006, and the
+# worst site then lay 96.6 um from a complete unused group.
+foreach pattern {registers.* trellis.llr_unit.* {trellis.metric\[*}} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isSequential] || ![string match $pattern [plain_name [$inst getName]]]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr count
+  }
+  if {!$count} {
+    error "no registers match $pattern for the extra spare group"
+  }
+  lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set ties_low [spare_ties_low]
 
 # flops that spares can join, by clock domain
