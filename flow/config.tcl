@@ -87,8 +87,10 @@ set spare_reach 80.0
 # placement
 set place_density 0.60
 # The trellis loop's fence is sized for this density of its cells. At 0.70 the placer raised
-# its target to 0.83 inside the fence (GPL-0302, run 007), before repair adds its buffers.
-set fence_density 0.62
+# its target to 0.83 inside the fence (GPL-0302, run 007); at 0.62 repair's buffers filled it,
+# and cells found no site within legalization's reach (DPL-0036, run 008).
+set trellis_fence 1
+set fence_density 0.50
 
 # routing starts detailed routing only where global routing left clk_core this close to met
 set route_setup_floor -0.10

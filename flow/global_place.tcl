@@ -32,16 +32,18 @@ $domain setGroup $group
 # The trellis loop gets a fence of its own between FM0 and FM1, nested in band B's region.
 set loop_cells [trellis_loop_cells]
 lassign [trellis_fence $loop_cells] fence_x0 fence_y0 fence_x1 fence_y1 loop_area
-set fence_region [odb::dbRegion_create [block] trellis_loop]
-odb::dbBox_create $fence_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
-set fence_group [odb::dbGroup_create $fence_region trellis_loop]
-$fence_group setType POWER_DOMAIN
-set fence_domain [odb::dbPowerDomain_create [block] trellis_loop]
-$fence_domain setGroup $fence_group
 set in_loop {}
-foreach inst $loop_cells {
-  dict set in_loop $inst 1
-  $fence_group addInst $inst
+if {$trellis_fence} {
+  set fence_region [odb::dbRegion_create [block] trellis_loop]
+  odb::dbBox_create $fence_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+  set fence_group [odb::dbGroup_create $fence_region trellis_loop]
+  $fence_group setType POWER_DOMAIN
+  set fence_domain [odb::dbPowerDomain_create [block] trellis_loop]
+  $fence_domain setGroup $fence_group
+  foreach inst $loop_cells {
+    dict set in_loop $inst 1
+    $fence_group addInst $inst
+  }
 }
 
 set band_count {A 0 B 0}
@@ -142,12 +144,14 @@ foreach inst [$group getInsts] {
 odb::dbPowerDomain_destroy $domain
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
-foreach inst [$fence_group getInsts] {
-  $fence_group removeInst $inst
+if {$trellis_fence} {
+  foreach inst [$fence_group getInsts] {
+    $fence_group removeInst $inst
+  }
+  odb::dbPowerDomain_destroy $fence_domain
+  odb::dbGroup_destroy $fence_group
+  odb::dbRegion_destroy $fence_region
 }
-odb::dbPowerDomain_destroy $fence_domain
-odb::dbGroup_destroy $fence_group
-odb::dbRegion_destroy $fence_region
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1 soft density
   set blockage [odb::dbBlockage_create [block] $x0 $y0 $x1 $y1]

@@ -8,10 +8,9 @@ foreach pattern $dont_use {
 set_dont_use $dont_use_cells
 
 # Legalizing was bounded to 80 um up or down in run 006, to keep cells from crossing a
-# memory row. The trellis fence is full once repair has buffered it, and cells in its middle
-# need more than the default reach of 240 um to find a site (DPL-0036 on 603 cells at 80 um
-# and on 59 at the default, run 008), so legalizing may move a cell 1,000 um sideways.
-set legal_displacement {1000 400}
+# memory row. Inside the trellis fence that bound left cells without a site (DPL-0036), and a
+# reach of 1,000 um took cells so far from their paths that setup fell from -0.50 to -13.2 ns
+# (run 008), so legalizing keeps the tool's default reach.
 # Slew, capacitance and fanout against the constraints' limits, with a fifth kept in reserve
 # for the wires that routing adds, then setup. The clock nets stay ideal until the tree is
 # built, so setup keeps a margin for the tree's skew inside the trellis (about 0.15 ns) and the
@@ -24,7 +23,7 @@ repair_timing -setup -setup_margin $setup_margin
 set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 
 # legalization moves cells off the repaired paths, so a second round repairs what it undid
 estimate_parasitics -placement
@@ -32,7 +31,7 @@ repair_timing -setup -setup_margin $setup_margin
 incr chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement -max_displacement $legal_displacement
+detailed_placement
 check_placement -verbose
 connect_supplies
 
