@@ -201,15 +201,20 @@ proc build_tree {label input origin_x origin_y root_cell} {
     error "$label clocks no register"
   }
 
-  # The trellis registers of a tree share one tap, so that the stock builder balances them
-  # among themselves.
+  # The trellis registers of a tree share one tap in the band that holds most of them, so that
+  # the stock builder balances them among themselves.
   set sinks {}
+  set trellis_bands {A 0 B 0}
   foreach iterm $registers {
     lassign [iterm_location $iterm] x y
-    set group [band_of $x $y]
     if {[dict exists $::trellis [[$iterm getInst] getName]]} {
-      append group _trellis
+      dict incr trellis_bands [band_of $x $y]
     }
+  }
+  set trellis_group [expr {[dict get $trellis_bands A] > [dict get $trellis_bands B] ? "A" : "B"}]_trellis
+  foreach iterm $registers {
+    lassign [iterm_location $iterm] x y
+    set group [expr {[dict exists $::trellis [[$iterm getInst] getName]] ? $trellis_group : [band_of $x $y]}]
     dict lappend sinks $group [list $x $iterm]
   }
   set first_net [llength $::trunk_nets]
@@ -894,6 +899,11 @@ puts [join $tree_lines "\n"]
 # read again now that the tree exists.
 set ::clock_tree_built 1
 read_flow_constraints
+# The raw resets are bounded to one period from the mean clock arrival, which the test-mode
+# bypass of the reset synchronizers cannot meet once the tree adds its latency. The bypass is
+# static in both sign-off modes, so the flow holds test_mode at 0 from here on and leaves scan_en
+# free for the shift paths.
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout against the constraints' limits with a fifth kept for the
