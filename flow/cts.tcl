@@ -97,6 +97,16 @@ proc row_m_edge {x band} {
   return [expr {$band eq "B" ? $edge + $clearance : $edge - $clearance}]
 }
 
+# The tree's buffers crowd the north port gap of row N, where the default reach of the
+# legalizer left 15 cells without a site (DPL-0036, run 008). Those go once more with a
+# wider reach.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalizing again with a wider reach after: $message"
+    detailed_placement -max_displacement {600 200}
+  }
+}
+
 # Trunk buffers are placed at their points and legalized with the rest. They stay inside the
 # core, so that the one at a port does not fall outside the rows.
 set trunk_cell sg13g2_buf_16
@@ -574,7 +584,7 @@ foreach item $memory_pins {
   puts [format "memory %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] [microns $distance]]
 }
 
-detailed_placement
+legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -792,7 +802,7 @@ foreach inst [[block] getInsts] {
     [[$inst findITerm X] getNet] setSigType CLOCK
   }
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # figures of the trees, late arrivals at the slow corner
@@ -920,7 +930,7 @@ repair_timing -hold -hold_margin 0.05
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-detailed_placement
+legalize
 check_placement -verbose
 connect_supplies
 
