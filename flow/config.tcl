@@ -86,10 +86,12 @@ set spare_reach 80.0
 
 # placement
 set place_density 0.60
-# The trellis loop's fence is sized for this density of its cells. At 0.70 the placer raised
-# its target to 0.83 inside the fence (GPL-0302, run 007); at 0.62 repair's buffers filled it,
-# and cells found no site within legalization's reach (DPL-0036, run 008).
-set trellis_fence 1
+# The trellis loop's fence, sized for this density of its cells, is off. At 0.70 the placer
+# raised its target to 0.83 inside it (GPL-0302, run 007); at 0.62 repair's buffers filled it
+# and legalization found no site or moved cells hundreds of microns (run 008); at 0.50 the
+# last legalization took setup from -0.38 to -9.43 ns (run 009). Without it, setup after
+# repair was -0.79 ns (run 010).
+set trellis_fence 0
 set fence_density 0.50
 
 # routing starts detailed routing only where global routing left clk_core this close to met
