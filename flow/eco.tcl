@@ -1,8 +1,35 @@
 source flow/util.tcl
 
-# Timing ECO on the routed database: the routes are extracted at both corners, setup and hold
-# are repaired against those parasitics by sizing, pin swaps and hold buffers, and the design
-# is routed again. Writes 12_eco.odb, which the finishing stage reads.
+set start [clock seconds]
+# Extraction with the kit's rules, which are nominal: the slow and fast corners take 12% more
+# and 12% less capacitance, as the finishing stage and sign-off's extraction do.
+proc write_corner_spefs {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $::out/$name.spef
+  set file [open $::out/$name.spef]
+  set nominal [read $file]
+  close $file
+  foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
+    set file [open $::out/${name}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $file
+  }
+}
+
+# Extraction drops the router's patches from the database in memory (57,564 minimum-area
+# markers in run 006, and 155,693 violations in the first pass of an ECO route that followed
+# it), so the routed database is extracted in a session of its own.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  read_db $out/11_route.odb
+  write_corner_spefs $::env(ECO_EXTRACT)
+  exit
+}
 
 set ::clock_tree_built 1
 define_corners slow_1p08V_125C fast_1p32V_m40C
@@ -36,19 +63,39 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extraction with the kit's rules, which are nominal: the slow and fast corners take 12% more
-# and 12% less capacitance, as the finishing stage and sign-off's extraction do.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {name} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $::out/$name.spef
-  set file [open $::out/$name.spef]
-  set nominal [read $file]
-  close $file
+# A corner file must name this design and carry the delimiters and units that its scale was
+# written for, and at least one net, because the timer reads a file of another design or in
+# other units without a complaint.
+proc check_spef_header {file scale} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set end [string first "\n*NAME_MAP" $text]
+  set header [string range $text 0 [expr {$end < 0 ? 2000 : $end}]]
+  set expected [dict create \
+    SPEF {"ieee 1481-1999"} DESIGN "\"$::design\"" DIVIDER / DELIMITER : BUS_DELIMITER {[]} \
+    T_UNIT {1 NS} C_UNIT "$scale PF" R_UNIT {1 OHM}]
+  set faults {}
+  dict for {key value} $expected {
+    if {![regexp -line "^\\*$key\\s+(.*?)\\s*\$" $header -> found]} {
+      lappend faults "no *$key line"
+    } elseif {$found ne $value} {
+      lappend faults "*$key is '$found', not '$value'"
+    }
+  }
+  set nets [regexp -all -line {^\*D_NET\s} $text]
+  if {$nets == 0} {
+    lappend faults "no *D_NET entries"
+  }
+  if {[llength $faults]} {
+    error "$file: [join $faults {, }]"
+  }
+  return $nets
+}
+
+proc read_corner_spefs {name} {
   foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
-    set file [open $::out/${name}_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $file
+    puts "$name $corner: [check_spef_header $::out/${name}_$corner.spef $scale] nets"
     read_spef -corner $corner $::out/${name}_$corner.spef
   }
 }
@@ -73,90 +120,218 @@ proc slack_lines {prefix} {
   return $lines
 }
 
-extract_corners 12_eco_before
+proc elapsed {} {
+  return [expr {[clock seconds] - $::start}]
+}
+
+exec env ECO_EXTRACT=12_eco_before openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+read_corner_spefs 12_eco_before
 set lines [slack_lines before]
+lappend lines "extracted_s [elapsed]"
 report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco.paths
 report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
-# what each net connects and where its cells stand, to find the nets the repair touched
-proc net_signature {net} {
-  set pins {}
+# cells and connections before the repair
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [lsort $pins]
 }
-set before {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
+
+# Every placed cell but the named ones is locked, so that legalizing cannot move a cell under
+# wires that stay. Returns the locked cells.
+proc lock_cells {free} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0.0}]
-set touched 0
-set chained 0
+set repaired 0
 if {$setup_miss || $hold_miss} {
   remove_fillers
-  # The global router follows every change in incremental mode; outside it, a pin swap
-  # crashed it (segmentation fault in addDirtyNet, run 006).
-  global_route -start_incremental
-  # No new buffers for setup: with global routes loaded the resizer builds buffer trees from
-  # them and stopped on the routed database (RSZ-0074), so setup is repaired by sizing and
-  # pin swaps. Hold buffers go in beside their loads.
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
-    set chained [remove_rebuffer_chains]
+  set cells_before {}
+  foreach inst [[block] getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
   }
-  repair_timing -hold -hold_margin 0.05
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -allow_congestion
-
-  # Every net is then routed anew from a fresh global route. Rerouting only the touched nets
-  # did not serve: the incremental global route ended congested and the detailed router then
-  # refused its guides (DRT-0352, run 006), and the router's jogs onto off-grid memory and port
-  # pins read back as wires that it cannot take up (DRT-1010).
+  set pins_before {}
   foreach net [[block] getNets] {
     if {[$net isSpecial]} continue
-    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_signature $net]} {
-      incr touched
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+
+  # The global router must follow the repair in incremental mode: outside it, the first pin
+  # swap crashed it (segmentation fault in addDirtyNet, run 006).
+  global_route -start_incremental
+
+  # On a routed design repair_timing has the resizer build buffer trees on the router's routes,
+  # which the router derives from the wires and which reach only part of the pins on some nets,
+  # so rebuffering stopped (RSZ-0074, "found route to 1 pins, expected 6", run 006). The routed
+  # test is answered "no" for these repairs, so that the resizer buffers on Steiner trees and
+  # estimates only the nets that it changes. Every other net keeps its extracted parasitics.
+  est::set_parasitics_src placement
+  rename design_is_routed design_is_routed_by_wires
+  proc design_is_routed {args} {
+    return 0
+  }
+
+  # The bound on passes keeps a wide miss from taking the stage's time, since the routed
+  # database should arrive within a few hundred picoseconds.
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 3
+  }
+  repair_timing -hold -hold_margin 0.05
+
+  # Slew, capacitance and fanout are held to their limits with a small margin only, since the
+  # wider margin of placement would rebuffer nets that the extraction has already judged. The
+  # fanout repair puts small buffers on long trellis nets (a buf_1 on 0.26 pF took 1.3 ns in
+  # the first trial on run 006), so setup is then repaired again by sizing alone.
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
+  }
+  rename design_is_routed {}
+  rename design_is_routed_by_wires design_is_routed
+
+  # only new and resized cells are legalized
+  set changed_cells {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      dict set changed_cells $name 1
     }
   }
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/12_eco.congestion
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  set locked [lock_cells $changed_cells]
+  detailed_placement
+  unlock_cells $locked
   check_placement -verbose
+
+  # what the repair changed
+  set added 0
+  set resized 0
+  foreach name [dict keys $changed_cells] {
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[[[block] findInst $name] getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [[block] getInsts]]}]
+  set touched {}
+  set rewired {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+      lappend rewired $name
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        dict set touched $name 1
+        break
+      }
+    }
+  }
+  lappend lines "cells_added $added" "cells_resized $resized" "cells_removed $removed" "nets_touched [dict size $touched]" "nets_rewired [llength $rewired]"
+
+  # The estimate of the result. The repair estimated every net that it touched from its
+  # placement, which reads far less capacitance than extraction here, so the nets that keep
+  # their pins take their extracted parasitics back and only new and rewired nets stay
+  # estimated.
+  # The reader warns of every pin that a rewired net lost.
+  suppress_message STA 1650
+  suppress_message STA 1651
+  read_corner_spefs 12_eco_before
+  unsuppress_message STA 1650
+  unsuppress_message STA 1651
+  foreach name $rewired {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  lappend lines {*}[slack_lines estimate]
+  lappend lines "estimated_s [elapsed]"
+  report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
+  report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
+
+  # Touched nets lose their wires and are routed again in the room that the others leave.
+  # So do the nets on memory pins and ports: the router's jogs onto those off-grid pins read
+  # back as diagonal wires, and the router stops on them (DRT-1010, run 006).
+  set rerouted 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set reroute [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {$reroute} break
+      set reroute [[[$iterm getInst] getMaster] isBlock]
+    }
+    if {$reroute || [dict exists $touched [$net getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  lappend lines "nets_rerouted $rerouted"
+  global_route -end_incremental -congestion_report_file $out/12_eco.congestion
+
   set_thread_count $threads
   detailed_route -output_drc $out/12_eco.drc -verbose 1
   set antenna_rounds 0
-  while {[check_antennas -report_file $out/12_eco.antenna] && $antenna_rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 5
+  set antenna_nets [check_antennas -report_file $out/12_eco.antenna]
+  while {$antenna_nets && $antenna_rounds < 3} {
+    set locked [lock_cells {}]
+    repair_antennas sg13g2_antennanp -iterations 1
+    unlock_cells $locked
     detailed_route -output_drc $out/12_eco.drc -verbose 1
     incr antenna_rounds
+    set antenna_nets [check_antennas -report_file $out/12_eco.antenna]
   }
+  lappend lines "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations [drt::detailed_route_num_drvs]" "routed_s [elapsed]"
+
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
+  set repaired 1
 } else {
   # nothing to repair: the routing stage's markers stand for this stage's
   file copy -force $out/11_route.drc $out/12_eco.drc
 }
 connect_supplies
 
-extract_corners 12_eco_after
-lappend lines {*}[slack_lines after]
-report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
-report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
-
+# The database is written before extraction, which drops the router's patches.
 save_stage 12_eco
 
-set file [open $out/12_eco.drc]
-set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-write_report 12_eco [concat \
-  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
-  [list "nets_changed $touched" "rebuffers_removed $chained" "router_violations $router_violations"] \
-  $lines]
+if {$repaired} {
+  write_corner_spefs 12_eco_after
+  read_corner_spefs 12_eco_after
+  set after [slack_lines after]
+  lappend lines {*}$after
+  report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
+  report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
+
+  # extracted result against the estimate, worst slack only
+  foreach line $after {
+    lassign $line key value
+    regsub {^after_} $key estimate_ estimate_key
+    set index [lsearch -index 0 $lines $estimate_key]
+    if {[string match *_wns_* $key] && $index >= 0 && "none" ni [list $value [lindex $lines $index 1]]} {
+      lappend lines [format "estimate_error_[string range $key 6 end] %.3f" [expr {$value - [lindex $lines $index 1]}]]
+    }
+  }
+}
+lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "runtime_s [elapsed]"
+write_report 12_eco $lines
