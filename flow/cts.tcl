@@ -909,11 +909,6 @@ puts [join $tree_lines "\n"]
 # read again now that the tree exists.
 set ::clock_tree_built 1
 read_flow_constraints
-# The raw resets are bounded to one period from the mean clock arrival, which the test-mode
-# bypass of the reset synchronizers cannot meet once the tree adds its latency. The bypass is
-# static in both sign-off modes, so the flow holds test_mode at 0 from here on and leaves scan_en
-# free for the shift paths.
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout against the constraints' limits with a fifth kept for the
