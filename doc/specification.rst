@@ -746,7 +746,7 @@ between FM0 and FM1, where the trellis loop sits.
                    north: llr_* and axi_* in gaps of row N
    +---------------------------------------------------------------------+
    | [TB1 pins S]        [FM1 pins S]           [RB1 pins S]              | row N
-   |  TB ports  BMU  | trellis loop fence, LLR |  reorder output regs     | band B
+   |  TB ports  BMU  |    ACS loop, LLR unit   |  reorder output regs     | band B
    | [TB0 pins N]    |                         |          [RB0 pins N]    | row M
    |                      [FM0 pins N]                                    |
    | pt stage 1   input writer, IB registers, correlator     pt stage 2   | band A
@@ -765,16 +765,17 @@ FM0 leaves band A a channel of 40 um between its keep-out and row S's, for the
 ``clk_radio`` trunk and the pass-through bus, so that band B between the
 keep-outs of FM0 and FM1 is about 470 um tall. The trellis loop, which is the
 state-metric registers and the logic back to the registers that feed them (the
-branch registers, the candidate adders, the compare and the select), takes a
-fence of its own there, centred on the FM macros. Its width is set by the loop's
-cell area at a density of 62%, and the LLR unit and the rest of band B are
-placed around it.
+branch registers, the candidate adders, the compare and the select), has 26,553
+cells and 289,673 um2 (run 007), so that a near-square fence at a workable
+density does not fit between the FM macros. The flow can fence the loop there
+(``trellis_fence`` in ``flow/config.tcl``), centred on the FM macros, but three
+sizes failed at legalization (runs 007 to 009), so the fence is off and the
+loop is placed in band B with the rest of it.
 
 Global placement holds each band's cells in their band: band A's units, with the
 correlator's clock gate, the radio reset synchronizer and the gates that feed
 them, between the south edge and the middle of row M (over FM0, the middle of
-FM0), and all other cells north of it. The loop's cells are held in their fence.
-The hold ends with global placement, so that the buffers of later stages may
+FM0), and all other cells north of it. The hold ends with global placement, so that the buffers of later stages may
 stand anywhere.
 
 Placement keep-outs are at least 20 um on a macro's pin side, and a macro sits
