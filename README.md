@@ -12,12 +12,15 @@ OpenROAD flow.
 
 ![Routed layout, run 006](doc/images/routed.png)
 
-The design is **not signed off**. The whole flow runs from a clean checkout
-to GDS, and the full `signoff run` ran on run 006's layout in both modes: 22
-checks pass (among them gatesim, equiv, lvs, power and ir); setup misses by
-1.67 ns on the trellis loop, hold by 0.21 ns on the pass-through inputs, and
-the GDS carries minimum-area markers. See Status, `signoff/pending` and
-`runs/006-routed.rst`.
+The design is **not signed off**. The last layout through the full `signoff
+run` is run 006 (22 checks passed; setup missed by 1.67 ns on the trellis loop,
+hold by 0.21 ns on the pass-through inputs, and the GDS carried minimum-area
+markers). Since then the RTL registers the branch terms at the ACS inputs, the
+units are synthesized separately, the clock trees are designed rather than
+stock, the constraints carry electrical limits, and the ECO stage is
+incremental. The newest run, run 010, has reached global routing with these;
+no newer layout has been through sign-off. See Status, `signoff/pending` and
+`runs/`.
 
 ## Targets and results
 
@@ -25,49 +28,51 @@ the GDS carries minimum-area markers. See Status, `signoff/pending` and
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles | bench `+test=workload`, RTL at 0a0748a |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles | bench `+test=workload`, RTL at 0a0748a |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.152 ns placed (ideal clocks), -0.369 ns after the tree, -1.672 ns at sign-off | run 006 |
-| Control clock | 15 ns | +3.94 ns after the ECO, extracted | run 006 |
-| Radio clock | 8.138 ns | +2.439 ns after the ECO, extracted | run 006 |
-| Hold | no violation | -0.208 ns at sign-off (pt_in to the first pass-through stage, fast) | run 006 |
-| Outline | 2.2:1, long side east-west | die 2127.84 x 967.68 um (2.199) | run 001 |
-| Starting utilization | 52% | 51.9% (bands 52.0% and 51.9%) | run 006 floorplan |
-| Placed cells | about 31,000 (estimate) | 58,818 instances after the tree | run 006 |
-| Spare cells | 3% of instances, every site within 80 um of a group | 3.05% of final instances, worst site 88.4 um | run 006, check_targets |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff run --only mutants` |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.794 ns placed (ideal clocks), -1.049 ns after the tree (placement parasitics); -1.672 ns at sign-off in run 006 | run 010 (5eb03d4); run 006 |
+| Control clock | 15 ns | +5.085 ns after the tree | run 010 |
+| Radio clock | 8.138 ns | +2.825 ns after the tree | run 010 |
+| Hold | no violation | met at both corners after the tree (+0.007 ns fast); -0.208 ns at sign-off in run 006 | run 010; run 006 |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow | worst tree pin 0.261 ns at slow (placement parasitics); clk_core insertion 1.35 to 3.17 ns, trellis skew 0.337 ns, clk_radio skew 0.031 ns, 0 radio nets across row M | run 010 |
+| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,104.32 x 956.34 um (2.200, 2,012,464 um2) | run 010 floorplan |
+| Starting utilization | 52% | 52.0% (bands 51.9% and 52.0%) | run 010 floorplan |
+| Placed cells | about 31,000 (estimate); synthesis at most 93,000 | 43,752 logic cells synthesized, 52,457 instances after repair | run 010 |
+| Spare cells | 3% of instances, every site within 80 um of a group | 3.65% at insertion, fixed after first legalization; 3.05% and 88.4 um after routing in run 006 | run 010; run 006 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw) | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
-| Routing | no overflow, no DRC | global overflow 0, router violations 0, antenna clean; the deck finds 57,564 minimum-area and 3 spacing markers | run 006 |
-| Static IR drop | 3% per rail | passes `signoff` ir | run 006 |
+| Routing | no overflow, no DRC | run 010 not yet routed; run 006: overflow 0, router 0, 57,564 deck markers | run 006 |
+| Static IR drop | 3% per rail, fed at the strap ends | not yet measured with the new feed points; run 006 passed when fed over every strap | run 006 |
 | Power | | 92.1 mW on the workload | run 006, `signoff` power |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
-testbench (twelve runs, every LLR checked against the model), constraints for
-both modes, and the flow from synthesis through placement, clock trees,
-routing, a timing ECO on the routed database, finishing and hand-off views.
-Global placement holds each band's cells in their band, which took the nets
-across the middle memory row from about 1,000 to 226 and the global-route
-overflow from 10,600 to 0 (runs 003 to 006).
+testbench (twelve runs, every LLR checked against the model), revision B's RTL
+patch, model and bench (`eco/revb.patch`, `+test=halve`), constraints for both
+modes with electrical limits, and the flow from synthesis through placement,
+designed clock trees, routing, an incremental timing ECO, finishing, the hand-off
+views (`make views`, `make views_revb`) and revision B's metal ECO
+(`make final_revb`). CI passes on a fresh clone in about ten minutes.
 
-Open (figures in `signoff/pending` and `runs/006-routed.rst`):
-- Setup on clk_core: -1.672 ns at sign-off on the trellis loop. Setup repair
-  on the global routes made it worse (-0.67 to -1.43 ns), weak gates drive
-  long routes (an xor2_1 took 2.1 ns on 0.2 pF), and the ECO stage repairs by
-  sizing only, because buffering stopped on the routed database (RSZ-0074).
-- The radio tree crosses the middle memory row 71 times although all its
-  sinks lie in band A: port skew 1.22 ns, clock-pin slew 438 ps, and hold
-  -0.208 ns on the pass-through inputs.
-- Minimum-area markers in the GDS: the ECO stage extracts before it saves,
-  which drops the router's patches.
-- Electrical misses on hold buffers (up to 461 fF), allow entries for the
-  constant AXI responses and unread address bits, the resets' shift-mode
-  crossing entry, the spare reach after routing (88.4 um) and the project's
-  clock check, which stops on the radio tree's single root buffer.
-- The placed cell count is about 1.9 times the specification's estimate of
-  31,000. The carry-save compare that keeps the ACS loop inside the period
-  costs most of it; `CORR_MULTS` = 4 would save about 5,000 cells but breaks
-  the 340-cycle burst interval, so it stays at 8.
+Open (figures in `signoff/pending` and `runs/`):
+- No layout since run 006 has been through sign-off, and there is no run of
+  record from a clean checkout yet. Run 010 was stopped at global routing.
+- Setup on clk_core: -1.049 ns after the tree in run 010, on the trellis loop
+  and the memory enables. The loop's own fence between FM0 and FM1 was tried
+  at three sizes (runs 007 to 009) and failed at legalization each time, so the
+  loop is placed in band B without one.
+- Trellis skew 0.337 ns against the aimed 150 ps, and clock-tree slew 0.261 ns
+  at slow against the 180 ps clock-path limit (placement parasitics).
+- The estimate of the incremental ECO missed the extracted clk_core setup by
+  254 ps in its trial on run 006 (aim about 50 ps), since the detailed router
+  also reroutes clock nets that the ECO did not touch.
+- Revision B's ECO, the GDS XOR (empty through Contact) and the spare check ran
+  on run 006's routed database only. B took the spare group next to CTRL there
+  and left a site 96.6 um from a complete group; one more group now stands at
+  each unit that B changes. B's sign-off run waits for a closed revision A.
+- The placed cell count is about 1.7 times the specification's estimate of
+  31,000. The parallel compare that keeps the ACS loop inside the period costs
+  most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
 - Four mutants survive the bench (`signoff run --only mutants`, default draw
   and seed 2 of both revisions). None of them changes what the specification
   defines at the ports.
@@ -86,16 +91,11 @@ Open (figures in `signoff/pending` and `runs/006-routed.rst`):
     ACS starts only with a free RB half and fills only that half, at its done
     pulse, so it is never busy while both RB halves hold bursts. The
     command's proof did not finish in its time.
+- OpenSTA, and with it `signoff` electrical and the flow's repair, ignore
+  `set_max_transition -clock_path`, so `scripts/check_clock_slew.tcl` measures
+  the clock-path slew at every tree pin, corner and mode itself.
 - The signoff command's mutant run once failed in CI with "Text file busy"
-  while the machine was loaded, and passed when run again; it is not a
-  fault of the design.
-- Revision B (the ECO) is not started. Revision A carries its provisions:
-  kept tie cells for bit 8 of the backward start values, the reserved HALVE
-  bit with its write enable, read select and written data bit, and the
-  per-burst HALVE register sampled at the start of each backward pass.
-- Clock-pin slew is checked by `signoff` (clocks); the SDC sets no
-  `set_max_transition -clock_path`, so the project has no check of its own
-  for it.
+  while the machine was loaded, and passed when run again.
 
 ## Required tools
 
@@ -120,8 +120,14 @@ The flow, one stage per script, each saving a database in
     make synth floorplan scan pdn global_place stitch spares detail_place repair
     make image                  # placed layout picture
     make cts route eco final views  # clock trees, routing, timing ECO, GDS and hand-off views
-    make signoff                # everything to GDS, then signoff and the own checks
+    make final_revb views_revb  # revision B's metal ECO on A's final database, and its views
+    make picture PICTURE_DB=build/effingham_eq/9_repair.odb PICTURE_PNG=placed.png
+    make signoff                # both revisions to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
+
+Routing stops where global routing leaves overflow or clk_core more than 0.1 ns
+short; an exploratory run can route further with, for example,
+`make route ROUTE_SETUP_FLOOR=-2.0`, which the stage's hash records.
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
 its inputs changes.
