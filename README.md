@@ -56,9 +56,11 @@ views (`make views`, `make views_revb`) and revision B's metal ECO
 
 Open (figures in `signoff/pending` and `runs/`):
 - No layout since run 006 has been through sign-off, and there is no run of
-  record from a clean checkout yet. Run 010 was stopped at global routing.
-- Setup on clk_core: -1.049 ns after the tree in run 010, on the trellis loop
-  and the memory enables. The loop's own fence between FM0 and FM1 was tried
+  record from a clean checkout yet. Run 010's global route ran 80 minutes without converging and was stopped,
+  so there is no new routed layout.
+- Setup on clk_core: -1.049 ns after the tree in run 010, on the sample-input
+  ready register, the memory enables and correlator products; no trellis path
+  is among the worst since the branch-term registers. The loop's own fence between FM0 and FM1 was tried
   at three sizes (runs 007 to 009) and failed at legalization each time, so the
   loop is placed in band B without one.
 - Trellis skew 0.337 ns against the aimed 150 ps, and clock-tree slew 0.261 ns
