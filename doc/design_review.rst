@@ -201,7 +201,9 @@ failing case, the fix now in the specification and the run that shows it.
      - FM0 is lowered into band A, so that band B is about 470 um tall between
        FM0 and FM1, and the loop has a fence of its own there.
      - The global placement report gives the fence, the loop cells' box and
-       the longest loop net (runs 007 and 008).
+       the longest loop net. The fence was tried at 70%, 62% and 50% (runs 007
+       to 009) and failed at legalization each time, so it is off and H2 stays
+       open (run 010: loop cells over 1,746 x 627 um).
    * - H3
      - The radio tree was the stock builder's, and 71 of its nets crossed row
        M although all 155 sinks lie in band A. The pass-through stages arrived

@@ -72,3 +72,39 @@ figure.
      - 0
      - 0 (router); 57,564 deck markers, nearly all minimum area
      - 778,681 final
+   * - 007, synthesis by unit, trellis fence at 70%
+     - dceb23e
+     - global placement
+     - -9.389 before repair (ideal clocks)
+     - -
+     - -
+     - -
+     - -
+     - 600,160 placed
+   * - 008, fence at 62%
+     - bdf322a to 2b6095c
+     - repair, failed at legalization, then -13.233 at 1,000 um reach
+     - -0.524 before legalization
+     - -
+     - -
+     - -
+     - -
+     - 754,366 after repair
+   * - 009, fence at 50%
+     - e5ea211
+     - repair
+     - -9.427 after the last legalization (-0.383 before it)
+     - -684.8
+     - -
+     - -
+     - -
+     - 715,768 after repair
+   * - 010, no fence, designed clock trees
+     - 5eb03d4
+     - global route, stopped after 80 minutes without converging
+     - -0.794 after repair; -1.049 after the tree
+     - -7.893 after the tree
+     - +0.007 (fast) after the tree
+     - not reported
+     - -
+     - 773,310 after the tree
