@@ -40,9 +40,11 @@ set keepout_other_side 4.0
 set north_gap_min 70.0
 set row_m_gap 120.0
 set row_s_gap_min 60.0
-# FM0 stands lower than the rest of row M, so that band B is taller between FM0 and FM1,
-# where the trellis loop has its fence; band A keeps a channel of this height under FM0
-# for the radio tree's trunk and the pass-through bus
+# FM0 can stand lower than the rest of row M, so that band B is taller between FM0 and FM1
+# for a fence of the trellis loop, leaving band A a channel of this height under it. With the
+# fence off it stays in row M: the channel held 1,250 of the global router's overflow regions
+# in run 010, which did not converge.
+set fm0_lowered 0
 set fm0_channel 40.0
 
 # units placed in band A, between rows S and M; every other unit goes to band B

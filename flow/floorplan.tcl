@@ -115,7 +115,10 @@ proc macro_places {core_width core_height band_a} {
   dict set places TB1 [list 0.0 $row_n R0]
   dict set places FM1 [list $fm_x $row_n R0]
   dict set places RB1 [list $rb_x $row_n R0]
-  set fm0_y [expr {min($row_m, $height + $::keepout_pin_side + $::fm0_channel + $::keepout_other_side)}]
+  set fm0_y $row_m
+  if {$::fm0_lowered} {
+    set fm0_y [expr {min($row_m, $height + $::keepout_pin_side + $::fm0_channel + $::keepout_other_side)}]
+  }
   dict set places TB0 [list 0.0 $row_m MX]
   dict set places FM0 [list $fm_x $fm0_y MX]
   dict set places RB0 [list $rb_x $row_m MX]
