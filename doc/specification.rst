@@ -738,17 +738,15 @@ um2). Synthesis by unit, with the branch-term registers in, shrank the cells by
 
 The SRAMs stand in three rows along the long side with their pins facing the
 logic they serve. Data flows north through the rows and from west to east inside
-band B. FM0 stands lower than the rest of row M, so that band B is taller
-between FM0 and FM1, where the trellis loop sits.
+band B.
 
 ::
 
                    north: llr_* and axi_* in gaps of row N
    +---------------------------------------------------------------------+
    | [TB1 pins S]        [FM1 pins S]           [RB1 pins S]              | row N
-   |  TB ports  BMU  |    ACS loop, LLR unit   |  reorder output regs     | band B
-   | [TB0 pins N]    |                         |          [RB0 pins N]    | row M
-   |                      [FM0 pins N]                                    |
+   |  TB ports  BMU       ACS loop, LLR unit       reorder output regs    | band B
+   | [TB0 pins N]        [FM0 pins N]           [RB0 pins N]              | row M
    | pt stage 1   input writer, IB registers, correlator     pt stage 2   | band A
    | [IB0 pins N] [IB1 pins N]  (smp gap)  [IB2 pins N] [IB3 pins N]      | row S
    +---------------------------------------------------------------------+
@@ -761,21 +759,21 @@ ports, the BMU, the ACS and LLR unit, the reorder and output, the registers and
 the sequencer. The ACS and LLR unit need about 280,000 um2 of placement area
 and spread wider than the 596 um of an FM macro.
 
-FM0 leaves band A a channel of 40 um between its keep-out and row S's, for the
-``clk_radio`` trunk and the pass-through bus, so that band B between the
-keep-outs of FM0 and FM1 is about 470 um tall. The trellis loop, which is the
-state-metric registers and the logic back to the registers that feed them (the
-branch registers, the candidate adders, the compare and the select), has 26,553
-cells and 289,673 um2 (run 007), so that a near-square fence at a workable
-density does not fit between the FM macros. The flow can fence the loop there
-(``trellis_fence`` in ``flow/config.tcl``), centred on the FM macros, but three
-sizes failed at legalization (runs 007 to 009), so the fence is off and the
-loop is placed in band B with the rest of it.
+The trellis loop, which is the state-metric registers and the logic back to the
+registers that feed them (the branch registers, the candidate adders, the
+compare and the select), has 26,553 cells and 289,673 um2 (run 007). The flow
+can lower FM0 into band A (``fm0_lowered``), leaving a channel of 40 um under
+it, so that band B is about 470 um tall between FM0 and FM1, and can fence the
+loop there (``trellis_fence``). A near-square fence at a workable density does
+not fit, and three sizes failed at legalization (runs 007 to 009). With the
+fence off, the lowered FM0 only crowded band A's channel, where global routing
+did not converge (run 010), so FM0 stands in row M and the loop is placed in
+band B with the rest of it.
 
 Global placement holds each band's cells in their band: band A's units, with the
 correlator's clock gate, the radio reset synchronizer and the gates that feed
-them, between the south edge and the middle of row M (over FM0, the middle of
-FM0), and all other cells north of it. The hold ends with global placement, so that the buffers of later stages may
+them, between the south edge and the middle of row M (over a lowered FM0, the middle
+of FM0), and all other cells north of it. The hold ends with global placement, so that the buffers of later stages may
 stand anywhere.
 
 Placement keep-outs are at least 20 um on a macro's pin side, and a macro sits
