@@ -56,8 +56,11 @@ views (`make views`, `make views_revb`) and revision B's metal ECO
 
 Open (figures in `signoff/pending` and `runs/`):
 - No layout since run 006 has been through sign-off, and there is no run of
-  record from a clean checkout yet. Run 010's global route ran 80 minutes without converging and was stopped,
-  so there is no new routed layout.
+  record from a clean checkout yet. The global routes of runs 010 and 011 did not converge and were stopped, so
+  there is no new routed layout. The router disables the clock trunks'
+  non-default rule one net at a time and restarts its extra iterations after
+  each; without the rule, run 010's placement ended with an overflow of 1,011
+  to 1,355, under the lowered FM0, which is back in row M since run 011.
 - Setup on clk_core: -1.049 ns after the tree in run 010, on the sample-input
   ready register, the memory enables and correlator products; no trellis path
   is among the worst since the branch-term registers. The loop's own fence between FM0 and FM1 was tried
