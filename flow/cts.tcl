@@ -914,16 +914,16 @@ estimate_parasitics -placement
 # Slew, capacitance and fanout against the constraints' limits with a fifth kept for the
 # wires that routing adds, then setup and hold. Design rules are repaired again after each
 # step that adds cells, hold buffers included.
-repair_design -slew_margin 20 -cap_margin 20
+with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05
+with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
 
 legalize
 check_placement -verbose

@@ -196,13 +196,13 @@ if {$setup_miss || $hold_miss} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3
   }
-  repair_timing -hold -hold_margin 0.05
+  with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
 
   # Slew, capacitance and fanout are held to their limits with a small margin only, since the
   # wider margin of placement would rebuffer nets that the extraction has already judged. The
   # fanout repair puts small buffers on long trellis nets (a buf_1 on 0.26 pF took 1.3 ns in
   # the first trial on run 006), so setup is then repaired again by sizing alone.
-  repair_design -slew_margin 10 -cap_margin 10
+  with_scan_enable_free {repair_design -slew_margin 10 -cap_margin 10}
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
   }

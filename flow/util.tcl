@@ -20,6 +20,23 @@ proc read_flow_constraints {} {
   read_sdc constraints/func.sdc
 }
 
+# The resizer leaves a net alone while case analysis holds it constant, and func.sdc holds
+# scan_en at 0, so up to run 011 the scan enable stayed one unbuffered net of 3,518 loads. Its
+# 36 ns transition reached the second input of each memory's enable gate (a nor2b), whose output
+# slew takes the worst of its arcs, and made the five worst setup paths (-1.06 ns after the
+# tree, at the memories' A_MEN pins). Design-rule repair and hold repair run with the scan
+# enable free, so that its net gets a buffer tree and the shift paths through it get hold
+# repair; setup repair keeps func's case analysis. Sign-off times both modes.
+proc with_scan_enable_free {script} {
+  unset_case_analysis [get_ports scan_en]
+  set code [catch {uplevel 1 $script} result]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$code} {
+    return -code error $result
+  }
+  return $result
+}
+
 proc set_parasitics {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
