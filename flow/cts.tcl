@@ -903,7 +903,40 @@ proc tree_lines {} {
   lappend lines [format "clock_tree_slew_worst_ns %.3f" [tcl::mathfunc::max {*}[lmap clock {clk_core clk_ctrl clk_radio} {tree_slew $clock}]]]
   return $lines
 }
-set tree_lines [tree_lines]
+# The stock builder can leave a leaf's driver far from its registers: in run 011 a buf_8 at
+# x 823 um drove six registers at x 1,191 to 1,587 um, with 0.178 pF of wire and 0.358 ns of
+# slew at the registers (slow corner), while every other clock pin stayed under 0.161 ns.
+# A tree net whose sinks see more than 0.15 ns at slow on placement parasitics, which leaves
+# part of the 0.18 ns clock-path limit for the routed wires, gets a buf_8 at its sinks'
+# centroid. On run 011's database that brought the six registers to 0.126 ns.
+set leaf_slew_limit 0.150
+set split_leaves 0
+estimate_parasitics -placement
+foreach clock {clk_core clk_ctrl clk_radio} {
+  foreach net [tree_nets $clock] {
+    set sinks {}
+    set worst 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks $iterm
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
+    incr split_leaves
+    set location [list [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]]]
+    puts [format "clock net %s: %d sinks, worst slew %.3f ns, buffer at %.1f %.1f" [$net getName] [llength $sinks] $worst {*}$location]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $sinks {sta_pin $iterm}] \
+      -location $location -buffer_name clock_leaf_split_$split_leaves -net_name clock_leaf_split_${split_leaves}_net
+  }
+}
+estimate_parasitics -placement
+
+set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves"]
 puts [join $tree_lines "\n"]
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
 # read again now that the tree exists.

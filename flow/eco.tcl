@@ -58,9 +58,9 @@ set_dont_use $dont_use_cells
 
 # the same layers and reserves as the routing stage
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A corner file must name this design and carry the delimiters and units that its scale was
