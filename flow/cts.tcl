@@ -474,10 +474,18 @@ foreach clock {clk_core clk_ctrl clk_radio} {
 }
 set leaf_nets [lsort -unique $leaf_nets]
 
-# trunk nets at double width and spacing on Metal4 and Metal5
+# The roots and the trunks from them to each band's centre take double width and spacing on
+# Metal4 and Metal5; the binary trees below the centres do not. With the rule on every net of
+# the designed trees (175 nets), run 012's placement kept an overflow in band A and the router
+# dropped the rule net by net (GRT-0273), starting over each time. With it on the 52 root and
+# trunk nets alone, the same placement routed globally without overflow in 45 s.
 create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
+set ndr_nets 0
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[string match *_trunk_*_net [$net getName]] || [string match *_root_net [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr ndr_nets
+  }
 }
 
 # The stock builder makes only the trees below the taps. The kit's fanout limit of 8 holds on
@@ -959,6 +967,17 @@ estimate_parasitics -placement
 with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
 
 legalize
+
+# Hold buffers and legalizing undo part of the setup repair: in run 012 setup stood at +0.052
+# ns after the repair above and at -0.279 ns once hold was repaired (1,006 buffers) and the
+# cells legalized. A second setup repair with legalizing, then one by sizing and pin swaps
+# alone, took run 012's database to +0.043 ns, hold still met (+0.078 ns).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+legalize
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+legalize
 check_placement -verbose
 connect_supplies
 
@@ -980,7 +999,7 @@ foreach inst [[block] getInsts] {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers" "chain_buffers_removed $chained"
+lappend lines "clock_buffers $clock_buffers" "clock_trunk_rule_nets $ndr_nets" "chain_buffers_removed $chained"
 lappend lines {*}$balance_lines {*}$tree_lines
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {
