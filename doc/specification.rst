@@ -590,6 +590,10 @@ latch is needed. ``test_mode`` opens all clock gates and bypasses the reset
 synchronizers, so that the reset ports act directly during test and shifting
 through the synchronizer flops cannot reset the chains. ``scan_en`` holds the
 SRAM enables off inside the wrappers, so that shifting cannot write an array.
+``scan_en`` reaches every scan flop and wrapper through a buffer tree. The
+flow repairs design rules and hold with ``scan_en`` free of func's case
+analysis, since the resizer leaves a constant net unbuffered (run 012's
+record gives what that cost).
 
 ``eq_clock_gate`` wraps the kit's ``sg13g2_slgcp_1``, with ``GATE`` on the
 enable and ``SCE`` on ``test_mode``. Each unit's clock is gated while the unit
