@@ -131,6 +131,32 @@ lappend lines "extracted_s [elapsed]"
 report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco.paths
 report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
+# The 20 worst endpoints at global route against their extracted slack, slow corner. An
+# endpoint that the timer cannot find fails the stage.
+set file [open $out/11_route.endpoints]
+set endpoint_lines {}
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line name global
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pattern]
+  }
+  if {$pin eq ""} {
+    error "endpoint $name of the global route not found"
+  }
+  set path [find_timing_paths -scenes slow_1p08V_125C -path_delay max -to $pin -group_path_count 1]
+  if {![llength $path]} {
+    error "no setup path to $name"
+  }
+  set extracted [get_property [lindex $path 0] slack]
+  lappend endpoint_lines [format "%s global %.3f extracted %.3f difference %+.3f" $name $global $extracted [expr {$extracted - $global}]]
+}
+close $file
+set file [open $out/12_eco.endpoints w]
+puts $file [join $endpoint_lines "\n"]
+close $file
+
 # cells and connections before the repair
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
