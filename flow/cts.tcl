@@ -954,10 +954,15 @@ estimate_parasitics -placement
 
 # Slew, capacitance and fanout against the constraints' limits with a fifth kept for the
 # wires that routing adds, then setup and hold. Design rules are repaired again after each
-# step that adds cells, hold buffers included.
+# step that adds cells, hold buffers included. Setup is repaired with a margin for global
+# routing: run 013's tree database read +0.043 ns on placement parasitics and -0.487 ns on its
+# global routes, the same correlator path 0.62 ns slower with about a tenth more wire
+# capacitance on each net; repaired with a 0.5 ns margin it read +0.215 and -0.232 ns, for
+# 0.5% more cell area.
+set cts_setup_margin 0.5
 with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $cts_setup_margin
 set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
 with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
@@ -973,10 +978,10 @@ legalize
 # cells legalized. A second setup repair with legalizing, then one by sizing and pin swaps
 # alone, took run 012's database to +0.043 ns, hold still met (+0.078 ns).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $cts_setup_margin
 legalize
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin $cts_setup_margin -sequence "sizeup,swap"
 legalize
 check_placement -verbose
 connect_supplies

@@ -321,7 +321,7 @@ if {$setup_miss || $hold_miss} {
   set antenna_nets [check_antennas -report_file $out/12_eco.antenna]
   while {$antenna_nets && $antenna_rounds < 3} {
     set locked [lock_cells {}]
-    repair_antennas sg13g2_antennanp -iterations 1
+    repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
     unlock_cells $locked
     detailed_route -output_drc $out/12_eco.drc -verbose 1
     incr antenna_rounds

@@ -93,8 +93,11 @@ if {$overflow > 0 || $core_wns < $route_setup_floor} {
   error [format "global route: overflow %d, clk_core setup %.3f ns (detailed routing needs no overflow and at least %.2f ns)" $overflow $core_wns $route_setup_floor]
 }
 
-# diodes where the global routes break the antenna rules
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Diodes and jumpers where the global routes break the antenna rules. Each round reroutes the
+# changed nets globally; in run 013 the later rounds stopped on GRT-0232 (congestion too high)
+# after 20 minutes, from a global route without overflow, so the rounds may leave congestion
+# for the detailed router to settle.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 
 # The router's threads are pinned to the flow's share of the machine.
@@ -105,7 +108,7 @@ detailed_route -output_drc $out/11_route.drc -verbose 1
 # another pass of the router.
 set antenna_rounds 0
 while {[check_antennas -report_file $out/11_route.antenna] && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5
+  repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
   detailed_route -output_drc $out/11_route.drc -verbose 1
   incr antenna_rounds
 }
