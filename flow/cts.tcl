@@ -915,10 +915,16 @@ proc tree_lines {} {
 # x 823 um drove six registers at x 1,191 to 1,587 um, with 0.178 pF of wire and 0.358 ns of
 # slew at the registers (slow corner), while every other clock pin stayed under 0.161 ns.
 # A tree net whose sinks see more than 0.15 ns at slow on placement parasitics, which leaves
-# part of the 0.18 ns clock-path limit for the routed wires, gets a buf_8 at its sinks'
-# centroid. On run 011's database that brought the six registers to 0.126 ns.
+# part of the 0.18 ns clock-path limit for the routed wires, is mended. A leaf (no buffer among
+# its sinks) gets a buf_8 at its sinks' centroid, which brought run 011's six registers to
+# 0.126 ns. A net that drives buffers is left as built and counted, since a buffer there adds a
+# stage to every register below it: in run 013 one such buffer made four leaves of the
+# branch-difference tree the trellis's latest (2.96 to 2.98 ns against 2.89 for the rest), and
+# another one deepened all of clk_core's tree below its root. Such nets stayed under 0.161 ns,
+# inside the clock-path limit; the sign-off checks read every pin of the routed trees.
 set leaf_slew_limit 0.150
 set split_leaves 0
+set internal_over 0
 estimate_parasitics -placement
 foreach clock {clk_core clk_ctrl clk_radio} {
   foreach net [tree_nets $clock] {
@@ -926,6 +932,7 @@ foreach clock {clk_core clk_ctrl clk_radio} {
     set worst 0.0
     set sum_x 0.0
     set sum_y 0.0
+    set drives_buffers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lappend sinks $iterm
@@ -933,8 +940,16 @@ foreach clock {clk_core clk_ctrl clk_radio} {
       lassign [iterm_location $iterm] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+      if {[is_buffer [$iterm getInst]]} {
+        set drives_buffers 1
+      }
     }
     if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
+    if {$drives_buffers} {
+      incr internal_over
+      puts [format "clock net %s: %d sinks, worst slew %.3f ns, drives buffers, left as built" [$net getName] [llength $sinks] $worst]
+      continue
+    }
     incr split_leaves
     set location [list [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]]]
     puts [format "clock net %s: %d sinks, worst slew %.3f ns, buffer at %.1f %.1f" [$net getName] [llength $sinks] $worst {*}$location]
@@ -944,7 +959,7 @@ foreach clock {clk_core clk_ctrl clk_radio} {
 }
 estimate_parasitics -placement
 
-set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves"]
+set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves" "clock_internal_nets_over_0.15 $internal_over"]
 puts [join $tree_lines "\n"]
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
 # read again now that the tree exists.
