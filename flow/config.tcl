@@ -96,5 +96,9 @@ set place_density 0.60
 set trellis_fence 0
 set fence_density 0.50
 
-# routing starts detailed routing only where global routing left clk_core this close to met
-set route_setup_floor -0.10
+# Routing starts detailed routing only where global routing left clk_core this close to met.
+# The estimate on global routes is no closer to the extraction than this: on run 014's 20
+# worst endpoints the extracted slack differed from it by -0.93 to +0.44 ns (12_eco.endpoints),
+# and the ECO repairs setup on the extracted parasitics. A floor of 0.1 ns would have stopped
+# every run since run 012.
+set route_setup_floor -0.50

@@ -37,8 +37,33 @@ proc with_scan_enable_free {script} {
   return $result
 }
 
+# Wire capacitance at the slow corner follows the extraction. Run 014's routed database,
+# extracted with the kit's rules, held 734.7 pF of net capacitance over 3,768 mm of routed wire,
+# 1.95e-4 pF/um at nominal and 2.18e-4 at the slow corner (12% more), where the platform's
+# figures, correlated on smaller blocks, estimate signal wires at 1.73e-4. Its worst loop path
+# read +0.576 ns on placement parasitics, -0.221 ns on the global routes and -1.020 ns
+# extracted, with net capacitances 30 to 90% above the placement estimate. Every wire and layer
+# capacitance of the platform's file is scaled by that ratio (1.26) at the slow corner, where
+# setup is repaired. The fast corner keeps the platform's figures, which lie within 1% of the
+# extraction's less 12%. A session with one corner has the slow libraries alone.
+set slow_capacitance_scale 1.26
 proc set_parasitics {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set corner [expr {[catch {sta::find_scene slow_1p08V_125C} scene] || $scene eq "NULL" ? {} : {-corner slow_1p08V_125C}}]
+  set scaled 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+    if {![regexp {^(.*)-capacitance\s+(\S+)(.*)$} $arguments -> before capacitance after]} continue
+    $command {*}$before {*}$after {*}$corner -capacitance [expr {$capacitance * $::slow_capacitance_scale}]
+    incr scaled
+  }
+  if {$scaled < 7} {
+    error "only $scaled capacitances scaled from $file"
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
