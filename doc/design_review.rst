@@ -237,8 +237,10 @@ failing case, the fix now in the specification and the run that shows it.
        dropped the router's patches (57,564 minimum-area markers), rerouted the
        whole design, sized only, and added hold buffers with no slew repair.
      - No setup repair on global routes, a stop on overflow or on a clk_core
-       miss beyond 0.1 ns, and an incremental ECO that may buffer, repairs
-       design rules after hold and saves before extraction.
+       miss beyond 0.5 ns (0.1 ns was planned; the global-route estimate
+       missed the extraction by -0.93 to +0.44 ns at run 014's worst
+       endpoints), and an incremental ECO that may buffer, repairs design
+       rules after hold and saves before extraction.
      - Sign-off's routing, drc and electrical checks, and the ECO report's
        estimate against its extracted result.
    * - H7
@@ -267,3 +269,43 @@ failing case, the fix now in the specification and the run that shows it.
        commit and a pinned thread count, from which the README takes its
        figures.
      - The run of record in ``runs/``.
+
+Findings after the first routed design
+--------------------------------------
+
+Each of these was found by reading a run's paths, congestion or extraction;
+the run records give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 30 28
+
+   * - ID
+     - Failing case
+     - Fix
+     - Shown by
+   * - F1
+     - ``scan_en`` was one unbuffered net of 3,518 loads (36 ns transition),
+       because func's case analysis holds it at 0 and the resizer leaves a
+       constant net alone. Through each memory wrapper's enable gate it made
+       the five worst setup paths of run 011 (-1.06 ns).
+     - Design-rule and hold repair run with ``scan_en`` free of the case
+       analysis; setup repair keeps it.
+     - Run 012's record; the tree stage's report.
+   * - F2
+     - With the trunks' wider rule on all 175 designed-tree nets, global
+       routing dropped the rule net by net and restarted each time (runs 010
+       to 012).
+     - The rule on the 52 root and trunk nets only, and one more horizontal
+       track a GCell on Metal3 and Metal5.
+     - Runs 013 and 014: overflow 0, every trunk keeping its rule.
+   * - F3
+     - The wire capacitance of the estimates was 26% below the extraction at
+       the slow corner (1.73e-4 against 2.18e-4 pF/um), more on nets that
+       detailed routing lengthened, so repair at placement and the ECO's own
+       estimate were optimistic. This is the gap between global route and
+       extraction in run 006 (-1.43 against -2.58 ns) and run 014 (-0.221
+       against -1.020 ns).
+     - Slow-corner wire and layer capacitance scaled by 1.26 in every stage.
+     - Run 014's record; the run of record.
+
