@@ -48,6 +48,8 @@ foreach master $sram_masters {
 }
 read_db $out/11_route.odb
 read_flow_constraints
+# the changed nets are estimated at the extraction's slow-corner capacitance (flow/util.tcl)
+set slow_capacitance_scale 1.26
 set_parasitics
 
 set dont_use_cells {}

@@ -43,10 +43,15 @@ proc with_scan_enable_free {script} {
 # figures, correlated on smaller blocks, estimate signal wires at 1.73e-4. Its worst loop path
 # read +0.576 ns on placement parasitics, -0.221 ns on the global routes and -1.020 ns
 # extracted, with net capacitances 30 to 90% above the placement estimate. Every wire and layer
-# capacitance of the platform's file is scaled by that ratio (1.26) at the slow corner, where
-# setup is repaired. The fast corner keeps the platform's figures, which lie within 1% of the
-# extraction's less 12%. A session with one corner has the slow libraries alone.
-set slow_capacitance_scale 1.26
+# capacitance of the platform's file can be scaled by that ratio (1.26) at the slow corner. The
+# fast corner keeps the platform's figures, which lie within 1% of the extraction's less 12%. A
+# session with one corner has the slow libraries alone.
+# Placement and the trees keep the platform's figures (scale 1.0). With 1.26 there (run 016),
+# repair grew the cell area by 6%, legalizing after the tree's last setup repair cost 0.7 ns
+# (-0.52 to -1.23 ns), and the first global route kept an overflow of 999 where run 014's had
+# none. The ECO, which times the extracted layout and estimates only the nets that it changes,
+# takes 1.26 for those nets.
+set slow_capacitance_scale 1.0
 proc set_parasitics {} {
   set file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   source $file
