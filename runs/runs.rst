@@ -107,115 +107,6 @@ figure.
      - +0.007 (fast) after the tree
      - not reported
      - -
-     - 773,310 after the treeRuns
-====
-
-Timing is at slow_1p08V_125C with the specified uncertainties and 5% derates,
-clk_core unless named. Placement runs use ideal clocks and placement
-parasitics. A dash means the run did not reach the stage that gives the
-figure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Commit
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold WNS (ns)
-     - Overflow
-     - DRC
-     - Std-cell area (um2)
-   * - 001a, row M channel 40 um
-     - fcc6f95
-     - repair after placement
-     - -0.10
-     - -1.38
-     - -
-     - 8,875 (trial global route)
-     - -
-     - 692,010
-   * - 001b, row M channel 120 um
-     - flow/config.tcl after fcc6f95
-     - repair after placement
-     - -0.012
-     - -0.012
-     - -
-     - about 18% lower than 001a (20-iteration trial)
-     - -
-     - 688,893
-   * - 003, clock trees and global route
-     - flow/cts.tcl, flow/route.tcl (first versions)
-     - global route, stopped with congestion
-     - +0.033 after the tree
-     - 0
-     - +0.050 (fast)
-     - 10,600 (84% in row M)
-     - -
-     - 743,879 after the tree
-   * - 004, bands held in global placement
-     - 569363d
-     - global route, stopped with congestion
-     - -0.353 after the tree
-     - -
-     - +0.050 (fast)
-     - 2,751
-     - -
-     - 766,328 after the tree
-   * - 005, lower global-route reserves
-     - 569363d and the changes of 92b0e8f
-     - detailed route, 0 violations (no database kept)
-     - -0.245 after the tree; -2.049 after repair at global route
-     - -
-     - +0.049 (fast) after the tree
-     - 0
-     - 0
-     - 764,648 after the tree
-   * - 006, routed, ECO, GDS, sign-off run
-     - 9775b38
-     - full sign-off run, SIGNOFF FAIL
-     - -1.672 (sign-off); -2.576 extracted before the ECO
-     - -103.9 (sign-off)
-     - -0.208 (sign-off, fast)
-     - 0
-     - 0 (router); 57,564 deck markers, nearly all minimum area
-     - 778,681 final
-   * - 007, synthesis by unit, trellis fence at 70%
-     - dceb23e
-     - global placement
-     - -9.389 before repair (ideal clocks)
-     - -
-     - -
-     - -
-     - -
-     - 600,160 placed
-   * - 008, fence at 62%
-     - bdf322a to 2b6095c
-     - repair, failed at legalization, then -13.233 at 1,000 um reach
-     - -0.524 before legalization
-     - -
-     - -
-     - -
-     - -
-     - 754,366 after repair
-   * - 009, fence at 50%
-     - e5ea211
-     - repair
-     - -9.427 after the last legalization (-0.383 before it)
-     - -684.8
-     - -
-     - -
-     - -
-     - 715,768 after repair
-   * - 010, no fence, designed clock trees
-     - 5eb03d4
-     - global route, stopped after 80 minutes without converging
-     - -0.794 after repair; -1.049 after the tree
-     - -7.893 after the tree
-     - +0.007 (fast) after the tree
-     - not reported
-     - -
      - 773,310 after the tree
    * - 011, FM0 in row M, no fence
      - 901e7db
@@ -226,3 +117,48 @@ figure.
      - not reported
      - -
      - 700,391 after repair
+   * - 012, scan enable buffered
+     - afd40f2, f5c3a33 for the trees
+     - global route, stopped in the trunk rule's restart loop
+     - +0.130 after repair; -0.279 after the tree
+     - -1.578 after the tree
+     - +0.049 (fast) after the tree
+     - restart loop
+     - -
+     - 760,284 after the tree
+   * - 013, trunk rule on trunks only
+     - 28859f0
+     - routing, stopped in antenna repair (GRT-0232)
+     - +0.043 after the tree; -0.487 on global routes
+     - 0 after the tree
+     - +0.049 (fast) after the tree; -0.234 on global routes
+     - 0
+     - -
+     - 760,377 after the tree
+   * - 014, first detailed route since 006
+     - d5d5ad2
+     - ECO, stopped in its detailed route
+     - +0.279 after the tree; -0.221 on global routes; -1.020 extracted
+     - -81.4 extracted
+     - -0.136 (fast) extracted
+     - 0
+     - 0 (router)
+     - 767,214 after the tree
+   * - 015, slew mending on leaves only
+     - 58d4fc7
+     - detailed route, stopped
+     - +0.272 after the tree; -0.207 on global routes
+     - 0 after the tree
+     - +0.048 (fast) after the tree
+     - 0
+     - -
+     - about 767,000 after the tree
+   * - 016, extraction's capacitance in every stage
+     - dab710c, clean checkout
+     - global route, stopped
+     - -0.484 after repair; -1.271 after the tree
+     - -57.9 after the tree
+     - -0.279 (slow) after the tree
+     - 999 after the first pass
+     - -
+     - 812,330 after the tree
