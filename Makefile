@@ -10,7 +10,7 @@ COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
 .PHONY: signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
-	image picture ci-flow check-floorplan ci clean
+	image routed-image picture ci-flow check-floorplan ci clean
 
 synth:
 	@$(STAGE) 1_synth $(OUT)/1_synth.v "yosys -c flow/synth.tcl" -- \
@@ -54,6 +54,11 @@ image: place
 	@$(STAGE) placed_image $(OUT)/placed.png \
 		"$(OPENROAD) flow/image.tcl && klayout -zz -r flow/image.py -rd def_file=$(OUT)/placed.def -rd png_file=$(OUT)/placed.png" -- \
 		$(OUT)/9_repair.hash flow/image.tcl flow/image.py $(COMMON)
+
+# the routed layout's picture, which the README shows (doc/images/routed.png is a copy)
+routed-image: final
+	IMAGE_STAGE=final IMAGE_DEF=$(OUT)/final.def $(OPENROAD) flow/image.tcl
+	klayout -zz -r flow/image.py -rd def_file=$(OUT)/final.def -rd png_file=$(OUT)/routed.png
 
 # the landing checks: sign-off's constraints in both modes, the macros and the supplies
 ci-flow: detail_place
