@@ -220,9 +220,12 @@ if {$setup_miss || $hold_miss} {
   }
 
   # The bound on passes keeps a wide miss from taking the stage's time, since the routed
-  # database should arrive within a few hundred picoseconds.
+  # database should arrive within a few hundred picoseconds. Buffers are not removed: on run
+  # 017's routed database the first removal stopped the stage (GRT-0703, no segment of the
+  # routing at the pin position of the merged net), while sizing, pin swaps and buffering ran
+  # through (-1.684 to -0.623 ns in the resizer's own estimate, outside the flow).
   if {$setup_miss} {
-    repair_timing -setup -setup_margin 0.0 -max_passes 3
+    repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap,buffer"
   }
   with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
 

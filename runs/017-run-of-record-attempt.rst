@@ -1,0 +1,54 @@
+Run 017: run of record, stopped in the ECO
+==========================================
+
+``make signoff THREADS=8`` from a clean checkout of ebc6975, with ``build``
+linked to an empty folder. The stages up to routing are run 015's flow (their
+inputs differ only in comments and in the capacitance scale of 1.0, which
+re-issues the platform's own figures), and their figures match run 015's.
+
+Stages
+------
+
+::
+
+  1_synth        37 s   43,752 logic cells without mapping buffers
+  2_floorplan     6 s   die 2,104.32 x 956.34 um, start utilization 0.520
+  5_global_place 243 s
+  9_repair      155 s   setup_wns_clk_core +0.130 (ideal clocks), 704,428 um2
+  10_cts        465 s   setup +0.272 / hold +0.048 (fast), 768,048 um2
+                        clk_core_insertion_ns 1.299 2.188 3.068, trellis_skew_ns 0.312
+                        clock_pin_slew_worst_ns 0.126, clock_tree_slew_worst_ns 0.160
+  11_route     3067 s   overflow 0, antenna nets 0, router violations 0
+                        global_setup_wns_clk_core_slow -0.207
+
+Extraction of the routed layout (the ECO's first step, kit rules, slow corner
++12%, fast -12%)::
+
+  before_setup_wns_clk_core_slow_1p08V_125C -1.684   (TNS in 12_eco.log)
+  before_hold_wns_clk_core_slow_1p08V_125C  -0.037
+  before_hold_wns_clk_core_fast_1p32V_m40C  -0.131
+  before_hold_wns_clk_ctrl_fast_1p32V_m40C  -0.009
+  before_setup_wns_clk_ctrl_slow_1p08V_125C +4.63
+  before_setup_wns_clk_radio_slow_1p08V_125C +2.80
+
+The worst extracted path runs from ``trellis.branch_diff_reg[218]`` to
+``trellis.metric[0][7]``. Its launch clock arrives at 3.318 ns and its capture
+clock at 2.512 ns, 0.78 ns apart after reconvergence credit, where the tree
+stage measured the whole trellis within 0.312 ns (2.477 to 2.789 ns) on
+placement parasitics: the stock tree below the branch-difference gate, 10 to 12
+buffers deep, slows more than the others once routed. The data path also has a
+buf_8 driving 0.499 pF (0.27 ns) into a nand3b_1 that then takes 1.37 ns.
+
+Global route against extraction, from ``12_eco.endpoints``: the
+``correlator.tb_wdata`` endpoints read -0.015 to -0.039 ns on the global routes
+and -0.758 to -0.788 ns extracted; correlator products moved by -0.42 to
++0.42 ns.
+
+The ECO stopped at its first setup repair move::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The same error came back outside the flow on this database with the platform's
+capacitance instead of the scale, and with the wires of every port, memory and
+antenna-diode net destroyed before the incremental global route. Run 014's
+database had passed the same step. No sign-off figures came from this run.
