@@ -52,3 +52,30 @@ The same error came back outside the flow on this database with the platform's
 capacitance instead of the scale, and with the wires of every port, memory and
 antenna-diode net destroyed before the incremental global route. Run 014's
 database had passed the same step. No sign-off figures came from this run.
+
+Placement experiments beside it
+-------------------------------
+
+Two global placements from run 017's power-grid database, each with one line
+of flow/global_place.tcl changed in a scratch worktree (not committed), 8
+threads, through the trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Setup after repair (ideal clocks)
+     - After the trees
+   * - none (run 017)
+     - +0.130 ns
+     - +0.272 ns, hold +0.048 ns (fast)
+   * - ``-timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20``
+     - +0.130 ns, the same placement figures (loop box 1,734.5 x 662.1 um)
+     - not run
+   * - ``scan_en`` free of case analysis during global placement
+     - +0.137 ns (loop box 1,725.0 x 663.1 um)
+     - +0.315 ns, hold -0.073 ns (fast)
+
+The placer's timing-driven passes reported a worst slack of -6.8 ns with the
+case analysis and -10.3 ns without it; neither change moved the loop's cells
+together, so neither went into the flow.

@@ -12,14 +12,13 @@ OpenROAD flow.
 
 ![Routed layout, run 006](doc/images/routed.png)
 
-The design is **not signed off**. The last layout through the full `signoff
-run` is run 006 (22 checks passed; setup missed by 1.67 ns on the trellis loop,
-hold by 0.21 ns on the pass-through inputs, and the GDS carried minimum-area
-markers). Since then the RTL registers the branch terms at the ACS inputs, the
-units are synthesized separately, the clock trees are designed rather than
-stock, the constraints carry electrical limits, and the ECO stage is
-incremental. The newest run, run 010, has reached global routing with these;
-no newer layout has been through sign-off. See Status, `signoff/pending` and
+The design is **not signed off**. The run of record is run 017, `make signoff
+THREADS=8` from a clean checkout (`runs/017-run-of-record-attempt.rst`): it
+routed the full design with no overflow and no router violation, and its
+extraction reads clk_core setup at -1.684 ns on the trellis loop. Its ECO
+stopped at the first buffer removal (GRT-0703); the stages from the ECO on were
+run again at a5e071d, which removes no buffer there. The last layout through
+the full `signoff run` is still run 006. See Status, `signoff/pending` and
 `runs/`.
 
 ## Targets and results
@@ -28,19 +27,19 @@ no newer layout has been through sign-off. See Status, `signoff/pending` and
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles | bench `+test=workload`, RTL at 0a0748a |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles | bench `+test=workload`, RTL at 0a0748a |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.794 ns placed (ideal clocks), -1.049 ns after the tree (placement parasitics); -1.672 ns at sign-off in run 006 | run 010 (5eb03d4); run 006 |
-| Control clock | 15 ns | +5.085 ns after the tree | run 010 |
-| Radio clock | 8.138 ns | +2.825 ns after the tree | run 010 |
-| Hold | no violation | met at both corners after the tree (+0.007 ns fast); -0.208 ns at sign-off in run 006 | run 010; run 006 |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow | worst tree pin 0.261 ns at slow (placement parasitics); clk_core insertion 1.35 to 3.17 ns, trellis skew 0.337 ns, clk_radio skew 0.031 ns, 0 radio nets across row M | run 010 |
-| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,104.32 x 956.34 um (2.200, 2,012,464 um2) | run 010 floorplan |
-| Starting utilization | 52% | 52.0% (bands 51.9% and 52.0%) | run 010 floorplan |
-| Placed cells | about 31,000 (estimate); synthesis at most 93,000 | 43,752 logic cells synthesized, 52,457 instances after repair | run 010 |
-| Spare cells | 3% of instances, every site within 80 um of a group | 3.65% at insertion, fixed after first legalization; 3.05% and 88.4 um after routing in run 006 | run 010; run 006 |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | +0.130 ns placed (ideal clocks), +0.272 ns after the trees (placement parasitics), -0.207 ns on global routes, -1.684 ns extracted before the ECO | run 017 (ebc6975) |
+| Control clock | 15 ns | +4.63 ns extracted | run 017 |
+| Radio clock | 8.138 ns | +2.80 ns extracted | run 017 |
+| Hold | no violation | -0.131 ns (clk_core, fast) and -0.009 ns (clk_ctrl, fast) extracted before the ECO's hold repair | run 017 |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow | worst clock pin 0.126 ns, worst tree pin 0.160 ns at slow (placement parasitics); clk_core insertion 1.30 to 3.07 ns, trellis skew 0.312 ns (0.78 ns on one extracted path), clk_radio skew 0.024 ns, 0 radio nets across row M | run 017 |
+| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,104.32 x 956.34 um (2.200, 2,012,464 um2) | run 017 |
+| Starting utilization | 52% | 52.0% | run 017 |
+| Placed cells | about 31,000 (estimate); synthesis at most 93,000 | 43,752 logic cells synthesized, 55,768 instances after the trees | run 017 |
+| Spare cells | 3% of instances, every site within 80 um of a group | 3.65% at insertion, fixed after first legalization; not yet measured after routing (run 006: 3.05%, 88.4 um) | run 017; run 006 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw) | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
-| Routing | no overflow, no DRC | run 010 not yet routed; run 006: overflow 0, router 0, 57,564 deck markers | run 006 |
-| Static IR drop | 3% per rail, fed at the strap ends | not yet measured with the new feed points; run 006 passed when fed over every strap | run 006 |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0; deck not yet run on a new layout | run 017 |
+| Static IR drop | 3% per rail, fed at the strap ends | not yet measured with the new feed points | - |
 | Power | | 92.1 mW on the workload | run 006, `signoff` power |
 
 ## Status
@@ -50,31 +49,33 @@ Closed: the specification, the reference model, the full RTL (frozen at
 testbench (twelve runs, every LLR checked against the model), revision B's RTL
 patch, model and bench (`eco/revb.patch`, `+test=halve`), constraints for both
 modes with electrical limits, and the flow from synthesis through placement,
-designed clock trees, routing, an incremental timing ECO, finishing, the hand-off
-views (`make views`, `make views_revb`) and revision B's metal ECO
-(`make final_revb`). CI passes on a fresh clone in about ten minutes.
+designed clock trees, routing without overflow or router violations, an
+incremental timing ECO, finishing, the hand-off views (`make views`,
+`make views_revb`) and revision B's metal ECO (`make final_revb`). CI passes on
+a fresh clone in about ten minutes.
 
 Open (figures in `signoff/pending` and `runs/`):
-- No layout since run 006 has been through sign-off, and there is no run of
-  record from a clean checkout yet. The global routes of runs 010 and 011 did not converge and were stopped, so
-  there is no new routed layout. The router disables the clock trunks'
-  non-default rule one net at a time and restarts its extra iterations after
-  each; without the rule, run 010's placement ended with an overflow of 1,011
-  to 1,355, under the lowered FM0, which is back in row M since run 011.
-- Setup on clk_core: -1.049 ns after the tree in run 010, on the sample-input
-  ready register, the memory enables and correlator products; no trellis path
-  is among the worst since the branch-term registers. The loop's own fence between FM0 and FM1 was tried
-  at three sizes (runs 007 to 009) and failed at legalization each time, so the
-  loop is placed in band B without one.
-- Trellis skew 0.337 ns against the aimed 150 ps, and clock-tree slew 0.261 ns
-  at slow against the 180 ps clock-path limit (placement parasitics).
-- The estimate of the incremental ECO missed the extracted clk_core setup by
-  254 ps in its trial on run 006 (aim about 50 ps), since the detailed router
-  also reroutes clock nets that the ECO did not touch.
-- Revision B's ECO, the GDS XOR (empty through Contact) and the spare check ran
-  on run 006's routed database only. B took the spare group next to CTRL there
-  and left a site 96.6 um from a complete group; one more group now stands at
-  each unit that B changes. B's sign-off run waits for a closed revision A.
+- Setup on clk_core. The trellis loop is wire-bound: its cells spread over
+  about 1,700 x 660 um of band B, and loop paths run up to 1.7 mm of wire.
+  Extracted before the ECO, run 014 read -1.020 ns and run 017 -1.684 ns. The
+  loop's own fence was tried at three sizes (runs 007 to 009) and failed at
+  legalization each time; stronger timing weights in global placement changed
+  nothing, and the scan enable freed during global placement gained 0.04 ns
+  after the trees (both outside the committed flow, see run 017's record).
+- The estimates read low against the extraction: 26% less wire capacitance at
+  the slow corner (design review F3). Placement and the trees keep the
+  platform's figures, since the scaled ones grew the area by 6% and left
+  overflow (run 016); the ECO estimates its changes with the scaled ones.
+- Clock skew inside the trellis: 0.312 ns at the tree stage against the aimed
+  150 ps, and 0.78 ns between a branch-difference register and a state-metric
+  register once extracted (run 017).
+- Global route against extraction: the estimate on global routes missed the
+  extracted slack by -0.93 to +0.44 ns (run 014) and -0.79 to +0.42 ns (run
+  017), so detailed routing starts within 0.5 ns at global route rather than
+  the planned 0.1 ns.
+- No layout since run 006 has been through sign-off, and revision B has not
+  been built on a new layout; its ECO, the GDS XOR (empty through Contact) and
+  the spare check ran on run 006's routed database only.
 - The placed cell count is about 1.7 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
@@ -130,9 +131,10 @@ The flow, one stage per script, each saving a database in
     make signoff                # both revisions to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
 
-Routing stops where global routing leaves overflow or clk_core more than 0.1 ns
+Routing stops where global routing leaves overflow or clk_core more than 0.5 ns
 short; an exploratory run can route further with, for example,
 `make route ROUTE_SETUP_FLOOR=-2.0`, which the stage's hash records.
+`make routed-image` draws the final layout (`doc/images/routed.png` is a copy).
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
 its inputs changes.
