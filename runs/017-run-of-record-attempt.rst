@@ -44,6 +44,31 @@ Global route against extraction, from ``12_eco.endpoints``: the
 and -0.758 to -0.788 ns extracted; correlator products moved by -0.42 to
 +0.42 ns.
 
+Clock arrivals at the registers below the two trellis gates, on the routed
+database, read with the placement estimate and with the extraction (slow
+corner, outside the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Placement estimate (ns)
+     - Extracted (ns)
+   * - ``trellis.group_gate``
+     - 875
+     - 2.200 to 2.772
+     - 2.282 to 2.916
+   * - ``trellis.diff_gate``
+     - 280
+     - 2.473 to 2.785
+     - 2.595 to 3.321
+
+The branch-difference tree, built by the stock builder below one tap and 10 to
+12 buffers deep over most of band B, gains up to 0.54 ns once extracted, and
+its spread grows from 0.31 to 0.73 ns: the trees are balanced on clock-wire
+estimates that read low in the same way as the signal wires.
+
 The ECO stopped at its first setup repair move::
 
   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.

@@ -67,8 +67,10 @@ Open (figures in `signoff/pending` and `runs/`):
   platform's figures, since the scaled ones grew the area by 6% and left
   overflow (run 016); the ECO estimates its changes with the scaled ones.
 - Clock skew inside the trellis: 0.312 ns at the tree stage against the aimed
-  150 ps, and 0.78 ns between a branch-difference register and a state-metric
-  register once extracted (run 017).
+  150 ps. Once extracted, the stock tree below the branch-difference gate
+  spreads over 0.73 ns (2.595 to 3.321 ns against 2.473 to 2.785 estimated),
+  and the worst loop path loses 0.78 ns to skew (run 017): the trees are
+  balanced on clock-wire estimates that read low like the signal wires.
 - Global route against extraction: the estimate on global routes missed the
   extracted slack by -0.93 to +0.44 ns (run 014) and -0.79 to +0.42 ns (run
   017), so detailed routing starts within 0.5 ns at global route rather than
