@@ -162,3 +162,12 @@ figure.
      - 999 after the first pass
      - -
      - 812,330 after the tree
+   * - 017, run of record from a clean checkout
+     - ebc6975; a5e071d from the ECO on
+     - ECO (first attempt stopped on GRT-0703)
+     - +0.272 after the tree; -0.207 on global routes; -1.684 extracted; -0.94 in the ECO's estimate after its repair
+     - -
+     - -0.131 (fast) extracted; +0.017 (fast) in the ECO's estimate
+     - 0
+     - 0 (router)
+     - 768,048 after the tree
