@@ -69,6 +69,11 @@ The branch-difference tree, built by the stock builder below one tap and 10 to
 its spread grows from 0.31 to 0.73 ns: the trees are balanced on clock-wire
 estimates that read low in the same way as the signal wires.
 
+The comparison fails the stage where an endpoint of the global route cannot
+be found: given a file naming ``no.such_reg/D``, its code stopped with
+"endpoint no.such_reg/D of the global route not found" (run outside the flow
+on run 017's tree database).
+
 The ECO stopped at its first setup repair move::
 
   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
