@@ -109,3 +109,24 @@ threads, through the trees:
 The placer's timing-driven passes reported a worst slack of -6.8 ns with the
 case analysis and -10.3 ns without it; neither change moved the loop's cells
 together, so neither went into the flow.
+
+ECO at a5e071d
+--------------
+
+``make signoff THREADS=8`` was run again in the same checkout at a5e071d,
+whose only flow change from ebc6975 is the ECO's repair sequence; every stage
+through routing was up to date by its hash. The ECO's repair (sizing, pin
+swaps, buffering), hold repair and design-rule repair, then legalizing of the
+new and resized cells, gave in its own estimate (extracted parasitics, changed
+nets estimated with the scaled capacitance)::
+
+  estimate_setup_wns_clk_core_slow_1p08V_125C -0.94    (from -1.684)
+  estimate_setup_tns_clk_core_slow_1p08V_125C -32.568  (from -424.7)
+  estimate_hold_wns_clk_core_fast_1p32V_m40C  +0.017
+  estimate_hold_wns_clk_ctrl_fast_1p32V_m40C  +0.05
+
+In the resizer's own figures setup had reached -0.528 ns before legalizing.
+The ECO's detailed route began with 25,569 violations, since the touched nets
+and every net on a port or memory pin lose their wires, and stood at 7 after
+16 passes, 80 minutes in; it had not ended when this record was committed, so
+there is no final layout of run 017 and no sign-off figure from it.

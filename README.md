@@ -16,10 +16,11 @@ The design is **not signed off**. The run of record is run 017, `make signoff
 THREADS=8` from a clean checkout (`runs/017-run-of-record-attempt.rst`): it
 routed the full design with no overflow and no router violation, and its
 extraction reads clk_core setup at -1.684 ns on the trellis loop. Its ECO
-stopped at the first buffer removal (GRT-0703); the stages from the ECO on were
-run again at a5e071d, which removes no buffer there. The last layout through
-the full `signoff run` is still run 006. See Status, `signoff/pending` and
-`runs/`.
+stopped at the first buffer removal (GRT-0703); started again at a5e071d,
+which removes no buffer there, the ECO estimated -0.94 ns after its repair, and
+its detailed route had not ended when this README was committed. The last
+layout through the full `signoff run` is still run 006. See Status,
+`signoff/pending` and `runs/`.
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ the full `signoff run` is still run 006. See Status, `signoff/pending` and
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles | bench `+test=workload`, RTL at 0a0748a |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles | bench `+test=workload`, RTL at 0a0748a |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | +0.130 ns placed (ideal clocks), +0.272 ns after the trees (placement parasitics), -0.207 ns on global routes, -1.684 ns extracted before the ECO | run 017 (ebc6975) |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | +0.130 ns placed (ideal clocks), +0.272 ns after the trees (placement parasitics), -0.207 ns on global routes, -1.684 ns extracted before the ECO, -0.94 ns in the ECO's estimate after its repair | run 017 (ebc6975, a5e071d from the ECO on) |
 | Control clock | 15 ns | +4.63 ns extracted | run 017 |
 | Radio clock | 8.138 ns | +2.80 ns extracted | run 017 |
 | Hold | no violation | -0.131 ns (clk_core, fast) and -0.009 ns (clk_ctrl, fast) extracted before the ECO's hold repair | run 017 |
