@@ -126,7 +126,28 @@ nets estimated with the scaled capacitance)::
   estimate_hold_wns_clk_ctrl_fast_1p32V_m40C  +0.05
 
 In the resizer's own figures setup had reached -0.528 ns before legalizing.
-The ECO's detailed route began with 25,569 violations, since the touched nets
-and every net on a port or memory pin lose their wires, and stood at 7 after
-16 passes, 80 minutes in; it had not ended when this record was committed, so
-there is no final layout of run 017 and no sign-off figure from it.
+The ECO added 292 cells, resized 351, touched 1,768 nets and rerouted 2,813.
+Its detailed route began with 25,569 violations (the touched nets and every
+net on a port or memory pin lose their wires), took three antenna rounds and
+ended with 0 violations and 0 antenna nets after 7,679 s. Extracted again::
+
+  after_setup_wns_clk_core_slow_1p08V_125C -1.948
+  after_hold_wns_clk_core_slow_1p08V_125C  -0.293
+  after_hold_wns_clk_core_fast_1p32V_m40C  -0.181
+  after_hold_wns_clk_ctrl_fast_1p32V_m40C  +0.048
+  estimate_error_setup_wns_clk_core_slow_1p08V_125C -1.008
+
+The ECO made setup 0.26 ns worse than before it and its estimate missed by
+1.0 ns. The paths were not yet read net by net; the estimate takes the
+extracted parasitics only for nets that kept their pins, and 2,813 nets were
+rerouted. Finishing (71 s): 106,940 instances, 774,344 um2 of cells,
+3,785 mm of wire, the same slacks.
+
+Revision B's ECO on this final database stopped in its detailed route::
+
+  Error: correlator_gate_gate_B_trunk_4_net 1 pin not visited #guides = 5
+  Error: checkConnectivity break, net correlator_gate_gate_B_trunk_4_net
+  [ERROR DRT-0206] checkConnectivity error.
+
+so ``make signoff`` ended there. ``signoff run signoff/effingham_eq.toml``
+was then run by hand in the same checkout on revision A's final layout.
