@@ -10,17 +10,19 @@ interface through two register stages on a clock of its own. The block holds
 ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow.
 
-![Routed layout, run 006](doc/images/routed.png)
+![Routed layout, run 017](doc/images/routed.png)
 
 The design is **not signed off**. The run of record is run 017, `make signoff
-THREADS=8` from a clean checkout (`runs/017-run-of-record-attempt.rst`): it
-routed the full design with no overflow and no router violation, and its
-extraction reads clk_core setup at -1.684 ns on the trellis loop. Its ECO
-stopped at the first buffer removal (GRT-0703); started again at a5e071d,
-which removes no buffer there, the ECO estimated -0.94 ns after its repair, and
-its detailed route had not ended when this README was committed. The last
-layout through the full `signoff run` is still run 006. See Status,
-`signoff/pending` and `runs/`.
+THREADS=8` from a clean checkout of ebc6975 (`runs/017-run-of-record-attempt.rst`).
+It routed the full design with no overflow and no router violation. Its ECO
+stopped at the first buffer removal (GRT-0703) and was run again in the same
+checkout at a5e071d, which removes no buffer there; that ECO left setup worse
+(-1.948 ns extracted) and one clock trunk net open, on which revision B's ECO
+then stopped, ending `make signoff`. `signoff run signoff/effingham_eq.toml`
+was run by hand on revision A's final layout: 19 checks pass (IR drop 0.57%
+at worst with the strap-end feed points, grid, crossings, structure, gatesim,
+equiv, power), and parasitics, rtl and lvs fail and electrical, slack, clocks
+and routing are open. See Status, `signoff/pending` and `runs/`.
 
 ## Targets and results
 
@@ -28,19 +30,19 @@ layout through the full `signoff run` is still run 006. See Status,
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles | bench `+test=workload`, RTL at 0a0748a |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles | bench `+test=workload`, RTL at 0a0748a |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | +0.130 ns placed (ideal clocks), +0.272 ns after the trees (placement parasitics), -0.207 ns on global routes, -1.684 ns extracted before the ECO, -0.94 ns in the ECO's estimate after its repair | run 017 (ebc6975, a5e071d from the ECO on) |
-| Control clock | 15 ns | +4.63 ns extracted | run 017 |
-| Radio clock | 8.138 ns | +2.80 ns extracted | run 017 |
-| Hold | no violation | -0.131 ns (clk_core, fast) and -0.009 ns (clk_ctrl, fast) extracted before the ECO's hold repair | run 017 |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow | worst clock pin 0.126 ns, worst tree pin 0.160 ns at slow (placement parasitics); clk_core insertion 1.30 to 3.07 ns, trellis skew 0.312 ns (0.78 ns on one extracted path), clk_radio skew 0.024 ns, 0 radio nets across row M | run 017 |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -1.766 ns at sign-off (102 endpoints, trellis loop); +0.272 ns after the trees and -0.207 ns on global routes (estimates), -1.684 ns extracted before the ECO and -1.948 ns after it | run 017 (ebc6975, a5e071d from the ECO on) |
+| Control clock | 15 ns | met at sign-off (+4.63 ns extracted before the ECO) | run 017 |
+| Radio clock | 8.138 ns | met at sign-off (+2.80 ns extracted before the ECO) | run 017 |
+| Hold | no violation | -0.248 ns slow, -0.152 ns fast at sign-off, one path (correlator.tb_wdata[16] to TB1's A_DIN[16]) | run 017 |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean | clock-pin slew passes at sign-off; clk_core port skew 0.655 ns (40 of 88 port registers over); trellis skew 0.312 ns at the tree stage, 0.73 ns spread below the branch-difference gate extracted; clk_radio skew 0.024 ns, 0 radio nets across row M | run 017 |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,104.32 x 956.34 um (2.200, 2,012,464 um2) | run 017 |
 | Starting utilization | 52% | 52.0% | run 017 |
 | Placed cells | about 31,000 (estimate); synthesis at most 93,000 | 43,752 logic cells synthesized, 55,768 instances after the trees | run 017 |
 | Spare cells | 3% of instances, every site within 80 um of a group | 3.65% at insertion, fixed after first legalization; not yet measured after routing (run 006: 3.05%, 88.4 um) | run 017; run 006 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw) | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0; deck not yet run on a new layout | run 017 |
-| Static IR drop | 3% per rail, fed at the strap ends | not yet measured with the new feed points | - |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0 before the ECO; after it 1 open clock trunk net with 1 Metal4 Min_Area marker (run 006: 57,564 deck markers) | run 017 |
+| Static IR drop | 3% per rail, fed at the strap ends | 0.54% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | run 017 sign-off |
 | Power | | 92.1 mW on the workload | run 006, `signoff` power |
 
 ## Status
@@ -76,9 +78,19 @@ Open (figures in `signoff/pending` and `runs/`):
   extracted slack by -0.93 to +0.44 ns (run 014) and -0.79 to +0.42 ns (run
   017), so detailed routing starts within 0.5 ns at global route rather than
   the planned 0.1 ns.
-- No layout since run 006 has been through sign-off, and revision B has not
-  been built on a new layout; its ECO, the GDS XOR (empty through Contact) and
-  the spare check ran on run 006's routed database only.
+- Run 017's ECO: its estimate missed the extraction by 1.0 ns and setup came
+  out 0.26 ns worse than before it; its detailed route left the clock trunk
+  net `correlator_gate_gate_B_trunk_4_net` open (sign-off's parasitics,
+  routing and lvs checks). Sign-off's rtl check finds 319 of 3,310 registers
+  whose next state differs from the RTL (correlator.partial and others) and
+  unpartnered registers on both sides, while equiv and gatesim pass; not yet
+  read.
+- Electrical: 224 slew misses at slow (worst 2.076 ns against 1.0 ns), among
+  them the reset synchronizers' test-mode select (1.605 ns at typical), and 2
+  capacitance misses. clk_core port skew 0.655 ns against 0.5 ns.
+- Revision B has not been built on a new layout: its ECO stopped on the open
+  trunk net of run 017. Its ECO, the GDS XOR (empty through Contact) and the
+  spare check ran on run 006's routed database only.
 - The placed cell count is about 1.7 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
