@@ -151,3 +151,31 @@ Revision B's ECO on this final database stopped in its detailed route::
 
 so ``make signoff`` ended there. ``signoff run signoff/effingham_eq.toml``
 was then run by hand in the same checkout on revision A's final layout.
+
+Sign-off of revision A
+----------------------
+
+``signoff run signoff/effingham_eq.toml -j 14`` on run 017's final layout, in
+the same checkout (signoff 1.6d). This checkout lay outside the folder that
+holds the locked limits, so its lock item reported "nothing was compared";
+``signoff lock`` compares them in the project's own checkout.
+
+::
+
+  PASS  design, size, placement, antenna, bench, structure, grid, crossings,
+        corners, coverage, equiv, macros, mutants, constrained, exceptions,
+        sdc, gatesim, power, ir
+  FAIL  parasitics   correlator_gate_gate_B_trunk_4_net without full parasitics
+  FAIL  rtl          319 of 3310 registers' next states differ from the RTL
+  FAIL  lvs          correlator_gate_gate_B_trunk_4_net in 2 pieces
+  OPEN  electrical   224 slew pins over at slow (worst 2.076 ns, limit 1),
+                     2 capacitance pins over (worst 676 fF, limit 600)
+  OPEN  slack        setup/func/slow -1.7659 ns, 102 of 7311 endpoints
+                     (trellis.metric[0][25] to trellis.metric[1][14]);
+                     hold/func -0.24751 slow, -0.17942 typical, -0.15186 fast
+                     (correlator.tb_wdata[16] to tb1.macro/A_DIN[16])
+  OPEN  clocks       port_skew clk_core 0.65495 ns (at most 0.5)
+  OPEN  routing      1 open net, 1 Metal4 Min_Area marker on it
+  ir                 VDD 0.54%, VSS 0.57% worst drop, over 36 and 38 pin shapes
+
+The deck (drc) had not ended when this record was committed.
