@@ -178,4 +178,11 @@ holds the locked limits, so its lock item reported "nothing was compared";
   OPEN  routing      1 open net, 1 Metal4 Min_Area marker on it
   ir                 VDD 0.54%, VSS 0.57% worst drop, over 36 and 38 pin shapes
 
-The deck (drc) had not ended when this record was committed.
+  OPEN  drc          1 marker: M4.d (minimum Metal4 area) at (402.72, 602.70),
+                     on the open trunk net; density not checked
+  OPEN  record       runs/signoff.csv has no row (no --record run)
+  figures            power_mw=93.239, cell_area_um2=7.7537e+05,
+                     wire_length_um=3.7854e+06, synth_cells=51289
+
+Verdict: SIGNOFF FAIL (20 passed; failed rtl, lvs, parasitics; open routing,
+drc, slack, clocks, electrical, record).

@@ -21,8 +21,8 @@ checkout at a5e071d, which removes no buffer there; that ECO left setup worse
 then stopped, ending `make signoff`. `signoff run signoff/effingham_eq.toml`
 was run by hand on revision A's final layout: 19 checks pass (IR drop 0.57%
 at worst with the strap-end feed points, grid, crossings, structure, gatesim,
-equiv, power), and parasitics, rtl and lvs fail and electrical, slack, clocks
-and routing are open. See Status, `signoff/pending` and `runs/`.
+equiv, power), and parasitics, rtl and lvs fail and electrical, slack, clocks,
+routing and drc (one marker, on the open net) are open. See Status, `signoff/pending` and `runs/`.
 
 ## Targets and results
 
@@ -41,9 +41,9 @@ and routing are open. See Status, `signoff/pending` and `runs/`.
 | Spare cells | 3% of instances, every site within 80 um of a group | 3.65% at insertion, fixed after first legalization; not yet measured after routing (run 006: 3.05%, 88.4 um) | run 017; run 006 |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw) | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0 before the ECO; after it 1 open clock trunk net with 1 Metal4 Min_Area marker (run 006: 57,564 deck markers) | run 017 |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0 before the ECO; after it 1 open clock trunk net, and 1 deck marker (M4.d, minimum Metal4 area) on it (run 006: 57,564 deck markers) | run 017 |
 | Static IR drop | 3% per rail, fed at the strap ends | 0.54% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | run 017 sign-off |
-| Power | | 92.1 mW on the workload | run 006, `signoff` power |
+| Power | | 93.2 mW on the workload | run 017 sign-off |
 
 ## Status
 
