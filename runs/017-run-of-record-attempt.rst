@@ -162,7 +162,7 @@ holds the locked limits, so its lock item reported "nothing was compared";
 
 ::
 
-  PASS  design, size, placement, antenna, bench, structure, grid, crossings,
+  PASS  design, size, placement, antenna, bench, structure, grid, crossings, goals,
         corners, coverage, equiv, macros, mutants, constrained, exceptions,
         sdc, gatesim, power, ir
   FAIL  parasitics   correlator_gate_gate_B_trunk_4_net without full parasitics

@@ -164,10 +164,10 @@ figure.
      - 812,330 after the tree
    * - 017, run of record from a clean checkout
      - ebc6975; a5e071d from the ECO on
-     - ECO (first attempt stopped on GRT-0703)
-     - +0.272 after the tree; -0.207 on global routes; -1.684 extracted; -0.94 in the ECO's estimate after its repair
-     - -
-     - -0.131 (fast) extracted; +0.017 (fast) in the ECO's estimate
+     - final layout of A and its sign-off run by hand, SIGNOFF FAIL; revision B's ECO stopped (DRT-0206)
+     - -1.766 (sign-off); -1.684 extracted before the ECO, -1.948 after it
+     - -68.55 (sign-off)
+     - -0.248 (sign-off, slow), -0.152 (fast)
      - 0
-     - 0 (router)
-     - 768,048 after the tree
+     - 0 (router); 1 deck marker and 1 open net after the ECO
+     - 774,344 final

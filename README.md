@@ -19,7 +19,7 @@ stopped at the first buffer removal (GRT-0703) and was run again in the same
 checkout at a5e071d, which removes no buffer there; that ECO left setup worse
 (-1.948 ns extracted) and one clock trunk net open, on which revision B's ECO
 then stopped, ending `make signoff`. `signoff run signoff/effingham_eq.toml`
-was run by hand on revision A's final layout: 19 checks pass (IR drop 0.57%
+was run by hand on revision A's final layout: 20 checks pass (IR drop 0.57%
 at worst with the strap-end feed points, grid, crossings, structure, gatesim,
 equiv, power), and parasitics, rtl and lvs fail and electrical, slack, clocks,
 routing and drc (one marker, on the open net) are open. See Status, `signoff/pending` and `runs/`.
