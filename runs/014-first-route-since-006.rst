@@ -103,5 +103,5 @@ Setup repair on the extracted parasitics reached -0.198 ns in its own
 estimate; after hold repair (83 buffers), design-rule repair (95 buffers, 69
 resized) and legalizing of the new and resized cells, the estimate was -0.732
 ns. The stage was stopped in its detailed route (2,489 violations after the
-third pass) when the session's shell was restarted, so run 014 left no ECO
+third pass) when its process was ended, so run 014 left no ECO
 database.
