@@ -9,7 +9,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
-.PHONY: signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
+.PHONY: check-opens-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
 	image routed-image picture ci-flow check-floorplan ci clean
 
 synth:
@@ -71,6 +71,14 @@ check-floorplan: detail_place
 
 ci:
 	bash scripts/ci.sh
+
+# the opens check of the ECO and revision B, on hand-written inputs: one joined net passes, the
+# same net with a pin cut off fails, and a file that ends early cannot be read
+check-opens-inputs:
+	python3 scripts/check_spef_opens.py tests/spef/joined.spef
+	python3 scripts/check_spef_opens.py tests/spef/open.spef | grep -x "open trunk_net: 2 pieces: trunk_a:X trunk_b:A | trunk_c:A"
+	! python3 scripts/check_spef_opens.py tests/spef/open.spef > /dev/null
+	python3 scripts/check_spef_opens.py tests/spef/truncated.spef; test $$? -eq 2
 
 clean:
 	rm -rf $(OUT)

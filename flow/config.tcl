@@ -102,3 +102,9 @@ set fence_density 0.50
 # and the ECO repairs setup on the extracted parasitics. A floor of 0.1 ns would have stopped
 # every run since run 012.
 set route_setup_floor -0.50
+
+# The ECO repairs setup by sizing only where the extracted routed database misses by less than
+# this. Legalizing resized cells in the dense trellis moves them (up to 145 um in run 017), so
+# against a wide miss the repair's own estimate parts from the extraction (-0.94 against
+# -1.948 ns in run 017).
+set eco_setup_floor -0.30

@@ -592,6 +592,34 @@ foreach item $memory_pins {
   puts [format "memory %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] [microns $distance]]
 }
 
+# The stock trees' inner buffers drive buf_16. Extraction reads far more capacitance on their
+# nets than the placement estimate, most of it coupling to the trellis's dense signal wires: in
+# run 017 the net from clkbuf_3_4_0 of the branch-difference tree spanned 264 um and was
+# estimated at 0.046 pF, and extracted at 0.196 pF nominal (0.129 of it coupling) and 0.227 at
+# the slow corner. Its tree then arrived 0.49 ns later than estimated at
+# branch_diff_reg[218], the state metrics' 0.13 ns, and the worst loop paths lost that skew.
+# Twice the drive halves the delay that unplanned wire capacitance adds; the leaves, with
+# short nets to eight sinks, keep their size.
+set buf16_cell [lindex [get_lib_cells */sg13g2_buf_16] 0]
+set clock_buffers_upsized 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name] || ![is_buffer $inst]} continue
+  if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} continue
+  set drives_buffer 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      set drives_buffer 1
+      break
+    }
+  }
+  if {$drives_buffer} {
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $buf16_cell
+    incr clock_buffers_upsized
+  }
+}
+puts "clock_internal_buffers_upsized $clock_buffers_upsized"
+
 legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -752,6 +780,52 @@ set latest [tcl::mathfunc::max {*}[lmap {group pins} $trellis_groups {mean_laten
 dict for {group pins} $trellis_groups {
   if {$group eq "clk_core"} continue
   delay_group trellis.[plain_name [$group getName]] [list [$group findITerm CLK]] $pins $latest
+}
+
+# clk_core's port registers: sign-off holds each within 0.5 ns of their mean arrival at every
+# corner. In run 017 the sample input's registers, near the south port, arrived at 1.482 ns
+# against a mean of 2.137 ns at the slow corner once extracted (0.655 ns). The port registers
+# more than 0.15 ns ahead of the mean are delayed to the others' mean.
+proc port_registers {clock} {
+  set names {}
+  foreach path [find_timing_paths -from [all_inputs] -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+      lappend names [get_full_name [get_cells -of_objects $end]]
+    }
+  }
+  foreach path [find_timing_paths -from [get_clocks $clock] -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      lappend names [get_full_name [get_cells -of_objects $start]]
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set core_port_clocks [port_registers clk_core]
+if {![llength $core_port_clocks]} {
+  error "no clk_core port registers found"
+}
+set core_port_mean [mean_latency $core_port_clocks]
+set early_port_clocks {}
+set other_port_clocks {}
+foreach pin $core_port_clocks {
+  if {[get_property $pin arrival_max_rise] < $core_port_mean - 0.15} {
+    lappend early_port_clocks $pin
+  } else {
+    lappend other_port_clocks $pin
+  }
+}
+lappend balance_lines [format "clk_core_port_registers %d early %d mean %.3f" [llength $core_port_clocks] [llength $early_port_clocks] $core_port_mean]
+if {[llength $early_port_clocks] && [llength $other_port_clocks]} {
+  delay_group clk_core.ports [lmap pin $early_port_clocks {sta::sta_to_db_pin $pin}] $early_port_clocks [mean_latency $other_port_clocks]
 }
 
 # Paths between the core and control clocks are timed as synchronous, so the control tree is
@@ -975,16 +1049,16 @@ estimate_parasitics -placement
 # capacitance on each net; repaired with a 0.5 ns margin it read +0.215 and -0.232 ns, for
 # 0.5% more cell area.
 set cts_setup_margin 0.5
-with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
+with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
+with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
 with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
 estimate_parasitics -placement
-with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
+with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 
 legalize
 
@@ -1019,7 +1093,7 @@ foreach inst [[block] getInsts] {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers" "clock_trunk_rule_nets $ndr_nets" "chain_buffers_removed $chained"
+lappend lines "clock_buffers $clock_buffers" "clock_internal_buffers_upsized $clock_buffers_upsized" "clock_trunk_rule_nets $ndr_nets" "chain_buffers_removed $chained"
 lappend lines {*}$balance_lines {*}$tree_lines
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {

@@ -26,8 +26,87 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   foreach lef $sram_lefs {
     read_lef $lef
   }
-  read_db $out/11_route.odb
+  read_db $out/$::env(ECO_EXTRACT_DB).odb
   write_corner_spefs $::env(ECO_EXTRACT)
+  exit
+}
+
+# Mending opens. The detailed route of run 017's ECO left a clock trunk net in two pieces,
+# without a violation or a message (correlator_gate_gate_B_trunk_4_net; the router also
+# reroutes nets that the ECO did not touch). The nets that the extraction finds open lose
+# their wires and are routed again, in a session of its own on the saved database. Cells and
+# fill stay where they are, so that the same mending serves revision B's metal-only ECO.
+if {[info exists ::env(ECO_MEND)]} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  read_db $out/12_eco.odb
+  set file [open $::env(ECO_MEND)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.05
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental -allow_congestion
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      error "open net $name not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "mend: $name loses its wires"
+  }
+  global_route -end_incremental -allow_congestion
+  set_thread_count $threads
+  detailed_route -output_drc $out/12_eco_mend.drc -verbose 1
+  puts "mend_router_violations [drt::detailed_route_num_drvs]"
+  puts "mend_antenna_nets [check_antennas -report_file $out/12_eco_mend.antenna]"
+  save_stage 12_eco
+  exit
+}
+
+# Extracts the saved database in a session of its own and mends open nets, twice at most; an
+# open that stays fails the stage. Returns the report lines.
+proc mend_opens {} {
+  set rounds 0
+  set opened {}
+  while 1 {
+    exec env ECO_EXTRACT=12_eco_after ECO_EXTRACT_DB=12_eco openroad -no_init -no_splash -exit -threads $::threads flow/eco.tcl >@ stdout 2>@ stderr
+    if {![catch {exec python3 scripts/check_spef_opens.py $::out/12_eco_after.spef $::out/12_eco.opens} result]} {
+      puts $result
+      break
+    }
+    puts $result
+    if {[string match "*check_spef_opens:*" $result] || ![file exists $::out/12_eco.opens]} {
+      error "the opens check did not run: $result"
+    }
+    set file [open $::out/12_eco.opens]
+    lappend opened {*}[split [string trim [read $file]] "\n"]
+    close $file
+    if {$rounds == 2} {
+      error "nets still open after $rounds rounds of mending: [join [lsort -unique $opened] {, }]"
+    }
+    exec env ECO_MEND=$::out/12_eco.opens openroad -no_init -no_splash -exit -threads $::threads flow/eco.tcl >@ stdout 2>@ stderr
+    incr rounds
+  }
+  set opened [lsort -unique $opened]
+  if {[llength $opened]} {
+    puts "mended nets: [join $opened {, }]"
+  }
+  return [list "mend_rounds $rounds" "nets_mended [llength $opened]"]
+}
+
+# revision B's ECO ends with the same extraction and mending
+if {[info exists ::env(ECO_MEND_ONLY)]} {
+  set file [open $out/eco_revb.mend w]
+  puts $file [join [mend_opens] "\n"]
+  close $file
   exit
 }
 
@@ -126,7 +205,7 @@ proc elapsed {} {
   return [expr {[clock seconds] - $::start}]
 }
 
-exec env ECO_EXTRACT=12_eco_before openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+exec env ECO_EXTRACT=12_eco_before ECO_EXTRACT_DB=11_route openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
 read_corner_spefs 12_eco_before
 set lines [slack_lines before]
 lappend lines "extracted_s [elapsed]"
@@ -219,24 +298,30 @@ if {$setup_miss || $hold_miss} {
     return 0
   }
 
-  # The bound on passes keeps a wide miss from taking the stage's time, since the routed
-  # database should arrive within a few hundred picoseconds. Buffers are not removed: on run
+  # Setup is repaired here only where the routed database arrives within reach of an ECO
+  # (eco_setup_floor in flow/config.tcl). On run 017 (-1.684 ns extracted) the repair read
+  # -0.94 ns in its own estimate and -1.948 ns once extracted: legalizing the resized cells
+  # moved them up to 145 um (trellis.cell12874 then drove 0.41 pF at a 2.0 ns slew on the
+  # worst path), so sizing against a wide miss made it wider. Buffers are not removed: on run
   # 017's routed database the first removal stopped the stage (GRT-0703, no segment of the
-  # routing at the pin position of the merged net), while sizing, pin swaps and buffering ran
-  # through (-1.684 to -0.623 ns in the resizer's own estimate, outside the flow).
-  if {$setup_miss} {
-    repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap,buffer"
-  }
-  with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
-
-  # Slew, capacitance and fanout are held to their limits with a small margin only, since the
-  # wider margin of placement would rebuffer nets that the extraction has already judged. The
-  # fanout repair puts small buffers on long trellis nets (a buf_1 on 0.26 pF took 1.3 ns in
-  # the first trial on run 006), so setup is then repaired again by sizing alone.
-  with_scan_enable_free {repair_design -slew_margin 10 -cap_margin 10}
-  if {$setup_miss} {
+  # routing at the pin position of the merged net).
+  set setup_wns [sta::worst_slack_cmd max]
+  set setup_repair [expr {$setup_miss && $setup_wns >= $eco_setup_floor}]
+  lappend lines "setup_repair $setup_repair"
+  if {$setup_repair} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
   }
+
+  # Slew, capacitance and fanout are held to their limits with a small margin only, since the
+  # wider margin of placement would rebuffer nets that the extraction has already judged.
+  # Hold is repaired after the design rules and again after a second design-rule pass: on run
+  # 017 the design-rule repair that followed hold repair sized the delay cell that the tree
+  # stage had put ahead of TB1's A_DIN[16] (a dlygate4sd3_1 on 0.60 pF, 3.1 ns slew) up to a
+  # buf_8, and the path ended at -0.293 ns of hold with the estimate reading +0.154.
+  with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
+  with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
+  with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
+  with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
   rename design_is_routed {}
   rename design_is_routed_by_wires design_is_routed
 
@@ -346,8 +431,10 @@ connect_supplies
 # The database is written before extraction, which drops the router's patches.
 save_stage 12_eco
 
+# no net may be open (scripts/check_spef_opens.py)
+lappend lines {*}[mend_opens]
+
 if {$repaired} {
-  write_corner_spefs 12_eco_after
   read_corner_spefs 12_eco_after
   set after [slack_lines after]
   lappend lines {*}$after

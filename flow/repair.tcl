@@ -17,12 +17,12 @@ set_dont_use $dont_use_cells
 # 5% derate on the unshared part of its insertion (about 0.15 ns).
 set setup_margin 0.3
 estimate_parasitics -placement
-with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
+with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
+with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 detailed_placement
 
 # legalization moves cells off the repaired paths, so a second round repairs what it undid
@@ -30,7 +30,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 incr chained [remove_chains_on_failing_paths]
 estimate_parasitics -placement
-with_scan_enable_free {repair_design -slew_margin 20 -cap_margin 20}
+with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 detailed_placement
 check_placement -verbose
 connect_supplies

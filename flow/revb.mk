@@ -19,8 +19,9 @@ synth_revb: rtl_revb
 # Revision B in metal on A's final database, written where the finishing stage reads it, so
 # that B's GDS, netlist, LEF and parasitics come from the same script as A's.
 eco_revb: final
-	@OUT=$(REVB_OUT) $(STAGE) eco_revb $(REVB_OUT)/12_eco.odb "BASE=$(OUT) $(OPENROAD) flow/eco_revb.tcl" -- \
-		$(OUT)/13_final.hash flow/eco_revb.tcl $(COMMON) $(SDC)
+	@OUT=$(REVB_OUT) $(STAGE) eco_revb $(REVB_OUT)/12_eco.odb \
+		"BASE=$(OUT) $(OPENROAD) flow/eco_revb.tcl && ECO_MEND_ONLY=1 $(OPENROAD) flow/eco.tcl" -- \
+		$(OUT)/13_final.hash flow/eco_revb.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
 final_revb: eco_revb
 	@OUT=$(REVB_OUT) $(STAGE) 13_final $(REVB_OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \

@@ -32,6 +32,14 @@ set fast {eq_acs$* eq_llr$*}
 set slow {* eq_acs$* %d eq_llr$* %d}
 select -assert-mod-count 2 {*}$fast
 
+# Arrays of registers (unpacked arrays in the RTL) become memories in the front end. They are
+# mapped to flip-flops here, one word per array element, before the generic flow's memory
+# passes can merge words into wide ones: merged words are named after the first element
+# (metric[0][0..47] for metric[0..3]), and sign-off's RTL comparison then pairs the wrong
+# registers. Run 017's rtl check failed so (319 registers differ, 197 without a partner).
+yosys proc
+opt_clean
+yosys memory -nowiden
 synth -top $design -booth -run :fine
 opt -fast -full
 memory_map

@@ -37,6 +37,20 @@ proc with_scan_enable_free {script} {
   return $result
 }
 
+# test_mode is held constant in both of sign-off's modes (0 in func, 1 in shift), so it has no
+# path to repair, but its net must meet the slew limit in each: run 017's unbuffered net
+# reached the reset synchronizers' select pins at 1.605 ns at the typical corner. Design-rule
+# repair runs with both test inputs free.
+proc with_test_inputs_free {script} {
+  unset_case_analysis [get_ports test_mode]
+  set code [catch {uplevel 1 [list with_scan_enable_free $script]} result]
+  set_case_analysis 0 [get_ports test_mode]
+  if {$code} {
+    return -code error $result
+  }
+  return $result
+}
+
 # Wire capacitance at the slow corner follows the extraction. Run 014's routed database,
 # extracted with the kit's rules, held 734.7 pF of net capacitance over 3,768 mm of routed wire,
 # 1.95e-4 pF/um at nominal and 2.18e-4 at the slow corner (12% more), where the platform's

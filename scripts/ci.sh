@@ -26,6 +26,7 @@ step() {
 # a verdict of SIGNOFF FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0
 step function signoff run signoff/effingham_eq.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step xcheck bash scripts/xcheck.sh
+step opens make check-opens-inputs
 step flow make ci-flow THREADS="$jobs"
 step early signoff run signoff/effingham_eq.toml -j "$jobs" --early build/effingham_eq/8_detail_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan THREADS="$jobs"
