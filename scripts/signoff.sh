@@ -22,7 +22,8 @@ run() {
   fi
 }
 
-run signoff signoff run signoff/effingham_eq.toml -j "$jobs" --out build/signoff/effingham_eq
+# the run of record writes its figures to runs/signoff.csv, which is committed with the run
+run signoff signoff run signoff/effingham_eq.toml -j "$jobs" --record --out build/signoff/effingham_eq
 run scan_shift bash scripts/scan_shift.sh "$db"
 run xcheck bash scripts/xcheck.sh
 run targets env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_targets.tcl
@@ -37,7 +38,7 @@ for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
 done
 
 # revision B: its own sign-off, the XOR against A and spare coverage on both revisions
-run signoff_revb signoff run signoff/effingham_eq_revb.toml -j "$jobs" --out build/signoff/effingham_eq_revb
+run signoff_revb signoff run signoff/effingham_eq_revb.toml -j "$jobs" --record --out build/signoff/effingham_eq_revb
 run xor_revb "$PYTHON_EXE" scripts/xor_gds.py "$db_gds" build/revb/final.gds build/revb/xor.rpt
 run spares env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
 run spares_revb env DB=build/revb/final.odb BASE_DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
