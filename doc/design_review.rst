@@ -306,6 +306,63 @@ the run records give the figures.
        estimate were optimistic. This is the gap between global route and
        extraction in run 006 (-1.43 against -2.58 ns) and run 014 (-0.221
        against -1.020 ns).
-     - Slow-corner wire and layer capacitance scaled by 1.26 in every stage.
-     - Run 014's record; the run of record.
+     - Slow-corner wire and layer capacitance scaled by 1.26 for the nets
+       that the ECO estimates. Placement and the tree keep the platform's
+       figures: with 1.26 there, run 016 grew the cell area by 6% and its
+       global route kept an overflow.
+     - Runs 014 and 016; run 017's ECO report.
+   * - F4
+     - Synthesis turned arrays of registers into memories and merged four
+       words into one wide word named after the first element
+       (``metric[0][0..47]`` for four states). Sign-off's RTL comparison
+       paired registers by name and found 319 of 3,310 next states different
+       and 197 registers without a partner (run 017), although equivalence
+       with the synthesized netlist and the gate-level simulation passed.
+     - Arrays are mapped to flip-flops before the memory passes can widen
+       them. The rtl check on a database of the new netlist passes (7 of 7,
+       112 of 12,170 points on random cycles).
+     - Run 017's sign-off.
+   * - F5
+     - The ECO's detailed route rerouted a clock trunk net that the ECO had
+       not touched and left it in two pieces, with no violation reported
+       (``correlator_gate_gate_B_trunk_4_net``, run 017). Routing, LVS,
+       parasitics and DRC failed on it, and revision B's ECO stopped on it
+       (DRT-0206).
+     - The ECO's extraction is checked for nets whose resistor network does
+       not join all pins; those nets are routed again.
+     - Run 017's records; the mending on its ECO database.
+   * - F6
+     - The ECO repaired hold, then design rules: the slew repair sized the
+       tree stage's delay cell ahead of TB1's ``A_DIN[16]`` (a dlygate on
+       0.60 pF at 3.1 ns) up to a buf_8, and hold ended at -0.293 ns at the
+       slow corner where the estimate read +0.154.
+     - Hold is repaired after design rules, and again after a second
+       design-rule pass.
+     - Run 017's ECO paths.
+   * - F7
+     - On a wide miss, the ECO's setup repair made setup worse: -1.684 ns
+       extracted before it, -0.94 ns in its own estimate, -1.948 ns extracted
+       after it. Legalizing the resized cells in the dense trellis moved them
+       up to 145 um; one then drove 0.41 pF at a 2.0 ns slew on the worst
+       path.
+     - The ECO repairs setup only within 0.30 ns of met, by sizing.
+     - Run 017's ECO report and paths.
+   * - F8
+     - Clock nets of the stock trees below the trellis gates were extracted
+       at up to four times their estimated capacitance, two thirds of it
+       coupling to the dense signal wires (0.196 pF nominal on a 264 um net
+       estimated at 0.046 pF). The branch-difference tree arrived 0.49 ns
+       later than estimated, the state metrics' 0.13 ns, and the worst loop
+       paths lost the difference as skew.
+     - The stock trees' inner buffers are buf_16 (605 in all), halving the
+       delay that unplanned capacitance adds.
+     - Run 017's extraction against its placement estimate.
+   * - F9
+     - ``test_mode`` stayed unbuffered (1.605 ns at the reset
+       synchronizers' select pins, typical corner), and the sample input's
+       registers arrived 0.655 ns ahead of ``clk_core``'s port-register mean
+       at the slow corner (limit 0.5 ns).
+     - Design-rule repair frees ``test_mode`` as well as ``scan_en``; the
+       tree stage delays early port registers to the others' mean.
+     - Run 017's sign-off (electrical, clocks).
 

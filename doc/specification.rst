@@ -593,7 +593,10 @@ SRAM enables off inside the wrappers, so that shifting cannot write an array.
 ``scan_en`` reaches every scan flop and wrapper through a buffer tree. The
 flow repairs design rules and hold with ``scan_en`` free of func's case
 analysis, since the resizer leaves a constant net unbuffered (run 012's
-record gives what that cost).
+record gives what that cost). ``test_mode``, constant in both modes, is freed
+for design-rule repair too, so that its net to the clock gates and reset
+synchronizers meets the slew limit (run 017 left it unbuffered, 1.605 ns at
+the typical corner).
 
 ``eq_clock_gate`` wraps the kit's ``sg13g2_slgcp_1``, with ``GATE`` on the
 enable and ``SCE`` on ``test_mode``. Each unit's clock is gated while the unit
@@ -798,7 +801,15 @@ pins. The bus runs in band A on Metal2 to Metal5 with repeaters there, and
 crosses macros only on Metal5. The ``clk_radio`` tree is balanced between the
 two ends, so that both stages lie near its mean arrival. The ``clk_core`` and
 ``clk_ctrl`` trees enter from the south and are balanced to each other, and the
-port registers of each interface are placed at its pins.
+port registers of each interface are placed at its pins. ``clk_core``'s port
+registers that the tree reaches more than 0.15 ns ahead of their mean get
+delay buffers up to the others' mean, since sign-off holds each within 0.5 ns
+of that mean (the sample input's registers near the south port were 0.655 ns
+early once extracted in run 017). The stock builder's trees below the designed
+trunks have buf_16 inner buffers and buf_8 or buf_4 leaves: their nets cross
+the trellis's dense wiring, where run 017's extraction read up to four times
+the estimated capacitance, most of it coupling, and a stronger driver halves
+the delay that this adds.
 
 Signals route on Metal1 to Metal5. TopMetal1 straps (north-south) and
 TopMetal2 straps (east-west), 2.2 um wide at a pitch of 50.4 um, cover the core
@@ -836,7 +847,25 @@ placement with chains stitched by location, spare cells, detailed placement,
 clock tree, routing, a timing ECO on the routed database, finishing and the
 revision B ECO. Scan flops are swapped in
 before the power grid, because the replacement fails on this kit once the grid
-exists. The sign-off configurations are ``signoff/effingham_eq.toml`` and, for
+exists.
+
+Synthesis maps arrays of registers to flip-flops, one word per array element,
+before the generic memory passes, so that every register keeps its RTL name
+(``trellis.metric[2][5]``). Merged into wide words, the arrays took the first
+element's name (``metric[0][0..47]`` for four states), and sign-off's RTL
+comparison paired the wrong registers.
+
+The ECO repairs hold and design rules on the extracted routed database, and
+setup by sizing only where the extracted miss is within 0.30 ns, since
+legalizing resized cells in the dense trellis moves them by up to 145 um.
+Hold is repaired after design-rule repair and once more after a second
+design-rule pass, so that no delay cell is sized away. The saved database is
+then extracted in a session of its own, and ``scripts/check_spef_opens.py``
+requires every net's resistor network to join all of its pins; nets that it
+finds open lose their wires and are routed again, twice at most, and an open
+that stays fails the stage. Revision B's ECO ends with the same check. The
+check fails on ``tests/spef/open.spef`` and on run 017's ECO extraction
+(``make check-opens-inputs`` runs the first in CI). The sign-off configurations are ``signoff/effingham_eq.toml`` and, for
 revision B, ``signoff/effingham_eq_revb.toml``.
 
 RTL freeze
