@@ -592,6 +592,10 @@ foreach item $memory_pins {
   puts [format "memory %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] [microns $distance]]
 }
 
+legalize
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # The stock trees' inner buffers drive buf_16. Extraction reads far more capacitance on their
 # nets than the placement estimate, most of it coupling to the trellis's dense signal wires: in
 # run 017 the net from clkbuf_3_4_0 of the branch-difference tree spanned 264 um and was
@@ -601,7 +605,7 @@ foreach item $memory_pins {
 # Twice the drive halves the delay that unplanned wire capacitance adds; the leaves, with
 # short nets to eight sinks, keep their size.
 set buf16_cell [lindex [get_lib_cells */sg13g2_buf_16] 0]
-set clock_buffers_upsized 0
+set upsized {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name] || ![is_buffer $inst]} continue
@@ -614,15 +618,26 @@ foreach inst [[block] getInsts] {
     }
   }
   if {$drives_buffer} {
-    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $buf16_cell
-    incr clock_buffers_upsized
+    dict set upsized $name [[$inst getMaster] getName]
+    replace_cell [get_cells $name] $buf16_cell
   }
 }
-puts "clock_internal_buffers_upsized $clock_buffers_upsized"
-
-legalize
-set_propagated_clock [all_clocks]
+# A net that now drives several buf_16 inputs can break the clock-path slew (0.268 ns at slow
+# below the group gate in the first run with every inner buffer upsized): where a buffer's
+# input is over 0.15 ns, it keeps its first size.
 estimate_parasitics -placement
+set clock_buffers_kept 0
+dict for {name master} $upsized {
+  if {[get_property [get_pins $name/A] slew_max] > 0.15} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    incr clock_buffers_kept
+  }
+}
+set clock_buffers_upsized [expr {[dict size $upsized] - $clock_buffers_kept}]
+puts "clock_internal_buffers_upsized $clock_buffers_upsized kept $clock_buffers_kept"
+legalize
+estimate_parasitics -placement
+
 
 # clock tree structure, seen from the sinks
 set delay_cell sg13g2_buf_4
@@ -1093,7 +1108,7 @@ foreach inst [[block] getInsts] {
     incr clock_buffers
   }
 }
-lappend lines "clock_buffers $clock_buffers" "clock_internal_buffers_upsized $clock_buffers_upsized" "clock_trunk_rule_nets $ndr_nets" "chain_buffers_removed $chained"
+lappend lines "clock_buffers $clock_buffers" "clock_internal_buffers_upsized $clock_buffers_upsized" "clock_internal_buffers_kept $clock_buffers_kept" "clock_trunk_rule_nets $ndr_nets" "chain_buffers_removed $chained"
 lappend lines {*}$balance_lines {*}$tree_lines
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
   foreach clock {clk_core clk_ctrl clk_radio} {
