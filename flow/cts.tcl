@@ -1006,11 +1006,10 @@ proc tree_lines {} {
 # A tree net whose sinks see more than 0.15 ns at slow on placement parasitics, which leaves
 # part of the 0.18 ns clock-path limit for the routed wires, is mended. A leaf (no buffer among
 # its sinks) gets a buf_8 at its sinks' centroid, which brought run 011's six registers to
-# 0.126 ns. A net that drives buffers is left as built and counted, since a buffer there adds a
-# stage to every register below it: in run 013 one such buffer made four leaves of the
-# branch-difference tree the trellis's latest (2.96 to 2.98 ns against 2.89 for the rest), and
-# another one deepened all of clk_core's tree below its root. Such nets stayed under 0.161 ns,
-# inside the clock-path limit; the sign-off checks read every pin of the routed trees.
+# 0.126 ns. On a net that drives buffers, a buffer ahead of all sinks would add a stage to every
+# register below it (in run 013 one such buffer made four leaves of the branch-difference tree
+# the trellis's latest, 2.96 to 2.98 ns against 2.89 for the rest), so only its sinks over the
+# limit move to a new buffer; the sign-off checks read every pin of the routed trees.
 set leaf_slew_limit 0.150
 set split_leaves 0
 set internal_over 0
@@ -1035,8 +1034,28 @@ foreach clock {clk_core clk_ctrl clk_radio} {
     }
     if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
     if {$drives_buffers} {
+      # Only the sinks over the limit move to a new buffer at their centroid, so that the
+      # stage is added below them alone. Run 018's first trees left trellis.init_reg and
+      # init_backward_reg 650 um from their group-gate net's driver (0.268 ns), and six
+      # buf_8 inputs of the branch-difference tree at 0.21 ns on one buf_16 net.
       incr internal_over
-      puts [format "clock net %s: %d sinks, worst slew %.3f ns, drives buffers, left as built" [$net getName] [llength $sinks] $worst]
+      set over [lmap iterm $sinks {expr {[get_property [sta_pin $iterm] slew_max] > $leaf_slew_limit ? $iterm : [continue]}}]
+      set cell sg13g2_buf_8
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $over {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {[is_buffer [$iterm getInst]]} {
+          set cell sg13g2_buf_16
+        }
+      }
+      set location [list [microns [expr {$sum_x / [llength $over]}]] [microns [expr {$sum_y / [llength $over]}]]]
+      puts [format "clock net %s: %d sinks, worst slew %.3f ns, drives buffers, %d sinks to a %s at %.1f %.1f" \
+        [$net getName] [llength $sinks] $worst [llength $over] $cell {*}$location]
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap iterm $over {sta_pin $iterm}] \
+        -location $location -buffer_name clock_internal_split_$internal_over -net_name clock_internal_split_${internal_over}_net
       continue
     }
     incr split_leaves
@@ -1048,7 +1067,7 @@ foreach clock {clk_core clk_ctrl clk_radio} {
 }
 estimate_parasitics -placement
 
-set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves" "clock_internal_nets_over_0.15 $internal_over"]
+set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves" "clock_internal_nets_split $internal_over"]
 puts [join $tree_lines "\n"]
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
 # read again now that the tree exists.

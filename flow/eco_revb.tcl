@@ -603,8 +603,19 @@ foreach {label pin} [list \
 
 set_thread_count $threads
 detailed_route -output_drc $out/12_eco.drc -verbose 1
-set router_violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
+
+# Antenna misses are mended by jumpers alone, which change only the wires: a diode would add an
+# instance. On run 017's database one rerouted memory-pin net (A_ADDR[1] of FM1) ended at a
+# cumulative ratio of 205 against 200.
+set antenna_rounds 0
+while {$antenna_nets && $antenna_rounds < 3} {
+  repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -allow_congestion
+  detailed_route -output_drc $out/12_eco.drc -verbose 1
+  incr antenna_rounds
+  set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
+}
+set router_violations [drt::detailed_route_num_drvs]
 
 # B adds, moves and resizes no cell, fill included.
 if {[instance_record] ne $instances_before} {
@@ -639,4 +650,5 @@ write_report eco_revb [concat [list \
   "nets_rerouted_jogs [llength $jog_nets]" \
   "instances [llength [[block] getInsts]]" \
   "router_violations $router_violations" \
+  "antenna_rounds $antenna_rounds" \
   "antenna_nets $antenna_nets"] $slack_lines]
