@@ -639,6 +639,106 @@ legalize
 estimate_parasitics -placement
 
 
+# the nets of a clock's tree, from the port through buffers and gates
+proc tree_nets {clock} {
+  set nets {}
+  set queue [list [[[block] findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    lappend nets {*}$queue
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_dummy $inst]} continue
+        if {[is_buffer $inst]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {[is_clock_gate $inst]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return $nets
+}
+
+# The stock builder can leave a leaf's driver far from its registers: in run 011 a buf_8 at
+# x 823 um drove six registers at x 1,191 to 1,587 um, with 0.178 pF of wire and 0.358 ns of
+# slew at the registers (slow corner), while every other clock pin stayed under 0.161 ns.
+# A tree net whose sinks see more than 0.15 ns at slow on placement parasitics, which leaves
+# part of the 0.18 ns clock-path limit for the routed wires, is mended. A leaf (no buffer among
+# its sinks) gets a buf_8 at its sinks' centroid, which brought run 011's six registers to
+# 0.126 ns. On a net that drives buffers, a buffer ahead of all sinks would add a stage to
+# every register below it (in run 013 one such buffer made four leaves of the
+# branch-difference tree the trellis's latest, 2.96 to 2.98 ns against 2.89 for the rest), so
+# only its sinks over the limit move to a new buffer. The mending comes ahead of the balancing
+# below, which then counts the stages that it adds: after the balancing, it took run 018's
+# trellis skew from 0.296 to 0.461 ns. The sign-off checks read every pin of the routed trees.
+set leaf_slew_limit 0.150
+set split_leaves 0
+set internal_over 0
+estimate_parasitics -placement
+foreach clock {clk_core clk_ctrl clk_radio} {
+  foreach net [tree_nets $clock] {
+    set sinks {}
+    set worst 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    set drives_buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks $iterm
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {[is_buffer [$iterm getInst]]} {
+        set drives_buffers 1
+      }
+    }
+    if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
+    if {$drives_buffers} {
+      # Only the sinks over the limit move to a new buffer at their centroid, so that the
+      # stage is added below them alone. Run 018's first trees left trellis.init_reg and
+      # init_backward_reg 650 um from their group-gate net's driver (0.268 ns), and six
+      # buf_8 inputs of the branch-difference tree at 0.21 ns on one buf_16 net.
+      incr internal_over
+      set over [lmap iterm $sinks {expr {[get_property [sta_pin $iterm] slew_max] > $leaf_slew_limit ? $iterm : [continue]}}]
+      set cell sg13g2_buf_8
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $over {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {[is_buffer [$iterm getInst]]} {
+          set cell sg13g2_buf_16
+        }
+      }
+      # Sinks far from the driver take a buf_16 beside the driver, which then drives the long
+      # wire; in run 018 a buf_8 at the far sinks' centroid left 0.238 ns at its own input.
+      set location [list [microns [expr {$sum_x / [llength $over]}]] [microns [expr {$sum_y / [llength $over]}]]]
+      set driver [$net getFirstOutput]
+      lassign [expr {$driver eq "NULL" ? [list 0 0] : [iterm_location $driver]}] driver_x driver_y
+      if {$driver ne "NULL" && hypot([lindex $location 0] - [microns $driver_x], [lindex $location 1] - [microns $driver_y]) > 150.0} {
+        set location [list [microns $driver_x] [microns $driver_y]]
+        set cell sg13g2_buf_16
+      }
+      puts [format "clock net %s: %d sinks, worst slew %.3f ns, drives buffers, %d sinks to a %s at %.1f %.1f" \
+        [$net getName] [llength $sinks] $worst [llength $over] $cell {*}$location]
+      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap iterm $over {sta_pin $iterm}] \
+        -location $location -buffer_name clock_internal_split_$internal_over -net_name clock_internal_split_${internal_over}_net
+      continue
+    }
+    incr split_leaves
+    set location [list [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]]]
+    puts [format "clock net %s: %d sinks, worst slew %.3f ns, buffer at %.1f %.1f" [$net getName] [llength $sinks] $worst {*}$location]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $sinks {sta_pin $iterm}] \
+      -location $location -buffer_name clock_leaf_split_$split_leaves -net_name clock_leaf_split_${split_leaves}_net
+  }
+}
+estimate_parasitics -placement
+
 # clock tree structure, seen from the sinks
 set delay_cell sg13g2_buf_4
 set delay_step 0.12
@@ -908,29 +1008,6 @@ proc summary {values} {
   return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}] [lindex $sorted end]]
 }
 
-# the nets of a clock's tree, from the port through buffers and gates
-proc tree_nets {clock} {
-  set nets {}
-  set queue [list [[[block] findBTerm $clock] getNet]]
-  while {[llength $queue]} {
-    lappend nets {*}$queue
-    set next {}
-    foreach net $queue {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [is_dummy $inst]} continue
-        if {[is_buffer $inst]} {
-          lappend next [[$inst findITerm X] getNet]
-        } elseif {[is_clock_gate $inst]} {
-          lappend next [[$inst findITerm GCLK] getNet]
-        }
-      }
-    }
-    set queue $next
-  }
-  return $nets
-}
-
 # nets with pins in both bands, which therefore cross row M
 proc row_m_crossings {clock} {
   set crossing 0
@@ -1000,73 +1077,6 @@ proc tree_lines {} {
   lappend lines [format "clock_tree_slew_worst_ns %.3f" [tcl::mathfunc::max {*}[lmap clock {clk_core clk_ctrl clk_radio} {tree_slew $clock}]]]
   return $lines
 }
-# The stock builder can leave a leaf's driver far from its registers: in run 011 a buf_8 at
-# x 823 um drove six registers at x 1,191 to 1,587 um, with 0.178 pF of wire and 0.358 ns of
-# slew at the registers (slow corner), while every other clock pin stayed under 0.161 ns.
-# A tree net whose sinks see more than 0.15 ns at slow on placement parasitics, which leaves
-# part of the 0.18 ns clock-path limit for the routed wires, is mended. A leaf (no buffer among
-# its sinks) gets a buf_8 at its sinks' centroid, which brought run 011's six registers to
-# 0.126 ns. On a net that drives buffers, a buffer ahead of all sinks would add a stage to every
-# register below it (in run 013 one such buffer made four leaves of the branch-difference tree
-# the trellis's latest, 2.96 to 2.98 ns against 2.89 for the rest), so only its sinks over the
-# limit move to a new buffer; the sign-off checks read every pin of the routed trees.
-set leaf_slew_limit 0.150
-set split_leaves 0
-set internal_over 0
-estimate_parasitics -placement
-foreach clock {clk_core clk_ctrl clk_radio} {
-  foreach net [tree_nets $clock] {
-    set sinks {}
-    set worst 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    set drives_buffers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend sinks $iterm
-      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-      lassign [iterm_location $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      if {[is_buffer [$iterm getInst]]} {
-        set drives_buffers 1
-      }
-    }
-    if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
-    if {$drives_buffers} {
-      # Only the sinks over the limit move to a new buffer at their centroid, so that the
-      # stage is added below them alone. Run 018's first trees left trellis.init_reg and
-      # init_backward_reg 650 um from their group-gate net's driver (0.268 ns), and six
-      # buf_8 inputs of the branch-difference tree at 0.21 ns on one buf_16 net.
-      incr internal_over
-      set over [lmap iterm $sinks {expr {[get_property [sta_pin $iterm] slew_max] > $leaf_slew_limit ? $iterm : [continue]}}]
-      set cell sg13g2_buf_8
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $over {
-        lassign [iterm_location $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        if {[is_buffer [$iterm getInst]]} {
-          set cell sg13g2_buf_16
-        }
-      }
-      set location [list [microns [expr {$sum_x / [llength $over]}]] [microns [expr {$sum_y / [llength $over]}]]]
-      puts [format "clock net %s: %d sinks, worst slew %.3f ns, drives buffers, %d sinks to a %s at %.1f %.1f" \
-        [$net getName] [llength $sinks] $worst [llength $over] $cell {*}$location]
-      insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap iterm $over {sta_pin $iterm}] \
-        -location $location -buffer_name clock_internal_split_$internal_over -net_name clock_internal_split_${internal_over}_net
-      continue
-    }
-    incr split_leaves
-    set location [list [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]]]
-    puts [format "clock net %s: %d sinks, worst slew %.3f ns, buffer at %.1f %.1f" [$net getName] [llength $sinks] $worst {*}$location]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $sinks {sta_pin $iterm}] \
-      -location $location -buffer_name clock_leaf_split_$split_leaves -net_name clock_leaf_split_${split_leaves}_net
-  }
-}
-estimate_parasitics -placement
-
 set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves" "clock_internal_nets_split $internal_over"]
 puts [join $tree_lines "\n"]
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
