@@ -715,19 +715,29 @@ foreach clock {clk_core clk_ctrl clk_radio} {
           set cell sg13g2_buf_16
         }
       }
-      # Sinks far from the driver take a buf_16 beside the driver, which then drives the long
-      # wire; in run 018 a buf_8 at the far sinks' centroid left 0.238 ns at its own input.
       set location [list [microns [expr {$sum_x / [llength $over]}]] [microns [expr {$sum_y / [llength $over]}]]]
-      set driver [$net getFirstOutput]
-      lassign [expr {$driver eq "NULL" ? [list 0 0] : [iterm_location $driver]}] driver_x driver_y
-      if {$driver ne "NULL" && hypot([lindex $location 0] - [microns $driver_x], [lindex $location 1] - [microns $driver_y]) > 150.0} {
-        set location [list [microns $driver_x] [microns $driver_y]]
-        set cell sg13g2_buf_16
-      }
       puts [format "clock net %s: %d sinks, worst slew %.3f ns, drives buffers, %d sinks to a %s at %.1f %.1f" \
         [$net getName] [llength $sinks] $worst [llength $over] $cell {*}$location]
       insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap iterm $over {sta_pin $iterm}] \
-        -location $location -buffer_name clock_internal_split_$internal_over -net_name clock_internal_split_${internal_over}_net
+        -location $location -buffer_name clock_internal_split_${internal_over}_ -net_name clock_internal_split_${internal_over}_net
+      # Sinks far from the driver get a second buffer, a buf_16 beside the driver, which drives
+      # the long wire to the first: in run 018 a buf_8 at the centroid of registers 650 um away
+      # left 0.238 ns at its own input, and a buf_16 beside the driver alone 0.258 ns at the
+      # registers.
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [iterm_location $driver] driver_x driver_y
+        set driver_location [list [microns $driver_x] [microns $driver_y]]
+        if {hypot([lindex $location 0] - [lindex $driver_location 0], [lindex $location 1] - [lindex $driver_location 1]) > 150.0} {
+          set split [lindex [lmap inst [[block] getInsts] {expr {[string match clock_internal_split_${internal_over}_* [$inst getName]] ? $inst : [continue]}}] 0]
+          if {$split eq ""} {
+            error "the buffer inserted on [$net getName] was not found"
+          }
+          insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [list [sta_pin [$split findITerm A]]] \
+            -location $driver_location -buffer_name clock_internal_near_${internal_over}_ -net_name clock_internal_near_${internal_over}_net
+          puts [format "  and a sg13g2_buf_16 beside its driver at %.1f %.1f" {*}$driver_location]
+        }
+      }
       continue
     }
     incr split_leaves

@@ -425,10 +425,92 @@ foreach item [lrange $ranked 0 4] {
   lassign $item distance group leaf
   puts [format "  spare_%s_flop0 %7.1f um  leaf %s" $group $distance $leaf]
 }
-lassign [lindex $ranked 0] distance group leaf
+
+# Taking a group must leave every site within reach of another complete unused group. On run
+# 017's database the nearest group (spare_136, 8.4 um from the CTRL flops) was part of the
+# lattice, and without it the worst site lay 85.8 um from a complete unused group (limit 80).
+# Each of the nearest candidates is judged by the worst distance, from rows sampled every 4 um
+# within 130 um of it (keep-outs left out), to all cells of the nearest other unused group;
+# the nearest candidate under the limit less 3 um is taken.
+set unused_groups {}
+dict for {g m} $groups {
+  if {[group_unused $g $m]} {
+    dict set unused_groups $g [lmap inst [dict values $m] {inst_center $inst}]
+  }
+}
+set hard {}
+foreach blockage [[block] getBlockages] {
+  if {[$blockage isSoft]} continue
+  set b [$blockage getBBox]
+  lappend hard [list [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]]
+}
+proc group_centre {cells} {
+  set n [llength $cells]
+  return [list [expr {[tcl::mathop::+ {*}[lmap c $cells {lindex $c 0}]] / $n}] [expr {[tcl::mathop::+ {*}[lmap c $cells {lindex $c 1}]] / $n}]]
+}
+proc reach_without {group} {
+  lassign [group_centre [dict get $::unused_groups $group]] gx gy
+  set others {}
+  dict for {g cells} $::unused_groups {
+    if {$g eq $group} continue
+    lassign [group_centre $cells] ox oy
+    if {hypot($ox - $gx, $oy - $gy) < 330.0} {
+      lappend others $cells
+    }
+  }
+  set worst 0.0
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($y - $gy) > 130.0} continue
+    set x0 [expr {max([microns [$box xMin]], $gx - 130.0)}]
+    set x1 [expr {min([microns [$box xMax]], $gx + 130.0)}]
+    for {set x $x0} {$x <= $x1} {set x [expr {$x + 4.0}]} {
+      set blocked 0
+      foreach rect $::hard {
+        lassign $rect bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} continue
+      set best 1e30
+      foreach cells $others {
+        set far 0.0
+        foreach c $cells {
+          set far [expr {max($far, hypot([lindex $c 0] - $x, [lindex $c 1] - $y))}]
+        }
+        set best [expr {min($best, $far)}]
+      }
+      set worst [expr {max($worst, $best)}]
+    }
+  }
+  return $worst
+}
+set chosen ""
+set judged {}
+foreach item [lrange $ranked 0 5] {
+  lassign $item distance candidate candidate_leaf
+  set left [reach_without $candidate]
+  lappend judged [list $left $distance $candidate $candidate_leaf]
+  puts [format "  spare_%s: %.1f um from the CTRL flops, worst nearby site %.1f um from another unused group without it" $candidate $distance $left]
+  if {$chosen eq "" && $left <= $spare_reach - 3.0} {
+    set chosen [list $distance $candidate $candidate_leaf $left]
+  }
+}
+if {$chosen eq ""} {
+  lassign [lindex [lsort -real -index 0 $judged] 0] left distance candidate candidate_leaf
+  set chosen [list $distance $candidate $candidate_leaf $left]
+  set why "no candidate keeps the reach, so the one that loses least"
+} else {
+  set why "the nearest that keeps every nearby site within reach"
+}
+lassign $chosen distance group leaf reach_left
 set members [dict get $groups $group]
 set flop [dict get $members flop0]
-puts "HALVE flop: spare_${group}_flop0, the nearest, on $leaf (the CTRL bank's own leaf is [plain_name [$bank_leaf getName]]), with spare_${group}_mux0, spare_${group}_nand0 and spare_${group}_inverter0 of the same group"
+puts [format "HALVE flop: spare_%s_flop0, %s (%.1f um from the CTRL flops, %.1f um reach left), on %s (the CTRL bank's own leaf is %s), with spare_%s_mux0, spare_%s_nand0 and spare_%s_inverter0 of the same group" \
+  $group $why $distance $reach_left $leaf [plain_name [$bank_leaf getName]] $group $group $group]
 
 # the reset copy nearest the flop that can take another load
 set reset_net ""
@@ -538,49 +620,12 @@ foreach net [[block] getNets] {
   }
 }
 
-# The router draws jogs that end in an extended point onto A's off-grid memory and port pins.
-# It reads some of them back as diagonal wires and stops when it writes those nets (DRT-1010,
-# run 006), so every net with such a jog is found in A's DEF and routed again too.
-set file [open $base/final.def]
-set def [read $file]
-close $file
-set first [string first "\nNETS " $def]
-set last [string first "\nEND NETS" $def]
-if {$first < 0 || $last < 0} {
-  error "no NETS section in $base/final.def"
-}
-set jog_names {}
-foreach item [lrange [split [string map [list "\n    - " \x01] [string range $def $first $last]] \x01] 1 end] {
-  set routing [string first "+ ROUTED" $item]
-  if {$routing < 0} continue
-  foreach path [split [string map {NEW \x02} [string range $item $routing end]] \x02] {
-    set previous ""
-    foreach token [regexp -all -inline {\([^()]*\)|[^\s()]+} $path] {
-      set kind [expr {[string index $token 0] ne "(" ? "other" : [llength [string range $token 1 end-1]] == 3 ? "extended" : "point"}]
-      if {$kind eq "extended" && $previous eq "point"} {
-        lappend jog_names [lindex $item 0]
-        break
-      }
-      set previous $kind
-    }
-  }
-}
-unset def
-set nets_by_name {}
-foreach net [[block] getNets] {
-  dict set nets_by_name [plain_name [$net getName]] $net
-}
+# Only the touched nets lose their wires. Run 006's trial of this script also rerouted every
+# net whose wires jog onto A's off-grid memory and port pins, since the router had stopped
+# writing such nets (DRT-1010); on run 017's final database that rerouted 536 more nets and
+# left FM1's A_ADDR[1] net at an antenna ratio of 205 (limit 200), while the same script
+# without them routed with no violation, no antenna miss and no DRT-1010.
 set jog_nets {}
-foreach name [lsort -unique $jog_names] {
-  if {![dict exists $nets_by_name [plain_name $name]]} {
-    error "net $name of $base/final.def is not in the database"
-  }
-  set net [dict get $nets_by_name [plain_name $name]]
-  if {$net ni $touched} {
-    lappend jog_nets $net
-  }
-}
-
 foreach net [concat $touched $jog_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -605,16 +650,6 @@ set_thread_count $threads
 detailed_route -output_drc $out/12_eco.drc -verbose 1
 set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
 
-# Antenna misses are mended by jumpers alone, which change only the wires: a diode would add an
-# instance. On run 017's database one rerouted memory-pin net (A_ADDR[1] of FM1) ended at a
-# cumulative ratio of 205 against 200.
-set antenna_rounds 0
-while {$antenna_nets && $antenna_rounds < 3} {
-  repair_antennas sg13g2_antennanp -jumper_only -iterations 1 -allow_congestion
-  detailed_route -output_drc $out/12_eco.drc -verbose 1
-  incr antenna_rounds
-  set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
-}
 set router_violations [drt::detailed_route_num_drvs]
 
 # B adds, moves and resizes no cell, fill included.
@@ -641,6 +676,7 @@ write_db $out/12_eco.odb
 
 write_report eco_revb [concat [list \
   "halve_flop spare_${group}_flop0" \
+  [format "halve_group_reach_left_um %.1f" $reach_left] \
   "halve_gates spare_${group}_mux0 spare_${group}_nand0 spare_${group}_inverter0" \
   "halve_clock_leaf $leaf" \
   "write_enable [plain_name [$write_enable getName]]" \
@@ -650,5 +686,4 @@ write_report eco_revb [concat [list \
   "nets_rerouted_jogs [llength $jog_nets]" \
   "instances [llength [[block] getInsts]]" \
   "router_violations $router_violations" \
-  "antenna_rounds $antenna_rounds" \
   "antenna_nets $antenna_nets"] $slack_lines]
