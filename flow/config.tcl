@@ -81,9 +81,11 @@ set spare_group {
 }
 set spare_fraction 0.03
 # instances grow after the spares go in, by repair, the clock trees and routing repair: from
-# 50,164 to 57,504 (1.146) by the end of the clock tree stage in run 003, so the groups are
-# sized for 1.20 to keep the share at the end
-set spare_instance_growth 1.20
+# 50,164 to 57,504 (1.146) by the end of the clock tree stage in run 003, and from 44,652
+# standard cells besides the spares to 57,115 instances after the trees in run 018 (1.28),
+# where run 017's final share came to 2.997% (1,680 of 56,050) with a growth of 1.20, so the
+# groups are sized for 1.35
+set spare_instance_growth 1.35
 set spare_reach 80.0
 
 # placement
