@@ -305,7 +305,9 @@ if {$setup_miss || $hold_miss} {
   # worst path), so sizing against a wide miss made it wider. Buffers are not removed: on run
   # 017's routed database the first removal stopped the stage (GRT-0703, no segment of the
   # routing at the pin position of the merged net).
-  set setup_wns [sta::worst_slack_cmd max]
+  # in the constraints' units (ns); sta::worst_slack_cmd returns seconds
+  set setup_wns [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+  lappend lines [format "setup_wns_at_repair %.3f" $setup_wns]
   set setup_repair [expr {$setup_miss && $setup_wns >= $eco_setup_floor}]
   lappend lines "setup_repair $setup_repair"
   if {$setup_repair} {
