@@ -389,11 +389,10 @@ and tie-offs by query and writes B's routed database, and A's finishing script
 then writes B's GDS, netlist, abstract and parasitics from it, so that both
 revisions are streamed the same way. The script adds, moves and resizes no
 instance, keeps the fill cells of A, and stops if any of that changes. Only the
-nets whose pins change lose their wires, together with the nets whose router
-jogs onto off-grid memory and port pins the detailed router cannot read back
-(DRT-1010). The detailed router can still move wires of other nets on Metal1
-to Metal5. Its report ``build/revb/eco_revb.rpt`` names the spare cells that it
-took.
+nets whose pins change lose their wires. The detailed router can still move
+wires of other nets on Metal1 to Metal5. The extraction of B's routed database
+is then checked for open nets, which are routed again, as in A's ECO. Its
+report ``build/revb/eco_revb.rpt`` names the spare cells that it took.
 
 .. list-table:: Spare cells taken by revision B on run 006's routed database
    :header-rows: 1

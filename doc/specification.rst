@@ -834,7 +834,10 @@ flop takes an ungated leaf of its domain's clock and joins that domain's chain.
 Its domain is that of the nearest scan flop in its own band, so that no clock
 tree crosses row M for a spare. The groups are fixed where the first
 legalization puts them, so that later legalizations cannot move them away from
-the sites they serve.
+the sites they serve. The count is set at insertion for 1.35 times the
+instances then placed, since repair, the trees and the ECO add about 28% (run
+018's tree stage) and the share is judged on the final layout; at 1.20 run
+017 ended at 2.997%.
 
 Implementation flow
 ~~~~~~~~~~~~~~~~~~~
@@ -998,8 +1001,12 @@ Here ``rst_n`` is the synchronized control reset (``ctrl_rst_n`` at the top).
 The flop drives a crossing into the core, so it follows the synchronous-reset
 rule and sits on an ungated leaf. In the top level, ``start_bit8_ties[0]`` takes
 the value 1. The ECO builds this from the cells below. The four gate-level cells
-come from one complete spare group whose flop is clocked by ``clk_ctrl``, the
-one nearest the CTRL flops of ``eq_regs``.
+come from one complete spare group whose flop is clocked by ``clk_ctrl``: of the
+six such groups nearest the CTRL flops of ``eq_regs``, the nearest whose removal
+leaves every site within 77 um of another complete unused group (80 um less a
+margin for the estimate). On run 017's database the nearest group belonged to
+the lattice, and without it a site lay 85.8 um from a complete unused group;
+the extra group at the register bank, 60.3 um away, left 75.5 um.
 
 .. list-table:: Revision B's cells
    :header-rows: 1
