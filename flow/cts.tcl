@@ -677,6 +677,47 @@ proc tree_nets {clock} {
 set leaf_slew_limit 0.150
 set split_leaves 0
 set internal_over 0
+set rehung 0
+# the clock gate (or port) above a net
+proc gate_of_net {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+# leaves (nets that drive no buffer) of each gate's tree
+set leaves_by_gate {}
+foreach clock {clk_core clk_ctrl clk_radio} {
+  foreach net [tree_nets $clock] {
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set leaf 1
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal] && ([is_buffer [$it getInst]] || [is_clock_gate [$it getInst]])} { set leaf 0; break }
+    }
+    if {$leaf} { dict lappend leaves_by_gate [gate_of_net $net] $net }
+  }
+}
+# the mean arrival at the registers of each gate's leaves
+estimate_parasitics -placement
+set gate_latency {}
+dict for {gate nets} $leaves_by_gate {
+  set pins {}
+  foreach net $nets {
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal]} {
+        lappend pins [sta_pin $it]
+      }
+    }
+  }
+  dict set gate_latency $gate [mean_latency $pins]
+}
 estimate_parasitics -placement
 foreach clock {clk_core clk_ctrl clk_radio} {
   foreach net [tree_nets $clock] {
@@ -698,6 +739,63 @@ foreach clock {clk_core clk_ctrl clk_radio} {
     }
     if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
     if {$drives_buffers} {
+      # A register over the limit and more than 150 um from its net's driver moves to a leaf of
+      # the same gate's tree with room (fewer than eight sinks) within 150 um, the one whose
+      # arrival lies nearest the mean of that gate's leaves, which adds no stage. In run 018's
+      # tree, trellis.init_reg and init_backward_reg hung 650 um from their driver (0.268 ns);
+      # with a buffer beside them and a buf_16 beside the driver they arrived at 3.714 ns
+      # against a trellis mean of 3.226, and global routing then read -0.708 ns of setup;
+      # moved to the nearest leaf alone, one landed on a leaf 0.57 ns early.
+      set driver [$net getFirstOutput]
+      set moved 0
+      if {$driver ne "NULL"} {
+        lassign [iterm_location $driver] dx dy
+        set gate [gate_of_net $net]
+        foreach iterm $sinks {
+          if {[is_buffer [$iterm getInst]] || [get_property [sta_pin $iterm] slew_max] <= $leaf_slew_limit} continue
+          lassign [iterm_location $iterm] x y
+          if {hypot([microns [expr {$x - $dx}]], [microns [expr {$y - $dy}]]) <= 150.0} continue
+          set best ""
+          set best_d 1e30
+          set best_gap 1e30
+          if {![dict exists $::gate_latency $gate]} continue
+          set target [dict get $::gate_latency $gate]
+          foreach leaf [dict get $::leaves_by_gate $gate] {
+            if {$leaf eq $net} continue
+            set n 0
+            set leaf_sink ""
+            foreach it [$leaf getITerms] {
+              if {[$it isInputSignal]} {
+                incr n
+                set leaf_sink $it
+              }
+            }
+            if {$n >= 8 || $leaf_sink eq ""} continue
+            lassign [iterm_location [$leaf getFirstOutput]] lx ly
+            set d [expr {hypot([microns [expr {$x - $lx}]], [microns [expr {$y - $ly}]])}]
+            if {$d >= 150.0} continue
+            set gap [expr {abs([get_property [sta_pin $leaf_sink] arrival_max_rise] - $target)}]
+            if {$gap < $best_gap} {
+              set best_gap $gap
+              set best_d $d
+              set best $leaf
+            }
+          }
+          if {$best ne ""} {
+            puts [format "clock net %s: register %s moves to leaf %s, %.1f um from its driver, %.3f ns from its gate's mean" [$net getName] [[$iterm getInst] getName] [$best getName] $best_d $best_gap]
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            incr ::rehung
+          }
+        }
+      }
+      if {$moved} {
+        estimate_parasitics -placement
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set worst [tcl::mathfunc::max 0.0 {*}[lmap iterm $sinks {get_property [sta_pin $iterm] slew_max}]]
+        if {$worst <= $leaf_slew_limit} continue
+      }
       # Only the sinks over the limit move to a new buffer at their centroid, so that the
       # stage is added below them alone. Run 018's first trees left trellis.init_reg and
       # init_backward_reg 650 um from their group-gate net's driver (0.268 ns), and six
@@ -1087,7 +1185,7 @@ proc tree_lines {} {
   lappend lines [format "clock_tree_slew_worst_ns %.3f" [tcl::mathfunc::max {*}[lmap clock {clk_core clk_ctrl clk_radio} {tree_slew $clock}]]]
   return $lines
 }
-set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves" "clock_internal_nets_split $internal_over"]
+set tree_lines [linsert [tree_lines] 0 "clock_leaves_split $split_leaves" "clock_internal_nets_split $internal_over" "clock_registers_rehung $rehung"]
 puts [join $tree_lines "\n"]
 # Port budgets count from the clocks' mean arrival at their registers, so the constraints are
 # read again now that the tree exists.
