@@ -1039,13 +1039,24 @@ if {![llength $core_port_clocks]} {
 set core_port_mean [mean_latency $core_port_clocks]
 set early_port_clocks {}
 set other_port_clocks {}
+# A port register whose own launches have less than 0.6 ns of setup slack stays where it is:
+# in run 018 the sample input's frame_error_reg, delayed by 0.27 ns, launched the sequencer's
+# error counter at -0.248 ns after the tree and -0.714 ns on the global routes.
+set port_clocks_kept 0
 foreach pin $core_port_clocks {
-  if {[get_property $pin arrival_max_rise] < $core_port_mean - 0.15} {
+  set launch [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+  set launch_slack [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e30}]
+  if {[get_property $pin arrival_max_rise] < $core_port_mean - 0.15 && $launch_slack >= 0.6} {
     lappend early_port_clocks $pin
   } else {
+    if {[get_property $pin arrival_max_rise] < $core_port_mean - 0.15} {
+      incr port_clocks_kept
+      puts [format "port register %s stays: launch slack %.3f ns" [get_full_name $pin] $launch_slack]
+    }
     lappend other_port_clocks $pin
   }
 }
+lappend balance_lines "clk_core_port_registers_kept_for_setup $port_clocks_kept"
 lappend balance_lines [format "clk_core_port_registers %d early %d mean %.3f" [llength $core_port_clocks] [llength $early_port_clocks] $core_port_mean]
 if {[llength $early_port_clocks] && [llength $other_port_clocks]} {
   delay_group clk_core.ports [lmap pin $early_port_clocks {sta::sta_to_db_pin $pin}] $early_port_clocks [mean_latency $other_port_clocks]
