@@ -365,4 +365,28 @@ the run records give the figures.
      - Design-rule repair frees ``test_mode`` as well as ``scan_en``; the
        tree stage delays early port registers to the others' mean.
      - Run 017's sign-off (electrical, clocks).
-
+   * - F10
+     - Upsizing every inner buffer of the stock trees to buf_16 (F8) put
+       twice the input load on the nets above them: six nets went over the
+       clock-path slew limit at the tree stage (0.268 ns at worst, on a
+       group-gate net that also drove ``trellis.init_reg`` and
+       ``init_backward_reg`` from 650 um away). Mending those nets by adding
+       stages below part of a gate's tree spread the trellis's arrivals
+       (0.296 ns before, 0.461 to 0.740 ns after), since the balancing
+       evens out whole gates only.
+     - Registers far from their net's driver move to a leaf of the same gate
+       near them whose arrival lies nearest that gate's mean; other sinks
+       over the limit take a buffer of their own, ahead of the balancing.
+       The trellis skew stays open.
+     - Run 018's tree-stage attempts (its record).
+   * - F11
+     - Delaying the early ``clk_core`` port registers to their mean also
+       delays what they launch: ``sample_input.frame_error_reg`` starts the
+       sequencer's 32-bit error counter, whose ripple path read -0.248 ns
+       after the tree and -0.714 ns on the global routes, below the routing
+       floor of -0.5 ns. A slack test at the balancing, before the tree
+       stage's repairs, did not catch it.
+     - Open: run 018 was routed with the floor at -0.8 ns on make's command
+       line. The counter's carry chain, mapped for area, wants a faster
+       adder, or its capture registers the same delay.
+     - Run 018's global route (``11_route.endpoints``).
