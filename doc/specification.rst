@@ -805,11 +805,15 @@ port registers of each interface are placed at its pins. ``clk_core``'s port
 registers that the tree reaches more than 0.15 ns ahead of their mean get
 delay buffers up to the others' mean, since sign-off holds each within 0.5 ns
 of that mean (the sample input's registers near the south port were 0.655 ns
-early once extracted in run 017). The stock builder's trees below the designed
-trunks have buf_16 inner buffers and buf_8 or buf_4 leaves: their nets cross
-the trellis's dense wiring, where run 017's extraction read up to four times
-the estimated capacitance, most of it coupling, and a stronger driver halves
-the delay that this adds.
+early once extracted in run 017), unless what they launch then has under
+0.6 ns of setup slack. The stock builder's trees below the designed trunks
+have buf_16 inner buffers and buf_8 or buf_4 leaves: their nets cross the
+trellis's dense wiring, where run 017's extraction read up to four times the
+estimated capacitance, most of it coupling, and a stronger driver halves the
+delay that this adds. Before the gates' trees are balanced, a register more
+than 150 um from its clock net's driver moves to a nearby leaf of the same
+gate, and other clock sinks over 0.15 ns at the slow corner take a buffer of
+their own.
 
 Signals route on Metal1 to Metal5. TopMetal1 straps (north-south) and
 TopMetal2 straps (east-west), 2.2 um wide at a pitch of 50.4 um, cover the core
