@@ -354,9 +354,13 @@ the run records give the figures.
        estimated at 0.046 pF). The branch-difference tree arrived 0.49 ns
        later than estimated, the state metrics' 0.13 ns, and the worst loop
        paths lost the difference as skew.
-     - The stock trees' inner buffers are buf_16 (605 in all), halving the
-       delay that unplanned capacitance adds.
-     - Run 017's extraction against its placement estimate.
+     - The stock trees' inner buffers are buf_16 (585 in run 018), to halve
+       the delay that unplanned capacitance adds. It did not work: in run
+       018 the branch-difference tree still spread over 0.75 ns extracted
+       (0.73 ns in run 017). Open; a wider spacing rule on those nets or a
+       designed tree below the gate are next.
+     - Run 017's extraction against its placement estimate; run 018's
+       record.
    * - F9
      - ``test_mode`` stayed unbuffered (1.605 ns at the reset
        synchronizers' select pins, typical corner), and the sample input's
