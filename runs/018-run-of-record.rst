@@ -1,6 +1,10 @@
 Run 018: run of record
 ======================
 
+*Status of this record:* written while the run went on; the sections below
+end where the run had reached when it was last updated (the ECO's detailed
+route).
+
 ``make signoff THREADS=8 ROUTE_SETUP_FLOOR=-0.8`` in a clean clone of the
 repository, with ``build`` linked to an empty folder, at 4593f0d. The same
 clone first ran at earlier commits of this session, whose runs stopped at the
