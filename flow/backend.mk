@@ -13,8 +13,8 @@ route: cts
 
 # setup and hold repaired against the extracted routes, and only the touched nets routed again
 eco: route
-	@$(STAGE) 12_eco $(OUT)/12_eco.odb "$(OPENROAD) flow/eco.tcl" -- \
-		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
+	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl" -- \
+		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR)
 
 final: eco
 	@$(STAGE) 13_final $(OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \

@@ -270,6 +270,14 @@ proc unlock_cells {locked} {
 
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0.0}]
+# ECO_REPAIR=0 on make's command line passes the routed database on unrepaired, with its
+# extraction and opens check: run 018's ECO route was still at 1,195 violations after ten
+# iterations and 90 minutes (1,696 after eight, mostly Metal2 and Metal3 shorts).
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  lappend lines "repair_skipped 1"
+  set setup_miss 0
+  set hold_miss 0
+}
 set repaired 0
 if {$setup_miss || $hold_miss} {
   remove_fillers
