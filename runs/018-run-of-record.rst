@@ -6,7 +6,10 @@ end where the run had reached when it was last updated (the ECO's detailed
 route).
 
 ``make signoff THREADS=8 ROUTE_SETUP_FLOOR=-0.8`` in a clean clone of the
-repository, with ``build`` linked to an empty folder, at 4593f0d. The same
+repository, with ``build`` linked to an empty folder, at 4593f0d, and from the
+ECO on ``make signoff THREADS=8 ROUTE_SETUP_FLOOR=-0.8 ECO_REPAIR=0`` at
+8f735fe, whose only flow change is that setting (every earlier stage was up to
+date by its hash). The same
 clone first ran at earlier commits of this session, whose runs stopped at the
 tree or routing stage (below); every stage reran from synthesis at 776cb70,
 since that commit changed ``flow/config.tcl``, and the stages through
@@ -170,3 +173,49 @@ The buf_16 inner buffers (F8) did not narrow the branch-difference tree once
 extracted: it spreads over 0.75 ns against 0.73 ns in run 017. Against the
 global routes, from ``12_eco.endpoints``: the error counter's two endpoints
 read 0.28 to 0.31 ns better extracted, and the loop's 1.0 to 1.3 ns worse.
+
+ECO
+---
+
+The ECO at 4593f0d repaired on the extracted parasitics (setup left alone,
+-2.045 ns being beyond its 0.30 ns floor): design rules, hold, design rules
+and hold again. Its own estimate read setup -1.537 ns and hold +0.050 ns at
+the fast corner. Its detailed route, with the touched nets and every net on a
+memory pin or port without wires, began at about 21,000 violations and was
+still at 1,696 after eight iterations and 1,195 after ten, 90 minutes in, on
+Metal2 and Metal3 shorts mostly; the router kept about two of its eight
+threads busy. It was stopped there, and the ECO ran again at 8f735fe with
+``ECO_REPAIR=0``, which passes the routed database on unrepaired with its
+extraction and opens check (71 s)::
+
+  repair_skipped 1
+  nets 56012 with_two_or_more_pins 56012 open 0
+  mend_rounds 0
+
+A trial beside it, on a copy of the routed database at 6 threads, ran the
+ECO's repair with only the touched nets rerouted (no memory or port nets); it
+was stopped in its first router iteration when sign-off began, so it tells
+nothing yet.
+
+Finishing (61 s): 106,185 instances, 809,787 um2 of cells, 3,924 mm of wire
+(Metal2 791, Metal3 1,376, Metal4 581, Metal5 1,177 mm), router violations 0,
+setup -2.045 ns and hold -0.206 ns slow, -0.291 ns fast.
+
+Revision B
+----------
+
+Revision B's ECO on A's final database (about 10 minutes)::
+
+  spare_140: HALVE flop, the nearest candidate that keeps the reach (73.8 um left)
+  halve_gates spare_140_mux0 spare_140_nand0 spare_140_inverter0
+  halve_clock_leaf clknet_1_0_0_clk_ctrl_B_tree_2_3_1_net
+  tail_tie_high spare_189_tie_high
+  nets_rerouted 12, nets_rerouted_jogs 0
+  router_violations 0, antenna_nets 0
+  estimated_setup_slack_halve_to_core 5.785, halve_next 5.66
+
+Its extraction then found one open net, ``trellis_group_gate_gate_A_trunk_2_net``
+(in two pieces, trunk_2's output apart from trunk_3's input), a clock trunk
+that the ECO had not touched: the router had moved it, as in run 017's ECO.
+The mending routed it again with no violation and no antenna miss, and the
+next extraction found no open net.

@@ -171,3 +171,13 @@ figure.
      - 0
      - 0 (router); 1 deck marker and 1 open net after the ECO
      - 774,344 final
+   * - 018, run of record from a clean clone
+     - 4593f0d (8f735fe from the ECO on), ``ROUTE_SETUP_FLOOR=-0.8``, ``ECO_REPAIR=0``
+     - final layouts of A and B, sign-off of both
+     - -2.045 extracted; -0.714 on global routes (error counter), loop -0.163
+     - -120.2 extracted
+     - -0.206 (slow), -0.291 (fast) extracted, no ECO repair
+     - 0
+     - 0 (router), 0 open nets (A; B's ECO left one, mended)
+     - 809,787 final
+
