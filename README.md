@@ -10,7 +10,7 @@ interface through two register stages on a clock of its own. The block holds
 ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow.
 
-![Routed layout, run 017](doc/images/routed.png)
+![Routed layout, run 018](doc/images/routed.png)
 
 The design is **not signed off**. The run of record is run 017, `make signoff
 THREADS=8` from a clean checkout of ebc6975 (`runs/017-run-of-record-attempt.rst`).
