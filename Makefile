@@ -84,7 +84,7 @@ clean:
 	rm -rf $(OUT)
 
 # the whole sign-off from a clean checkout: every stage to GDS, then the signoff command and own checks
-signoff: final final_revb
+signoff: final final_revb synth_revb
 	bash scripts/signoff.sh
 include flow/backend.mk
 include flow/views.mk
