@@ -1,0 +1,16 @@
+name,figure,value
+effingham_eq,bench_burst_cycles,312
+effingham_eq,bench_latency_cycles,774
+effingham_eq,cell_area_um2,810396
+effingham_eq,core_area_um2,1.95962e+06
+effingham_eq,die_area_um2,2.02639e+06
+effingham_eq,excepted_endpoints,16
+effingham_eq,exceptions,9
+effingham_eq,hold_slack_ns,-0.25514
+effingham_eq,max_delays_ns,30.638
+effingham_eq,period_ns,7.5
+effingham_eq,power_mw,99.3774
+effingham_eq,setup_slack_ns,-1.83878
+effingham_eq,synth_cells,51729
+effingham_eq,timed_endpoints,14653
+effingham_eq,wire_length_um,3.9246e+06

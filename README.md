@@ -8,90 +8,91 @@ trellis, and delivers three 6-bit soft bits per symbol to the channel decoder.
 It also carries the 72-bit downlink bus from the modulator to the radio
 interface through two register stages on a clock of its own. The block holds
 ten single-port SRAMs and is implemented flat with the project's own Yosys and
-OpenROAD flow.
+OpenROAD flow. Revision B is a metal-only respin of revision A's routed
+database.
 
 ![Routed layout, run 018](doc/images/routed.png)
 
-The design is **not signed off**. The run of record is run 017, `make signoff
-THREADS=8` from a clean checkout of ebc6975 (`runs/017-run-of-record-attempt.rst`).
-It routed the full design with no overflow and no router violation. Its ECO
-stopped at the first buffer removal (GRT-0703) and was run again in the same
-checkout at a5e071d, which removes no buffer there; that ECO left setup worse
-(-1.948 ns extracted) and one clock trunk net open, on which revision B's ECO
-then stopped, ending `make signoff`. `signoff run signoff/effingham_eq.toml`
-was run by hand on revision A's final layout: 20 checks pass (IR drop 0.57%
-at worst with the strap-end feed points, grid, crossings, structure, gatesim,
-equiv, power), and parasitics, rtl and lvs fail and electrical, slack, clocks,
-routing and drc (one marker, on the open net) are open. See Status, `signoff/pending` and `runs/`.
+The design is **not signed off**, and release 1.0 has not been made. The run
+of record is run 018 (`runs/018-run-of-record.rst`): `make signoff THREADS=8
+ROUTE_SETUP_FLOOR=-0.8` in a clean clone at 4593f0d, the ECO onward with
+`ECO_REPAIR=0` at 8f735fe. Both revisions were routed to GDS with no overflow,
+no router violation, no antenna miss and no open net, and B's ECO took only
+spare cells. Sign-off of revision A, run again in the project's checkout on
+that layout with this commit's pending list (`signoff run
+signoff/effingham_eq.toml --record`): **SIGNOFF OPEN**, 26 checks pass
+(among them rtl, equiv, gatesim, lvs, drc, routing, parasitics, ir, power,
+mutants and coverage), and slack, clocks and electrical are open. Revision B
+(`signoff run signoff/effingham_eq_revb.toml` in the run's clone): every
+check but those three and drc passed, frozen included; its run with this
+commit's pending list is recorded in `runs/018-run-of-record.rst` when it
+ends.
+Setup (-1.839 ns), hold (-0.255 ns), electrical limits and clk_core port skew
+stay open; see Status, `signoff/pending` and `runs/`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Figures from run 018 unless named otherwise. Revision B shares A's layout
+below Metal1 and its timing to within a few picoseconds.
+
+| Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Burst interval | at most 340 cycles | 312 cycles | bench `+test=workload`, RTL at 0a0748a |
-| Latency, last sample to last LLR | at most 800 cycles | 774 cycles | bench `+test=workload`, RTL at 0a0748a |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -1.766 ns at sign-off (102 endpoints, trellis loop); +0.272 ns after the trees and -0.207 ns on global routes (estimates), -1.684 ns extracted before the ECO and -1.948 ns after it | run 017 (ebc6975, a5e071d from the ECO on) |
-| Control clock | 15 ns | met at sign-off (+4.63 ns extracted before the ECO) | run 017 |
-| Radio clock | 8.138 ns | met at sign-off (+2.80 ns extracted before the ECO) | run 017 |
-| Hold | no violation | -0.248 ns slow, -0.152 ns fast at sign-off, one path (correlator.tb_wdata[16] to TB1's A_DIN[16]) | run 017 |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean | clock-pin slew passes at sign-off; clk_core port skew 0.655 ns (40 of 88 port registers over); trellis skew 0.312 ns at the tree stage, 0.73 ns spread below the branch-difference gate extracted; clk_radio skew 0.024 ns, 0 radio nets across row M | run 017 |
-| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,104.32 x 956.34 um (2.200, 2,012,464 um2) | run 017 |
-| Starting utilization | 52% | 52.0% | run 017 |
-| Placed cells | about 31,000 (estimate); synthesis at most 93,000 | 43,752 logic cells synthesized, 55,768 instances after the trees | run 017 |
-| Spare cells | 3% of instances, every site within 80 um of a group | 3.65% at insertion, fixed after first legalization; not yet measured after routing (run 006: 3.05%, 88.4 um) | run 017; run 006 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw) | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0 before the ECO; after it 1 open clock trunk net, and 1 deck marker (M4.d, minimum Metal4 area) on it (run 006: 57,564 deck markers) | run 017 |
-| Static IR drop | 3% per rail, fed at the strap ends | 0.54% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | run 017 sign-off |
-| Power | | 93.2 mW on the workload | run 017 sign-off |
+| Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
+| Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -1.839 ns at sign-off, 102 endpoints (trellis loop; the worst path has 0.87 ns of clock skew); -0.714 ns on global routes, at the error counter; run 017: -1.766 | -1.840 ns |
+| Control and radio clocks | 15 ns, 8.138 ns | met (+4.40 and +2.81 ns extracted) | met |
+| Hold | no violation | -0.255 ns fast, -0.152 ns slow (BMU pair terms to branch-difference registers; no ECO repair in this run) | -0.257 ns fast |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | register clock-pin slew passes at sign-off; 16 buffer inputs over 180 ps at slow (worst 444 ps, own check); clk_core port skew 0.601 ns (16 of 87 registers over; run 017: 0.655 ns, 40); trellis skew 0.717 ns at slow on the final layout; clk_radio stages within 0.027 ns of their mean | the same |
+| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
+| Starting utilization | 52% | 51.9% at the floorplan | - |
+| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,394 standard cells final, 809,787 um2 | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 190 groups, 4.08% at insertion; final share and reach in the run record | the group that B takes leaves the nearby sites within 73.8 um (ECO's estimate) |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 018's sign-off) | passes (B's sign-off) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 018's sign-off) | passes (B's sign-off) |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0, open nets 0; sign-off DRC, LVS, routing and parasitics pass | LVS, routing and parasitics pass |
+| RTL against layout | equal | sign-off's rtl and equiv checks pass (run 017's rtl failure was register naming, design review F4) | rtl and equiv pass against B's patched RTL |
+| Static IR drop | 3% per rail, fed at the strap ends | 0.61% VDD, 0.56% VSS at worst, fed at 74 strap-end pins | - |
+| Power | | 99.4 mW on the workload | - |
+| GDS XOR, B against A | empty through Contact | - | in the run record |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
-testbench (twelve runs, every LLR checked against the model), revision B's RTL
-patch, model and bench (`eco/revb.patch`, `+test=halve`), constraints for both
-modes with electrical limits, and the flow from synthesis through placement,
-designed clock trees, routing without overflow or router violations, an
-incremental timing ECO, finishing, the hand-off views (`make views`,
-`make views_revb`) and revision B's metal ECO (`make final_revb`). CI passes on
-a fresh clone in about ten minutes.
+testbench, revision B's RTL patch, model and bench, constraints for both
+modes with electrical limits, and the flow from synthesis to GDS for both
+revisions: designed clock trees, routing without overflow or router
+violations, a timing ECO with an opens check, finishing, revision B's metal
+ECO, and the hand-off views (`make views`, `make views_revb`). This session's
+run closed sign-off's rtl (register names kept through synthesis), routing,
+lvs, parasitics and drc items (run 017's ECO had left a clock trunk open; the
+opens check found and mended one in B's ECO here). CI passes on a fresh clone
+in about eight minutes.
 
-Open (figures in `signoff/pending` and `runs/`):
-- Setup on clk_core. The trellis loop is wire-bound: its cells spread over
-  about 1,700 x 660 um of band B, and loop paths run up to 1.7 mm of wire.
-  Extracted before the ECO, run 014 read -1.020 ns and run 017 -1.684 ns. The
-  loop's own fence was tried at three sizes (runs 007 to 009) and failed at
-  legalization each time; stronger timing weights in global placement changed
-  nothing, and the scan enable freed during global placement gained 0.04 ns
-  after the trees (both outside the committed flow, see run 017's record).
-- The estimates read low against the extraction: 26% less wire capacitance at
-  the slow corner (design review F3). Placement and the trees keep the
-  platform's figures, since the scaled ones grew the area by 6% and left
-  overflow (run 016); the ECO estimates its changes with the scaled ones.
-- Clock skew inside the trellis: 0.312 ns at the tree stage against the aimed
-  150 ps. Once extracted, the stock tree below the branch-difference gate
-  spreads over 0.73 ns (2.595 to 3.321 ns against 2.473 to 2.785 estimated),
-  and the worst loop path loses 0.78 ns to skew (run 017): the trees are
-  balanced on clock-wire estimates that read low like the signal wires.
-- Global route against extraction: the estimate on global routes missed the
-  extracted slack by -0.93 to +0.44 ns (run 014) and -0.79 to +0.42 ns (run
-  017), so detailed routing starts within 0.5 ns at global route rather than
-  the planned 0.1 ns.
-- Run 017's ECO: its estimate missed the extraction by 1.0 ns and setup came
-  out 0.26 ns worse than before it; its detailed route left the clock trunk
-  net `correlator_gate_gate_B_trunk_4_net` open (sign-off's parasitics,
-  routing and lvs checks). Sign-off's rtl check finds 319 of 3,310 registers
-  whose next state differs from the RTL (correlator.partial and others) and
-  unpartnered registers on both sides, while equiv and gatesim pass; not yet
-  read.
-- Electrical: 224 slew misses at slow (worst 2.076 ns against 1.0 ns), among
-  them the reset synchronizers' test-mode select (1.605 ns at typical), and 2
-  capacitance misses. clk_core port skew 0.655 ns against 0.5 ns.
-- Revision B has not been built on a new layout: its ECO stopped on the open
-  trunk net of run 017. Its ECO, the GDS XOR (empty through Contact) and the
-  spare check ran on run 006's routed database only.
-- The placed cell count is about 1.7 times the specification's estimate of
+Open (figures in `signoff/pending`, `runs/018-run-of-record.rst` and the
+design review's findings):
+- Setup on clk_core, -1.839 ns. The trellis loop is wire-bound (its cells
+  spread over 1,755 x 612 um) and the branch-difference tree below its clock
+  gate arrives up to 0.87 ns after the state metrics once extracted, against
+  0.3 to 0.4 ns on the estimates: its nets' extracted capacitance is up to
+  four times the estimate, two thirds of it coupling (F8). Upsizing the
+  stock trees' inner buffers to buf_16 did not narrow it (0.75 ns spread
+  extracted, 0.73 in run 017) and cost slew on the nets above them (F10).
+  Runs 007 to 009 tried a fence for the loop; none of these is a fix yet.
+- The sequencer's 32-bit error counter: -0.714 ns on global routes after the
+  early port registers were delayed (F11), -0.40 ns extracted; routing needed
+  the floor lowered to -0.8 ns.
+- The ECO: with hold and design-rule repair its detailed route did not
+  converge (1,195 violations after ten iterations, 90 minutes), so run 018's
+  layouts carry no ECO repair: hold (-0.255 ns), 503 slew and 37 capacitance
+  misses remain. The ECO reroutes every net on a memory pin or port besides
+  the touched ones; revision B's ECO routes cleanly without them, and the
+  same change to A's ECO is the next trial.
+- Clock slew on the branch-difference tree's buffer inputs (own check, 16
+  pins at slow) and the trellis skew (0.717 ns).
+- clk_core port skew 0.601 ns against 0.5 ns.
+- Release 1.0 waits for the above.
+- The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
 - Four mutants survive the bench (`signoff run --only mutants`, default draw
@@ -149,6 +150,8 @@ The flow, one stage per script, each saving a database in
 Routing stops where global routing leaves overflow or clk_core more than 0.5 ns
 short; an exploratory run can route further with, for example,
 `make route ROUTE_SETUP_FLOOR=-2.0`, which the stage's hash records.
+`ECO_REPAIR=0` passes the routed database through the ECO stage unrepaired,
+with its extraction and opens check (run 018 was finished so).
 `make routed-image` draws the final layout (`doc/images/routed.png` is a copy).
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
