@@ -34,17 +34,17 @@ enter on TopMetal2 straps that run east-west across the whole die, each net at a
 pitch of 50.4 um, and the supply pins are the ends of those straps on the west
 and east die edges. TopMetal1 straps join them to the Metal1 rails of the
 standard cells, and Metal5 straps over each memory join its supply pins to
-TopMetal1. In run 006, whose supply table is shown above, the straps still ended
-at the core edge and each whole strap was a pin.
+TopMetal1. The supply table above is run 018's.
 
 The chip's grid feeds the block at those pins and at no other point, and
 sign-off judges the block's static IR drop with the pins as its only sources.
 The drop is held to 3% of the supply on each rail (the specification's limit),
 which is the block's share. The drop of the chip's
 own grid up to the feed points adds to it, so the chip must budget that part
-separately. The figure with these feed points comes from the run of record. Run
-006 read 0.18% (2.2 mV), but it was fed along every TopMetal2 strap, which is not
-the arrangement delivered, and that figure does not apply.
+separately. With these feed points, sign-off read a worst static drop of
+0.61% on VDD (7.3 mV) and 0.56% on VSS (6.8 mV) on run 018's layout, for
+99.4 mW on the workload at the typical corner. Run 006 read 0.18%, but it was
+fed along every TopMetal2 strap, which is not the arrangement delivered.
 
 Clocks
 ------
@@ -267,7 +267,7 @@ chains by location after placement. No chain mixes clock domains, so no chain
 has a lockup latch. A chain's order is that of the delivered netlist, and
 changes from run to run.
 
-.. list-table:: Scan chains, run 006
+.. list-table:: Scan chains, run 018
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -278,15 +278,15 @@ changes from run to run.
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
-     - 341, 325, 326, 345, 333, 332, 324 and 338
+     - 412, 399, 403, 435, 404, 410, 422 and 424
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_ctrl``
-     - 66
+     - 67
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``clk_radio``
-     - 154
+     - 152
 
 To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, holds the three
 resets high and runs the clocks at up to 20 MHz, each from its own port.
@@ -294,8 +294,9 @@ resets high and runs the clocks at up to 20 MHz, each from its own port.
 synchronizers, so that shifting through a synchronizer cannot reset a chain.
 ``scan_en`` holds the memory enables off, so that shifting cannot write an
 array. The memory BIST ports are tied inactive inside the block. The chain
-lengths above are from run 006's scan shift simulation through every chain, and
-include the spare flops, which join the chain of their domain.
+lengths above are from run 018's scan shift simulation through every chain of
+its final netlist, and include the spare flops, which join the chain of their
+domain.
 
 Registers
 ---------
@@ -394,36 +395,32 @@ wires of other nets on Metal1 to Metal5. The extraction of B's routed database
 is then checked for open nets, which are routed again, as in A's ECO. Its
 report ``build/revb/eco_revb.rpt`` names the spare cells that it took.
 
-.. list-table:: Spare cells taken by revision B on run 006's routed database
+.. list-table:: Spare cells taken by revision B on run 018's final database
    :header-rows: 1
    :widths: 30 70
 
    * - Role
      - Instance
    * - HALVE flop
-     - ``spare_142_flop0``, on the ungated ``clk_ctrl`` leaf
-       ``clknet_3_6_0_clk_ctrl_regs``
+     - ``spare_140_flop0``, on the ungated ``clk_ctrl`` leaf
+       ``clknet_1_0_0_clk_ctrl_B_tree_2_3_1_net``
    * - Hold multiplexer
-     - ``spare_142_mux0``
+     - ``spare_140_mux0``
    * - Synchronous reset
-     - ``spare_142_nand0`` and ``spare_142_inverter0``
+     - ``spare_140_nand0`` and ``spare_140_inverter0``
    * - Tail state's start bit
-     - ``spare_5_tie_high``
+     - ``spare_189_tie_high``
 
-These names hold for run 006. The ECO picks its cells by rule on whatever A
-database it is given, so the names for the released revision A are those of
-its own ``eco_revb.rpt``.
+These names hold for run 018. The ECO picks its cells by rule on whatever A
+database it is given (the nearest complete group on an ungated ``clk_ctrl``
+leaf whose removal keeps every site within reach of another group), so the
+names for a later revision A are those of its own ``eco_revb.rpt``.
 
-On run 006's routed database the ECO routed with no violation and no antenna
-miss, and the XOR was empty on every drawn layer through Contact. The router
-also moved wires of other nets, mostly on Metal2 and Metal3 (10,498 and 8,390
-differing shapes). The HALVE flop's paths kept 5.11 ns of setup slack at its
-data input and 5.55 ns at its output at the slow corner with B's extracted
-parasitics. Spare coverage missed its reach on both revisions: 3.07% and
-83.2 um on A, 3.05% and 96.6 um on B, where the group taken for HALVE leaves
-the worst site. That database is run 006's routing stage, because its final
-database lacks the router's patches, and it stands in until revision A's final
-database exists.
+On run 018's final database the ECO rerouted 12 nets with no router violation
+and no antenna miss; its extraction then found one clock trunk net that the
+router had moved and left open, which the mending routed again. The HALVE
+flop's paths kept 5.79 ns of setup slack at its output and 5.66 ns at its next
+state at the slow corner in the ECO's estimate. XXXORSPARES
 
 .. list-table:: Revision B checks
    :header-rows: 1

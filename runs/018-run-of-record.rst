@@ -2,8 +2,7 @@ Run 018: run of record
 ======================
 
 *Status of this record:* written while the run went on; the sections below
-end where the run had reached when it was last updated (the ECO's detailed
-route).
+end where the run had reached when it was last updated.
 
 ``make signoff THREADS=8 ROUTE_SETUP_FLOOR=-0.8`` in a clean clone of the
 repository, with ``build`` linked to an empty folder, at 4593f0d, and from the
@@ -219,3 +218,49 @@ Its extraction then found one open net, ``trellis_group_gate_gate_A_trunk_2_net`
 that the ECO had not touched: the router had moved it, as in run 017's ECO.
 The mending routed it again with no violation and no antenna miss, and the
 next extraction found no open net.
+
+Sign-off of revision A
+----------------------
+
+``make signoff`` then ran ``scripts/signoff.sh`` in the clone. Its
+``signoff run signoff/effingham_eq.toml`` (signoff 1.6d) read the pending list
+of 4593f0d, which still held run 017's rows, and ended in SIGNOFF FAIL only on
+those: "nothing fails under the pending row" for rtl, routing, drc, lvs and
+parasitics, and record (no figures). In the clone, which lies outside the
+folder with the locked limits, lock reported that nothing was compared.
+
+The same command was run again in the project's checkout on run 018's layout
+(``build`` linked to the run's build folder), with the pending list of
+6f9cae5 and ``--record``, at 6 cores::
+
+  PASS  lock, design, size, structure, antenna, crossings, equiv, bench, grid,
+        placement, parasitics, corners, coverage, constrained, exceptions, sdc,
+        routing, power, macros, gatesim, rtl, lvs, ir, mutants, drc, goals
+  OPEN  slack        setup/func/slow -1.8388 ns, trellis.branch_diff_reg[1] to
+                     trellis.metric[5][11], 102 of 7,327 endpoints, 98.5 ns in all;
+                     hold/func -0.15233 slow, -0.23994 typical, -0.25514 fast
+                     (trellis.bmu.pair_term[3][10] to branch_diff_reg[70], 72
+                     endpoints at fast); output hold -0.0159 ns at scan_out[5]
+  OPEN  clocks       port_skew clk_core 0.60097 ns at slow (at most 0.5),
+                     sample_input.beat_data[19] at 1.779, mean 2.38, 16 of 87 over
+  OPEN  electrical   slew: 503 pins over at slow, worst 4.774 ns at fanout24080/A
+                     and tb0.rdata[43]_reg/SCE (limit 1); 101 at typical, 25 at
+                     fast; capacitance: 37 pins at slow, worst 705.2 fF at
+                     correlator.tb_wdata[33]_reg/Q (the flop's limit 300 fF)
+  N/A   record       15 figures written to runs/signoff.csv
+  ir                 VDD 0.61% (7.32 mV), VSS 0.56% (6.75 mV)
+  rtl                3,268 of 3,380 registers proved, 112 on 20,000 random cycles
+  figures            power_mw=99.377, cell_area_um2=8.104e+05,
+                     wire_length_um=3.9246e+06, synth_cells=51729,
+                     die_area_um2=2.0264e+06
+
+Verdict: SIGNOFF OPEN (26 passed; open slack, clocks, electrical).
+
+Own checks (``scripts/signoff.sh`` in the clone): scan shift PASS (chains of
+412, 399, 403, 435, 404, 410, 422, 424, 67 and 152 flops), X check PASS,
+targets PASS (56,012 nets routed, none above Metal5; utilization 0.667 after
+routing); clocks FAIL on the trellis skew (0.717 ns slow, 0.549 ns typical;
+crossing 0.042 ns mean, pass-through stages within 0.027 ns); clock slew
+FAIL, 16 tree pins over 180 ps at slow (worst 444 ps, inputs of seven leaf
+buffers of the branch-difference tree below one net) and 12 over 150 ps at
+typical.
