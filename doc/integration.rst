@@ -420,7 +420,12 @@ On run 018's final database the ECO rerouted 12 nets with no router violation
 and no antenna miss; its extraction then found one clock trunk net that the
 router had moved and left open, which the mending routed again. The HALVE
 flop's paths kept 5.79 ns of setup slack at its output and 5.66 ns at its next
-state at the slow corner in the ECO's estimate. XXXORSPARES
+state at the slow corner in the ECO's estimate. The XOR of B's GDS against
+A's was empty on every drawn layer through Contact; on the metal layers 429
+Metal2, 267 Metal3, 95 Metal4 and 21 Metal5 shapes differ, with their vias.
+Spare coverage passed on both revisions: 3.31% and 77.2 um on A, 3.29% and
+77.2 um on B (189 complete unused groups; B changed spare_140 and the
+tie-high of spare_189).
 
 .. list-table:: Revision B checks
    :header-rows: 1

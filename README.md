@@ -46,14 +46,14 @@ below Metal1 and its timing to within a few picoseconds.
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% at the floorplan | - |
 | Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,394 standard cells final, 809,787 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 190 groups, 4.08% at insertion; final share and reach in the run record | the group that B takes leaves the nearby sites within 73.8 um (ECO's estimate) |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.31% of 57,394 standard cells, every site within 77.2 um (own check) | 3.29%, 77.2 um; B used spare_140 and spare_189's tie-high |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 018's sign-off) | passes (B's sign-off) |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 018's sign-off) | passes (B's sign-off) |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0, open nets 0; sign-off DRC, LVS, routing and parasitics pass | LVS, routing and parasitics pass |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0, open nets 0; sign-off DRC, LVS, routing and parasitics pass | the same, and frozen (only Metal1 to Metal5 changed) |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass (run 017's rtl failure was register naming, design review F4) | rtl and equiv pass against B's patched RTL |
 | Static IR drop | 3% per rail, fed at the strap ends | 0.61% VDD, 0.56% VSS at worst, fed at 74 strap-end pins | - |
 | Power | | 99.4 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | in the run record |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 429 Metal2, 267 Metal3, 95 Metal4, 21 Metal5 shapes differ |
 
 ## Status
 
