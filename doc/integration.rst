@@ -64,69 +64,72 @@ mean. The timing models give the earliest and the latest register arrival,
 without derates, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin.
 
-.. list-table:: Insertion delay, run 006 (ns)
+.. list-table:: Insertion delay, run 018 (ns)
    :header-rows: 1
    :widths: 20 24 20 18 18
 
    * - Clock
      - Corner
-     - Mean at registers
-     - Earliest
-     - Latest
+     - Mean at port registers (sign-off)
+     - Earliest (model)
+     - Latest (model)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 3.250
-     - 2.903
-     - 3.898
+     - 2.380
+     - 1.674
+     - 3.606
    * - ``clk_core``
      - typ_1p20V_25C
-     - 2.038
-     - 1.806
-     - 2.485
+     - 1.518
+     - 1.054
+     - 2.387
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.364
-     - 1.198
-     - 1.704
+     - 1.044
+     - 0.721
+     - 1.699
    * - ``clk_ctrl``
      - slow_1p08V_125C
-     - 3.023
-     - 2.975
-     - 3.123
+     - 1.904
+     - 1.637
+     - 2.077
    * - ``clk_ctrl``
      - typ_1p20V_25C
-     - 1.871
-     - 1.848
-     - 1.923
+     - 1.219
+     - 1.048
+     - 1.331
    * - ``clk_ctrl``
      - fast_1p32V_m40C
-     - 1.253
-     - 1.233
-     - 1.278
+     - 0.844
+     - 0.728
+     - 0.923
    * - ``clk_radio``
      - slow_1p08V_125C
-     - 2.655
-     - 1.752
-     - 3.886
+     - 1.763
+     - 1.662
+     - 1.732
    * - ``clk_radio``
      - typ_1p20V_25C
-     - 1.748
-     - 1.124
-     - 2.641
+     - 1.122
+     - 1.059
+     - 1.107
    * - ``clk_radio``
      - fast_1p32V_m40C
-     - 1.226
-     - 0.768
-     - 1.908
+     - 0.775
+     - 0.734
+     - 0.770
 
-The earliest and latest arrivals are those of run 006's timing models. The means
-were measured on run 006's final database and parasitics with the models'
-constraints, which keep the 5% derates. Sign-off's means for run 006 are 0.21 to
-0.31 ns longer at the slow corner (3.521, 3.233 and 2.968 ns), because they
-include the ``sg13g2_buf_4`` that the constraints place on each clock port. Run
-006 predates the designed trees of the closure runs and is not the delivered
-layout, so these figures show the method and the size only. The delivered
-figures come from the run of record and its views.
+The earliest and latest arrivals are the rising-edge ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of run 018's timing models (``make views``,
+written one corner a session from the constraints without their
+``set_driving_cell`` lines). The means are sign-off's, taken over each clock's
+port registers on run 018's final layout; they include the ``sg13g2_buf_4``
+that the constraints place on each clock port, which the models leave out
+(in run 006 this made sign-off's means 0.21 to 0.31 ns longer at the slow
+corner), and sign-off's late arrival, so a radio mean can exceed the model's
+latest rising arc. ``clk_core``'s latest registers are the trellis's; its
+port registers lie within 0.601 ns of their mean at the slow corner, which
+sign-off's clocks check holds to 0.5 ns (open, see the README).
 
 Clock alignment
 ---------------
