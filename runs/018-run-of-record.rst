@@ -1,9 +1,6 @@
 Run 018: run of record
 ======================
 
-*Status of this record:* written while the run went on; the sections below
-end where the run had reached when it was last updated.
-
 ``make signoff THREADS=8 ROUTE_SETUP_FLOOR=-0.8`` in a clean clone of the
 repository, with ``build`` linked to an empty folder, at 4593f0d, and from the
 ECO on ``make signoff THREADS=8 ROUTE_SETUP_FLOOR=-0.8 ECO_REPAIR=0`` at
@@ -264,3 +261,48 @@ crossing 0.042 ns mean, pass-through stages within 0.027 ns); clock slew
 FAIL, 16 tree pins over 180 ps at slow (worst 444 ps, inputs of seven leaf
 buffers of the branch-difference tree below one net) and 12 over 150 ps at
 typical.
+
+Sign-off of revision B
+----------------------
+
+In the clone, ``scripts/signoff.sh`` reached B's sign-off without B's patched
+RTL and netlist, which ``make signoff`` did not build (design, size, bench,
+coverage, mutants, rtl, equiv and gatesim stopped on missing files, seen in a
+first run beside it). ``make synth_revb`` was run by hand in the clone before
+``scripts/signoff.sh`` came to B, and ``make signoff`` builds them since
+1454845. B's run there then ended in SIGNOFF FAIL on slack, clocks and
+electrical, for which that pending list had no rows for B.
+
+Run again in the project's checkout with the pending list of 6f9cae5 and
+``--record``, at 7 cores::
+
+  PASS  lock, design, size, placement, structure, antenna, grid, bench, equiv,
+        crossings, parasitics, corners, coverage, constrained, exceptions, sdc,
+        macros, frozen, mutants, gatesim, power, routing, rtl, ir, lvs, drc, goals
+  OPEN  slack        setup -1.8396 ns slow (the same path as A), hold -0.25744 ns
+                     fast, output hold -0.0116 ns at scan_out[5]
+  OPEN  clocks       port skew clk_core 0.60138 ns, 16 of 87 over
+  OPEN  electrical   the same pins as A
+  figures            power_mw=99.358, synth_cells=51112
+
+Verdict: SIGNOFF OPEN (27 passed; open slack, clocks, electrical).
+
+XOR of B's GDS against A's (KLayout, ``scripts/xor_gds.py``): PASS, the 10
+drawn layers through Contact identical; on the metal layers 1 Metal1, 429
+Metal2, 267 Metal3, 95 Metal4 and 21 Metal5 shapes differ, with 26, 80, 36
+and 14 shapes on Via1 to Via4. Spare coverage (``scripts/check_spares.tcl``):
+A 1,900 unused spare cells in 190 complete groups of 57,394 standard cells
+(3.31%), every site within 77.2 um of a complete unused group; B 3.29%, 77.2
+um, spare_140 used and spare_189's tie-high lending its constant.
+
+``make signoff`` ended with exit status 2, since the own clock checks (trellis
+skew, clock slew) failed and both sign-off runs in the clone failed on their
+pending lists.
+
+Views
+-----
+
+``make views`` and ``make views_revb`` (the same make settings) after the
+run: abstract, netlist, three timing models written one corner a session,
+parasitics and constraints by mode for each revision, and the views check
+passed on both (334 model pins each).

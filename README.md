@@ -23,10 +23,9 @@ that layout with this commit's pending list (`signoff run
 signoff/effingham_eq.toml --record`): **SIGNOFF OPEN**, 26 checks pass
 (among them rtl, equiv, gatesim, lvs, drc, routing, parasitics, ir, power,
 mutants and coverage), and slack, clocks and electrical are open. Revision B
-(`signoff run signoff/effingham_eq_revb.toml` in the run's clone): every
-check but those three and drc passed, frozen included; its run with this
-commit's pending list is recorded in `runs/018-run-of-record.rst` when it
-ends.
+(`signoff run signoff/effingham_eq_revb.toml --record`, the same way):
+**SIGNOFF OPEN**, 27 checks pass, frozen among them (A's cells, pins and
+outline kept, only Metal1 to Metal5 changed), and the same three are open.
 Setup (-1.839 ns), hold (-0.255 ns), electrical limits and clk_core port skew
 stay open; see Status, `signoff/pending` and `runs/`.
 
