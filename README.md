@@ -43,7 +43,7 @@ below Metal1 and its timing to within a few picoseconds.
 | Hold | no violation | -0.255 ns fast, -0.152 ns slow (BMU pair terms to branch-difference registers; no ECO repair in this run) | -0.257 ns fast |
 | Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | register clock-pin slew passes at sign-off; 16 buffer inputs over 180 ps at slow (worst 444 ps, own check); clk_core port skew 0.601 ns (16 of 87 registers over; run 017: 0.655 ns, 40); trellis skew 0.717 ns at slow on the final layout; clk_radio stages within 0.027 ns of their mean | the same |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
-| Starting utilization | 52% | 51.9% at the floorplan | - |
+| Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
 | Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,394 standard cells final, 809,787 um2 | A's cells; no instance added, moved or resized |
 | Spare cells | 3% of instances, every site within 80 um of a complete group | 3.31% of 57,394 standard cells, every site within 77.2 um (own check) | 3.29%, 77.2 um; B used spare_140 and spare_189's tie-high |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 018's sign-off) | passes (B's sign-off) |
