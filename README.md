@@ -66,7 +66,7 @@ ECO, and the hand-off views (`make views`, `make views_revb`). This session's
 run closed sign-off's rtl (register names kept through synthesis), routing,
 lvs, parasitics and drc items (run 017's ECO had left a clock trunk open; the
 opens check found and mended one in B's ECO here). CI passes on a fresh clone
-in about eight minutes.
+in about ten minutes (618 s at 7126efc, 6 jobs).
 
 Open (figures in `signoff/pending`, `runs/018-run-of-record.rst` and the
 design review's findings):
