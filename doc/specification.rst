@@ -806,14 +806,19 @@ registers that the tree reaches more than 0.15 ns ahead of their mean get
 delay buffers up to the others' mean, since sign-off holds each within 0.5 ns
 of that mean (the sample input's registers near the south port were 0.655 ns
 early once extracted in run 017), unless what they launch then has under
-0.6 ns of setup slack. The stock builder's trees below the designed trunks
-have buf_16 inner buffers and buf_8 or buf_4 leaves: their nets cross the
+0.6 ns of setup slack. Each band's registers, the trellis registers of a clock gate among
+them, hang on the taps of a binary tree along the band's middle down to
+regions of about 300 um; run 018 hung the trellis registers of each gate on
+one tap, and the stock builder's tree below it spanned the trellis's 1.4 mm
+(0.740 ns of trellis skew at the tree stage, against 0.279 ns with the binary
+tree in run 019's trial on the same placement). The stock builder's trees
+below the designed taps have buf_16 inner buffers and buf_8 or buf_4 leaves: their nets cross the
 trellis's dense wiring, where run 017's extraction read up to four times the
 estimated capacitance, most of it coupling, and a stronger driver halves the
-delay that this adds. Before the gates' trees are balanced, a register more
-than 150 um from its clock net's driver moves to a nearby leaf of the same
-gate, and other clock sinks over 0.15 ns at the slow corner take a buffer of
-their own.
+delay that this adds. Before the gates' trees are balanced, a register over 0.15 ns of
+clock slew at the slow corner and more than 150 um from its clock net's driver
+(60 um on a leaf) moves to a nearby leaf of the same gate, and other clock
+sinks over that slew take a buffer of their own.
 
 Signals route on Metal1 to Metal5. TopMetal1 straps (north-south) and
 TopMetal2 straps (east-west), 2.2 um wide at a pitch of 50.4 um, cover the core
@@ -862,9 +867,11 @@ before the generic memory passes, so that every register keeps its RTL name
 element's name (``metric[0][0..47]`` for four states), and sign-off's RTL
 comparison paired the wrong registers.
 
-The ECO repairs hold and design rules on the extracted routed database, and
-setup by sizing only where the extracted miss is within 0.30 ns, since
-legalizing resized cells in the dense trellis moves them by up to 145 um.
+The ECO repairs setup by sizing and pin swaps, then design rules and hold, on
+the extracted routed database. Legalizing resized cells in the dense trellis
+moves some of them (up to 83 um in run 019's trial), so the ECO's estimate
+takes every net of a changed or moved cell from its new placement, and those
+nets alone lose their wires and are routed again.
 Hold is repaired after design-rule repair and once more after a second
 design-rule pass, so that no delay cell is sized away. The saved database is
 then extracted in a session of its own, and ``scripts/check_spef_opens.py``

@@ -101,12 +101,9 @@ set fence_density 0.50
 # Routing starts detailed routing only where global routing left clk_core this close to met.
 # The estimate on global routes is no closer to the extraction than this: on run 014's 20
 # worst endpoints the extracted slack differed from it by -0.93 to +0.44 ns (12_eco.endpoints),
-# and the ECO repairs setup on the extracted parasitics. A floor of 0.1 ns would have stopped
-# every run since run 012.
-set route_setup_floor -0.50
-
-# The ECO repairs setup by sizing only where the extracted routed database misses by less than
-# this. Legalizing resized cells in the dense trellis moves them (up to 145 um in run 017), so
-# against a wide miss the repair's own estimate parts from the extraction (-0.94 against
-# -1.948 ns in run 017).
-set eco_setup_floor -0.30
+# and on run 018's by -1.34 to +0.45 ns. The ECO's sizing reaches further than the floor: on
+# run 018's routed database (-0.714 ns on global routes, -2.045 extracted) it read -0.623 ns
+# (run 019's trial). A floor of 0.1 ns would have stopped every run since run 012, and one of
+# 0.5 ns run 018, whose worst global-route path (sequencer.error_count) was 0.31 ns better
+# once extracted.
+set route_setup_floor -0.80

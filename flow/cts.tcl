@@ -211,8 +211,12 @@ proc build_tree {label input origin_x origin_y root_cell} {
     error "$label clocks no register"
   }
 
-  # The trellis registers of a tree share one tap in the band that holds most of them, so that
-  # the stock builder balances them among themselves.
+  # The trellis registers of a tree form one group in the band that holds most of them, with a
+  # binary tree of its own like every band. Run 018 hung them on one tap, and the stock builder
+  # spread its tree below it over the trellis's 1.4 mm (buffers legalized up to 200 um from
+  # their loads): 0.740 ns of trellis skew at the tree stage and 0.717 ns once extracted. With
+  # the binary tree the same placement read 0.279 ns (run 019's trial from run 018's repaired
+  # placement).
   set sinks {}
   set trellis_bands {A 0 B 0}
   foreach iterm $registers {
@@ -253,17 +257,13 @@ proc build_tree {label input origin_x origin_y root_cell} {
       }
       lappend points [list $centre [dict get $::band_middle $band]]
     }
-    set levels [expr {[string match *_trellis $group] ? [list] : [split_levels $items $centre]}]
+    set levels [split_levels $items $centre]
     dict set plans $group [list $points $levels [tree_stages $levels]]
   }
 
-  # A trellis tap is left out of the count, since the stock tree below it is deeper than those
-  # below the region taps.
   set longest 0
   dict for {group plan} $plans {
-    if {![string match *_trellis $group] || [dict size $plans] == 1} {
-      set longest [expr {max($longest, [llength [lindex $plan 0]] + [lindex $plan 2])}]
-    }
+    set longest [expr {max($longest, [llength [lindex $plan 0]] + [lindex $plan 2])}]
   }
 
   dict for {group plan} $plans {
@@ -738,7 +738,11 @@ foreach clock {clk_core clk_ctrl clk_radio} {
       }
     }
     if {$worst <= $leaf_slew_limit || [llength $sinks] < 2} continue
-    if {$drives_buffers} {
+    # Leaves too, with registers more than 60 um from their buffer: in run 019's first trial a
+    # leaf that held trellis.init_reg and init_backward_reg, which feed all eight states and
+    # stand apart, was split and still read 0.199 ns; moved to other leaves, 0.108 ns.
+    set reach [expr {$drives_buffers ? 150.0 : 60.0}]
+    if {1} {
       # A register over the limit and more than 150 um from its net's driver moves to a leaf of
       # the same gate's tree with room (fewer than eight sinks) within 150 um, the one whose
       # arrival lies nearest the mean of that gate's leaves, which adds no stage. In run 018's
@@ -754,7 +758,7 @@ foreach clock {clk_core clk_ctrl clk_radio} {
         foreach iterm $sinks {
           if {[is_buffer [$iterm getInst]] || [get_property [sta_pin $iterm] slew_max] <= $leaf_slew_limit} continue
           lassign [iterm_location $iterm] x y
-          if {hypot([microns [expr {$x - $dx}]], [microns [expr {$y - $dy}]]) <= 150.0} continue
+          if {hypot([microns [expr {$x - $dx}]], [microns [expr {$y - $dy}]]) <= $reach} continue
           set best ""
           set best_d 1e30
           set best_gap 1e30
@@ -796,6 +800,8 @@ foreach clock {clk_core clk_ctrl clk_radio} {
         set worst [tcl::mathfunc::max 0.0 {*}[lmap iterm $sinks {get_property [sta_pin $iterm] slew_max}]]
         if {$worst <= $leaf_slew_limit} continue
       }
+    }
+    if {$drives_buffers} {
       # Only the sinks over the limit move to a new buffer at their centroid, so that the
       # stage is added below them alone. Run 018's first trees left trellis.init_reg and
       # init_backward_reg 650 um from their group-gate net's driver (0.268 ns), and six

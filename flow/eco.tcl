@@ -306,19 +306,18 @@ if {$setup_miss || $hold_miss} {
     return 0
   }
 
-  # Setup is repaired here only where the routed database arrives within reach of an ECO
-  # (eco_setup_floor in flow/config.tcl). On run 017 (-1.684 ns extracted) the repair read
-  # -0.94 ns in its own estimate and -1.948 ns once extracted: legalizing the resized cells
-  # moved them up to 145 um (trellis.cell12874 then drove 0.41 pF at a 2.0 ns slew on the
-  # worst path), so sizing against a wide miss made it wider. Buffers are not removed: on run
-  # 017's routed database the first removal stopped the stage (GRT-0703, no segment of the
-  # routing at the pin position of the merged net).
-  # in the constraints' units (ns); sta::worst_slack_cmd returns seconds
+  # Setup is repaired by sizing and pin swaps alone; buffers are neither added nor removed for
+  # it (on run 017's routed database the first removal stopped the stage, GRT-0703, no segment
+  # of the routing at the pin position of the merged net). Legalizing the resized cells in the
+  # dense trellis moves some of them (up to 83 um in run 019's trial on run 018's routed
+  # database), so the estimate below takes every net of a moved cell from its new placement.
+  # That trial read -2.045 ns extracted, -0.619 after sizing 185 cells and -0.623 once legalized
+  # with those nets re-estimated. Run 017's ECO had kept the moved cells' nets at their old
+  # extracted parasitics and read -0.94 ns against -1.948 extracted.
   set setup_wns [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
   lappend lines [format "setup_wns_at_repair %.3f" $setup_wns]
-  set setup_repair [expr {$setup_miss && $setup_wns >= $eco_setup_floor}]
-  lappend lines "setup_repair $setup_repair"
-  if {$setup_repair} {
+  lappend lines "setup_repair $setup_miss"
+  if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
   }
 
@@ -378,17 +377,17 @@ if {$setup_miss || $hold_miss} {
   }
   lappend lines "cells_added $added" "cells_resized $resized" "cells_removed $removed" "nets_touched [dict size $touched]" "nets_rewired [llength $rewired]"
 
-  # The estimate of the result. The repair estimated every net that it touched from its
-  # placement, which reads far less capacitance than extraction here, so the nets that keep
-  # their pins take their extracted parasitics back and only new and rewired nets stay
-  # estimated.
+  # The estimate of the result. Nets that no change touched take their extracted parasitics
+  # back; every touched net (new, rewired, or on a resized or moved cell) is estimated from
+  # its placement at the extraction's slow-corner capacitance, since all of them lose their
+  # wires below.
   # The reader warns of every pin that a rewired net lost.
   suppress_message STA 1650
   suppress_message STA 1651
   read_corner_spefs 12_eco_before
   unsuppress_message STA 1650
   unsuppress_message STA 1651
-  foreach name $rewired {
+  foreach name [dict keys $touched] {
     est::estimate_parasitic_net [sta::find_net $name]
   }
   lappend lines {*}[slack_lines estimate]
@@ -397,17 +396,14 @@ if {$setup_miss || $hold_miss} {
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
   # Touched nets lose their wires and are routed again in the room that the others leave.
-  # So do the nets on memory pins and ports: the router's jogs onto those off-grid pins read
-  # back as diagonal wires, and the router stops on them (DRT-1010, run 006).
+  # Only those: run 018's ECO, which also rerouted every net on a memory pin or a port (the
+  # router had stopped on its own jogs onto those pins in run 006, DRT-1010), was still at 1,195
+  # violations after ten iterations and 90 minutes, and revision B's ECO on the same database
+  # rerouted its own nets alone and routed clean.
   set rerouted 0
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set reroute [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-      if {$reroute} break
-      set reroute [[[$iterm getInst] getMaster] isBlock]
-    }
-    if {$reroute || [dict exists $touched [$net getName]]} {
+    if {[dict exists $touched [$net getName]]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
