@@ -345,7 +345,10 @@ the run records give the figures.
        after it. Legalizing the resized cells in the dense trellis moved them
        up to 145 um; one then drove 0.41 pF at a 2.0 ns slew on the worst
        path.
-     - The ECO repairs setup only within 0.30 ns of met, by sizing.
+     - The ECO repaired setup only within 0.30 ns of met, by sizing (run
+       018). The estimate had kept the moved cells' nets at their old
+       extracted parasitics; from run 020 it takes every touched net from
+       its new placement, and sizing runs at any miss (see F12).
      - Run 017's ECO report and paths.
    * - F8
      - Clock nets of the stock trees below the trellis gates were extracted
@@ -357,8 +360,8 @@ the run records give the figures.
      - The stock trees' inner buffers are buf_16 (585 in run 018), to halve
        the delay that unplanned capacitance adds. It did not work: in run
        018 the branch-difference tree still spread over 0.75 ns extracted
-       (0.73 ns in run 017). Open; a wider spacing rule on those nets or a
-       designed tree below the gate are next.
+       (0.73 ns in run 017). See F13 for the designed tree below the gates
+       that followed.
      - Run 017's extraction against its placement estimate; run 018's
        record.
    * - F9
@@ -391,6 +394,31 @@ the run records give the figures.
        floor of -0.5 ns. A slack test at the balancing, before the tree
        stage's repairs, did not catch it.
      - Open: run 018 was routed with the floor at -0.8 ns on make's command
-       line. The counter's carry chain, mapped for area, wants a faster
-       adder, or its capture registers the same delay.
+       line, and the floor in ``flow/config.tcl`` is -0.8 ns from run 020,
+       since the path was 0.31 ns better once extracted and the ECO sizes it.
+       The counter's carry chain, mapped for area, wants a faster adder, or
+       its capture registers the same delay.
      - Run 018's global route (``11_route.endpoints``).
+   * - F12
+     - With its setup sizing switched off (F7), the ECO could not reach the
+       loop: run 018 signed off at -1.839 ns. Sizing alone on run 018's
+       extracted routed database read -0.619 ns (185 cells), and -0.623 ns
+       once legalized with the moved cells' nets estimated again (161 cells
+       moved, 91 by more than 10 um). Run after sizing, the fanout repair
+       put two buf_1 on a loop path and the estimate fell to -1.394 ns.
+     - The ECO repairs design rules, then sizes for setup at any miss, then
+       repairs design rules and hold twice; every touched net is estimated
+       from its new placement and routed again, and no other net is.
+     - Run 019's trials on run 018's routed database.
+   * - F13
+     - The stock builder's tree below one tap for a gate's trellis registers
+       spanned the trellis's 1.4 mm. Its branch buffers were legalized up to
+       200 um from their loads (one at y = 246 um fed leaves at 401 to
+       514 um), and its arrivals spread over 0.43 ns already in the estimate
+       (2.702 to 3.442 ns for the trellis at the tree stage).
+     - The trellis registers of each gate hang on a binary tree along band
+       B's middle like any band's registers; registers far from a leaf's
+       buffer move to a nearby leaf of the same gate. On run 018's repaired
+       placement the trellis skew at the tree stage fell from 0.740 to
+       0.279 ns and the worst clock-pin slew was 0.108 ns.
+     - Run 019's tree-stage trials; run 018's extracted tree.

@@ -317,6 +317,10 @@ if {$setup_miss || $hold_miss} {
   set setup_wns [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
   lappend lines [format "setup_wns_at_repair %.3f" $setup_wns]
   lappend lines "setup_repair $setup_miss"
+  # Design rules come first, so that sizing can reach the buffers that their repair adds: in
+  # run 019's trial two buf_1 that the fanout repair put on a loop path after sizing cost it
+  # 1.4 ns (-0.619 ns after sizing, -1.394 at the estimate).
+  with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
   }
