@@ -867,8 +867,8 @@ before the generic memory passes, so that every register keeps its RTL name
 element's name (``metric[0][0..47]`` for four states), and sign-off's RTL
 comparison paired the wrong registers.
 
-The ECO repairs setup by sizing and pin swaps, then design rules and hold, on
-the extracted routed database. Legalizing resized cells in the dense trellis
+The ECO repairs design rules, then setup by sizing and pin swaps, then design
+rules and hold, on the extracted routed database. Legalizing resized cells in the dense trellis
 moves some of them (up to 83 um in run 019's trial), so the ECO's estimate
 takes every net of a changed or moved cell from its new placement, and those
 nets alone lose their wires and are routed again.
