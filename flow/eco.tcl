@@ -292,8 +292,12 @@ if {$setup_miss || $hold_miss} {
   }
 
   # The global router must follow the repair in incremental mode: outside it, the first pin
-  # swap crashed it (segmentation fault in addDirtyNet, run 006).
-  global_route -start_incremental
+  # swap crashed it (segmentation fault in addDirtyNet, run 006). Congestion is allowed, as in
+  # the mending and revision B's ECO: the routed wires that stay fill some GCells beyond the
+  # global router's reserves, and without it the router went on to drop a clock trunk's rule
+  # and stopped in its 3D maze (GRT-0183, heap underflow, on a repaired net in run 019's
+  # trial). The detailed router resolves what the guides leave congested.
+  global_route -start_incremental -allow_congestion
 
   # On a routed design repair_timing has the resizer build buffer trees on the router's routes,
   # which the router derives from the wires and which reach only part of the pins on some nets,
@@ -413,7 +417,7 @@ if {$setup_miss || $hold_miss} {
     }
   }
   lappend lines "nets_rerouted $rerouted"
-  global_route -end_incremental -congestion_report_file $out/12_eco.congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/12_eco.congestion
 
   set_thread_count $threads
   detailed_route -output_drc $out/12_eco.drc -verbose 1
