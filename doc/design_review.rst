@@ -422,3 +422,18 @@ the run records give the figures.
        placement the trellis skew at the tree stage fell from 0.740 to
        0.279 ns and the worst clock-pin slew was 0.108 ns.
      - Run 019's tree-stage trials; run 018's extracted tree.
+   * - F14
+     - On run 018's routed database the ECO's repairs touched three nets
+       that run from band A to TB0's pins (``corr_tb_addr[5]`` and two new
+       buffer nets). Rerouted, they crossed TB0 north-south on Metal5 across
+       its east-west straps, and the detailed router ended with 24 shorts to
+       VDD and VSS.
+     - Open. Taking the global router's Metal4 capacity over every memory
+       away before the ECO's incremental route (9133ff5) left the same
+       shorts in that trial, and on run 020's routed database it sent every
+       rerouted net between bands A and B round row M's channels: 71 nets
+       gained over 0.1 pF (``net25718``, two pins 170 um apart across TB0,
+       from 0.271 to 0.825 pF), and setup fell from -0.478 ns in the ECO's
+       estimate to -3.524 ns extracted. The step was taken out again.
+       Keeping memory-pin nets out of the ECO's repairs is untried.
+     - Run 019's ECO trials; run 020's first ECO.

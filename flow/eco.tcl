@@ -17,20 +17,6 @@ proc write_corner_spefs {name} {
   }
 }
 
-# Nets that the ECO routes again go round the memories, not over them. A memory's Metal4
-# tracks between its supply pins are taken by the nets routed over it before, and its Metal5
-# straps run east-west, so a net sent north-south over a memory can only short them: in run
-# 019's trial three repaired nets crossed TB0 on Metal5 and the router ended with 24 shorts
-# to VDD and VSS there. The global router's Metal4 capacity over each memory is taken away.
-proc keep_off_memories {} {
-  foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
-      [microns [$box xMax]] [microns [$box yMax]]] -layer Metal4 -adjustment 1.0
-  }
-}
-
 # Extraction drops the router's patches from the database in memory (57,564 minimum-area
 # markers in run 006, and 155,693 violations in the first pass of an ECO route that followed
 # it), so the routed database is extracted in a session of its own.
@@ -65,7 +51,6 @@ if {[info exists ::env(ECO_MEND)]} {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.05
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  keep_off_memories
   global_route -start_incremental -allow_congestion
   foreach name $names {
     set net [[block] findNet $name]
@@ -312,7 +297,6 @@ if {$setup_miss || $hold_miss} {
   # global router's reserves, and without it the router went on to drop a clock trunk's rule
   # and stopped in its 3D maze (GRT-0183, heap underflow, on a repaired net in run 019's
   # trial). The detailed router resolves what the guides leave congested.
-  keep_off_memories
   global_route -start_incremental -allow_congestion
 
   # On a routed design repair_timing has the resizer build buffer trees on the router's routes,
