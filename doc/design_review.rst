@@ -430,10 +430,26 @@ the run records give the figures.
        VDD and VSS.
      - Open. Taking the global router's Metal4 capacity over every memory
        away before the ECO's incremental route (9133ff5) left the same
-       shorts in that trial, and on run 020's routed database it sent every
-       rerouted net between bands A and B round row M's channels: 71 nets
-       gained over 0.1 pF (``net25718``, two pins 170 um apart across TB0,
-       from 0.271 to 0.825 pF), and setup fell from -0.478 ns in the ECO's
-       estimate to -3.524 ns extracted. The step was taken out again.
-       Keeping memory-pin nets out of the ECO's repairs is untried.
+       shorts in that trial. On run 020's routed database the ECO with the
+       step read -3.524 ns of setup extracted, and it was taken out again
+       (5a7faf0) on the reading that it caused the detours; the ECO without
+       it read exactly the same -3.524 ns, so the step had no effect there
+       and the detours have another cause (F15). Keeping memory-pin nets
+       out of the ECO's repairs is untried.
      - Run 019's ECO trials; run 020's first ECO.
+   * - F15
+     - The ECO's repairs read well in its estimate and fell apart once
+       routed. On run 020's routed database (setup -1.146 ns, hold -0.061 ns
+       fast, extracted) the repair estimated setup -0.478 ns and hold
+       +0.003 ns; routed with the routing stage's reserves, 1,085 nets lost
+       their wires and came back with detours (71 nets over +0.1 pF, a fanout
+       net on the worst path at 0.848 pF) and setup read -3.524 ns
+       extracted, hold +0.002 ns fast. With no reserves in the incremental
+       global route, setup read -7.518 ns. Which of the incremental global
+       route's guides or the detailed router's search makes the detours was
+       not found.
+     - Open. Run 020's layout carries no ECO repair (``ECO_REPAIR=0``); its
+       hold (-0.029 ns, four endpoints) and design-rule misses stay. A route
+       of the touched nets from fresh guides, or repairs that touch fewer
+       nets, are untried.
+     - Run 020's ECOs (records in ``runs/020-run-of-record.rst``).
