@@ -650,38 +650,6 @@ set_thread_count $threads
 detailed_route -output_drc $out/12_eco.drc -verbose 1
 set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
 
-# B may add no diode, so a net over an antenna limit is routed again with Metal2 and Metal3
-# closed to the global router: its long runs then go to Metal4 and Metal5, which join it to its
-# driver before the gate sees them. With both at 0.95 the trial's halve_bit kept a Metal3 run
-# (ratio 205). In run 020 the rerouted halve_bit net ended at a
-# cumulative Metal3 ratio of 203 against 200 at registers.cell109/A2, and the router's own
-# antenna repair with jumpers only inserted nothing (a trial of that loop).
-set antenna_rounds 0
-while {$antenna_nets && $antenna_rounds < 2} {
-  set file [open $out/eco_revb.antenna]
-  set violating [regexp -all -inline -line {^Net: (\S+)} [read $file]]
-  close $file
-  set names [lsort -unique [lmap {match name} $violating {set name}]]
-  if {![llength $names]} {
-    error "check_antennas counted $antenna_nets nets over a limit, but none is named in $out/eco_revb.antenna"
-  }
-  set_global_routing_layer_adjustment Metal2 1.0
-  set_global_routing_layer_adjustment Metal3 1.0
-  global_route -start_incremental -allow_congestion
-  foreach name $names {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} {
-      error "antenna net $name not in the database"
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "antenna: $name routed again on the upper layers"
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $out/12_eco.drc -verbose 1
-  incr antenna_rounds
-  set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
-}
-
 set router_violations [drt::detailed_route_num_drvs]
 
 # B adds, moves and resizes no cell, fill included.
@@ -718,5 +686,4 @@ write_report eco_revb [concat [list \
   "nets_rerouted_jogs [llength $jog_nets]" \
   "instances [llength [[block] getInsts]]" \
   "router_violations $router_violations" \
-  "antenna_rounds $antenna_rounds" \
   "antenna_nets $antenna_nets"] $slack_lines]

@@ -106,6 +106,15 @@ rerouted, router violations 0, one antenna miss: ``halve_bit`` at a
 cumulative Metal3 ratio of 203.05 against 200 at ``registers.cell109/A2``.
 B's sign-off in that clone failed on it (antenna).
 
+B may add no instance, so no diode. Two trials of B's ECO on the same A
+database (4 threads, outside make) tried to mend the net by wires alone: the
+router's ``repair_antennas -jumper_only`` found the violation and inserted
+nothing in three rounds, and routing ``halve_bit`` again with Metal2 and
+Metal3 closed to the global router (adjustment 0.95, then 1.0) brought back
+the same Metal3 run, at a ratio of 205.5. The loop that dd10510 added for
+the second way was taken out again, and B's antenna item stays open in
+``signoff/pending``.
+
 Sign-off in the clone
 ---------------------
 

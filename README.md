@@ -11,50 +11,48 @@ ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow. Revision B is a metal-only respin of revision A's routed
 database.
 
-![Routed layout, run 018](doc/images/routed.png)
+![Routed layout, run 020](doc/images/routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The run
-of record is run 018 (`runs/018-run-of-record.rst`): `make signoff THREADS=8
-ROUTE_SETUP_FLOOR=-0.8` in a clean clone at 4593f0d, the ECO onward with
-`ECO_REPAIR=0` at 8f735fe. Both revisions were routed to GDS with no overflow,
-no router violation, no antenna miss and no open net, and B's ECO took only
-spare cells. Sign-off of revision A, run again in the project's checkout on
-that layout with this commit's pending list (`signoff run
-signoff/effingham_eq.toml --record`): **SIGNOFF OPEN**, 26 checks pass
-(among them rtl, equiv, gatesim, lvs, drc, routing, parasitics, ir, power,
-mutants and coverage), and slack, clocks and electrical are open. Revision B
-(`signoff run signoff/effingham_eq_revb.toml --record`, the same way):
-**SIGNOFF OPEN**, 27 checks pass, frozen among them (A's cells, pins and
-outline kept, only Metal1 to Metal5 changed), and the same three are open.
-Setup (-1.839 ns), hold (-0.255 ns), electrical limits and clk_core port skew
-stay open; see Status, `signoff/pending` and `runs/`.
+of record is run 020 (`runs/020-run-of-record.rst`): stages 1 to 11 by
+`make signoff THREADS=8` in a clean clone at 9c0a1d4, the layout of record by
+`make signoff THREADS=8 ECO_REPAIR=0` in a clean clone at 5a7faf0 on those
+stages (up to date by their hashes), and revision B's ECO and both sign-off
+runs by the same command in the project's checkout at dd10510 on that build.
+The ECO's repairs fixed hold but left setup at -3.524 ns once routed (design
+review F15), so the layout of record carries no ECO repair. Both revisions
+are routed to GDS with no overflow, no router violation and no open net. See
+Status for the sign-off verdicts; the figures below name their source.
 
 ## Targets and results
 
-Figures from run 018 unless named otherwise. Revision B shares A's layout
+Figures from run 020 unless named otherwise. Revision B shares A's layout
 below Metal1 and its timing to within a few picoseconds.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -1.839 ns at sign-off, 102 endpoints (trellis loop; the worst path has 0.87 ns of clock skew); -0.714 ns on global routes, at the error counter; run 017: -1.766 | -1.840 ns |
-| Control and radio clocks | 15 ns, 8.138 ns | met (+4.40 and +2.81 ns extracted) | met |
-| Hold | no violation | -0.255 ns fast, -0.152 ns slow (BMU pair terms to branch-difference registers; no ECO repair in this run) | -0.257 ns fast |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | register clock-pin slew passes at sign-off; 16 buffer inputs over 180 ps at slow (worst 444 ps, own check); clk_core port skew 0.601 ns (16 of 87 registers over; run 017: 0.655 ns, 40); trellis skew 0.717 ns at slow on the final layout; clk_radio stages within 0.027 ns of their mean | the same |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.970 ns at sign-off, 103 endpoints (trellis loop, branch-difference register to state metric); run 018: -1.839 | -0.971 ns |
+| Control and radio clocks | 15 ns, 8.138 ns | met | met |
+| Hold | no violation | -0.029 ns typical, -0.027 ns fast, 1 to 4 endpoints (sample input to IB1's A_DIN[8]; no ECO repair); run 018: -0.255 ns | -0.029 ns |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks items pass (port skew and register clock-pin slew); trellis skew 0.261 ns slow, 0.188 ns typical (own check; run 018: 0.717); one buffer input over 180 ps at slow (212.9 ps, own check; run 018: 16 pins, 444 ps); clk_radio stages within 0.033 ns of their mean | the same |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
-| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,394 standard cells final, 809,787 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.31% of 57,394 standard cells, every site within 77.2 um (own check) | 3.29%, 77.2 um; B used spare_140 and spare_189's tie-high |
+| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,090 standard cells final, 806,878 um2 | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | see Status (own check in the sign-off run) | see Status |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 018's sign-off) | passes (B's sign-off) |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 018's sign-off) | passes (B's sign-off) |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, antenna nets 0, open nets 0; sign-off DRC, LVS, routing and parasitics pass | the same, and frozen (only Metal1 to Metal5 changed) |
-| RTL against layout | equal | sign-off's rtl and equiv checks pass (run 017's rtl failure was register naming, design review F4) | rtl and equiv pass against B's patched RTL |
-| Static IR drop | 3% per rail, fed at the strap ends | 0.61% VDD, 0.56% VSS at worst, fed at 74 strap-end pins | - |
-| Power | | 99.4 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | empty through Contact; 429 Metal2, 267 Metal3, 95 Metal4, 21 Metal5 shapes differ |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing and parasitics pass | see Status |
+| RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
+| Static IR drop | 3% per rail, fed at the strap ends | passes at sign-off (run 018: 0.61% VDD, 0.56% VSS) | - |
+| Power | | 100.6 mW on the workload | - |
+| GDS XOR, B against A | empty through Contact | - | see Status |
 
 ## Status
+
+Sign-off of run 020 (signoff 1.6d, `--record`, in the project's checkout):
+SIGNOFF_VERDICTS_PLACEHOLDER
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
@@ -62,34 +60,33 @@ testbench, revision B's RTL patch, model and bench, constraints for both
 modes with electrical limits, and the flow from synthesis to GDS for both
 revisions: designed clock trees, routing without overflow or router
 violations, a timing ECO with an opens check, finishing, revision B's metal
-ECO, and the hand-off views (`make views`, `make views_revb`). This session's
-run closed sign-off's rtl (register names kept through synthesis), routing,
-lvs, parasitics and drc items (run 017's ECO had left a clock trunk open; the
-opens check found and mended one in B's ECO here). CI passes on a fresh clone
-in about ten minutes (618 s at 7126efc, 6 jobs).
+ECO, and the hand-off views (`make views`, `make views_revb`). Run 020
+closed clk_core's port skew at sign-off, and its clock trees took the
+trellis skew from 0.717 to 0.261 ns and setup from -1.839 to -0.970 ns
+(design review F13). CI passes on a fresh clone in about nine minutes (534 s
+at 9133ff5, 6 jobs).
 
-Open (figures in `signoff/pending`, `runs/018-run-of-record.rst` and the
+Open (figures in `signoff/pending`, `runs/020-run-of-record.rst` and the
 design review's findings):
-- Setup on clk_core, -1.839 ns. The trellis loop is wire-bound (its cells
-  spread over 1,755 x 612 um) and the branch-difference tree below its clock
-  gate arrives up to 0.87 ns after the state metrics once extracted, against
-  0.3 to 0.4 ns on the estimates: its nets' extracted capacitance is up to
-  four times the estimate, two thirds of it coupling (F8). Upsizing the
-  stock trees' inner buffers to buf_16 did not narrow it (0.75 ns spread
-  extracted, 0.73 in run 017) and cost slew on the nets above them (F10).
-  Runs 007 to 009 tried a fence for the loop; none of these is a fix yet.
-- The sequencer's 32-bit error counter: -0.714 ns on global routes after the
-  early port registers were delayed (F11), -0.40 ns extracted; routing needed
-  the floor lowered to -0.8 ns.
-- The ECO: with hold and design-rule repair its detailed route did not
-  converge (1,195 violations after ten iterations, 90 minutes), so run 018's
-  layouts carry no ECO repair: hold (-0.255 ns), 503 slew and 37 capacitance
-  misses remain. The ECO reroutes every net on a memory pin or port besides
-  the touched ones; revision B's ECO routes cleanly without them, and the
-  same change to A's ECO is the next trial.
-- Clock slew on the branch-difference tree's buffer inputs (own check, 16
-  pins at slow) and the trellis skew (0.717 ns).
-- clk_core port skew 0.601 ns against 0.5 ns.
+- Setup on clk_core, -0.970 ns, in the trellis loop. The loop is wire-bound
+  (its cells spread over 1,755 x 612 um) and loses about 1.1 ns from global
+  route to extraction. Attempts: a fence for the loop (runs 007 to 009,
+  legalization failed), designed trees with upsized buffers (runs 017 and
+  018, -1.839 ns), the trellis's own binary tree (run 020, -0.970 ns), and
+  ECO sizing, which the ECO's routing undid (F15).
+- Hold, -0.029 ns at four endpoints, and the design rules (481 slew and 30
+  capacitance misses at slow): the layout carries no ECO repair, since the
+  ECO's rerouted nets came back with detours (F15; hold +0.002 ns but setup
+  -3.524 ns once extracted with the repairs).
+- Port buffers: 203 ports meet logic with no buffer between (sign-off's
+  electrical item); the flow inserts no port buffers.
+- The sequencer's 32-bit error counter: -0.695 ns on global routes after the
+  early port registers were delayed (F11), -0.44 ns extracted; the routing
+  floor is -0.8 ns.
+- Own clock checks: trellis skew 0.261 ns (about 0.15 ns asked), and one
+  hookup buffer's input at 212.9 ps slow.
+- The ECO's memory-crossing shorts seen in a trial on run 018's database
+  (F14) are not fixed; run 020's ECO did not meet them.
 - Release 1.0 waits for the above.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
@@ -146,11 +143,11 @@ The flow, one stage per script, each saving a database in
     make signoff                # both revisions to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
 
-Routing stops where global routing leaves overflow or clk_core more than 0.5 ns
+Routing stops where global routing leaves overflow or clk_core more than 0.8 ns
 short; an exploratory run can route further with, for example,
 `make route ROUTE_SETUP_FLOOR=-2.0`, which the stage's hash records.
 `ECO_REPAIR=0` passes the routed database through the ECO stage unrepaired,
-with its extraction and opens check (run 018 was finished so).
+with its extraction and opens check (runs 018 and 020 were finished so).
 `make routed-image` draws the final layout (`doc/images/routed.png` is a copy).
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
