@@ -34,7 +34,7 @@ enter on TopMetal2 straps that run east-west across the whole die, each net at a
 pitch of 50.4 um, and the supply pins are the ends of those straps on the west
 and east die edges. TopMetal1 straps join them to the Metal1 rails of the
 standard cells, and Metal5 straps over each memory join its supply pins to
-TopMetal1. The supply table above is run 018's.
+TopMetal1. The supply table above is run 018's; run 020's floorplan, pins and grid come from the same stages with the same inputs.
 
 The chip's grid feeds the block at those pins and at no other point, and
 sign-off judges the block's static IR drop with the pins as its only sources.
@@ -42,7 +42,7 @@ The drop is held to 3% of the supply on each rail (the specification's limit),
 which is the block's share. The drop of the chip's
 own grid up to the feed points adds to it, so the chip must budget that part
 separately. With these feed points, sign-off read a worst static drop of
-0.61% on VDD (7.3 mV) and 0.56% on VSS (6.8 mV) on run 018's layout, for
+0.61% on VDD (7.35 mV) and 0.57% on VSS (6.8 mV) on run 020's layout (run 018: 0.61% and 0.56%), for
 99.4 mW on the workload at the typical corner. Run 006 read 0.18%, but it was
 fed along every TopMetal2 strap, which is not the arrangement delivered.
 
@@ -64,7 +64,7 @@ mean. The timing models give the earliest and the latest register arrival,
 without derates, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin.
 
-.. list-table:: Insertion delay, run 018 (ns)
+.. list-table:: Insertion delay, run 020 (ns)
    :header-rows: 1
    :widths: 20 24 20 18 18
 
@@ -75,61 +75,61 @@ of each clock pin.
      - Latest (model)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 2.380
-     - 1.674
-     - 3.606
+     - 2.277
+     - 1.705
+     - 2.830
    * - ``clk_core``
      - typ_1p20V_25C
-     - 1.518
-     - 1.054
-     - 2.387
+     - 1.448
+     - 1.073
+     - 1.817
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 1.044
-     - 0.721
-     - 1.699
+     - 0.992
+     - 0.731
+     - 1.258
    * - ``clk_ctrl``
      - slow_1p08V_125C
-     - 1.904
-     - 1.637
-     - 2.077
+     - 1.918
+     - 1.648
+     - 2.087
    * - ``clk_ctrl``
      - typ_1p20V_25C
-     - 1.219
-     - 1.048
-     - 1.331
-   * - ``clk_ctrl``
-     - fast_1p32V_m40C
-     - 0.844
-     - 0.728
-     - 0.923
-   * - ``clk_radio``
-     - slow_1p08V_125C
-     - 1.763
-     - 1.662
-     - 1.732
-   * - ``clk_radio``
-     - typ_1p20V_25C
-     - 1.122
+     - 1.232
      - 1.059
-     - 1.107
+     - 1.343
+   * - ``clk_ctrl``
+     - fast_1p32V_m40C
+     - 0.856
+     - 0.739
+     - 0.935
+   * - ``clk_radio``
+     - slow_1p08V_125C
+     - 1.760
+     - 1.658
+     - 1.739
+   * - ``clk_radio``
+     - typ_1p20V_25C
+     - 1.119
+     - 1.055
+     - 1.110
    * - ``clk_radio``
      - fast_1p32V_m40C
-     - 0.775
-     - 0.734
-     - 0.770
+     - 0.772
+     - 0.731
+     - 0.771
 
 The earliest and latest arrivals are the rising-edge ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of run 018's timing models (``make views``,
+and ``max_clock_tree_path`` arcs of run 020's timing models (``make views``,
 written one corner a session from the constraints without their
 ``set_driving_cell`` lines). The means are sign-off's, taken over each clock's
-port registers on run 018's final layout; they include the ``sg13g2_buf_4``
+port registers on run 020's final layout; they include the ``sg13g2_buf_4``
 that the constraints place on each clock port, which the models leave out
 (in run 006 this made sign-off's means 0.21 to 0.31 ns longer at the slow
 corner), and sign-off's late arrival, so a radio mean can exceed the model's
 latest rising arc. ``clk_core``'s latest registers are the trellis's; its
-port registers lie within 0.601 ns of their mean at the slow corner, which
-sign-off's clocks check holds to 0.5 ns (open, see the README).
+port registers lie within 0.478 ns of their mean at the slow corner, inside
+the 0.5 ns that sign-off's clocks check holds (run 018: 0.601 ns, open).
 
 Clock alignment
 ---------------
@@ -270,7 +270,7 @@ chains by location after placement. No chain mixes clock domains, so no chain
 has a lockup latch. A chain's order is that of the delivered netlist, and
 changes from run to run.
 
-.. list-table:: Scan chains, run 018
+.. list-table:: Scan chains, runs 018 and 020
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -297,8 +297,8 @@ resets high and runs the clocks at up to 20 MHz, each from its own port.
 synchronizers, so that shifting through a synchronizer cannot reset a chain.
 ``scan_en`` holds the memory enables off, so that shifting cannot write an
 array. The memory BIST ports are tied inactive inside the block. The chain
-lengths above are from run 018's scan shift simulation through every chain of
-its final netlist, and include the spare flops, which join the chain of their
+lengths above are from the scan shift simulations of runs 018 and 020 (the
+same chains) through every chain of the final netlist, and include the spare flops, which join the chain of their
 domain.
 
 Registers
@@ -398,7 +398,7 @@ wires of other nets on Metal1 to Metal5. The extraction of B's routed database
 is then checked for open nets, which are routed again, as in A's ECO. Its
 report ``build/revb/eco_revb.rpt`` names the spare cells that it took.
 
-.. list-table:: Spare cells taken by revision B on run 018's final database
+.. list-table:: Spare cells taken by revision B on the final databases of runs 018 and 020
    :header-rows: 1
    :widths: 30 70
 
@@ -414,12 +414,15 @@ report ``build/revb/eco_revb.rpt`` names the spare cells that it took.
    * - Tail state's start bit
      - ``spare_189_tie_high``
 
-These names hold for run 018. The ECO picks its cells by rule on whatever A
+These names hold for runs 018 and 020. The ECO picks its cells by rule on whatever A
 database it is given (the nearest complete group on an ungated ``clk_ctrl``
 leaf whose removal keeps every site within reach of another group), so the
 names for a later revision A are those of its own ``eco_revb.rpt``.
 
-On run 018's final database the ECO rerouted 12 nets with no router violation
+On run 020's final database the ECO rerouted the same 12 nets with no router
+violation and no open net, and left one antenna miss: ``halve_bit`` at a
+cumulative Metal3 ratio of 203.05 against 200 at ``registers.cell109/A2``
+(open; B may add no diode). On run 018's final database the ECO rerouted 12 nets with no router violation
 and no antenna miss; its extraction then found one clock trunk net that the
 router had moved and left open, which the mending routed again. The HALVE
 flop's paths kept 5.79 ns of setup slack at its output and 5.66 ns at its next

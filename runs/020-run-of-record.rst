@@ -132,3 +132,75 @@ compared):
   slow, 173.3 ps typical).
 - B: SIGNOFF FAIL, 25 passed; failed antenna (``halve_bit``) and clocks (run
   018's pending row); open slack and electrical.
+
+Revision B and sign-off in the project's checkout
+-------------------------------------------------
+
+``make signoff THREADS=8 ECO_REPAIR=0`` in the project's checkout at
+65e87e2, ``build`` linked to the second clone's build folder (every stage of
+A up to date by its hash; B's ECO ran again with the script of 5a7faf0 and
+gave the same report, ``antenna_nets 1``). Revision B's sign-off was started
+by hand beside A's, ``signoff run signoff/effingham_eq_revb.toml -j 7
+--record --out build/signoff/effingham_eq_revb_main``, to save its 25
+minutes; ``make signoff`` was stopped when ``scripts/signoff.sh`` came to its
+own run of B, and the script's three remaining steps (XOR and both spare
+checks) were run by hand with its commands.
+
+A (signoff 1.6d, ``--record``, 8 cores)::
+
+  PASS  lock, design, size, placement, structure, antenna, bench, grid,
+        crossings, equiv, coverage, parasitics, corners, constrained, macros,
+        clocks, exceptions, sdc, gatesim, power, routing, mutants, rtl, ir,
+        lvs, drc, goals
+  OPEN  slack        setup/func/slow -0.97005 ns, trellis.branch_diff_reg[3]
+                     to trellis.metric[5][1], 103 of 7,329 endpoints, 49.81 ns
+                     in all; hold -0.014768 slow, -0.028839 typical, -0.02711
+                     fast (sample_input.ant1_wdata[8] to ib1.macro/A_DIN[8],
+                     1, 1 and 4 endpoints)
+  OPEN  electrical   slew 481 pins at slow (worst wire23057/A 3.97 ns), 93
+                     typical, 9 fast; capacitance 30, 15, 8 (worst
+                     hold25589/X 603.3 fF); port_buffers: 203 ports meet
+                     logic with no buffer
+  clocks             port skew clk_core 0.478 ns slow (sample_input.beat_data[19]
+                     at 1.800, mean 2.277), clk_ctrl 0.215, clk_radio 0.033
+  ir                 VDD 0.61% (7.35 mV), VSS 0.57% (6.8 mV)
+  mutants            28 of 30 (one more proved equivalent), control 20 of 20
+  coverage           100% lines, 99.57% branches
+  figures            power_mw=100.57, cell_area_um2=8.0734e+05,
+                     wire_length_um=3.8845e+06, synth_cells=51729
+
+Verdict: SIGNOFF OPEN (27 passed; open slack, electrical).
+
+B (signoff 1.6d, ``--record``, 7 cores)::
+
+  PASS  27 checks, frozen, lvs, drc, rtl, equiv, gatesim and clocks among them
+  OPEN  antenna      halve_bit on Metal3 at registers.cell109/A2, ratio 203.05
+                     (at most 200)
+  OPEN  slack        setup -0.9706 ns slow (A's path); hold -0.028892 typical
+                     and -0.027202 fast on A's path, and in shift mode
+                     -0.017049 ns fast from spare_140_flop0/Q to
+                     trellis.llr_unit.halve_reg/D
+  OPEN  electrical   A's misses
+
+Verdict: SIGNOFF OPEN (27 passed; open antenna, slack, electrical).
+
+Own checks (``build/signoff-own``): scan shift PASS (the same ten chains as
+run 018), X check PASS, targets PASS (utilization 0.664 after routing);
+clocks FAIL on the trellis skew (0.261 ns slow, 0.188 ns typical, limit
+0.150; crossing 0.040 ns mean, pass-through stages within 0.033 ns); clock
+slew FAIL on one pin (``clk_core_to_14381_3/A``, 212.9 ps slow, 173.3 ps
+typical), passing at fast. B against A: XOR PASS, the 10 drawn layers
+through Contact identical, on the metal layers 6 Metal1, 434 Metal2, 248
+Metal3, 66 Metal4 and 15 Metal5 shapes differ. Spares: A 1,900 unused cells
+in 190 complete groups of 57,090 standard cells (3.33%), every site within
+77.2 um; B 3.31%, 77.2 um, spare_140 used and spare_189's tie-high lending
+its constant.
+
+Views
+-----
+
+``make views`` (in the second clone) and ``make views_revb`` (in the
+project's checkout), the same make settings: abstract, netlist, three timing
+models written one corner a session, parasitics and constraints by mode; the
+views check passed on A (334 model pins each). The integration notes take
+their insertion delays from A's models.

@@ -180,4 +180,21 @@ figure.
      - 0
      - 0 (router), 0 open nets (A; B's ECO left one, mended)
      - 809,787 final
-
+   * - 019, tree and ECO trials on run 018's databases
+     - 31b6893 to 9133ff5, scratch worktrees, 3 to 7 threads
+     - tree stage and ECO only
+     - tree stage: trellis skew 0.740 -> 0.279 ns; ECO estimate -2.045 -> -0.578
+     - -
+     - -
+     - -
+     - 24 Metal5 shorts over TB0 in one ECO trial
+     - -
+   * - 020, run of record from clean clones
+     - 9c0a1d4 (stages 1 to 11); 5a7faf0 with ``ECO_REPAIR=0``; B and sign-off at 65e87e2
+     - final layouts of A and B, sign-off of both (SIGNOFF OPEN)
+     - -0.970 (sign-off); -1.146 extracted; -0.695 on global routes (error counter); repaired ECO -3.524 extracted
+     - -49.8 (sign-off)
+     - -0.029 (sign-off, typical), -0.027 (fast)
+     - 0
+     - 0 (router), 0 open nets; B one antenna miss
+     - 806,878 final

@@ -35,24 +35,32 @@ below Metal1 and its timing to within a few picoseconds.
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
 | Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.970 ns at sign-off, 103 endpoints (trellis loop, branch-difference register to state metric); run 018: -1.839 | -0.971 ns |
 | Control and radio clocks | 15 ns, 8.138 ns | met | met |
-| Hold | no violation | -0.029 ns typical, -0.027 ns fast, 1 to 4 endpoints (sample input to IB1's A_DIN[8]; no ECO repair); run 018: -0.255 ns | -0.029 ns |
+| Hold | no violation | -0.029 ns typical, -0.027 ns fast, 1 to 4 endpoints (sample input to IB1's A_DIN[8]; no ECO repair); run 018: -0.255 ns | -0.029 ns, and -0.017 ns in shift mode from the HALVE flop |
 | Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks items pass (port skew and register clock-pin slew); trellis skew 0.261 ns slow, 0.188 ns typical (own check; run 018: 0.717); one buffer input over 180 ps at slow (212.9 ps, own check; run 018: 16 pins, 444 ps); clk_radio stages within 0.033 ns of their mean | the same |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
 | Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,090 standard cells final, 806,878 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | see Status (own check in the sign-off run) | see Status |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 018's sign-off) | passes (B's sign-off) |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 018's sign-off) | passes (B's sign-off) |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing and parasitics pass | see Status |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.33% of 57,090 standard cells, every site within 77.2 um (own check) | 3.31%, 77.2 um; B used spare_140 and spare_189's tie-high |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 020's sign-off) | passes (B's sign-off) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 020's sign-off) | passes (B's sign-off) |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen; one antenna miss (halve_bit, ratio 203 against 200) |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
-| Static IR drop | 3% per rail, fed at the strap ends | passes at sign-off (run 018: 0.61% VDD, 0.56% VSS) | - |
+| Static IR drop | 3% per rail, fed at the strap ends | 0.61% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
 | Power | | 100.6 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | see Status |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 434 Metal2, 248 Metal3, 66 Metal4, 15 Metal5 shapes differ |
 
 ## Status
 
 Sign-off of run 020 (signoff 1.6d, `--record`, in the project's checkout):
-SIGNOFF_VERDICTS_PLACEHOLDER
+revision A **SIGNOFF OPEN**, 27 checks pass (lock, rtl, equiv, gatesim,
+lvs, drc, routing, parasitics, antenna, clocks, ir, power, mutants and
+coverage among them), slack and electrical open; revision B **SIGNOFF
+OPEN**, 27 pass (frozen among them: A's cells, pins and outline kept, only
+Metal1 to Metal5 changed), slack, electrical and antenna open. Own checks:
+scan shift, X check, targets, spare coverage (A 3.33%, B 3.31%, every site
+within 77.2 um) and B's XOR (empty through Contact) pass; the clock check
+(trellis skew) and the clock-slew check (one pin) fail. Nothing passes that
+is not signed off: see Open below and `signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
