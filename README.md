@@ -18,7 +18,8 @@ of record is run 020 (`runs/020-run-of-record.rst`): stages 1 to 11 by
 `make signoff THREADS=8` in a clean clone at 9c0a1d4, the layout of record by
 `make signoff THREADS=8 ECO_REPAIR=0` in a clean clone at 5a7faf0 on those
 stages (up to date by their hashes), and revision B's ECO and both sign-off
-runs by the same command in the project's checkout at dd10510 on that build.
+runs by the same command in the project's checkout at 65e87e2 on that build
+(B's sign-off started by hand beside A's, as the record says).
 The ECO's repairs fixed hold but left setup at -3.524 ns once routed (design
 review F15), so the layout of record carries no ECO repair. Both revisions
 are routed to GDS with no overflow, no router violation and no open net. See
@@ -59,8 +60,8 @@ OPEN**, 27 pass (frozen among them: A's cells, pins and outline kept, only
 Metal1 to Metal5 changed), slack, electrical and antenna open. Own checks:
 scan shift, X check, targets, spare coverage (A 3.33%, B 3.31%, every site
 within 77.2 um) and B's XOR (empty through Contact) pass; the clock check
-(trellis skew) and the clock-slew check (one pin) fail. Nothing passes that
-is not signed off: see Open below and `signoff/pending`.
+(trellis skew) and the clock-slew check (one pin) fail. Every open item is
+listed below and in `signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
@@ -71,8 +72,8 @@ violations, a timing ECO with an opens check, finishing, revision B's metal
 ECO, and the hand-off views (`make views`, `make views_revb`). Run 020
 closed clk_core's port skew at sign-off, and its clock trees took the
 trellis skew from 0.717 to 0.261 ns and setup from -1.839 to -0.970 ns
-(design review F13). CI passes on a fresh clone in about nine minutes (534 s
-at 9133ff5, 6 jobs).
+(design review F13). CI passes on a fresh clone in about nine minutes (533 s
+at a17cd12, 6 jobs).
 
 Open (figures in `signoff/pending`, `runs/020-run-of-record.rst` and the
 design review's findings):
@@ -95,6 +96,11 @@ design review's findings):
   hookup buffer's input at 212.9 ps slow.
 - The ECO's memory-crossing shorts seen in a trial on run 018's database
   (F14) are not fixed; run 020's ECO did not meet them.
+- Revision B: `halve_bit` ends at an antenna ratio of 203 against 200 (B may
+  add no diode; jumper-only repair inserted nothing and a reroute on the
+  upper layers gave the same Metal3 run, in trials), and shift-mode hold
+  -0.017 ns at the fast corner from the HALVE flop to
+  `trellis.llr_unit.halve_reg`.
 - Release 1.0 waits for the above.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
