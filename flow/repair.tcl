@@ -16,6 +16,19 @@ set_dont_use $dont_use_cells
 # built, so setup keeps a margin for the tree's skew inside the trellis (about 0.15 ns) and the
 # 5% derate on the unshared part of its insertion (about 0.15 ns).
 set setup_margin 0.3
+
+# A buffer at every port that switches, so that the chip's wires meet a buffer's input or
+# output and not the logic (the electrical check; run 020 left 203 ports without one). Inputs
+# under case analysis are released for it, since the resizer skips them; clock ports keep
+# their trees' roots. The resizer sizes these buffers below with the rest.
+set before [llength [[block] getInsts]]
+with_test_inputs_free {buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2}
+set port_buffers [expr {[llength [[block] getInsts]] - $before}]
+puts "port buffers: $port_buffers"
+if {$port_buffers == 0} {
+  error "no port buffer inserted"
+}
+
 estimate_parasitics -placement
 with_test_inputs_free {repair_design -slew_margin 20 -cap_margin 20}
 estimate_parasitics -placement
@@ -41,5 +54,5 @@ save_stage 9_repair
 report_checks -path_group clk_core -group_path_count 10 -endpoint_path_count 1 -format end > $out/9_repair.paths
 report_checks -path_group clk_core -group_path_count 3 -fields {fanout capacitance slew} -digits 3 >> $out/9_repair.paths
 write_report 9_repair [concat \
-  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "chain_buffers_removed $chained"] \
+  [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "chain_buffers_removed $chained" "port_buffers $port_buffers"] \
   [clock_slack_lines]]
