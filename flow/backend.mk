@@ -11,7 +11,7 @@ route: cts
 	@$(STAGE) 11_route $(OUT)/11_route.odb "ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) $(OPENROAD) flow/route.tcl" -- \
 		$(OUT)/10_cts.hash flow/route.tcl $(COMMON) $(SDC) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
 
-# setup and hold repaired against the extracted routes, and only the touched nets routed again
+# design rules, setup and hold repaired against the extracted routes, then the block routed again
 eco: route
 	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl" -- \
 		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR)

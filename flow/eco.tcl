@@ -403,21 +403,45 @@ if {$setup_miss || $hold_miss} {
   report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
-  # Touched nets lose their wires and are routed again in the room that the others leave.
-  # Only those: run 018's ECO, which also rerouted every net on a memory pin or a port (the
-  # router had stopped on its own jogs onto those pins in run 006, DRT-1010), was still at 1,195
-  # violations after ten iterations and 90 minutes, and revision B's ECO on the same database
-  # rerouted its own nets alone and routed clean.
+  # Every signal net loses its wires and the whole block is routed again, from a fresh global
+  # route, as the routing stage routes it. Run 020's ECO rerouted only the 1,085 touched nets,
+  # in the room that the others' wires left: 71 of them came back over 0.1 pF heavier (net23354
+  # 0.244 to 0.931 pF) and setup fell from -0.478 ns estimated to -3.524 ns extracted, and with
+  # no reserves in the incremental global route to -7.518 ns (design review F15). The global
+  # router's guides do not see the wires that stay, so the detailed router had to leave the
+  # guides of the touched nets where the wires filled them.
+  global_route -end_incremental -allow_congestion
   set rerouted 0
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[dict exists $touched [$net getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
   lappend lines "nets_rerouted $rerouted"
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/12_eco.congestion
+  tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/12_eco.congestion -verbose]
+  set file [open $out/12_eco.global w]
+  puts $file $global_log
+  close $file
+  set overflow none
+  foreach line [split $global_log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq "none"} {
+    error "no overflow total in the ECO's global route report"
+  }
+  lappend lines "global_route_overflow $overflow"
+  if {$overflow > 0} {
+    save_stage 12_eco_global
+    write_report 12_eco $lines
+    error "ECO global route: overflow $overflow"
+  }
+  # antenna repair as in the routing stage; only the diodes are placed
+  set locked [lock_cells {}]
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+  unlock_cells $locked
+  check_placement -verbose
 
   set_thread_count $threads
   detailed_route -output_drc $out/12_eco.drc -verbose 1
@@ -425,7 +449,7 @@ if {$setup_miss || $hold_miss} {
   set antenna_nets [check_antennas -report_file $out/12_eco.antenna]
   while {$antenna_nets && $antenna_rounds < 3} {
     set locked [lock_cells {}]
-    repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
+    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
     unlock_cells $locked
     detailed_route -output_drc $out/12_eco.drc -verbose 1
     incr antenna_rounds
