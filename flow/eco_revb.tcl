@@ -610,6 +610,61 @@ if {![proves $next_net $next_function [dict merge $enable_names $next_names]]} {
 }
 puts "HALVE next state proved: reset & (byte-0 write ? w_halve : HALVE)"
 
+# The core's loads of the HALVE bit (the per-burst register's sampling gate in the LLR unit)
+# take it through two spare inverters of the unused group nearest them. Run 020's B drove the
+# read gate, the scan chain and the core from one net, which broke the antenna rule on Metal3
+# at the read gate (cumulative ratio 203.05, limit 200) and held shift-mode hold at -0.017 ns
+# at the fast corner into trellis.llr_unit.halve_reg. The inverters' input adds gate area to
+# the long net, and their delay lies on that hold path. The group is chosen as the HALVE flop's
+# was: the nearest whose loss leaves every nearby site within reach of another unused group.
+set core_loads {}
+foreach iterm [input_loads $halve_net] {
+  if {[string match trellis.* [plain_name [[$iterm getInst] getName]]]} {
+    lappend core_loads $iterm
+  }
+}
+if {![llength $core_loads]} {
+  error "halve_bit has no load in the trellis"
+}
+set core_x [expr {[tcl::mathop::+ {*}[lmap iterm $core_loads {lindex [inst_center [$iterm getInst]] 0}]] / [llength $core_loads]}]
+set core_y [expr {[tcl::mathop::+ {*}[lmap iterm $core_loads {lindex [inst_center [$iterm getInst]] 1}]] / [llength $core_loads]}]
+dict unset unused_groups $group
+set core_ranked {}
+dict for {g cells} $unused_groups {
+  lassign [group_centre $cells] x y
+  lappend core_ranked [list [expr {hypot($x - $core_x, $y - $core_y)}] $g]
+}
+set core_group ""
+foreach item [lrange [lsort -real -index 0 $core_ranked] 0 5] {
+  lassign $item core_distance candidate
+  set left [reach_without $candidate]
+  puts [format "  spare_%s: %.1f um from the core's HALVE loads, worst nearby site %.1f um from another unused group without it" $candidate $core_distance $left]
+  if {$left <= $spare_reach - 3.0} {
+    set core_group $candidate
+    set core_reach_left $left
+    break
+  }
+}
+if {$core_group eq ""} {
+  error "no unused spare group near the core's HALVE loads keeps the reach"
+}
+set core_members [dict get $groups $core_group]
+set first [dict get $core_members inverter0]
+set second [dict get $core_members inverter1]
+set core_n_net [odb::dbNet_create [block] trellis.halve_core_n]
+set core_net [odb::dbNet_create [block] trellis.halve_core]
+foreach {inst pin net} [list $first A $halve_net $first Y $core_n_net $second A $core_n_net $second Y $core_net] {
+  rewire [$inst findITerm $pin] $net
+}
+foreach iterm $core_loads {
+  rewire $iterm $core_net
+}
+if {![proves $core_net {$halve} [list halve [plain_name [$flop getName]]]]} {
+  error "the core's HALVE net is not the HALVE flop's output"
+}
+puts [format "core HALVE loads (%s) through spare_%s_inverter0 and inverter1 (%.1f um from them, %.1f um reach left), proved equal to HALVE" \
+  [join [lmap iterm $core_loads {pin_name $iterm}] ", "] $core_group $core_distance $core_reach_left]
+
 # Only the nets whose pins changed lose their wires.
 set touched {}
 foreach net [[block] getNets] {
@@ -679,6 +734,8 @@ write_report eco_revb [concat [list \
   [format "halve_group_reach_left_um %.1f" $reach_left] \
   "halve_gates spare_${group}_mux0 spare_${group}_nand0 spare_${group}_inverter0" \
   "halve_clock_leaf $leaf" \
+  "halve_core_inverters spare_${core_group}_inverter0 spare_${core_group}_inverter1" \
+  [format "halve_core_group_reach_left_um %.1f" $core_reach_left] \
   "write_enable [plain_name [$write_enable getName]]" \
   "reset [plain_name [$reset_net getName]]" \
   "tail_tie_high [plain_name [$high_tie getName]]" \
