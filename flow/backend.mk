@@ -16,16 +16,16 @@ eco: route
 	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl" -- \
 		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR)
 
-# the second pass: a strong buffer beside the driver of every net that the routed layout
-# leaves over its slew or capacitance limit, setup, design rules and hold again, and the block
-# routed again
+# A second ECO pass, for trials outside the chain to GDS: a strong buffer beside the driver of
+# every net that the routed layout leaves over its slew or capacitance limit, setup, design
+# rules and hold again, and the block routed again (run 022's trial, design review F17)
 eco_drv: eco
 	@$(STAGE) 12_eco_drv $(OUT)/12_eco_drv.odb "$(OPENROAD) flow/eco_drv.tcl" -- \
 		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
-final: eco_drv
-	@$(STAGE) 13_final $(OUT)/final.gds "FINAL_SOURCE=12_eco_drv $(OPENROAD) flow/finish.tcl" -- \
-		$(OUT)/12_eco_drv.hash flow/finish.tcl $(COMMON) $(SDC) FINAL_SOURCE=12_eco_drv
+final: eco
+	@$(STAGE) 13_final $(OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \
+		$(OUT)/12_eco.hash flow/finish.tcl $(COMMON) $(SDC)
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final

@@ -30,9 +30,7 @@ foreach corner $timed_corners {
     read_liberty -corner $corner $lib
   }
 }
-# revision A finishes its second ECO pass (12_eco_drv); revision B its own metal ECO (12_eco)
-set source [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "" ? $::env(FINAL_SOURCE) : "12_eco"}]
-read_db $out/$source.odb
+read_db $out/12_eco.odb
 # sign-off's functional mode, with scan and test inputs held by case analysis
 read_sdc constraints/func.sdc
 set_parasitics
@@ -105,7 +103,7 @@ foreach corner $timed_corners {
 }
 
 # markers left by the last detailed route
-set file [open $out/$source.drc]
+set file [open $out/12_eco.drc]
 set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 lappend lines "router_violations $router_violations"
