@@ -515,19 +515,20 @@ if {$setup_miss || $hold_miss} {
   report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
-  # Every signal net but the clocks loses its wires and the block is routed again, from a
-  # fresh global route, as the routing stage routes it. Run 020's ECO rerouted only the 1,085 touched nets,
+  # Every signal net loses its wires and the whole block is routed again, from a fresh global
+  # route, as the routing stage routes it. Run 020's ECO rerouted only the 1,085 touched nets,
   # in the room that the others' wires left: 71 of them came back over 0.1 pF heavier (net23354
   # 0.244 to 0.931 pF) and setup fell from -0.478 ns estimated to -3.524 ns extracted, and with
   # no reserves in the incremental global route to -7.518 ns (design review F15). The global
   # router's guides do not see the wires that stay, so the detailed router had to leave the
   # guides of the touched nets where the wires filled them.
   global_route -end_incremental -allow_congestion
-  # Clock nets keep their wires: rerouted in run 021's ECO, they moved clk_core's port registers
-  # to 0.511 ns from their mean (sign-off's limit 0.5; 0.478 ns before).
+  # Clock nets lose their wires too. Kept in run 023's trial, their wires left signal pins
+  # beside the registers' clock pins without an access point, and the detailed router stopped
+  # (DRT-1231, ten pins, mostly scan inputs).
   set rerouted 0
   foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
@@ -590,6 +591,7 @@ if {$repaired} {
   read_corner_spefs 12_eco_after
   set after [slack_lines after]
   lappend lines {*}$after
+  lappend lines "drv_pins_after [llength [drv_pins $out/12_eco.drv_after]]"
   report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
