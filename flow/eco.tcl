@@ -268,105 +268,6 @@ proc unlock_cells {locked} {
   }
 }
 
-# Pins over their slew or capacitance limit at the slow corner, from the timer's report. A
-# line of the report that is neither a heading nor a pin fails the stage.
-proc drv_pins {file} {
-  report_check_types -scenes slow_1p08V_125C -max_slew -max_capacitance -violators -digits 3 > $file
-  set channel [open $file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set pins {}
-  foreach line $lines {
-    if {[regexp {^\s*$} $line] || [regexp {^-+$} $line] || [regexp {^max (slew|capacitance)$} $line]
-        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
-      continue
-    }
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-      continue
-    }
-    error "$file: unparsed line '$line'"
-  }
-  return [lsort -unique $pins]
-}
-proc report_iterm {name} {
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  if {$inst eq "NULL"} {
-    set inst [[block] findInst $inst_name]
-  }
-  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
-    error "pin $name of the report not found"
-  }
-  return $iterm
-}
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc sta_pin {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq ""} {
-    error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $pin
-}
-# Buffers the nets of the pins over their limits; returns the pins, the nets buffered, the nets
-# left for their paths' slack and the loads moved.
-proc drv_nets_to_buffer {file near} {
-  set pins [drv_pins $file]
-  set nets {}
-  foreach name $pins {
-    set net [[report_iterm $name] getNet]
-    if {$net eq "NULL"} {
-      error "pin $name of the report is not connected"
-    }
-    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
-    dict set nets [$net getName] $net
-  }
-  set buffered 0
-  set left 0
-  set moved 0
-  dict for {name net} $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "net $name has no driver"
-    }
-    set slack [get_property [sta_pin $driver] slack_max]
-    if {![string is double -strict $slack]} {
-      error "no setup slack at the driver of $name"
-    }
-    if {$slack < $near} {
-      puts [format "design rules: %s left to the resizer, its driver on a path at %.3f ns" $name $slack]
-      incr left
-      continue
-    }
-    lassign [iterm_xy $driver] dx dy
-    set far {}
-    set all {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [iterm_xy $iterm] lx ly
-      lappend all [sta_pin $iterm]
-      if {abs($lx - $dx) + abs($ly - $dy) > [dbu 40.0]} {
-        lappend far [sta_pin $iterm]
-      }
-    }
-    if {![llength $far]} {
-      set far $all
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin $driver]] -load_pins $far \
-      -location [list [microns $dx] [microns $dy]] -buffer_name drv_buffer
-    incr buffered
-    incr moved [llength $far]
-  }
-  if {[llength $pins] && !$buffered && !$left} {
-    error "no net buffered for [llength $pins] pins over their limits"
-  }
-  return [list [llength $pins] $buffered $left $moved]
-}
-
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0.0}]
 # ECO_REPAIR=0 on make's command line passes the routed database on unrepaired, with its
@@ -420,19 +321,6 @@ if {$setup_miss || $hold_miss} {
   set setup_wns [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
   lappend lines [format "setup_wns_at_repair %.3f" $setup_wns]
   lappend lines "setup_repair $setup_miss"
-
-  # Nets over their slew or capacitance limit on the extracted layout get a buf_8 beside their
-  # driver, which takes the loads more than 40 um away. Most such nets cross row M, where the
-  # memories close Metal2 and Metal4, and the router takes them round through a channel; the
-  # resizer, which buffers on the Steiner tree of the pins, reads them as short and leaves them
-  # (run 021's ECO left 147 slew and 13 capacitance misses at the slow corner at sign-off, on
-  # nets such as corr_tb_addr[5], 0.512 pF of wire from y = 232 to 436 um). A net whose driver
-  # lies on a path within 0.1 ns of a setup miss is left to the resizer, so that the buffer's
-  # delay falls on no path that the repair below must win back; clock nets and port nets are
-  # the trees' and the port buffers' own.
-  set drv_nets [drv_nets_to_buffer $out/12_eco.drv_before 0.1]
-  lappend lines "drv_pins_before [lindex $drv_nets 0]" "drv_nets_buffered [lindex $drv_nets 1]" \
-    "drv_nets_left_on_near_paths [lindex $drv_nets 2]" "drv_loads_moved [lindex $drv_nets 3]"
   # Design rules come first, so that sizing can reach the buffers that their repair adds: in
   # run 019's trial two buf_1 that the fanout repair put on a loop path after sizing cost it
   # 1.4 ns (-0.619 ns after sizing, -1.394 at the estimate).
@@ -523,9 +411,6 @@ if {$setup_miss || $hold_miss} {
   # router's guides do not see the wires that stay, so the detailed router had to leave the
   # guides of the touched nets where the wires filled them.
   global_route -end_incremental -allow_congestion
-  # Clock nets lose their wires too. Kept in run 023's trial, their wires left signal pins
-  # beside the registers' clock pins without an access point, and the detailed router stopped
-  # (DRT-1231, ten pins, mostly scan inputs).
   set rerouted 0
   foreach net [[block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -591,7 +476,6 @@ if {$repaired} {
   read_corner_spefs 12_eco_after
   set after [slack_lines after]
   lappend lines {*}$after
-  lappend lines "drv_pins_after [llength [drv_pins $out/12_eco.drv_after]]"
   report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
 
