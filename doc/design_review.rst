@@ -448,8 +448,66 @@ the run records give the figures.
        global route, setup read -7.518 ns. Which of the incremental global
        route's guides or the detailed router's search makes the detours was
        not found.
-     - Open. Run 020's layout carries no ECO repair (``ECO_REPAIR=0``); its
-       hold (-0.029 ns, four endpoints) and design-rule misses stay. A route
-       of the touched nets from fresh guides, or repairs that touch fewer
-       nets, are untried.
-     - Run 020's ECOs (records in ``runs/020-run-of-record.rst``).
+     - Fixed in run 021. After its repairs the ECO takes the wires of every
+       signal net and routes the whole block again from a fresh global route,
+       as the routing stage does, so that no net is routed round the wires of
+       others. Its estimate read -0.467 ns of setup and the extraction
+       -0.616 ns (error -0.149 ns; hold +0.025 and +0.015 ns fast), and
+       sign-off read -0.438 ns where run 020 read -0.970 ns. Rerouting only
+       the touched nets, the ECO's form in runs 018 to 020, is not kept. The
+       reroute costs about 40 minutes at 8 threads. It also routes the clock nets
+       again, which moved clk_core's port registers (F19).
+     - Run 020's ECOs (records in ``runs/020-run-of-record.rst``); run 021's
+       ECO.
+   * - F16
+     - No port had a buffer: run 020's sign-off found 203 ports that meet
+       logic directly, against the electrical rule that every port that
+       switches has a buffer or pad.
+     - Fixed in run 021. The repair stage runs ``buffer_ports`` with the test
+       inputs released from their case analysis, ahead of its design-rule
+       repair, which then sizes the buffers: 297 buffers (155 inputs, 142
+       outputs); sign-off's port-buffer item passes.
+     - Run 021's repair stage and sign-off.
+   * - F17
+     - Nets that cross row M come out of routing far longer than their pins
+       suggest. The memories close Metal2 and Metal4, the vertical layers,
+       over their whole area, and row M has two channels, so the router takes
+       such a net round through one of them. ``corr_tb_addr[5]`` runs 200 um
+       between its pins and carries 0.512 pF of wire (3.29 ns of slew on a
+       ``sg13g2_sdfrbpq_1``); the ECO's hold buffers drive such nets too
+       (``hold27312``, 0.531 pF). The resizer buffers on the Steiner tree of
+       the pins, reads these nets as short, and leaves them: 147 slew and 13
+       capacitance misses at the slow corner at sign-off of run 021.
+     - Open. Run 022 added a second ECO pass that puts a ``buf_8`` beside
+       the driver of each such net for its far loads, and routed the block
+       again; it was stopped during routing (its estimate read -0.89 ns of
+       setup on placement parasitics). Run 024 put the same buffers into the
+       first pass (drivers within 0.1 ns of a setup miss left out): see its
+       record. A net that must cross row M would need its buffer placed in
+       a channel, which no step of the flow does.
+     - Run 021's sign-off; ``build/effingham_eq/final.odb`` nets read with
+       the final parasitics; runs 022 and 024.
+   * - F18
+     - Revision B drove the register bank's read gate, the scan chain and the
+       core's per-burst HALVE register from one net, from the HALVE flop.
+       On run 020's final database it broke the antenna rule on Metal3 at the
+       read gate (cumulative ratio 203.05 against 200), and shift-mode hold
+       into the core's register missed by 0.017 ns at the fast corner. B may
+       add no diode, and rerouting the net alone gave the same Metal3 run.
+     - Fixed in run 021. The core's load takes the HALVE bit through two
+       spare inverters of the unused group nearest to it whose loss keeps
+       every site within reach (spare_185 on run 021's database), which adds
+       gate area to the long net and delay to the hold path. B's sign-off
+       found neither miss; its spare share stays 3.26%, reach 77.2 um.
+     - Run 020's and run 021's revision B sign-off.
+   * - F19
+     - Routing the clock nets again in the ECO moved clk_core's port
+       registers: 0.478 ns from their mean on run 020's layout (whose clock
+       wires the ECO kept), 0.511 ns on run 021's (limit 0.5 ns;
+       ``sample_input.beat_data[39]`` the earliest at 1.764 ns).
+     - Open. Keeping the clock wires through the ECO's reroute (run 023)
+       left ten signal pins beside register clock pins without an access
+       point, and the router stopped (DRT-1231). Routing the clock nets
+       first and then the signal nets around them, or a tree stage that
+       leaves more than 0.022 ns of room at the port registers, is untried.
+     - Run 021's sign-off; run 023.

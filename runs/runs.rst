@@ -198,3 +198,30 @@ figure.
      - 0
      - 0 (router), 0 open nets; B one antenna miss
      - 806,878 final
+   * - 021, run of record on a new machine
+     - 45914a0 (stages 1 to 11); 066818a (ECO, finishing, B with efd05df's script); sign-off at 951fc8d
+     - final layouts of A and B, sign-off of both
+     - -0.438 (sign-off); -0.616 extracted after the ECO (estimate -0.467); -1.229 extracted before it; -0.730 on global routes (error counter)
+     - -13.66 (sign-off)
+     - +0.044 (sign-off, fast)
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets in A and B
+     - 815,105 final
+   * - 022, second ECO pass (trial)
+     - d751811
+     - stopped during the second pass's detailed route
+     - -0.443 after sizing, -0.89 estimated once legalized
+     - -
+     - +0.05 (estimate, fast)
+     - -
+     - -
+     - -
+   * - 023, ECO keeping clock wires (trial)
+     - 53f4c14
+     - ECO's detailed route, stopped on DRT-1231 (ten pins without access)
+     - -0.467 (estimate)
+     - -
+     - +0.025 (estimate, fast)
+     - 0
+     - -
+     - -
