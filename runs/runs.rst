@@ -225,3 +225,12 @@ figure.
      - 0
      - -
      - -
+   * - 024, design-rule buffers in the ECO (trial)
+     - 4ba750b
+     - ECO stage only, routed and extracted
+     - -0.680 extracted (estimate -0.467)
+     - -
+     - +0.017 (fast, extracted)
+     - 0
+     - 0 (router), 0 open nets; 68 pins over their slew or capacitance limit at slow (flow's extraction)
+     - 816,342

@@ -1,31 +1,31 @@
 name,figure,value
 effingham_eq,bench_burst_cycles,312
 effingham_eq,bench_latency_cycles,774
-effingham_eq,cell_area_um2,807341
+effingham_eq,cell_area_um2,815682
 effingham_eq,core_area_um2,1.95962e+06
 effingham_eq,die_area_um2,2.02639e+06
-effingham_eq,excepted_endpoints,20
+effingham_eq,excepted_endpoints,12
 effingham_eq,exceptions,9
-effingham_eq,hold_slack_ns,-0.028839
+effingham_eq,hold_slack_ns,0.043575
 effingham_eq,max_delays_ns,30.638
 effingham_eq,period_ns,7.5
-effingham_eq,power_mw,100.571
-effingham_eq,setup_slack_ns,-0.97005
+effingham_eq,power_mw,101.092
+effingham_eq,setup_slack_ns,-0.438412
 effingham_eq,synth_cells,51729
-effingham_eq,timed_endpoints,14655
-effingham_eq,wire_length_um,3.88452e+06
+effingham_eq,timed_endpoints,14651
+effingham_eq,wire_length_um,3.91277e+06
 effingham_eq_revb,bench_burst_cycles,312
 effingham_eq_revb,bench_latency_cycles,774
-effingham_eq_revb,cell_area_um2,807341
+effingham_eq_revb,cell_area_um2,815682
 effingham_eq_revb,core_area_um2,1.95962e+06
 effingham_eq_revb,die_area_um2,2.02639e+06
-effingham_eq_revb,excepted_endpoints,20
+effingham_eq_revb,excepted_endpoints,12
 effingham_eq_revb,exceptions,9
-effingham_eq_revb,hold_slack_ns,-0.028892
+effingham_eq_revb,hold_slack_ns,0.022541
 effingham_eq_revb,max_delays_ns,30.638
 effingham_eq_revb,period_ns,7.5
-effingham_eq_revb,power_mw,100.552
-effingham_eq_revb,setup_slack_ns,-0.970602
+effingham_eq_revb,power_mw,101.072
+effingham_eq_revb,setup_slack_ns,-0.438372
 effingham_eq_revb,synth_cells,51112
-effingham_eq_revb,timed_endpoints,14657
-effingham_eq_revb,wire_length_um,3.88491e+06
+effingham_eq_revb,timed_endpoints,14653
+effingham_eq_revb,wire_length_um,3.9132e+06

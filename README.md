@@ -11,96 +11,90 @@ ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow. Revision B is a metal-only respin of revision A's routed
 database.
 
-![Routed layout, run 020](doc/images/routed.png)
+![Routed layout, run 021](doc/images/routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The run
-of record is run 020 (`runs/020-run-of-record.rst`): stages 1 to 11 by
-`make signoff THREADS=8` in a clean clone at 9c0a1d4, the layout of record by
-`make signoff THREADS=8 ECO_REPAIR=0` in a clean clone at 5a7faf0 on those
-stages (up to date by their hashes), and revision B's ECO and both sign-off
-runs by the same command in the project's checkout at 65e87e2 on that build
-(B's sign-off started by hand beside A's, as the record says).
-The ECO's repairs fixed hold but left setup at -3.524 ns once routed (design
-review F15), so the layout of record carries no ECO repair. Both revisions
-are routed to GDS with no overflow, no router violation and no open net. See
-Status for the sign-off verdicts; the figures below name their source.
+of record is run 021 (`runs/021-run-of-record.rst`), built from empty on a new
+machine by `make signoff THREADS=8` in the project's checkout: stages 1 to 11
+at 45914a0, the ECO, finishing and revision B at 066818a (B's script as
+committed in efd05df), and the sign-off of record at 951fc8d, where every
+stage of that build was up to date by its hashes. Both revisions are routed
+to GDS with no overflow, no router violation, no antenna miss and no open
+net. See Status for the verdicts; the figures below name their source.
 
 ## Targets and results
 
-Figures from run 020 unless named otherwise. Revision B shares A's layout
-below Metal1 and its timing to within a few picoseconds.
+Figures from run 021 unless named otherwise. Revision B shares A's layout
+below Metal1 and its timing to within a picosecond on A's paths.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.970 ns at sign-off, 103 endpoints (trellis loop, branch-difference register to state metric); run 018: -1.839 | -0.971 ns |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.438 ns at sign-off, 80 endpoints (trellis loop, state metric to state metric); run 020: -0.970 | -0.438 ns |
 | Control and radio clocks | 15 ns, 8.138 ns | met | met |
-| Hold | no violation | -0.029 ns typical, -0.027 ns fast, 1 to 4 endpoints (sample input to IB1's A_DIN[8]; no ECO repair); run 018: -0.255 ns | -0.029 ns, and -0.017 ns in shift mode from the HALVE flop |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks items pass (port skew and register clock-pin slew); trellis skew 0.261 ns slow, 0.188 ns typical (own check; run 018: 0.717); one buffer input over 180 ps at slow (212.9 ps, own check; run 018: 16 pins, 444 ps); clk_radio stages within 0.033 ns of their mean | the same |
+| Hold | no violation | met at every corner and mode (+0.044 ns fast); run 020: -0.029 ns | met, the HALVE flop's shift-mode path included |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | register clock-pin slew passes; clk_core's port registers 0.511 ns from their mean at slow (open; run 020: 0.478); trellis skew 0.269 ns slow, 0.184 ns typical (own check; run 020: 0.261); one buffer input over 180 ps at slow (192.2 ps, own check; run 020: 212.9 ps); clk_radio stages within 0.019 ns of their mean | port registers 0.508 ns from their mean; otherwise A's |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
-| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,090 standard cells final, 806,878 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.33% of 57,090 standard cells, every site within 77.2 um (own check) | 3.31%, 77.2 um; B used spare_140 and spare_189's tie-high |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 020's sign-off) | passes (B's sign-off) |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 020's sign-off) | passes (B's sign-off) |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen; one antenna miss (halve_bit, ratio 203 against 200) |
+| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,637 standard cells final, 815,105 um2 | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.30% of 57,637 standard cells, every site within 77.2 um (own check) | 3.26%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 021's sign-off) | passes (B's sign-off) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 021's sign-off) | passes (B's sign-off) |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen |
+| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; 147 slew and 13 capacitance misses at slow (open) | A's misses |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
-| Static IR drop | 3% per rail, fed at the strap ends | 0.61% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
-| Power | | 100.6 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | empty through Contact; 434 Metal2, 248 Metal3, 66 Metal4, 15 Metal5 shapes differ |
+| Static IR drop | 3% per rail, fed at the strap ends | 0.62% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
+| Power | | 101.1 mW on the workload | - |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 4 Metal1, 655 Metal2, 365 Metal3, 166 Metal4, 43 Metal5 shapes differ |
 
 ## Status
 
-Sign-off of run 020 (signoff 1.6d, `--record`, in the project's checkout):
-revision A **SIGNOFF OPEN**, 27 checks pass (lock, rtl, equiv, gatesim,
-lvs, drc, routing, parasitics, antenna, clocks, ir, power, mutants and
-coverage among them), slack and electrical open; revision B **SIGNOFF
-OPEN**, 27 pass (frozen among them: A's cells, pins and outline kept, only
-Metal1 to Metal5 changed), slack, electrical and antenna open. Own checks:
-scan shift, X check, targets, spare coverage (A 3.33%, B 3.31%, every site
-within 77.2 um) and B's XOR (empty through Contact) pass; the clock check
-(trellis skew) and the clock-slew check (one pin) fail. Every open item is
-listed below and in `signoff/pending`.
+Sign-off of run 021 (signoff 1.6d, `--record`, at 951fc8d): revision A
+**SIGNOFF OPEN**, 26 checks pass (lock, rtl, equiv, gatesim, lvs, drc,
+routing, parasitics, antenna, ir, power, mutants and coverage among them),
+slack, clocks and electrical open; revision B **SIGNOFF
+OPEN**, 27 pass (frozen and antenna among them), slack, clocks and electrical
+open. Own checks: scan shift, X check,
+targets, spare coverage (A 3.30%, B 3.26%, every site within 77.2 um) and
+B's XOR (empty through Contact) pass; the clock check (trellis skew) and the
+clock-slew check (one pin) fail. Every open item is listed below and in
+`signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
 testbench, revision B's RTL patch, model and bench, constraints for both
 modes with electrical limits, and the flow from synthesis to GDS for both
-revisions: designed clock trees, routing without overflow or router
-violations, a timing ECO with an opens check, finishing, revision B's metal
-ECO, and the hand-off views (`make views`, `make views_revb`). Run 020
-closed clk_core's port skew at sign-off, and its clock trees took the
-trellis skew from 0.717 to 0.261 ns and setup from -1.839 to -0.970 ns
-(design review F13). CI passes on a fresh clone in about nine minutes (533 s
-at a17cd12, 6 jobs).
+revisions: designed clock trees, port buffers, routing without overflow or
+router violations, a timing ECO that routes the block again after its
+repairs, an opens check, finishing, revision B's metal ECO, and the hand-off
+views (`make views`, `make views_revb`). Run 021 closed hold, the port
+buffers and revision B's antenna and shift-mode hold misses, and took setup
+from -0.970 to -0.438 ns (design review F15, F16, F18). CI passes on a fresh
+clone in 502 s (at 53f4c14, 7 cores, empty HOME).
 
-Open (figures in `signoff/pending`, `runs/020-run-of-record.rst` and the
+Open (figures in `signoff/pending`, `runs/021-run-of-record.rst` and the
 design review's findings):
-- Setup on clk_core, -0.970 ns, in the trellis loop. The loop is wire-bound
-  (its cells spread over 1,755 x 612 um) and loses about 1.1 ns from global
-  route to extraction. Attempts: a fence for the loop (runs 007 to 009,
-  legalization failed), designed trees with upsized buffers (runs 017 and
-  018, -1.839 ns), the trellis's own binary tree (run 020, -0.970 ns), and
-  ECO sizing, which the ECO's routing undid (F15).
-- Hold, -0.029 ns at four endpoints, and the design rules (481 slew and 30
-  capacitance misses at slow): the layout carries no ECO repair, since the
-  ECO's rerouted nets came back with detours (F15; hold +0.002 ns but setup
-  -3.524 ns once extracted with the repairs).
-- Port buffers: 203 ports meet logic with no buffer between (sign-off's
-  electrical item); the flow inserts no port buffers.
-- The sequencer's 32-bit error counter: -0.695 ns on global routes after the
-  early port registers were delayed (F11), -0.44 ns extracted; the routing
-  floor is -0.8 ns.
-- Own clock checks: trellis skew 0.261 ns (about 0.15 ns asked), and one
-  hookup buffer's input at 212.9 ps slow.
+- Setup on clk_core, -0.438 ns, in the trellis loop. The loop is wire-bound
+  (its cells spread over 1,755 x 612 um). Attempts: a fence for the loop
+  (runs 007 to 009, legalization failed), designed trees with upsized
+  buffers (runs 017 and 018, -1.839 ns), the trellis's own binary tree (run
+  020, -0.970 ns), and ECO sizing kept through a reroute of the whole block
+  (run 021, -0.438 ns). A second sizing pass lost setup once its cells were
+  legalized in the dense trellis (run 022's estimate).
+- Design rules: 147 slew and 13 capacitance misses at slow, on nets that
+  cross row M round its two channels, which the resizer reads as short
+  (F17). Buffers beside their drivers were tried in runs 022 and 024.
+- clk_core's port registers lie 0.511 ns from their mean at slow (limit 0.5
+  ns), since the ECO routes the clock nets again (F19); keeping their wires
+  stopped the router (run 023).
+- The sequencer's 32-bit error counter: -0.730 ns on global routes (F11),
+  -0.450 ns extracted before the ECO; the routing floor is -0.8 ns.
+- Own clock checks: trellis skew 0.269 ns (about 0.15 ns asked), and one
+  hookup repeater's input at 192.2 ps slow, whose two earlier repeaters were
+  legalized about 100 um off their points.
 - The ECO's memory-crossing shorts seen in a trial on run 018's database
-  (F14) are not fixed; run 020's ECO did not meet them.
-- Revision B: `halve_bit` ends at an antenna ratio of 203 against 200 (B may
-  add no diode; jumper-only repair inserted nothing and a reroute on the
-  upper layers gave the same Metal3 run, in trials), and shift-mode hold
-  -0.017 ns at the fast corner from the HALVE flop to
-  `trellis.llr_unit.halve_reg`.
+  (F14) have not been seen since; nothing was changed for them.
 - Release 1.0 waits for the above.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
@@ -162,6 +156,8 @@ short; an exploratory run can route further with, for example,
 `make route ROUTE_SETUP_FLOOR=-2.0`, which the stage's hash records.
 `ECO_REPAIR=0` passes the routed database through the ECO stage unrepaired,
 with its extraction and opens check (runs 018 and 020 were finished so).
+`make eco_drv` runs a second ECO pass on the ECO's database, outside the
+chain to GDS (run 022's trial, not run to its end).
 `make routed-image` draws the final layout (`doc/images/routed.png` is a copy).
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
