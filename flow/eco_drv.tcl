@@ -1,17 +1,19 @@
 source flow/util.tcl
 
-# The second ECO pass, on the first pass's routed and extracted database (12_eco). The first
-# pass repairs design rules on placement estimates of the nets that it touches; where a net
-# crosses row M, the memories close Metal2 and Metal4 over their whole area, so the router
-# takes the net round through a channel. Run 021's first pass left 454 slew and 29
-# capacitance misses at the slow corner so, most of them on such nets (corr_tb_addr[5], from
-# band A at y = 232 um to a gate at y = 436 um: 0.512 pF of wire, 3.29 ns of slew on a
-# sdfrbpq_1; hold buffers of the first pass driving 0.53 pF). The resizer, which buffers on
-# the Steiner tree of the pins, reads those nets as short and leaves them. Here each net with
-# a slew or capacitance miss on the extracted layout gets a buf_8 beside its driver, which
-# takes the loads more than 40 um away, so that the long wire has a strong driver. Setup,
-# design rules and hold are then repaired as in the first pass, and the block is routed again
-# as there.
+# A second ECO pass, a trial stage outside the chain to GDS (make eco_drv), on the first pass's
+# routed and extracted database (12_eco). The first pass repairs design rules on placement
+# estimates of the nets that it touches; where a net crosses row M, the memories close Metal2
+# and Metal4 over their whole area, so the router takes the net round through a channel. Run
+# 021's first pass left 147 slew and 13 capacitance misses at the slow corner at sign-off
+# (154 pins in the flow's extraction), most of them on such nets (corr_tb_addr[5], from band A
+# at y = 232 um to a gate at y = 436 um: 0.512 pF of wire, 3.29 ns of slew on a sdfrbpq_1;
+# hold buffers of the first pass driving 0.53 pF). The resizer, which buffers on the Steiner
+# tree of the pins, reads those nets as short and leaves them. Here each net with a slew or
+# capacitance miss on the extracted layout gets a buf_8 beside its driver, which takes the
+# loads more than 40 um away, so that the long wire has a strong driver. Setup, design rules
+# and hold are then repaired as in the first pass, and the block is routed again as there.
+# Run 022 estimated -0.89 ns of setup once the sized cells were legalized (-0.443 before) and
+# was stopped during routing; this stage has not been run to its end.
 set start [clock seconds]
 set ::clock_tree_built 1
 define_corners slow_1p08V_125C fast_1p32V_m40C
