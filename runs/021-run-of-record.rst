@@ -148,6 +148,15 @@ clock slew FAIL on one pin (``clk_core_to_14381_3/A``, 192.2 ps slow against
 identical; on the metal layers 4 Metal1, 655 Metal2, 365 Metal3, 166 Metal4
 and 43 Metal5 shapes differ.
 
+Views
+-----
+
+``make views views_revb THREADS=8`` at 951fc8d on this build: abstract,
+netlist, three timing models written one corner a session, parasitics and
+constraints by mode; the views check passed on both revisions (334 pins in
+each netlist, abstract and model). The integration notes take their
+insertion delays from A's models.
+
 The unrepaired layout, in a scratch clone
 -----------------------------------------
 
