@@ -71,7 +71,7 @@ repairs, an opens check, finishing, revision B's metal ECO, and the hand-off
 views (`make views`, `make views_revb`). Run 021 closed hold, the port
 buffers and revision B's antenna and shift-mode hold misses, and took setup
 from -0.970 to -0.438 ns (design review F15, F16, F18). CI passes on a fresh
-clone in 502 s (at 53f4c14, 7 cores, empty HOME).
+clone in 509 s (at 7e4fe44, empty HOME; 502 s at 53f4c14 on 7 cores).
 
 Open (figures in `signoff/pending`, `runs/021-run-of-record.rst` and the
 design review's findings):
