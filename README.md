@@ -91,8 +91,10 @@ design review's findings):
 - The sequencer's 32-bit error counter: -0.730 ns on global routes (F11),
   -0.450 ns extracted before the ECO; the routing floor is -0.8 ns.
 - Own clock checks: trellis skew 0.269 ns (about 0.15 ns asked), and one
-  hookup repeater's input at 192.2 ps slow, whose two earlier repeaters were
-  legalized about 100 um off their points.
+  hookup repeater's input at 192.2 ps slow: the tree stage places a gate's
+  hookup repeaters on the straight line from its tap, and the net into this
+  one crosses row M away from its channels (863 um of wire for 271 um). A
+  hookup that crosses row M through a channel is untried.
 - The ECO's memory-crossing shorts seen in a trial on run 018's database
   (F14) have not been seen since; nothing was changed for them.
 - Release 1.0 waits for the above.
