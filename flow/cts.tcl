@@ -996,6 +996,53 @@ proc clock_sinks {clock} {
   return $sinks
 }
 
+# The taps of each gate's trellis tree are balanced to its latest tap first. The stock builder
+# gives the taps' trees different depths: on run 021's final layout the eight taps below the
+# group gate read 2.778 to 2.995 ns at slow (late arrival, extracted), three of them one stage
+# later than the rest and one two stages later, and the worst loop path ran from a register
+# on the latest tap (trellis.metric[5][1], 2.98 ns) to one on an early tap (metric[1][0],
+# 2.52 ns early arrival), 0.275 ns of skew after reconvergence. Each earlier tap gets delay
+# buffers at its top until its registers' mean comes within half a buffer of the latest tap's.
+set trellis_tap_pins {}
+foreach name $leaf_nets {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "tap net $name of the designed trees was not found after the stock builder"
+  }
+  array unset terminal_cache
+  set pins {}
+  foreach iterm [terminals $net] {
+    if {[dict exists $trellis [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins]} {
+    dict set trellis_tap_pins $name $pins
+  }
+}
+if {![dict size $trellis_tap_pins]} {
+  error "no tap of the designed trees clocks a trellis register"
+}
+set trellis_taps_by_gate {}
+dict for {name pins} $trellis_tap_pins {
+  dict lappend trellis_taps_by_gate [gate_of_net [[block] findNet $name]] $name
+}
+set trellis_taps_delayed 0
+dict for {gate names} $trellis_taps_by_gate {
+  set means {}
+  foreach name $names {
+    dict set means $name [mean_latency [lmap iterm [dict get $trellis_tap_pins $name] {sta_pin $iterm}]]
+  }
+  set latest_tap [tcl::mathfunc::max {*}[dict values $means]]
+  foreach name $names {
+    if {$latest_tap - [dict get $means $name] <= 0.5 * $delay_step} continue
+    set iterms [dict get $trellis_tap_pins $name]
+    delay_group trellis_tap.[plain_name $name] $iterms [lmap iterm $iterms {sta_pin $iterm}] $latest_tap
+    incr trellis_taps_delayed
+  }
+}
+lappend balance_lines "trellis_taps [dict size $trellis_tap_pins] delayed $trellis_taps_delayed"
+
 # Trellis registers clocked below different gates are balanced to the latest of those groups;
 # no other group is padded.
 set trellis_groups {}
@@ -1014,7 +1061,8 @@ dict for {group pins} $trellis_groups {
 # clk_core's port registers: sign-off holds each within 0.5 ns of their mean arrival at every
 # corner. In run 017 the sample input's registers, near the south port, arrived at 1.482 ns
 # against a mean of 2.137 ns at the slow corner once extracted (0.655 ns). The port registers
-# more than 0.15 ns ahead of the mean are delayed to the others' mean.
+# more than half a delay buffer ahead of the mean are delayed to the others' mean. With 0.15 ns
+# (run 021) a leaf that stood within it here read 0.511 ns ahead once routed.
 proc port_registers {clock} {
   set names {}
   foreach path [find_timing_paths -from [all_inputs] -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -1043,6 +1091,7 @@ if {![llength $core_port_clocks]} {
   error "no clk_core port registers found"
 }
 set core_port_mean [mean_latency $core_port_clocks]
+set port_early [expr {0.5 * $delay_step}]
 set early_port_clocks {}
 set other_port_clocks {}
 # A port register whose own launches have less than 0.6 ns of setup slack stays where it is:
@@ -1052,10 +1101,10 @@ set port_clocks_kept 0
 foreach pin $core_port_clocks {
   set launch [find_timing_paths -from $pin -path_delay max -group_path_count 1]
   set launch_slack [expr {[llength $launch] ? [get_property [lindex $launch 0] slack] : 1e30}]
-  if {[get_property $pin arrival_max_rise] < $core_port_mean - 0.15 && $launch_slack >= 0.6} {
+  if {[get_property $pin arrival_max_rise] < $core_port_mean - $port_early && $launch_slack >= 0.6} {
     lappend early_port_clocks $pin
   } else {
-    if {[get_property $pin arrival_max_rise] < $core_port_mean - 0.15} {
+    if {[get_property $pin arrival_max_rise] < $core_port_mean - $port_early} {
       incr port_clocks_kept
       puts [format "port register %s stays: launch slack %.3f ns" [get_full_name $pin] $launch_slack]
     }
@@ -1064,8 +1113,21 @@ foreach pin $core_port_clocks {
 }
 lappend balance_lines "clk_core_port_registers_kept_for_setup $port_clocks_kept"
 lappend balance_lines [format "clk_core_port_registers %d early %d mean %.3f" [llength $core_port_clocks] [llength $early_port_clocks] $core_port_mean]
+# Each clock net's early port registers are delayed on their own, by what they lack. Delayed
+# as one group (run 021), the group's mean met the target but its earliest leaf kept its lead:
+# sample_input.beat_data[39] and seven neighbours, on a leaf close to the port, got no delay
+# buffer, and read 0.511 ns ahead of the mean once routed (limit 0.5 ns).
 if {[llength $early_port_clocks] && [llength $other_port_clocks]} {
-  delay_group clk_core.ports [lmap pin $early_port_clocks {sta::sta_to_db_pin $pin}] $early_port_clocks [mean_latency $other_port_clocks]
+  set port_target [mean_latency $other_port_clocks]
+  set early_by_net {}
+  foreach pin $early_port_clocks {
+    dict lappend early_by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  dict for {name pins} $early_by_net {
+    if {$port_target - [mean_latency $pins] <= 0.5 * $delay_step} continue
+    delay_group clk_core.ports.[plain_name $name] [lmap pin $pins {sta::sta_to_db_pin $pin}] $pins $port_target
+  }
+  lappend balance_lines [format "clk_core_port_register_nets %d" [dict size $early_by_net]]
 }
 
 # Paths between the core and control clocks are timed as synchronous, so the control tree is
