@@ -178,6 +178,84 @@ foreach inst [concat $metric_registers [launch_registers $metric_registers]] {
   dict set trellis [$inst getName] 1
 }
 
+# Row M's channels: the gaps in x between its memories, and between them and the core's edges.
+set row_m_channels {}
+set channel_x [$core xMin]
+foreach box [lsort -integer -index 0 [lmap role {TB0 FM0 RB0} {
+  set box [[dict get $memories $role] getBBox]
+  list [$box xMin] [$box xMax]
+}]] {
+  if {[lindex $box 0] > $channel_x} {
+    lappend row_m_channels [list $channel_x [lindex $box 0]]
+  }
+  set channel_x [expr {max($channel_x, [lindex $box 1])}]
+}
+if {[$core xMax] > $channel_x} {
+  lappend row_m_channels [list $channel_x [$core xMax]]
+}
+if {![llength $row_m_channels]} {
+  error "row M has no channel"
+}
+
+# The points that a clock gate's hookup passes, from its tap's driver to the gate. One that
+# changes band goes through the channel of row M that adds the least way, from the row's edge
+# on one side to its edge on the other. Run 021 placed the hookup repeaters on the straight
+# line, so that three hookups crossed row M over TB0, whose memory closes Metal2 and Metal4;
+# the router took the net into clk_core_to_14381_3 round through a channel, 863 um of wire for
+# 271 um between the repeaters, and its input read 192.2 ps of slew at slow (limit 180 ps).
+proc hookup_path {x0 y0 x1 y1} {
+  set from [band_of $x0 $y0]
+  set to [band_of $x1 $y1]
+  if {$from eq $to} {
+    return [list [list $x0 $y0] [list $x1 $y1]]
+  }
+  set low [expr {min($x0, $x1)}]
+  set high [expr {max($x0, $x1)}]
+  set margin [dbu 20.0]
+  set best ""
+  foreach channel $::row_m_channels {
+    lassign $channel c0 c1
+    set c0 [expr {$c0 + $margin}]
+    set c1 [expr {$c1 - $margin}]
+    if {$c1 < $c0} {
+      set c0 [expr {($c0 + $c1) / 2}]
+      set c1 $c0
+    }
+    set x [expr {min(max(($low + $high) / 2, $c0), $c1)}]
+    set way [expr {abs($x0 - $x) + abs($x1 - $x)}]
+    if {$best eq "" || $way < [lindex $best 0]} {
+      set best [list $way $x]
+    }
+  }
+  set x [lindex $best 1]
+  return [list [list $x0 $y0] [list $x [row_m_edge $x $from]] [list $x [row_m_edge $x $to]] [list $x1 $y1]]
+}
+
+proc path_length {path} {
+  set length 0
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] xa ya
+    lassign [lindex $path $k] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+# the point at a given length along a path, each leg taken straight
+proc point_along {path length} {
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] xa ya
+    lassign [lindex $path $k] xb yb
+    set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$length <= $leg || $k == [llength $path] - 1} {
+      set fraction [expr {$leg > 0 ? min(1.0, double($length) / $leg) : 1.0}]
+      return [list [expr {$xa + ($xb - $xa) * $fraction}] [expr {$ya + ($yb - $ya) * $fraction}]]
+    }
+    set length [expr {$length - $leg}]
+  }
+  return [lindex $path end]
+}
+
 # A tree below a port or a clock gate: a root buffer at the driver, repeaters along the middle
 # of a band to the centre of each band's registers (a path to the other band climbs over row M
 # at the end), then in each band a binary tree along the band's middle down to regions of about
@@ -311,21 +389,22 @@ proc build_tree {label input origin_x origin_y root_cell} {
       }
       if {$loads >= 8 || $below == 0} continue
       lassign [iterm_location [$net getFirstOutput]] net_x net_y
-      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      set path [hookup_path $net_x $net_y $x $y]
+      set distance [path_length $path]
       set repeaters [expr {max(0, int(ceil($distance / double($span))) - 1)}]
       set cost [expr {abs($below - $gate_stages - $repeaters) * [dbu 1000.0] + $distance}]
       if {$best eq "" || $cost < $best} {
         set best $cost
-        set chosen [list $net $repeaters $net_x $net_y]
+        set chosen [list $net $repeaters $path $distance]
       }
     }
     if {$chosen eq ""} {
       error "no net of $label has room for [$gate getName]"
     }
-    lassign $chosen net repeaters net_x net_y
+    lassign $chosen net repeaters path distance
     for {set k 1} {$k <= $repeaters} {incr k} {
-      set fraction [expr {double($k) / ($repeaters + 1)}]
-      set net [trunk_buffer ${label}_to_[$gate getId]_$k $net [expr {round($net_x + ($x - $net_x) * $fraction)}] [expr {round($net_y + ($y - $net_y) * $fraction)}]]
+      lassign [point_along $path [expr {$distance * double($k) / ($repeaters + 1)}]] point_x point_y
+      set net [trunk_buffer ${label}_to_[$gate getId]_$k $net [expr {round($point_x)}] [expr {round($point_y)}]]
     }
     $iterm connect $net
   }
