@@ -478,15 +478,32 @@ the run records give the figures.
        (``hold27312``, 0.531 pF). The resizer buffers on the Steiner tree of
        the pins, reads these nets as short, and leaves them: 147 slew and 13
        capacitance misses at the slow corner at sign-off of run 021.
-     - Open. Run 022 added a second ECO pass that puts a ``buf_8`` beside
-       the driver of each such net for its far loads, and routed the block
-       again; it was stopped during routing (its estimate read -0.89 ns of
-       setup on placement parasitics). Run 024 put the same buffers into the
-       first pass (drivers within 0.1 ns of a setup miss left out): see its
-       record. A net that must cross row M would need its buffer placed in
-       a channel, which no step of the flow does.
+     - Fixed in part in run 026. Run 022 added a second ECO pass that puts
+       a ``buf_8`` beside the driver of each such net for its far loads, and
+       routed the block again; it was stopped during routing (its estimate
+       read -0.89 ns of setup on placement parasitics). Run 024 put the same
+       buffers into the first pass (drivers within 0.1 ns of a setup miss
+       left out). Since run 026 the ECO finds the nets by their geometry
+       instead: every signal net with pins on both sides of row M whose pins
+       lie more than 50 um from a channel (a detour of more than 100 um) and
+       whose driver is weaker than a ``buf_8`` gets a ``buf_8`` beside its
+       driver, after each hold repair (89 nets in run 026). The crossing
+       nets then passed: run 026's sign-off read 23 slew pins at slow (worst
+       1.293 ns against 1.0, on nets that the reroute left up to about 30%
+       over) and two memory outputs at 65.6 fF against 64, against 147 and 13
+       in run 021. The buffers cost about 0.02 ns of setup in the ECO's
+       estimate. The remaining misses come from the reroute, which lengthens
+       some nets beyond the 10% margin of the ECO's design-rule repair. In
+       run 027, with the same ECO, one crossing net went unbuffered: the
+       delay cell ``hold27404`` drives 0.698 pF to a buffer above row M
+       (4.5 ns of slew at slow), and sign-off read 49 slew and 5 capacitance
+       pins at slow. A cell that stands inside row M's span when the pass
+       runs counts on neither side, and the hold repair most likely put the
+       delay cell there before legalization moved it below the row (not
+       confirmed). Running the pass after legalization, or counting such a
+       cell on the side of the nearer edge, is untried.
      - Run 021's sign-off; ``build/effingham_eq/final.odb`` nets read with
-       the final parasitics; runs 022 and 024.
+       the final parasitics; runs 022, 024, 026 and 027.
    * - F18
      - Revision B drove the register bank's read gate, the scan chain and the
        core's per-burst HALVE register from one net, from the HALVE flop.
@@ -505,9 +522,53 @@ the run records give the figures.
        registers: 0.478 ns from their mean on run 020's layout (whose clock
        wires the ECO kept), 0.511 ns on run 021's (limit 0.5 ns;
        ``sample_input.beat_data[39]`` the earliest at 1.764 ns).
-     - Open. Keeping the clock wires through the ECO's reroute (run 023)
-       left ten signal pins beside register clock pins without an access
-       point, and the router stopped (DRT-1231). Routing the clock nets
-       first and then the signal nets around them, or a tree stage that
-       leaves more than 0.022 ns of room at the port registers, is untried.
-     - Run 021's sign-off; run 023.
+     - Fixed in run 026. Keeping the clock wires through the ECO's reroute
+       (run 023) left ten signal pins beside register clock pins without an
+       access point, and the router stopped (DRT-1231). The cause lay in the
+       tree stage: it delayed the early port registers as one group, to the
+       others' mean, so the group's mean met the target while its earliest
+       leaf (``beat_data[39]`` and seven neighbours, near the port, read
+       within 0.15 ns at the tree stage) kept its lead and got no buffer.
+       The stage now delays each clock net's early port registers by what
+       they lack, from half a delay buffer (0.06 ns) ahead of the mean (27
+       nets in run 026): sign-off read 0.283 ns at slow (limit 0.5 ns), with
+       the ECO still routing the clock nets again.
+     - Run 021's sign-off; run 023; run 026's sign-off.
+   * - F20
+     - The trellis's clock taps arrive unevenly. On run 021's final layout
+       the eight taps below the group gate, which clock the state metrics,
+       read 2.778 to 2.995 ns at slow, three of them one stage later than
+       the rest and one two stages later, since the stock builder gives the
+       trees below the taps different depths; the worst loop path ran from a
+       register on the latest tap to one on an early tap, with 0.275 ns of
+       skew after reconvergence.
+     - Tried in run 026; open. The tree stage delays each earlier tap of a
+       gate's trellis tree to its latest tap with delay buffers at the tap's
+       top (13 of 17 taps, one buffer each); the padding stays inside the
+       trellis and clk_core's latest insertion fell from 2.934 to 2.878 ns.
+       The tree stage then read 0.150 ns of trellis skew (0.279 before). On
+       the final layout the group gate's taps spread 0.144 ns (0.217 in run
+       021), but the tap that the tree stage read early ended the latest,
+       and the branch-difference registers below the diff gate ended 0.1 to
+       0.2 ns ahead of the state metrics, which the extraction delays more
+       than the placement estimate does: the own check read 0.272 ns at
+       slow (0.262 ns in run 027, which passes at typical with 0.143). Setup
+       in the loop did not follow (see runs 026 and 027): its worst paths
+       are data paths, which move by several tenths of a nanosecond from one
+       run of the ECO to the next.
+     - Runs 021, 026 and 027, tree stage and own clock check.
+   * - F21
+     - Clock gates' hookups crossed row M over a memory. The tree stage put
+       a gate's hookup repeaters on the straight line from its tap's driver
+       to the gate; in run 021 three hookups crossed row M over TB0, whose
+       memory closes Metal2 and Metal4, and the router took the net into
+       ``clk_core_to_14381_3`` round through a channel, 863 um of wire for
+       271 um between the repeaters: 192.2 ps of slew at its input at slow
+       (limit 180 ps), and in run 026 198.8 ps, with
+       ``trellis_group_gate_gate_A_trunk_5/A`` at 187.0 ps.
+     - Fixed in run 027. A hookup that changes band passes through the
+       channel of row M that adds the least way, from the row's edge on one
+       side to its edge on the other, and its repeaters stand along that
+       path. Every clock-tree pin passed the own clock-slew check at every
+       corner and mode (worst 161.4 ps at slow, 125.6 ps at typical).
+     - Runs 021, 026 and 027, own clock-slew check.

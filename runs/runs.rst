@@ -234,3 +234,30 @@ figure.
      - 0
      - 0 (router), 0 open nets; 68 pins over their slew or capacitance limit at slow (flow's extraction)
      - 816,342
+   * - 025, run 021's flow again from a clean clone (stopped)
+     - 7c31dc0
+     - stopped during routing, to free its cores for run 027
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 026, trellis taps, port registers by net, row M crossing buffers
+     - 60dcce4 (every stage, clean clone)
+     - final layouts of A and B, sign-off of both (SIGNOFF FAIL on run 021's clocks row, whose item passed)
+     - -0.756 (sign-off); -0.897 extracted after the ECO (estimate -0.843); -1.392 before it; -0.693 on global routes
+     - -26.48 (sign-off)
+     - +0.039 (sign-off)
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets; 23 slew and 2 capacitance pins at slow
+     - 819,419 final
+   * - 027, run of record and release run
+     - f7a8b38 (every stage, clean clone); sign-off at 63cf397 (pending rows only)
+     - final layouts of A and B, sign-off of both (SIGNOFF OPEN), views of both
+     - -0.665 (sign-off); -0.827 extracted after the ECO (estimate -0.497); -1.354 before it; -0.707 on global routes (error counter)
+     - -25.5 (sign-off)
+     - +0.051 (sign-off, fast)
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets; 49 slew and 5 capacitance pins at slow
+     - 818,933 final

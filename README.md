@@ -11,55 +11,55 @@ ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow. Revision B is a metal-only respin of revision A's routed
 database.
 
-![Routed layout, run 021](doc/images/routed.png)
+![Routed layout, run 027](doc/images/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The run
-of record is run 021 (`runs/021-run-of-record.rst`), built from empty on a new
-machine by `make signoff THREADS=8` in the project's checkout: stages 1 to 11
-at 45914a0, the ECO, finishing and revision B at 066818a (B's script as
-committed in efd05df), and the sign-off of record at 951fc8d, where every
-stage of that build was up to date by its hashes. Both revisions are routed
+Release 1.0 is made from run 027 (`doc/release.rst`), which is **not signed
+off**: setup in the trellis loop and a set of slew and capacitance pins stay
+open after the attempts listed below. Run 027 (`runs/027-release-run.rst`) is
+the run of record: `make signoff THREADS=8` in a fresh clone with `build`
+linked to an empty folder, every stage of both revisions built from empty at
+f7a8b38, and the sign-off at 63cf397, which changes only `signoff/pending`
+and where every stage was up to date by its hashes. Both revisions are routed
 to GDS with no overflow, no router violation, no antenna miss and no open
 net. See Status for the verdicts; the figures below name their source.
 
 ## Targets and results
 
-Figures from run 021 unless named otherwise. Revision B shares A's layout
-below Metal1 and its timing to within a picosecond on A's paths.
+Figures from run 027 (the run of record, sign-off at 63cf397) unless named
+otherwise. Revision B shares A's layout below Metal1 and its timing to within
+a picosecond on A's paths.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.438 ns at sign-off, 80 endpoints (trellis loop, state metric to state metric); run 020: -0.970 | -0.438 ns |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.665 ns at sign-off, 94 endpoints (trellis loop, state metric to state metric); best so far -0.438 ns (run 021); run 026: -0.756 | -0.665 ns, A's path |
 | Control and radio clocks | 15 ns, 8.138 ns | met | met |
-| Hold | no violation | met at every corner and mode (+0.044 ns fast); run 020: -0.029 ns | met, the HALVE flop's shift-mode path included |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | register clock-pin slew passes; clk_core's port registers 0.511 ns from their mean at slow (open; run 020: 0.478); trellis skew 0.269 ns slow, 0.184 ns typical (own check; run 020: 0.261); one buffer input over 180 ps at slow (192.2 ps, own check; run 020: 212.9 ps); clk_radio stages within 0.019 ns of their mean | port registers 0.508 ns from their mean; otherwise A's |
+| Hold | no violation | met at every corner and mode (+0.051 ns fast) | met in both modes (+0.021 ns fast, from the HALVE flop) |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.279 ns of their mean at slow (run 021: 0.511); every clock-tree pin within the own check's limits (worst 161.4 ps slow, 125.6 ps typical; run 021: 192.2 ps slow); trellis skew 0.262 ns slow (open), 0.143 ns typical (own check; run 021: 0.269 and 0.184); clk_radio stages within 0.022 ns of their mean | sign-off's clocks check passes; otherwise A's |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
-| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,637 standard cells final, 815,105 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.30% of 57,637 standard cells, every site within 77.2 um (own check) | 3.26%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 021's sign-off) | passes (B's sign-off) |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 021's sign-off) | passes (B's sign-off) |
+| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,833 standard cells final, 818,933 um2 | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.29% of 57,833 standard cells, every site within 77.2 um (own check) | 3.25%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 027's sign-off) | 28 of 30, 20 of 20 (B's sign-off) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 027's sign-off) | 100% lines and branches (B's sign-off) |
 | Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen |
-| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; 147 slew and 13 capacitance misses at slow (open) | A's misses |
+| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; 49 slew and 5 capacitance pins at slow (open; worst a delay cell's net across row M, 4.5 ns); run 026: 23 and 2; run 021: 147 and 13 | A's misses on the same nets |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
 | Static IR drop | 3% per rail, fed at the strap ends | 0.62% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
-| Power | | 101.1 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | empty through Contact; 4 Metal1, 655 Metal2, 365 Metal3, 166 Metal4, 43 Metal5 shapes differ |
+| Power | | 101.6 mW on the workload | - |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 6 Metal1, 501 Metal2, 327 Metal3, 165 Metal4, 51 Metal5 shapes differ |
 
 ## Status
 
-Sign-off of run 021 (signoff 1.6d, `--record`, at 951fc8d): revision A
-**SIGNOFF OPEN**, 26 checks pass (lock, rtl, equiv, gatesim, lvs, drc,
-routing, parasitics, antenna, ir, power, mutants and coverage among them),
-slack, clocks and electrical open; revision B **SIGNOFF
-OPEN**, 27 pass (frozen and antenna among them), slack, clocks and electrical
-open. Own checks: scan shift, X check,
-targets, spare coverage (A 3.30%, B 3.26%, every site within 77.2 um) and
-B's XOR (empty through Contact) pass; the clock check (trellis skew) and the
-clock-slew check (one pin) fail. Every open item is listed below and in
-`signoff/pending`.
+Sign-off of run 027 (signoff 1.6d, `--record`, at 63cf397): revision A
+**SIGNOFF OPEN**, 27 checks pass (lock, clocks, rtl, equiv, gatesim, lvs,
+drc, routing, parasitics, antenna, ir, power, mutants and coverage among
+them), slack and electrical open; revision B **SIGNOFF OPEN**, 28 checks pass (frozen, lock, clocks and antenna among them), slack and electrical open. Own checks: scan
+shift, X check, targets, clock slew (every tree pin, corner and mode), spare
+coverage (A 3.29%, B 3.25%, every site within 77.2 um) and B's XOR (empty through Contact) pass; the clock
+check fails at the slow corner on the trellis skew (0.262 ns; it passes at
+typical and fast). Every open item is listed below and in `signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
@@ -69,35 +69,44 @@ revisions: designed clock trees, port buffers, routing without overflow or
 router violations, a timing ECO that routes the block again after its
 repairs, an opens check, finishing, revision B's metal ECO, and the hand-off
 views (`make views`, `make views_revb`). Run 021 closed hold, the port
-buffers and revision B's antenna and shift-mode hold misses, and took setup
-from -0.970 to -0.438 ns (design review F15, F16, F18). CI passes on a fresh
-clone in 509 s (at 7e4fe44, empty HOME; 502 s at 53f4c14 on 7 cores).
+buffers and revision B's antenna and shift-mode hold misses (design review
+F15, F16, F18). Runs 026 and 027 closed sign-off's clocks check (port skew,
+F19) and the own clock-slew check (F21), and buffered the nets that cross
+row M away from its channels (F17). CI passes on a fresh clone at 63cf397 in
+534 s (empty HOME).
 
-Open (figures in `signoff/pending`, `runs/021-run-of-record.rst` and the
-design review's findings):
-- Setup on clk_core, -0.438 ns, in the trellis loop. The loop is wire-bound
-  (its cells spread over 1,755 x 612 um). Attempts: a fence for the loop
-  (runs 007 to 009, legalization failed), designed trees with upsized
-  buffers (runs 017 and 018, -1.839 ns), the trellis's own binary tree (run
-  020, -0.970 ns), and ECO sizing kept through a reroute of the whole block
-  (run 021, -0.438 ns). A second sizing pass lost setup once its cells were
-  legalized in the dense trellis (run 022's estimate).
-- Design rules: 147 slew and 13 capacitance misses at slow, on nets that
-  cross row M round its two channels, which the resizer reads as short
-  (F17). Buffers beside their drivers were tried in runs 022 and 024.
-- clk_core's port registers lie 0.511 ns from their mean at slow (limit 0.5
-  ns), since the ECO routes the clock nets again (F19); keeping their wires
-  stopped the router (run 023).
-- The sequencer's 32-bit error counter: -0.730 ns on global routes (F11),
-  -0.450 ns extracted before the ECO; the routing floor is -0.8 ns.
-- Own clock checks: trellis skew 0.269 ns (about 0.15 ns asked), and one
-  hookup repeater's input at 192.2 ps slow: the tree stage places a gate's
-  hookup repeaters on the straight line from its tap, and the net into this
-  one crosses row M away from its channels (863 um of wire for 271 um). A
-  hookup that crosses row M through a channel is untried.
+Open after the attempts listed (figures in `signoff/pending`, the run
+records and the design review's findings):
+- Setup on clk_core in the trellis loop: -0.665 ns in run 027; the best
+  figure so far is run 021's -0.438 ns. The loop is wire-bound: its cells
+  spread over 1,755 x 612 um, and the ECO's result moves by several tenths
+  of a nanosecond between runs whose flows differ only in the clock tree
+  and the ECO's crossing buffers (runs 021, 026 and 027: -0.438, -0.756 and
+  -0.665 ns at sign-off).
+  Attempts: a fence for the loop (runs 007 to 009, legalization failed),
+  designed trees with upsized buffers (runs 017 and 018, -1.839 ns), the
+  trellis's own binary tree (run 020, -0.970 ns), ECO sizing kept through a
+  reroute of the whole block (run 021), a second sizing pass (run 022's
+  estimate lost setup once legalized), and balanced trellis taps (runs 026
+  and 027, F20).
+- Design rules: 49 slew and 5 capacitance pins at slow in run 027 (23 and 2
+  in run 026, 147 and 13 in run 021). The ECO buffers the nets that cross
+  row M away from its channels (F17); one such net, driven by a hold delay
+  cell that the pass did not buffer (most likely the cell stood inside the
+  row's span when the pass ran; not confirmed), carries 0.698 pF;
+  the rest are nets that the ECO's reroute made longer than its design-rule
+  repair read them, and memory outputs a few fF over 64 fF. Buffers after
+  a first routing were tried in runs 022 and 024.
+- Own clock check, trellis skew at slow: 0.262 ns (about 0.15 ns asked;
+  0.143 ns at typical). Balancing the trellis taps at the tree stage (0.150
+  ns there) did not survive extraction: the branch-difference registers end
+  0.1 to 0.2 ns ahead of the state metrics (F20).
+- The sequencer's 32-bit error counter: -0.707 ns on global routes in run
+  027 (F11), -0.454 ns extracted before the ECO; the routing floor is -0.8
+  ns.
 - The ECO's memory-crossing shorts seen in a trial on run 018's database
   (F14) have not been seen since; nothing was changed for them.
-- Release 1.0 waits for the above.
+- Release 1.0 (`doc/release.rst`) is made with these misses open.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
