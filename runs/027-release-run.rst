@@ -100,6 +100,44 @@ Views: ``make views views_revb`` passed on both revisions (334 pins in each
 netlist, abstract and model); the integration notes take their insertion
 delays from A's models of this run.
 
+Worst paths
+-----------
+
+A's sign-off, worst path of each report (``timing/<mode>/<corner>``)::
+
+  func  slow   setup  -0.665  trellis.metric[1][3] -> trellis.metric[7][1]
+  func  slow   hold   +0.217  smp_data[4] -> sample_input.beat_data[4]
+  func  typ    setup  +1.523  llr_ready -> llr_output.llr_data[13]
+  func  typ    hold   +0.119  sample_input.ant0_wdata[8] -> ib2.macro
+  func  fast   setup  +2.112  llr_ready -> llr_output.llr_data[13]
+  func  fast   hold   +0.051  fm0.rdata[31] -> trellis.llr_unit.total[2][0]
+  shift slow   setup +26.474  axi_bready -> registers.ctrl_shift[0]
+  shift slow   hold   +0.217  smp_data[4] -> sample_input.beat_data[4]
+  shift typ    setup +27.733  axi_bready -> registers.ctrl_shift[2]
+  shift typ    hold   +0.123  fm0.rdata[31] -> trellis.llr_unit.total[2][0]
+  shift fast   setup +28.396  axi_bready -> registers.ctrl_shift[2]
+  shift fast   hold   +0.051  fm0.rdata[31] -> trellis.llr_unit.total[2][0]
+
+The worst setup path, at slow (excerpt; cap in fF, times in ns)::
+
+  fanout  cap      slew    delay   time
+                   0.050   0.003   2.965 ^ trellis.metric[1][3]_reg/CLK
+     1     12.9    0.093   0.375   3.340 v trellis.metric[1][3]_reg/Q
+     ... six buffers and an inv_16 of the metric bit's fanout tree ...
+     7    196.1    0.165   0.221   5.199 ^ wire20846/X (sg13g2_buf_8)
+     ... nine gates of the compare ...
+     3    231.6    1.490   1.181   7.945 ^ trellis.cell2966/Y (sg13g2_nor2_2)
+     1      7.0    0.336   0.521   8.466 v trellis.cell3739/Y (sg13g2_nand3_1)
+     ... eight gates of the select ...
+                   0.111   0.001  10.482 v trellis.metric[7][1]_reg/D
+  capture clock at the register 10.172, uncertainty -0.225, reconvergence
+  pessimism +0.238, setup -0.368: required 9.817, slack -0.665
+
+The metric bit's fanout tree costs 2.2 ns before the first gate of the
+compare, and one ``nor2_2`` on the path drives 0.232 pF with 1.49 ns of slew
+(1.18 ns of delay), a net that the ECO's reroute left over its slew limit:
+one of the electrical misses lies on the worst setup path.
+
 Where the misses stand
 ----------------------
 
