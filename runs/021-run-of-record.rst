@@ -1,6 +1,9 @@
 Run 021: run of record
 ======================
 
+Run 027 has since taken its place as the run of record and release run; the
+setup figure of this run (-0.438 ns) remains the best so far.
+
 ``make signoff THREADS=8`` in the project's checkout on a new machine, with
 ``build`` linked to an empty folder. The stages ran at the commits below; at
 951fc8d every stage of the build was up to date by its hashes, and the
