@@ -498,10 +498,11 @@ the run records give the figures.
        delay cell ``hold27404`` drives 0.698 pF to a buffer above row M
        (4.5 ns of slew at slow), and sign-off read 49 slew and 5 capacitance
        pins at slow. A cell that stands inside row M's span when the pass
-       runs counts on neither side, and the hold repair most likely put the
-       delay cell there before legalization moved it below the row (not
-       confirmed). Running the pass after legalization, or counting such a
-       cell on the side of the nearer edge, is untried.
+       runs counts on neither side, and the hold repair had put the delay
+       cell there, at 257.3, 326.8 um (a copy of run 027's ECO, stopped after
+       its estimate, printed it before the pass); legalization then moved it
+       below the row. Running the pass after legalization, or counting such
+       a cell on the side of the nearer edge, is untried.
      - Run 021's sign-off; ``build/effingham_eq/final.odb`` nets read with
        the final parasitics; runs 022, 024, 026 and 027.
    * - F18

@@ -94,9 +94,9 @@ Open items
      - 23 slew and 2 capacitance pins, worst 1.293 ns (run 026)
      - Nets that cross row M go round through its two channels; the ECO
        buffers those that it finds, but missed one driven by a hold delay
-       cell (most likely inside the row's span when the pass ran; not
-       confirmed); other nets come out of the ECO's reroute longer than its
-       repair read them (design review F17).
+       cell that stood inside the row's span when the pass ran and was
+       legalized below it; other nets come out of the ECO's reroute longer
+       than its repair read them (design review F17).
    * - Trellis skew, own clock check, slow corner
      - 0.262 ns (0.143 ns at typical, which passes)
      - 0.262 ns (run 027)

@@ -151,11 +151,13 @@ Where the misses stand
   crossing misses, but this run's worst net is a crossing that the pass did
   not buffer: ``hold27404``, a delay cell that the ECO's hold repair put
   after ``hold26023`` (a ``buf_8`` below row M), drives 0.698 pF to
-  ``wire23352`` above the row, 159 um away in y, over TB0. The likely
-  cause is that the hold repair placed the delay cell inside row M's span,
-  where the pass counts a cell on neither side, and legalization then moved
-  it below the row; the ECO does not record where its cells stood before
-  legalization, so this was not confirmed. The other
+  ``wire23352`` above the row, 159 um away in y, over TB0. The hold repair
+  had placed the delay cell inside row M's span, where the pass counts a
+  cell on neither side, and legalization then moved it below the row: a copy
+  of the ECO on this run's routed database (the same script, stopped after
+  its estimate, which again read -0.497 ns with 88 crossing buffers) printed
+  ``hold27404`` at 257.3, 326.8 um just before the second pass, inside the
+  row's span of 256.1 to 374.9 um. The other
   misses are nets that the ECO's reroute left longer than its design-rule
   repair read them (``ib0.rdata[15]``, 0.418 pF between pins 600 um apart in
   band A), and memory outputs a few fF over 64 fF. Run 026, with the same

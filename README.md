@@ -92,8 +92,8 @@ records and the design review's findings):
 - Design rules: 49 slew and 5 capacitance pins at slow in run 027 (23 and 2
   in run 026, 147 and 13 in run 021). The ECO buffers the nets that cross
   row M away from its channels (F17); one such net, driven by a hold delay
-  cell that the pass did not buffer (most likely the cell stood inside the
-  row's span when the pass ran; not confirmed), carries 0.698 pF;
+  cell that the pass did not buffer (the cell stood inside the row's span
+  when the pass ran, and was legalized below it), carries 0.698 pF;
   the rest are nets that the ECO's reroute made longer than its design-rule
   repair read them, and memory outputs a few fF over 64 fF. Buffers after
   a first routing were tried in runs 022 and 024.
