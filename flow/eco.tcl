@@ -125,7 +125,8 @@ read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast
 foreach master $sram_masters {
   read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
-read_db $out/11_route.odb
+# the touch-up pass (below) starts from the first pass's routed database
+read_db $out/[expr {[info exists ::env(ECO_TOUCH)] ? "12_eco" : "11_route"}].odb
 read_flow_constraints
 # the changed nets are estimated at the extraction's slow-corner capacitance (flow/util.tcl)
 set slow_capacitance_scale 1.26
@@ -205,39 +206,6 @@ proc elapsed {} {
   return [expr {[clock seconds] - $::start}]
 }
 
-exec env ECO_EXTRACT=12_eco_before ECO_EXTRACT_DB=11_route openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
-read_corner_spefs 12_eco_before
-set lines [slack_lines before]
-lappend lines "extracted_s [elapsed]"
-report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco.paths
-report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
-
-# The 20 worst endpoints at global route against their extracted slack, slow corner. An
-# endpoint that the timer cannot find fails the stage.
-set file [open $out/11_route.endpoints]
-set endpoint_lines {}
-foreach line [split [string trim [read $file]] "\n"] {
-  lassign $line name global
-  set pattern [string map {[ \\[ ] \\]} $name]
-  set pin [get_pins -quiet $pattern]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $pattern]
-  }
-  if {$pin eq ""} {
-    error "endpoint $name of the global route not found"
-  }
-  set path [find_timing_paths -scenes slow_1p08V_125C -path_delay max -to $pin -group_path_count 1]
-  if {![llength $path]} {
-    error "no setup path to $name"
-  }
-  set extracted [get_property [lindex $path 0] slack]
-  lappend endpoint_lines [format "%s global %.3f extracted %.3f difference %+.3f" $name $global $extracted [expr {$extracted - $global}]]
-}
-close $file
-set file [open $out/12_eco.endpoints w]
-puts $file [join $endpoint_lines "\n"]
-close $file
-
 # cells and connections before the repair
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -268,16 +236,6 @@ proc unlock_cells {locked} {
   }
 }
 
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < 0.0}]
-# ECO_REPAIR=0 on make's command line passes the routed database on unrepaired, with its
-# extraction and opens check: run 018's ECO route was still at 1,195 violations after ten
-# iterations and 90 minutes (1,696 after eight, mostly Metal2 and Metal3 shorts).
-if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
-  lappend lines "repair_skipped 1"
-  set setup_miss 0
-  set hold_miss 0
-}
 # Row M's memories close Metal2 and Metal4 over their width, so a net with pins on both sides
 # of the row crosses it only through a channel between them. The resizer estimates the nets
 # that it adds on Steiner trees, straight over the row: on run 021's final layout 32 of the 42
@@ -378,6 +336,253 @@ proc buffer_row_m_crossings {} {
   return $count
 }
 
+# Pins over their slew or capacitance limit at the slow corner, from the timer's report. A
+# line of the report that is neither a heading nor a pin fails the stage.
+proc drv_pins {file} {
+  report_check_types -scenes slow_1p08V_125C -max_slew -max_capacitance -violators -digits 3 > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*$} $line] || [regexp {^-+$} $line] || [regexp {^max (slew|capacitance)$} $line]
+        || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "$file: unparsed line '$line'"
+  }
+  return [lsort -unique $pins]
+}
+
+# Cells that the repair added or changed, against the state before it
+proc changed_cells {cells_before} {
+  set changed {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Only the named cells are legalized; every other cell stays where it is.
+proc legalize_cells {cells} {
+  set locked [lock_cells $cells]
+  detailed_placement
+  unlock_cells $locked
+  check_placement -verbose
+}
+
+# Legalizing can move a cell that stood inside row M's span, where the crossing pass counts it
+# on neither side, to one side of the row (hold27404 of run 027's ECO, placed at 257.3, 326.8
+# um inside the span of 256.1 to 374.9 um, was legalized below the row and drove 0.698 pF across
+# it). The pass runs again on the legal placement, and its buffers are legalized in turn.
+# Returns the number of buffers.
+proc buffer_legal_row_m_crossings {cells_before} {
+  set count [buffer_row_m_crossings]
+  if {$count} {
+    legalize_cells [changed_cells $cells_before]
+  }
+  return $count
+}
+
+# The touch-up pass, in a session of its own on the first pass's routed, extracted and saved
+# database. The reroute of the whole block leaves some nets longer than the repair estimated
+# them: in run 027 the first pass estimated -0.497 ns of setup and read -0.827 ns once
+# extracted, and 49 pins at slow were over their slew limit at sign-off, one of them on the
+# worst setup path (trellis.cell2966, a nor2_2 that the reroute left driving 0.232 pF with 1.49
+# ns of slew). Here the extracted layout is repaired as it is: nets that cross row M away from
+# its channels get their buffers, then design rules, setup by sizing and pin swaps, and hold, on
+# every net's extracted parasitics but those of the nets that the repair changes, which are
+# estimated. Only the touched nets lose their wires and are routed again, in the wiring of
+# the rest. The pass is kept only where its extracted result is no worse than the first pass's
+# in setup, hold and the count of pins over their limits; otherwise the first pass's database
+# is restored. The lines of its report go to 12_eco.touch.
+set first_pass_files {12_eco.odb 12_eco.drc 12_eco_after.spef 12_eco_after_slow_1p08V_125C.spef 12_eco_after_fast_1p32V_m40C.spef}
+if {[info exists ::env(ECO_TOUCH)]} {
+  set round $::env(ECO_TOUCH)
+  # the first pass's database, markers and extraction are kept aside until the result is judged
+  foreach file $first_pass_files {
+    file copy -force $out/$file $out/first_$file
+  }
+  read_corner_spefs 12_eco_after
+  set lines [slack_lines touch${round}_before]
+  set pins_over [drv_pins $out/12_eco_touch${round}.before]
+  lappend lines "touch${round}_drv_pins_before [llength $pins_over]"
+  set setup_before [get_property [lindex [find_timing_paths -scenes slow_1p08V_125C -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+  set hold_before [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+
+  remove_fillers
+  set cells_before {}
+  foreach inst [[block] getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set pins_before {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  global_route -start_incremental -allow_congestion
+  est::set_parasitics_src placement
+  rename design_is_routed design_is_routed_by_wires
+  proc design_is_routed {args} {
+    return 0
+  }
+  set crossing_buffers [buffer_row_m_crossings]
+  with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
+  if {$setup_before < 0.0} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
+  }
+  with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
+  with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
+  rename design_is_routed {}
+  rename design_is_routed_by_wires design_is_routed
+  legalize_cells [changed_cells $cells_before]
+  incr crossing_buffers [buffer_legal_row_m_crossings $cells_before]
+  lappend lines "touch${round}_row_m_crossing_buffers $crossing_buffers"
+
+  set changed [changed_cells $cells_before]
+  set added 0
+  foreach name [dict keys $changed] {
+    if {![dict exists $cells_before $name]} {
+      incr added
+    }
+  }
+  set touched {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        dict set touched $name 1
+        break
+      }
+    }
+  }
+  lappend lines "touch${round}_cells_added $added" "touch${round}_cells_changed [dict size $changed]" "touch${round}_nets_touched [dict size $touched]"
+  foreach name [dict keys $touched] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  lappend lines {*}[slack_lines touch${round}_estimate]
+
+  # The touched nets get new guides from the incremental global route and every other net keeps
+  # the guides of the first pass's route. All wires are then taken up and the detailed router
+  # routes the block inside those guides, so that the untouched nets run where they ran. A
+  # detailed route of the touched nets alone, in the wiring of the rest, stopped on run 027's
+  # database with a pin that the wires left no access to (DRT-1231, fanout22218/X), and run
+  # 020's reroute of 1,085 touched nets so left 71 of them 0.1 pF heavier (design review F15).
+  global_route -end_incremental -allow_congestion
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  set locked [lock_cells {}]
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+  unlock_cells $locked
+  check_placement -verbose
+  set_thread_count $threads
+  detailed_route -output_drc $out/12_eco_touch${round}.drc -verbose 1
+  set antenna_rounds 0
+  set antenna_nets [check_antennas -report_file $out/12_eco_touch${round}.antenna]
+  while {$antenna_nets && $antenna_rounds < 3} {
+    set locked [lock_cells {}]
+    repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+    unlock_cells $locked
+    detailed_route -output_drc $out/12_eco_touch${round}.drc -verbose 1
+    incr antenna_rounds
+    set antenna_nets [check_antennas -report_file $out/12_eco_touch${round}.antenna]
+  }
+  set router_violations [drt::detailed_route_num_drvs]
+  lappend lines "touch${round}_antenna_rounds $antenna_rounds" "touch${round}_antenna_nets $antenna_nets" "touch${round}_router_violations $router_violations"
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  connect_supplies
+
+  save_stage 12_eco
+  file copy -force $out/12_eco_touch${round}.drc $out/12_eco.drc
+  set kept 0
+  # a stage that fails here (an open that mending leaves, a corner file that cannot be read)
+  # leaves the first pass's result in place
+  if {$router_violations == 0 && $antenna_nets == 0 && [catch {
+    lappend lines {*}[mend_opens]
+    read_corner_spefs 12_eco_after
+    lappend lines {*}[slack_lines touch${round}_after]
+    set pins_after [drv_pins $out/12_eco_touch${round}.after]
+    set setup_after [get_property [lindex [find_timing_paths -scenes slow_1p08V_125C -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+    set hold_after [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+    lappend lines "touch${round}_drv_pins_after [llength $pins_after]"
+    report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco_touch${round}.paths
+    report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco_touch${round}.paths
+    set kept [expr {$setup_after >= $setup_before && min($hold_after, 0.0) >= min($hold_before, 0.0) && [llength $pins_after] <= [llength $pins_over]}]
+  } message]} {
+    lappend lines "touch${round}_failed {$message}"
+    set kept 0
+  }
+  if {!$kept} {
+    foreach file $first_pass_files {
+      file copy -force $out/first_$file $out/$file
+    }
+  }
+  lappend lines "touch${round}_kept $kept" "touch${round}_instances [llength [[block] getInsts]]" "touch${round}_s [elapsed]"
+  set file [open $out/12_eco.touch w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+  exit
+}
+
+exec env ECO_EXTRACT=12_eco_before ECO_EXTRACT_DB=11_route openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+read_corner_spefs 12_eco_before
+set lines [slack_lines before]
+lappend lines "extracted_s [elapsed]"
+report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco.paths
+report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
+
+# The 20 worst endpoints at global route against their extracted slack, slow corner. An
+# endpoint that the timer cannot find fails the stage.
+set file [open $out/11_route.endpoints]
+set endpoint_lines {}
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line name global
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pattern]
+  }
+  if {$pin eq ""} {
+    error "endpoint $name of the global route not found"
+  }
+  set path [find_timing_paths -scenes slow_1p08V_125C -path_delay max -to $pin -group_path_count 1]
+  if {![llength $path]} {
+    error "no setup path to $name"
+  }
+  set extracted [get_property [lindex $path 0] slack]
+  lappend endpoint_lines [format "%s global %.3f extracted %.3f difference %+.3f" $name $global $extracted [expr {$extracted - $global}]]
+}
+close $file
+set file [open $out/12_eco.endpoints w]
+puts $file [join $endpoint_lines "\n"]
+close $file
+
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0.0}]
+# ECO_REPAIR=0 on make's command line passes the routed database on unrepaired, with its
+# extraction and opens check: run 018's ECO route was still at 1,195 violations after ten
+# iterations and 90 minutes (1,696 after eight, mostly Metal2 and Metal3 shorts).
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  lappend lines "repair_skipped 1"
+  set setup_miss 0
+  set hold_miss 0
+}
 set repaired 0
 if {$setup_miss || $hold_miss} {
   remove_fillers
@@ -453,10 +658,10 @@ if {$setup_miss || $hold_miss} {
       dict set changed_cells $name 1
     }
   }
-  set locked [lock_cells $changed_cells]
-  detailed_placement
-  unlock_cells $locked
-  check_placement -verbose
+  legalize_cells $changed_cells
+  set late_buffers [buffer_legal_row_m_crossings $cells_before]
+  lappend lines "row_m_crossing_buffers_after_legalizing $late_buffers"
+  set changed_cells [changed_cells $cells_before]
 
   # what the repair changed
   set added 0
@@ -592,5 +797,48 @@ if {$repaired} {
     }
   }
 }
-lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "runtime_s [elapsed]"
+lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]
+
+# The touch-up pass on the saved database (above), whose lines join this report, in two rounds
+# at most: on run 027's database one round took setup from -0.827 to -0.533 ns extracted and
+# the pins over their limits at slow from 54 to 12, and its sizing stopped with cells on the
+# worst path still slow for their load (a nand3_1 with 0.765 ns of slew). A second round runs
+# when the first was kept and left a setup miss or a pin over its limit.
+set touch_rounds 2
+if {$repaired} {
+  for {set round 1} {$round <= $touch_rounds} {incr round} {
+    file delete $out/12_eco.touch
+    foreach file $first_pass_files {
+      file delete $out/first_$file
+    }
+    # a round that stops (a router error, a crash) leaves the result before it, restored here
+    if {[catch {exec env ECO_TOUCH=$round openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+      lappend lines "touch${round}_kept 0" "touch${round}_stopped {[lindex [split [string trim $message] "\n"] end]}"
+      foreach file $first_pass_files {
+        if {[file exists $out/first_$file]} {
+          file copy -force $out/first_$file $out/$file
+        }
+      }
+      break
+    }
+    set file [open $out/12_eco.touch]
+    set touch_lines [split [string trim [read $file]] "\n"]
+    close $file
+    lappend lines {*}$touch_lines
+    set result {}
+    foreach line $touch_lines {
+      dict set result [lindex $line 0] [lindex $line 1]
+    }
+    foreach key [list touch${round}_kept touch${round}_drv_pins_after touch${round}_after_setup_wns_clk_core_slow_1p08V_125C] {
+      if {![dict exists $result $key]} {
+        dict set result $key none
+      }
+    }
+    if {[dict get $result touch${round}_kept] != 1 || ([dict get $result touch${round}_drv_pins_after] == 0
+        && [dict get $result touch${round}_after_setup_wns_clk_core_slow_1p08V_125C] >= 0.0)} {
+      break
+    }
+  }
+}
+lappend lines "runtime_s [elapsed]"
 write_report 12_eco $lines
