@@ -341,7 +341,14 @@ final database first if it is not up to date, and take one recipe
      - Constraints by mode, as sign-off reads them
 
 The abstract is written by ``write_abstract_lef`` with every occupied layer
-obstructed in full. The constraints are written by ``write_sdc`` after the
+obstructed in full. It carries no antenna values on its pins (run 027's abstract
+has no ``ANTENNA`` statement), so the chip's router and its antenna check see
+neither the gate area of the port buffer behind each input nor the diffusion of
+the buffer that drives each output. A chip net that reaches a block pin only on
+a high metal can then break the antenna rule in the merged GDS while the chip's
+own check passes. The chip should place a diode (``sg13g2_antennanp``) beside
+the block's input pins on its long nets, or check the merged GDS with the kit's
+antenna deck. The constraints are written by ``write_sdc`` after the
 mode's constraints have been read with all three corners and their parasitics
 loaded, so each port delay refers to one register pin (``-reference_pin``) that
 serves every corner. They hold the block's own limits and exceptions and can be

@@ -403,9 +403,21 @@ proc buffer_legal_row_m_crossings {cells_before} {
 # the rest. The pass is kept only where its extracted result is no worse than the first pass's
 # in setup, hold and the count of pins over their limits; otherwise the first pass's database
 # is restored. The lines of its report go to 12_eco.touch.
+# Rounds of the touch-up pass. On run 027's database one round took setup from -0.827 to
+# -0.533 ns extracted and the pins over their limits at slow from 54 to 12; a second round on
+# its result, whose sizing again stopped at -0.485 ns, read -0.518 ns and 16 pins, was not
+# kept, and took 58 minutes. A round beyond the limit ends at once and changes nothing.
+set touch_rounds 1
 set first_pass_files {12_eco.odb 12_eco.drc 12_eco_after.spef 12_eco_after_slow_1p08V_125C.spef 12_eco_after_fast_1p32V_m40C.spef}
 if {[info exists ::env(ECO_TOUCH)]} {
   set round $::env(ECO_TOUCH)
+  if {$round > $touch_rounds} {
+    set file [open $out/12_eco.touch w]
+    puts $file "touch${round}_kept 0\ntouch${round}_skipped 1"
+    close $file
+    puts "touch-up round $round: beyond the limit of $touch_rounds, nothing done"
+    exit
+  }
   # the first pass's database, markers and extraction are kept aside until the result is judged
   foreach file $first_pass_files {
     file copy -force $out/$file $out/first_$file
@@ -799,12 +811,9 @@ if {$repaired} {
 }
 lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]
 
-# The touch-up pass on the saved database (above), whose lines join this report, in two rounds
-# at most: on run 027's database one round took setup from -0.827 to -0.533 ns extracted and
-# the pins over their limits at slow from 54 to 12, and its sizing stopped with cells on the
-# worst path still slow for their load (a nand3_1 with 0.765 ns of slew). A second round runs
-# when the first was kept and left a setup miss or a pin over its limit.
-set touch_rounds 2
+# The touch-up pass on the saved database (above), whose lines join this report, in as many
+# rounds as touch_rounds allows; a round runs when the one before it was kept and left a setup
+# miss or a pin over its limit.
 if {$repaired} {
   for {set round 1} {$round <= $touch_rounds} {incr round} {
     file delete $out/12_eco.touch
