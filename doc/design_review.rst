@@ -2,8 +2,8 @@ Effingham-EQ design review
 ==========================
 
 The architecture was reviewed against the statement of work before design work
-started, by reviewers who had no part in it. They worked concrete cases through
-it, recomputed its budgets and reported only faults that they could show. Each
+started. The review worked concrete cases through it, recomputed its budgets and
+reported only faults that it could show. Each
 fault below was fixed in the specification, and the last column names the test
 or run that covers it. The bench runs are those of ``tb/effingham_eq_tb.sv``.
 
@@ -501,8 +501,13 @@ the run records give the figures.
        runs counts on neither side, and the hold repair had put the delay
        cell there, at 257.3, 326.8 um (a copy of run 027's ECO, stopped after
        its estimate, printed it before the pass); legalization then moved it
-       below the row. Running the pass after legalization, or counting such
-       a cell on the side of the nearer edge, is untried.
+       below the row. Since run 028 the pass runs again once the changed
+       cells are legal, in the ECO's first pass and in its touch-up (F22);
+       on run 027's routed database it then buffered ``hold27404``'s net
+       (run 028's first pass did the same). Run 028's sign-off read 49 slew
+       and 7 capacitance pins at slow, the worst 1.706 ns (a scan input's
+       net with a diode) and a crossing buffer's net at 722 fF against 600,
+       where a longer detour wants a ``buf_16``.
      - Run 021's sign-off; ``build/effingham_eq/final.odb`` nets read with
        the final parasitics; runs 022, 024, 026 and 027.
    * - F18
@@ -572,4 +577,46 @@ the run records give the figures.
        side to its edge on the other, and its repeaters stand along that
        path. Every clock-tree pin passed the own clock-slew check at every
        corner and mode (worst 161.4 ps at slow, 125.6 ps at typical).
-     - Runs 021, 026 and 027, own clock-slew check.
+       Open again in run 028: ``trellis_group_gate_gate_A_trunk_5/A`` read
+       217.6 ps at slow and 176.7 ps at typical, since the ECO routes the
+       clock nets again and the trunk net into it came back at 0.207 pF
+       against run 027's 0.179 pF. Keeping the clock nets' wires through the
+       ECO (run 023 stopped on DRT-1231) or shorter trunk segments are
+       untried.
+     - Runs 021, 026, 027 and 028, own clock-slew check.
+   * - F22
+     - The ECO's reroute of the whole block moved its result away from its
+       estimate. Its repairs are judged on the first route's extraction, with
+       the nets that they change estimated; the fresh global route then lays
+       every net anew, and some nets come back longer than either. In run 027
+       the ECO estimated -0.497 ns of setup and read -0.827 ns extracted; a
+       ``nor2_2`` on the worst path (``trellis.cell2966``) drove 0.232 pF
+       with 1.49 ns of slew, and sign-off found 49 slew and 5 capacitance
+       pins at slow. Runs 021, 026 and 027 read -0.616, -0.897 and -0.827 ns
+       extracted after the reroute, from estimates within 0.38 ns of each
+       other.
+     - Tried in runs 028 and 029; open. After the first pass, a touch-up pass
+       repairs the extracted layout as it stands: crossing buffers, design
+       rules, setup by sizing and pin swaps, and hold, with every net at its
+       extracted parasitics but those that the repair changes. The nets that
+       it touches get new guides from an incremental global route, every
+       other net keeps its guides from the first pass's route, and the block
+       is routed again inside them. On run 027's routed database (run 029,
+       trials outside the chain to GDS) one round took setup from -0.827 to -0.533
+       ns extracted, within 0.048 ns of its estimate, and the pins over
+       their limits at slow from 54 to 12, with no router violation. A
+       detailed route of the touched nets alone, in the wiring of the rest,
+       stopped with a pin that the wires left without access (DRT-1231). A
+       second round read -0.518 ns and 16 pins and was not kept; the resizer's
+       sizing stops near -0.485 ns on this placement in either round, and
+       adding buffering and cloning to it reached -0.474 ns (estimate only).
+       Run 028 made one round on its first pass's result (-0.617 ns
+       extracted, 58 pins): estimate -0.470 ns, extracted -0.661 ns with 23
+       pins, so the round was not kept and the first pass's layout went on.
+       The detailed route inside the kept guides still lays every wire anew,
+       and the loop's nets move with it (estimate error -0.191 ns there,
+       against -0.048 ns in the trial). Open: a route that keeps the
+       untouched nets' wires would hold the rest of the layout, but needs the
+       pins that the old wires block freed first (DRT-1231 above). Run
+       028's sign-off, on its first pass's layout, read -0.438 ns.
+     - Run 027's ECO; run 029's trials; run 028's ECO and sign-off.

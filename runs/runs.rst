@@ -261,3 +261,21 @@ figure.
      - 0 (routing stage and ECO)
      - 0 (router), 0 open nets, 0 antenna nets; 49 slew and 5 capacitance pins at slow
      - 818,933 final
+   * - 028, the ECO's touch-up pass (closure attempt)
+     - cb5fa44 (stages 1 to 11, clean clone); ECO from e0b0ac6 and e4bcab4; sign-off at e4bcab4
+     - final layouts of A and B, sign-off of both (SIGNOFF OPEN)
+     - -0.438 (sign-off); -0.617 extracted after the ECO's first pass (estimate -0.497), touch-up round not kept (-0.661); -1.354 before it; -0.707 on global routes (error counter)
+     - -19.64 (sign-off)
+     - +0.058 (sign-off, fast)
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets; 49 slew and 7 capacitance pins at slow
+     - 818,980 final
+   * - 029, touch-up trials on run 027's routed database
+     - e0b0ac6 and drafts of it
+     - ECO output only (no sign-off)
+     - -0.533 extracted after one round (estimate -0.485), from -0.827; a second round -0.518 (not kept)
+     - -
+     - +0.036 (fast, after one round)
+     - 0 (touch-up route)
+     - 0 (router); 12 pins over their limits at slow after one round, from 54
+     - -

@@ -23,6 +23,15 @@ and where every stage was up to date by its hashes. Both revisions are routed
 to GDS with no overflow, no router violation, no antenna miss and no open
 net. See Status for the verdicts; the figures below name their source.
 
+The flow has changed since run 027: its ECO now ends with a touch-up pass
+that repairs the routed and extracted layout and routes the block again
+inside the first route's guides, keeping the result only where it is no
+worse (design review F22). Run 028 (`runs/028-touch-up.rst`), a closure
+attempt with that flow, read -0.438 ns of setup at sign-off, but its
+touch-up round was not kept, and it is not the run of record (its ECO stage
+took later commits' scripts while it ran). No clean run of the current flow
+has been made.
+
 ## Targets and results
 
 Figures from run 027 (the run of record, sign-off at 63cf397) unless named
@@ -73,22 +82,27 @@ buffers and revision B's antenna and shift-mode hold misses (design review
 F15, F16, F18). Runs 026 and 027 closed sign-off's clocks check (port skew,
 F19) and the own clock-slew check (F21), and buffered the nets that cross
 row M away from its channels (F17). CI passes on a fresh clone at 63cf397 in
-534 s (empty HOME).
+534 s and at e4bcab4 in 474 s (empty HOME).
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
 - Setup on clk_core in the trellis loop: -0.665 ns in run 027; the best
-  figure so far is run 021's -0.438 ns. The loop is wire-bound: its cells
-  spread over 1,755 x 612 um, and the ECO's result moves by several tenths
-  of a nanosecond between runs whose flows differ only in the clock tree
-  and the ECO's crossing buffers (runs 021, 026 and 027: -0.438, -0.756 and
-  -0.665 ns at sign-off).
+  figures so far are run 021's and run 028's -0.438 ns. The loop is
+  wire-bound: its cells spread over 1,755 x 612 um, and the ECO's result
+  moves by several tenths of a nanosecond between runs whose flows differ
+  only in the clock tree and the ECO's crossing buffers (runs 021, 026, 027
+  and 028: -0.438, -0.756, -0.665 and -0.438 ns at sign-off; run 028's
+  first ECO pass read -0.617 ns extracted on the same routed database as
+  run 027's -0.827).
   Attempts: a fence for the loop (runs 007 to 009, legalization failed),
   designed trees with upsized buffers (runs 017 and 018, -1.839 ns), the
   trellis's own binary tree (run 020, -0.970 ns), ECO sizing kept through a
   reroute of the whole block (run 021), a second sizing pass (run 022's
-  estimate lost setup once legalized), and balanced trellis taps (runs 026
-  and 027, F20).
+  estimate lost setup once legalized), balanced trellis taps (runs 026
+  and 027, F20), and the ECO's touch-up pass (F22: -0.827 to -0.533 ns
+  extracted in a trial on run 027's database, run 029; in run 028 its
+  round read -0.661 ns against the first pass's -0.617 and was not kept).
+  The resizer's sizing stops near -0.48 ns on this placement.
 - Design rules: 49 slew and 5 capacitance pins at slow in run 027 (23 and 2
   in run 026, 147 and 13 in run 021). The ECO buffers the nets that cross
   row M away from its channels (F17); one such net, driven by a hold delay
@@ -96,11 +110,23 @@ records and the design review's findings):
   when the pass ran, and was legalized below it), carries 0.698 pF;
   the rest are nets that the ECO's reroute made longer than its design-rule
   repair read them, and memory outputs a few fF over 64 fF. Buffers after
-  a first routing were tried in runs 022 and 024.
+  a first routing were tried in runs 022 and 024. Since run 028 the
+  crossing pass runs again on the legal placement, which buffered that
+  net; run 028's sign-off read 49 slew and 7 capacitance pins at slow
+  (worst 1.706 ns, a scan input's net with a diode; crossing buffers up to
+  722 fF against 600). The touch-up pass took the pins from 54 to 12 in a
+  trial on run 027's database and from 58 to 23 in run 028, where its
+  round was not kept for its setup.
 - Own clock check, trellis skew at slow: 0.262 ns (about 0.15 ns asked;
   0.143 ns at typical). Balancing the trellis taps at the tree stage (0.150
   ns there) did not survive extraction: the branch-difference registers end
-  0.1 to 0.2 ns ahead of the state metrics (F20).
+  0.1 to 0.2 ns ahead of the state metrics (F20). Run 028: 0.274 ns at
+  slow and 0.151 ns at typical.
+- Own clock-slew check in run 028 (not the run of record): one trunk pin,
+  `trellis_group_gate_gate_A_trunk_5/A`, at 217.6 ps at slow (limit 180)
+  and 176.7 ps at typical (limit 150), where run 027 read 161.4 and 125.6
+  ps. The ECO routes the clock nets again with the rest, and the trunk net
+  into it came back at 0.207 pF against 0.179 pF.
 - The sequencer's 32-bit error counter: -0.707 ns on global routes in run
   027 (F11), -0.454 ns extracted before the ECO; the routing floor is -0.8
   ns.
