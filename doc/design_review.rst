@@ -618,5 +618,9 @@ the run records give the figures.
        against -0.048 ns in the trial). Open: a route that keeps the
        untouched nets' wires would hold the rest of the layout, but needs the
        pins that the old wires block freed first (DRT-1231 above). Run
-       028's sign-off, on its first pass's layout, read -0.438 ns.
+       028's sign-off, on its first pass's layout, read -0.438 ns. A round
+       with design rules and hold alone on run 028's first pass (run 029,
+       trial 5) touched 155 nets, took the pins from 58 to 21 and read
+       -0.631 ns against -0.617 (estimate error -0.057 ns): not kept under
+       the rule that a round loses no setup.
      - Run 027's ECO; run 029's trials; run 028's ECO and sign-off.

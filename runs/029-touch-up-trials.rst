@@ -64,3 +64,21 @@ On trial 2's result, ``repair_timing`` with ``-sequence
 "sizeup,swap,buffer,clone"`` in place of ``"sizeup,swap"``, stopped after
 the estimate: 66 buffers inserted, 57 cells resized, estimate -0.474 ns
 against -0.485 ns. Not taken: 0.011 ns for 66 cells in the loop's region.
+
+Trial 5: design rules alone, on run 028's first pass (a modified copy)
+----------------------------------------------------------------------
+
+On a copy of run 028's ECO output (its first pass's layout, which the stage
+kept), the touch-up round of e4bcab4 with its setup repair taken out, so
+that it adds the crossing buffers, repairs design rules and hold only::
+
+  before     setup -0.617 slow, hold +0.043 fast; 58 pins over their limits
+  repair     68 cells added, 76 changed, 155 nets touched; estimate -0.574
+  after      setup -0.631 slow (estimate error -0.057), hold +0.043 fast;
+             21 pins over their limits: not kept (setup 0.014 ns worse)
+  time       2,187 s
+
+With 155 touched nets in place of 881 (run 028's round), the untouched
+nets' guides held the loop's timing to within 0.014 ns of the first pass,
+against 0.044 ns lost in run 028's round, which also sized the loop. The
+pass's rule keeps no round that loses any setup.
