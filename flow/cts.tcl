@@ -328,6 +328,15 @@ proc build_tree {label input origin_x origin_y root_cell} {
       lappend points [list [expr {$origin_x + ($centre - $origin_x) * $k / $count}] $y]
     }
     if {$band ne $own_band} {
+      # A repeater where the climb reaches the memory row, when the own band's middle is far
+      # from it. Without it a climb from band B's middle to band A's had one stage for 408 um
+      # (trellis_group_gate_gate_A_trunk_4, from y 601 to 193 um, over row M at 256 to 375 um):
+      # 0.179 pF in run 027 and 0.207 pF once run 028's ECO had rerouted it, 161.4 and 217.6 ps
+      # of slew at trunk_5's input at slow (limit 180 ps).
+      set own_edge [row_m_edge $centre $own_band]
+      if {abs([dict get $::band_middle $own_band] - $own_edge) > $span / 2} {
+        lappend points [list $centre $own_edge]
+      }
       # a repeater where the climb leaves the memory row, when the band's middle is far above
       set edge [row_m_edge $centre $band]
       if {abs([dict get $::band_middle $band] - $edge) > $span / 2} {

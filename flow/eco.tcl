@@ -242,8 +242,10 @@ proc unlock_cells {locked} {
 # nets over their slew or capacitance limit at slow crossed row M above TB0, 300 to 500 um from
 # the channel at its east end (corr_tb_addr[5], from a sdfrbpq_1, 0.522 pF; net27172, from a
 # hold delay cell, 0.534 pF). Every net that must detour so to a channel, by more than 100 um,
-# and whose driver is weaker than a buf_8 gets a buf_8 beside its driver, ahead of all its
-# loads. Returns the number of buffers.
+# and whose driver is weaker than a buf_8 gets a buf_16 beside its driver, ahead of all its
+# loads. A buf_8 there (runs 026 to 028) drove up to 722 fF once routed (row_m_drive27524 in
+# run 028; six of its 88 crossing buffers were over the 600 fF limit at slow, from 635 fF).
+# Returns the number of buffers.
 proc row_m_layout {} {
   set memories [find_memories]
   set row_y [[[dict get $memories TB0] getBBox] yMin]
@@ -328,8 +330,8 @@ proc buffer_row_m_crossings {} {
     lassign $item net inst
     set box [$inst getBBox]
     set location [list [microns [$box xMin]] [microns [$box yMin]]]
-    puts [format "row M crossing %s from %s (%s): a buf_8 at %.1f %.1f" [$net getName] [$inst getName] [[$inst getMaster] getName] {*}$location]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] -location $location \
+    puts [format "row M crossing %s from %s (%s): a buf_16 at %.1f %.1f" [$net getName] [$inst getName] [[$inst getMaster] getName] {*}$location]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net [$net getName]] -location $location \
       -buffer_name row_m_drive -net_name row_m_drive_net
     incr count
   }
