@@ -338,6 +338,186 @@ proc buffer_row_m_crossings {} {
   return $count
 }
 
+# The trellis taps balanced again on the routed and extracted layout. The tree stage balances
+# each gate's trellis taps and the two trellis gates on placement estimates, one delay buffer
+# (about 0.15 ns at slow) at a time; routed and extracted, run 028's taps spread from 2.663 to
+# 2.937 ns at slow (0.274 ns of trellis skew against 0.150, 0.210 at the tree stage). Its taps
+# 5 and 6 below the branch-difference gate, which took a delay buffer each for a gap of 0.087
+# and 0.120 ns, read 2.87 to 2.93 ns, the latest, and its worst setup path ran from
+# branch_diff_reg[3] on tap 5 to metric[1][10] on the group gate's tap 2 (2.67 ns), 0.267 ns
+# earlier. Here each tap's mean late arrival over its trellis registers is read on the
+# extraction; every tap then takes the number of delay buffers, added at its top or taken from
+# the tree stage's chain there, that brings it nearest a common target, which is chosen to make
+# the spread of the tap means least. Returns the report's lines.
+set trellis_tap_step 0.15
+proc is_trellis_register {inst} {
+  return [regexp {^trellis\.(metric|branch_reg|branch_diff_reg|next_bias_reg)\[} [plain_name [$inst getName]]]
+}
+# the designed tap above a clock pin: the first net up the tree that the tree stage named as
+# one of its binary trees' nets (the stock builder's nets are clknet_*, delay nets clock_*)
+proc trellis_tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set k 0} {$k < 20 && $net ne "NULL"} {incr k} {
+    set name [$net getName]
+    if {[regexp {_tree_[0-9_]+_net$} $name] && ![regexp {^(clknet_|clock_|trellis_balance)} $name]} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+# the delay buffers at a tap's top, nearest the tap first
+proc tap_delay_chain {tap} {
+  set chain {}
+  set net $tap
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(clock_delay|trellis_balance)} [$inst getName]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set above [[$inst findITerm A] getNet]
+    set above_loads 0
+    foreach iterm [$above getITerms] {
+      incr above_loads [$iterm isInputSignal]
+    }
+    # only a buffer alone on the net above it, so that its removal delays nothing else
+    if {$above_loads != 1} break
+    lappend chain $inst
+    set net $above
+  }
+  return $chain
+}
+proc trellis_tap_means {taps} {
+  set means {}
+  dict for {name pins} $taps {
+    set total 0.0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "trellis tap $name: no clock arrival at [get_full_name $pin]"
+      }
+      set total [expr {$total + $arrival}]
+    }
+    dict set means $name [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+proc balance_trellis_taps {} {
+  set taps {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isSequential] || ![is_trellis_register $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    set tap [trellis_tap_of $clock]
+    if {$tap eq ""} {
+      error "trellis register [$inst getName] hangs on no designed tap"
+    }
+    dict lappend taps [$tap getName] [get_pins [$inst getName]/CLK]
+  }
+  if {[dict size $taps] < 2} {
+    error "trellis: [dict size $taps] designed taps found"
+  }
+  set means [trellis_tap_means $taps]
+  set low [tcl::mathfunc::min {*}[dict values $means]]
+  set high [tcl::mathfunc::max {*}[dict values $means]]
+  set step $::trellis_tap_step
+  # Of the plans whose spread comes within 10 ps of the least, the one that moves the trellis
+  # as a whole the least is taken, then the one with the fewest buffers: on run 028's routed
+  # database the least spread (0.115 ns) came with a buffer on 15 of the 16 taps, 0.15 ns
+  # later for the whole trellis against the rest of clk_core, and the hold repair that
+  # followed found 236 endpoints under its margin against 102 without the plan.
+  set plans {}
+  set registers 0
+  dict for {name pins} $taps {
+    incr registers [llength $pins]
+  }
+  for {set target [expr {$low - $step}]} {$target <= $high + $step} {set target [expr {$target + 0.005}]} {
+    set moved {}
+    set count_sum 0
+    set shift 0.0
+    dict for {name mean} $means {
+      set removable [llength [tap_delay_chain [[block] findNet $name]]]
+      set count [expr {max(-$removable, min(3, int(round(($target - $mean) / $step))))}]
+      dict set moved $name [list $count [expr {$mean + $count * $step}]]
+      incr count_sum [expr {abs($count)}]
+      set shift [expr {$shift + $count * $step * [llength [dict get $taps $name]]}]
+    }
+    set values [lmap {name item} $moved {lindex $item 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    lappend plans [list $spread [expr {abs($shift) / $registers}] $count_sum $moved]
+  }
+  set least [tcl::mathfunc::min {*}[lmap plan $plans {lindex $plan 0}]]
+  set best ""
+  foreach plan $plans {
+    lassign $plan spread shift count_sum
+    if {$spread > $least + 0.010} continue
+    if {$best eq "" || $shift < [lindex $best 1] - 1e-6 || (abs($shift - [lindex $best 1]) <= 1e-6 && $count_sum < [lindex $best 2])} {
+      set best $plan
+    }
+  }
+  lassign $best spread shift cost moved
+  set lines [list "trellis_taps [dict size $taps]" [format "trellis_tap_spread_extracted %.3f" [expr {$high - $low}]] \
+    [format "trellis_tap_spread_planned %.3f" $spread] [format "trellis_shift_planned %.3f" $shift]]
+  set added 0
+  set removed 0
+  # a change smaller than a third of a step is not worth the reroute of a tree
+  if {$high - $low - $spread >= $step / 3} {
+    dict for {name item} $moved {
+      set count [lindex $item 0]
+      set tap [[block] findNet $name]
+      puts [format "trellis tap %s: %.3f ns, %+d delay buffers" $name [dict get $means $name] $count]
+      for {set k 0} {$k < -$count} {incr k} {
+        set buffer [lindex [tap_delay_chain $tap] 0]
+        set above [[$buffer findITerm A] getNet]
+        set driver [$above getFirstOutput]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        $driver disconnect
+        $driver connect $tap
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $above
+        incr removed
+      }
+      for {set k 0} {$k < $count} {incr k} {
+        set load [lindex [lmap iterm [$tap getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set box [[$load getInst] getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+          -buffer_name trellis_balance -net_name trellis_balance_net
+        incr added
+      }
+      # the nets at the tap's top are estimated from their placement; they lose their wires
+      # with every other net below
+      set net $tap
+      while {1} {
+        $net setSigType CLOCK
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(clock_delay|trellis_balance)} [[$driver getInst] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net ne $tap} {
+        $net setSigType CLOCK
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+      }
+    }
+    set after [trellis_tap_means $taps]
+    set values [dict values $after]
+    lappend lines [format "trellis_tap_spread_estimated %.3f" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
+  lappend lines "trellis_tap_buffers_added $added" "trellis_tap_buffers_removed $removed"
+  return $lines
+}
+
 # Pins over their slew or capacitance limit at the slow corner, from the timer's report. A
 # line of the report that is neither a heading nor a pin fails the stage.
 proc drv_pins {file} {
@@ -644,6 +824,9 @@ if {$setup_miss || $hold_miss} {
   # run 019's trial two buf_1 that the fanout repair put on a loop path after sizing cost it
   # 1.4 ns (-0.619 ns after sizing, -1.394 at the estimate).
   with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
+  # the trellis taps, once the resizer has begun to estimate the nets that it changes (an
+  # estimate of a net before it stopped the session, signal 11 in the average cut resistance)
+  lappend lines {*}[balance_trellis_taps]
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
   }
