@@ -13,8 +13,8 @@ route: cts
 
 # design rules, setup and hold repaired against the extracted routes, then the block routed again
 eco: route
-	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl" -- \
-		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR)
+	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE) $(OPENROAD) flow/eco.tcl" -- \
+		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE)
 
 # A second ECO pass, for trials outside the chain to GDS: a strong buffer beside the driver of
 # every net that the routed layout leaves over its slew or capacitance limit, setup, design

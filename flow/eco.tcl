@@ -349,6 +349,14 @@ proc buffer_row_m_crossings {} {
 # extraction; every tap then takes the number of delay buffers, added at its top or taken from
 # the tree stage's chain there, that brings it nearest a common target, which is chosen to make
 # the spread of the tap means least. Returns the report's lines.
+# The balance is off (ECO_TRELLIS_BALANCE=1 on make's command line turns it on). On run 028's
+# routed database it took the tap spread from 0.254 to 0.103 ns in the estimate, with a buffer
+# on 12 of the 16 taps, but the estimate's worst setup fell from -0.499 ns (the same ECO
+# without it) to -0.590: a buffer added at a tap lengthens the clock path below the point where
+# launch and capture part, whose late and early derates the loop's paths pay in full, and the
+# state metrics launch and capture on every tap. The worst path ran from metric[3][8] on a
+# buffered tap (3.056 ns late) to metric[6][11] on an unbuffered one (2.634 ns early, 0.243 ns
+# of reconvergence credit). A plan that put a buffer on 15 taps read -0.499 ns.
 set trellis_tap_step 0.15
 proc is_trellis_register {inst} {
   return [regexp {^trellis\.(metric|branch_reg|branch_diff_reg|next_bias_reg)\[} [plain_name [$inst getName]]]
@@ -824,9 +832,12 @@ if {$setup_miss || $hold_miss} {
   # run 019's trial two buf_1 that the fanout repair put on a loop path after sizing cost it
   # 1.4 ns (-0.619 ns after sizing, -1.394 at the estimate).
   with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
-  # the trellis taps, once the resizer has begun to estimate the nets that it changes (an
-  # estimate of a net before it stopped the session, signal 11 in the average cut resistance)
-  lappend lines {*}[balance_trellis_taps]
+  # the trellis taps (off unless asked, see balance_trellis_taps), once the resizer has begun
+  # to estimate the nets that it changes (an estimate of a net before it stopped the session,
+  # signal 11 in the average cut resistance)
+  if {[info exists ::env(ECO_TRELLIS_BALANCE)] && $::env(ECO_TRELLIS_BALANCE) eq "1"} {
+    lappend lines {*}[balance_trellis_taps]
+  }
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
   }
