@@ -1,5 +1,8 @@
 TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 MODES = func shift
+# the ECO's balance of the trellis taps on the routed layout (flow/eco.tcl, balance_trellis_taps):
+# 1 runs it, anything else leaves it out
+ECO_TRELLIS_BALANCE ?=
 
 .PHONY: cts route eco eco_drv final check-clocks
 

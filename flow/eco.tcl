@@ -31,6 +31,37 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# The overflow total of a global route's report; a report without one fails the stage.
+proc global_overflow {log} {
+  set overflow none
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq "none"} {
+    error "no overflow total in the global route's report"
+  }
+  return $overflow
+}
+
+# The ECO's global route in a session of its own, on the saved database (see below); writes
+# its report and its guides.
+if {[info exists ::env(ECO_GLOBAL)]} {
+  read_db $out/$::env(ECO_GLOBAL).odb
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.05
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/$::env(ECO_GLOBAL).congestion -verbose]
+  set file [open $out/$::env(ECO_GLOBAL).global w]
+  puts $file $global_log
+  close $file
+  write_guides $out/$::env(ECO_GLOBAL).guide
+  exit
+}
+
 # Mending opens. The detailed route of run 017's ECO left a clock trunk net in two pieces,
 # without a violation or a message (correlator_gate_gate_B_trunk_4_net; the router also
 # reroutes nets that the ECO did not touch). The nets that the extraction finds open lose
@@ -349,14 +380,16 @@ proc buffer_row_m_crossings {} {
 # extraction; every tap then takes the number of delay buffers, added at its top or taken from
 # the tree stage's chain there, that brings it nearest a common target, which is chosen to make
 # the spread of the tap means least. Returns the report's lines.
-# The balance is off (ECO_TRELLIS_BALANCE=1 on make's command line turns it on). On run 028's
-# routed database it took the tap spread from 0.254 to 0.103 ns in the estimate, with a buffer
-# on 12 of the 16 taps, but the estimate's worst setup fell from -0.499 ns (the same ECO
-# without it) to -0.590: a buffer added at a tap lengthens the clock path below the point where
-# launch and capture part, whose late and early derates the loop's paths pay in full, and the
-# state metrics launch and capture on every tap. The worst path ran from metric[3][8] on a
-# buffered tap (3.056 ns late) to metric[6][11] on an unbuffered one (2.634 ns early, 0.243 ns
-# of reconvergence credit). A plan that put a buffer on 15 taps read -0.499 ns.
+# The balance runs only with ECO_TRELLIS_BALANCE=1, make's variable, whose default is set in
+# flow/backend.mk. On run 028's routed database (run 031's trials) it took the tap spread from
+# 0.254 to 0.103 ns in the estimate, with a buffer on 12 of the 16 taps, and the estimate's
+# worst setup from -0.499 ns (a plan with 15 buffers) to -0.590: a buffer added at a tap
+# lengthens the clock path below the point where launch and capture part, whose late and early
+# derates the loop's paths pay in full, and the state metrics launch and capture on every tap.
+# That path ran from metric[3][8] on a buffered tap (3.056 ns late) to metric[6][11] on an
+# unbuffered one (2.634 ns early, 0.243 ns of reconvergence credit). Routed again and
+# extracted, the same pass read -0.641 ns (run 028's first pass without the balance: -0.617)
+# and 0.121 ns of trellis skew at slow (0.274).
 set trellis_tap_step 0.15
 proc is_trellis_register {inst} {
   return [regexp {^trellis\.(metric|branch_reg|branch_diff_reg|next_bias_reg)\[} [plain_name [$inst getName]]]
@@ -938,20 +971,25 @@ if {$setup_miss || $hold_miss} {
   set file [open $out/12_eco.global w]
   puts $file $global_log
   close $file
-  set overflow none
-  foreach line [split $global_log "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq "none"} {
-    error "no overflow total in the ECO's global route report"
-  }
+  set overflow [global_overflow $global_log]
   lappend lines "global_route_overflow $overflow"
+  # Run 030's ECO read 2 overflows on Metal5 here, after 50 iterations, where a global route
+  # of the same database saved and read in a session of its own read none, at 50 and at 100
+  # iterations alike (the guides and the usage that this session's incremental route leaves
+  # behind are the likely difference). On an overflow the database goes to such a session,
+  # whose guides are read back when it routes without overflow; otherwise the stage stops.
   if {$overflow > 0} {
     save_stage 12_eco_global
-    write_report 12_eco $lines
-    error "ECO global route: overflow $overflow"
+    exec env ECO_GLOBAL=12_eco_global openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+    set file [open $out/12_eco_global.global]
+    set overflow [global_overflow [read $file]]
+    close $file
+    lappend lines "global_route_overflow_own_session $overflow"
+    if {$overflow > 0} {
+      write_report 12_eco $lines
+      error "ECO global route: overflow $overflow"
+    }
+    read_guides $out/12_eco_global.guide
   }
   # antenna repair as in the routing stage; only the diodes are placed
   set locked [lock_cells {}]
