@@ -506,8 +506,13 @@ the run records give the figures.
        on run 027's routed database it then buffered ``hold27404``'s net
        (run 028's first pass did the same). Run 028's sign-off read 49 slew
        and 7 capacitance pins at slow, the worst 1.706 ns (a scan input's
-       net with a diode) and a crossing buffer's net at 722 fF against 600,
-       where a longer detour wants a ``buf_16``.
+       net with a diode) and a crossing buffer's net at 722 fF against 600.
+       Run 030 put a ``buf_16`` on each crossing instead of a ``buf_8``; its
+       sign-off read 8 slew and 7 capacitance pins at slow, the capacitance
+       pins all crossing buffers (worst ``row_m_drive27570``, 699.6 fF): the
+       600 fF limit is the constraints' limit on the net's load, which the
+       detour round the row sets whatever drives it. A second buffer where
+       the net leaves the channel on the far side is untried.
      - Run 021's sign-off; ``build/effingham_eq/final.odb`` nets read with
        the final parasitics; runs 022, 024, 026 and 027.
    * - F18
@@ -562,7 +567,25 @@ the run records give the figures.
        in the loop did not follow (see runs 026 and 027): its worst paths
        are data paths, which move by several tenths of a nanosecond from one
        run of the ECO to the next.
-     - Runs 021, 026 and 027, tree stage and own clock check.
+       Tried again in runs 031 and 030: the ECO balances the taps on the
+       routed and extracted layout, adding delay buffers at a tap's top or
+       taking the tree stage's from it, to the plan with the least spread
+       that moves the trellis least as a whole. On run 028's routed database
+       (run 031) the tap means spread 0.254 ns and the estimate 0.103 ns,
+       but the estimate's worst setup fell from -0.499 to -0.590 ns: a
+       buffer at one tap lengthens the clock path below the point where the
+       state metrics' launch and capture part, and the loop pays its late and
+       early derates; routed again and extracted, the pass read -0.641 ns
+       (run 028's first pass: -0.617) and 0.121 ns of trellis skew. In run
+       030 the plan took one buffer from the diff gate's tap 3_5 and added
+       one on six group gate taps (0.244 ns extracted, 0.120 ns estimated);
+       the own check read 0.154 ns at slow, 0.108 ns at typical and 0.080 ns
+       at fast, and sign-off's worst setup path had 0.012 ns of skew in its
+       favour after reconvergence. Still open at slow by 4 ps: the step is
+       one ``buf_4`` (about 0.15 ns), and the touch-up and the reroute move
+       the taps after the plan.
+     - Runs 021, 026 and 027, tree stage and own clock check; runs 030 and
+       031.
    * - F21
      - Clock gates' hookups crossed row M over a memory. The tree stage put
        a gate's hookup repeaters on the straight line from its tap's driver
@@ -583,7 +606,17 @@ the run records give the figures.
        against run 027's 0.179 pF. Keeping the clock nets' wires through the
        ECO (run 023 stopped on DRT-1231) or shorter trunk segments are
        untried.
-     - Runs 021, 026, 027 and 028, own clock-slew check.
+       The cause was in the tree stage: a climb from band B's middle to band
+       A's had one stage for 408 um (``trellis_group_gate_gate_A_trunk_4``,
+       from y 601 to 193 um over row M), since a repeater stood only where
+       the climb leaves row M on the far side. Fixed again in run 030: a
+       repeater also stands where the climb reaches row M, when the own
+       band's middle is far from it (at y 408 um there), and the padding
+       repeater at the trunk's start that kept the stage count went. Every
+       clock-tree pin passed the own check at every corner and mode (worst
+       134.7 ps at slow, at a register's clock pin; 80.1 ps at typical), the
+       ECO's reroute of the clock nets included.
+     - Runs 021, 026, 027, 028 and 030, own clock-slew check.
    * - F22
      - The ECO's reroute of the whole block moved its result away from its
        estimate. Its repairs are judged on the first route's extraction, with
@@ -622,5 +655,30 @@ the run records give the figures.
        with design rules and hold alone on run 028's first pass (run 029,
        trial 5) touched 155 nets, took the pins from 58 to 21 and read
        -0.631 ns against -0.617 (estimate error -0.057 ns): not kept under
-       the rule that a round loses no setup.
-     - Run 027's ECO; run 029's trials; run 028's ECO and sign-off.
+       the rule that a round loses no setup. In run 030 the round was kept:
+       52 pins over their limits at slow before it, 740 nets touched,
+       estimate -0.599 ns, extracted -0.616 ns against the first pass's
+       -0.662, and 15 pins after it; sign-off read -0.478 ns and 8 slew and
+       7 capacitance pins at slow (F17).
+     - Run 027's ECO; run 029's trials; run 028's ECO and sign-off; run
+       030.
+   * - F23
+     - The ECO's global route of the whole block can overflow in the
+       stage's own session. In run 030's ECO at b8af571 (no tap balance) it read
+       2 overflows on Metal5 (horizontal, 26 and 27 tracks used of 25 and
+       26, below TB0's east end near x 730 um, one GCell at y 240 um and one
+       at y 155 um) after 50 iterations, and the stage stopped, as the flow
+       asks. The same database, saved at that point and routed in a session
+       of its own, read none, at 50 and at 100 iterations.
+     - Open. Since 8b00c62 an overflow in the stage's session sends the
+       saved database to a session of its own for the global route, whose
+       guides are read back. In run 032 (run 030's stages 1 to 11, the ECO
+       without the tap balance) that session routed without overflow, but
+       the antenna repair that follows, back in the stage's session, stopped
+       in the global router's maze on the second of two nets that it
+       rerouted for its diodes (GRT-0183, heap underflow, ``net20422``), and
+       the stage failed. The antenna repair and the detailed route would
+       have to follow the global route in that same session; that is not
+       written. Run 030's ECO with the tap balance (F20) routed in its own
+       session without overflow.
+     - Run 030's ECO at b8af571; run 032.

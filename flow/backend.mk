@@ -1,8 +1,9 @@
 TIMED_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 MODES = func shift
 # the ECO's balance of the trellis taps on the routed layout (flow/eco.tcl, balance_trellis_taps):
-# 1 runs it, anything else leaves it out
-ECO_TRELLIS_BALANCE ?=
+# 1 runs it, anything else leaves it out. On since run 030, whose ECO ran with it: its own clock
+# check read 0.154 ns of trellis skew at slow (run 027 without it: 0.262 ns).
+ECO_TRELLIS_BALANCE ?= 1
 
 .PHONY: cts route eco eco_drv final check-clocks
 

@@ -279,3 +279,30 @@ figure.
      - 0 (touch-up route)
      - 0 (router); 12 pins over their limits at slow after one round, from 54
      - -
+   * - 030, run of record and release run
+     - 4d52114 (stages 1 to 11, clean clone); ECO, revision B, sign-off and own checks at 8b00c62 with ECO_TRELLIS_BALANCE=1
+     - final layouts of A and B, sign-off of both (SIGNOFF OPEN), views of both
+     - -0.478 (sign-off); -0.616 extracted after the touch-up (kept; estimate -0.599), -0.662 after the first pass (estimate -0.487); -1.128 before it; -0.699 on global routes
+     - -13.66 (sign-off)
+     - +0.055 (sign-off, fast)
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets; 8 slew and 7 capacitance pins at slow
+     - 824,474 final
+   * - 031, trellis tap balance trials on run 028's routed database
+     - 6a2c228 and a draft of it
+     - ECO estimate (trials 1 to 3); trial 3 routed and extracted
+     - -0.499 (trial 1, estimate), -0.590 (trial 3, estimate), -0.641 (trial 3, extracted)
+     - -
+     - +0.022 (trial 3, fast)
+     - 0 (trial 3)
+     - -
+     - -
+   * - 032, the ECO without the tap balance (stopped)
+     - 8b00c62, on a copy of run 030's stages 1 to 11
+     - ECO stopped in its antenna repair (GRT-0183)
+     - -0.487 (estimate)
+     - -
+     - +0.050 (estimate, fast)
+     - 2 in the stage's session, 0 in a session of its own
+     - -
+     - -

@@ -11,64 +11,60 @@ ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow. Revision B is a metal-only respin of revision A's routed
 database.
 
-![Routed layout, run 027](doc/images/routed.png)
+![Routed layout, run 030](doc/images/routed.png)
 
-Release 1.0 is made from run 027 (`doc/release.rst`), which is **not signed
-off**: setup in the trellis loop and a set of slew and capacitance pins stay
-open after the attempts listed below. Run 027 (`runs/027-release-run.rst`) is
-the run of record: `make signoff THREADS=8` in a fresh clone with `build`
-linked to an empty folder, every stage of both revisions built from empty at
-f7a8b38, and the sign-off at 63cf397, which changes only `signoff/pending`
-and where every stage was up to date by its hashes. Both revisions are routed
-to GDS with no overflow, no router violation, no antenna miss and no open
-net. See Status for the verdicts; the figures below name their source.
-
-The flow has changed since run 027: its ECO now ends with a touch-up pass
-that repairs the routed and extracted layout and routes the block again
-inside the first route's guides, keeping the result only where it is no
-worse (design review F22). Run 028 (`runs/028-touch-up.rst`), a closure
-attempt with that flow, read -0.438 ns of setup at sign-off, but its
-touch-up round was not kept, and it is not the run of record (its ECO stage
-took later commits' scripts while it ran). No clean run of the current flow
-has been made.
+Release 1.0 is made from run 030 (`doc/release.rst`), which is **not signed
+off**: setup in the trellis loop, a set of slew and capacitance pins and the
+project's trellis-skew figure at the slow corner stay open after the attempts
+listed below. Run 030 (`runs/030-release-run.rst`) is the run of record:
+`make signoff THREADS=8 ECO_TRELLIS_BALANCE=1` in a fresh clone with `build`
+linked to an empty folder, stages 1 to 11 built from empty at 4d52114, and
+the ECO, every stage after it, revision B's, the sign-off and the own checks
+at 8b00c62. The release commit differs from 8b00c62 in documents, the
+pending rows' texts and the default of `ECO_TRELLIS_BALANCE` (now 1), so
+`make signoff THREADS=8` there makes the same stages from the same inputs.
+Run 030's ECO stage ran twice before (the record says why), and one attempt
+at the views overwrote the ECO stage's log (its report is whole). Both
+revisions are routed to GDS with no overflow, no router violation, no
+antenna miss and no open net. See Status for the verdicts; the figures below
+name their source.
 
 ## Targets and results
 
-Figures from run 027 (the run of record, sign-off at 63cf397) unless named
-otherwise. Revision B shares A's layout below Metal1 and its timing to within
-a picosecond on A's paths.
+Figures from run 030 (the run of record) unless named otherwise. Revision B
+shares A's layout below Metal1 and its timing on A's paths.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.665 ns at sign-off, 94 endpoints (trellis loop, state metric to state metric); best so far -0.438 ns (run 021); run 026: -0.756 | -0.665 ns, A's path |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.478 ns at sign-off, 74 endpoints (trellis loop, state metric to state metric); best so far -0.438 ns (runs 021 and 028); run 027: -0.665 | -0.478 ns, A's path |
 | Control and radio clocks | 15 ns, 8.138 ns | met | met |
-| Hold | no violation | met at every corner and mode (+0.051 ns fast) | met in both modes (+0.021 ns fast, from the HALVE flop) |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.279 ns of their mean at slow (run 021: 0.511); every clock-tree pin within the own check's limits (worst 161.4 ps slow, 125.6 ps typical; run 021: 192.2 ps slow); trellis skew 0.262 ns slow (open), 0.143 ns typical (own check; run 021: 0.269 and 0.184); clk_radio stages within 0.022 ns of their mean | sign-off's clocks check passes; otherwise A's |
-| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,392 um2) | A's outline, held by its frozen check |
+| Hold | no violation | met at every corner and mode (+0.055 ns fast) | met in both modes (+0.009 ns fast, from the HALVE flop into the core's register) |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.293 ns of their mean at slow; every clock-tree pin within the own check's limits (worst 134.7 ps slow, 80.1 ps typical; run 028: 217.6 ps slow on a trunk pin); trellis skew 0.154 ns slow (open by 4 ps), 0.108 ns typical, 0.080 ns fast (own check; run 027: 0.262, 0.143 and 0.085); clk_radio stages within 0.029 ns of their mean | sign-off's clocks check passes; otherwise A's |
+| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,391 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
-| Placed cells | about 31,000 (estimate) | 44,059 logic cells synthesized; 57,833 standard cells final, 818,933 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.29% of 57,833 standard cells, every site within 77.2 um (own check) | 3.25%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 027's sign-off) | 28 of 30, 20 of 20 (B's sign-off) |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 027's sign-off) | 100% lines and branches (B's sign-off) |
+| Placed cells | about 31,000 (estimate) | 44,041 logic cells synthesized; 57,954 standard cells final, 824,474 um2 | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.28% of 57,954 standard cells, every site within 77.2 um (own check) | 3.24%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 030's sign-off) | 28 of 30, 20 of 20 (B's sign-off) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 030's sign-off) | 100% lines and branches (B's sign-off) |
 | Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen |
-| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; 49 slew and 5 capacitance pins at slow (open; worst a delay cell's net across row M, 4.5 ns); run 026: 23 and 2; run 021: 147 and 13 | A's misses on the same nets |
+| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; 8 slew and 7 capacitance pins at slow (open; worst a scan input's net with a diode, 1.603 ns; a row M crossing net at 699.6 fF against 600); run 027: 49 and 5; run 021: 147 and 13 | A's misses on the same nets |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
 | Static IR drop | 3% per rail, fed at the strap ends | 0.62% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
-| Power | | 101.6 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | empty through Contact; 6 Metal1, 501 Metal2, 327 Metal3, 165 Metal4, 51 Metal5 shapes differ |
+| Power | | 102.1 mW on the workload | - |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 10 Metal1, 472 Metal2, 350 Metal3, 117 Metal4, 26 Metal5 shapes differ |
 
 ## Status
 
-Sign-off of run 027 (signoff 1.6d, `--record`, at 63cf397): revision A
+Sign-off of run 030 (signoff 1.6d, `--record`, at 8b00c62): revision A
 **SIGNOFF OPEN**, 27 checks pass (lock, clocks, rtl, equiv, gatesim, lvs,
 drc, routing, parasitics, antenna, ir, power, mutants and coverage among
-them), slack and electrical open; revision B **SIGNOFF OPEN**, 28 checks pass (frozen, lock, clocks and antenna among them), slack and electrical open. Own checks: scan
-shift, X check, targets, clock slew (every tree pin, corner and mode), spare
-coverage (A 3.29%, B 3.25%, every site within 77.2 um) and B's XOR (empty through Contact) pass; the clock
-check fails at the slow corner on the trellis skew (0.262 ns; it passes at
-typical and fast). Every open item is listed below and in `signoff/pending`.
+them), slack and electrical open; revision B **SIGNOFF OPEN**, 28 checks pass (frozen, lock, clocks and antenna among them), slack and electrical open with A's figures. Own checks:
+scan shift, X check, targets, clock slew (every tree pin, corner and mode),
+spare coverage (A 3.28%, B 3.24%, every site within 77.2 um) and B's XOR (empty through Contact) pass; the clock check fails at the slow corner on the trellis skew (0.154
+ns against 0.150; it passes at typical and fast). Every open item is listed
+below and in `signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
@@ -76,57 +72,53 @@ testbench, revision B's RTL patch, model and bench, constraints for both
 modes with electrical limits, and the flow from synthesis to GDS for both
 revisions: designed clock trees, port buffers, routing without overflow or
 router violations, a timing ECO that routes the block again after its
-repairs, an opens check, finishing, revision B's metal ECO, and the hand-off
-views (`make views`, `make views_revb`). Run 021 closed hold, the port
-buffers and revision B's antenna and shift-mode hold misses (design review
-F15, F16, F18). Runs 026 and 027 closed sign-off's clocks check (port skew,
-F19) and the own clock-slew check (F21), and buffered the nets that cross
-row M away from its channels (F17). CI passes on a fresh clone at 63cf397 in
-534 s and at e4bcab4 in 474 s (empty HOME).
+repairs and touches up its result, an opens check, finishing, revision B's
+metal ECO, and the hand-off views (`make views`, `make views_revb`). Run 021
+closed hold, the port buffers and revision B's antenna and shift-mode hold
+misses (design review F15, F16, F18). Runs 026 and 027 closed sign-off's
+clocks check (port skew, F19) and buffered the nets that cross row M away
+from its channels (F17). Run 030 closed the own clock-slew check again
+(F21) and took the trellis skew from 0.262 to 0.154 ns and the pins over
+their limits at slow from 54 to 15 (F20, F22). @CI@
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
-- Setup on clk_core in the trellis loop: -0.665 ns in run 027; the best
-  figures so far are run 021's and run 028's -0.438 ns. The loop is
-  wire-bound: its cells spread over 1,755 x 612 um, and the ECO's result
-  moves by several tenths of a nanosecond between runs whose flows differ
-  only in the clock tree and the ECO's crossing buffers (runs 021, 026, 027
-  and 028: -0.438, -0.756, -0.665 and -0.438 ns at sign-off; run 028's
-  first ECO pass read -0.617 ns extracted on the same routed database as
-  run 027's -0.827).
+- Setup on clk_core in the trellis loop: -0.478 ns in run 030; the best
+  figures so far are run 021's and run 028's -0.438 ns. The loop's worst
+  paths are data paths: its cells spread over 1,755 x 612 um, a state
+  metric's fanout tree takes 1.9 ns before the compare, and the ECO's
+  result moves by tenths of a nanosecond between runs whose flows differ
+  only in the clock tree and the ECO (runs 021, 026, 027, 028 and 030:
+  -0.438, -0.756, -0.665, -0.438 and -0.478 ns at sign-off).
   Attempts: a fence for the loop (runs 007 to 009, legalization failed),
   designed trees with upsized buffers (runs 017 and 018, -1.839 ns), the
   trellis's own binary tree (run 020, -0.970 ns), ECO sizing kept through a
   reroute of the whole block (run 021), a second sizing pass (run 022's
-  estimate lost setup once legalized), balanced trellis taps (runs 026
-  and 027, F20), and the ECO's touch-up pass (F22: -0.827 to -0.533 ns
-  extracted in a trial on run 027's database, run 029; in run 028 its
-  round read -0.661 ns against the first pass's -0.617 and was not kept).
-  The resizer's sizing stops near -0.48 ns on this placement.
-- Design rules: 49 slew and 5 capacitance pins at slow in run 027 (23 and 2
-  in run 026, 147 and 13 in run 021). The ECO buffers the nets that cross
-  row M away from its channels (F17); one such net, driven by a hold delay
-  cell that the pass did not buffer (the cell stood inside the row's span
-  when the pass ran, and was legalized below it), carries 0.698 pF;
-  the rest are nets that the ECO's reroute made longer than its design-rule
-  repair read them, and memory outputs a few fF over 64 fF. Buffers after
-  a first routing were tried in runs 022 and 024. Since run 028 the
-  crossing pass runs again on the legal placement, which buffered that
-  net; run 028's sign-off read 49 slew and 7 capacitance pins at slow
-  (worst 1.706 ns, a scan input's net with a diode; crossing buffers up to
-  722 fF against 600). The touch-up pass took the pins from 54 to 12 in a
-  trial on run 027's database and from 58 to 23 in run 028, where its
-  round was not kept for its setup.
-- Own clock check, trellis skew at slow: 0.262 ns (about 0.15 ns asked;
-  0.143 ns at typical). Balancing the trellis taps at the tree stage (0.150
-  ns there) did not survive extraction: the branch-difference registers end
-  0.1 to 0.2 ns ahead of the state metrics (F20). Run 028: 0.274 ns at
-  slow and 0.151 ns at typical.
-- Own clock-slew check in run 028 (not the run of record): one trunk pin,
-  `trellis_group_gate_gate_A_trunk_5/A`, at 217.6 ps at slow (limit 180)
-  and 176.7 ps at typical (limit 150), where run 027 read 161.4 and 125.6
-  ps. The ECO routes the clock nets again with the rest, and the trunk net
-  into it came back at 0.207 pF against 0.179 pF.
+  estimate lost setup once legalized), balanced trellis taps (runs 026,
+  027 and 030, F20), and the ECO's touch-up pass (F22: -0.662 to -0.616 ns
+  in run 030; -0.827 to -0.533 ns in a trial on run 027's database, run
+  029). The resizer's sizing stops near -0.48 ns on this placement.
+- Design rules: 8 slew and 7 capacitance pins at slow in run 030 (49 and 5
+  in run 027, 147 and 13 in run 021). The capacitance pins are row M
+  crossing buffers whose nets carry 0.61 to 0.70 pF round the row through
+  a channel, over the constraints' 600 fF whatever drives them: run 030's
+  `buf_16` took over from run 028's `buf_8` and did not change that (F17);
+  a second buffer on the far side of the row is untried. The slew pins are
+  scan and signal nets that the ECO's reroute left longer than its repair
+  read them, the worst a scan input's net with an antenna diode (1.603 ns),
+  and memory outputs a few fF over 64 fF. The touch-up took the pins from
+  52 to 15 in run 030.
+- Own clock check, trellis skew at slow: 0.154 ns against about 0.15 ns
+  asked (0.108 ns at typical). The tree stage's balance on placement
+  estimates read 0.210 ns there and did not survive extraction (run 027:
+  0.262 ns); the ECO's balance on the routed layout (run 030) planned 0.128
+  ns with 0.15 ns delay steps and ended at 0.154 ns once routed again and
+  extracted by sign-off (F20). A finer step or a second balance after the
+  touch-up is untried.
+- The ECO's fallback for a global route that overflows in its session (a
+  global route in a session of its own, whose guides are read back) stopped
+  in run 032 in the antenna repair that follows (F23); run 030 did not need
+  it.
 - The sequencer's 32-bit error counter: -0.707 ns on global routes in run
   027 (F11), -0.454 ns extracted before the ECO; the routing floor is -0.8
   ns.
@@ -193,6 +185,10 @@ short; an exploratory run can route further with, for example,
 `make route ROUTE_SETUP_FLOOR=-2.0`, which the stage's hash records.
 `ECO_REPAIR=0` passes the routed database through the ECO stage unrepaired,
 with its extraction and opens check (runs 018 and 020 were finished so).
+`ECO_TRELLIS_BALANCE=0` leaves out the ECO's balance of the trellis taps on
+the routed layout, which is on by default since run 030 (design review F20);
+either setting is recorded in the ECO stage's hash, so a later `make` in the
+same build folder must be given the same one.
 `make eco_drv` runs a second ECO pass on the ECO's database, outside the
 chain to GDS (run 022's trial, not run to its end).
 `make routed-image` draws the final layout (`doc/images/routed.png` is a copy).
