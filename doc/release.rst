@@ -14,8 +14,7 @@ figure and what limits it. Release 1.0 was first recorded from run 027; run
 Commit
 ------
 
-- Release commit: the commit that adds this record (its message begins
-  "Release 1.0 from run 030"), on top of 8b00c62.
+- Release commit: 36d55e8, on top of 8b00c62.
   ``make signoff THREADS=8 ECO_TRELLIS_BALANCE=1`` ran in a fresh clone
   with ``build`` linked to an empty folder and built stages 1 to 11 from
   empty at 4d52114; the clone was brought forward to 8b00c62, which changes
@@ -31,7 +30,9 @@ Commit
 - Thread count: 8 (``THREADS=8``), the processes pinned to eight cores.
 - Tools: signoff 1.6d, with the locked limits compared (its lock check
   passed in both revisions' sign-off).
-- CI: @CI@
+- CI: ``bash .ci/run`` on a fresh clone at 36d55e8 with an empty HOME
+  passed, 6 of 6 steps, in 457 s. The commit after it adds this CI result
+  to this record and the README alone.
 
 What is delivered
 -----------------

@@ -79,7 +79,9 @@ misses (design review F15, F16, F18). Runs 026 and 027 closed sign-off's
 clocks check (port skew, F19) and buffered the nets that cross row M away
 from its channels (F17). Run 030 closed the own clock-slew check again
 (F21) and took the trellis skew from 0.262 to 0.154 ns and the pins over
-their limits at slow from 54 to 15 (F20, F22). @CI@
+their limits at slow from 54 to 15 (F20, F22). CI (`bash .ci/run`, empty
+HOME, fresh clone) passes at 36d55e8 in 457 s, 6 of 6 steps; the commit
+after it adds this result alone.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
