@@ -206,7 +206,12 @@ insertion delays from A's models of this run and sign-off's means.
 
 The count of endpoints under the constraints' exceptions rose from 12 (run
 027) to 20; sign-off's exceptions check passed (every exception has its
-reason and matches a path). The cause of the change was not looked into.
+reason and matches a path). The reset ports' exceptions reach, in this
+run's ``func`` timing on the final database, four antenna diodes on
+``rst_ctrl_n``'s net (``ANTENNA_225`` to ``ANTENNA_228``, whose inputs the
+timer counts as endpoints) besides each synchronizer's first flop and scan
+mux; in run 027 they reached the flops and muxes alone. The ``shift`` mode
+was not counted; the rise of 8 fits the same four diodes in both modes.
 
 Where the misses stand
 ----------------------
