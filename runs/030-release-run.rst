@@ -27,7 +27,7 @@ same string).
 views_revb`` ran in the same clone on cores 8 to 14, beside the sign-off.
 The first attempt at them was started without ``ECO_TRELLIS_BALANCE=1``:
 the ECO stage's recorded settings differed, and it began the ECO stage
-again. It was stopped after 31 s, before the stage's first repair; by then
+again. It was stopped after 31 s, before it wrote a database; by then
 it had overwritten ``12_eco.log`` and the routed database's extraction
 (``12_eco_before*.spef``, an input of nothing after the stage) and removed
 the stage's stamp. ``12_eco.odb``, ``12_eco.rpt``, the touch-up's files and
