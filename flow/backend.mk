@@ -20,16 +20,16 @@ eco: route
 	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE) $(OPENROAD) flow/eco.tcl" -- \
 		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE)
 
-# A second ECO pass, for trials outside the chain to GDS: a strong buffer beside the driver of
-# every net that the routed layout leaves over its slew or capacitance limit, setup, design
-# rules and hold again, and the block routed again (run 022's trial, design review F17)
+# the electrical ECO: buffers where the extracted layout leaves a net over its slew or
+# capacitance limit and ahead of the trellis's earliest clock leaves, and only the nets whose
+# pins changed routed again (flow/eco_drv.tcl)
 eco_drv: eco
 	@$(STAGE) 12_eco_drv $(OUT)/12_eco_drv.odb "$(OPENROAD) flow/eco_drv.tcl" -- \
 		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
-final: eco
+final: eco_drv
 	@$(STAGE) 13_final $(OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \
-		$(OUT)/12_eco.hash flow/finish.tcl $(COMMON) $(SDC)
+		$(OUT)/12_eco_drv.hash flow/finish.tcl $(COMMON) $(SDC)
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final

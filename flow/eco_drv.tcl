@@ -1,19 +1,32 @@
 source flow/util.tcl
 
-# A second ECO pass, a trial stage outside the chain to GDS (make eco_drv), on the first pass's
-# routed and extracted database (12_eco). The first pass repairs design rules on placement
-# estimates of the nets that it touches; where a net crosses row M, the memories close Metal2
-# and Metal4 over their whole area, so the router takes the net round through a channel. Run
-# 021's first pass left 147 slew and 13 capacitance misses at the slow corner at sign-off
-# (154 pins in the flow's extraction), most of them on such nets (corr_tb_addr[5], from band A
-# at y = 232 um to a gate at y = 436 um: 0.512 pF of wire, 3.29 ns of slew on a sdfrbpq_1;
-# hold buffers of the first pass driving 0.53 pF). The resizer, which buffers on the Steiner
-# tree of the pins, reads those nets as short and leaves them. Here each net with a slew or
-# capacitance miss on the extracted layout gets a buf_8 beside its driver, which takes the
-# loads more than 40 um away, so that the long wire has a strong driver. Setup, design rules
-# and hold are then repaired as in the first pass, and the block is routed again as there.
-# Run 022 estimated -0.89 ns of setup once the sized cells were legalized (-0.443 before) and
-# was stopped during routing; this stage has not been run to its end.
+# The electrical ECO (stage 12_eco_drv), on the ECO's routed, extracted and saved database
+# (12_eco), between it and the finishing stage. It adds a few buffers where the routed layout
+# itself shows the need, legalizes only them, and routes only the nets whose pins changed, in
+# the wiring of the rest.
+#
+# 1. Nets over their slew or capacitance limit at slow. Run 030's ECO left 8 slew and 7
+#    capacitance pins at sign-off, on 8 nets: six that cross row M, each driven by a buf_16
+#    already, and two memory outputs. Its touch-up round left them as they were: the resizer
+#    reads a net on the Steiner tree of its pins, and the six cross row M through a channel
+#    between the memories, 500 to 600 um from their pins (row_m_drive_net27454, from a buf_16 at 258.7,
+#    245.7 um to one at 278.4, 415.8 um: 0.640 pF of wire, over the SDC's 0.6 pF load limit;
+#    tb0.rdata[47], 0.692 pF, 1.60 ns of slew at a scan input below the row). Such a net gets
+#    a buf_16 in the middle of the channel it runs through, which takes the loads on the far
+#    side of the row from the driver, so that each half carries about half the wire. A memory
+#    output over its pin's 64 fF limit (fm0.dout[10], 76 fF to a register 330 um of wire away)
+#    gets a buf_4 at the pin, which takes its loads. A net of neither kind gets a buf_8 beside
+#    its driver, which takes its loads.
+# 2. The trellis's clock leaves are read before and after, for the report only. A buf_4 ahead
+#    of each leaf buffer whose registers arrived more than 0.150 ns before the trellis's latest
+#    (11 of 156 leaves on run 030's database, late arrivals at slow in the flow's extraction)
+#    added 0.145 ns there, which took those leaves to the latest; the estimated spread fell
+#    from 0.165 to 0.151 ns, and fast-corner hold into two of the leaves' registers to 0.008 ns.
+#    No leaf is changed here.
+#
+# The stage's result is kept only where, extracted, it has fewer pins over their limits at
+# slow, setup no more than keep_setup_tolerance worse, and no new hold miss; otherwise the
+# ECO's database passes on unchanged. Both outcomes are in its report.
 set start [clock seconds]
 set ::clock_tree_built 1
 define_corners slow_1p08V_125C fast_1p32V_m40C
@@ -32,6 +45,7 @@ foreach master $sram_masters {
 }
 read_db $out/12_eco.odb
 read_flow_constraints
+# the nets that change are estimated at the extraction's slow-corner capacitance (flow/util.tcl)
 set slow_capacitance_scale 1.26
 set_parasitics
 
@@ -41,17 +55,23 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
+# the same layers and reserves as the routing stage and the ECO
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set keep_setup_tolerance 0.005
+# a channel narrower than this between two memories (or a memory and the core's edge) is none
+set channel_min_width 10.0
+
 proc elapsed {} {
   return [expr {[clock seconds] - $::start}]
 }
 
-# the corner files of an extraction, with the same header check as the first pass
+# The procedures below up to drv_pins are those of flow/eco.tcl, whose text is an input of the
+# ECO stage and is left as it is.
 proc check_spef_header {file scale} {
   set channel [open $file]
   set text [read $channel]
@@ -69,16 +89,19 @@ proc check_spef_header {file scale} {
       lappend faults "*$key is '$found', not '$value'"
     }
   }
-  if {[regexp -all -line {^\*D_NET\s} $text] == 0} {
+  set nets [regexp -all -line {^\*D_NET\s} $text]
+  if {$nets == 0} {
     lappend faults "no *D_NET entries"
   }
   if {[llength $faults]} {
     error "$file: [join $faults {, }]"
   }
+  return $nets
 }
+
 proc read_corner_spefs {name} {
   foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
-    check_spef_header $::out/${name}_$corner.spef $scale
+    puts "$name $corner: [check_spef_header $::out/${name}_$corner.spef $scale] nets"
     read_spef -corner $corner $::out/${name}_$corner.spef
   }
 }
@@ -88,9 +111,14 @@ proc slack_lines {prefix} {
   foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
     foreach clock {clk_core clk_ctrl clk_radio} {
       foreach {check delay} {setup max hold min} {
+        set total 0.0
+        foreach path [find_timing_paths -scenes $corner -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+          set total [expr {$total + [get_property $path slack]}]
+        }
         set path [find_timing_paths -scenes $corner -path_group $clock -path_delay $delay -sort_by_slack -group_path_count 1]
         set worst [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]
         lappend lines "${prefix}_${check}_wns_${clock}_$corner $worst"
+        lappend lines [format "${prefix}_${check}_tns_${clock}_$corner %.3f" $total]
       }
     }
   }
@@ -98,8 +126,33 @@ proc slack_lines {prefix} {
   return $lines
 }
 
-# Pins over their slew or capacitance limit at the slow corner, from the timer's report. A
-# line of the report that is neither a heading nor a pin fails the stage.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc lock_cells {free} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc drv_pins {file} {
   report_check_types -scenes slow_1p08V_125C -max_slew -max_capacitance -violators -digits 3 > $file
   set channel [open $file]
@@ -120,162 +173,313 @@ proc drv_pins {file} {
   return [lsort -unique $pins]
 }
 
-proc lock_cells {free} {
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc worst_slack {delay} {
+  set path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {![llength $path]} {
+    error "no $delay path"
+  }
+  return [get_property [lindex $path 0] slack]
+}
+
+# Row M: its lower and upper edge, and the channels at least channel_min_width wide between its
+# memories and beside them (the core's edge 0.02 um from TB0 leaves none there).
+proc row_m_channels {} {
+  set memories [find_memories]
+  set row_y [[[dict get $memories TB0] getBBox] yMin]
+  set boxes {}
+  dict for {name inst} $memories {
+    set box [$inst getBBox]
+    if {[$box yMin] == $row_y} {
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
   }
-  return $locked
-}
-proc unlock_cells {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  if {[llength $boxes] < 2} {
+    error "row M: [llength $boxes] memories at TB0's height, not a row"
   }
-}
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set boxes [lsort -integer -index 0 $boxes]
+  set core [[block] getCoreArea]
+  set channels {}
+  set x [$core xMin]
+  foreach box [concat $boxes [list [list [$core xMax] [$core xMax] 0 0]]] {
+    if {[lindex $box 0] - $x >= [dbu $::channel_min_width]} {
+      lappend channels [list $x [lindex $box 0]]
+    }
+    set x [expr {max($x, [lindex $box 1])}]
+  }
+  if {![llength $channels]} {
+    error "row M has no channel"
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  return [list $bottom $top $channels]
 }
 
+# the side of row M that a pin lies on: a memory's pin counts on the side that its edge faces
+proc pin_side {iterm bottom top} {
+  set inst [$iterm getInst]
+  set block_pin [[$inst getMaster] isBlock]
+  set box [expr {$block_pin ? [$iterm getBBox] : [$inst getBBox]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < $bottom || ($block_pin && $y < ($bottom + $top) / 2)} {
+    return below
+  } elseif {$y > $top || $block_pin} {
+    return above
+  }
+  return inside
+}
+
+proc pin_x {iterm} {
+  set inst [$iterm getInst]
+  set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# the timer's pin of a database pin
+proc sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "no single timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the channel whose detour from the pins' span is least (none where the span reaches one)
+proc nearest_channel {x0 x1 channels} {
+  set best ""
+  set best_detour ""
+  foreach channel $channels {
+    lassign $channel c0 c1
+    if {$x1 >= $c0 && $x0 <= $c1} {
+      set detour 0
+    } else {
+      set detour [expr {$x1 < $c0 ? $c0 - $x1 : $x0 - $c1}]
+    }
+    if {$best eq "" || $detour < $best_detour} {
+      set best $channel
+      set best_detour $detour
+    }
+  }
+  return $best
+}
+
+# One buffer for a net over its limits; returns a line of the report.
+proc buffer_electrical_net {net bottom top channels} {
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    return "drv_net $name skipped (driven by a port or undriven)"
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    return "drv_net $name skipped (no load)"
+  }
+  set driver_side [pin_side $driver $bottom $top]
+  set far {}
+  set xs [list [pin_x $driver]]
+  foreach iterm $loads {
+    lappend xs [pin_x $iterm]
+    if {$driver_side ne "inside" && [pin_side $iterm $bottom $top] ni [list $driver_side inside]} {
+      lappend far $iterm
+    }
+  }
+  set sta_net [sta::find_net $name]
+  if {[llength $far]} {
+    set channel [nearest_channel [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $channels]
+    set x [microns [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]]
+    set y [microns [expr {($bottom + $top) / 2}]]
+    set cell sg13g2_buf_16
+    set moved $far
+    set kind channel
+  } elseif {[[[$driver getInst] getMaster] isBlock]} {
+    # beside the pin, off the memory's edge that the pin lies on
+    set box [$driver getBBox]
+    set memory [[$driver getInst] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[$box yMax] >= [$memory yMax] - [dbu 1.0]} {
+      set y [microns [expr {[$memory yMax] + [dbu 1.0]}]]
+    } elseif {[$box yMin] <= [$memory yMin] + [dbu 1.0]} {
+      set y [microns [expr {[$memory yMin] - [dbu 5.0]}]]
+    } else {
+      return "drv_net $name skipped (memory pin [iterm_name $driver] on neither the upper nor the lower edge)"
+    }
+    set cell sg13g2_buf_4
+    set moved $loads
+    set kind memory_pin
+  } else {
+    set box [[$driver getInst] getBBox]
+    set x [microns [$box xMin]]
+    set y [microns [$box yMin]]
+    set cell sg13g2_buf_8
+    set moved $loads
+    set kind driver
+  }
+  set load_pins [lmap iterm $moved {sta_pin $iterm}]
+  set before [llength [[block] getInsts]]
+  insert_buffer -buffer_cell $cell -net $sta_net -load_pins $load_pins -location [list $x $y] \
+    -buffer_name eco_drv -net_name eco_drv_net
+  if {[llength [[block] getInsts]] != $before + 1} {
+    error "no buffer inserted on $name"
+  }
+  return [format "drv_net %s %s: a %s at %.1f %.1f for %d of %d loads (driver %s, %s)" $name $kind $cell $x $y \
+    [llength $moved] [llength $loads] [iterm_name $driver] [[[$driver getInst] getMaster] getName]]
+}
+
+# the trellis registers' clock pins by leaf buffer, and each leaf's late arrivals at slow
+proc is_trellis_register {inst} {
+  return [regexp {^trellis\.(metric|branch_reg|branch_diff_reg|next_bias_reg)\[} [plain_name [$inst getName]]]
+}
+proc trellis_leaves {} {
+  set leaves {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isSequential] || ![is_trellis_register $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      error "trellis register [$inst getName] has no clock net"
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "trellis register [$inst getName]: its clock net has no driver"
+    }
+    dict lappend leaves [[$driver getInst] getName] $inst
+  }
+  if {[dict size $leaves] < 2} {
+    error "trellis: [dict size $leaves] leaves"
+  }
+  return $leaves
+}
+proc leaf_arrivals {leaves} {
+  set arrivals {}
+  dict for {leaf insts} $leaves {
+    set values {}
+    foreach inst $insts {
+      set value [get_property [sta_pin [$inst findITerm CLK]] arrival_max_rise]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "trellis: no clock arrival at [$inst getName]/CLK"
+      }
+      lappend values $value
+    }
+    dict set arrivals $leaf [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $arrivals
+}
+proc arrival_spread {arrivals} {
+  set lows [lmap {leaf item} $arrivals {lindex $item 0}]
+  set highs [lmap {leaf item} $arrivals {lindex $item 1}]
+  return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]]
+}
+
+# --- the extracted layout as the ECO left it
 read_corner_spefs 12_eco_after
 set lines [slack_lines before]
-set before_pins [drv_pins $out/12_eco_drv.before]
-lappend lines "drv_pins_before [llength $before_pins]"
+set pins_over [drv_pins $out/12_eco_drv.before]
+lappend lines "drv_pins_before [llength $pins_over]"
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+set leaves [trellis_leaves]
+set arrivals [leaf_arrivals $leaves]
+lassign [arrival_spread $arrivals] low high
+lappend lines [format "trellis_leaves %d" [dict size $leaves]] [format "trellis_arrival_before_ns %.3f to %.3f" $low $high] \
+  [format "trellis_spread_before %.3f" [expr {$high - $low}]]
 
+# the nets over their limits, each once
+set drv_nets {}
+foreach name $pins_over {
+  # a register's name holds brackets; a memory's bus pin takes them as the bit's index
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "pin $name of the report not found"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set drv_nets [$net getName] $net
+}
+lappend lines "drv_nets_before [dict size $drv_nets]"
+
+# --- the edits
 remove_fillers
 set cells_before {}
 foreach inst [[block] getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
+set pins_before {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
-rename design_is_routed design_is_routed_by_wires
-proc design_is_routed {args} {
-  return 0
+
+lassign [row_m_channels] bottom top channels
+dict for {name net} $drv_nets {
+  lappend lines [buffer_electrical_net $net $bottom $top $channels]
 }
 
-# the nets of the missing pins, each once; clock nets and port nets (the port buffers' own) are
-# left to the trees and the resizer
-set nets {}
-foreach name $before_pins {
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [[block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  if {$inst eq "NULL"} {
-    set inst [[block] findInst $inst_name]
-  }
-  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
-    error "pin $name of the report not found"
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    error "pin $name of the report is not connected"
-  }
-  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
-  dict set nets [$net getName] $net
-}
-set buffered 0
-set moved_loads 0
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc sta_pin {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq ""} {
-    error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $pin
-}
-dict for {name net} $nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "net $name has no driver"
-  }
-  lassign [iterm_xy $driver] dx dy
-  set far {}
-  set all {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [iterm_xy $iterm] lx ly
-    lappend all [sta_pin $iterm]
-    if {abs($lx - $dx) + abs($ly - $dy) > [dbu 40.0]} {
-      lappend far [sta_pin $iterm]
-    }
-  }
-  if {![llength $far]} {
-    set far $all
-  }
-  set sta_net [get_nets -of_objects [sta_pin $driver]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins $far \
-    -location [list [microns $dx] [microns $dy]] -buffer_name drv_buffer
-  incr buffered
-  incr moved_loads [llength $far]
-}
-lappend lines "drv_nets $buffered" "drv_loads_moved $moved_loads"
-if {[llength $before_pins] && !$buffered} {
-  error "no net buffered for [llength $before_pins] pins over their limits"
-}
-
-# setup by sizing, then design rules and hold twice, as in the first pass
-repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
-with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
-with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
-with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
-with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
-rename design_is_routed {}
-rename design_is_routed_by_wires design_is_routed
-
-set changed_cells {}
+# only the new cells are legalized
+set added {}
 foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set changed_cells $name 1
+  if {![dict exists $cells_before [$inst getName]]} {
+    dict set added [$inst getName] $inst
   }
 }
-set locked [lock_cells $changed_cells]
+set wanted {}
+dict for {name inst} $added {
+  dict set wanted $name [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
+}
+set locked [lock_cells $added]
 detailed_placement
 unlock_cells $locked
 check_placement -verbose
-set added 0
-foreach name [dict keys $changed_cells] {
-  if {![dict exists $cells_before $name]} {
-    incr added
+set displacement 0.0
+dict for {name inst} $added {
+  lassign [dict get $wanted $name] x y
+  set moved [expr {abs([microns [[$inst getBBox] xMin]] - $x) + abs([microns [[$inst getBBox] yMin]] - $y)}]
+  set displacement [expr {max($displacement, $moved)}]
+  lappend lines [format "placed %s %s at %.1f %.1f (%.1f um from its place)" $name [[$inst getMaster] getName] \
+    [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] $moved]
+}
+foreach inst [[block] getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+    error "[$inst getName] moved or changed, though only the new cells are legalized"
   }
 }
-lappend lines "cells_added $added" "cells_changed [dict size $changed_cells]"
-lappend lines {*}[slack_lines estimate]
+lappend lines "cells_added [dict size $added]" [format "largest_legalizing_move_um %.1f" $displacement]
 
-# every signal net loses its wires and the block is routed again, as in the first pass
-global_route -end_incremental -allow_congestion
-set rerouted 0
+set touched {}
 foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-lappend lines "nets_rerouted $rerouted"
-tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/12_eco_drv.congestion -verbose]
-set overflow none
-foreach line [split $global_log "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-    set overflow $total
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
-if {$overflow eq "none"} {
-  error "no overflow total in the global route's report"
+lappend lines "nets_touched [dict size $touched]"
+# untouched nets take their extracted parasitics back; the touched ones are estimated
+suppress_message STA 1650
+suppress_message STA 1651
+read_corner_spefs 12_eco_after
+unsuppress_message STA 1650
+unsuppress_message STA 1651
+foreach name [dict keys $touched] {
+  est::estimate_parasitic_net [sta::find_net $name]
 }
-lappend lines "global_route_overflow $overflow"
-if {$overflow > 0} {
-  write_report 12_eco_drv $lines
-  error "global route: overflow $overflow"
+lappend lines {*}[slack_lines estimate]
+set estimate_arrivals [leaf_arrivals [trellis_leaves]]
+lassign [arrival_spread $estimate_arrivals] low high
+lappend lines [format "trellis_spread_estimate %.3f" [expr {$high - $low}]]
+
+# --- routing: only the touched nets lose their wires
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-set locked [lock_cells {}]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
-unlock_cells $locked
-check_placement -verbose
+global_route -end_incremental -allow_congestion
 set_thread_count $threads
 detailed_route -output_drc $out/12_eco_drv.drc -verbose 1
 set antenna_rounds 0
@@ -290,29 +494,48 @@ while {$antenna_nets && $antenna_rounds < 3} {
 }
 set router_violations [drt::detailed_route_num_drvs]
 lappend lines "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations $router_violations" "routed_s [elapsed]"
-if {$router_violations > 0 || $antenna_nets > 0} {
-  write_report 12_eco_drv $lines
-  error "detailed route: $router_violations violations, $antenna_nets antenna nets"
-}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 connect_supplies
+# the database is written before extraction, which drops the router's patches
 save_stage 12_eco_drv
 
-# extraction in a session of its own, and no net may be open
-exec env ECO_EXTRACT=12_eco_drv_after ECO_EXTRACT_DB=12_eco_drv openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
-if {[catch {exec python3 scripts/check_spef_opens.py $out/12_eco_drv_after.spef $out/12_eco_drv.opens} result]} {
-  error "open nets after the second pass, or the check did not run: $result"
+# --- the result, extracted in a session of its own, with no open net
+set kept 0
+if {$router_violations == 0 && $antenna_nets == 0 && [catch {
+  exec env ECO_EXTRACT=12_eco_drv_after ECO_EXTRACT_DB=12_eco_drv openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+  if {[catch {exec python3 scripts/check_spef_opens.py $out/12_eco_drv_after.spef $out/12_eco_drv.opens} result]} {
+    error "open nets or no opens check: $result"
+  }
+  puts $result
+  suppress_message STA 1650
+  suppress_message STA 1651
+  read_corner_spefs 12_eco_drv_after
+  unsuppress_message STA 1650
+  unsuppress_message STA 1651
+  lappend lines {*}[slack_lines after]
+  set pins_after [drv_pins $out/12_eco_drv.after]
+  lappend lines "drv_pins_after [llength $pins_after]"
+  set setup_after [worst_slack max]
+  set hold_after [worst_slack min]
+  lassign [arrival_spread [leaf_arrivals [trellis_leaves]]] low high
+  lappend lines [format "trellis_arrival_after_ns %.3f to %.3f" $low $high] [format "trellis_spread_after %.3f" [expr {$high - $low}]]
+  report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco_drv.paths
+  report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco_drv.paths
+  set kept [expr {[llength $pins_after] < [llength $pins_over] && $setup_after >= $setup_before - $keep_setup_tolerance
+    && min($hold_after, 0.0) >= min($hold_before, 0.0)}]
+} message]} {
+  lappend lines "failed {$message}"
+  set kept 0
 }
-puts $result
-suppress_message STA 1650
-suppress_message STA 1651
-read_corner_spefs 12_eco_drv_after
-unsuppress_message STA 1650
-unsuppress_message STA 1651
-lappend lines {*}[slack_lines after]
-lappend lines "drv_pins_after [llength [drv_pins $out/12_eco_drv.after]]"
-report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco_drv.paths
-report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco_drv.paths
-lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "runtime_s [elapsed]"
+if {!$kept} {
+  # the ECO's database passes on as it was
+  file copy -force $out/12_eco.odb $out/12_eco_drv.odb
+  file copy -force $out/12_eco.drc $out/12_eco_drv.drc
+}
+lappend lines "kept $kept"
+if {$kept} {
+  lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]
+}
+lappend lines "runtime_s [elapsed]"
 write_report 12_eco_drv $lines

@@ -30,7 +30,7 @@ foreach corner $timed_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/12_eco.odb
+read_db $out/12_eco_drv.odb
 # sign-off's functional mode, with scan and test inputs held by case analysis
 read_sdc constraints/func.sdc
 set_parasitics
@@ -103,7 +103,7 @@ foreach corner $timed_corners {
 }
 
 # markers left by the last detailed route
-set file [open $out/12_eco.drc]
+set file [open $out/12_eco_drv.drc]
 set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 lappend lines "router_violations $router_violations"
