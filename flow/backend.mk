@@ -28,8 +28,8 @@ eco_drv: eco
 		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
 final: eco_drv
-	@$(STAGE) 13_final $(OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \
-		$(OUT)/12_eco_drv.hash flow/finish.tcl $(COMMON) $(SDC)
+	@$(STAGE) 13_final $(OUT)/final.gds "FINISH_FROM=12_eco_drv $(OPENROAD) flow/finish.tcl" -- \
+		$(OUT)/12_eco_drv.hash flow/finish.tcl $(COMMON) $(SDC) FINISH_FROM=12_eco_drv
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final

@@ -17,16 +17,24 @@ source flow/util.tcl
 #    output over its pin's 64 fF limit (fm0.dout[10], 76 fF to a register 330 um of wire away)
 #    gets a buf_4 at the pin, which takes its loads. A net of neither kind gets a buf_8 beside
 #    its driver, which takes its loads.
-# 2. The trellis's clock leaves are read before and after, for the report only. A buf_4 ahead
-#    of each leaf buffer whose registers arrived more than 0.150 ns before the trellis's latest
-#    (11 of 156 leaves on run 030's database, late arrivals at slow in the flow's extraction)
-#    added 0.145 ns there, which took those leaves to the latest; the estimated spread fell
-#    from 0.165 to 0.151 ns, and fast-corner hold into two of the leaves' registers to 0.008 ns.
-#    No leaf is changed here.
+# 2. The trellis's earliest clock leaves. Run 030's own clock check read 0.154 ns of trellis
+#    skew at slow (limit 0.150); the trellis registers' arrivals ran evenly from 2.718 to 2.871
+#    ns over 156 leaf buffers (buf_8) of the designed taps' stock subtrees, the earliest under
+#    tree 3_8 of the group gate and trees 3_1 to 3_3 of the branch-difference gate. A leaf
+#    buffer whose earliest register arrives more than trellis_spread_target before the
+#    trellis's latest becomes a buf_4 in place: on run 033's database that added 0.040 to
+#    0.071 ns at slow to 12 leaves, and the spread of late arrivals in the flow's extraction
+#    fell from 0.167 to 0.149 ns (estimate), with setup and hold unchanged; a buf_2 added up to
+#    0.128 ns and 0.256 ns of slew. A buf_4 added ahead of such a leaf instead (a trial on run
+#    030's database) added 0.145 ns, which took those leaves to the latest (0.151 ns), and left
+#    0.008 ns of hold at fast. A leaf keeps its buf_8 where the buf_4's estimated output slew
+#    at slow passes leaf_slew_limit or its latest register would pass the trellis's latest.
 #
-# The stage's result is kept only where, extracted, it has fewer pins over their limits at
-# slow, setup no more than keep_setup_tolerance worse, and no new hold miss; otherwise the
-# ECO's database passes on unchanged. Both outcomes are in its report.
+# The stage's result is kept only where, extracted, it has fewer pins over their limits at slow
+# (or none, and less trellis spread), setup no more than keep_setup_tolerance worse, no new
+# hold miss, no more trellis spread, and every resized leaf within the constraints' 0.180 ns
+# of clock-path slew at slow; otherwise the ECO's database passes on unchanged. Both outcomes
+# are in its report.
 set start [clock seconds]
 set ::clock_tree_built 1
 define_corners slow_1p08V_125C fast_1p32V_m40C
@@ -63,6 +71,12 @@ set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set keep_setup_tolerance 0.005
+# The spread is read on late arrivals at slow, derated; the own clock check reads the midpoint
+# of the early and late arrival, which spread 0.154 ns on sign-off's extraction where the
+# flow's read 0.165 ns here (run 030).
+set trellis_spread_target 0.140
+# against the constraints' 0.180 ns on clock paths at slow, which OpenSTA's slew report passes over
+set leaf_slew_limit 0.150
 # a channel narrower than this between two memories (or a memory and the core's edge) is none
 set channel_min_width 10.0
 
@@ -382,6 +396,7 @@ set hold_before [worst_slack min]
 set leaves [trellis_leaves]
 set arrivals [leaf_arrivals $leaves]
 lassign [arrival_spread $arrivals] low high
+set spread_before [expr {$high - $low}]
 lappend lines [format "trellis_leaves %d" [dict size $leaves]] [format "trellis_arrival_before_ns %.3f to %.3f" $low $high] \
   [format "trellis_spread_before %.3f" [expr {$high - $low}]]
 
@@ -401,6 +416,18 @@ foreach name $pins_over {
 }
 lappend lines "drv_nets_before [dict size $drv_nets]"
 
+# the leaves to resize
+set early_leaves {}
+foreach {leaf item} $arrivals {
+  if {$high - [lindex $item 0] <= $trellis_spread_target} continue
+  set master [[[[block] findInst $leaf] getMaster] getName]
+  if {$master ne "sg13g2_buf_8"} {
+    lappend lines [format "trellis_leaf %s %.3f to %.3f ns: left, a %s" $leaf {*}$item $master]
+  } else {
+    lappend early_leaves $leaf
+  }
+}
+
 # --- the edits
 remove_fillers
 set cells_before {}
@@ -419,6 +446,41 @@ lassign [row_m_channels] bottom top channels
 dict for {name net} $drv_nets {
   lappend lines [buffer_electrical_net $net $bottom $top $channels]
 }
+# The estimator is set up on the placement before any single net is estimated (an estimate of a
+# net before it stopped a session, signal 11 in the average cut resistance); untouched nets
+# then take their extracted parasitics back.
+estimate_parasitics -placement
+suppress_message STA 1650
+suppress_message STA 1651
+read_corner_spefs 12_eco_after
+unsuppress_message STA 1650
+unsuppress_message STA 1651
+set buffer_4 [lindex [get_lib_cells */sg13g2_buf_4] 0]
+set buffer_8 [lindex [get_lib_cells */sg13g2_buf_8] 0]
+set resized {}
+foreach leaf $early_leaves {
+  set inst [[block] findInst $leaf]
+  replace_cell [get_cells $leaf] $buffer_4
+  set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] ? [$iterm getNet] : [continue]}}]
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  set slew [get_property [get_pins $leaf/X] slew_max]
+  set later [dict get [leaf_arrivals [dict create $leaf [dict get $leaves $leaf]]] $leaf]
+  if {$slew > $leaf_slew_limit || [lindex $later 1] > $high} {
+    replace_cell [get_cells $leaf] $buffer_8
+    foreach net $nets {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    lappend lines [format "trellis_leaf %s %.3f to %.3f ns: left, as a buf_4 %.3f to %.3f ns and %.3f ns of slew" \
+      $leaf {*}[dict get $arrivals $leaf] {*}$later $slew]
+  } else {
+    dict set resized $leaf $nets
+    lappend lines [format "trellis_leaf %s %.3f to %.3f ns: a buf_4, %.3f to %.3f ns and %.3f ns of slew (estimate)" \
+      $leaf {*}[dict get $arrivals $leaf] {*}$later $slew]
+  }
+}
+lappend lines "trellis_leaves_resized [dict size $resized]"
 
 # only the new cells are legalized
 set added {}
@@ -444,8 +506,14 @@ dict for {name inst} $added {
     [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] $moved]
 }
 foreach inst [[block] getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
-    error "[$inst getName] moved or changed, though only the new cells are legalized"
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  set state [cell_state $inst]
+  if {[dict exists $resized $name]} {
+    set state [lreplace $state 0 0 [lindex [dict get $cells_before $name] 0]]
+  }
+  if {[dict get $cells_before $name] ne $state} {
+    error "$name moved or changed, though only the new cells are legalized and the leaves resized in place"
   }
 }
 lappend lines "cells_added [dict size $added]" [format "largest_legalizing_move_um %.1f" $displacement]
@@ -456,6 +524,12 @@ foreach net [[block] getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
     dict set touched $name $net
+  }
+}
+# a resized leaf's pins lie elsewhere in its new cell
+dict for {leaf nets} $resized {
+  foreach net $nets {
+    dict set touched [$net getName] $net
   }
 }
 lappend lines "nets_touched [dict size $touched]"
@@ -518,12 +592,19 @@ if {$router_violations == 0 && $antenna_nets == 0 && [catch {
   lappend lines "drv_pins_after [llength $pins_after]"
   set setup_after [worst_slack max]
   set hold_after [worst_slack min]
-  lassign [arrival_spread [leaf_arrivals [trellis_leaves]]] low high
-  lappend lines [format "trellis_arrival_after_ns %.3f to %.3f" $low $high] [format "trellis_spread_after %.3f" [expr {$high - $low}]]
+  lassign [arrival_spread [leaf_arrivals [trellis_leaves]]] low_after high_after
+  set spread_after [expr {$high_after - $low_after}]
+  lappend lines [format "trellis_arrival_after_ns %.3f to %.3f" $low_after $high_after] [format "trellis_spread_after %.3f" $spread_after]
+  set leaf_slew 0.0
+  foreach leaf [dict keys $resized] {
+    set leaf_slew [expr {max($leaf_slew, [get_property [get_pins $leaf/X] slew_max])}]
+  }
+  lappend lines [format "trellis_resized_leaf_slew_after_worst %.3f" $leaf_slew]
   report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco_drv.paths
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco_drv.paths
-  set kept [expr {[llength $pins_after] < [llength $pins_over] && $setup_after >= $setup_before - $keep_setup_tolerance
-    && min($hold_after, 0.0) >= min($hold_before, 0.0)}]
+  set kept [expr {([llength $pins_after] < [llength $pins_over] || ([llength $pins_after] == 0 && $spread_after < $spread_before))
+    && $setup_after >= $setup_before - $keep_setup_tolerance && min($hold_after, 0.0) >= min($hold_before, 0.0)
+    && $spread_after <= $spread_before && $leaf_slew <= 0.180}]
 } message]} {
   lappend lines "failed {$message}"
   set kept 0

@@ -30,7 +30,9 @@ foreach corner $timed_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/12_eco_drv.odb
+# revision A finishes the electrical ECO's database, revision B its own ECO's (FINISH_FROM)
+set finish_from $::env(FINISH_FROM)
+read_db $out/$finish_from.odb
 # sign-off's functional mode, with scan and test inputs held by case analysis
 read_sdc constraints/func.sdc
 set_parasitics
@@ -103,7 +105,7 @@ foreach corner $timed_corners {
 }
 
 # markers left by the last detailed route
-set file [open $out/12_eco_drv.drc]
+set file [open $out/$finish_from.drc]
 set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 lappend lines "router_violations $router_violations"

@@ -24,8 +24,8 @@ eco_revb: final
 		$(OUT)/13_final.hash flow/eco_revb.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
 final_revb: eco_revb
-	@OUT=$(REVB_OUT) $(STAGE) 13_final $(REVB_OUT)/final.gds "$(OPENROAD) flow/finish.tcl" -- \
-		$(REVB_OUT)/eco_revb.hash flow/finish.tcl $(COMMON) $(SDC)
+	@OUT=$(REVB_OUT) $(STAGE) 13_final $(REVB_OUT)/final.gds "FINISH_FROM=12_eco $(OPENROAD) flow/finish.tcl" -- \
+		$(REVB_OUT)/eco_revb.hash flow/finish.tcl $(COMMON) $(SDC) FINISH_FROM=12_eco
 
 # B against A: every layer through Contact identical, metal differences listed
 check-xor-revb: final_revb
