@@ -478,7 +478,7 @@ the run records give the figures.
        (``hold27312``, 0.531 pF). The resizer buffers on the Steiner tree of
        the pins, reads these nets as short, and leaves them: 147 slew and 13
        capacitance misses at the slow corner at sign-off of run 021.
-     - Fixed in part in run 026. Run 022 added a second ECO pass that puts
+     - Fixed in run 033, in part in run 026. Run 022 added a second ECO pass that puts
        a ``buf_8`` beside the driver of each such net for its far loads, and
        routed the block again; it was stopped during routing (its estimate
        read -0.89 ns of setup on placement parasitics). Run 024 put the same
@@ -511,10 +511,22 @@ the run records give the figures.
        sign-off read 8 slew and 7 capacitance pins at slow, the capacitance
        pins all crossing buffers (worst ``row_m_drive27570``, 699.6 fF): the
        600 fF limit is the constraints' limit on the net's load, which the
-       detour round the row sets whatever drives it. A second buffer where
-       the net leaves the channel on the far side is untried.
+       detour round the row sets whatever drives it.
+       Fixed in run 033. The 15 pins lay on eight nets: six crossing nets
+       already driven by a ``buf_16`` (0.52 to 0.70 pF of wire each) and two
+       memory outputs (``fm0.dout[10]``, 76 fF against the pin's 64). A
+       stage after the ECO (``12_eco_drv``, the electrical ECO) reads the
+       extracted layout, gives each crossing net a ``buf_16`` in the middle
+       of the channel that it runs through, which takes the loads on the far
+       side of row M, and each memory output a ``buf_4`` at its pin; only the
+       eight new cells are legalized and only the touched nets routed again.
+       The flow's extraction then read no pin over its limit at slow (15
+       before), setup -0.615 ns (-0.616) and hold unchanged, and run 033's
+       sign-off passes the electrical check at every corner (worst slew
+       0.977 ns against 1.0 at ``trellis.cell8396/B``, worst capacitance
+       59.3 fF against 64 at ``fm0.macro/A_DOUT[3]``).
      - Run 021's sign-off; ``build/effingham_eq/final.odb`` nets read with
-       the final parasitics; runs 022, 024, 026 and 027.
+       the final parasitics; runs 022, 024, 026, 027 and 033.
    * - F18
      - Revision B drove the register bank's read gate, the scan chain and the
        core's per-burst HALVE register from one net, from the HALVE flop.
@@ -553,7 +565,7 @@ the run records give the figures.
        trees below the taps different depths; the worst loop path ran from a
        register on the latest tap to one on an early tap, with 0.275 ns of
        skew after reconvergence.
-     - Tried in run 026; open. The tree stage delays each earlier tap of a
+     - Fixed in run 033; tried in runs 026 and 030. The tree stage delays each earlier tap of a
        gate's trellis tree to its latest tap with delay buffers at the tap's
        top (13 of 17 taps, one buffer each); the padding stays inside the
        trellis and clk_core's latest insertion fell from 2.934 to 2.878 ns.
@@ -584,8 +596,20 @@ the run records give the figures.
        favour after reconvergence. Still open at slow by 4 ps: the step is
        one ``buf_4`` (about 0.15 ns), and the touch-up and the reroute move
        the taps after the plan.
-     - Runs 021, 026 and 027, tree stage and own clock check; runs 030 and
-       031.
+       Fixed in run 033 with a finer step. Below the taps the registers'
+       arrivals ran evenly over 0.165 ns (late arrivals at slow in the flow's
+       extraction) across 156 leaf buffers, all ``buf_8``. A ``buf_4`` ahead
+       of an early leaf adds about 0.145 ns and moves it to the latest (run
+       034, trial 1); the same leaf buffer swapped for a ``buf_4`` in place
+       adds 0.040 to 0.071 ns (trial 2). The electrical ECO so resizes every
+       leaf whose earliest register arrives more than 0.140 ns before the
+       trellis's latest, unless the estimate reads more than 0.150 ns of slew
+       at its output: 14 leaves in run 033, whose flow extraction then read
+       0.141 ns of spread (0.165 before), setup and hold unchanged, and the
+       worst resized leaf's slew 0.148 ns at slow. The own check read 0.132
+       ns at slow, 0.095 ns at typical and 0.072 ns at fast.
+     - Runs 021, 026 and 027, tree stage and own clock check; runs 030,
+       031, 033 and 034.
    * - F21
      - Clock gates' hookups crossed row M over a memory. The tree stage put
        a gate's hookup repeaters on the straight line from its tap's driver
@@ -659,9 +683,11 @@ the run records give the figures.
        52 pins over their limits at slow before it, 740 nets touched,
        estimate -0.599 ns, extracted -0.616 ns against the first pass's
        -0.662, and 15 pins after it; sign-off read -0.478 ns and 8 slew and
-       7 capacitance pins at slow (F17).
-     - Run 027's ECO; run 029's trials; run 028's ECO and sign-off; run
-       030.
+       7 capacitance pins at slow (F17). The electrical ECO that follows
+       since run 033 buffers those nets by their routed detours, which the
+       round's resizer reads as short, and left none (F17).
+     - Run 027's ECO; run 029's trials; run 028's ECO and sign-off; runs
+       030 and 033.
    * - F23
      - The ECO's global route of the whole block can overflow in the
        stage's own session. In run 030's ECO at b8af571 (no tap balance) it read

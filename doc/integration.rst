@@ -34,7 +34,7 @@ enter on TopMetal2 straps that run east-west across the whole die, each net at a
 pitch of 50.4 um, and the supply pins are the ends of those straps on the west
 and east die edges. TopMetal1 straps join them to the Metal1 rails of the
 standard cells, and Metal5 straps over each memory join its supply pins to
-TopMetal1. The pin and supply tables above are generated from run 030's final database; runs 018, 020, 021 and 027 gave the same tables.
+TopMetal1. The pin and supply tables above are generated from run 033's final database; runs 018, 020, 021, 027 and 030 gave the same tables.
 
 The chip's grid feeds the block at those pins and at no other point, and
 sign-off judges the block's static IR drop with the pins as its only sources.
@@ -42,7 +42,7 @@ The drop is held to 3% of the supply on each rail (the specification's limit),
 which is the block's share. The drop of the chip's
 own grid up to the feed points adds to it, so the chip must budget that part
 separately. With these feed points, sign-off read a worst static drop of
-0.62% on VDD (7.50 mV) and 0.57% on VSS (6.86 mV) on run 030's layout (run 027: 7.48 and 6.85 mV), for
+0.62% on VDD (7.50 mV) and 0.57% on VSS (6.85 mV) on run 033's layout (run 030: 7.50 and 6.86 mV), for
 102.1 mW on the workload at the typical corner. Run 006 read 0.18%, but it was
 fed along every TopMetal2 strap, which is not the arrangement delivered.
 
@@ -64,7 +64,7 @@ mean. The timing models give the earliest and the latest register arrival,
 without derates, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin.
 
-.. list-table:: Insertion delay, run 030 (ns)
+.. list-table:: Insertion delay, run 033 (ns)
    :header-rows: 1
    :widths: 20 24 20 18 18
 
@@ -75,62 +75,62 @@ of each clock pin.
      - Latest (model)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 2.282
-     - 1.649
-     - 2.843
+     - 2.276
+     - 1.648
+     - 2.842
    * - ``clk_core``
      - typ_1p20V_25C
-     - 1.446
+     - 1.443
      - 1.039
      - 1.807
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 0.989
+     - 0.987
      - 0.713
-     - 1.242
+     - 1.243
    * - ``clk_ctrl``
      - slow_1p08V_125C
-     - 1.907
-     - 1.647
-     - 2.056
+     - 1.903
+     - 1.642
+     - 2.052
    * - ``clk_ctrl``
      - typ_1p20V_25C
-     - 1.208
-     - 1.046
-     - 1.300
+     - 1.204
+     - 1.042
+     - 1.297
    * - ``clk_ctrl``
      - fast_1p32V_m40C
-     - 0.825
-     - 0.717
-     - 0.889
+     - 0.823
+     - 0.714
+     - 0.887
    * - ``clk_radio``
      - slow_1p08V_125C
-     - 1.771
-     - 1.670
-     - 1.743
+     - 1.766
+     - 1.664
+     - 1.737
    * - ``clk_radio``
      - typ_1p20V_25C
-     - 1.126
-     - 1.062
-     - 1.113
+     - 1.122
+     - 1.059
+     - 1.109
    * - ``clk_radio``
      - fast_1p32V_m40C
-     - 0.776
-     - 0.735
      - 0.774
+     - 0.733
+     - 0.771
 
 The earliest and latest arrivals are the rising-edge ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of run 030's timing models (``make views``,
+and ``max_clock_tree_path`` arcs of run 033's timing models (``make views``,
 written one corner a session from the constraints without their
 ``set_driving_cell`` lines). The means are sign-off's, taken over each clock's
-port registers on run 030's final layout; they include the ``sg13g2_buf_4``
+port registers on run 033's final layout; they include the ``sg13g2_buf_4``
 that the constraints place on each clock port, which the models leave out
 (in run 006 this made sign-off's means 0.21 to 0.31 ns longer at the slow
 corner), and sign-off's late arrival, so a radio mean can exceed the model's
 latest rising arc. ``clk_core``'s latest registers are the trellis's; its
 port registers lie within 0.293 ns of their mean at the slow corner, inside
-the 0.5 ns that sign-off's clocks check holds (run 027: 0.279 ns, run 021:
-0.511 ns). The earliest, ``correlator.lanes[1].product_first[17]`` at 1.989
+the 0.5 ns that sign-off's clocks check holds (run 030: 0.293 ns, run 027:
+0.279 ns, run 021: 0.511 ns). The earliest, ``correlator.lanes[1].product_first[17]`` at 1.984
 ns, takes its data from a port, so the chip sees it 0.293 ns before the
 mean.
 
@@ -273,7 +273,7 @@ chains by location after placement. No chain mixes clock domains, so no chain
 has a lockup latch. A chain's order is that of the delivered netlist, and
 changes from run to run.
 
-.. list-table:: Scan chains, runs 018 and 020
+.. list-table:: Scan chains, runs 018, 020 and 033
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -300,7 +300,7 @@ resets high and runs the clocks at up to 20 MHz, each from its own port.
 synchronizers, so that shifting through a synchronizer cannot reset a chain.
 ``scan_en`` holds the memory enables off, so that shifting cannot write an
 array. The memory BIST ports are tied inactive inside the block. The chain
-lengths above are from the scan shift simulations of runs 018 and 020 (the
+lengths above are from the scan shift simulations of runs 018, 020 and 033 (the
 same chains) through every chain of the final netlist, and include the spare flops, which join the chain of their
 domain.
 
@@ -341,7 +341,7 @@ final database first if it is not up to date, and take one recipe
      - Constraints by mode, as sign-off reads them
 
 The abstract is written by ``write_abstract_lef`` with every occupied layer
-obstructed in full. It carries no antenna values on its pins (run 030's abstract
+obstructed in full. It carries no antenna values on its pins (run 033's abstract
 has no ``ANTENNA`` statement), so the chip's router and its antenna check see
 neither the gate area of the port buffer behind each input nor the diffusion of
 the buffer that drives each output. A chip net that reaches a block pin only on
@@ -408,7 +408,7 @@ wires of other nets on Metal1 to Metal5. The extraction of B's routed database
 is then checked for open nets, which are routed again, as in A's ECO. Its
 report ``build/revb/eco_revb.rpt`` names the spare cells that it took.
 
-.. list-table:: Spare cells taken by revision B on the final databases of runs 018, 020, 021, 027 and 030
+.. list-table:: Spare cells taken by revision B on the final databases of runs 018, 020, 021, 027, 030 and 033
    :header-rows: 1
    :widths: 30 70
 
@@ -425,9 +425,9 @@ report ``build/revb/eco_revb.rpt`` names the spare cells that it took.
      - ``spare_189_tie_high``
 
    * - The core's copy of the HALVE bit
-     - ``spare_185_inverter0`` and ``spare_185_inverter1`` (runs 021, 027 and 030)
+     - ``spare_185_inverter0`` and ``spare_185_inverter1`` (runs 021, 027, 030 and 033)
 
-The first four names hold for runs 018, 020, 021, 027 and 030. The ECO picks its cells by rule on whatever A
+The first four names hold for runs 018, 020, 021, 027, 030 and 033. The ECO picks its cells by rule on whatever A
 database it is given (the nearest complete group on an ungated ``clk_ctrl``
 leaf whose removal keeps every site within reach of another group), so the
 names for a later revision A are those of its own ``eco_revb.rpt``.
@@ -438,18 +438,18 @@ it whose loss keeps every site within reach. On run 020's final database the
 one net from the HALVE flop to the register bank's read gate, the scan chain
 and the core broke the antenna rule on Metal3 at the read gate (cumulative
 ratio 203.05 against 200), and shift-mode hold into the core's register missed
-by 0.017 ns at the fast corner. On run 030's final database (the release
+by 0.017 ns at the fast corner. On run 033's final database (the release
 run) the ECO rerouted 16 nets with no router violation, no antenna miss and
-no open net, and B's sign-off found neither miss (hold +0.009 ns at the fast
-corner from the HALVE flop into the core's register; run 027: +0.021 ns);
-the HALVE paths kept 5.49 ns of setup slack at the core's register and 5.54
-ns at the flop's next state in the ECO's estimate. The XOR of run 030's B
-against its A was empty on every drawn layer through Contact; on the metal
-layers 10 Metal1, 472 Metal2, 350 Metal3, 117 Metal4 and 26 Metal5 shapes
-differ, with their vias (run 027: 6, 501, 327, 165 and 51). Spare coverage
-passed on both revisions: 3.28% and 77.2 um on A (190 complete unused groups
-of 57,954 standard cells), and 3.24% and 77.2 um on B (188 complete unused
-groups), which changed spare_140, spare_185 and the tie-high of spare_189. On run 018's final database the ECO rerouted 12 nets
+no open net, and B's sign-off found neither miss (hold +0.004 ns at the fast
+corner from the HALVE flop into the core's register; run 030: +0.009 ns, run
+027: +0.021 ns); the HALVE paths kept 5.49 ns of setup slack at the core's
+register and 5.54 ns at the flop's next state in the ECO's estimate. The XOR
+of run 033's B against its A was empty on every drawn layer through Contact;
+on the metal layers 9 Metal1, 665 Metal2, 314 Metal3, 88 Metal4 and 21 Metal5
+shapes differ, with their vias (run 030: 10, 472, 350, 117 and 26). Spare
+coverage passed on both revisions: 3.28% and 77.2 um on A (190 complete
+unused groups of 57,962 standard cells), and 3.24% and 77.2 um on B (188
+complete unused groups), which changed spare_140, spare_185 and the tie-high of spare_189. On run 018's final database the ECO rerouted 12 nets
 with no router violation and no antenna miss; its extraction then found one
 clock trunk net that the router had moved and left open, which the mending
 routed again.

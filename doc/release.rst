@@ -1,38 +1,34 @@
-Effingham-EQ release 1.0
+Effingham-EQ release 1.1
 ========================
 
-Release 1.0 delivers revisions A and B of the block as built by run 030, the
-release run (``runs/030-release-run.rst``). Neither revision is signed off:
-setup in the trellis loop and a set of slew and capacitance pins stay open,
-and the project's own clock check misses its trellis-skew figure at the slow
-corner by 4 ps, after the attempts that the README's Status section and the
-design review list. The release is made with those misses open, each after
-at least three attempts at its cause; each is listed below with its best
-figure and what limits it. Release 1.0 was first recorded from run 027; run
-030 replaces it, from the flow as it now stands.
+Release 1.1 delivers revisions A and B of the block as built by run 033, the
+release run (``runs/033-release-run.rst``). Neither revision is signed off:
+setup in the trellis loop stays open, after the attempts that the README's
+Status section and the design review list; every other check of sign-off
+and every own check passes in both revisions. The release is made with that
+miss open; it is listed below with its best figure and what limits it.
+Release 1.1 replaces release 1.0 (run 030, below), whose slew, capacitance
+and trellis-skew misses run 033's electrical ECO closed.
 
 Commit
 ------
 
-- Release commit: 36d55e8, on top of 8b00c62.
-  ``make signoff THREADS=8 ECO_TRELLIS_BALANCE=1`` ran in a fresh clone
-  with ``build`` linked to an empty folder and built stages 1 to 11 from
-  empty at 4d52114; the clone was brought forward to 8b00c62, which changes
-  no input of those stages, before the ECO stage's third start, and the ECO,
-  every later stage of both revisions, the sign-off and the own checks ran
-  there (``runs/030-release-run.rst`` gives the two earlier starts of the
-  ECO stage and why they ended). The release commit changes documents,
-  ``signoff/pending``'s texts (the same keys), ``runs/signoff.csv`` (the
-  run's recorded figures) and the default of ``ECO_TRELLIS_BALANCE`` in
-  ``flow/backend.mk`` (now 1), which no stage reads as a file; a clean
-  checkout at the release commit makes the same stages from the same
-  inputs with ``make signoff THREADS=8``.
+- Release commit: the commit that adds this record, on top of 56c20d0.
+  Run 033 copied run 030's build folder into a fresh clone: stages 1 to 11
+  built from empty at 4d52114 and the ECO made at 8b00c62, all up to date by
+  their hashes at the commits below. ``make signoff THREADS=8`` at 2f04cba
+  made the electrical ECO and every later stage of both revisions, and at
+  56c20d0, which changes ``signoff/pending`` alone, the sign-off and own
+  checks of both revisions (``runs/033-release-run.rst`` gives the earlier
+  attempts and why they ended). The release commit changes documents and
+  ``runs/signoff.csv`` (the run's recorded figures); a clean checkout at the
+  release commit makes the same stages from the same inputs with ``make
+  signoff THREADS=8``. No clean run from empty was made at these commits.
 - Thread count: 8 (``THREADS=8``), the processes pinned to eight cores.
 - Tools: signoff 1.6d, with the locked limits compared (its lock check
   passed in both revisions' sign-off).
-- CI: ``bash .ci/run`` on a fresh clone at 36d55e8 with an empty HOME
-  passed, 6 of 6 steps, in 457 s. The commit after it adds this CI result
-  to this record and the README alone.
+- CI: ``bash .ci/run`` on a fresh clone at the release commit with an empty
+  HOME; its result is added by the commit after it.
 
 What is delivered
 -----------------
@@ -57,29 +53,29 @@ map and spare cells, and how to rebuild the views.
 GDS checksums
 -------------
 
-SHA-256 of the GDS files of run 030::
+SHA-256 of the GDS files of run 033::
 
-  69afcb4d47b12cfa4a2e2ba58563079de0f132862c3ab5a56e4a9442034630cb  build/effingham_eq/final.gds  (revision A)
-  e988d268f69cfba30834a3d3c023adf9ebcc6d837cbe16d0acce28d1e70294c9  build/revb/final.gds          (revision B)
+  35806149f425a49267460ea45121bf2e5f9e2d9b253a7bcb766f79abf8201fdc  build/effingham_eq/final.gds  (revision A)
+  c4b140bcd3c2eabb5cc1faff99ddc0edc386046c65e9ec798c5fe8fc1b0d05d3  build/revb/final.gds          (revision B)
 
 Sign-off verdicts
 -----------------
 
-Revision A: **SIGNOFF OPEN**. 27 checks pass, lock, clocks, rtl, equiv,
-gatesim, lvs, drc, routing, parasitics, antenna, ir, power, mutants and
-coverage among them; slack and electrical are open.
+Revision A: **SIGNOFF OPEN**. 28 checks pass, lock, clocks, electrical,
+rtl, equiv, gatesim, lvs, drc, routing, parasitics, antenna, ir, power,
+mutants and coverage among them; slack is open.
 
-Revision B: **SIGNOFF OPEN**. 28 checks pass, frozen (A's cells, pins,
-placement, clock tree and outline kept; only Metal1 to Metal5 changed),
-lock, clocks, antenna, lvs, drc, rtl, equiv and gatesim among them; slack
-and electrical are open with A's figures; hold passes in both modes
-(+0.009 ns at the fast corner, from the HALVE flop into the core's
+Revision B: **SIGNOFF OPEN**. 29 checks pass, frozen (A's ports, placement,
+base layers, clock tree, pins, pin order and outline kept; only Metal1 to
+Metal5 changed), lock, clocks, electrical, antenna, lvs, drc, rtl, equiv and
+gatesim among them; slack is open with A's figure; hold passes in both
+modes (+0.004 ns at the fast corner, from the HALVE flop into the core's
 register).
 
-Own checks: scan shift, X check, targets, clock slew at every corner and
-mode, spare coverage on both revisions and B's XOR against A (empty on
-every drawn layer through Contact) pass; the clock check fails at the slow corner on the trellis
-skew (0.154 ns against 0.150).
+Own checks: scan shift, X check, targets, clocks (trellis skew 0.132 ns at
+slow, 0.095 ns at typical, 0.072 ns at fast, limit 0.150), clock slew at
+every corner and mode, spare coverage on both revisions and B's XOR against
+A (empty on every drawn layer through Contact) pass.
 
 Open items
 ----------
@@ -89,28 +85,27 @@ Open items
    :widths: 18 22 30 30
 
    * - Item
-     - Release figure (run 030)
+     - Release figure (run 033)
      - Best figure
      - What limits it
    * - Setup, clk_core, slow corner (both revisions)
-     - -0.478 ns, 74 of 7,329 endpoints, all in the trellis loop
+     - -0.477 ns, 73 of 7,329 endpoints, all in the trellis loop
      - -0.438 ns (runs 021 and 028)
      - The loop's eight states each compare all eight candidates; its cells
        spread over 1,755 x 612 um and its worst paths are data paths through
        a state metric's fanout tree (1.9 ns before the compare) and weak
        gates on long nets. The ECO's sizing stops near -0.48 ns, and its
        result moves by tenths of a nanosecond between runs (runs 021, 026,
-       027, 028 and 030).
-   * - Slew and capacitance (both revisions)
-     - 8 slew and 7 capacitance pins at slow (worst 1.603 ns and 699.6 fF)
-     - 8 and 7 (run 030); run 027: 49 and 5
-     - Nets that cross row M go round through its channels and carry more
-       than the constraints' 600 fF whatever drives them (design review
-       F17); scan and signal nets come out of the ECO's reroute longer than
-       its repair read them, and the touch-up takes most of them out (F22).
-   * - Trellis skew, own clock check, slow corner
-     - 0.154 ns (0.108 ns at typical, which passes)
-     - 0.154 ns (run 030)
-     - The ECO balances the taps on the routed layout with one delay buffer
-       (about 0.15 ns) as its step, and the touch-up and the reroute move the
-       taps after the plan (F20).
+       027, 028 and 030); the electrical ECO of run 033 left it where it was.
+
+Release 1.0
+-----------
+
+Release 1.0 was made from run 030 (``runs/030-release-run.rst``) at
+36d55e8, on top of 8b00c62; CI passed there on a fresh clone in 457 s.
+Both revisions were SIGNOFF OPEN on slack (-0.478 ns) and electrical (8 slew
+and 7 capacitance pins at slow), and the own clock check missed the trellis
+skew at slow (0.154 ns against 0.150). SHA-256 of its GDS files::
+
+  69afcb4d47b12cfa4a2e2ba58563079de0f132862c3ab5a56e4a9442034630cb  build/effingham_eq/final.gds  (revision A)
+  e988d268f69cfba30834a3d3c023adf9ebcc6d837cbe16d0acce28d1e70294c9  build/revb/final.gds          (revision B)

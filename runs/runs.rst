@@ -306,3 +306,21 @@ figure.
      - 2 in the stage's session, 0 in a session of its own
      - -
      - -
+   * - 033, run of record and release run
+     - run 030's stages 1 to 11 (4d52114) and ECO (8b00c62), copied; electrical ECO, finishing and revision B at 2f04cba; sign-off and own checks at 56c20d0
+     - final layouts of A and B, sign-off of both (SIGNOFF OPEN, slack alone), views of both
+     - -0.477 (sign-off); -0.615 extracted after the electrical ECO (-0.616 before it)
+     - -14.28 (sign-off)
+     - +0.049 (sign-off, fast); B +0.004
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets; no pin over its slew, capacitance or fanout limit at any corner
+     - 824,648 final
+   * - 034, trellis leaf trials on run 030's ECO database and run 033's first electrical ECO
+     - drafts of e725dc5 and 2f04cba
+     - estimates only
+     - -0.616 (estimate, trial 1), -0.615 (estimate, trial 2)
+     - -
+     - +0.039 (trial 2, buf_4)
+     - -
+     - -
+     - -

@@ -11,60 +11,60 @@ ten single-port SRAMs and is implemented flat with the project's own Yosys and
 OpenROAD flow. Revision B is a metal-only respin of revision A's routed
 database.
 
-![Routed layout, run 030](doc/images/routed.png)
+![Routed layout, run 033](doc/images/routed.png)
 
-Release 1.0 is made from run 030 (`doc/release.rst`), which is **not signed
-off**: setup in the trellis loop, a set of slew and capacitance pins and the
-project's trellis-skew figure at the slow corner stay open after the attempts
-listed below. Run 030 (`runs/030-release-run.rst`) is the run of record:
-`make signoff THREADS=8 ECO_TRELLIS_BALANCE=1` in a fresh clone with `build`
-linked to an empty folder, stages 1 to 11 built from empty at 4d52114, and
-the ECO, every stage after it, revision B's, the sign-off and the own checks
-at 8b00c62. The release commit differs from 8b00c62 in documents, the
-pending rows' texts and the default of `ECO_TRELLIS_BALANCE` (now 1), so
-`make signoff THREADS=8` there makes the same stages from the same inputs.
-Run 030's ECO stage ran twice before (the record says why), and one attempt
-at the views overwrote the ECO stage's log (its report is whole). Both
-revisions are routed to GDS with no overflow, no router violation, no
-antenna miss and no open net. See Status for the verdicts; the figures below
-name their source.
+Release 1.1 is made from run 033 (`doc/release.rst`), which is **not signed
+off**: setup in the trellis loop stays open after the attempts listed below,
+and every other check of sign-off and every own check passes in both
+revisions. Run 033 (`runs/033-release-run.rst`) is the run of record: run
+030's build folder (stages 1 to 11 built from empty at 4d52114, the ECO at
+8b00c62) copied into a fresh clone, then `make signoff THREADS=8` at
+2f04cba, which added the electrical ECO and made it and every stage after
+it, and the sign-off and own checks at 56c20d0, which changes the pending
+rows alone. The release commit differs from 56c20d0 in documents and the
+run's recorded figures, so `make signoff THREADS=8` there makes the same
+stages from the same inputs; no clean run from empty was made at these
+commits. Both revisions are routed to GDS with no overflow, no router
+violation, no antenna miss and no open net. See Status for the verdicts; the
+figures below name their source.
 
 ## Targets and results
 
-Figures from run 030 (the run of record) unless named otherwise. Revision B
+Figures from run 033 (the run of record) unless named otherwise. Revision B
 shares A's layout below Metal1 and its timing on A's paths.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
 | Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
-| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.478 ns at sign-off, 74 endpoints (trellis loop, state metric to state metric); best so far -0.438 ns (runs 021 and 028); run 027: -0.665 | -0.478 ns, A's path |
+| Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.477 ns at sign-off, 73 endpoints (trellis loop, state metric to state metric; open); best so far -0.438 ns (runs 021 and 028); run 030: -0.478 | -0.477 ns, A's path |
 | Control and radio clocks | 15 ns, 8.138 ns | met | met |
-| Hold | no violation | met at every corner and mode (+0.055 ns fast) | met in both modes (+0.009 ns fast, from the HALVE flop into the core's register) |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.293 ns of their mean at slow; every clock-tree pin within the own check's limits (worst 134.7 ps slow, 80.1 ps typical; run 028: 217.6 ps slow on a trunk pin); trellis skew 0.154 ns slow (open by 4 ps), 0.108 ns typical, 0.080 ns fast (own check; run 027: 0.262, 0.143 and 0.085); clk_radio stages within 0.029 ns of their mean | sign-off's clocks check passes; otherwise A's |
+| Hold | no violation | met at every corner and mode (+0.049 ns fast) | met in both modes (+0.004 ns fast, from the HALVE flop into the core's register; run 030: +0.009) |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.293 ns of their mean at slow, clock-pin slew 91.5 ps at typical; every clock-tree pin within the own check's limits (worst 149.1 ps slow, 97.1 ps typical; run 030: 134.7 and 80.1); trellis skew 0.132 ns slow, 0.095 ns typical, 0.072 ns fast (own check; run 030: 0.154, 0.108 and 0.080); clk_radio stages within 0.029 ns of their mean | sign-off's clocks check passes; otherwise A's |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,391 um2) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
-| Placed cells | about 31,000 (estimate) | 44,041 logic cells synthesized; 57,954 standard cells final, 824,474 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.28% of 57,954 standard cells, every site within 77.2 um (own check) | 3.24%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 030's sign-off) | 28 of 30, 20 of 20 (B's sign-off) |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 030's sign-off) | 100% lines and branches (B's sign-off) |
+| Placed cells | about 31,000 (estimate) | 44,041 logic cells synthesized; 57,962 standard cells final, 824,648 um2 | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.28% of 57,962 standard cells, every site within 77.2 um (own check) | 3.24%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 033's sign-off) | 28 of 30, 20 of 20 (B's sign-off) |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 033's sign-off) | 100% lines and branches (B's sign-off) |
 | Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen |
-| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; 8 slew and 7 capacitance pins at slow (open; worst a scan input's net with a diode, 1.603 ns; a row M crossing net at 699.6 fF against 600); run 027: 49 and 5; run 021: 147 and 13 | A's misses on the same nets |
+| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; no pin over its slew, capacitance or fanout limit at any corner and mode (worst 0.977 ns against 1.0 and 59.3 fF against 64 at slow); run 030: 8 slew and 7 capacitance pins at slow, run 021: 147 and 13 | A's figures; B's sign-off passes the electrical check |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
 | Static IR drop | 3% per rail, fed at the strap ends | 0.62% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
 | Power | | 102.1 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | empty through Contact; 10 Metal1, 472 Metal2, 350 Metal3, 117 Metal4, 26 Metal5 shapes differ |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 9 Metal1, 665 Metal2, 314 Metal3, 88 Metal4, 21 Metal5 shapes differ |
 
 ## Status
 
-Sign-off of run 030 (signoff 1.6d, `--record`, at 8b00c62): revision A
-**SIGNOFF OPEN**, 27 checks pass (lock, clocks, rtl, equiv, gatesim, lvs,
-drc, routing, parasitics, antenna, ir, power, mutants and coverage among
-them), slack and electrical open; revision B **SIGNOFF OPEN**, 28 checks pass (frozen, lock, clocks and antenna among them), slack and electrical open with A's figures. Own checks:
-scan shift, X check, targets, clock slew (every tree pin, corner and mode),
-spare coverage (A 3.28%, B 3.24%, every site within 77.2 um) and B's XOR (empty through Contact) pass; the clock check fails at the slow corner on the trellis skew (0.154
-ns against 0.150; it passes at typical and fast). Every open item is listed
-below and in `signoff/pending`.
+Sign-off of run 033 (signoff 1.6d, `--record`, at 56c20d0): revision A
+**SIGNOFF OPEN**, 28 checks pass (lock, clocks, electrical, rtl, equiv,
+gatesim, lvs, drc, routing, parasitics, antenna, ir, power, mutants and
+coverage among them), slack open; revision B **SIGNOFF OPEN**, 29
+checks pass (frozen, lock, clocks, electrical and antenna among them), slack
+open with A's figure. Own checks: scan shift, X check, targets, clocks
+(trellis skew 0.132 ns at slow against 0.150), clock slew (every tree pin,
+corner and mode), spare coverage (A 3.28%, B 3.24%, every site within 77.2 um) and B's XOR (empty through
+Contact) pass. The open item is listed below and in `signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
@@ -72,26 +72,29 @@ testbench, revision B's RTL patch, model and bench, constraints for both
 modes with electrical limits, and the flow from synthesis to GDS for both
 revisions: designed clock trees, port buffers, routing without overflow or
 router violations, a timing ECO that routes the block again after its
-repairs and touches up its result, an opens check, finishing, revision B's
-metal ECO, and the hand-off views (`make views`, `make views_revb`). Run 021
-closed hold, the port buffers and revision B's antenna and shift-mode hold
-misses (design review F15, F16, F18). Runs 026 and 027 closed sign-off's
-clocks check (port skew, F19) and buffered the nets that cross row M away
-from its channels (F17). Run 030 closed the own clock-slew check again
-(F21) and took the trellis skew from 0.262 to 0.154 ns and the pins over
-their limits at slow from 54 to 15 (F20, F22). CI (`bash .ci/run`, empty
-HOME, fresh clone) passes at 36d55e8 in 457 s, 6 of 6 steps; the commit
-after it adds this result alone.
+repairs and touches up its result, an electrical ECO on its routed result,
+an opens check, finishing, revision B's metal ECO, and the hand-off views
+(`make views`, `make views_revb`). Run 021 closed hold, the port buffers
+and revision B's antenna and shift-mode hold misses (design review F15,
+F16, F18). Runs 026 and 027 closed sign-off's clocks check (port skew,
+F19) and buffered the nets that cross row M away from its channels (F17).
+Run 030 closed the own clock-slew check again (F21) and took the trellis
+skew from 0.262 to 0.154 ns and the pins over their limits at slow from 54
+to 15 (F20, F22). Run 033 closed sign-off's electrical check (F17: no pin
+over its limit at any corner, from 8 slew and 7 capacitance pins at slow)
+and the own clock check (F20: trellis skew 0.132 ns at slow).
+CI (`bash .ci/run`, empty HOME, fresh clone) is run on the release commit;
+the commit after it adds its result.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
-- Setup on clk_core in the trellis loop: -0.478 ns in run 030; the best
-  figures so far are run 021's and run 028's -0.438 ns. The loop's worst
-  paths are data paths: its cells spread over 1,755 x 612 um, a state
-  metric's fanout tree takes 1.9 ns before the compare, and the ECO's
-  result moves by tenths of a nanosecond between runs whose flows differ
-  only in the clock tree and the ECO (runs 021, 026, 027, 028 and 030:
-  -0.438, -0.756, -0.665, -0.438 and -0.478 ns at sign-off).
+- Setup on clk_core in the trellis loop: -0.477 ns in run 033 (-0.478 in
+  run 030); the best figures so far are run 021's and run 028's -0.438 ns.
+  The loop's worst paths are data paths: its cells spread over 1,755 x 612
+  um, a state metric's fanout tree takes 1.9 ns before the compare, and the
+  ECO's result moves by tenths of a nanosecond between runs whose flows
+  differ only in the clock tree and the ECO (runs 021, 026, 027, 028 and
+  030: -0.438, -0.756, -0.665, -0.438 and -0.478 ns at sign-off).
   Attempts: a fence for the loop (runs 007 to 009, legalization failed),
   designed trees with upsized buffers (runs 017 and 018, -1.839 ns), the
   trellis's own binary tree (run 020, -0.970 ns), ECO sizing kept through a
@@ -100,33 +103,22 @@ records and the design review's findings):
   027 and 030, F20), and the ECO's touch-up pass (F22: -0.662 to -0.616 ns
   in run 030; -0.827 to -0.533 ns in a trial on run 027's database, run
   029). The resizer's sizing stops near -0.48 ns on this placement.
-- Design rules: 8 slew and 7 capacitance pins at slow in run 030 (49 and 5
-  in run 027, 147 and 13 in run 021). The capacitance pins are row M
-  crossing buffers whose nets carry 0.61 to 0.70 pF round the row through
-  a channel, over the constraints' 600 fF whatever drives them: run 030's
-  `buf_16` took over from run 028's `buf_8` and did not change that (F17);
-  a second buffer on the far side of the row is untried. The slew pins are
-  scan and signal nets that the ECO's reroute left longer than its repair
-  read them, the worst a scan input's net with an antenna diode (1.603 ns),
-  and memory outputs a few fF over 64 fF. The touch-up took the pins from
-  52 to 15 in run 030.
-- Own clock check, trellis skew at slow: 0.154 ns against about 0.15 ns
-  asked (0.108 ns at typical). The tree stage's balance on placement
-  estimates read 0.210 ns there and did not survive extraction (run 027:
-  0.262 ns); the ECO's balance on the routed layout (run 030) planned 0.128
-  ns with 0.15 ns delay steps and ended at 0.154 ns once routed again and
-  extracted by sign-off (F20). A finer step or a second balance after the
-  touch-up is untried.
 - The ECO's fallback for a global route that overflows in its session (a
   global route in a session of its own, whose guides are read back) stopped
-  in run 032 in the antenna repair that follows (F23); run 030 did not need
-  it.
+  in run 032 in the antenna repair that follows (F23); runs 030 and 033 did
+  not need it.
+- Thin margins that pass in run 033: revision B's hold into the core's
+  HALVE register, +0.004 ns at fast (run 030: +0.009); the worst slew at
+  slow, 0.977 ns against 1.0 (`trellis.cell8396/B`); the resized trellis
+  leaves' register clock pins, 149.1 ps at slow against 180.
+- The run of record reuses run 030's stages 1 to 12 by their hashes; no
+  clean run from empty was made at the release commit.
 - The sequencer's 32-bit error counter: -0.707 ns on global routes in run
   027 (F11), -0.454 ns extracted before the ECO; the routing floor is -0.8
   ns.
 - The ECO's memory-crossing shorts seen in a trial on run 018's database
   (F14) have not been seen since; nothing was changed for them.
-- Release 1.0 (`doc/release.rst`) is made with these misses open.
+- Release 1.1 (`doc/release.rst`) is made with the setup miss open.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
@@ -176,7 +168,7 @@ The flow, one stage per script, each saving a database in
 
     make synth floorplan scan pdn global_place stitch spares detail_place repair
     make image                  # placed layout picture
-    make cts route eco final views  # clock trees, routing, timing ECO, GDS and hand-off views
+    make cts route eco eco_drv final views  # clock trees, routing, timing and electrical ECOs, GDS and views
     make final_revb views_revb  # revision B's metal ECO on A's final database, and its views
     make picture PICTURE_DB=build/effingham_eq/9_repair.odb PICTURE_PNG=placed.png
     make signoff                # both revisions to GDS, then signoff and the own checks
@@ -191,8 +183,10 @@ with its extraction and opens check (runs 018 and 020 were finished so).
 the routed layout, which is on by default since run 030 (design review F20);
 either setting is recorded in the ECO stage's hash, so a later `make` in the
 same build folder must be given the same one.
-`make eco_drv` runs a second ECO pass on the ECO's database, outside the
-chain to GDS (run 022's trial, not run to its end).
+The electrical ECO (`make eco_drv`, stage `12_eco_drv`, since run 033)
+follows the ECO in the chain to GDS: it buffers the nets that the extracted
+layout leaves over their slew or capacitance limits and resizes the
+trellis's earliest clock leaves, and routes only the nets that it touches.
 `make routed-image` draws the final layout (`doc/images/routed.png` is a copy).
 
 `build/` should be a link to a cache folder; a stage reruns when the content of
