@@ -708,3 +708,31 @@ the run records give the figures.
        written. Run 030's ECO with the tap balance (F20) routed in its own
        session without overflow.
      - Run 030's ECO at b8af571; run 032.
+   * - F24
+     - The flow and sign-off time the design with different Liberty files.
+       The flow reads the kit's standard-cell views (``libs.ref``, revision
+       0.1.4); sign-off reads the flow platform's copies, revision 0.1.3.
+       On run 033's final layout, with sign-off's slow-corner extraction and
+       the functional constraints in one session each, the worst path (the
+       trellis loop, ``trellis.metric[5][1]`` to ``trellis.metric[1][0]``)
+       reads -0.615 ns with the kit's views and -0.477 ns with sign-off's:
+       the data path is 0.148 ns slower (10.443 against 10.295 ns of
+       arrival, about 2% in each gate) and the launch and capture clocks
+       differ by 0.03 ns. This is most of the gap between the flow's
+       extraction (-0.615 ns) and sign-off (-0.477 ns) since run 027, and
+       every repair of the flow has judged the loop 0.14 ns more
+       pessimistically than sign-off does. The timing models of ``make
+       views`` are written with the kit's views, so they are the slower of
+       the two for the chip.
+       On the same layout, a schedule of clock delays at the leaf buffers of
+       the registers (run 035, an estimate without routing) bounds what
+       useful skew can give: over the 688 pairs of leaves that paths of less
+       than 0.25 ns of slack join, the best schedule reads -0.503 ns with delays
+       of up to 0.15 ns and -0.49 ns without a bound, against -0.615 ns, in
+       the flow's timing: the loop's register cycles have a mean slack below
+       zero whatever the clocks do.
+     - Open. The flow reading sign-off's Liberty files at every stage, so
+       that repair works against the figures that sign-off judges, is the
+       next attempt at the loop's setup; it changes every stage's inputs
+       and needs a run from empty.
+     - Run 033's final layout; run 035.

@@ -320,6 +320,12 @@ B's final database into ``build/revb/views/``. Both run the flow up to their
 final database first if it is not up to date, and take one recipe
 (``flow/views.mk`` and ``flow/views.tcl``).
 
+The timing models are written with the kit's standard-cell Liberty views
+(``libs.ref``, revision 0.1.4), as the flow times the design; sign-off reads
+the flow platform's copies (revision 0.1.3), with which the block's worst
+path is 0.14 ns faster at the slow corner (design review F24). The models
+are therefore the slower of the two.
+
 .. list-table:: Views
    :header-rows: 1
    :widths: 30 70

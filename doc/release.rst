@@ -13,7 +13,7 @@ and trellis-skew misses run 033's electrical ECO closed.
 Commit
 ------
 
-- Release commit: the commit that adds this record, on top of 56c20d0.
+- Release commit: 8638b23, on top of 56c20d0.
   Run 033 copied run 030's build folder into a fresh clone: stages 1 to 11
   built from empty at 4d52114 and the ECO made at 8b00c62, all up to date by
   their hashes at the commits below. ``make signoff THREADS=8`` at 2f04cba
@@ -27,8 +27,9 @@ Commit
 - Thread count: 8 (``THREADS=8``), the processes pinned to eight cores.
 - Tools: signoff 1.6d, with the locked limits compared (its lock check
   passed in both revisions' sign-off).
-- CI: ``bash .ci/run`` on a fresh clone at the release commit with an empty
-  HOME; its result is added by the commit after it.
+- CI: ``bash .ci/run`` on a fresh clone at the release commit (8638b23)
+  with an empty HOME passed, 6 of 6 steps, in 504 s. The commits after it
+  add this result and run 035's analysis, documents alone.
 
 What is delivered
 -----------------
@@ -97,6 +98,9 @@ Open items
        gates on long nets. The ECO's sizing stops near -0.48 ns, and its
        result moves by tenths of a nanosecond between runs (runs 021, 026,
        027, 028 and 030); the electrical ECO of run 033 left it where it was.
+       The flow times with the kit's Liberty views, which read the loop
+       0.14 ns slower than sign-off's (F24), and an ideal clock schedule at
+       the leaf buffers gains at most 0.125 ns (run 035).
 
 Release 1.0
 -----------

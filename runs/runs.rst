@@ -324,3 +324,12 @@ figure.
      - -
      - -
      - -
+   * - 035, Liberty views and useful skew on run 033's final layout (analysis)
+     - run 033's final database, scratch scripts
+     - timing only
+     - -0.615 with the kit's views, -0.477 with sign-off's; -0.490 with an ideal leaf-level clock schedule (kit's views)
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -83,8 +83,9 @@ skew from 0.262 to 0.154 ns and the pins over their limits at slow from 54
 to 15 (F20, F22). Run 033 closed sign-off's electrical check (F17: no pin
 over its limit at any corner, from 8 slew and 7 capacitance pins at slow)
 and the own clock check (F20: trellis skew 0.132 ns at slow).
-CI (`bash .ci/run`, empty HOME, fresh clone) is run on the release commit;
-the commit after it adds its result.
+CI (`bash .ci/run`, empty HOME, fresh clone) passes at 8638b23, the
+release commit, in 504 s, 6 of 6 steps; the commits after it add this result
+and run 035's analysis (documents alone).
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
@@ -103,6 +104,14 @@ records and the design review's findings):
   027 and 030, F20), and the ECO's touch-up pass (F22: -0.662 to -0.616 ns
   in run 030; -0.827 to -0.533 ns in a trial on run 027's database, run
   029). The resizer's sizing stops near -0.48 ns on this placement.
+  Two findings on run 033's final layout (run 035, F24): the flow times
+  with the kit's Liberty views (revision 0.1.4) and sign-off with the flow
+  platform's (0.1.3), and the loop reads -0.615 ns with the former against
+  sign-off's -0.477, so every repair has judged it 0.14 ns more
+  pessimistically than sign-off; and an ideal schedule of clock delays at
+  the leaf buffers gains at most 0.125 ns, so no clock schedule closes the
+  loop. The flow reading sign-off's views at every stage is the next
+  attempt, and needs a run from empty.
 - The ECO's fallback for a global route that overflows in its session (a
   global route in a session of its own, whose guides are read back) stopped
   in run 032 in the antenna repair that follows (F23); runs 030 and 033 did
