@@ -734,5 +734,11 @@ the run records give the figures.
      - Open. The flow reading sign-off's Liberty files at every stage, so
        that repair works against the figures that sign-off judges, is the
        next attempt at the loop's setup; it changes every stage's inputs
-       and needs a run from empty.
-     - Run 033's final layout; run 035.
+       and needs a run from empty. A trial in one stage (run 036: the
+       electrical ECO on sign-off's views, with the touch-up's sizing) read
+       -0.478 ns on run 030's ECO database with the flow's extraction, as
+       sign-off did, and -0.454 ns estimated after sizing 37 cells, one of
+       them legalized 133.7 um away; its detailed route left a clock trunk
+       net open, which that stage does not mend, so it kept its input and
+       the extracted figure is unknown.
+     - Run 033's final layout; runs 035 and 036.

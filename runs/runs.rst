@@ -333,3 +333,12 @@ figure.
      - -
      - -
      - -
+   * - 036, setup sizing on sign-off's views in the electrical ECO (trial)
+     - a draft of 2f04cba's electrical ECO, on a copy of run 033's build folder
+     - electrical ECO routed; open net found, result not kept
+     - -0.478 before (flow's extraction, sign-off's views); -0.454 estimated after sizing 37 cells
+     - -
+     - +0.056 (estimate, fast)
+     - -
+     - 0 (router); one open clock trunk net
+     - -

@@ -111,7 +111,13 @@ records and the design review's findings):
   pessimistically than sign-off; and an ideal schedule of clock delays at
   the leaf buffers gains at most 0.125 ns, so no clock schedule closes the
   loop. The flow reading sign-off's views at every stage is the next
-  attempt, and needs a run from empty.
+  attempt, and needs a run from empty; a trial in the electrical ECO alone
+  (run 036) estimated -0.454 ns after sizing 37 cells on sign-off's views,
+  but its route left a clock trunk net open and the stage kept its input.
+- The electrical ECO does not mend an open net that its route leaves (the
+  ECO stage does); it then passes the ECO's database on unchanged, as run
+  036's trial did, and the misses that it would have fixed stay. Run 033's
+  route left none.
 - The ECO's fallback for a global route that overflows in its session (a
   global route in a session of its own, whose guides are read back) stopped
   in run 032 in the antenna repair that follows (F23); runs 030 and 033 did
