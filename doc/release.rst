@@ -29,7 +29,7 @@ Commit
   passed in both revisions' sign-off).
 - CI: ``bash .ci/run`` on a fresh clone at the release commit (8638b23)
   with an empty HOME passed, 6 of 6 steps, in 504 s. The commits after it
-  add this result and run 035's analysis, documents alone.
+  add this result and the records of runs 035 and 036, documents alone.
 
 What is delivered
 -----------------

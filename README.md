@@ -85,7 +85,7 @@ over its limit at any corner, from 8 slew and 7 capacitance pins at slow)
 and the own clock check (F20: trellis skew 0.132 ns at slow).
 CI (`bash .ci/run`, empty HOME, fresh clone) passes at 8638b23, the
 release commit, in 504 s, 6 of 6 steps; the commits after it add this result
-and run 035's analysis (documents alone).
+and the records of runs 035 and 036 (documents alone).
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
