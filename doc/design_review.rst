@@ -742,3 +742,29 @@ the run records give the figures.
        net open, which that stage does not mend, so it kept its input and
        the extracted figure is unknown.
      - Run 033's final layout; runs 035 and 036.
+   * - F25
+     - A state metric's fanout is spread over the whole trellis, and copies
+       of the register do not gather it. Each state metric feeds a candidate
+       adder in each of the eight destination states and the compare terms
+       of every pair of states, which the destinations share; on the loop's
+       worst path at the tree stage its buffer tree takes 1.87 ns of six
+       stages (run 030), and each register's first gates past that tree
+       (35.7 of them) spread over a box of 1,016 x 324 um. With two copies,
+       each read by four destination states (runs 037 and 039), each
+       copy's 25 to 26 gates spread over 1,076 x 266 and 822 x 296 um: the
+       placer does not part the halves, and the tree keeps its stages and
+       its delay (1.90 and 1.78 ns). The loop's slack at the tree stage
+       moved by +0.21 and -0.05 ns against run 030 on one netlist whose
+       placements differ by band A's height. A copy for each destination
+       state removes the shared compare terms but, mapped for delay as the
+       loop is, takes 471,500 um2 for the trellis and a die far over the
+       ceiling; mapped for area it fits (start 0.524) but reads -0.715 ns
+       after placement repair (run 038), the shared compare offsets
+       (``branch_diff_reg``) and the next metric's fanout to eight copies
+       taking the delay that the copies saved. Four copies start at 0.543,
+       over the floorplan check's 0.53.
+     - Open, not taken: the RTL stays at 0a0748a. The larger die of the
+       two-copy trials also moved row S and the correlator against TB0's
+       east end, and both their global routes stopped on overflows there
+       (10 and 106), where F23 found two.
+     - Runs 030, 037, 038 and 039 (``runs/037-state-metric-copies.rst``).

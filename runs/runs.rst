@@ -342,3 +342,30 @@ figure.
      - -
      - 0 (router); one open clock trunk net
      - -
+   * - 037, two copies of the state metrics (trial)
+     - 3a8ccac and a scratch change (``runs/037-state-metric-copies.diff`` without band A's floor)
+     - global route; stopped on overflow
+     - +0.465 after the trees; -0.437 on global routes (``tb0.macro/A_DIN[25]``)
+     - 0.000 after the trees
+     - +0.046 fast after the trees; -0.122 fast on global routes
+     - 10 (global route)
+     - -
+     - 826,245 after the trees
+   * - 038, a copy of the state metrics for each destination state, every unit mapped for area (trial)
+     - 3a8ccac and a scratch change, not kept
+     - repair after placement; stopped
+     - -0.715
+     - -45.2
+     - -
+     - -
+     - -
+     - 797,578 after repair
+   * - 039, two copies of the state metrics, band A at least 126 um (trial)
+     - 3a8ccac and ``runs/037-state-metric-copies.diff``
+     - global route; stopped on overflow
+     - +0.217 after the trees; -0.349 on global routes (``trellis.bmu.pair_term[5][12]``)
+     - 0.000 after the trees
+     - +0.048 fast after the trees; -0.371 fast on global routes
+     - 106 (global route)
+     - -
+     - 828,364 after the trees

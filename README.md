@@ -104,6 +104,13 @@ records and the design review's findings):
   027 and 030, F20), and the ECO's touch-up pass (F22: -0.662 to -0.616 ns
   in run 030; -0.827 to -0.533 ns in a trial on run 027's database, run
   029). The resizer's sizing stops near -0.48 ns on this placement.
+  Copies of the state-metric registers (runs 037 to 039, F25): with two
+  copies the placer spreads each copy's loads over nearly the same box as
+  the single register's (1,076 x 266 um against 1,016 x 324 um), its
+  buffer tree keeps its 1.8 to 1.9 ns, and both routes stopped on global
+  overflows below TB0's east end; a copy for each destination state
+  exceeds the die-area ceiling mapped for delay and reads -0.715 ns after
+  placement repair mapped for area. The RTL stays at 0a0748a.
   Two findings on run 033's final layout (run 035, F24): the flow times
   with the kit's Liberty views (revision 0.1.4) and sign-off with the flow
   platform's (0.1.3), and the loop reads -0.615 ns with the former against
