@@ -762,9 +762,17 @@ the run records give the figures.
        after placement repair (run 038), the shared compare offsets
        (``branch_diff_reg``) and the next metric's fanout to eight copies
        taking the delay that the copies saved. Four copies start at 0.543,
-       over the floorplan check's 0.53.
+       over the floorplan check's 0.53. The loop is limited by its wires,
+       not its gates: on run 030's database after the trees, with the wires'
+       resistance and capacitance set to zero (pin loads alone, ideal
+       clocks, placement estimate), its worst path reads +2.655 ns, its
+       gates taking 4.29 ns of the 7.5 ns cycle; the wires of its spread
+       take the rest, about 3 ns at sign-off. A placement that gathers the
+       loop's cells is what the next attempt needs, where the fences of runs
+       007 to 009 failed.
      - Open, not taken: the RTL stays at 0a0748a. The larger die of the
        two-copy trials also moved row S and the correlator against TB0's
        east end, and both their global routes stopped on overflows there
        (10 and 106), where F23 found two.
-     - Runs 030, 037, 038 and 039 (``runs/037-state-metric-copies.rst``).
+     - Runs 030, 037, 038 and 039 (``runs/037-state-metric-copies.rst``);
+       the zero-wire reading is a scratch script on run 030's database.

@@ -110,7 +110,10 @@ records and the design review's findings):
   buffer tree keeps its 1.8 to 1.9 ns, and both routes stopped on global
   overflows below TB0's east end; a copy for each destination state
   exceeds the die-area ceiling mapped for delay and reads -0.715 ns after
-  placement repair mapped for area. The RTL stays at 0a0748a.
+  placement repair mapped for area. The RTL stays at 0a0748a. With the
+  wires' resistance and capacitance set to zero, the loop reads +2.655 ns
+  on run 030's database after the trees (its gates take 4.29 ns): the
+  spread of its cells, not its logic, holds it open.
   Two findings on run 033's final layout (run 035, F24): the flow times
   with the kit's Liberty views (revision 0.1.4) and sign-off with the flow
   platform's (0.1.3), and the loop reads -0.615 ns with the former against
