@@ -766,8 +766,9 @@ the run records give the figures.
        not its gates: on run 030's database after the trees, with the wires'
        resistance and capacitance set to zero (pin loads alone, ideal
        clocks, placement estimate), its worst path reads +2.655 ns, its
-       gates taking 4.29 ns of the 7.5 ns cycle; the wires of its spread
-       take the rest, about 3 ns at sign-off. A placement that gathers the
+       gates taking 4.29 ns of the 7.5 ns cycle; the 3.1 ns between that
+       and sign-off's -0.477 ns of run 033 are the wires of its spread and
+       the clock tree's skew. A placement that gathers the
        loop's cells is what the next attempt needs, where the fences of runs
        007 to 009 failed.
      - Open, not taken: the RTL stays at 0a0748a. The larger die of the
