@@ -369,3 +369,12 @@ figure.
      - 106 (global route)
      - -
      - 828,364 after the trees
+   * - 041, placement target density 0.70 (trial)
+     - eb5c6c0 and ``place_density`` 0.70, not kept
+     - clock trees; stopped in the global route
+     - +0.181 after repair; -6.863 after the trees (correlator), the loop -0.168
+     - -
+     - +0.032 fast after the trees
+     - -
+     - -
+     - 803,197 after the trees

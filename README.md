@@ -113,7 +113,10 @@ records and the design review's findings):
   placement repair mapped for area. The RTL stays at 0a0748a. With the
   wires' resistance and capacitance set to zero, the loop reads +2.655 ns
   on run 030's database after the trees (its gates take 4.29 ns): the
-  spread of its cells, not its logic, holds it open.
+  spread of its cells, not its logic, holds it open. A placement target
+  density of 0.70 (run 041) shrank the loop's box by a quarter but left the
+  loop 0.44 ns worse after the trees and broke the correlator's first lane
+  (-6.863 ns).
   Two findings on run 033's final layout (run 035, F24): the flow times
   with the kit's Liberty views (revision 0.1.4) and sign-off with the flow
   platform's (0.1.3), and the loop reads -0.615 ns with the former against
