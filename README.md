@@ -123,8 +123,10 @@ records and the design review's findings):
   sign-off's -0.477, so every repair has judged it 0.14 ns more
   pessimistically than sign-off; and an ideal schedule of clock delays at
   the leaf buffers gains at most 0.125 ns, so no clock schedule closes the
-  loop. The flow reading sign-off's views at every stage is the next
-  attempt, and needs a run from empty; a trial in the electrical ECO alone
+  loop. The next attempts, each needing a run from empty: a floorplan that
+  gives the loop a near-square region of its own, since band B's 412 um
+  between rows M and N stretch it over 1,419 um (F25), and the flow
+  reading sign-off's views at every stage (F24); a trial in the electrical ECO alone
   (run 036) estimated -0.454 ns after sizing 37 cells on sign-off's views,
   but its route left a clock trunk net open and the stage kept its input.
 - The electrical ECO does not mend an open net that its route leaves (the
