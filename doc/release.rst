@@ -23,13 +23,18 @@ Commit
   attempts and why they ended). The release commit changes documents and
   ``runs/signoff.csv`` (the run's recorded figures); a clean checkout at the
   release commit makes the same stages from the same inputs with ``make
-  signoff THREADS=8``. No clean run from empty was made at these commits.
+  signoff THREADS=8``. Run 040 (``runs/040-release-run-from-empty.rst``)
+  did so from an empty build folder at 3a8ccac, which differs from the
+  release commit in documents alone: every database equals run 033's, every
+  recorded figure and verdict is the same, and the GDS files differ only in
+  the dates of their headers.
 - Thread count: 8 (``THREADS=8``), the processes pinned to eight cores.
 - Tools: signoff 1.6d, with the locked limits compared (its lock check
   passed in both revisions' sign-off).
 - CI: ``bash .ci/run`` on a fresh clone at the release commit (8638b23)
-  with an empty HOME passed, 6 of 6 steps, in 504 s. The commits after it
-  add this result and the records of runs 035 and 036, documents alone.
+  with an empty HOME passed, 6 of 6 steps, in 504 s, and at 7be1deb in
+  596 s. The commits after the release commit change documents alone: this
+  result, and the records of runs 035 to 041.
 
 What is delivered
 -----------------
@@ -58,6 +63,14 @@ SHA-256 of the GDS files of run 033::
 
   35806149f425a49267460ea45121bf2e5f9e2d9b253a7bcb766f79abf8201fdc  build/effingham_eq/final.gds  (revision A)
   c4b140bcd3c2eabb5cc1faff99ddc0edc386046c65e9ec798c5fe8fc1b0d05d3  build/revb/final.gds          (revision B)
+
+and of run 040, whose files differ from run 033's only in the dates that the
+library header and each structure header carry (1,896 bytes in A's file and
+1,264 in B's, all in the date fields of the ``BGNLIB`` and ``BGNSTR``
+records), so a rebuild gives other checksums with the same content::
+
+  fdf42bc17b70c25bff43e5896cdb026000bbefbcc5f2299f69cc8b3d1ff9b862  build/effingham_eq/final.gds  (revision A)
+  93a7ba2e39f015900cbb04d8de1af1d2153c22435f1c4d25000cceb35ff795ea  build/revb/final.gds          (revision B)
 
 Sign-off verdicts
 -----------------

@@ -34,7 +34,9 @@ needed was up to date.
 A clean checkout at the release commit, which changes documents and
 ``runs/signoff.csv`` alone after 56c20d0, makes the same stages from the
 same inputs with ``make signoff THREADS=8``; no clean run from empty was
-made at these commits.
+made at these commits. Run 040 later made one at 3a8ccac, a commit of
+documents alone after the release commit, and reproduced this run's
+databases bit for bit (``runs/040-release-run-from-empty.rst``).
 
 What changed since run 030
 --------------------------

@@ -378,3 +378,12 @@ figure.
      - -
      - -
      - 803,197 after the trees
+   * - 040, the release run from empty (run of record)
+     - 3a8ccac
+     - sign-off of both revisions and the own checks
+     - -0.477 (sign-off, slow); -0.615 in the flow's extraction
+     - -14.28 (sign-off)
+     - +0.049 fast (A), +0.004 fast (B)
+     - 0 (routing stage and ECO)
+     - 0 (router), 0 open nets, 0 antenna nets; no pin over its slew, capacitance or fanout limit at any corner
+     - 824,648 final

@@ -16,22 +16,22 @@ database.
 Release 1.1 is made from run 033 (`doc/release.rst`), which is **not signed
 off**: setup in the trellis loop stays open after the attempts listed below,
 and every other check of sign-off and every own check passes in both
-revisions. Run 033 (`runs/033-release-run.rst`) is the run of record: run
-030's build folder (stages 1 to 11 built from empty at 4d52114, the ECO at
-8b00c62) copied into a fresh clone, then `make signoff THREADS=8` at
-2f04cba, which added the electrical ECO and made it and every stage after
-it, and the sign-off and own checks at 56c20d0, which changes the pending
-rows alone. The release commit differs from 56c20d0 in documents and the
-run's recorded figures, so `make signoff THREADS=8` there makes the same
-stages from the same inputs; no clean run from empty was made at these
-commits. Both revisions are routed to GDS with no overflow, no router
-violation, no antenna miss and no open net. See Status for the verdicts; the
-figures below name their source.
+revisions. Run 040 (`runs/040-release-run-from-empty.rst`) is the run of
+record: `make signoff THREADS=8` from an empty build folder in a fresh clone
+at 3a8ccac, every stage of both revisions, their sign-off and the own checks
+in one command. It reproduces run 033's databases bit for bit (run 033 had
+reused run 030's stages 1 to 12 by their hashes, `runs/033-release-run.rst`),
+gives every figure that run 033 recorded, and its GDS files differ from run
+033's only in the dates of their headers. The commits after 3a8ccac change
+documents alone. Both revisions are routed to GDS with no overflow, no
+router violation, no antenna miss and no open net. See Status for the
+verdicts; the figures below name their source.
 
 ## Targets and results
 
-Figures from run 033 (the run of record) unless named otherwise. Revision B
-shares A's layout below Metal1 and its timing on A's paths.
+Figures from run 033, which run 040, the run of record, reproduces bit for
+bit, unless named otherwise. Revision B shares A's layout below Metal1 and
+its timing on A's paths.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
@@ -56,7 +56,8 @@ shares A's layout below Metal1 and its timing on A's paths.
 
 ## Status
 
-Sign-off of run 033 (signoff 1.6d, `--record`, at 56c20d0): revision A
+Sign-off of run 040 (signoff 1.6d, `--record`, at 3a8ccac), the same as run
+033's at 56c20d0: revision A
 **SIGNOFF OPEN**, 28 checks pass (lock, clocks, electrical, rtl, equiv,
 gatesim, lvs, drc, routing, parasitics, antenna, ir, power, mutants and
 coverage among them), slack open; revision B **SIGNOFF OPEN**, 29
@@ -84,8 +85,9 @@ to 15 (F20, F22). Run 033 closed sign-off's electrical check (F17: no pin
 over its limit at any corner, from 8 slew and 7 capacitance pins at slow)
 and the own clock check (F20: trellis skew 0.132 ns at slow).
 CI (`bash .ci/run`, empty HOME, fresh clone) passes at 8638b23, the
-release commit, in 504 s, 6 of 6 steps; the commits after it add this result
-and the records of runs 035 and 036 (documents alone).
+release commit, in 504 s, and at 7be1deb in 596 s, 6 of 6 steps each; the
+commits after 7be1deb add the record of run 040 and this result (documents
+alone).
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
@@ -141,8 +143,6 @@ records and the design review's findings):
   HALVE register, +0.004 ns at fast (run 030: +0.009); the worst slew at
   slow, 0.977 ns against 1.0 (`trellis.cell8396/B`); the resized trellis
   leaves' register clock pins, 149.1 ps at slow against 180.
-- The run of record reuses run 030's stages 1 to 12 by their hashes; no
-  clean run from empty was made at the release commit.
 - The sequencer's 32-bit error counter: -0.707 ns on global routes in run
   027 (F11), -0.454 ns extracted before the ECO; the routing floor is -0.8
   ns.
