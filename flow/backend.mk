@@ -5,7 +5,7 @@ MODES = func shift
 # check read 0.154 ns of trellis skew at slow (run 027 without it: 0.262 ns).
 ECO_TRELLIS_BALANCE ?= 1
 
-.PHONY: cts route eco eco_drv eco_setup final check-clocks
+.PHONY: cts route eco eco_drv final check-clocks
 
 cts: repair
 	@$(STAGE) 10_cts $(OUT)/10_cts.odb "$(OPENROAD) flow/cts.tcl" -- \
@@ -27,16 +27,9 @@ eco_drv: eco
 	@$(STAGE) 12_eco_drv $(OUT)/12_eco_drv.odb "$(OPENROAD) flow/eco_drv.tcl" -- \
 		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
-# the setup ECO: sizing and pin swaps on the paths that miss setup in the extracted layout, only
-# the resized cells placed again and only the nets whose pins moved routed again
-# (flow/eco_setup.tcl)
-eco_setup: eco_drv
-	@$(STAGE) 12_eco_setup $(OUT)/12_eco_setup.odb "$(OPENROAD) flow/eco_setup.tcl" -- \
-		$(OUT)/12_eco_drv.hash flow/eco_setup.tcl flow/eco_common.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
-
-final: eco_setup
-	@$(STAGE) 13_final $(OUT)/final.gds "FINISH_FROM=12_eco_setup $(OPENROAD) flow/finish.tcl" -- \
-		$(OUT)/12_eco_setup.hash flow/finish.tcl $(COMMON) $(SDC) FINISH_FROM=12_eco_setup
+final: eco_drv
+	@$(STAGE) 13_final $(OUT)/final.gds "FINISH_FROM=12_eco_drv $(OPENROAD) flow/finish.tcl" -- \
+		$(OUT)/12_eco_drv.hash flow/finish.tcl $(COMMON) $(SDC) FINISH_FROM=12_eco_drv
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final

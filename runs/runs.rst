@@ -387,3 +387,12 @@ figure.
      - 0 (routing stage and ECO)
      - 0 (router), 0 open nets, 0 antenna nets; no pin over its slew, capacitance or fanout limit at any corner
      - 824,648 final
+   * - 043, a setup ECO after the electrical ECO (trials)
+     - 2c5e2f3's ``flow/eco_setup.tcl`` and a draft, on a copy of run 040's electrical-ECO database
+     - the setup ECO routed and extracted; not kept
+     - -0.477 before; -0.576 and -0.533 extracted after (estimates -0.402 and -0.262)
+     - -
+     - +0.056 fast
+     - -
+     - 0 (router), 0 antenna nets
+     - -
