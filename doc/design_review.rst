@@ -777,3 +777,34 @@ the run records give the figures.
        (10 and 106), where F23 found two.
      - Runs 030, 037, 038 and 039 (``runs/037-state-metric-copies.rst``);
        the zero-wire reading is a scratch script on run 030's database.
+   * - F26
+     - Sizing on the routed layout gains less than routing its nets again
+       loses. The loop's worst paths at sign-off end in weak gates on long
+       wires (run 040: a ``nand3_1`` driving 51 fF at 0.753 ns of slew), and
+       the ECO's setup repair stops after three passes. On run 040's
+       electrical-ECO database with sign-off's Liberty files, sizing and pin
+       swaps until no gain estimated -0.097 ns on the extracted wires (141
+       cells). A setup ECO that placed only the resized cells again and
+       routed only their nets read -0.576 and -0.533 ns once extracted
+       (estimates -0.402 and -0.262 ns, against -0.477 ns before): the 605 to
+       675 nets routed again in the wiring of the dense trellis came out
+       longer than their first routes.
+     - Open, not taken. Sizing on the routed layout would need its nets to
+       keep their wires, with only the moved pins joined again; that route
+       is not written.
+     - Run 043 (``runs/043-setup-eco-trials.rst``).
+   * - F27
+     - The trellis loop cannot have a near-square region inside the frozen
+       outline. Its cells (26,894, 294,608 um2 in run 040) need about
+       750 x 750 um at the placement density, and band B is 455 um high
+       between rows N and M. Rows N and M hold 1,797.6 um of memories each
+       (784.48 + 596.48 + 416.64) in a core 2,090.4 um wide, so neither row
+       can leave a gap of more than 292.8 um less the keep-outs, and a
+       square region would need about 750 um clear in both at the same
+       place. Moving macros of rows M and N toward the ends gives band B at
+       most that gap's width in extra height; the loop's fence stays about
+       1,419 x 412 um (run 040's virtual fence).
+     - Open: the loop keeps band B's full height between FM0 and FM1. A
+       near-square region would need a larger outline or fewer memories in
+       rows N and M, both outside the frozen plan.
+     - Run 040's floorplan report; the memories' sizes in the kit's views.
