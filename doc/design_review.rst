@@ -706,7 +706,17 @@ the run records give the figures.
        the stage failed. The antenna repair and the detailed route would
        have to follow the global route in that same session; that is not
        written. Run 030's ECO with the tap balance (F20) routed in its own
-       session without overflow.
+       session without overflow. The column is a power strap's: in run
+       042 (the flow on sign-off's Liberty files) the ECO's global route
+       stopped on 2 overflows, and 3 in a session of its own, all in the
+       GCell column at x 698.4 to 705.6 um over band A (y 129.6 to 252.0
+       um), where the VDD strap on TopMetal1 (x 701.98 to 704.18 um) drops a
+       via stack to Metal1 at every rail, each with a 1.93 x 0.62 um pad on
+       Metal5, across the buses that band A carries west of TB0's east end;
+       run 042's first global route had left 16 GCells one track over there
+       (x 698 to 735 um). A strap grid that keeps its straps out of that
+       stretch of band A is not tried: it changes every stage from the
+       power grid on.
      - Run 030's ECO at b8af571; run 032.
    * - F24
      - The flow and sign-off time the design with different Liberty files.
@@ -731,17 +741,22 @@ the run records give the figures.
        of up to 0.15 ns and -0.49 ns without a bound, against -0.615 ns, in
        the flow's timing: the loop's register cycles have a mean slack below
        zero whatever the clocks do.
-     - Open. The flow reading sign-off's Liberty files at every stage, so
-       that repair works against the figures that sign-off judges, is the
-       next attempt at the loop's setup; it changes every stage's inputs
-       and needs a run from empty. A trial in one stage (run 036: the
-       electrical ECO on sign-off's views, with the touch-up's sizing) read
+     - Open, tried and not taken. Run 042 read sign-off's Liberty files at
+       every stage (fee0f30): the loop looked better after the trees
+       (+0.435 against -0.244 ns in run 040 with the kit's views) and on
+       global routes (-0.116 against -0.699 ns), but detailed routing took
+       1.0 ns from the global route's figure, the ECO's sizing stopped at
+       -0.554 ns against run 040's -0.441 ns in the kit's views (about 0.14
+       ns slower), and the ECO's global route stopped on an overflow (F23).
+       The flow keeps the kit's views, as in run 040. A trial in one stage
+       (run 036: the electrical ECO on sign-off's views, with the touch-up's
+       sizing) read
        -0.478 ns on run 030's ECO database with the flow's extraction, as
        sign-off did, and -0.454 ns estimated after sizing 37 cells, one of
        them legalized 133.7 um away; its detailed route left a clock trunk
        net open, which that stage does not mend, so it kept its input and
        the extracted figure is unknown.
-     - Run 033's final layout; runs 035 and 036.
+     - Run 033's final layout; runs 035, 036, 042 and 044.
    * - F25
      - A state metric's fanout is spread over the whole trellis, and copies
        of the register do not gather it. Each state metric feeds a candidate

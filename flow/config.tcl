@@ -6,16 +6,7 @@ set threads $::env(THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-# Standard-cell timing: the Liberty files that sign-off reads, the flow platform's copies
-# (revision 0.1.3), so that every repair judges the delays that sign-off judges (design review
-# F24). The kit's own copies (revision 0.1.4) are about 2% slower in each gate. The memories'
-# views are the kit's: the platform's copies of those that it has differ only in one
-# max_capacitance value that sign-off reads as the kit's.
-set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-proc cell_lib {corner} {
-  return $::cell_lib_dir/sg13g2_stdcell_$corner.lib
-}
-set cell_lib_slow [cell_lib slow_1p08V_125C]
+set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
   RM_IHPSG13_1P_256x48_c2_bm_bist

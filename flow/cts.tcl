@@ -11,7 +11,7 @@ read_liberty -corner slow_1p08V_125C $cell_lib_slow
 foreach lib $sram_libs_slow {
   read_liberty -corner slow_1p08V_125C $lib
 }
-read_liberty -corner fast_1p32V_m40C [cell_lib fast_1p32V_m40C]
+read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
   read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }

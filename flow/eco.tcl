@@ -52,7 +52,7 @@ if {[info exists ::env(ECO_GLOBAL)]} {
   set_global_routing_layer_adjustment Metal2 0.45
   set_global_routing_layer_adjustment Metal3 0.30
   set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.0
+  set_global_routing_layer_adjustment Metal5 0.05
   set_routing_layers -signal $signal_layers -clock $clock_layers
   tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/$::env(ECO_GLOBAL).congestion -verbose]
   set file [open $out/$::env(ECO_GLOBAL).global w]
@@ -80,7 +80,7 @@ if {[info exists ::env(ECO_MEND)]} {
   set_global_routing_layer_adjustment Metal2 0.45
   set_global_routing_layer_adjustment Metal3 0.30
   set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.0
+  set_global_routing_layer_adjustment Metal5 0.05
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -start_incremental -allow_congestion
   foreach name $names {
@@ -152,7 +152,7 @@ read_liberty -corner slow_1p08V_125C $cell_lib_slow
 foreach lib $sram_libs_slow {
   read_liberty -corner slow_1p08V_125C $lib
 }
-read_liberty -corner fast_1p32V_m40C [cell_lib fast_1p32V_m40C]
+read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
   read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -173,7 +173,7 @@ set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A corner file must name this design and carry the delimiters and units that its scale was

@@ -47,7 +47,7 @@ read_liberty -corner slow_1p08V_125C $cell_lib_slow
 foreach lib $sram_libs_slow {
   read_liberty -corner slow_1p08V_125C $lib
 }
-read_liberty -corner fast_1p32V_m40C [cell_lib fast_1p32V_m40C]
+read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
   read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -67,7 +67,7 @@ set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set keep_setup_tolerance 0.005

@@ -12,7 +12,7 @@ read_liberty -corner slow_1p08V_125C $cell_lib_slow
 foreach lib $sram_libs_slow {
   read_liberty -corner slow_1p08V_125C $lib
 }
-read_liberty -corner fast_1p32V_m40C [cell_lib fast_1p32V_m40C]
+read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
   read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -34,16 +34,11 @@ set_dont_use $dont_use_cells
 # rule (55) was all horizontal, each one track over, in band B at x 727 to 806 um; the rule's
 # nets then lost it one at a time (GRT-0273) and the router started over each time. With one
 # more horizontal track a GCell on Metal3 (0.30) and Metal5 (0.05), the same placement routed
-# globally with no overflow and every trunk keeping its rule, in 92 s. Metal5, the top signal
-# layer, carries no cell pins and keeps no reserve: on run 042's placement (the flow on sign-off's
-# Liberty files) 50 iterations left 16 GCells one horizontal track over, 14 on Metal5 and 2 on
-# Metal3, all in band A at x 698 to 735 um, y 136 to 259 um, west of TB0's east end, where the
-# correlator's and the input buffers' buses run along the band (design review F23 found two
-# there in an ECO's route, and runs 037 and 039 10 and 106).
+# globally with no overflow and every trunk keeping its rule, in 92 s.
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route, with the overflow table kept for the report. Detailed routing starts only

@@ -12,7 +12,7 @@ foreach {corner cells memories} {
   typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C
   fast_1p32V_m40C fast_1p32V_m40C fast_1p32V_m55C
 } {
-  set libs [list [cell_lib $cells]]
+  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
   foreach master $sram_masters {
     lappend libs $kit/sg13g2_sram/lib/${master}_$memories.lib
   }

@@ -387,6 +387,15 @@ figure.
      - 0 (routing stage and ECO)
      - 0 (router), 0 open nets, 0 antenna nets; no pin over its slew, capacitance or fanout limit at any corner
      - 824,648 final
+   * - 042, the flow on sign-off's Liberty files (attempt)
+     - fee0f30, from the global route on at 2c5e2f3 (Metal5 unreserved)
+     - ECO; stopped on its global route's overflow (2, 3 in a session of its own)
+     - +0.435 after the trees; -0.116 on global routes; -1.147 extracted after routing; -0.525 ECO estimate (sign-off's views)
+     - -
+     - -0.087 fast on global routes; -0.053 fast extracted after routing
+     - 16 (first global route), 0 (Metal5 unreserved), 2 (ECO)
+     - 0 (router)
+     - 806,374 routed
    * - 043, a setup ECO after the electrical ECO (trials)
      - 2c5e2f3's ``flow/eco_setup.tcl`` and a draft, on a copy of run 040's electrical-ECO database
      - the setup ECO routed and extracted; not kept
@@ -396,3 +405,12 @@ figure.
      - -
      - 0 (router), 0 antenna nets
      - -
+   * - 044, run 042's flow from empty at one commit
+     - 3cc10bf
+     - ECO; stopped by hand
+     - the same as run 042, database for database
+     - -
+     - -
+     - 0 (global route)
+     - 0 (router)
+     - 806,374 routed

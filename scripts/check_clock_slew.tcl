@@ -9,9 +9,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set corner_libs [dict create \
   slow_1p08V_125C [concat [list $cell_lib_slow] $sram_libs_slow] \
-  typ_1p20V_25C [concat [list [cell_lib typ_1p20V_25C]] \
+  typ_1p20V_25C [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib] \
     [lmap master $sram_masters {string cat $kit/sg13g2_sram/lib/ $master _typ_1p20V_25C.lib}]] \
-  fast_1p32V_m40C [concat [list [cell_lib fast_1p32V_m40C]] \
+  fast_1p32V_m40C [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
     [lmap master $sram_masters {string cat $kit/sg13g2_sram/lib/ $master _fast_1p32V_m55C.lib}]]]
 if {![dict exists $corner_libs $corner]} {
   error "unknown corner $corner"

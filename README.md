@@ -22,8 +22,9 @@ at 3a8ccac, every stage of both revisions, their sign-off and the own checks
 in one command. It reproduces run 033's databases bit for bit (run 033 had
 reused run 030's stages 1 to 12 by their hashes, `runs/033-release-run.rst`),
 gives every figure that run 033 recorded, and its GDS files differ from run
-033's only in the dates of their headers. The commits after 3a8ccac change
-documents alone. Both revisions are routed to GDS with no overflow, no
+033's only in the dates of their headers. The flow at the head is
+3a8ccac's: two attempts after it (runs 042 and 043) changed the flow and
+were taken back, and the other commits change documents alone. Both revisions are routed to GDS with no overflow, no
 router violation, no antenna miss and no open net. See Status for the
 verdicts; the figures below name their source.
 
@@ -85,9 +86,11 @@ to 15 (F20, F22). Run 033 closed sign-off's electrical check (F17: no pin
 over its limit at any corner, from 8 slew and 7 capacitance pins at slow)
 and the own clock check (F20: trellis skew 0.132 ns at slow).
 CI (`bash .ci/run`, empty HOME, fresh clone) passes at 8638b23, the
-release commit, in 504 s, and at 7be1deb in 596 s, 6 of 6 steps each; the
-commits after 7be1deb add the record of run 040 and this result (documents
-alone).
+release commit, in 504 s, and at 7be1deb in 596 s, 6 of 6 steps each, and
+at 6d726f3 (the flow on sign-off's views of run 042) in about 530 s. The
+flow at the head is 3a8ccac's again, on which run 040 ran; the commits
+after 3a8ccac that changed it (runs 042 and 043) were taken back, and every
+stage of run 040's build folder is up to date by its hashes at the head.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
@@ -125,20 +128,30 @@ records and the design review's findings):
   sign-off's -0.477, so every repair has judged it 0.14 ns more
   pessimistically than sign-off; and an ideal schedule of clock delays at
   the leaf buffers gains at most 0.125 ns, so no clock schedule closes the
-  loop. The next attempts, each needing a run from empty: a floorplan that
-  gives the loop a near-square region of its own, since band B's 412 um
-  between rows M and N stretch it over 1,419 um (F25), and the flow
-  reading sign-off's views at every stage (F24); a trial in the electrical ECO alone
-  (run 036) estimated -0.454 ns after sizing 37 cells on sign-off's views,
-  but its route left a clock trunk net open and the stage kept its input.
+  loop. The flow reading sign-off's views at every stage (run 042, F24)
+  looked better after the trees (+0.435 ns) and on global routes (-0.116
+  ns), but detailed routing took 1.0 ns from that figure, the ECO's sizing
+  stopped about 0.25 ns short of run 040's in sign-off's terms, and the
+  ECO's global route stopped on an overflow under a power strap in band A
+  (F23); the flow keeps the kit's views. A setup ECO after the electrical
+  ECO (run 043, F26) sized 131 to 189 cells on run 040's database, but the
+  600 or so nets that it routed again came out longer in the dense trellis
+  and the extraction read -0.576 and -0.533 ns against -0.477; it is not in
+  the flow. A near-square region for the loop does not fit the frozen
+  outline: rows N and M hold 1,797.6 um of memories in a 2,090.4 um core,
+  and the loop needs about 750 x 750 um (F27). What is left untried: a
+  route that joins only the moved pins of resized cells and keeps their
+  wires, so that sizing on the routed layout keeps its estimate (F26).
 - The electrical ECO does not mend an open net that its route leaves (the
   ECO stage does); it then passes the ECO's database on unchanged, as run
   036's trial did, and the misses that it would have fixed stay. Run 033's
   route left none.
 - The ECO's fallback for a global route that overflows in its session (a
   global route in a session of its own, whose guides are read back) stopped
-  in run 032 in the antenna repair that follows (F23); runs 030 and 033 did
-  not need it.
+  in run 032 in the antenna repair that follows (F23); runs 030, 033 and 040
+  did not need it. The overflow sits under the VDD strap on TopMetal1 at x
+  702 to 704 um, whose via stacks reach every rail across band A's buses
+  (run 042, where the session of its own overflowed too).
 - Thin margins that pass in run 033: revision B's hold into the core's
   HALVE register, +0.004 ns at fast (run 030: +0.009); the worst slew at
   slow, 0.977 ns against 1.0 (`trellis.cell8396/B`); the resized trellis
