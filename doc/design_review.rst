@@ -804,9 +804,13 @@ the run records give the figures.
        (estimates -0.402 and -0.262 ns, against -0.477 ns before): the 605 to
        675 nets routed again in the wiring of the dense trellis came out
        longer than their first routes.
-     - Open, not taken. Sizing on the routed layout would need its nets to
-       keep their wires, with only the moved pins joined again; that route
-       is not written.
+     - Open, not taken. Two more trials kept the touched nets' wires and
+       let the router join the moved pins (no open net, no violation): -0.496
+       ns with sizing and pin swaps, -0.514 ns with sizing alone and moves
+       of at most 5 um, against estimates of -0.262 and -0.321 ns. The
+       router's repair around the resized cells reaches untouched nets,
+       clock leaves among them (a launch register's clock slew 0.146 against
+       0.057 ns). The ECO keeps its three passes of sizing.
      - Run 043 (``runs/043-setup-eco-trials.rst``).
    * - F27
      - The trellis loop cannot have a near-square region inside the frozen

@@ -50,6 +50,34 @@ longer than their first routes, and the 0.27 ns between trial B's estimate on
 the old wires and its extraction is more than the sizing gained. Trial A's
 worst path after routing (``trellis.metric[1][6]`` to
 ``trellis.metric[0][8]``) again ended in a ``nand3_1`` on 60 fF (0.994 ns).
-The stage is not taken into the flow; a sizing ECO on the routed layout needs
-the touched nets to keep their wires (an open-mending route of the moved pins
-only), which is not written.
+Two more trials (C and D, 3cc10bf's flow with a scratch copy of the stage)
+kept the wires of the touched nets, so that the detailed router joined the
+moved pins to their old routes instead of routing the nets again; trial D
+also sized without pin swaps and took back every cell that would move more
+than 5 um.
+
+::
+
+                               trial C                  trial D
+  moves                        sizing and pin swaps     sizing only
+  move limit                   25 um                    5 um
+  resized / taken back         165 / 34                 440 / 266
+  largest move                 24.6 um                  4.8 um
+  nets touched, wires kept     609                      656
+  estimate before routing      -0.262                   -0.321
+  routing                      963 s, 0 violations,     1,069 s, 0 violations,
+                               0 antenna nets, 0 open   0 antenna nets, 0 open
+                               nets                     nets
+  extracted                    -0.496                   -0.514
+  hold (fast)                  +0.056                   +0.056
+  kept                         no                       no
+
+With the wires kept every net was joined (the opens check found none), but
+the extraction again read about 0.2 ns worse than the estimate and worse
+than the input. Trial C's worst path after routing (``trellis.metric[3][4]``
+to ``trellis.metric[0][8]``) passes the same weak gates, none of which the
+sizing had chosen, and its launch register's clock pin read 0.146 ns of slew
+against 0.057 ns on the input's worst path: the router's repair of the
+first pass's 602 violations around the resized cells reaches nets that the
+stage did not touch, the trellis's clock leaves among them. The stage is not
+taken into the flow.

@@ -397,9 +397,9 @@ figure.
      - 0 (router)
      - 806,374 routed
    * - 043, a setup ECO after the electrical ECO (trials)
-     - 2c5e2f3's ``flow/eco_setup.tcl`` and a draft, on a copy of run 040's electrical-ECO database
+     - 2c5e2f3's ``flow/eco_setup.tcl``, a draft and two scratch variants, on copies of run 040's electrical-ECO database
      - the setup ECO routed and extracted; not kept
-     - -0.477 before; -0.576 and -0.533 extracted after (estimates -0.402 and -0.262)
+     - -0.477 before; -0.576, -0.533, -0.496 and -0.514 extracted after (estimates -0.402, -0.262, -0.262 and -0.321)
      - -
      - +0.056 fast
      - -

@@ -136,12 +136,11 @@ records and the design review's findings):
   (F23); the flow keeps the kit's views. A setup ECO after the electrical
   ECO (run 043, F26) sized 131 to 189 cells on run 040's database, but the
   600 or so nets that it routed again came out longer in the dense trellis
-  and the extraction read -0.576 and -0.533 ns against -0.477; it is not in
-  the flow. A near-square region for the loop does not fit the frozen
+  and the extraction read -0.576 and -0.533 ns against -0.477; with those
+  nets' wires kept and only the moved pins joined, -0.496 and -0.514 ns; it
+  is not in the flow. A near-square region for the loop does not fit the frozen
   outline: rows N and M hold 1,797.6 um of memories in a 2,090.4 um core,
-  and the loop needs about 750 x 750 um (F27). What is left untried: a
-  route that joins only the moved pins of resized cells and keeps their
-  wires, so that sizing on the routed layout keeps its estimate (F26).
+  and the loop needs about 750 x 750 um (F27).
 - The electrical ECO does not mend an open net that its route leaves (the
   ECO stage does); it then passes the ECO's database on unchanged, as run
   036's trial did, and the misses that it would have fixed stay. Run 033's
