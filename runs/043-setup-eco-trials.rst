@@ -8,8 +8,8 @@ The flow's worst paths at sign-off end in weak gates on long wires: on run
 on 44 fF. The ECO stage's setup repair on the extracted layout stops after
 three passes over the failing endpoints. These trials sized cells on run
 040's electrical-ECO database (``12_eco_drv``, its extraction, sign-off's
-Liberty files: -0.477 ns, hold +0.056 ns at fast, as sign-off read), in a
-scratch folder on cores 8 to 14.
+Liberty files: -0.477 ns, hold +0.056 ns at fast, as sign-off read), in
+scratch folders (trials A and B on cores 8 to 14, C and D on cores 0 to 7).
 
 Estimates without routing (a scratch script: sizing and pin swaps,
 ``repair_timing -setup -sequence sizeup,swap``, no legalization):
