@@ -87,7 +87,8 @@ over its limit at any corner, from 8 slew and 7 capacitance pins at slow)
 and the own clock check (F20: trellis skew 0.132 ns at slow).
 CI (`bash .ci/run`, empty HOME, fresh clone) passes at 8638b23, the
 release commit, in 504 s, and at 7be1deb in 596 s, 6 of 6 steps each, and
-at 6d726f3 (the flow on sign-off's views of run 042) in about 530 s. The
+at 6d726f3 (the flow on sign-off's views of run 042) in about 530 s, and at
+d460fd0, with the flow of 3a8ccac again, in 535 s. The
 flow at the head is 3a8ccac's again, on which run 040 ran; the commits
 after 3a8ccac that changed it (runs 042 and 043) were taken back, and every
 stage of run 040's build folder is up to date by its hashes at the head.
