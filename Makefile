@@ -9,7 +9,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
-.PHONY: check-opens-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
+.PHONY: check-opens-inputs slew-margin check-slew-margin-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
 	image routed-image picture ci-flow check-floorplan ci clean
 
 synth:
@@ -79,6 +79,22 @@ check-opens-inputs:
 	python3 scripts/check_spef_opens.py tests/spef/open.spef | grep -x "open trunk_net: 2 pieces: trunk_a:X trunk_b:A | trunk_c:A"
 	! python3 scripts/check_spef_opens.py tests/spef/open.spef > /dev/null
 	python3 scripts/check_spef_opens.py tests/spef/truncated.spef; test $$? -eq 2
+
+# pins within 5% of the data slew limit, from the max_slew reports of a sign-off run
+SLEW_SIGNOFF ?= build/signoff/effingham_eq
+slew-margin:
+	python3 scripts/slew_margin.py $(SLEW_SIGNOFF)
+
+# the slew margin listing on hand-written reports: a clear one passes, pins near or over the limit
+# fail with their names, and a missing report, a cut row or no timing folder cannot be read
+check-slew-margin-inputs:
+	python3 scripts/slew_margin.py tests/cases/slew/clear
+	python3 scripts/slew_margin.py tests/cases/slew/near; test $$? -eq 1
+	python3 scripts/slew_margin.py tests/cases/slew/over | grep -E '^  correlator.cell1153/A +0.9510 ns +limit 0.9375 +101.4% +over$$'
+	python3 scripts/slew_margin.py tests/cases/slew/over > /dev/null; test $$? -eq 1
+	python3 scripts/slew_margin.py tests/cases/slew/unparsed; test $$? -eq 2
+	python3 scripts/slew_margin.py tests/cases/slew/missing; test $$? -eq 2
+	python3 scripts/slew_margin.py tests/cases/slew; test $$? -eq 2
 
 clean:
 	rm -rf $(OUT)
