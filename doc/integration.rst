@@ -37,14 +37,50 @@ standard cells, and Metal5 straps over each memory join its supply pins to
 TopMetal1. The pin and supply tables above are generated from run 033's final database; runs 018, 020, 021, 027 and 030 gave the same tables.
 
 The chip's grid feeds the block at those pins and at no other point, and
-sign-off judges the block's static IR drop with the pins as its only sources.
-The drop is held to 3% of the supply on each rail (the specification's limit),
-which is the block's share. The drop of the chip's
-own grid up to the feed points adds to it, so the chip must budget that part
-separately. With these feed points, sign-off read a worst static drop of
-0.62% on VDD (7.50 mV) and 0.57% on VSS (6.85 mV) on run 033's layout (run 030: 7.50 and 6.86 mV), for
-102.1 mW on the workload at the typical corner. Run 006 read 0.18%, but it was
-fed along every TopMetal2 strap, which is not the arrangement delivered.
+sign-off judges the block's static IR drop with the pins as its only sources
+(36 pin shapes on VDD and 38 on VSS). The statement of work allows a static
+drop of 3% of the supply on each rail from the chip's supply to the cells, and
+the drop of the chip's grid up to the feed points adds to the block's. The
+block's share is its measured drop, and the rest of the 3% is left to the
+chip's grid.
+
+.. list-table:: Static drop per rail, run 040 (1.2 V, 102.1 mW on the workload at the typical corner)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block, worst from the feed points
+     - Left to the chip's grid
+     - Worst instance
+   * - ``VDD``
+     - 7.50 mV (0.62%)
+     - 28.50 mV (2.38%)
+     - ``fanout20538`` at 1250.85, 75.43 um
+   * - ``VSS``
+     - 6.85 mV (0.57%)
+     - 29.15 mV (2.43%)
+     - ``clk_radio_A_trunk_5`` at 1053.84, 192.39 um
+
+The drops are those of sign-off's ir check on run 040's final layout
+(``signoff`` 1.6d, OpenROAD's ``analyze_power_grid``), the same as run 033's
+(run 030: 7.50 and 6.86 mV). Sign-off still holds the block alone to 3% per
+rail, which is looser than this share, so a later layout can take more of the
+budget. The chip's remainder must be taken again from the delivered run. Run
+006 read 0.18%, but it was fed along every TopMetal2 strap, which is not the
+arrangement delivered.
+
+Fill
+----
+
+The GDS holds no metal or active fill. The routing stage fills the empty row
+sites with the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), which
+the netlist leaves out, and the finishing stage streams the DEF to GDS with
+KLayout without a fill step. Run 040's GDS, read with KLayout, has no shape on
+the fill datatype (22) of any layer, Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2 included. Sign-off's DRC of run 040 did not check
+density. The chip must add the fill of every layer over the block's outline
+and check the density rules on the merged GDS. The delivered parasitics and
+timing models contain no fill.
 
 Clocks
 ------
@@ -265,6 +301,57 @@ on the clock of its interface. The sample and LLR ports, ``scan_en``,
 ``test_mode`` and chains 0 to 7 are on ``clk_core``, the AXI ports and chain 8
 on ``clk_ctrl``, and the pass-through ports and chain 9 on ``clk_radio``.
 
+Slew margin
+-----------
+
+The constraints limit the transition of every data pin to 0.9375 ns, an eighth
+of the core period, in both modes and at every corner. A pin whose Liberty
+limit is tighter keeps its own. The delivered constraints carry the limit, so
+the chip's flat timing checks it too. ``make slew-margin``
+(``scripts/slew_margin.py``) reads the ``max_slew`` reports of sign-off's
+timing (``build/signoff/effingham_eq/timing/MODE/CORNER/``) and lists every pin
+whose slew lies within 5% of its limit or over it. Sign-off's report names the
+worst pin and every pin over the limit, but no other pin. Where the worst pin
+lies inside the 5% band, other pins may lie there unnamed, so the script calls
+that report incomplete and fails, as it does on a missing or unreadable report.
+
+Run 040 was repaired and signed off against an earlier limit of 1.0 ns, under
+which its worst pin (``trellis.cell8396/B``, 0.977 ns at the slow corner)
+passed. Its final layout was timed again by sign-off's electrical check
+(``signoff`` 1.6d, ``--only electrical``) with the 0.9375 ns limit. The pins
+below are over the limit at the slow corner in both modes. Pins between 0.891
+and 0.9375 ns at the slow corner are not in that report and are not known. At
+the typical and fast corners no pin lies within 5% of its limit (worst
+``ib0.macro/A_WEN``, 0.412 ns against its Liberty limit of 0.476 ns at the
+typical corner, and 0.329 ns against 0.38 ns at the fast corner).
+
+.. list-table:: Pins within 5% of the 0.9375 ns limit or over it, run 040's final layout, slow corner
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pin
+     - Slew (ns)
+     - Share of the limit
+   * - ``trellis.cell8396/B``
+     - 0.977
+     - 104.2%
+   * - ``trellis.cell23258/B``
+     - 0.977
+     - 104.2%
+   * - ``trellis.cell8416/A``
+     - 0.977
+     - 104.2%
+   * - ``tb1.rdata[57]_reg/SCD``
+     - 0.974
+     - 103.9%
+   * - ``trellis.branch_reg[282]_reg/Q``
+     - 0.974
+     - 103.9%
+
+The flow repairs against the limit that the constraints give, so the next run
+is repaired against 0.9375 ns, and this table must be written again from its
+sign-off.
+
 Scan and shift mode
 -------------------
 
@@ -372,8 +459,16 @@ insertion read 75 to 80 ps longer and its clock-to-output 60 ps longer on run
 OpenSTA has no command that removes a driving cell once set, so the lines are
 taken out of the written constraints. ``write_timing_model`` gives the supply
 ports as plain inputs, and they are rewritten as ``pg_pin`` groups with a
-``voltage_map`` at the corner's voltage. The models cover functional mode only,
-and keep the constraints' 5% derates and propagated clocks.
+``voltage_map`` at the corner's voltage. The models keep the constraints' 5% derates and propagated clocks.
+
+The timing models cover the functional mode (``func``) only, at three corners:
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The memories have no
+-40 C view, so the fast model takes their -55 C view. The scan shift mode
+(``shift``) has no timing model. The chip times shift with the netlist,
+``effingham_eq_shift.sdc`` and the parasitics of the same three corners, which
+``make views`` writes for both modes. ``make signoff`` does not build the views,
+so run 040 has none; the views last built are run 033's, whose ``views.rpt``
+ends in ``views PASS``.
 
 The clock-to-output, setup and hold arcs of a model include the block's own
 insertion delay. With ideal clocks at the chip, OpenSTA takes the

@@ -36,24 +36,24 @@ its timing on A's paths.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Burst interval | at most 340 cycles | 312 cycles (bench `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
+| Burst interval | at most 340 cycles | 312 cycles (sign-off's bench check, `+test=workload`, RTL at 0a0748a) | the same RTL and schedule |
 | Latency, last sample to last LLR | at most 800 cycles | 774 cycles (the same run) | the same |
 | Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.477 ns at sign-off, 73 endpoints (trellis loop, state metric to state metric; open); best so far -0.438 ns (runs 021 and 028); run 030: -0.478 | -0.477 ns, A's path |
-| Control and radio clocks | 15 ns, 8.138 ns | met | met |
-| Hold | no violation | met at every corner and mode (+0.049 ns fast) | met in both modes (+0.004 ns fast, from the HALVE flop into the core's register; run 030: +0.009) |
+| Control and radio clocks | 15 ns, 8.138 ns | met at sign-off | met at sign-off |
+| Hold | no violation | met at every corner and mode at sign-off (+0.049 ns fast) | met in both modes (+0.004 ns fast, from the HALVE flop into the core's register; run 030: +0.009) |
 | Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.293 ns of their mean at slow, clock-pin slew 91.5 ps at typical; every clock-tree pin within the own check's limits (worst 149.1 ps slow, 97.1 ps typical; run 030: 134.7 and 80.1); trellis skew 0.132 ns slow, 0.095 ns typical, 0.072 ns fast (own check; run 030: 0.154, 0.108 and 0.080); clk_radio stages within 0.029 ns of their mean | sign-off's clocks check passes; otherwise A's |
-| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,391 um2) | A's outline, held by its frozen check |
-| Starting utilization | 52% | 51.9% in the floorplan's sizing, which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement | - |
-| Placed cells | about 31,000 (estimate) | 44,041 logic cells synthesized; 57,962 standard cells final, 824,648 um2 | A's cells; no instance added, moved or resized |
-| Spare cells | 3% of instances, every site within 80 um of a complete group | 3.28% of 57,962 standard cells, every site within 77.2 um (own check) | 3.24%, 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
+| Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,391 um2; sign-off's placement check) | A's outline, held by its frozen check |
+| Starting utilization | 52% | 51.9% in the floorplan stage's sizing (OpenROAD), which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement (that stage's 639,696 um2 of cells over the 1,214,371 um2 that `scripts/check_targets.tcl` counts, run 040) | - |
+| Placed cells | about 31,000 (estimate) | 44,041 logic cells synthesized (sign-off's size check of run 040 on the Yosys netlist, buffers and ties aside; Yosys `stat`: 51,739 cells with the 10 macros); 57,962 standard cells final (own spare check), 824,648 um2 (finishing stage, OpenROAD) | A's cells; no instance added, moved or resized |
+| Spare cells | 3% of instances, every site within 80 um of a complete group | 1,900 unused spare cells: 3.28% of 57,962 standard cells (fill, decap, tap and antenna cells left out), 1.80% of all 105,808 instances; every site within 77.2 um (own check `scripts/check_spares.tcl`, run 040) | 1,880: 3.24% of the same 57,962, 1.78% of 105,808; 77.2 um; B used spare_140, spare_185's inverters and spare_189's tie-high |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (default draw, run 033's sign-off) | 28 of 30, 20 of 20 (B's sign-off) |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 033's sign-off) | 100% lines and branches (B's sign-off) |
-| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0; sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen |
-| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; no pin over its slew, capacitance or fanout limit at any corner and mode (worst 0.977 ns against 1.0 and 59.3 fF against 64 at slow); run 030: 8 slew and 7 capacitance pins at slow, run 021: 147 and 13 | A's figures; B's sign-off passes the electrical check |
+| Routing | no overflow, no DRC | overflow 0, router violations 0, open nets 0 (flow's route and ECO stages, OpenROAD); sign-off DRC, LVS, routing, antenna and parasitics pass | the same, and frozen |
+| Electrical | Liberty's and the constraints' limits; a buffer at every port | every port buffered; no pin over its slew, capacitance or fanout limit at any corner and mode at sign-off (worst 0.977 ns against run 040's 1.0 and 59.3 fF against 64 at slow); against the corrected 0.9375 ns, 5 pins at slow are over (sign-off's electrical check on run 040's layout, `doc/integration.rst`); run 030: 8 slew and 7 capacitance pins at slow, run 021: 147 and 13 | A's figures; B's sign-off passes the electrical check |
 | RTL against layout | equal | sign-off's rtl and equiv checks pass | rtl and equiv pass against B's patched RTL |
-| Static IR drop | 3% per rail, fed at the strap ends | 0.62% VDD, 0.57% VSS at worst, fed at 74 strap-end pins | - |
-| Power | | 102.1 mW on the workload | - |
-| GDS XOR, B against A | empty through Contact | - | empty through Contact; 9 Metal1, 665 Metal2, 314 Metal3, 88 Metal4, 21 Metal5 shapes differ |
+| Static IR drop | 3% per rail, fed at the strap ends | 0.62% VDD, 0.57% VSS at worst, fed at 74 strap-end pins (sign-off's ir check, OpenROAD's `analyze_power_grid`); this share leaves 2.38% and 2.43% to the chip's grid | - |
+| Power | | 102.1 mW on the workload (sign-off's power check, typical corner) | - |
+| GDS XOR, B against A | empty through Contact | - | empty through Contact; 9 Metal1, 665 Metal2, 314 Metal3, 88 Metal4, 21 Metal5 shapes differ (own check `scripts/xor_gds.py`, KLayout) |
 
 ## Status
 
@@ -65,7 +65,7 @@ coverage among them), slack open; revision B **SIGNOFF OPEN**, 29
 checks pass (frozen, lock, clocks, electrical and antenna among them), slack
 open with A's figure. Own checks: scan shift, X check, targets, clocks
 (trellis skew 0.132 ns at slow against 0.150), clock slew (every tree pin,
-corner and mode), spare coverage (A 3.28%, B 3.24%, every site within 77.2 um) and B's XOR (empty through
+corner and mode), spare coverage (A 3.28%, B 3.24% of standard cells, every site within 77.2 um) and B's XOR (empty through
 Contact) pass. The open item is listed below and in `signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
@@ -154,7 +154,8 @@ records and the design review's findings):
   (run 042, where the session of its own overflowed too).
 - Thin margins that pass in run 033: revision B's hold into the core's
   HALVE register, +0.004 ns at fast (run 030: +0.009); the worst slew at
-  slow, 0.977 ns against 1.0 (`trellis.cell8396/B`); the resized trellis
+  slow, 0.977 ns (`trellis.cell8396/B`), which passed run 040's limit of
+  1.0 ns and is over the corrected 0.9375 ns with four other pins; the resized trellis
   leaves' register clock pins, 149.1 ps at slow against 180.
 - The sequencer's 32-bit error counter: -0.707 ns on global routes in run
   027 (F11), -0.454 ns extracted before the ECO; the routing floor is -0.8
@@ -216,6 +217,7 @@ The flow, one stage per script, each saving a database in
     make picture PICTURE_DB=build/effingham_eq/9_repair.odb PICTURE_PNG=placed.png
     make signoff                # both revisions to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
+    make slew-margin            # pins within 5% of the data slew limit, from sign-off's reports
 
 Routing stops where global routing leaves overflow or clk_core more than 0.8 ns
 short; an exploratory run can route further with, for example,
