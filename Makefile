@@ -9,7 +9,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
-.PHONY: check-opens-inputs slew-margin check-slew-margin-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
+.PHONY: formal formal-fails check-opens-inputs slew-margin check-slew-margin-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
 	image routed-image picture ci-flow check-floorplan ci clean
 
 synth:
@@ -95,6 +95,36 @@ check-slew-margin-inputs:
 	python3 scripts/slew_margin.py tests/cases/slew/unparsed; test $$? -eq 2
 	python3 scripts/slew_margin.py tests/cases/slew/missing; test $$? -eq 2
 	python3 scripts/slew_margin.py tests/cases/slew; test $$? -eq 2
+
+# Proofs on the RTL with smtbmc z3: the memory enable, IB read and idle clock rules, and that
+# acs_free held at 1 in acs_waiting changes nothing. sby exits non-zero unless every task ends as
+# expected, so an undecided proof or a time-out fails as well.
+FORMAL = build/formal
+
+formal:
+	mkdir -p $(FORMAL)
+	cd tests/formal && sby -f --prefix ../../$(FORMAL)/rules rules.sby rules
+	cd tests/formal && sby -f --prefix ../../$(FORMAL)/acs_waiting acs_waiting.sby proof
+	grep -q '^PASS ' $(FORMAL)/rules_rules/status
+	grep -q '^PASS ' $(FORMAL)/acs_waiting_proof/status
+
+# the same proofs on bad inputs, each of which must fail: the three mutants that the rules answer,
+# written here by sed, and the acs_waiting harness without its reset at the start
+formal-fails:
+	mkdir -p $(FORMAL)/bad
+	sed "s/assign enable = en & ~scan_en;/assign enable = en;/" rtl/eq_sram_256x48.sv > $(FORMAL)/bad/eq_sram_256x48.sv
+	sed "s/assign ib_read\[3\]  = corr_ib_en & corr_half;/assign ib_read[3]  = 1'b1;/" rtl/effingham_eq.sv \
+		> $(FORMAL)/bad/effingham_eq_ib_read.sv
+	sed "s/\.enable   (corr_start | corr_busy),/.enable   (1'b1 | corr_busy),/" rtl/effingham_eq.sv \
+		> $(FORMAL)/bad/effingham_eq_idle_gate.sv
+	! cmp -s rtl/eq_sram_256x48.sv $(FORMAL)/bad/eq_sram_256x48.sv
+	! cmp -s rtl/effingham_eq.sv $(FORMAL)/bad/effingham_eq_ib_read.sv
+	! cmp -s rtl/effingham_eq.sv $(FORMAL)/bad/effingham_eq_idle_gate.sv
+	cd tests/formal && sby -f --prefix ../../$(FORMAL)/rules rules.sby scan_bad ib_read_bad idle_gate_bad
+	cd tests/formal && sby -f --prefix ../../$(FORMAL)/acs_waiting acs_waiting.sby any_start
+	for task in rules_scan_bad rules_ib_read_bad rules_idle_gate_bad acs_waiting_any_start; do \
+		grep -q '^FAIL ' $(FORMAL)/$$task/status || exit 1; \
+	done
 
 clean:
 	rm -rf $(OUT)

@@ -334,6 +334,11 @@ sample buffer, and c stays at word 148 of the term buffer. The ACS reads TB word
 148 first, then words 0 to 147 for the forward pass and words 147 down to 1 for
 the backward pass.
 
+IB0 to IB3 are written by the sample input and read only at a request of the
+correlator. A request reads the two IBs of the half that the correlator is
+working on, at one address, so no IB is read while the correlator is idle or for
+the other half.
+
 Burst schedule
 --------------
 

@@ -166,24 +166,35 @@ records and the design review's findings):
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
-- Four mutants survive the bench (`signoff run --only mutants`, default draw
-  and seed 2 of both revisions). None of them changes what the specification
-  defines at the ports.
-  - FM0's macro enable not held off by `scan_en` (default draw). A burst
-    reads only words that it has written itself, and in the netlist a shift
-    replaces every flop's content, so no port shows whether shifting wrote an
-    array. The scan shift simulation does not check the macro enables either.
-  - `ib_read[3]` stuck at 1 (default draw), a read of IB3 in every cycle that
-    does not write it. A read leaves the array unchanged and the correlator
-    uses IB3's data only after a request of its own, so only the power
-    changes, and the specification sets no power figure.
-  - The correlator's clock-gate enable stuck at 1 (seed 2). The correlator is
-    then clocked while idle, which costs power only, because no port shows
-    its registers.
-  - `acs_free` stuck at 1 in `acs_waiting` (seed 2), which is equivalent. The
-    ACS starts only with a free RB half and fills only that half, at its done
-    pulse, so it is never busy while both RB halves hold bursts. The
-    command's proof did not finish in its time.
+- Mutants that survive the bench or stay undecided in the signoff command
+  (`signoff run --only mutants`, default draw and seed 2). None of them
+  changes what the specification defines at the ports, and the bench cannot
+  assert the rules that they break, because sign-off's design check fails a
+  bench that reaches inside the design, a bind included (bench/inside). Each rule
+  is instead proved on the RTL by `make formal` (`tests/formal/`, SBY on
+  smtbmc z3), and `make formal-fails` shows every proof failing on the
+  mutant it answers.
+  - FM0's macro enable not held off by `scan_en` (default draw, survivor).
+    A burst reads only words that it has written itself, so no port shows
+    whether shifting wrote an array. `rules.sby` proves that `scan_en` holds
+    the enable of all ten macros off, and the scan shift simulation fails
+    when a macro is enabled during shift on the netlist.
+  - `ib_read[3]` stuck at 1 (default draw, survivor), a read of IB3 in every
+    cycle that does not write it. Only the power changes. `rules.sby` proves
+    the IB read rule of the specification (section Memories).
+  - The correlator's clock-gate enable stuck at 1 (seed 2). In the seed-2
+    draw the signoff command (1.6d) proves it equivalent, since only a
+    power-saving enable changes. `rules.sby` proves that the gates of the correlator, the ACS
+    control group and the output unit are closed while the unit has neither
+    a start pulse nor a burst.
+  - `acs_free` stuck at 1 in `acs_waiting` (seed 2, survivor). The command's
+    own proof does not finish in its time, so the command counts it as a
+    survivor. `acs_waiting.sby` proves it equivalent by k-induction from
+    reset: the term never differs from its mutated form, because the ACS is
+    never busy while both RB halves hold bursts. The proof reads the whole
+    RTL at `CORR_MULTS` = 8, with the kit's clock gate as a latch model, and
+    leaves every input, clock and reset, `test_mode` and the memories' read
+    data free once `rst_core_n` has been low up to the first `clk_core` edge.
 - OpenSTA, and with it `signoff` electrical and the flow's repair, ignore
   `set_max_transition -clock_path`, so `scripts/check_clock_slew.tcl` measures
   the clock-path slew at every tree pin, corner and mode itself.
@@ -218,6 +229,8 @@ The flow, one stage per script, each saving a database in
     make signoff                # both revisions to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
     make slew-margin            # pins within 5% of the data slew limit, from sign-off's reports
+    make formal                 # proofs on the RTL (tests/formal), SBY on smtbmc z3
+    make formal-fails           # the same proofs on bad inputs, which must fail
 
 Routing stops where global routing leaves overflow or clk_core more than 0.8 ns
 short; an exploratory run can route further with, for example,
@@ -244,7 +257,7 @@ its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model and its error-rate check |
-| `tests/` | vector generator and generated vectors, X check and scan shift benches |
+| `tests/` | vector generator and generated vectors, X check and scan shift benches, proofs on the RTL |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts by stage |
 | `signoff/` | sign-off configuration and the locked limits |
