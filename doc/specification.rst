@@ -637,7 +637,7 @@ Timing budgets
        response register load
    * - Pass-through, stage to stage
      - About 7.9 ns across about 1.9 mm
-     - Repeaters in band A
+     - Repeaters along the south part of the band between the rows
    * - Core/control crossing
      - 7.5 ns less the crossing's uncertainty, which includes the port
        alignment given in *Effingham-EQ integration notes*, section Clock
@@ -662,18 +662,17 @@ to the kit's Liberty limits.
      - Value
      - Reason
    * - Data transition
-     - 1.0 ns
-     - An eighth of the core period. A gate driven at this slew is about
-       0.37 ns slower at the slow corner than with a sharp edge. A limit of
-       0.75 ns cost 2% more cells in repairing run 006's placement, for no
-       setup gain.
+     - 0.9375 ns
+     - An eighth of the core period (7.5 ns / 8). A limit of 0.75 ns cost 2%
+       more cells in repairing run 006's placement, for no setup gain.
    * - Clock-path transition
      - 180 ps
      - Keeps every clock pin within 150 ps at the typical corner (below)
    * - Capacitance
      - 0.6 pF
      - Just under the 0.63 pF at which ``sg13g2_buf_4``, the port driver,
-       reaches 1.0 ns at the slow corner
+       reaches 1.0 ns at the slow corner. It reaches the 0.9375 ns slew limit
+       at about 0.59 pF, so on a port's net the slew limit binds first.
    * - Fanout
      - 8
      - The kit's Liberty limit, which holds on clock nets too
@@ -712,127 +711,284 @@ A_cells is the standard-cell area with spare cells, and without fill, decap and
 antenna diodes, taken after scan and spare insertion and before the clock tree.
 A_macros is the area of the ten SRAMs and A_keepout that of their placement
 keep-outs. Utilization is A_cells over A_core less A_macros and A_keepout. It
-starts at 52%, and the band heights are chosen so that each band starts near 52%
-and neither above 58%.
+starts at 52%. Neither the loop region (below) nor the rest of the core may
+start above 58%.
 
 .. list-table:: Outline
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 24 16 20 20 20
 
    * - Quantity
      - Planning estimate
      - First synthesis (run 001)
      - Synthesis by unit (run 007)
+     - Floorplan trial of arrangement loop_middle
    * - Standard-cell area A_cells
      - 450,000 um2
      - 647,492 um2 (581,764 synthesized, 39,235 scan, 26,494 spare)
      - 624,255 um2 (551,592 synthesized, 48,481 scan, 24,182 spare)
+     - 630,185 um2 (557,373 synthesized, 48,452 scan, 24,360 spare)
    * - SRAM area A_macros
      - 625,000 um2
+     - 624,992 um2
      - 624,992 um2
      - 624,992 um2
    * - Keep-out area A_keepout
      - 150,000 um2
      - 120,262 um2
      - 120,261 um2
+     - 120,323 um2
    * - Core outline
      - 1,900 x 865 um
      - 2,107.68 x 945.00 um (die 2,127.84 x 967.68 um)
      - 2,084.16 x 933.66 um (die 2,104.32 x 956.34 um)
-   * - Starting density of band A and band B
-     - 52% each
-     - 51.9% each (utilization 51.9%)
-     - 51.9% and 52.0% (utilization 52.0%)
+     - 2,090.40 x 937.44 um (die 2,110.56 x 960.12 um)
+   * - Starting utilization
+     - 52%
+     - 51.9%
+     - 52.0%
+     - 51.9%
 
 The outline of the first synthesis is the ceiling (die area at most 2,060,000
 um2). Synthesis by unit, with the branch-term registers in, shrank the cells by
-5%, so the core shrank with them to hold 52%.
+5%, so the core shrank with them to hold 52%. The core of 2,090.40 x 937.44 um
+is kept for every macro arrangement.
 
-The SRAMs stand in three rows along the long side with their pins facing the
-logic they serve. Data flows north through the rows and from west to east inside
-band B.
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Up to run 040 the SRAMs stood unturned in three rows, and the trellis loop was
+placed in the 455 um between the north row and the middle row. Its cells spread
+over 1,755 x 612 um there. In run 040 the loop's setup slack was +2.655 ns with
+the wires' resistance and capacitance at zero and -0.477 ns at sign-off, so its
+wires took about 3.1 ns of the period. At its placement density the loop needs a
+near-square region of about 750 x 750 um, which three rows of unturned macros
+cannot leave. The middle row is therefore gone. The memories stand in a north
+and a south edge row and in upright columns at one end, and the loop takes the
+whole height between the edge rows.
+
+Each edge row holds a term buffer, a metric buffer and a reorder buffer (784.48,
+596.48 and 416.64 um long, all 118.78 um high), with the pins toward the logic
+between the rows. The south row is mirrored (MX, pins north) and the north row
+unturned (R0, pins south), and every row macro sits flush with its core edge.
+The rows have no room for the input buffers as well, so those stand upright,
+turned by 90 degrees (the kit's views allow it), at 118.78 x 416.64 um. The
+height between the rows' keep-outs is 659.88 um, which holds a turned 256 x 32
+but not a turned 256 x 64 (784.48 um). The four input buffers form two facing
+pairs, centred between the rows, with 60 um between the pin sides of a pair
+(``column_channel``). After both 20 um keep-outs, that channel leaves a 20 um
+strip of rows for the capture registers.
+
+.. list-table:: Memories of arrangement loop_middle
+   :header-rows: 1
+   :widths: 12 22 12 18 36
+
+   * - Memory
+     - Place
+     - Turn, pins
+     - Lower-left corner in the trial (um)
+     - Reason
+   * - IB0, IB2
+     - Upright, west end
+     - R90, east
+     - 10.08, 272.16 and 315.64, 272.16
+     - Above the south sample ports, which enter through the gap below the
+       columns
+   * - IB1, IB3
+     - Upright, west end
+     - R270, west
+     - 188.86, 272.16 and 494.42, 272.16
+     - Facing IB0 and IB2 across the capture-register channels
+   * - TB0, TB1
+     - South and north rows, west
+     - MX north, R0 south
+     - 160.08, 11.34 and 160.08, 830.00
+     - Between the correlator, east of the columns, and the BMU
+   * - FM0, FM1
+     - South and north rows, middle
+     - MX north, R0 south
+     - 952.56, 11.34 and 952.56, 830.00
+     - On the south and north edges of the loop region, with the LLR adders at
+       their pins
+   * - RB0, RB1
+     - South and north rows, east end
+     - MX north, R0 south
+     - 1,683.84, 11.34 and 1,683.84, 830.00
+     - Toward the north LLR ports, with the output unit between them
+
+Data enters at the south gap, is written into the input buffers and read into
+the channels, and flows east through the correlator to the term buffers. The BMU
+reads the term buffers and feeds the branch registers in the loop region, the
+LLR unit reads the metric buffers at the region's edges, and the reorder buffers
+and output unit at the east end drive the north LLR ports.
 
 ::
 
-                   north: llr_* and axi_* in gaps of row N
-   +---------------------------------------------------------------------+
-   | [TB1 pins S]        [FM1 pins S]           [RB1 pins S]              | row N
-   |  TB ports  BMU       ACS loop, LLR unit       reorder output regs    | band B
-   | [TB0 pins N]        [FM0 pins N]           [RB0 pins N]              | row M
-   | pt stage 1   input writer, IB registers, correlator     pt stage 2   | band A
-   | [IB0 pins N] [IB1 pins N]  (smp gap)  [IB2 pins N] [IB3 pins N]      | row S
-   +---------------------------------------------------------------------+
-    west: pt_in_*     south: smp_*, clocks, resets, test     east: pt_out_*
+                  north: llr_* and axi_* in the gap between FM1 and RB1
+   +-------------------------------------------------------------------------+
+   |     [TB1 pins S             ][FM1 pins S         ]  gap  [RB1 pins S   ]|
+   |                              +----------------------------+             |
+   | +---+   +---+ +---+   +---+  | states 0 to 3              |  LLR,       |
+   | |IB0|   |IB1| |IB2|   |IB3|  |----------------------------|  reorder,   |
+   | | > |   | < | | > |   | < |  | shared strip               |  output,    |
+   | |   |   |   | |   |   |   |  |----------------------------|  registers  |
+   | +---+   +---+ +---+   +---+  | states 4 to 7              |             |
+   |   correlator, TB ports, BMU  |                            |             |
+   | pt stage 1 ------------------|------- pass-through -------|-- pt stage 2|
+   | (smp)[TB0 pins N            ][FM0 pins N         ]       [RB0 pins N   ]|
+   +-------------------------------------------------------------------------+
+    west: pt_in_*      south: smp_*, clocks, resets, test      east: pt_out_*
 
-Band A holds the input writer, the sample read registers, the correlator and
-the pass-through. The correlator's registered write requests cross row M in a
-gap to the term buffers' port registers in band B. Band B holds the term-buffer
-ports, the BMU, the ACS and LLR unit, the reorder and output, the registers and
-the sequencer. The ACS and LLR unit need about 280,000 um2 of placement area
-and spread wider than the 596 um of an FM macro.
+The flow also builds the arrangement loop_west (setting ``arrangement``), with
+the metric buffers and the loop region at the west end, the term buffers next to
+them and the input buffers upright at the east end. Arrangement loop_middle is
+the chosen one.
 
-The trellis loop, which is the state-metric registers and the logic back to the
+Keep-outs are 20 um on a macro's pin side and 4 um on its other sides. The
+upright memories' footprints lie inside the core and clear of the rows'
+keep-outs.
+
+Loop region
+~~~~~~~~~~~
+
+The trellis loop is the state-metric registers and the logic back to the
 registers that feed them (the branch registers, the candidate adders, the
-compare and the select), has 26,553 cells and 289,673 um2 (run 007). The flow
-can lower FM0 into band A (``fm0_lowered``), leaving a channel of 40 um under
-it, so that band B is about 470 um tall between FM0 and FM1, and can fence the
-loop there (``trellis_fence``). A near-square fence at a workable density does
-not fit, and three sizes failed at legalization (runs 007 to 009). With the
-fence off, the lowered FM0 only crowded band A's channel, where global routing
-did not converge (run 010), so FM0 stands in row M and the loop is placed in
-band B with the rest of it.
+compares and the selects). It is placed in a region that spans the height
+between the pin-side keep-outs of FM0 and FM1 and is as wide as the loop's cell
+area needs at the density ``loop_density`` (0.55), scan flops included. The
+region is centred on the metric buffers and kept 30 um (``pass_margin``) from
+the core's west and east edges, so that a pass-through stage fits beside it. It
+must be at most 1.3:1 and clear of every memory and keep-out.
 
-Global placement holds each band's cells in their band: band A's units, with the
-correlator's clock gate, the radio reset synchronizer and the gates that feed
-them, between the south edge and the middle of row M (over a lowered FM0, the middle
-of FM0), and all other cells north of it. The hold ends with global placement, so that the buffers of later stages may
-stand anywhere.
+::
 
-Placement keep-outs are at least 20 um on a macro's pin side, and a macro sits
-flush with the core edge where its row meets it. If the rows do not fit the
-outline, RB0 and RB1 move to the east ends of rows M and N, rotated by 90
-degrees (the macro's LEF allows R90), spanning both rows and band B, and the
-north pin gap moves with them. A rotated 256 x 32 macro is 416.64 um tall, which
-band B alone cannot hold.
+   width = A_loop / (0.55 x height)
 
-The north side carries 119 pins (``llr_*`` and ``axi_*``), which need 57 um at a
-pitch of 0.48 um. The gaps in row N give them at least 70 um in all. The south
-side carries ``smp_*`` through the gap in row S, together with ``clk_core``,
-``clk_ctrl``, their resets and the test ports. ``pt_in_*`` are on the west side,
-and ``pt_out_*``, ``clk_radio`` and ``rst_radio_n`` on the east side.
+.. list-table:: Loop region in the floorplan trial of arrangement loop_middle
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Loop cell area A_loop at the start
+     - 294,608 um2
+   * - Region (x 844.80 to 1,656.48 um, y 150.12 to 810.00 um)
+     - 811.68 x 659.88 um, 1.23:1
+   * - Loop region's starting density
+     - 0.550
+   * - Rest of the core
+     - 335,577 um2 of cells over 678,698 um2, density 0.494
+   * - Starting utilization
+     - 0.519
+
+The floorplan writes the region's corners into the database, in database units,
+as the string property ``loop_region``, and every later stage reads it from
+there.
+
+Global placement divides the region into nine boxes. The group of a destination
+state is its metric registers and every gate that feeds them and no other
+state. The branch registers and the gates that feed several states are shared.
+The shared cells take a strip across the middle of the region, as tall as their
+share of the loop's area, and the eight states take quarters of the width above
+the strip (states 0 to 3) and below it (states 4 to 7). Each state's compares,
+select and register then lie together, the metric broadcast is the loop's only
+long wiring, and the selects drive short wires. The boxes hold only during
+global placement, so that later buffers may stand anywhere. In the trial's
+global placement (OpenROAD) the shared strip was 811.7 x 158.8 um at 0.560, the
+state boxes 203.0 x 249.5 um at 0.534 to 0.556, and the loop's cells covered
+812.5 x 650.9 um.
+
+``make check-floorplan`` measures the starting densities on the detailed
+placement, where every cell, spare cells included, counts where its centre
+stands. It reads the loop region from the database property. On the trial's
+detailed placement it gives 0.527 over the whole core, 0.471 outside the loop
+region and 0.598 inside it, which is over the limit. Besides the loop's cells,
+the region then holds 11,944 um2 of spare cells, the metric buffers' port
+registers and other trellis logic, which the region's width does not allow for.
+
+Ports
+~~~~~
+
+.. list-table:: Port sides in the floorplan trial of arrangement loop_middle
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Ports
+     - Side
+     - Place
+   * - ``llr_*``, ``axi_*`` (119)
+     - North
+     - The gap between FM1 and RB1, 134.80 um wide, pins within 126.80 um
+   * - ``smp_*``, ``clk_core``, ``clk_ctrl``, ``rst_core_n``,
+       ``rst_ctrl_n``, ``scan_en``, ``test_mode``, ``scan_in*``,
+       ``scan_out*`` (69)
+     - South
+     - The gap between the core's west edge and TB0 (``sample_gap``, 150 um),
+       under the upright memories, pins within 146.00 um
+   * - ``pt_in_*`` (72)
+     - West
+     - 150.12 to 268.16 um from the die's south edge
+   * - ``pt_out_*``, ``clk_radio``, ``rst_radio_n`` (74)
+     - East
+     - 150.12 to 268.16 um from the die's south edge
+
+The north pins need 57 um at a pitch of 0.48 um, and their gap must be at least
+70 um. Every north port lies in one gap of the north row and every south port in
+one gap of the south row. The west and east pins lie above the south row's
+keep-out and below the upright memories. Signal pins are on Metal2 and Metal3.
 
 The pass-through's first stage sits at the west pins and its second at the east
-pins. The bus runs in band A on Metal2 to Metal5 with repeaters there, and
-crosses macros only on Metal5. The ``clk_radio`` tree is balanced between the
-two ends, so that both stages lie near its mean arrival. The ``clk_core`` and
-``clk_ctrl`` trees enter from the south and are balanced to each other, and the
-port registers of each interface are placed at its pins. ``clk_core``'s port
-registers that the tree reaches more than 0.15 ns ahead of their mean get
-delay buffers up to the others' mean, since sign-off holds each within 0.5 ns
-of that mean (the sample input's registers near the south port were 0.655 ns
-early once extracted in run 017), unless what they launch then has under
-0.6 ns of setup slack. Each band's registers, the trellis registers of a clock gate among
-them, hang on the taps of a binary tree along the band's middle down to
-regions of about 300 um; run 018 hung the trellis registers of each gate on
-one tap, and the stock builder's tree below it spanned the trellis's 1.4 mm
-(0.740 ns of trellis skew at the tree stage, against 0.279 ns with the binary
-tree in run 019's trial on the same placement). The stock builder's trees
-below the designed taps have buf_16 inner buffers and buf_8 or buf_4 leaves: their nets cross the
+pins, in the rows at the core's edges. Because its pins lie below the upright
+memories, the straight line between the stages meets no memory. It runs between
+the south row's keep-out and the input buffers' columns and then across the
+south part of the loop region. The bus routes on Metal2 to Metal5, with
+repeaters where repair puts them, and crosses macros only on Metal5.
+
+Clock trees
+~~~~~~~~~~~
+
+The logic forms one band between the edge rows, and the designed trees run
+along its middle line (480.06 um above the die's south edge in the trial). The ``clk_radio`` tree is
+balanced between the two ends, so that both stages lie near its mean arrival.
+The ``clk_core`` and ``clk_ctrl`` trees enter from the south and are balanced
+to each other, and the port registers of each interface are placed at its pins.
+``clk_core``'s port registers that the tree reaches more than 0.15 ns ahead of
+their mean get delay buffers up to the others' mean, since sign-off holds each
+within 0.5 ns of that mean (the sample input's registers near the south port
+were 0.655 ns early once extracted in run 017), unless what they launch then
+has under 0.6 ns of setup slack. Each tree climbs from its port to the middle
+line and runs along it to the centre of each group of registers. A clock gate
+stands on the middle line at its registers' centroid. The registers of a gate
+hang on the taps of a binary tree along the middle line down to regions of
+about 300 um, and the trellis registers of a gate form a group with a tree of
+their own. Run 018 hung the trellis registers of each gate on one tap, and the
+stock builder's tree below it spanned the trellis's 1.4 mm (0.740 ns of trellis
+skew at the tree stage, against 0.279 ns with the binary tree in run 019's
+trial on the same placement). The stock builder's trees below the designed taps
+have buf_16 inner buffers and buf_8 or buf_4 leaves. Their nets cross the
 trellis's dense wiring, where run 017's extraction read up to four times the
 estimated capacitance, most of it coupling, and a stronger driver halves the
-delay that this adds. Before the gates' trees are balanced, a register over 0.15 ns of
-clock slew at the slow corner and more than 150 um from its clock net's driver
-(60 um on a leaf) moves to a nearby leaf of the same gate, and other clock
-sinks over that slew take a buffer of their own.
+delay that this adds. Before the gates' trees are balanced, a register over
+0.15 ns of clock slew at the slow corner and more than 150 um from its clock
+net's driver (60 um on a leaf) moves to a nearby leaf of the same gate, and
+other clock sinks over that slew take a buffer of their own.
+
+Power grid
+~~~~~~~~~~
 
 Signals route on Metal1 to Metal5. TopMetal1 straps (north-south) and
 TopMetal2 straps (east-west), 2.2 um wide at a pitch of 50.4 um, cover the core
-and join the Metal1 rails, and each SRAM gets Metal5 straps across its Metal4
-supply pins, joined to TopMetal1. The TopMetal2 straps run to the west and east
-die edges, where the chip's grid joins them, and the block's supply pins are
-only there, at the strap ends (37 straps, 74 feed points). The static IR drop
-must stay within 3% on each rail, measured from those feed points on the routed
-design.
+and join the Metal1 rails. An edge-row memory's supply pins run north-south on
+Metal4, so Metal5 straps cross them and join the TopMetal1 straps above. An
+upright memory's Metal4 supply pins run east-west, under the TopMetal1 straps,
+which reach them through stacked vias from Metal4 to TopMetal1 and need no
+Metal5 strap. The power-grid stage counts the vias that land on each memory's
+Metal4 pins and stops where a memory has none on either supply. On the trial's
+power grid (OpenROAD pdngen) an upright memory has 72 such vias on one supply
+and 108 on the other. The TopMetal2 straps run to the west and east die edges,
+where the chip's grid joins them, and the block's supply pins are only there,
+at the strap ends (37 straps, 74 feed points). The static IR drop must stay
+within 3% on each rail, measured from those feed points on the routed design.
 
 Spare cells
 ~~~~~~~~~~~
@@ -845,8 +1001,7 @@ um apart and groups 138 um apart along a row, offset by half a pitch in
 alternate rows, meets this. Further groups are placed near the LLR saturation
 stage, the registers and the ACS, sized from revision B's gate list. A spare
 flop takes an ungated leaf of its domain's clock and joins that domain's chain.
-Its domain is that of the nearest scan flop in its own band, so that no clock
-tree crosses row M for a spare. The groups are fixed where the first
+Its domain is that of the nearest scan flop. The groups are fixed where the first
 legalization puts them, so that later legalizations cannot move them away from
 the sites they serve. The count is set at insertion for 1.35 times the
 instances then placed, since repair, the trees and the ECO add about 28% (run
