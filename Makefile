@@ -10,7 +10,7 @@ COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
 .PHONY: formal formal-fails check-opens-inputs slew-margin check-slew-margin-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
-	image routed-image picture ci-flow check-floorplan ci clean
+	image routed-image picture ci-flow check-floorplan check-floorplan-inputs ci clean
 
 synth:
 	@$(STAGE) 1_synth $(OUT)/1_synth.v "yosys -c flow/synth.tcl" -- \
@@ -68,6 +68,19 @@ ci-flow: detail_place
 
 check-floorplan: detail_place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the floorplan check on two faulty copies of a placed database: IB1 turned so that its pins
+# face away from IB0, and llr_valid moved from the north edge to the east edge
+FLOORPLAN_DB ?= $(OUT)/8_detail_place.odb
+FLOORPLAN_BAD = $(OUT)/floorplan_inputs
+check-floorplan-inputs:
+	mkdir -p $(FLOORPLAN_BAD)
+	DB=$(FLOORPLAN_DB) ALTERATION=turn BAD_OUT=$(FLOORPLAN_BAD)/turn.odb $(OPENROAD) tests/floorplan/alter_floorplan.tcl
+	DB=$(FLOORPLAN_DB) ALTERATION=port BAD_OUT=$(FLOORPLAN_BAD)/port.odb $(OPENROAD) tests/floorplan/alter_floorplan.tcl
+	CHECK_DB=$(FLOORPLAN_BAD)/turn.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/turn.log; test $$? -eq 1
+	grep -E '^MISS  IB1 \(.+\) R(90|270), pins face east \(want west\)$$' $(FLOORPLAN_BAD)/turn.log
+	CHECK_DB=$(FLOORPLAN_BAD)/port.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/port.log; test $$? -eq 1
+	grep -E "^MISS  ports on the plan's sides: .*wrong: \{?llr_valid on east\}?$$" $(FLOORPLAN_BAD)/port.log
 
 ci:
 	bash scripts/ci.sh
