@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # scan shift through every chain of a layout database, or of a netlist written from one
-# usage: scripts/scan_shift.sh [build/effingham_eq/final.odb | STAGE.odb | NETLIST.v]
+# usage: scripts/scan_shift.sh [build/effingham_eq/final.odb | STAGE.odb | NETLIST.v] [OUTPUT_DIRECTORY]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,7 +10,11 @@ fail() {
 }
 
 input=${1:-build/effingham_eq/final.odb}
-out=build/scan
+out=${2:-build/scan}
+case $out in
+  build/?*) ;;
+  *) fail "the output directory $out is emptied first, so it must lie inside build/" ;;
+esac
 threads=4
 chain_clocks=(clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ctrl clk_radio)
 
@@ -30,10 +34,11 @@ done
 # A stage database is taken only when it is named, so that a run never passes on an older
 # layout than the one asked for.
 if [ ! -f "$input" ]; then
-  newest=$(ls -t build/effingham_eq/*.odb 2>/dev/null | head -n 1)
+  newest=$(ls -t "$(dirname "$input")"/*.odb 2>/dev/null | head -n 1)
   fail "missing $input${newest:+ (the newest stage database, $newest, is used only when named)}"
 fi
 
+echo "scan shift of $input"
 rm -rf "$out"
 mkdir -p "$out"
 

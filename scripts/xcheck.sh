@@ -1,7 +1,11 @@
 #!/usr/bin/env bash
 # four-state simulation of the whole block: no control output may be X or Z after reset
+# usage: scripts/xcheck.sh [design.json | design_revb.json] [OUTPUT_DIRECTORY]
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+design=${1:-design.json}
+out=${2:-build/xcheck}
 
 for tool in yosys iverilog vvp; do
   command -v "$tool" >/dev/null || { echo "XCHECK FAIL: $tool not found"; exit 1; }
@@ -22,12 +26,17 @@ models=(
   "$cells/sg13g2_stdcell.v"
   "$cells/sg13g2_udp.v"
 )
-rtl=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+if ! files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design" 2>&1); then
+  echo "XCHECK FAIL: cannot read the source list of $design: ${files##*$'\n'}"
+  exit 1
+fi
+rtl=($files)
+[ ${#rtl[@]} -gt 0 ] || { echo "XCHECK FAIL: $design lists no sources"; exit 1; }
 for file in "$bench" "${rtl[@]}" "${models[@]}"; do
   [ -f "$file" ] || { echo "XCHECK FAIL: missing $file"; exit 1; }
 done
+echo "xcheck of the sources in $design"
 
-out=build/xcheck
 mkdir -p "$out"
 
 # elaborate
