@@ -142,9 +142,27 @@ formal-fails:
 clean:
 	rm -rf $(OUT)
 
-# the whole sign-off from a clean checkout: every stage to GDS, then the signoff command and own checks
-signoff: final final_revb synth_revb
+# the whole sign-off from a clean checkout: both revisions to GDS, then the signoff command and
+# the own checks on each; it fails unless both verdicts are SIGNOFF PASS and every own check passes
+signoff: final final_revb synth_revb rtl_revb
 	bash scripts/signoff.sh
+
+# the sign-off driver's verdict reader on hand-written reports: a pass passes, and an open
+# verdict, a missing report, a truncated one and a report older than the run's log fail
+.PHONY: check-verdict-inputs
+check-verdict-inputs:
+	mkdir -p build/verdict
+	python3 scripts/signoff_verdict.py effingham_eq tests/cases/verdict/pass.json tests/cases/verdict/pass.log
+	! python3 scripts/signoff_verdict.py effingham_eq tests/cases/verdict/open.json > build/verdict/open.log
+	grep -x "  open effingham_eq:slack:setup/func/slow_1p08V_125C: -0.477 ns (at least 0)" build/verdict/open.log
+	! python3 scripts/signoff_verdict.py effingham_eq tests/cases/verdict/missing.json > build/verdict/missing.log
+	grep -x "effingham_eq: verdict unreadable: tests/cases/verdict/missing.json is missing" build/verdict/missing.log
+	! python3 scripts/signoff_verdict.py effingham_eq tests/cases/verdict/truncated.json > build/verdict/truncated.log
+	grep "^effingham_eq: verdict unreadable: tests/cases/verdict/truncated.json cannot be parsed" build/verdict/truncated.log
+	! python3 scripts/signoff_verdict.py effingham_eq tests/cases/verdict/pass.json tests/cases/verdict/stale.log \
+		> build/verdict/stale.log
+	grep "ends in SIGNOFF ERROR, the report in SIGNOFF PASS" build/verdict/stale.log
+
 include flow/backend.mk
 include flow/views.mk
 include flow/revb.mk

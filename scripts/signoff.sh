@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
-# sign-off of the final layout: the signoff command, then the project's own checks
+# sign-off of both revisions: the signoff command, then the project's own checks on each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${THREADS:-8}
 db=build/effingham_eq/final.odb
 db_gds=build/effingham_eq/final.gds
+db_revb=build/revb/final.odb
 log=build/signoff-own
 mkdir -p "$log"
 failed=()
+verdicts=()
 
 run() {
   local name=$1
@@ -22,29 +24,65 @@ run() {
   fi
 }
 
-# the run of record writes its figures to runs/signoff.csv, which is committed with the run
-run signoff signoff run signoff/effingham_eq.toml -j "$jobs" --record --out build/signoff/effingham_eq
-run scan_shift bash scripts/scan_shift.sh "$db"
-run xcheck bash scripts/xcheck.sh
-run targets env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_targets.tcl
-for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
-  spef=build/signoff/effingham_eq/parasitics/$corner.spef
-  run "clocks_$corner" env CHECK_DB="$db" CORNER="$corner" CHECK_SPEF="$spef" \
-    openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clocks.tcl
-  for mode in func shift; do
-    run "clock_slew_${mode}_$corner" env CHECK_DB="$db" MODE="$mode" CORNER="$corner" CHECK_SPEF="$spef" \
-      openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clock_slew.tcl
-  done
-done
+# SIGNOFF OPEN exits 0 like PASS, so the verdict is read from the report and the run's log.
+# With SIGNOFF_REUSE=1 the reports and logs of an earlier run are read instead, and the
+# driver fails in any case, because nothing was signed off.
+signoff_run() {
+  local label=$1
+  local name=$2
+  local report=build/signoff/$name/report.json
+  if [ "${SIGNOFF_REUSE:-0}" = 1 ]; then
+    echo "== $label (not run: SIGNOFF_REUSE=1 reads $report of an earlier run)"
+    failed+=("$label(reused)")
+  else
+    run "$label" signoff run "signoff/$name.toml" -j "$jobs" --record --out "build/signoff/$name"
+  fi
+  echo "== verdict_$name"
+  python3 scripts/signoff_verdict.py "$name" "$report" "$log/$label.log" | tee "$log/verdict_$name.log"
+  if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+    failed+=("verdict_$name")
+  fi
+  verdicts+=("$log/verdict_$name.log")
+}
 
-# revision B: its own sign-off, the XOR against A and spare coverage on both revisions
-run signoff_revb signoff run signoff/effingham_eq_revb.toml -j "$jobs" --record --out build/signoff/effingham_eq_revb
+# scan shift, X check, targets, clock trees and clock-tree slew, with each revision's
+# database, parasitics and RTL
+own_checks() {
+  local suffix=$1
+  local database=$2
+  local design=$3
+  local parasitics=$4
+  run "scan_shift$suffix" bash scripts/scan_shift.sh "$database" "build/scan$suffix"
+  run "xcheck$suffix" bash scripts/xcheck.sh "$design" "build/xcheck$suffix"
+  run "targets$suffix" env DB="$database" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_targets.tcl
+  local corner mode spef
+  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+    spef=$parasitics/$corner.spef
+    run "clocks${suffix}_$corner" env CHECK_DB="$database" CORNER="$corner" CHECK_SPEF="$spef" \
+      openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clocks.tcl
+    for mode in func shift; do
+      run "clock_slew${suffix}_${mode}_$corner" env CHECK_DB="$database" MODE="$mode" CORNER="$corner" CHECK_SPEF="$spef" \
+        openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_clock_slew.tcl
+    done
+  done
+}
+
+# revision A
+# the run of record writes its figures to runs/signoff.csv, which is committed with the run
+signoff_run signoff effingham_eq
+own_checks "" "$db" design.json build/signoff/effingham_eq/parasitics
+
+# revision B: its own sign-off and own checks, the XOR against A and spare coverage on both
+signoff_run signoff_revb effingham_eq_revb
+own_checks _revb "$db_revb" design_revb.json build/signoff/effingham_eq_revb/parasitics
 run xor_revb "$PYTHON_EXE" scripts/xor_gds.py "$db_gds" build/revb/final.gds build/revb/xor.rpt
 run spares env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
-run spares_revb env DB=build/revb/final.odb BASE_DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
+run spares_revb env DB="$db_revb" BASE_DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
 
+echo "== summary"
+cat "${verdicts[@]}"
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "own checks or sign-off failed: ${failed[*]}"
+  echo "NOT SIGNED OFF: ${failed[*]}"
   exit 1
 fi
-echo "sign-off and own checks passed"
+echo "SIGNED OFF: both revisions SIGNOFF PASS, every own check passed"
