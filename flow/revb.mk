@@ -36,15 +36,34 @@ check-spares: final
 	DB=$(OUT)/final.odb $(OPENROAD) scripts/check_spares.tcl
 
 check-spares-revb: final_revb
-	DB=$(REVB_OUT)/final.odb BASE_DB=$(OUT)/final.odb $(OPENROAD) scripts/check_spares.tcl
+	DB=$(REVB_OUT)/final.odb BASE_DB=$(OUT)/final.odb ECO_REPORT=$(REVB_OUT)/eco_revb.rpt $(OPENROAD) scripts/check_spares.tcl
 
-# Both checks seen to fail: B's GDS with one Activ box added, and B's database without the
-# spare groups around the core's centre.
+# Both checks seen to fail. The XOR on B's GDS with a box added on Activ, on TopMetal1 and on a
+# layer that the kit's table does not name; the spares check on B's database without the
+# spare groups around the core's centre, with a spare moved and another resized against A,
+# and against a report of B's that leaves out one of B's spare uses.
 check-revb-bad-inputs: final_revb
 	mkdir -p $(REVB_OUT)/bad
-	$(PYTHON_EXE) tests/revb/add_activ.py $(REVB_OUT)/final.gds $(REVB_OUT)/bad/activ.gds
-	! $(PYTHON_EXE) scripts/xor_gds.py $(OUT)/final.gds $(REVB_OUT)/bad/activ.gds > $(REVB_OUT)/bad/xor.log
-	grep "XOR FAIL: 1 layers through Contact differ: Activ.drawing" $(REVB_OUT)/bad/xor.log
+	$(PYTHON_EXE) tests/revb/add_box.py 1/0 $(REVB_OUT)/final.gds $(REVB_OUT)/bad/activ.gds
+	! $(PYTHON_EXE) scripts/xor_gds.py $(OUT)/final.gds $(REVB_OUT)/bad/activ.gds > $(REVB_OUT)/bad/xor_activ.log
+	grep "XOR FAIL: 1 fixed layers differ: Activ.drawing" $(REVB_OUT)/bad/xor_activ.log
+	$(PYTHON_EXE) tests/revb/add_box.py 126/0 $(REVB_OUT)/final.gds $(REVB_OUT)/bad/topmetal1.gds
+	! $(PYTHON_EXE) scripts/xor_gds.py $(OUT)/final.gds $(REVB_OUT)/bad/topmetal1.gds > $(REVB_OUT)/bad/xor_topmetal1.log
+	grep "XOR FAIL: 1 fixed layers differ: TopMetal1.drawing" $(REVB_OUT)/bad/xor_topmetal1.log
+	$(PYTHON_EXE) tests/revb/add_box.py 250/0 $(REVB_OUT)/final.gds $(REVB_OUT)/bad/unnamed.gds
+	! $(PYTHON_EXE) scripts/xor_gds.py $(OUT)/final.gds $(REVB_OUT)/bad/unnamed.gds > $(REVB_OUT)/bad/xor_unnamed.log
+	grep "XOR FAIL: 1 drawn layers are not in the kit's layer table: 250/0" $(REVB_OUT)/bad/xor_unnamed.log
 	DB=$(REVB_OUT)/final.odb BAD_OUT=$(REVB_OUT)/bad/spares.odb $(OPENROAD) tests/revb/remove_spares.tcl
 	! DB=$(REVB_OUT)/bad/spares.odb $(OPENROAD) scripts/check_spares.tcl > $(REVB_OUT)/bad/spares.log
 	grep "^FAIL reach" $(REVB_OUT)/bad/spares.log
+	DB=$(REVB_OUT)/final.odb BAD_OUT=$(REVB_OUT)/bad/spares_altered.odb $(OPENROAD) tests/revb/alter_spares.tcl
+	! DB=$(REVB_OUT)/bad/spares_altered.odb BASE_DB=$(OUT)/final.odb ECO_REPORT=$(REVB_OUT)/eco_revb.rpt \
+		$(OPENROAD) scripts/check_spares.tcl > $(REVB_OUT)/bad/spares_altered.log
+	grep "^FAIL base: 2 spare groups" $(REVB_OUT)/bad/spares_altered.log
+	grep -E "^  spare_[0-9]+: nor0 moved from" $(REVB_OUT)/bad/spares_altered.log
+	grep -E "^  spare_[0-9]+: inverter0 resized from sg13g2_inv_1 to sg13g2_inv_2" $(REVB_OUT)/bad/spares_altered.log
+	grep -v "^tail_tie_high " $(REVB_OUT)/eco_revb.rpt > $(REVB_OUT)/bad/eco_revb_unnamed.rpt
+	! DB=$(REVB_OUT)/final.odb BASE_DB=$(OUT)/final.odb ECO_REPORT=$(REVB_OUT)/bad/eco_revb_unnamed.rpt \
+		$(OPENROAD) scripts/check_spares.tcl > $(REVB_OUT)/bad/spares_unnamed.log
+	grep -E "^  spare_[0-9]+: tie_high also ties .*, a use that the report does not name" $(REVB_OUT)/bad/spares_unnamed.log
+

@@ -218,35 +218,60 @@ puts [format "%s reach: every standard-cell site within %.1f um of all cells of 
 incr failed [expr {!$ok}]
 puts "groups: [dict size $groups] in all, [llength $unused] complete and unused, [llength $used] used ([join $used {, }]), [llength $incomplete] incomplete ([join $incomplete {, }])"
 
-# the groups that the revision changed, against its base
+# The groups that the revision changed, against its base. The revision adds, moves and
+# resizes no cell, and rewires only the spare cells that its ECO report names.
 if {$base ne ""} {
+  set report [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "[file dirname $database]/eco_revb.rpt"}]
+  if {![file exists $report]} {
+    puts "SPARES FAIL: $report, the revision's uses of spare cells, is missing"
+    exit 1
+  }
+  set file [open $report]
+  set named [lsort -unique [regexp -all -inline {\mspare_\d+_\w+} [read $file]]]
+  close $file
+  if {![llength $named]} {
+    puts "SPARES FAIL: $report names no spare cell"
+    exit 1
+  }
+  puts "spare cells that $report names: [join $named {, }]"
+
   set base_db [odb::dbDatabase_create]
   if {[catch {odb::read_db $base_db $base} message]} {
     puts "SPARES FAIL: $base could not be read: $message"
     exit 1
   }
   set base_block [[$base_db getChip] getBlock]
-  set changes {}
+  set uses {}
+  set faults {}
+  set base_spares {}
   foreach inst [$base_block getInsts] {
     if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group member]} continue
+    dict set base_spares [$inst getName] 1
     set now [$block findInst [$inst getName]]
     if {$now eq "NULL"} {
-      dict lappend changes $group "$member removed"
+      dict lappend faults $group "$member removed"
       continue
     }
-    if {[[$now getMaster] getName] ne [[$inst getMaster] getName] || [$now getLocation] ne [$inst getLocation]} {
-      dict lappend changes $group "$member moved or resized"
+    set master [[$inst getMaster] getName]
+    if {[[$now getMaster] getName] ne $master} {
+      dict lappend faults $group "$member resized from $master to [[$now getMaster] getName]"
     }
+    if {[$now getLocation] ne [$inst getLocation] || [$now getOrient] ne [$inst getOrient]} {
+      dict lappend faults $group [format "%s moved from %.2f %.2f %s to %.2f %.2f %s" $member \
+        {*}[lmap value [$inst getLocation] {microns $value}] [$inst getOrient] \
+        {*}[lmap value [$now getLocation] {microns $value}] [$now getOrient]]
+    }
+    set changes {}
     set before [connections $inst]
     set after [connections $now]
     if {$before ne $after} {
       set pins {}
       foreach {pin net} $after {
-        if {[dict get $before $pin] ne $net} {
+        if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
           lappend pins "$pin [expr {$net eq "" ? "open" : "on $net"}]"
         }
       }
-      dict lappend changes $group "$member [join $pins {, }]"
+      lappend changes "$member [join $pins {, }]"
     }
     # a tie that gained loads outside its group
     if {[string match tie* $member]} {
@@ -255,19 +280,47 @@ if {$base ne ""} {
         set outside [lmap load [[$iterm getNet] getITerms] {
           expr {[string match spare_${group}_* [[$load getInst] getName]] ? [continue] : "[[$load getInst] getName]/[[$load getMTerm] getName]"}
         }]
-        set was [lmap load [[[$inst findITerm [[$iterm getMTerm] getName]] getNet] getITerms] {
-          expr {[string match spare_${group}_* [[$load getInst] getName]] ? [continue] : "[[$load getInst] getName]/[[$load getMTerm] getName]"}
-        }]
+        set was_iterm [$inst findITerm [[$iterm getMTerm] getName]]
+        set was {}
+        if {$was_iterm ne "NULL" && [$was_iterm getNet] ne "NULL"} {
+          set was [lmap load [[$was_iterm getNet] getITerms] {
+            expr {[string match spare_${group}_* [[$load getInst] getName]] ? [continue] : "[[$load getInst] getName]/[[$load getMTerm] getName]"}
+          }]
+        }
         if {$outside ne $was} {
-          dict lappend changes $group "$member also ties [join $outside {, }]"
+          lappend changes "$member also ties [join $outside {, }]"
         }
       }
     }
+    if {![llength $changes]} continue
+    if {[$inst getName] in $named} {
+      dict lappend uses $group {*}$changes
+    } else {
+      dict lappend faults $group {*}[lmap change $changes {expr {"$change, a use that the report does not name"}}]
+    }
   }
-  puts "groups changed against $base: [dict size $changes]"
-  dict for {group lines} $changes {
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group member] && ![dict exists $base_spares [$inst getName]]} {
+      dict lappend faults $group "$member added"
+    }
+  }
+  foreach name $named {
+    if {![dict exists $base_spares $name]} {
+      regexp {^spare_(\d+)_} $name -> group
+      dict lappend faults $group "$name is named as a use but is no spare cell of the base"
+    }
+  }
+
+  puts "groups that the revision uses as its report names: [dict size $uses]"
+  dict for {group lines} $uses {
     puts "  spare_$group: [join $lines {; }]"
   }
+  set ok [expr {![dict size $faults]}]
+  puts "[expr {$ok ? "PASS" : "FAIL"}] base: [dict size $faults] spare groups of $base removed, moved, resized or rewired otherwise"
+  dict for {group lines} $faults {
+    puts "  spare_$group: [join $lines {; }]"
+  }
+  incr failed [expr {!$ok}]
 }
 
 if {$failed} {

@@ -7,32 +7,50 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+TECHNOLOGY = os.path.join("ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyt")
+FLOW_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow", "config.tcl")
 
-def kit_file(name):
-    path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", name)
+
+def kit_technology():
+    path = os.path.join(os.environ["PDK_ROOT"], TECHNOLOGY)
     if not os.path.isfile(path):
         raise RuntimeError("kit file %s is missing" % path)
-    return path
+    return path, ElementTree.parse(path).getroot()
 
 
-# The layers come from the kit's KLayout layer table, and the interconnect stack (Metal1 and
-# what connects above it) from the connectivity of its KLayout technology, both read at run
-# time. Every other drawn layer lies at or below Contact and must be identical.
-def layer_table():
+# The kit's layer table is the layer properties file that its KLayout technology names. It
+# gives every layer and purpose a name, so a drawn layer without one is not a layer of the kit.
+def layer_table(technology_path, technology):
+    name = (technology.findtext("layer-properties_file") or "").strip()
+    if not name:
+        raise RuntimeError("%s names no layer properties file" % technology_path)
+    path = os.path.join(os.path.dirname(technology_path), name)
+    if not os.path.isfile(path):
+        raise RuntimeError("kit file %s is missing" % path)
     table = {}
-    for properties in ElementTree.parse(kit_file("sg13g2.lyp")).getroot().iter("properties"):
+    for properties in ElementTree.parse(path).getroot().iter("properties"):
         name = properties.findtext("name")
         source = properties.findtext("source") or ""
         match = re.match(r"^\s*(\d+)/(\d+)", source)
         if name and match:
             table.setdefault((int(match.group(1)), int(match.group(2))), name.strip())
     if not table:
-        raise RuntimeError("no layers read from the kit's layer table")
+        raise RuntimeError("no layers read from the kit's layer table %s" % path)
     return table
 
 
-def interconnect_layers():
-    technology = ElementTree.parse(kit_file("sg13g2.lyt")).getroot()
+def top_signal_layer():
+    with open(FLOW_CONFIG) as config:
+        match = re.search(r"^set max_signal_layer (\w+)\s*$", config.read(), re.M)
+    if not match:
+        raise RuntimeError("no max_signal_layer in %s" % FLOW_CONFIG)
+    return match.group(1)
+
+
+# The metal stack from the connectivity of the kit's technology, walked up from Metal1. The
+# layers up to the flow's top signal layer carry the signals; the ones above it carry the
+# power grid. Returns two dicts of GDS layer number to name.
+def metal_stack(technology, signal_top):
     symbols = {}
     for text in technology.iter("symbols"):
         name, _, expression = (text.text or "").partition("=")
@@ -43,20 +61,23 @@ def interconnect_layers():
                    for text in technology.iter("connection")]
     if "Metal1" not in symbols or not connections:
         raise RuntimeError("no connectivity read from the kit's technology file")
-    stack = {"Metal1"}
-    grown = True
-    while grown:
-        grown = False
-        for lower, via, upper in connections:
-            if lower in stack and not {via, upper} <= stack:
-                stack |= {via, upper}
-                grown = True
-    numbers = {}
-    for name in stack:
+    order = ["Metal1"]
+    while True:
+        above = [(via, upper) for lower, via, upper in connections if lower == order[-1]]
+        if not above:
+            break
+        if len(above) > 1:
+            raise RuntimeError("%s connects upward to more than one layer" % order[-1])
+        order += list(above[0])
+    if signal_top not in order:
+        raise RuntimeError("the top signal layer %s is not in the kit's metal stack" % signal_top)
+    for name in order:
         if name not in symbols:
             raise RuntimeError("connectivity names %s, which the technology file does not define" % name)
-        numbers[symbols[name]] = name
-    return numbers
+    split = order.index(signal_top) + 1
+    signal = {symbols[name]: name for name in order[:split]}
+    power = {symbols[name]: name for name in order[split:]}
+    return signal, power
 
 
 def top_cell(layout, path):
@@ -77,10 +98,14 @@ def main():
         print(line)
         lines.append(line)
 
-    table = layer_table()
-    interconnect = interconnect_layers()
-    say("interconnect layers from the kit's technology: %s" % ", ".join(
-        "%s (%d)" % (interconnect[number], number) for number in sorted(interconnect)))
+    technology_path, technology = kit_technology()
+    table = layer_table(technology_path, technology)
+    signal, power = metal_stack(technology, top_signal_layer())
+    for label, stack in (("signal", signal), ("power grid", power)):
+        say("%s layers from the kit's technology: %s" % (label, ", ".join(
+            "%s (%d)" % (stack[number], number) for number in sorted(stack))))
+    if not power:
+        raise RuntimeError("no power grid layer above the top signal layer")
 
     layouts = []
     for path in (path_a, path_b):
@@ -106,7 +131,7 @@ def main():
             return db.Region()
         return db.Region(top.begin_shapes_rec(index), store)
 
-    # Regions leave texts out, so the labels of the layers through Contact are compared apart.
+    # Regions leave texts out, so the labels of the fixed layers are compared apart.
     def texts(layout, top, key):
         found = collections.Counter()
         index = layout.find_layer(db.LayerInfo(*key))
@@ -120,45 +145,49 @@ def main():
             shapes.next()
         return found
 
-    front_failed = []
-    front_checked = 0
-    metal_lines = []
-    for key in sorted(present | set(table)):
-        name = table.get(key, "not in the kit's layer table")
-        interconnect_layer = key[0] in interconnect
-        if key not in present:
-            continue
+    unnamed = sorted(key for key in present if key not in table)
+    for key in unnamed:
+        say("FAIL %d/%d is drawn but not in the kit's layer table" % key)
+
+    failed = []
+    checked = collections.Counter()
+    signal_lines = []
+    for key in sorted(present & set(table)):
+        name = table[key]
         difference = region(layout_a, top_a, key) ^ region(layout_b, top_b, key)
         count = difference.count()
         area = difference.area() * layout_a.dbu ** 2
         text = "%d/%d %s: %d shapes, %.3f um2 differ" % (key[0], key[1], name, count, area)
-        if interconnect_layer:
-            metal_lines.append(text)
-        else:
-            labels_a = texts(layout_a, top_a, key)
-            labels_b = texts(layout_b, top_b, key)
-            labels = sum(((labels_a - labels_b) + (labels_b - labels_a)).values())
-            text += ", %d of %d labels differ" % (labels, sum(labels_a.values()))
-            front_checked += 1
-            if count or labels:
-                front_failed.append(name)
-            say("%s %s" % ("FAIL" if count or labels else "PASS", text))
+        if key[0] in signal:
+            signal_lines.append(text)
+            continue
+        labels_a = texts(layout_a, top_a, key)
+        labels_b = texts(layout_b, top_b, key)
+        labels = sum(((labels_a - labels_b) + (labels_b - labels_a)).values())
+        text += ", %d of %d labels differ" % (labels, sum(labels_a.values()))
+        checked["power grid" if key[0] in power else "front-end and marker"] += 1
+        if count or labels:
+            failed.append(name)
+        say("%s %s" % ("FAIL" if count or labels else "PASS", text))
 
-    absent = [table[key] for key in sorted(table) if key[0] not in interconnect and key not in present]
-    say("%d layers through Contact of the kit's table are drawn in neither GDS, so they are equal: %s"
+    absent = [table[key] for key in sorted(table) if key[0] not in signal and key not in present]
+    say("%d fixed layers of the kit's table are drawn in neither GDS, so they are equal: %s"
         % (len(absent), ", ".join(absent)))
-    say("interconnect differences (allowed in a metal-only change):")
-    for text in metal_lines:
+    say("signal layer differences (allowed in a metal-only change):")
+    for text in signal_lines:
         say("  " + text)
 
-    if front_checked == 0:
-        say("XOR FAIL: no layer through Contact was drawn, so nothing was compared")
-        verdict = 1
-    elif front_failed:
-        say("XOR FAIL: %d layers through Contact differ: %s" % (len(front_failed), ", ".join(front_failed)))
-        verdict = 1
+    verdict = 1
+    if unnamed:
+        say("XOR FAIL: %d drawn layers are not in the kit's layer table: %s"
+            % (len(unnamed), ", ".join("%d/%d" % key for key in unnamed)))
+    elif len(checked) < 2:
+        say("XOR FAIL: no front-end or no power grid layer is drawn, so that group was not compared")
+    elif failed:
+        say("XOR FAIL: %d fixed layers differ: %s" % (len(failed), ", ".join(failed)))
     else:
-        say("XOR PASS: %d drawn layers through Contact are identical" % front_checked)
+        say("XOR PASS: %d drawn front-end and marker layers and %d power grid layers are identical"
+            % (checked["front-end and marker"], checked["power grid"]))
         verdict = 0
     if len(sys.argv) == 4:
         with open(sys.argv[3], "w") as report:
