@@ -17,6 +17,28 @@ proc write_corner_spefs {name} {
   }
 }
 
+# A detailed route is accepted only with no violation left, by the router's count and in its
+# marker report, and no antenna net, by the count and in the antenna report. A missing report
+# fails as well.
+proc check_route {stage violations antenna_nets drc_file antenna_file} {
+  foreach file [list $drc_file $antenna_file] {
+    if {![file exists $file]} {
+      error "$stage: no report $file"
+    }
+  }
+  set channel [open $drc_file]
+  set markers [string trim [read $channel]]
+  close $channel
+  set channel [open $antenna_file]
+  set antennas [string trim [read $channel]]
+  close $channel
+  if {$violations != 0 || $antenna_nets != 0 || $markers ne "" || $antennas ne ""} {
+    error [format "%s: the detailed router left %s violations (%d markers in %s) and %s antenna nets (%s %s)" \
+      $stage $violations [regexp -all -line {^\s*violation type:} $markers] $drc_file $antenna_nets $antenna_file \
+      [expr {$antennas eq "" ? "empty" : "not empty"}]]
+  }
+}
+
 # Extraction drops the router's patches from the database in memory (57,564 minimum-area
 # markers in run 006, and 155,693 violations in the first pass of an ECO route that followed
 # it), so the routed database is extracted in a session of its own.
@@ -96,8 +118,11 @@ if {[info exists ::env(ECO_MEND)]} {
   global_route -end_incremental -allow_congestion
   set_thread_count $threads
   detailed_route -output_drc $out/12_eco_mend.drc -verbose 1
-  puts "mend_router_violations [drt::detailed_route_num_drvs]"
-  puts "mend_antenna_nets [check_antennas -report_file $out/12_eco_mend.antenna]"
+  set router_violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $out/12_eco_mend.antenna]
+  puts "mend_router_violations $router_violations"
+  puts "mend_antenna_nets $antenna_nets"
+  check_route mend $router_violations $antenna_nets $out/12_eco_mend.drc $out/12_eco_mend.antenna
   save_stage 12_eco
   exit
 }
@@ -156,8 +181,13 @@ read_liberty -corner fast_1p32V_m40C $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast
 foreach master $sram_masters {
   read_liberty -corner fast_1p32V_m40C $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
-# the touch-up pass (below) starts from the first pass's routed database
-read_db $out/[expr {[info exists ::env(ECO_TOUCH)] ? "12_eco" : "11_route"}].odb
+# the touch-up pass (below) starts from the first pass's routed database, and a figures
+# session of the keep rule reads the database that it judges
+if {[info exists ::env(ECO_FIGURES)]} {
+  read_db $out/[lindex $::env(ECO_FIGURES) 0].odb
+} else {
+  read_db $out/[expr {[info exists ::env(ECO_TOUCH)] ? "12_eco" : "11_route"}].odb
+}
 read_flow_constraints
 # the changed nets are estimated at the extraction's slow-corner capacitance (flow/util.tcl)
 set slow_capacitance_scale 1.26
@@ -631,7 +661,7 @@ proc buffer_legal_row_m_crossings {cells_before} {
 # its result, whose sizing again stopped at -0.485 ns, read -0.518 ns and 16 pins, was not
 # kept, and took 58 minutes. A round beyond the limit ends at once and changes nothing.
 set touch_rounds 1
-set first_pass_files {12_eco.odb 12_eco.drc 12_eco_after.spef 12_eco_after_slow_1p08V_125C.spef 12_eco_after_fast_1p32V_m40C.spef}
+set first_pass_files {12_eco.odb 12_eco.drc 12_eco.antenna 12_eco_after.spef 12_eco_after_slow_1p08V_125C.spef 12_eco_after_fast_1p32V_m40C.spef}
 if {[info exists ::env(ECO_TOUCH)]} {
   set round $::env(ECO_TOUCH)
   if {$round > $touch_rounds} {
@@ -738,16 +768,19 @@ if {[info exists ::env(ECO_TOUCH)]} {
   }
   set router_violations [drt::detailed_route_num_drvs]
   lappend lines "touch${round}_antenna_rounds $antenna_rounds" "touch${round}_antenna_nets $antenna_nets" "touch${round}_router_violations $router_violations"
+  # a route that is not accepted stops the round, and the first pass's result is restored
+  check_route touch$round $router_violations $antenna_nets $out/12_eco_touch${round}.drc $out/12_eco_touch${round}.antenna
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   connect_supplies
 
   save_stage 12_eco
   file copy -force $out/12_eco_touch${round}.drc $out/12_eco.drc
+  file copy -force $out/12_eco_touch${round}.antenna $out/12_eco.antenna
   set kept 0
   # a stage that fails here (an open that mending leaves, a corner file that cannot be read)
   # leaves the first pass's result in place
-  if {$router_violations == 0 && $antenna_nets == 0 && [catch {
+  if {[catch {
     lappend lines {*}[mend_opens]
     read_corner_spefs 12_eco_after
     lappend lines {*}[slack_lines touch${round}_after]
@@ -775,9 +808,54 @@ if {[info exists ::env(ECO_TOUCH)]} {
   exit
 }
 
+# The keep rule's figures at each corner: the worst setup and hold slack over every clock, and
+# the pins over their slew and over their capacitance limit.
+proc figure_lines {} {
+  set lines {}
+  foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+    foreach {check delay} {setup max hold min} {
+      set path [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+      lappend lines "${check}_wns_$corner [expr {[llength $path] ? [format %.3f [get_property [lindex $path 0] slack]] : "none"}]"
+    }
+    foreach {kind option} {slew -max_slew capacitance -max_capacitance} {
+      set file $::out/12_eco_figures.$kind
+      report_check_types -scenes $corner $option -violators -digits 3 > $file
+      set channel [open $file]
+      set report [split [read $channel] "\n"]
+      close $channel
+      set pins 0
+      foreach line $report {
+        if {[regexp {^\s*$} $line] || [regexp {^-+$} $line] || [regexp {^max (slew|capacitance)$} $line]
+            || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
+          continue
+        }
+        if {![regexp {^\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line]} {
+          error "$file: unparsed line '$line'"
+        }
+        incr pins
+      }
+      lappend lines "${kind}_pins_$corner $pins"
+    }
+  }
+  return $lines
+}
+
+# a figures session: ECO_FIGURES is the database, its extraction and the file to write
+if {[info exists ::env(ECO_FIGURES)]} {
+  lassign $::env(ECO_FIGURES) database extraction figures
+  read_corner_spefs $extraction
+  set file [open $figures w]
+  puts $file [join [figure_lines] "\n"]
+  close $file
+  exit
+}
+
 exec env ECO_EXTRACT=12_eco_before ECO_EXTRACT_DB=11_route openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
 read_corner_spefs 12_eco_before
 set lines [slack_lines before]
+set file [open $out/12_eco.before.figures w]
+puts $file [join [figure_lines] "\n"]
+close $file
 lappend lines "extracted_s [elapsed]"
 report_checks -scenes slow_1p08V_125C -path_delay max -fields {fanout capacitance slew} -digits 3 > $out/12_eco.paths
 report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco.paths
@@ -1009,7 +1087,12 @@ if {$setup_miss || $hold_miss} {
     incr antenna_rounds
     set antenna_nets [check_antennas -report_file $out/12_eco.antenna]
   }
-  lappend lines "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations [drt::detailed_route_num_drvs]" "routed_s [elapsed]"
+  set router_violations [drt::detailed_route_num_drvs]
+  lappend lines "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations $router_violations" "routed_s [elapsed]"
+  if {[catch {check_route 12_eco $router_violations $antenna_nets $out/12_eco.drc $out/12_eco.antenna} message]} {
+    write_report 12_eco $lines
+    error $message
+  }
 
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
@@ -1017,6 +1100,7 @@ if {$setup_miss || $hold_miss} {
 } else {
   # nothing to repair: the routing stage's markers stand for this stage's
   file copy -force $out/11_route.drc $out/12_eco.drc
+  file copy -force $out/11_route.antenna $out/12_eco.antenna
 }
 connect_supplies
 
@@ -1083,5 +1167,84 @@ if {$repaired} {
     }
   }
 }
+# Keep rule. The result is kept only where, at every corner, its extracted setup and hold WNS
+# are no worse than the routed database's and no more pins are over their slew or capacitance
+# limit; otherwise the routed database passes on as the stage's result. WNS is the worst slack
+# over every clock, taken as 0 where all paths meet.
+proc read_figures {file} {
+  set channel [open $file]
+  set figures {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {![regexp {^(\w+) (-?[0-9.]+|none)$} $line -> key value]} {
+      close $channel
+      error "$file: unparsed line '$line'"
+    }
+    dict set figures $key $value
+  }
+  close $channel
+  if {![dict size $figures]} {
+    error "$file: no figures"
+  }
+  return $figures
+}
+proc keep_decision {before after} {
+  set losses {}
+  set lines {}
+  foreach key [lsort [dict keys $before]] {
+    if {![regexp {^(setup_wns|hold_wns|slew_pins|capacitance_pins)_(\w+)$} $key -> figure corner]} {
+      error "unknown figure $key"
+    }
+    if {![dict exists $after $key]} {
+      error "figure $key of the routed database is missing from the result's"
+    }
+    set old [dict get $before $key]
+    set new [dict get $after $key]
+    lappend lines "keep_$key $old $new"
+    if {$old eq "none" && $new eq "none"} continue
+    if {"none" in [list $old $new]} {
+      error "$key is $old before and $new after"
+    }
+    if {[string match *_wns $figure]} {
+      set lost [expr {min($new, 0.0) < min($old, 0.0)}]
+    } else {
+      set lost [expr {$new > $old}]
+    }
+    if {$lost} {
+      lappend losses "$key $old to $new"
+    }
+  }
+  foreach key [dict keys $after] {
+    if {![dict exists $before $key]} {
+      error "figure $key of the result is missing from the routed database's"
+    }
+  }
+  if {[llength $losses]} {
+    lappend lines "eco_result passed_on, the routed database, because the result lost [join $losses {, }]"
+    return [list 0 $lines]
+  }
+  lappend lines "eco_result kept, no corner lost setup or hold WNS or gained pins over their slew or capacitance limit"
+  return [list 1 $lines]
+}
+
+if {$repaired} {
+  exec env "ECO_FIGURES=12_eco 12_eco_after $out/12_eco.after.figures" openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
+  lassign [keep_decision [read_figures $out/12_eco.before.figures] [read_figures $out/12_eco.after.figures]] kept keep_lines
+  lappend lines {*}$keep_lines
+} else {
+  set kept 0
+  lappend lines "eco_result passed_on, the routed database, because nothing was repaired"
+}
+# The routed database passes on with its own markers, and its opens are checked and mended as
+# the result's were; the mending also extracts it for the next stage.
+if {$repaired && !$kept} {
+  file copy -force $out/11_route.odb $out/12_eco.odb
+  file copy -force $out/11_route.drc $out/12_eco.drc
+  file copy -force $out/11_route.antenna $out/12_eco.antenna
+  lappend lines {*}[lmap line [mend_opens] {expr {"passed_on_$line"}}]
+}
 lappend lines "runtime_s [elapsed]"
+if {[catch {check_route 12_eco 0 0 $out/12_eco.drc $out/12_eco.antenna} message]} {
+  write_report 12_eco $lines
+  error $message
+}
 write_report 12_eco $lines

@@ -80,6 +80,26 @@ set leaf_slew_limit 0.150
 # a channel narrower than this between two memories (or a memory and the core's edge) is none
 set channel_min_width 10.0
 
+# route acceptance, as in flow/eco.tcl
+proc check_route {stage violations antenna_nets drc_file antenna_file} {
+  foreach file [list $drc_file $antenna_file] {
+    if {![file exists $file]} {
+      error "$stage: no report $file"
+    }
+  }
+  set channel [open $drc_file]
+  set markers [string trim [read $channel]]
+  close $channel
+  set channel [open $antenna_file]
+  set antennas [string trim [read $channel]]
+  close $channel
+  if {$violations != 0 || $antenna_nets != 0 || $markers ne "" || $antennas ne ""} {
+    error [format "%s: the detailed router left %s violations (%d markers in %s) and %s antenna nets (%s %s)" \
+      $stage $violations [regexp -all -line {^\s*violation type:} $markers] $drc_file $antenna_nets $antenna_file \
+      [expr {$antennas eq "" ? "empty" : "not empty"}]]
+  }
+}
+
 proc elapsed {} {
   return [expr {[clock seconds] - $::start}]
 }
@@ -568,6 +588,10 @@ while {$antenna_nets && $antenna_rounds < 3} {
 }
 set router_violations [drt::detailed_route_num_drvs]
 lappend lines "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations $router_violations" "routed_s [elapsed]"
+if {[catch {check_route 12_eco_drv $router_violations $antenna_nets $out/12_eco_drv.drc $out/12_eco_drv.antenna} message]} {
+  write_report 12_eco_drv $lines
+  error $message
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 connect_supplies
@@ -576,7 +600,7 @@ save_stage 12_eco_drv
 
 # --- the result, extracted in a session of its own, with no open net
 set kept 0
-if {$router_violations == 0 && $antenna_nets == 0 && [catch {
+if {[catch {
   exec env ECO_EXTRACT=12_eco_drv_after ECO_EXTRACT_DB=12_eco_drv openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
   if {[catch {exec python3 scripts/check_spef_opens.py $out/12_eco_drv_after.spef $out/12_eco_drv.opens} result]} {
     error "open nets or no opens check: $result"

@@ -10,6 +10,26 @@ set_parasitics
 # sign-off modes
 set_case_analysis 0 [get_ports test_mode]
 
+# route acceptance, as in flow/eco.tcl
+proc check_route {stage violations antenna_nets drc_file antenna_file} {
+  foreach file [list $drc_file $antenna_file] {
+    if {![file exists $file]} {
+      error "$stage: no report $file"
+    }
+  }
+  set channel [open $drc_file]
+  set markers [string trim [read $channel]]
+  close $channel
+  set channel [open $antenna_file]
+  set antennas [string trim [read $channel]]
+  close $channel
+  if {$violations != 0 || $antenna_nets != 0 || $markers ne "" || $antennas ne ""} {
+    error [format "%s: the detailed router left %s violations (%d markers in %s) and %s antenna nets (%s %s)" \
+      $stage $violations [regexp -all -line {^\s*violation type:} $markers] $drc_file $antenna_nets $antenna_file \
+      [expr {$antennas eq "" ? "empty" : "not empty"}]]
+  }
+}
+
 proc find_instance {name} {
   foreach inst [[block] getInsts] {
     if {[plain_name [$inst getName]] eq $name} {
@@ -706,6 +726,7 @@ detailed_route -output_drc $out/12_eco.drc -verbose 1
 set antenna_nets [check_antennas -report_file $out/eco_revb.antenna]
 
 set router_violations [drt::detailed_route_num_drvs]
+check_route eco_revb $router_violations $antenna_nets $out/12_eco.drc $out/eco_revb.antenna
 
 # B adds, moves and resizes no cell, fill included.
 if {[instance_record] ne $instances_before} {

@@ -14,7 +14,7 @@ synth_revb: rtl_revb
 	@OUT=$(REVB_OUT) $(STAGE) 1_synth $(REVB_OUT)/1_synth.v "RTL='$(REVB_RTL)' yosys -c flow/synth.tcl" -- \
 		flow/synth.tcl flow/abc.script flow/abc_area.script flow/config.tcl $(REVB_RTL) CORR_MULTS=$(CORR_MULTS) "RTL=$(REVB_RTL)"
 
-.PHONY: final_revb check-xor-revb check-spares check-spares-revb check-revb-bad-inputs
+.PHONY: final_revb check-xor-revb check-spares check-spares-revb check-revb-bad-inputs check-eco-bad-inputs
 
 # Revision B in metal on A's final database, written where the finishing stage reads it, so
 # that B's GDS, netlist, LEF and parasitics come from the same script as A's.
@@ -67,3 +67,13 @@ check-revb-bad-inputs: final_revb
 		$(OPENROAD) scripts/check_spares.tcl > $(REVB_OUT)/bad/spares_unnamed.log
 	grep -E "^  spare_[0-9]+: tie_high also ties .*, a use that the report does not name" $(REVB_OUT)/bad/spares_unnamed.log
 
+# The ECOs' route acceptance on the routing stage's own reports and on a marker report and an
+# antenna report with one entry each, and the timing ECO's keep rule on the figures of the
+# routed database and of the ECO's result as they stand in the build folder, and on results
+# made worse by one figure. It reads the stages' outputs and does not rerun them.
+check-eco-bad-inputs:
+	mkdir -p $(OUT)/keep_check
+	tclsh tests/eco/check_route.tcl $(OUT)
+	ECO_FIGURES="11_route 12_eco_before $(OUT)/keep_check/before.figures" $(OPENROAD) flow/eco.tcl > $(OUT)/keep_check/before.log
+	ECO_FIGURES="12_eco 12_eco_after $(OUT)/keep_check/after.figures" $(OPENROAD) flow/eco.tcl > $(OUT)/keep_check/after.log
+	tclsh tests/eco/keep_rule.tcl $(OUT)/keep_check/before.figures $(OUT)/keep_check/after.figures
