@@ -30,28 +30,38 @@ set dont_use {
 set synth_period_ps 7500
 
 # floorplan
+# The outline stays the one that the three-row plan sized for 52% (runs 018 to 040): die
+# 2,110.56 x 960.12 um. Memories stand in the north and south edge rows and the input buffers
+# upright at the west end, so the trellis loop gets a region between the metric buffers.
 set utilization 0.52
 set band_density_limit 0.58
 set aspect 2.2
+set core_width 2090.40
+set core_height 937.44
 set core_margin_x 10.08
 set core_margin_y 11.34
 set keepout_pin_side 20.0
 set keepout_other_side 4.0
 set north_gap_min 70.0
-set row_m_gap 120.0
-set row_s_gap_min 60.0
-# FM0 can stand lower than the rest of row M, so that band B is taller between FM0 and FM1
-# for a fence of the trellis loop, leaving band A a channel of this height under it. With the
-# fence off it stays in row M: the channel held 1,250 of the global router's overflow regions
-# in run 010, which did not converge.
-set fm0_lowered 0
-set fm0_channel 40.0
-
-# units placed in band A, between rows S and M; every other unit goes to band B
-set band_a_units {eq_input eq_correlator eq_passthru}
-# top-level instances that serve band A: the correlator's clock gate and the radio reset
-# synchronizer beside the pass-through
-set band_a_instances {correlator_gate radio_reset_sync}
+set arrangement loop_middle
+# south ports west of TB0, under the input buffers
+set sample_gap 150.0
+# Between the pin sides of two facing upright memories, their two keep-outs and nothing else,
+# so that no cell stands between them. With 20 um of rows left there (60 in all), a correlator
+# lane was placed along the channels, 440 um tall, and missed setup by 5.7 ns after repair, and
+# legalizing split spare groups across the memories.
+set column_channel 40.0
+# The loop region's width gives its cells this density at the start. The spares, ties and
+# memory port registers that stand in it too took it to 0.598 at 0.55 (floorplan trial of
+# loop_middle); 0.525 keeps it at 1.29:1.
+set loop_density 0.525
+# room for the pass-through's stage at an edge beside the loop region
+set pass_margin 30.0
+# A box in the loop region for each destination state (1), or one region for the loop (0).
+# Synthesis shares the compare terms of each pair of metrics among all eight states, so in the
+# boxes those terms stood in the shared strip and the compares took two long hops: the loop
+# missed setup by 0.375 ns after repair, and in one region it met it by 0.293 ns.
+set loop_groups 0
 
 # routing layers, signals up to Metal5 and supplies above
 set signal_layers Metal2-Metal5
@@ -90,13 +100,6 @@ set spare_reach 80.0
 
 # placement
 set place_density 0.60
-# The trellis loop's fence, sized for this density of its cells, is off. At 0.70 the placer
-# raised its target to 0.83 inside it (GPL-0302, run 007); at 0.62 repair's buffers filled it
-# and legalization found no site or moved cells hundreds of microns (run 008); at 0.50 the
-# last legalization took setup from -0.38 to -9.43 ns (run 009). Without it, setup after
-# repair was -0.79 ns (run 010).
-set trellis_fence 0
-set fence_density 0.50
 
 # Routing starts detailed routing only where global routing left clk_core this close to met.
 # The estimate on global routes is no closer to the extraction than this: on run 014's 20

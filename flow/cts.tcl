@@ -25,7 +25,8 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# rows and bands
+# The logic forms one band between the north and south memory rows, and the trees run along
+# its middle line. The upright memories at the ends stand inside it.
 set memories [find_memories]
 proc row_box {roles} {
   set boxes [lmap role $roles {[dict get $::memories $role] getBBox}]
@@ -33,24 +34,12 @@ proc row_box {roles} {
     [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
     [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
-lassign [row_box {IB0 IB1 IB2 IB3}] - - - row_s_top
-lassign [row_box {TB0 FM0 RB0}] - row_m_bottom - row_m_top
+lassign [row_box {TB0 FM0 RB0}] - - - row_s_top
 lassign [row_box {TB1 FM1 RB1}] - row_n_bottom - -
 set core [[block] getCoreArea]
-
-# The middle lines lie inside their bands over the whole width, band A's in the channel under
-# a lowered FM0 too.
-set band_middle [dict create A [expr {($row_s_top + $row_m_bottom) / 2}] B [expr {($row_m_top + $row_n_bottom) / 2}]]
-
-# band B above the middle of row M, and over FM0 above FM0's own middle (as in_band_b)
-lassign [row_box TB0] - tb0_bottom - tb0_top
-set row_m_middle [expr {($tb0_bottom + $tb0_top) / 2}]
-lassign [row_box FM0] fm0_left fm0_bottom fm0_right fm0_top
+set band_middle [dict create B [expr {($row_s_top + $row_n_bottom) / 2}]]
 proc band_of {x y} {
-  if {$y > $::row_m_middle || ($x >= $::fm0_left && $x <= $::fm0_right && $y > ($::fm0_bottom + $::fm0_top) / 2)} {
-    return B
-  }
-  return A
+  return B
 }
 
 proc is_buffer {inst} {
@@ -81,20 +70,6 @@ proc sta_pin {iterm} {
 proc iterm_location {iterm} {
   set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The first row above row M (band B) or below it (band A) at x, clear of the memory and its
-# keep-out. Where x falls in a gap of the row, the row's own edge is taken.
-proc row_m_edge {x band} {
-  set edge [expr {$band eq "B" ? $::row_m_top : $::row_m_bottom}]
-  foreach role {TB0 FM0 RB0} {
-    set box [[dict get $::memories $role] getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax]} {
-      set edge [expr {$band eq "B" ? [$box yMax] : [$box yMin]}]
-    }
-  }
-  set clearance [dbu [expr {$::keepout_pin_side + 10.0}]]
-  return [expr {$band eq "B" ? $edge + $clearance : $edge - $clearance}]
 }
 
 # The tree's buffers crowd the north port gap of row N, where the default reach of the
@@ -178,57 +153,9 @@ foreach inst [concat $metric_registers [launch_registers $metric_registers]] {
   dict set trellis [$inst getName] 1
 }
 
-# Row M's channels: the gaps in x between its memories, and between them and the core's edges.
-set row_m_channels {}
-set channel_x [$core xMin]
-foreach box [lsort -integer -index 0 [lmap role {TB0 FM0 RB0} {
-  set box [[dict get $memories $role] getBBox]
-  list [$box xMin] [$box xMax]
-}]] {
-  if {[lindex $box 0] > $channel_x} {
-    lappend row_m_channels [list $channel_x [lindex $box 0]]
-  }
-  set channel_x [expr {max($channel_x, [lindex $box 1])}]
-}
-if {[$core xMax] > $channel_x} {
-  lappend row_m_channels [list $channel_x [$core xMax]]
-}
-if {![llength $row_m_channels]} {
-  error "row M has no channel"
-}
-
-# The points that a clock gate's hookup passes, from its tap's driver to the gate. One that
-# changes band goes through the channel of row M that adds the least way, from the row's edge
-# on one side to its edge on the other. Run 021 placed the hookup repeaters on the straight
-# line, so that three hookups crossed row M over TB0, whose memory closes Metal2 and Metal4;
-# the router took the net into clk_core_to_14381_3 round through a channel, 863 um of wire for
-# 271 um between the repeaters, and its input read 192.2 ps of slew at slow (limit 180 ps).
+# the points that a clock gate's hookup passes, from its tap's driver to the gate
 proc hookup_path {x0 y0 x1 y1} {
-  set from [band_of $x0 $y0]
-  set to [band_of $x1 $y1]
-  if {$from eq $to} {
-    return [list [list $x0 $y0] [list $x1 $y1]]
-  }
-  set low [expr {min($x0, $x1)}]
-  set high [expr {max($x0, $x1)}]
-  set margin [dbu 20.0]
-  set best ""
-  foreach channel $::row_m_channels {
-    lassign $channel c0 c1
-    set c0 [expr {$c0 + $margin}]
-    set c1 [expr {$c1 - $margin}]
-    if {$c1 < $c0} {
-      set c0 [expr {($c0 + $c1) / 2}]
-      set c1 $c0
-    }
-    set x [expr {min(max(($low + $high) / 2, $c0), $c1)}]
-    set way [expr {abs($x0 - $x) + abs($x1 - $x)}]
-    if {$best eq "" || $way < [lindex $best 0]} {
-      set best [list $way $x]
-    }
-  }
-  set x [lindex $best 1]
-  return [list [list $x0 $y0] [list $x [row_m_edge $x $from]] [list $x [row_m_edge $x $to]] [list $x1 $y1]]
+  return [list [list $x0 $y0] [list $x1 $y1]]
 }
 
 proc path_length {path} {
@@ -256,12 +183,12 @@ proc point_along {path length} {
   return [lindex $path end]
 }
 
-# A tree below a port or a clock gate: a root buffer at the driver, repeaters along the middle
-# of a band to the centre of each band's registers (a path to the other band climbs over row M
-# at the end), then in each band a binary tree along the band's middle down to regions of about
-# region_width. Registers hang on the region taps, and the stock builder makes the trees below
-# them. Every band is reached through the same number of stages, which is returned. No buffer
-# of the trunk drives more than about trunk_span of wire to each of its loads.
+# A tree below a port or a clock gate: a root buffer at the driver, repeaters along the band's
+# middle to the centre of each group of registers, then in each group a binary tree along the
+# middle down to regions of about region_width. Registers hang on the region taps, and the
+# stock builder makes the trees below them. Every group is reached through the same number of
+# stages, which is returned. No buffer of the trunk drives more than about trunk_span of wire
+# to each of its loads.
 set trunk_span 250.0
 set region_width 300.0
 set trunk_nets {}
@@ -289,60 +216,36 @@ proc build_tree {label input origin_x origin_y root_cell} {
     error "$label clocks no register"
   }
 
-  # The trellis registers of a tree form one group in the band that holds most of them, with a
-  # binary tree of its own like every band. Run 018 hung them on one tap, and the stock builder
+  # The trellis registers of a tree form a group of their own, with a binary tree of its own.
+  # Run 018 hung them on one tap, and the stock builder
   # spread its tree below it over the trellis's 1.4 mm (buffers legalized up to 200 um from
   # their loads): 0.740 ns of trellis skew at the tree stage and 0.717 ns once extracted. With
   # the binary tree the same placement read 0.279 ns (run 019's trial from run 018's repaired
   # placement).
   set sinks {}
-  set trellis_bands {A 0 B 0}
   foreach iterm $registers {
     lassign [iterm_location $iterm] x y
-    if {[dict exists $::trellis [[$iterm getInst] getName]]} {
-      dict incr trellis_bands [band_of $x $y]
-    }
-  }
-  set trellis_group [expr {[dict get $trellis_bands A] > [dict get $trellis_bands B] ? "A" : "B"}]_trellis
-  foreach iterm $registers {
-    lassign [iterm_location $iterm] x y
-    set group [expr {[dict exists $::trellis [[$iterm getInst] getName]] ? $trellis_group : [band_of $x $y]}]
+    set group [expr {[dict exists $::trellis [[$iterm getInst] getName]] ? "B_trellis" : [band_of $x $y]}]
     dict lappend sinks $group [list $x $iterm]
   }
   set first_net [llength $::trunk_nets]
   set root [trunk_buffer ${label}_root $input $origin_x $origin_y $root_cell]
   set stages {}
 
-  # repeater points from the root to each band's centre, and the tree below each centre
+  # repeater points from the root to each group's centre, and the tree below each centre
   set span [dbu $::trunk_span]
   set own_band [band_of $origin_x $origin_y]
   set plans {}
   dict for {group items} $sinks {
-    set band [string index $group 0]
     set xs [lmap item $items {lindex $item 0}]
     set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [dict get $::band_middle $own_band]
-    set count [expr {max(1, int(ceil(abs($centre - $origin_x) / double($span))))}]
+    set path [list [list $origin_x $origin_y] [list $origin_x $y] [list $centre $y]]
+    set length [path_length $path]
+    set count [expr {max(1, int(ceil($length / double($span))))}]
     set points {}
     for {set k 1} {$k <= $count} {incr k} {
-      lappend points [list [expr {$origin_x + ($centre - $origin_x) * $k / $count}] $y]
-    }
-    if {$band ne $own_band} {
-      # A repeater where the climb reaches the memory row, when the own band's middle is far
-      # from it. Without it a climb from band B's middle to band A's had one stage for 408 um
-      # (trellis_group_gate_gate_A_trunk_4, from y 601 to 193 um, over row M at 256 to 375 um):
-      # 0.179 pF in run 027 and 0.207 pF once run 028's ECO had rerouted it, 161.4 and 217.6 ps
-      # of slew at trunk_5's input at slow (limit 180 ps).
-      set own_edge [row_m_edge $centre $own_band]
-      if {abs([dict get $::band_middle $own_band] - $own_edge) > $span / 2} {
-        lappend points [list $centre $own_edge]
-      }
-      # a repeater where the climb leaves the memory row, when the band's middle is far above
-      set edge [row_m_edge $centre $band]
-      if {abs([dict get $::band_middle $band] - $edge) > $span / 2} {
-        lappend points [list $centre $edge]
-      }
-      lappend points [list $centre [dict get $::band_middle $band]]
+      lappend points [lmap value [point_along $path [expr {$length * double($k) / $count}]] {expr {round($value)}}]
     }
     set levels [split_levels $items $centre]
     dict set plans $group [list $points $levels [tree_stages $levels]]
@@ -355,7 +258,7 @@ proc build_tree {label input origin_x origin_y root_cell} {
 
   dict for {group plan} $plans {
     lassign $plan points levels below
-    # the same number of stages to every band's taps, the extra repeaters at the start
+    # the same number of stages to every group's taps, the extra repeaters at the start
     while {[llength $points] + $below < $longest} {
       set points [linsert $points 0 [lindex $points 0]]
     }
@@ -537,18 +440,16 @@ proc build_levels {label levels input y stages_name} {
 proc place_gate {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set xs {}
-  set bands {A 0 B 0}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
     lassign [iterm_location $iterm] x y
     lappend xs $x
-    dict incr bands [band_of $x $y]
   }
   if {![llength $xs]} {
     error "clock gate [$gate getName] clocks no register"
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [dict get $::band_middle [expr {[dict get $bands A] > [dict get $bands B] ? "A" : "B"}]]
+  set y [dict get $::band_middle B]
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   set label [string map {. _ \\ {}} [plain_name [$gate getName]]]
@@ -623,17 +524,33 @@ proc mean_latency {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# the clock pins of the registers that take a memory's read data
+# the clock pins of the registers that take a memory's read data, through buffers and inverters
 proc capture_clocks {memory} {
   set pins {}
+  set queue {}
   foreach output [$memory getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [[$inst getMaster] isSequential] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
-        dict set pins [$inst getName] [sta_pin [$inst findITerm CLK]]
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend queue [$output getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+          dict set pins [$inst getName] [sta_pin [$inst findITerm CLK]]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          set out [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+          if {[$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
       }
     }
+    set queue $next
   }
   if {![dict size $pins]} {
     error "no register takes the read data of [$memory getName]"
@@ -766,12 +683,15 @@ set leaf_slew_limit 0.150
 set split_leaves 0
 set internal_over 0
 set rehung 0
-# the clock gate (or port) above a net
+# the clock gate or port above a net
 proc gate_of_net {net} {
   while 1 {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return port
+      error "clock net [$net getName] has neither a port nor a driver"
     }
     set inst [$driver getInst]
     if {![is_buffer $inst]} {
@@ -1283,25 +1203,6 @@ proc summary {values} {
   return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}] [lindex $sorted end]]
 }
 
-# nets with pins in both bands, which therefore cross row M
-proc row_m_crossings {clock} {
-  set crossing 0
-  foreach net [tree_nets $clock] {
-    set bands {}
-    foreach iterm [$net getITerms] {
-      dict set bands [band_of {*}[iterm_location $iterm]] 1
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      dict set bands [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
-    }
-    if {[dict size $bands] > 1} {
-      incr crossing
-    }
-  }
-  return $crossing
-}
-
 # the worst slew at any pin of a clock's tree
 proc tree_slew {clock} {
   set worst 0.0
@@ -1347,7 +1248,6 @@ proc tree_lines {} {
     lassign $item memory pin capture
     lappend lines [format "memory_%s_ns %.3f capture %.3f" [plain_name [$memory getName]] [get_property $pin arrival_max_rise] [mean_latency $capture]]
   }
-  lappend lines "clk_radio_row_m_crossings [row_m_crossings clk_radio]"
   lappend lines [format "clock_pin_slew_worst_ns %.3f" [tcl::mathfunc::max {*}$slews]]
   lappend lines [format "clock_tree_slew_worst_ns %.3f" [tcl::mathfunc::max {*}[lmap clock {clk_core clk_ctrl clk_radio} {tree_slew $clock}]]]
   return $lines
@@ -1431,4 +1331,5 @@ foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
     }
   }
 }
+lappend lines {*}[loop_lines]
 write_report 10_cts $lines

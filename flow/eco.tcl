@@ -297,108 +297,6 @@ proc unlock_cells {locked} {
   }
 }
 
-# Row M's memories close Metal2 and Metal4 over their width, so a net with pins on both sides
-# of the row crosses it only through a channel between them. The resizer estimates the nets
-# that it adds on Steiner trees, straight over the row: on run 021's final layout 32 of the 42
-# nets over their slew or capacitance limit at slow crossed row M above TB0, 300 to 500 um from
-# the channel at its east end (corr_tb_addr[5], from a sdfrbpq_1, 0.522 pF; net27172, from a
-# hold delay cell, 0.534 pF). Every net that must detour so to a channel, by more than 100 um,
-# and whose driver is weaker than a buf_8 gets a buf_16 beside its driver, ahead of all its
-# loads. A buf_8 there (runs 026 to 028) drove up to 722 fF once routed (row_m_drive27524 in
-# run 028; six of its 88 crossing buffers were over the 600 fF limit at slow, from 635 fF).
-# Returns the number of buffers.
-proc row_m_layout {} {
-  set memories [find_memories]
-  set row_y [[[dict get $memories TB0] getBBox] yMin]
-  set boxes {}
-  dict for {name inst} $memories {
-    set box [$inst getBBox]
-    if {[$box yMin] == $row_y} {
-      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    }
-  }
-  if {[llength $boxes] < 2} {
-    error "row M: [llength $boxes] memories at TB0's height, not a row"
-  }
-  set boxes [lsort -integer -index 0 $boxes]
-  set core [[block] getCoreArea]
-  set channels {}
-  set x [$core xMin]
-  foreach box $boxes {
-    if {[lindex $box 0] > $x} {
-      lappend channels [list $x [lindex $box 0]]
-    }
-    set x [expr {max($x, [lindex $box 1])}]
-  }
-  if {[$core xMax] > $x} {
-    lappend channels [list $x [$core xMax]]
-  }
-  if {![llength $channels]} {
-    error "row M has no channel"
-  }
-  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
-  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-  return [list $bottom $top $channels]
-}
-
-proc row_m_detour {x0 x1 channels} {
-  set detour ""
-  foreach channel $channels {
-    lassign $channel c0 c1
-    if {$x1 >= $c0 && $x0 <= $c1} {
-      return 0
-    }
-    set gap [expr {$x1 < $c0 ? $c0 - $x1 : $x0 - $c1}]
-    if {$detour eq "" || 2 * $gap < $detour} {
-      set detour [expr {2 * $gap}]
-    }
-  }
-  return $detour
-}
-
-proc buffer_row_m_crossings {} {
-  lassign [row_m_layout] bottom top channels
-  set limit [dbu 100.0]
-  set nets {}
-  foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![is_standard_cell $inst] || [regexp {_(8|16)$} [[$inst getMaster] getName]]} continue
-    set below 0
-    set above 0
-    set x0 ""
-    set x1 ""
-    foreach iterm [$net getITerms] {
-      set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      # a memory's pin counts on the side of the row that its edge faces
-      if {$y < $bottom || ([[[$iterm getInst] getMaster] isBlock] && $y < ($bottom + $top) / 2)} {
-        set below 1
-      } elseif {$y > $top || [[[$iterm getInst] getMaster] isBlock]} {
-        set above 1
-      }
-      set x0 [expr {$x0 eq "" ? $x : min($x0, $x)}]
-      set x1 [expr {$x1 eq "" ? $x : max($x1, $x)}]
-    }
-    if {!$below || !$above || [row_m_detour $x0 $x1 $channels] <= $limit} continue
-    lappend nets [list $net $inst]
-  }
-  set count 0
-  foreach item $nets {
-    lassign $item net inst
-    set box [$inst getBBox]
-    set location [list [microns [$box xMin]] [microns [$box yMin]]]
-    puts [format "row M crossing %s from %s (%s): a buf_16 at %.1f %.1f" [$net getName] [$inst getName] [[$inst getMaster] getName] {*}$location]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [sta::find_net [$net getName]] -location $location \
-      -buffer_name row_m_drive -net_name row_m_drive_net
-    incr count
-  }
-  return $count
-}
-
 # The trellis taps balanced again on the routed and extracted layout. The tree stage balances
 # each gate's trellis taps and the two trellis gates on placement estimates, one delay buffer
 # (about 0.15 ns at slow) at a time; routed and extracted, run 028's taps spread from 2.663 to
@@ -631,26 +529,12 @@ proc legalize_cells {cells} {
   check_placement -verbose
 }
 
-# Legalizing can move a cell that stood inside row M's span, where the crossing pass counts it
-# on neither side, to one side of the row (hold27404 of run 027's ECO, placed at 257.3, 326.8
-# um inside the span of 256.1 to 374.9 um, was legalized below the row and drove 0.698 pF across
-# it). The pass runs again on the legal placement, and its buffers are legalized in turn.
-# Returns the number of buffers.
-proc buffer_legal_row_m_crossings {cells_before} {
-  set count [buffer_row_m_crossings]
-  if {$count} {
-    legalize_cells [changed_cells $cells_before]
-  }
-  return $count
-}
-
 # The touch-up pass, in a session of its own on the first pass's routed, extracted and saved
 # database. The reroute of the whole block leaves some nets longer than the repair estimated
 # them: in run 027 the first pass estimated -0.497 ns of setup and read -0.827 ns once
 # extracted, and 49 pins at slow were over their slew limit at sign-off, one of them on the
 # worst setup path (trellis.cell2966, a nor2_2 that the reroute left driving 0.232 pF with 1.49
-# ns of slew). Here the extracted layout is repaired as it is: nets that cross row M away from
-# its channels get their buffers, then design rules, setup by sizing and pin swaps, and hold, on
+# ns of slew). Here the extracted layout is repaired as it is: design rules, setup by sizing and pin swaps, and hold, on
 # every net's extracted parasitics but those of the nets that the repair changes, which are
 # estimated. Only the touched nets lose their wires and are routed again, in the wiring of
 # the rest. The pass is kept only where its extracted result is no worse than the first pass's
@@ -698,7 +582,6 @@ if {[info exists ::env(ECO_TOUCH)]} {
   proc design_is_routed {args} {
     return 0
   }
-  set crossing_buffers [buffer_row_m_crossings]
   with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
   if {$setup_before < 0.0} {
     repair_timing -setup -setup_margin 0.0 -max_passes 3 -sequence "sizeup,swap"
@@ -708,8 +591,6 @@ if {[info exists ::env(ECO_TOUCH)]} {
   rename design_is_routed {}
   rename design_is_routed_by_wires design_is_routed
   legalize_cells [changed_cells $cells_before]
-  incr crossing_buffers [buffer_legal_row_m_crossings $cells_before]
-  lappend lines "touch${round}_row_m_crossing_buffers $crossing_buffers"
 
   set changed [changed_cells $cells_before]
   set added 0
@@ -961,11 +842,8 @@ if {$setup_miss || $hold_miss} {
   # buf_8, and the path ended at -0.293 ns of hold with the estimate reading +0.154.
   with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
   with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
-  set crossing_buffers [buffer_row_m_crossings]
   with_test_inputs_free {repair_design -slew_margin 10 -cap_margin 10}
   with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
-  incr crossing_buffers [buffer_row_m_crossings]
-  lappend lines "row_m_crossing_buffers $crossing_buffers"
   rename design_is_routed {}
   rename design_is_routed_by_wires design_is_routed
 
@@ -978,8 +856,6 @@ if {$setup_miss || $hold_miss} {
     }
   }
   legalize_cells $changed_cells
-  set late_buffers [buffer_legal_row_m_crossings $cells_before]
-  lappend lines "row_m_crossing_buffers_after_legalizing $late_buffers"
   set changed_cells [changed_cells $cells_before]
 
   # what the repair changed

@@ -6,17 +6,10 @@ source flow/util.tcl
 # the wiring of the rest.
 #
 # 1. Nets over their slew or capacitance limit at slow. Run 030's ECO left 8 slew and 7
-#    capacitance pins at sign-off, on 8 nets: six that cross row M, each driven by a buf_16
-#    already, and two memory outputs. Its touch-up round left them as they were: the resizer
-#    reads a net on the Steiner tree of its pins, and the six cross row M through a channel
-#    between the memories, 500 to 600 um from their pins (row_m_drive_net27454, from a buf_16 at 258.7,
-#    245.7 um to one at 278.4, 415.8 um: 0.640 pF of wire, over the SDC's 0.6 pF load limit;
-#    tb0.rdata[47], 0.692 pF, 1.60 ns of slew at a scan input below the row). Such a net gets
-#    a buf_16 in the middle of the channel it runs through, which takes the loads on the far
-#    side of the row from the driver, so that each half carries about half the wire. A memory
-#    output over its pin's 64 fF limit (fm0.dout[10], 76 fF to a register 330 um of wire away)
-#    gets a buf_4 at the pin, which takes its loads. A net of neither kind gets a buf_8 beside
-#    its driver, which takes its loads.
+#    capacitance pins at sign-off, which its touch-up round left as they were, since the
+#    resizer reads a net on the Steiner tree of its pins. A memory output over its pin's 64 fF
+#    limit (fm0.dout[10], 76 fF to a register 330 um of wire away) gets a buf_4 at the pin,
+#    which takes its loads. Any other net gets a buf_8 beside its driver, which takes its loads.
 # 2. The trellis's earliest clock leaves. Run 030's own clock check read 0.154 ns of trellis
 #    skew at slow (limit 0.150); the trellis registers' arrivals ran evenly from 2.718 to 2.871
 #    ns over 156 leaf buffers (buf_8) of the designed taps' stock subtrees, the earliest under
@@ -77,8 +70,6 @@ set keep_setup_tolerance 0.005
 set trellis_spread_target 0.140
 # against the constraints' 0.180 ns on clock paths at slow, which OpenSTA's slew report passes over
 set leaf_slew_limit 0.150
-# a channel narrower than this between two memories (or a memory and the core's edge) is none
-set channel_min_width 10.0
 
 # route acceptance, as in flow/eco.tcl
 proc check_route {stage violations antenna_nets drc_file antenna_file} {
@@ -215,53 +206,6 @@ proc worst_slack {delay} {
   return [get_property [lindex $path 0] slack]
 }
 
-# Row M: its lower and upper edge, and the channels at least channel_min_width wide between its
-# memories and beside them (the core's edge 0.02 um from TB0 leaves none there).
-proc row_m_channels {} {
-  set memories [find_memories]
-  set row_y [[[dict get $memories TB0] getBBox] yMin]
-  set boxes {}
-  dict for {name inst} $memories {
-    set box [$inst getBBox]
-    if {[$box yMin] == $row_y} {
-      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    }
-  }
-  if {[llength $boxes] < 2} {
-    error "row M: [llength $boxes] memories at TB0's height, not a row"
-  }
-  set boxes [lsort -integer -index 0 $boxes]
-  set core [[block] getCoreArea]
-  set channels {}
-  set x [$core xMin]
-  foreach box [concat $boxes [list [list [$core xMax] [$core xMax] 0 0]]] {
-    if {[lindex $box 0] - $x >= [dbu $::channel_min_width]} {
-      lappend channels [list $x [lindex $box 0]]
-    }
-    set x [expr {max($x, [lindex $box 1])}]
-  }
-  if {![llength $channels]} {
-    error "row M has no channel"
-  }
-  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
-  set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-  return [list $bottom $top $channels]
-}
-
-# the side of row M that a pin lies on: a memory's pin counts on the side that its edge faces
-proc pin_side {iterm bottom top} {
-  set inst [$iterm getInst]
-  set block_pin [[$inst getMaster] isBlock]
-  set box [expr {$block_pin ? [$iterm getBBox] : [$inst getBBox]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$y < $bottom || ($block_pin && $y < ($bottom + $top) / 2)} {
-    return below
-  } elseif {$y > $top || $block_pin} {
-    return above
-  }
-  return inside
-}
-
 proc pin_x {iterm} {
   set inst [$iterm getInst]
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
@@ -281,27 +225,8 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# the channel whose detour from the pins' span is least (none where the span reaches one)
-proc nearest_channel {x0 x1 channels} {
-  set best ""
-  set best_detour ""
-  foreach channel $channels {
-    lassign $channel c0 c1
-    if {$x1 >= $c0 && $x0 <= $c1} {
-      set detour 0
-    } else {
-      set detour [expr {$x1 < $c0 ? $c0 - $x1 : $x0 - $c1}]
-    }
-    if {$best eq "" || $detour < $best_detour} {
-      set best $channel
-      set best_detour $detour
-    }
-  }
-  return $best
-}
-
 # One buffer for a net over its limits; returns a line of the report.
-proc buffer_electrical_net {net bottom top channels} {
+proc buffer_electrical_net {net} {
   set name [$net getName]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} {
@@ -311,34 +236,23 @@ proc buffer_electrical_net {net bottom top channels} {
   if {![llength $loads]} {
     return "drv_net $name skipped (no load)"
   }
-  set driver_side [pin_side $driver $bottom $top]
-  set far {}
-  set xs [list [pin_x $driver]]
-  foreach iterm $loads {
-    lappend xs [pin_x $iterm]
-    if {$driver_side ne "inside" && [pin_side $iterm $bottom $top] ni [list $driver_side inside]} {
-      lappend far $iterm
-    }
-  }
   set sta_net [sta::find_net $name]
-  if {[llength $far]} {
-    set channel [nearest_channel [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $channels]
-    set x [microns [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]]
-    set y [microns [expr {($bottom + $top) / 2}]]
-    set cell sg13g2_buf_16
-    set moved $far
-    set kind channel
-  } elseif {[[[$driver getInst] getMaster] isBlock]} {
+  if {[[[$driver getInst] getMaster] isBlock]} {
     # beside the pin, off the memory's edge that the pin lies on
     set box [$driver getBBox]
     set memory [[$driver getInst] getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {[$box yMax] >= [$memory yMax] - [dbu 1.0]} {
       set y [microns [expr {[$memory yMax] + [dbu 1.0]}]]
     } elseif {[$box yMin] <= [$memory yMin] + [dbu 1.0]} {
       set y [microns [expr {[$memory yMin] - [dbu 5.0]}]]
+    } elseif {[$box xMax] >= [$memory xMax] - [dbu 1.0]} {
+      set x [microns [expr {[$memory xMax] + [dbu 1.0]}]]
+    } elseif {[$box xMin] <= [$memory xMin] + [dbu 1.0]} {
+      set x [microns [expr {[$memory xMin] - [dbu 5.0]}]]
     } else {
-      return "drv_net $name skipped (memory pin [iterm_name $driver] on neither the upper nor the lower edge)"
+      return "drv_net $name skipped (memory pin [iterm_name $driver] on no edge of its memory)"
     }
     set cell sg13g2_buf_4
     set moved $loads
@@ -462,9 +376,8 @@ foreach net [[block] getNets] {
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 
-lassign [row_m_channels] bottom top channels
 dict for {name net} $drv_nets {
-  lappend lines [buffer_electrical_net $net $bottom $top $channels]
+  lappend lines [buffer_electrical_net $net]
 }
 # The estimator is set up on the placement before any single net is estimated (an estimate of a
 # net before it stopped a session, signal 11 in the average cut resistance); untouched nets

@@ -71,28 +71,7 @@ set spare_groups [expr {int(ceil($spare_fraction * $cell_count / ((1.0 - $spare_
 set spare_area [expr {$spare_groups * $group_area}]
 set start_area [expr {$cell_area + $scan_area + $spare_area}]
 
-# memories and the units whose flops set the band of each cell
 set memories [find_memories]
-# the band of each cell sets the size of the bands
-set band [band_labels]
-set band_area {A 0.0 B 0.0}
-foreach inst [[block] getInsts] {
-  if {![is_standard_cell $inst]} continue
-  set name [$inst getName]
-  set label [expr {[dict exists $band $name] ? [dict get $band $name] : "B"}]
-  set area [master_area [$inst getMaster]]
-  if {[dict exists $scan_growth $name]} {
-    set area [expr {$area + [dict get $scan_growth $name]}]
-  }
-  dict set band_area $label [expr {[dict get $band_area $label] + $area}]
-}
-# spares and constant ties spread evenly over both bands
-set spread_share [expr {($spare_area + $tie_area) / ($start_area - $spare_area - $tie_area)}]
-foreach label {A B} {
-  dict set band_area $label [expr {[dict get $band_area $label] * (1.0 + $spread_share)}]
-}
-
-# macro sizes
 set width {}
 set height 0.0
 dict for {role inst} $memories {
@@ -101,45 +80,68 @@ dict for {role inst} $memories {
   set height [expr {max($height, [microns [$master getHeight]])}]
 }
 
-# Three rows along the long side: row N at the top edge with pins down, row M with pins up,
-# row S at the bottom edge with pins up. Rows N and M line up, with a gap between the term
-# and metric buffers that the correlator's writes cross, and the north ports between the
-# metric and reorder buffers. Row S leaves the sample gap in the middle.
-proc macro_places {core_width core_height band_a} {
+# The term and metric buffers and one 256x32 memory stand in each edge row, pins toward the
+# middle. The input buffers stand upright at the west end in two facing pairs, centred between
+# the rows so that the term buffers' pins keep a strip of logic above and below them. The
+# trellis loop takes the height between the metric buffers. In loop_middle the metric buffers
+# stand in the middle of the rows and the reorder buffers at the east end; in loop_west the
+# metric buffers stand at the west end of the rows and the term buffers beside them, with the
+# input buffers upright at the east end.
+proc macro_places {core_width core_height} {
   upvar #0 width width height height
   set places {}
   set row_n [expr {$core_height - $height}]
-  set row_m [expr {$height + $band_a}]
-  set fm_x [expr {[dict get $width TB1] + $::row_m_gap}]
-  set rb_x [expr {$core_width - [dict get $width RB1]}]
-  dict set places TB1 [list 0.0 $row_n R0]
-  dict set places FM1 [list $fm_x $row_n R0]
-  dict set places RB1 [list $rb_x $row_n R0]
-  set fm0_y $row_m
-  if {$::fm0_lowered} {
-    set fm0_y [expr {min($row_m, $height + $::keepout_pin_side + $::fm0_channel + $::keepout_other_side)}]
-  }
-  dict set places TB0 [list 0.0 $row_m MX]
-  dict set places FM0 [list $fm_x $fm0_y MX]
-  dict set places RB0 [list $rb_x $row_m MX]
   set pair [expr {2.0 * $::keepout_other_side}]
-  dict set places IB0 [list 0.0 0.0 MX]
-  dict set places IB1 [list [expr {[dict get $width IB0] + $pair}] 0.0 MX]
-  dict set places IB3 [list [expr {$core_width - [dict get $width IB3]}] 0.0 MX]
-  dict set places IB2 [list [expr {$core_width - [dict get $width IB3] - $pair - [dict get $width IB2]}] 0.0 MX]
+  set column_y [expr {round(($core_height - [dict get $width IB0]) / 2.0 / 3.78) * 3.78}]
+  switch $::arrangement {
+    loop_middle {
+      set tb_x $::sample_gap
+      set fm_x [expr {$tb_x + [dict get $width TB0] + $pair}]
+      set rb_x [expr {$core_width - [dict get $width RB0]}]
+      set column_x 0.0
+    }
+    loop_west {
+      set fm_x 0.0
+      set tb_x [expr {[dict get $width FM0] + $pair}]
+      set rb_x [expr {$core_width - [dict get $width RB0]}]
+      set column_x [expr {$core_width - 4.0 * $height - 2.0 * $::column_channel - $pair}]
+    }
+    default {
+      error "unknown arrangement $::arrangement"
+    }
+  }
+  dict set places TB0 [list $tb_x 0.0 MX]
+  dict set places TB1 [list $tb_x $row_n R0]
+  dict set places FM0 [list $fm_x 0.0 MX]
+  dict set places FM1 [list $fm_x $row_n R0]
+  dict set places RB0 [list $rb_x 0.0 MX]
+  dict set places RB1 [list $rb_x $row_n R0]
+  set x $column_x
+  foreach {role side} {IB0 east IB1 west IB2 east IB3 west} {
+    dict set places $role [list $x $column_y $side]
+    set x [expr {$x + $height + ($side eq "east" ? $::column_channel : $pair)}]
+  }
   return $places
+}
+
+# footprint of a placed memory: upright ones are turned, so width and height swap
+proc macro_box {role place} {
+  upvar #0 width width height height
+  lassign $place x y orientation
+  if {$orientation in {east west}} {
+    return [list $x $y [expr {$x + $height}] [expr {$y + [dict get $width $role]}]]
+  }
+  return [list $x $y [expr {$x + [dict get $width $role]}] [expr {$y + $height}]]
 }
 
 # keep-out of one macro: the pin side faces the logic, the other sides keep a narrow margin
 proc keepout_rect {role place} {
-  upvar #0 width width height height
-  lassign $place x y orientation
-  set top [expr {$y + $height}]
-  set right [expr {$x + [dict get $width $role]}]
-  set pin_below [expr {$orientation eq "R0"}]
-  set below [expr {$pin_below ? $::keepout_pin_side : $::keepout_other_side}]
-  set above [expr {$pin_below ? $::keepout_other_side : $::keepout_pin_side}]
-  return [list [expr {$x - $::keepout_other_side}] [expr {$y - $below}] [expr {$right + $::keepout_other_side}] [expr {$top + $above}]]
+  lassign [macro_box $role $place] x0 y0 x1 y1
+  set orientation [lindex $place 2]
+  set margin [dict create south $::keepout_other_side north $::keepout_other_side west $::keepout_other_side east $::keepout_other_side]
+  dict set margin [dict get {R0 south MX north east east west west} $orientation] $::keepout_pin_side
+  return [list [expr {$x0 - [dict get $margin west]}] [expr {$y0 - [dict get $margin south]}] \
+    [expr {$x1 + [dict get $margin east]}] [expr {$y1 + [dict get $margin north]}]]
 }
 
 # area of the union of rectangles inside a window
@@ -180,104 +182,45 @@ proc covered_area {rects window} {
   return $area
 }
 
-proc blocked_rects {places} {
-  set rects {}
-  dict for {role place} $places {
-    lappend rects [keepout_rect $role $place]
+set core_width [expr {round($core_width / 0.48) * 0.48}]
+set core_height [expr {round($core_height / 3.78) * 3.78}]
+set places [macro_places $core_width $core_height]
+set rects {}
+dict for {role place} $places {
+  lappend rects [keepout_rect $role $place]
+}
+set total_free [expr {$core_width * $core_height - [covered_area $rects [list 0 0 $core_width $core_height]]}]
+
+# The loop region spans the height between the metric buffers' keep-outs and is as wide as
+# loop_density needs, centred on the metric buffers and kept off the core's edges by the
+# pass-through's margin.
+set loop_area 0.0
+foreach inst [trellis_loop_cells] {
+  set area [master_area [$inst getMaster]]
+  set name [$inst getName]
+  if {[dict exists $scan_growth $name]} {
+    set area [expr {$area + [dict get $scan_growth $name]}]
   }
-  return $rects
+  set loop_area [expr {$loop_area + $area}]
 }
-
-proc core_height_for {core_width} {
-  return [expr {($core_width + 2.0 * $::core_margin_x) / $::aspect - 2.0 * $::core_margin_y}]
-}
-
-proc free_area {core_width core_height band_a} {
-  set rects [blocked_rects [macro_places $core_width $core_height $band_a]]
-  return [expr {$core_width * $core_height - [covered_area $rects [list 0 0 $core_width $core_height]]}]
-}
-
-# core width for the starting utilization, at least what the rows and their gaps need
-set low 500.0
-set high 5000.0
-while {$high - $low > 0.1} {
-  set core_width [expr {($low + $high) / 2.0}]
-  set core_height [core_height_for $core_width]
-  set band_a [expr {($core_height - 3.0 * $height) / 2.0}]
-  if {$start_area / [free_area $core_width $core_height $band_a] > $utilization} {
-    set low $core_width
-  } else {
-    set high $core_width
-  }
-}
-set width_for_rows [expr {[dict get $width TB1] + $row_m_gap + [dict get $width FM1] + $north_gap_min + 2.0 * $keepout_other_side + [dict get $width RB1]}]
-set width_for_row_s [expr {[dict get $width IB0] + [dict get $width IB1] + [dict get $width IB2] + [dict get $width IB3] + 4.0 * $keepout_other_side + $row_s_gap_min}]
-set core_width [expr {max($high, $width_for_rows, $width_for_row_s)}]
-
-# snap to the site grid, then place the bands so that both start at the same density
-foreach lib [$db getLibs] {
-  if {[set found [$lib findSite $site]] ne "NULL"} {
-    set site_object $found
-  }
-}
-set site_width [microns [$site_object getWidth]]
-set row_height [microns [$site_object getHeight]]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round([core_height_for $core_width] / $row_height) * $row_height}]
-
-# Band A runs from the south edge to the middle of row M and band B from there to the north
-# edge, so that each takes the row gaps on its own side. Over the lowered FM0, band B reaches
-# down to FM0's middle.
-proc band_windows {core_width core_height band_a} {
-  upvar #0 height height width width
-  set places [macro_places $core_width $core_height $band_a]
-  set middle [expr {1.5 * $height + $band_a}]
-  lassign [dict get $places FM0] fm_x fm_y
-  set fm_middle [expr {$fm_y + 0.5 * $height}]
-  set fm_right [expr {$fm_x + [dict get $width FM0]}]
-  set band_a [list [list 0 0 $core_width $fm_middle] [list 0 $fm_middle $fm_x $middle] [list $fm_right $fm_middle $core_width $middle]]
-  set band_b [list [list 0 $middle $core_width $core_height]]
-  if {$fm_middle < $middle} {
-    lappend band_b [list $fm_x $fm_middle $fm_right $middle]
-  }
-  return [list $band_a $band_b]
-}
-
-proc band_free {core_width core_height band_a} {
-  set rects [blocked_rects [macro_places $core_width $core_height $band_a]]
-  set free {}
-  foreach windows [band_windows $core_width $core_height $band_a] {
-    set area 0.0
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {$x0 >= $x1 || $y0 >= $y1} continue
-      set area [expr {$area + ($x1 - $x0) * ($y1 - $y0) - [covered_area $rects $window]}]
-    }
-    lappend free $area
-  }
-  return $free
-}
-
-set low 0.0
-set high [expr {$core_height - 3.0 * $height}]
-while {$high - $low > 0.05} {
-  set band_a [expr {($low + $high) / 2.0}]
-  lassign [band_free $core_width $core_height $band_a] free_a free_b
-  if {[dict get $band_area A] / $free_a > [dict get $band_area B] / $free_b} {
-    set low $band_a
-  } else {
-    set high $band_a
+lassign [macro_box FM0 [dict get $places FM0]] fm_x0 - fm_x1 fm0_top
+lassign [macro_box FM1 [dict get $places FM1]] - fm1_bottom - -
+set loop_y0 [expr {$fm0_top + $keepout_pin_side}]
+set loop_y1 [expr {$fm1_bottom - $keepout_pin_side}]
+set loop_width [expr {$loop_area / $loop_density / ($loop_y1 - $loop_y0)}]
+set loop_x0 [expr {($fm_x0 + $fm_x1 - $loop_width) / 2.0}]
+set loop_x0 [expr {min(max($loop_x0, $pass_margin), $core_width - $pass_margin - $loop_width)}]
+set loop_x0 [expr {round($loop_x0 / 0.48) * 0.48}]
+set loop_x1 [expr {$loop_x0 + round($loop_width / 0.48) * 0.48}]
+set loop_box [list $loop_x0 $loop_y0 $loop_x1 $loop_y1]
+set loop_free [expr {($loop_x1 - $loop_x0) * ($loop_y1 - $loop_y0) - [covered_area $rects $loop_box]}]
+set rest_free [expr {$total_free - $loop_free}]
+set rest_area [expr {$start_area - $loop_area}]
+foreach {label used free} [list loop $loop_area $loop_free rest $rest_area $rest_free] {
+  if {$used / $free > $band_density_limit} {
+    error [format "the %s region would start at %.3f, above %.2f" $label [expr {$used / $free}] $band_density_limit]
   }
 }
-set band_a [expr {round($high / 0.42) * 0.42}]
-lassign [band_free $core_width $core_height $band_a] free_a free_b
-foreach {label free} [list A $free_a B $free_b] {
-  if {[dict get $band_area $label] / $free > $band_density_limit} {
-    error [format "band %s would start at %.3f, above %.2f" $label [expr {[dict get $band_area $label] / $free}] $band_density_limit]
-  }
-}
-set total_free [free_area $core_width $core_height $band_a]
-set places [macro_places $core_width $core_height $band_a]
 
 # die and rows
 set die [list 0 0 [expr {$core_width + 2.0 * $core_margin_x}] [expr {$core_height + 2.0 * $core_margin_y}]]
@@ -291,16 +234,49 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# memories and their keep-outs
+# memories and their keep-outs; an upright memory takes the turn that puts its pins on the
+# side that the plan gives
 proc snap {value} {
   return [expr {round($value / 0.005) * 0.005}]
 }
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set total 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set total [expr {$total + ([$pin xMin] + [$pin xMax]) / 2.0 - [$box xMin]}]
+    incr count
+  }
+  return [expr {$total / $count < ([$box xMax] - [$box xMin]) / 2.0 ? "west" : "east"}]
+}
 dict for {role place} $places {
-  lassign $place x y orientation
+  lassign $place x y side
   set inst [dict get $memories $role]
   set location [list [snap [expr {$core_margin_x + $x}]] [snap [expr {$core_margin_y + $y}]]]
-  place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
+  if {$side in {east west}} {
+    # place_macro checks the unturned footprint against the core, so turned ones are set directly
+    foreach orientation {R90 R270} {
+      $inst setOrient $orientation
+      set box [$inst getBBox]
+      lassign [$inst getLocation] origin_x origin_y
+      $inst setLocation [expr {$origin_x + [dbu [lindex $location 0]] - [$box xMin]}] [expr {$origin_y + [dbu [lindex $location 1]] - [$box yMin]}]
+      if {[pin_side $inst] eq $side} break
+    }
+    if {[pin_side $inst] ne $side} {
+      error "$role: no turn puts its pins on the $side side"
+    }
+  } else {
+    place_macro -macro_name [$inst getName] -location $location -orientation $side -exact
+  }
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lassign [macro_box $role $place] x0 y0 x1 y1
+  if {abs([microns [$box xMin]] - $core_margin_x - $x0) > 0.01 || abs([microns [$box yMin]] - $core_margin_y - $y0) > 0.01 ||
+      abs([microns [$box xMax]] - $core_margin_x - $x1) > 0.01 || abs([microns [$box yMax]] - $core_margin_y - $y1) > 0.01} {
+    error "$role stands at [microns [$box xMin]] [microns [$box yMin]], not at the planned [expr {$core_margin_x + $x0}] [expr {$core_margin_y + $y0}]"
+  }
   lassign [keepout_rect $role $place] x0 y0 x1 y1
   set region [list [expr {max($x0, 0.0) + $core_margin_x}] [expr {max($y0, 0.0) + $core_margin_y}] \
     [expr {min($x1, $core_width) + $core_margin_x}] [expr {min($y1, $core_height) + $core_margin_y}]]
@@ -308,23 +284,43 @@ dict for {role place} $places {
 }
 cut_rows -halo_width_x $keepout_other_side -halo_width_y $keepout_other_side
 
-# Ports by side: north ports leave between the metric and reorder buffers of row N, south
-# ports through the sample gap of row S, and the pass-through bus along band A.
-set fm1 [dict get $places FM1]
-set rb1 [dict get $places RB1]
-set ib1 [dict get $places IB1]
-set ib2 [dict get $places IB2]
-set north_from [expr {$core_margin_x + [lindex $fm1 0] + [dict get $width FM1] + $keepout_other_side}]
-set north_to [expr {$core_margin_x + [lindex $rb1 0] - $keepout_other_side}]
-set south_from [expr {$core_margin_x + [lindex $ib1 0] + [dict get $width IB1] + $keepout_other_side}]
-set south_to [expr {$core_margin_x + [lindex $ib2 0] - $keepout_other_side}]
-set band_a_from [expr {$core_margin_y + $height + $keepout_pin_side}]
-set band_a_to [expr {$core_margin_y + $height + $band_a - $keepout_other_side}]
+# Ports by side: north ports leave through the gap of the north row, south ports through the
+# gap of the south row beside the input buffers, and the pass-through bus along the south row
+# below the upright memories.
+proc right_edge {role} {
+  return [lindex [macro_box $role [dict get $::places $role]] 2]
+}
+proc left_edge {role} {
+  return [lindex [macro_box $role [dict get $::places $role]] 0]
+}
+# In loop_middle the clock, reset and scan ports leave through the south row's gap east of the
+# loop, so that the trees start beside the loop rather than under the upright memories.
+switch $arrangement {
+  loop_middle {
+    set north [list [right_edge FM1] [left_edge RB1]]
+    set samples [list [expr {-$keepout_other_side}] [left_edge TB0]]
+    set south [list [right_edge FM0] [left_edge RB0]]
+  }
+  loop_west {
+    set north [list [right_edge TB1] [left_edge RB1]]
+    set samples [list [right_edge TB0] [left_edge RB0]]
+    set south $samples
+  }
+}
+foreach side {north samples south} {
+  lassign [set $side] from to
+  set ${side}_from [expr {$core_margin_x + $from + $keepout_other_side}]
+  set ${side}_to [expr {$core_margin_x + $to - $keepout_other_side}]
+}
+set column_bottom [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [macro_box $role [dict get $places $role]] 1}]]
+set pass_from [expr {$core_margin_y + $height + $keepout_pin_side}]
+set pass_to [expr {$core_margin_y + $column_bottom - $keepout_other_side}]
 set sides [dict create \
   top [list [format "top:%.2f-%.2f" $north_from $north_to] {llr_* axi_*}] \
-  bottom [list [format "bottom:%.2f-%.2f" $south_from $south_to] {smp_* clk_core clk_ctrl rst_core_n rst_ctrl_n scan_en test_mode scan_in* scan_out*}] \
-  left [list [format "left:%.2f-%.2f" $band_a_from $band_a_to] {pt_in_*}] \
-  right [list [format "right:%.2f-%.2f" $band_a_from $band_a_to] {pt_out_* clk_radio rst_radio_n}]]
+  samples [list [format "bottom:%.2f-%.2f" $samples_from $samples_to] {smp_*}] \
+  bottom [list [format "bottom:%.2f-%.2f" $south_from $south_to] {clk_core clk_ctrl rst_core_n rst_ctrl_n scan_en test_mode scan_in* scan_out*}] \
+  left [list [format "left:%.2f-%.2f" $pass_from $pass_to] {pt_in_*}] \
+  right [list [format "right:%.2f-%.2f" $pass_from $pass_to] {pt_out_* clk_radio rst_radio_n}]]
 set placed {}
 set side_counts {}
 dict for {side spec} $sides {
@@ -348,9 +344,14 @@ if {[llength $missing]} {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks
 
+# later stages read the loop region from the database
+odb::dbStringProperty_create [block] loop_region [join [lmap value [list [expr {$core_margin_x + $loop_x0}] [expr {$core_margin_y + $loop_y0}] \
+  [expr {$core_margin_x + $loop_x1}] [expr {$core_margin_y + $loop_y1}]] {dbu $value}]]
+
 save_stage 2_floorplan
 
 set lines {}
+lappend lines [format "arrangement %s" $arrangement]
 lappend lines [format "die_um %.2f x %.2f" [lindex $die 2] [lindex $die 3]]
 lappend lines [format "die_aspect %.3f" [expr {[lindex $die 2] / [lindex $die 3]}]]
 lappend lines [format "core_um %.2f x %.2f" $core_width $core_height]
@@ -360,14 +361,20 @@ lappend lines [format "spare_area_um2 %.0f (%d groups)" $spare_area $spare_group
 lappend lines [format "start_area_um2 %.0f" $start_area]
 lappend lines [format "free_area_um2 %.0f" $total_free]
 lappend lines [format "start_utilization %.3f" [expr {$start_area / $total_free}]]
-lappend lines [format "band_a_height_um %.2f area_um2 %.0f free_um2 %.0f density %.3f" $band_a [dict get $band_area A] $free_a [expr {[dict get $band_area A] / $free_a}]]
-lappend lines [format "band_b_height_um %.2f area_um2 %.0f free_um2 %.0f density %.3f" [expr {$core_height - 3.0 * $height - $band_a}] [dict get $band_area B] $free_b [expr {[dict get $band_area B] / $free_b}]]
+lappend lines [format "loop_region_um %.2f %.2f %.2f %.2f (%.2f x %.2f, %.2f:1)" \
+  [expr {$core_margin_x + $loop_x0}] [expr {$core_margin_y + $loop_y0}] [expr {$core_margin_x + $loop_x1}] [expr {$core_margin_y + $loop_y1}] \
+  [expr {$loop_x1 - $loop_x0}] [expr {$loop_y1 - $loop_y0}] [expr {max($loop_x1 - $loop_x0, $loop_y1 - $loop_y0) / min($loop_x1 - $loop_x0, $loop_y1 - $loop_y0)}]]
+lappend lines [format "loop_region area_um2 %.0f free_um2 %.0f density %.3f" $loop_area $loop_free [expr {$loop_area / $loop_free}]]
+lappend lines [format "rest area_um2 %.0f free_um2 %.0f density %.3f" $rest_area $rest_free [expr {$rest_area / $rest_free}]]
 lappend lines [format "north_gap_um %.2f" [expr {$north_to - $north_from}]]
+lappend lines [format "sample_gap_um %.2f" [expr {$samples_to - $samples_from}]]
 lappend lines [format "south_gap_um %.2f" [expr {$south_to - $south_from}]]
+lappend lines [format "pass_through_pins_um %.2f to %.2f" $pass_from $pass_to]
 dict for {side count} $side_counts {
   lappend lines "pins_$side $count"
 }
 dict for {role place} $places {
-  lappend lines [format "macro %s %s at %.2f %.2f %s" $role [[dict get $memories $role] getName] {*}$place]
+  set inst [dict get $memories $role]
+  lappend lines [format "macro %s %s at %.2f %.2f %s" $role [$inst getName] [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] [$inst getOrient]]
 }
 write_report 2_floorplan $lines

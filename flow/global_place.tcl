@@ -1,62 +1,80 @@
 source flow/util.tcl
 load_stage 4_pdn
 
-# Each band's cells are held in their band, band A from the south edge to the middle of row M
-# and band B from there to the north edge, so that only the nets between the bands cross row
-# M. The placer honours a region only as a power domain's, takes a region as the box around
-# it, and keeps the other cells out of it. It also takes every fixed cell's and keep-out's
-# area off a region's, wherever it stands. Band A cannot bear that at all, band B can, so band
-# B is the region and band A's cells are placed outside it. For band B the placer then raises
-# the target density to 1.0 (warning GPL-0302); after routability-driven spreading its
-# cells stood at 55 to 73% in 100 um squares (run 004). A second pass that held band A's
-# cells and spread band B's diverged (GPL-0305). No region is left behind, so that the
-# buffers of later stages, which join no group, may stand anywhere.
-set memories [find_memories]
-set middle_box [[dict get $memories TB0] getBBox]
-set middle [expr {([$middle_box yMin] + [$middle_box yMax]) / 2}]
-set core [[block] getCoreArea]
-set row_m_bottom [$middle_box yMin]
+# The trellis loop is placed inside its region, and inside it each destination state's
+# metric registers with the compares and select that feed them in a box of their own, so that
+# the metric broadcast is the loop's only long wiring. States 0 to 3 take the upper half in
+# quarters of the width and states 4 to 7 the lower half, with the shared cells (branch
+# registers and gates that feed several states) in a strip across the middle. The placer
+# honours a region as a power domain's and keeps other cells out of it. It also takes every
+# fixed cell's and keep-out's area off a region's, wherever it stands, so the keep-outs are
+# lifted while it runs. No region is left behind, so that the buffers of later stages, which
+# join no group, may stand anywhere.
 set keepouts {}
 foreach blockage [[block] getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
   odb::dbBlockage_destroy $blockage
 }
-set region [odb::dbRegion_create [block] band_b]
-odb::dbBox_create $region [$core xMin] $row_m_bottom [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region band_b]
-$group setType POWER_DOMAIN
-set domain [odb::dbPowerDomain_create [block] band_b]
-$domain setGroup $group
 
-# The trellis loop gets a fence of its own between FM0 and FM1, nested in band B's region.
 set loop_cells [trellis_loop_cells]
-lassign [trellis_fence $loop_cells] fence_x0 fence_y0 fence_x1 fence_y1 loop_area
-set in_loop {}
-if {$trellis_fence} {
-  set fence_region [odb::dbRegion_create [block] trellis_loop]
-  odb::dbBox_create $fence_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
-  set fence_group [odb::dbGroup_create $fence_region trellis_loop]
-  $fence_group setType POWER_DOMAIN
-  set fence_domain [odb::dbPowerDomain_create [block] trellis_loop]
-  $fence_domain setGroup $fence_group
-  foreach inst $loop_cells {
-    dict set in_loop $inst 1
-    $fence_group addInst $inst
+set groups [expr {$loop_groups ? [loop_state_groups $loop_cells] : [dict create all $loop_cells]}]
+set group_area {}
+dict for {name cells} $groups {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  dict set group_area $name $area
+}
+set loop_area [tcl::mathop::+ {*}[dict values $group_area]]
+lassign [loop_region_box] loop_x0 loop_y0 loop_x1 loop_y1
+set core [[block] getCoreArea]
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+proc on_row {y} {
+  set bottom [[[block] getCoreArea] yMin]
+  return [expr {$bottom + round(double($y - $bottom) / $::row_height) * $::row_height}]
+}
+proc on_site {x} {
+  set left [[[block] getCoreArea] xMin]
+  return [expr {$left + round(double($x - $left) / $::site_width) * $::site_width}]
+}
+set strip [expr {$loop_groups ? ($loop_y1 - $loop_y0) * [dict get $group_area shared] / $loop_area : 0.0}]
+set middle [expr {($loop_y0 + $loop_y1) / 2.0}]
+set strip_y0 [on_row [expr {$middle - $strip / 2.0}]]
+set strip_y1 [on_row [expr {$middle + $strip / 2.0}]]
+set loop_y0 [on_row $loop_y0]
+set loop_y1 [on_row $loop_y1]
+set boxes [dict create shared [list $loop_x0 $strip_y0 $loop_x1 $strip_y1]]
+for {set state 0} {$state < 8} {incr state} {
+  set column [expr {$state % 4}]
+  set x0 [on_site [expr {$loop_x0 + ($loop_x1 - $loop_x0) * $column / 4.0}]]
+  set x1 [on_site [expr {$loop_x0 + ($loop_x1 - $loop_x0) * ($column + 1) / 4.0}]]
+  if {$state < 4} {
+    dict set boxes $state [list $x0 $strip_y1 $x1 $loop_y1]
+  } else {
+    dict set boxes $state [list $x0 $loop_y0 $x1 $strip_y0]
   }
 }
+if {!$loop_groups} {
+  set boxes [dict create all [list $loop_x0 $loop_y0 $loop_x1 $loop_y1]]
+} elseif {[dict size $groups] != 9} {
+  error "the loop's cells fall into [dict size $groups] groups, not eight states and the shared cells"
+}
 
-set band_count {A 0 B 0}
-set band_a_cells {}
-dict for {name label} [band_labels] {
-  dict incr band_count $label
-  set inst [[block] findInst $name]
-  if {[dict exists $in_loop $inst]} continue
-  if {$label eq "B"} {
+set fences {}
+dict for {name cells} $groups {
+  set region [odb::dbRegion_create [block] loop_$name]
+  odb::dbBox_create $region {*}[dict get $boxes $name]
+  set group [odb::dbGroup_create $region loop_$name]
+  $group setType POWER_DOMAIN
+  set domain [odb::dbPowerDomain_create [block] loop_$name]
+  $domain setGroup $group
+  foreach inst $cells {
     $group addInst $inst
-  } else {
-    lappend band_a_cells $inst
   }
+  lappend fences [list $region $group $domain]
 }
 
 # The pass-through's first stage stands at the west pins and its second at the east pins, as
@@ -119,38 +137,14 @@ foreach item $pass_flops {
   [lindex $item 2] setPlacementStatus PLACED
 }
 
-proc count_misplaced {band_a_cells} {
-  set in_a {}
-  foreach inst $band_a_cells {
-    dict set in_a $inst 1
+foreach fence $fences {
+  lassign $fence region group domain
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
   }
-  set misplaced {A 0 B 0}
-  foreach inst [[block] getInsts] {
-    if {![is_standard_cell $inst]} continue
-    set label [expr {[dict exists $in_a $inst] ? "A" : "B"}]
-    set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {($label eq "A") == [in_band_b $x $y]} {
-      dict incr misplaced $label
-    }
-  }
-  return $misplaced
-}
-
-foreach inst [$group getInsts] {
-  $group removeInst $inst
-}
-odb::dbPowerDomain_destroy $domain
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
-if {$trellis_fence} {
-  foreach inst [$fence_group getInsts] {
-    $fence_group removeInst $inst
-  }
-  odb::dbPowerDomain_destroy $fence_domain
-  odb::dbGroup_destroy $fence_group
-  odb::dbRegion_destroy $fence_region
+  odb::dbPowerDomain_destroy $domain
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 foreach keepout $keepouts {
   lassign $keepout x0 y0 x1 y1 soft density
@@ -161,8 +155,40 @@ foreach keepout $keepouts {
   $blockage setMaxDensity $density
 }
 
-set misplaced [count_misplaced $band_a_cells]
-set loop_figures [loop_placement_lines $loop_cells [list $fence_x0 $fence_y0 $fence_x1 $fence_y1] $loop_area]
+# loop cells outside their box and other cells inside the loop region
+set outside 0
+dict for {name cells} $groups {
+  lassign [dict get $boxes $name] x0 y0 x1 y1
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      incr outside
+    }
+  }
+}
+set in_loop {}
+foreach inst $loop_cells {
+  dict set in_loop $inst 1
+}
+set intruders 0
+foreach inst [[block] getInsts] {
+  if {![is_standard_cell $inst] || [dict exists $in_loop $inst]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x > $loop_x0 && $x < $loop_x1 && $y > $loop_y0 && $y < $loop_y1} {
+    incr intruders
+  }
+}
+set loop_figures [loop_placement_lines $loop_cells [list $loop_x0 $loop_y0 $loop_x1 $loop_y1] $loop_area]
+set group_lines {}
+dict for {name cells} $groups {
+  lassign [dict get $boxes $name] x0 y0 x1 y1
+  lappend group_lines [format "loop_group %s cells %d area_um2 %.0f box_um %.1f x %.1f density %.3f" $name [llength $cells] [dict get $group_area $name] \
+    [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] [expr {[dict get $group_area $name] / ([microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]])}]]
+}
 
 # Synthesis leaves one tie cell for each constant, with thousands of loads. Each gets split
 # into ties of at most eight neighbouring loads, placed among them.
@@ -237,8 +263,7 @@ estimate_parasitics -placement
 save_stage 5_global_place
 
 write_report 5_global_place [concat \
-  [list "band_a_cells [dict get $band_count A]" "band_b_cells [dict get $band_count B]" \
-    "outside_their_band_a [dict get $misplaced A]" "outside_their_band_b [dict get $misplaced B]" \
+  [list "loop_cells_outside_their_box $outside" "other_cells_in_loop_region $intruders" \
     "pass_through_flops_moved $pass_moved" "ties_added $ties_added" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
-  $loop_figures \
+  $loop_figures $group_lines \
   [clock_slack_lines]]

@@ -55,4 +55,4 @@ report_checks -path_group clk_core -group_path_count 10 -endpoint_path_count 1 -
 report_checks -path_group clk_core -group_path_count 3 -fields {fanout capacitance slew} -digits 3 >> $out/9_repair.paths
 write_report 9_repair [concat \
   [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]] "chain_buffers_removed $chained" "port_buffers $port_buffers"] \
-  [clock_slack_lines]]
+  [clock_slack_lines] [loop_lines]]

@@ -27,8 +27,8 @@ foreach pattern $dont_use {
 set_dont_use $dont_use_cells
 
 # Metal2 and Metal3 keep part of their tracks in reserve for pin access, where detailed
-# routing spends most of its time on this kit. The vertical tracks through row M's channels
-# bind here, so less is reserved than the 0.65, 0.5 and 0.15 that served smaller blocks: at 30
+# routing spends most of its time on this kit. The vertical tracks through the channels of the
+# three-row plan's middle row bound there, so less is reserved than the 0.65, 0.5 and 0.15 that served smaller blocks: at 30
 # iterations those gave an overflow of 9,715 and 0.45, 0.35 and 0.1 gave 6,168 on the placement
 # of run 003. On run 011's placement the overflow left after 50 iterations without the trunks'
 # rule (55) was all horizontal, each one track over, in band B at x 727 to 806 um; the rule's

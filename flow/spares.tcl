@@ -201,28 +201,39 @@ proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-# A spare flop takes the clock of the nearest scan flop in its own band: across row M, the
-# radio flops at the band A ends drew 49 radio tree nets over the row (run 005).
-set flop_band {}
-dict for {root flops} $scan_flops_by_clock {
-  foreach inst $flops {
-    dict set flop_band $inst [in_band_b {*}[inst_center $inst]]
-  }
-}
 proc nearest_flop {x y} {
   set best ""
   set distance 1e30
-  set side [in_band_b $x $y]
   dict for {root flops} $::scan_flops_by_clock {
     foreach inst $flops {
       lassign [inst_center $inst] fx fy
-      if {[dict get $::flop_band $inst] != $side} continue
       set d [expr {($fx - $x) ** 2 + ($fy - $y) ** 2}]
       if {$d < $distance} {
         set distance $d
         set best [list $root $inst]
       }
     }
+  }
+  return $best
+}
+
+# The free stretch of the row at y that holds x, or else the nearest one. A group's line is
+# kept inside it: centred on a site in the channel between two upright memories, a group spilled
+# over the keep-outs and legalizing split it across the memory.
+proc stretch_at {x y} {
+  set best ""
+  set distance 1e30
+  foreach stretch $::stretches {
+    lassign $stretch x0 x1 y0
+    if {abs($y0 - $y) > 0.01} continue
+    set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+    if {$d < $distance} {
+      set distance $d
+      set best [list $x0 $x1]
+    }
+  }
+  if {$best eq ""} {
+    error "no free stretch in the row at $y"
   }
   return $best
 }
@@ -290,7 +301,9 @@ foreach point $points {
   set members {}
   foreach slot {0 1 2} {
     set x [expr {$px - [lindex $line_width $slot] / 2.0}]
-    set x [expr {$row_x0 + round(($x - $row_x0) / $site_width) * $site_width}]
+    lassign [stretch_at $px [lindex $lines $slot]] free_x0 free_x1
+    set x [expr {max($free_x0, min($x, $free_x1 - [lindex $line_width $slot]))}]
+    set x [expr {$row_x0 + ceil(($x - $row_x0) / $site_width - 1e-6) * $site_width}]
     set y [dbu [lindex $lines $slot]]
     foreach {name master} [lindex $line_cells $slot] {
       set inst [odb::dbInst_create [block] [$db findMaster $master] ${prefix}_$name]

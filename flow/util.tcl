@@ -253,81 +253,6 @@ proc spare_ties_low {} {
   return [expr {int(ceil($low / 8.0))}]
 }
 
-# The band of each standard cell, A or B. A register takes the band of its unit (band A
-# units by type, plus the top-level instances that config.tcl names), a memory wrapper's
-# register that of its memory, and a gate that of the register or memory it feeds, found by
-# walking back from their inputs. Cells that feed nothing labelled stay in band B.
-proc band_labels {} {
-  set units {}
-  set unit_file [open $::out/1_synth.units]
-  foreach line [split [string trim [read $unit_file]] "\n"] {
-    dict set units [lindex $line 0] [lindex $line 1]
-  }
-  close $unit_file
-  set memories [find_memories]
-  set wrapper_band {}
-  dict for {role inst} $memories {
-    set path [join [lrange [split [$inst getName] .] 0 end-1] .]
-    dict set wrapper_band $path [expr {[string match IB* $role] ? "A" : "B"}]
-  }
-  set band {}
-  set queue {}
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set role [lindex [dict keys [dict filter $memories value $inst]] 0]
-      dict set band [$inst getName] [expr {[string match IB* $role] ? "A" : "B"}]
-      lappend queue $inst
-    } elseif {[$master isSequential]} {
-      set parts [split [plain_name [$inst getName]] .]
-      set label B
-      for {set depth [expr {[llength $parts] - 1}]} {$depth > 0} {incr depth -1} {
-        set path [join [lrange $parts 0 [expr {$depth - 1}]] .]
-        if {$path in $::band_a_instances} {
-          set label A
-          break
-        }
-        if {[dict exists $units $path]} {
-          if {[dict get $units $path] in $::band_a_units} {
-            set label A
-            break
-          }
-          if {[dict exists $wrapper_band $path]} {
-            set label [dict get $wrapper_band $path]
-            break
-          }
-        }
-      }
-      dict set band [$inst getName] $label
-      lappend queue $inst
-    }
-  }
-  while {[llength $queue]} {
-    set next {}
-    foreach inst $queue {
-      set label [dict get $band [$inst getName]]
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set source [$driver getInst]
-        if {[dict exists $band [$source getName]] || [[$source getMaster] isSequential]} continue
-        dict set band [$source getName] $label
-        lappend next $source
-      }
-    }
-    set queue $next
-  }
-  foreach inst [[block] getInsts] {
-    if {[is_standard_cell $inst] && ![dict exists $band [$inst getName]]} {
-      dict set band [$inst getName] B
-    }
-  }
-  return $band
-}
-
 # Setup repair can string single-load rebuffer cells in series (16 on the trellis loop, 1.6 ns,
 # run 004), which later repair does not undo. A string is taken out only where it stands on a
 # path that still fails after repair, three buffers or more in a row on that path. They go by
@@ -411,28 +336,55 @@ proc trellis_loop_cells {} {
   return [dict keys $loop]
 }
 
-# The loop's fence: between the pin-side keep-outs of FM0 and FM1, centred on them, as wide
-# as the loop's cells need at the fence density. Returns the box in database units.
-proc trellis_fence {loop_cells} {
-  set memories [find_memories]
-  set fm0 [[dict get $memories FM0] getBBox]
-  set fm1 [[dict get $memories FM1] getBBox]
-  set area 0.0
+# Cells of the loop by destination state: a state's metric registers and every gate that
+# feeds them and no other state's. Gates that feed several states, and the branch registers,
+# are shared. Returns a dict from state to cells, with the shared ones under "shared".
+proc loop_state_groups {loop_cells} {
+  set in_loop {}
   foreach inst $loop_cells {
-    set area [expr {$area + [master_area [$inst getMaster]]}]
+    dict set in_loop $inst 1
   }
-  set y0 [expr {[$fm0 yMax] + [dbu $::keepout_pin_side]}]
-  set y1 [expr {[$fm1 yMin] - [dbu $::keepout_pin_side]}]
-  set width [dbu [expr {$area / $::fence_density / [microns [expr {$y1 - $y0}]]}]]
-  set centre [expr {([$fm0 xMin] + [$fm0 xMax]) / 2}]
-  set site [[lindex [[block] getRows] 0] getSite]
-  set pitch [$site getWidth]
-  set x0 [expr {($centre - $width / 2) / $pitch * $pitch}]
-  set row_height [$site getHeight]
-  set core [[block] getCoreArea]
-  set y0 [expr {[$core yMin] + int(ceil(double($y0 - [$core yMin]) / $row_height)) * $row_height}]
-  set y1 [expr {[$core yMin] + ($y1 - [$core yMin]) / $row_height * $row_height}]
-  return [list $x0 $y0 [expr {$x0 + $width / $pitch * $pitch}] $y1 $area]
+  set reach {}
+  foreach inst $loop_cells {
+    if {![regexp {^trellis\.metric\[(\d+)\]\[\d+\]_reg$} [plain_name [$inst getName]] -> state]} continue
+    dict set reach $inst $state 1
+    set queue [list $inst]
+    set seen [dict create $inst 1]
+    while {[llength $queue]} {
+      set next {}
+      foreach cell $queue {
+        foreach iterm [$cell getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+          set source [$driver getInst]
+          if {[dict exists $seen $source] || ![dict exists $in_loop $source] || [[$source getMaster] isSequential]} continue
+          dict set seen $source 1
+          dict set reach $source $state 1
+          lappend next $source
+        }
+      }
+      set queue $next
+    }
+  }
+  set groups {shared {}}
+  foreach inst $loop_cells {
+    if {[dict exists $reach $inst] && [dict size [dict get $reach $inst]] == 1} {
+      dict lappend groups [lindex [dict keys [dict get $reach $inst]] 0] $inst
+    } else {
+      dict lappend groups shared $inst
+    }
+  }
+  return $groups
+}
+
+# the loop region that the floorplan wrote into the database, in database units
+proc loop_region_box {} {
+  set property [odb::dbStringProperty_find [block] loop_region]
+  if {$property eq "NULL"} {
+    error "the database holds no loop region"
+  }
+  return [$property getValue]
 }
 
 # fence, the loop cells' box and their longest net, as lines of a stage report
@@ -486,27 +438,69 @@ proc loop_placement_lines {loop_cells fence area} {
       }
     }
   }
+  # the select: the last three levels of gates before the state-metric registers
+  set select {}
+  set queue {}
+  foreach inst $loop_cells {
+    if {[regexp {^trellis\.metric\[\d+\]\[\d+\]_reg$} [plain_name [$inst getName]]]} {
+      lappend queue $inst
+    }
+  }
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        set source [$driver getInst]
+        if {[dict exists $select $source] || [[$source getMaster] isSequential] || ![is_standard_cell $source]} continue
+        dict set select $source 1
+        lappend next $source
+      }
+    }
+    set queue $next
+  }
+  set select_longest 0
+  set select_net ""
+  foreach inst [dict keys $select] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      set boxes [lmap load [$net getITerms] {[$load getInst] getBBox}]
+      set span [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+      if {$span > $select_longest} {
+        set select_longest $span
+        set select_net [$net getName]
+      }
+    }
+  }
   return [list \
     [format "loop_cells %d area_um2 %.0f" [llength $loop_cells] $area] \
     [format "loop_fence_um %.1f %.1f %.1f %.1f (%.1f x %.1f)" [microns $fx0] [microns $fy0] [microns $fx1] [microns $fy1] [microns [expr {$fx1 - $fx0}]] [microns [expr {$fy1 - $fy0}]]] \
     [format "loop_cells_inside_fence %d" $inside] \
     [format "loop_cells_box_um %.1f %.1f %.1f %.1f (%.1f x %.1f)" [microns $x0] [microns $y0] [microns $x1] [microns $y1] [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]] \
-    [format "loop_longest_net_um %.1f %s" [microns $longest] $longest_net]]
+    [format "loop_longest_net_um %.1f %s" [microns $longest] $longest_net] \
+    [format "select_longest_net_um %.1f %s (%d gates)" [microns $select_longest] $select_net [dict size $select]]]
 }
 
-# Band B lies above the middle of row M, and over the lowered FM0 above FM0's middle.
-# Takes a point in microns.
-proc in_band_b {x y} {
-  if {![info exists ::band_b_bounds]} {
-    set memories [find_memories]
-    set row_m [[dict get $memories TB0] getBBox]
-    set fm0 [[dict get $memories FM0] getBBox]
-    set ::band_b_bounds [list [microns [expr {([$row_m yMin] + [$row_m yMax]) / 2}]] \
-      [microns [$fm0 xMin]] [microns [$fm0 xMax]] [microns [expr {([$fm0 yMin] + [$fm0 yMax]) / 2}]]]
+# the loop's worst setup endpoint at the slow corner, with its box and longest nets
+proc loop_lines {} {
+  set loop_cells [trellis_loop_cells]
+  set area 0.0
+  foreach inst $loop_cells {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
   }
-  lassign $::band_b_bounds middle fm_x0 fm_x1 fm_middle
-  return [expr {$y > $middle || ($x >= $fm_x0 && $x <= $fm_x1 && $y > $fm_middle)}]
+  set pins [get_pins -quiet {trellis.metric[*][*]_reg/D}]
+  if {![llength $pins]} {
+    error "no state-metric register inputs found"
+  }
+  set scene [expr {[catch {sta::find_scene slow_1p08V_125C} found] || $found eq "NULL" ? {} : {-scenes slow_1p08V_125C}}]
+  set path [find_timing_paths {*}$scene -to $pins -path_delay max -sort_by_slack -group_path_count 1]
+  set worst [format "loop_setup_wns %.3f %s" [get_property [lindex $path 0] slack] [get_full_name [get_property [lindex $path 0] endpoint]]]
+  return [concat [list $worst] [loop_placement_lines $loop_cells [loop_region_box] $area]]
 }
+
 proc remove_rebuffer_chains {} {
   return [remove_chains_on_failing_paths]
 }

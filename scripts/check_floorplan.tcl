@@ -280,14 +280,16 @@ proc gap_of {gaps x0 x1} {
 # ports by side
 set sides {
   north {llr_* axi_*}
-  south {smp_* clk_core clk_ctrl rst_core_n rst_ctrl_n scan_en test_mode scan_in* scan_out*}
+  samples {smp_*}
+  south {clk_core clk_ctrl rst_core_n rst_ctrl_n scan_en test_mode scan_in* scan_out*}
   west {pt_in_*}
   east {pt_out_* clk_radio rst_radio_n}
 }
-set gaps [dict create north [row_gaps {TB1 FM1 RB1}] south [row_gaps {TB0 FM0 RB0}]]
+set edges {north north samples south south south west west east east}
+set gaps [dict create north [row_gaps {TB1 FM1 RB1}] samples [row_gaps {TB0 FM0 RB0}] south [row_gaps {TB0 FM0 RB0}]]
 set wrong {}
 set counted 0
-set used_gaps {north {} south {}}
+set used_gaps {north {} samples {} south {}}
 set off_band {}
 set pin_layers {}
 dict for {side patterns} $sides {
@@ -298,9 +300,9 @@ dict for {side patterns} $sides {
       incr counted
       lassign [box_um [$bterm getBBox]] x0 y0 x1 y1
       set at [expr {$y1 >= $dy1 - 0.01 ? "north" : $y0 <= $dy0 + 0.01 ? "south" : $x0 <= $dx0 + 0.01 ? "west" : $x1 >= $dx1 - 0.01 ? "east" : "inside"}]
-      if {$at ne $side} {
+      if {$at ne [dict get $edges $side]} {
         lappend wrong "$name on $at"
-      } elseif {$side in {north south}} {
+      } elseif {$side in {north samples south}} {
         dict set used_gaps $side [gap_of [dict get $gaps $side] $x0 $x1] 1
       } elseif {$y0 < $row_s_top || $y1 > $column_bottom} {
         lappend off_band $name
@@ -321,23 +323,31 @@ foreach bterm [[block] getBTerms] {
 }
 judge [expr {![llength $wrong] && $counted == $signal_ports}] "ports on the plan's sides: $counted of $signal_ports placed by side[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 9]" : ""}]"
 
-# North ports leave through one gap of the north row. South ports leave through one gap of
-# the south row, which lies under the upright memories.
+# North ports leave through one gap of the north row. Sample ports leave through one gap of
+# the south row, under the upright memories, and the clock, reset and scan ports through one
+# gap of the south row.
 set column_x0 [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [dict get $boxes $role] 0}]]
 set column_x1 [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [dict get $boxes $role] 2}]]
-foreach side {north south} {
+foreach side {north samples south} {
+  set row [dict get $edges $side]
   set found [dict keys [dict get $used_gaps $side]]
   set text [join [lmap gap $found {expr {$gap eq "none" ? "over a memory" : [format "%.2f to %.2f" {*}$gap]}}] ", "]
   if {[llength $found] != 1 || $found eq "none"} {
-    judge 0 "$side ports in one gap of the $side row: [llength $found] places ($text)"
+    judge 0 "$side ports in one gap of the $row row: [llength $found] places ($text)"
     continue
   }
   lassign [lindex $found 0] x0 x1
-  if {$side eq "north"} {
-    judge [expr {$x1 - $x0 >= 70.0}] [format "north ports in the north row's gap %s, %.2f um wide (at least 70)" $text [expr {$x1 - $x0}]]
-  } else {
-    judge [expr {$x0 < $column_x1 && $x1 > $column_x0}] [format "south ports in the south row's gap %s, %s the upright memories at %.2f to %.2f" \
-      $text [expr {$x0 < $column_x1 && $x1 > $column_x0 ? "under" : "away from"}] $column_x0 $column_x1]
+  switch $side {
+    north {
+      judge [expr {$x1 - $x0 >= 70.0}] [format "north ports in the north row's gap %s, %.2f um wide (at least 70)" $text [expr {$x1 - $x0}]]
+    }
+    samples {
+      judge [expr {$x0 < $column_x1 && $x1 > $column_x0}] [format "sample ports in the south row's gap %s, %s the upright memories at %.2f to %.2f" \
+        $text [expr {$x0 < $column_x1 && $x1 > $column_x0 ? "under" : "away from"}] $column_x0 $column_x1]
+    }
+    south {
+      judge 1 [format "clock, reset and scan ports in the south row's gap %s" $text]
+    }
   }
 }
 judge [expr {![llength $off_band]}] [format "pass-through ports, clk_radio and rst_radio_n between the south row (top %.2f) and the upright memories (bottom %.2f)%s" \

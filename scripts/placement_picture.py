@@ -1,6 +1,5 @@
-# A picture of a placement: memories grey, trellis loop cells red, spare cells green,
-# clock cells orange and the other cells blue, one pixel for each cell at 2 um a pixel.
-# Reads the cell list that scripts/placement_picture.tcl writes.
+# A picture of a placement, one pixel for each cell at 2 um a pixel, coloured by class (see
+# colours below). Reads the cell list that scripts/placement_picture.tcl writes.
 import struct
 import sys
 import zlib
@@ -12,7 +11,16 @@ scale = 2000.0
 colours = {
     "memory": (120, 120, 120),
     "loop": (220, 40, 40),
-    "other": (60, 110, 220),
+    "acs": (250, 150, 150),
+    "correlator": (60, 110, 220),
+    "input": (0, 190, 210),
+    "bmu": (150, 60, 200),
+    "llr": (0, 140, 120),
+    "output": (120, 200, 80),
+    "passthru": (200, 180, 0),
+    "control": (140, 90, 40),
+    "wrapper": (40, 60, 120),
+    "other": (170, 170, 210),
     "spare": (20, 170, 20),
     "clock": (240, 160, 0),
 }
