@@ -274,7 +274,9 @@ Findings after the first routed design
 --------------------------------------
 
 Each of these was found by reading a run's paths, congestion or extraction;
-the run records give the figures.
+the run records give the figures. F28 to F34 were found by reading the project
+at 780e095 as a hand-off would be read, with runs 033 and 040, without running
+the flow. F35 follows from F25 and F27.
 
 .. list-table::
    :header-rows: 1
@@ -823,7 +825,151 @@ the run records give the figures.
        place. Moving macros of rows M and N toward the ends gives band B at
        most that gap's width in extra height; the loop's fence stays about
        1,419 x 412 um (run 040's virtual fence).
-     - Open: the loop keeps band B's full height between FM0 and FM1. A
-       near-square region would need a larger outline or fewer memories in
-       rows N and M, both outside the frozen plan.
+     - Superseded by F35. The premise, a frozen arrangement of unturned
+       memories in three rows, no longer holds: since a0e965b the middle row
+       is gone, the input buffers stand upright at the west end, and the loop
+       has a region of 850.56 x 659.88 um between FM0 and FM1. Up to run 040
+       the loop kept band B's full height between FM0 and FM1.
      - Run 040's floorplan report; the memories' sizes in the kit's views.
+   * - F28
+     - ``make signoff`` ended with "sign-off and own checks passed" while
+       both verdicts were SIGNOFF OPEN, in runs 033 and 040. The sign-off
+       driver counted only a non-zero exit of the signoff command, which
+       exits 0 on SIGNOFF OPEN as it does on SIGNOFF PASS.
+     - Fixed. The driver reads each revision's verdict from its run's
+       ``report.json`` and log (``scripts/signoff_verdict.py``) and prints
+       both verdicts and every open key. ``make signoff`` fails unless both
+       verdicts are SIGNOFF PASS and every own check passes. A missing,
+       unparsed or stale report fails.
+     - ``make check-verdict-inputs``: the reader passes a hand-written PASS
+       report and fails an open, a missing, a truncated and a stale one. On
+       a copy of run 040's sign-off both verdicts read SIGNOFF OPEN (setup
+       -0.477 ns) and the driver ended with exit 1 and ``NOT SIGNED OFF``.
+   * - F29
+     - Revision B's scan shift, X check, targets, clock and clock-slew checks
+       ran on A's database and RTL in runs 033 and 040. Only B's own sign-off,
+       the XOR against A and B's spare coverage read B's layout, yet the
+       README and the release notes reported every own check for both
+       revisions. B rewires a scan flop and its router moves other nets'
+       wires, so A's results do not stand for B's layout.
+     - Fixed. The driver runs each of these checks on B's final database,
+       the parasitics of B's sign-off and B's patched RTL, under log names
+       ending in ``_revb``. The scan shift and X check scripts take the
+       database or design list and an output folder for this.
+     - B's own checks in the run of record. On run 040's revision B
+       database, run after the fix and outside a run of record, every one
+       passed (trellis skew 0.133, 0.094 and 0.072 ns and clock-tree slew at
+       most 149.1, 97.1 and 81.2 ps at slow, typical and fast).
+   * - F30
+     - Three mutants break rules that the specification states, and the bench
+       had no assertion on any of them: FM0's macro enable not held off by
+       ``scan_en`` and ``ib_read[3]`` stuck at 1 (both survivors of the
+       default draw), and the correlator's clock-gate enable stuck at 1 (seed
+       2, which the signoff command proves equivalent, since only a
+       power-saving enable changes). A fourth, ``acs_free`` stuck at 1 in
+       ``acs_waiting`` (seed 2), was called equivalent in the README although
+       the command's proof did not finish.
+     - Bench assertions could not be added: sign-off's design check fails a
+       bench that reaches inside the design, a bind included (bench/inside),
+       and the mutants run on a flat netlist. The rules are proved on the RTL
+       instead (``make formal``, SBY on smtbmc z3): ``scan_en`` holds all ten
+       macro enables off, an IB is read only at a correlator request, the
+       clock gates of the correlator, the ACS control group and the output
+       unit are closed while their unit is idle, and, by k-induction from
+       reset, ``acs_waiting`` is unchanged with ``acs_free`` held at 1.
+       Sign-off's mutant figures do not change with the proofs. Mutants 15
+       and 21 of the default draw and mutant 25 of seed 2 (``acs_free``)
+       still count as survivors there, because the bench does not kill them.
+       ``make formal`` is not in CI.
+     - ``make formal``, and ``make formal-fails``, in which each proof fails
+       on its mutant and the ``acs_waiting`` proof without its reset. Signoff
+       mutants, the same before and after the proofs: 28 of 30 in the default
+       draw (run 040), 29 of 30 in seed 2, control 20 of 20.
+   * - F31
+     - Revision B's guards passed bad layouts. The XOR accepted any change
+       on the power grid's layers (TopVia1 to TopMetal2), the spares check
+       reported removed or moved spares without failing, and the ECO
+       sessions, B's included, only reported router violations and antenna
+       nets.
+     - Fixed. The XOR reads the kit's layer table at run time and only
+       reports differences on Metal1 to Metal5 and Via1 to Via4. Every other
+       drawn layer must match, and a layer that the table does not name
+       fails. Given A's database, the spares check fails where a spare of A
+       was removed, moved, resized or rewired other than as B's ECO report
+       names. The timing ECO, the electrical ECO and B's ECO stop where the
+       detailed router leaves violations or antenna nets.
+     - ``make check-revb-bad-inputs``: a box on Activ, one on TopMetal1 and
+       one on layer 250/0 each fail the XOR, and a moved spare, a resized
+       spare and a B report without the tail tie-high each fail the spares
+       check. ``make check-eco-bad-inputs``: each ECO script's route
+       acceptance fails on a marker report and an antenna report with one
+       entry each.
+   * - F32
+     - The timing ECO routed the whole block again and kept its result
+       whatever it was, even where setup, hold or slew got worse, and its
+       results moved by tenths of a nanosecond between runs.
+     - Added. The stage compares its result with the routed database's
+       extraction at each corner: setup WNS and hold WNS over all clocks (0
+       where met) and the counts of pins over their slew and capacitance
+       limits. Where any figure is worse it writes the routed database as
+       its output and reports ``eco_result passed_on`` with the reason. WNS
+       is judged per corner across all clocks, because a rule per clock
+       would have refused run 040's ECO for clk_ctrl's hold at slow (0.298
+       to 0.281 ns, met both times). The decision inside the stage's own
+       session, with the copy of the routed database, has not yet run end to
+       end, because the timing ECO takes about 1.6 h. A run of record will
+       show it.
+     - ``make check-eco-bad-inputs``: the rule keeps run 040's ECO result
+       (setup at slow -1.128 to -0.616 ns, ``eco_result kept``) and passes on
+       each result made worse by one figure. The ECO stage's report in the
+       run of record.
+   * - F33
+     - The data slew limit was 1.000 ns while its written reason, an eighth
+       of the 7.5 ns period, gives 0.9375 ns. The worst pin of runs 033 and
+       040 (``trellis.cell8396/B``, 0.977 ns at slow) passed only in that
+       gap.
+     - Fixed. The limit is 0.9375 ns, as its reason says. Run 040's layout
+       does not meet it: timed again with 0.9375 ns, sign-off's electrical
+       check fails with 5 pins over at slow, ``trellis.cell8396/B`` the
+       worst. ``make slew-margin`` lists the pins within 5% of the limit or
+       over it from sign-off's reports, and the integration notes name them.
+     - Sign-off's electrical check in the run of record; ``make
+       check-slew-margin-inputs``.
+   * - F34
+     - The integration notes gave the block the whole 3% IR budget and did
+       not say whether the GDS holds metal fill or which mode the timing
+       models cover. Some README figures named neither run nor tool (44,041
+       cells), and the spare share did not state its denominator.
+     - Fixed. The integration notes give the block's static drop per rail
+       (run 040: VDD 7.50 mV or 0.62%, VSS 6.85 mV or 0.57%) and the 2.38%
+       and 2.43% left to the chip's grid, state that the GDS holds no fill,
+       and that the models cover func at the slow, typical and fast corners.
+       Every README figure names its run and tool, and the spare share is
+       given over the 57,962 standard cells (3.28%) and over all 105,808
+       instances (1.80%).
+     - The README and integration notes, taken from the run of record.
+   * - F35
+     - Up to run 040 the loop stood in band B, 455 um high between the
+       north and middle memory rows. Its cells spread over 1,755 x 612 um
+       and its wires took about 3.1 ns of the period (F25, F27), and a
+       destination state's compares and select lay spread across the loop
+       instead of by its register (on run 040's worst path the select took
+       2.75 ns).
+     - New macro arrangement (a0e965b). The middle row is gone. Each of a
+       north and a south edge row holds a term buffer, a metric buffer and
+       a reorder buffer, and the four input buffers stand upright at the
+       west end in two facing pairs. The loop has one region between FM0 and
+       FM1, 850.56 x 659.88 um (1.29:1), as wide as its cells need at a
+       density of 0.525 at the start. A box for each destination state
+       inside the region was tried and made the loop worse. Synthesis shares
+       the compare terms of each pair of metrics among all eight states, so
+       those cells stood in the shared strip and each compare took two long
+       hops. With the state boxes the loop read -0.375 ns after placement
+       repair and -1.730 ns after the trees, against +0.293 ns after
+       placement repair with one region (floorplan trials of arrangement
+       loop_middle, runs 045 and 047). The boxes stay in the flow as an
+       option (``loop_groups``) and are off.
+     - The run of record at a0e965b: the placement picture by unit, the
+       loop region's density after placement repair (at most about 60%),
+       and the loop's box, longest net, the select's longest net and slack
+       after repair, after the trees, on global routes and at sign-off.
