@@ -4,9 +4,12 @@ Effingham-EQ release 1.1
 Release 1.1 delivers revisions A and B of the block as built by run 033, the
 release run (``runs/033-release-run.rst``). Neither revision is signed off:
 setup in the trellis loop stays open, after the attempts that the README's
-Status section and the design review list; every other check of sign-off
-and every own check passes in both revisions. The release is made with that
-miss open; it is listed below with its best figure and what limits it.
+Status section and the design review list. Every other check of sign-off
+passes in both revisions, and every own check that was run passes. Revision
+B's scan shift, X check, targets, clocks and clock slew were run on A's
+database and RTL, not on B's (design review F29). The release is made with
+the setup miss open. It is listed below with its best figure and what limits
+it.
 Release 1.1 replaces release 1.0 (run 030, below), whose slew, capacitance
 and trellis-skew misses run 033's electrical ECO closed.
 
@@ -18,8 +21,9 @@ Commit
   built from empty at 4d52114 and the ECO made at 8b00c62, all up to date by
   their hashes at the commits below. ``make signoff THREADS=8`` at 2f04cba
   made the electrical ECO and every later stage of both revisions, and at
-  56c20d0, which changes ``signoff/pending`` alone, the sign-off and own
-  checks of both revisions (``runs/033-release-run.rst`` gives the earlier
+  56c20d0, which changes ``signoff/pending`` alone, the sign-off of both
+  revisions and the own checks, B's scan shift, X check, targets, clocks and
+  clock slew on A's database (``runs/033-release-run.rst`` gives the earlier
   attempts and why they ended). The release commit changes documents and
   ``runs/signoff.csv`` (the run's recorded figures); a clean checkout at the
   release commit makes the same stages from the same inputs with ``make
@@ -33,8 +37,10 @@ Commit
   passed in both revisions' sign-off).
 - CI: ``bash .ci/run`` on a fresh clone at the release commit (8638b23)
   with an empty HOME passed, 6 of 6 steps, in 504 s, and at 7be1deb in
-  596 s. The commits after the release commit change documents alone: this
-  result, and the records of runs 035 to 041.
+  596 s. The commits from the release commit to 7be1deb change documents
+  alone: this result, and the records of runs 035 to 041. Later commits
+  change the flow (design review F28 to F35), so a checkout of the head no
+  longer rebuilds this release; the release commit does.
 
 What is delivered
 -----------------
@@ -86,10 +92,16 @@ gatesim among them; slack is open with A's figure; hold passes in both
 modes (+0.004 ns at the fast corner, from the HALVE flop into the core's
 register).
 
-Own checks: scan shift, X check, targets, clocks (trellis skew 0.132 ns at
-slow, 0.095 ns at typical, 0.072 ns at fast, limit 0.150), clock slew at
-every corner and mode, spare coverage on both revisions and B's XOR against
-A (empty on every drawn layer through Contact) pass.
+Own checks of revision A: scan shift, X check, targets, clocks (trellis skew
+0.132 ns at slow, 0.095 ns at typical, 0.072 ns at fast, limit 0.150) and
+clock slew at every corner and mode pass. Spare coverage on both revisions
+and B's XOR against A (empty on every drawn layer through Contact) pass.
+For revision B the scan shift, X check, targets, clocks and clock slew ran on
+A's final database and A's RTL, so they were not checked on B's layout or
+B's patched RTL in this release (design review F29). ``make signoff`` ended
+with "sign-off and own checks passed" although both verdicts were SIGNOFF
+OPEN, because the sign-off driver then counted only a non-zero exit of the
+signoff command (F28).
 
 Open items
 ----------

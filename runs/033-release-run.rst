@@ -141,6 +141,13 @@ ended with "sign-off and own checks passed":
   the metal layers 9 Metal1, 665 Metal2, 314 Metal3, 88 Metal4 and 21
   Metal5 shapes differ.
 
+The driver printed "sign-off and own checks passed" although both verdicts
+were SIGNOFF OPEN, because it counted only a non-zero exit of the signoff
+command, which exits 0 on SIGNOFF OPEN (design review F28). The scan shift,
+X check, targets, clocks and clock slew above ran on A's database and RTL
+only. Of the checks on revision B's layout, only its own sign-off, its XOR
+against A and its spare coverage were run (F29).
+
 Views (at 2f04cba, before the sign-off of record; no stage changed after):
 ``make views`` and ``make views_revb`` passed (every view's pins against the
 revision's RTL ports); the integration notes take their insertion delays

@@ -60,6 +60,13 @@ slew at every corner and mode (7,135 pins, none over its limit), spares
 XOR (the 10 drawn layers through Contact identical; 9 Metal1, 665 Metal2,
 314 Metal3, 88 Metal4 and 21 Metal5 shapes differ), each as in run 033.
 
+The driver printed "sign-off and own checks passed" although both verdicts
+were SIGNOFF OPEN, because it counted only a non-zero exit of the signoff
+command, which exits 0 on SIGNOFF OPEN (design review F28). The scan shift,
+X check, targets, clocks and clock slew above ran on A's database and RTL
+only. Of the checks on revision B's layout, only its own sign-off, its XOR
+against A and its spare coverage were run (F29).
+
 Outcome
 -------
 

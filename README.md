@@ -15,18 +15,23 @@ database.
 
 Release 1.1 is made from run 033 (`doc/release.rst`), which is **not signed
 off**: setup in the trellis loop stays open after the attempts listed below,
-and every other check of sign-off and every own check passes in both
-revisions. Run 040 (`runs/040-release-run-from-empty.rst`) is the run of
+and every other check of sign-off passes in both revisions. The own checks
+passed, but in runs 033 and 040 revision B's scan shift, X check, targets,
+clocks and clock slew ran on A's database and RTL; only B's own sign-off, its
+XOR against A and its spare coverage read B's layout (design review F29).
+Run 040 (`runs/040-release-run-from-empty.rst`) is the run of
 record: `make signoff THREADS=8` from an empty build folder in a fresh clone
 at 3a8ccac, every stage of both revisions, their sign-off and the own checks
 in one command. It reproduces run 033's databases bit for bit (run 033 had
 reused run 030's stages 1 to 12 by their hashes, `runs/033-release-run.rst`),
 gives every figure that run 033 recorded, and its GDS files differ from run
-033's only in the dates of their headers. The flow at the head is
-3a8ccac's: two attempts after it (runs 042 and 043) changed the flow and
-were taken back, and the other commits change documents alone. Both revisions are routed to GDS with no overflow, no
-router violation, no antenna miss and no open net. See Status for the
-verdicts; the figures below name their source.
+033's only in the dates of their headers. Both revisions are routed to GDS
+with no overflow, no router violation, no antenna miss and no open net. See
+Status for the verdicts; the figures below name their source. The flow has
+changed since run 040: the floorplan at a0e965b has no middle memory row and
+gives the trellis loop a region of its own (design review F35), and the
+sign-off driver, revision B's checks and the ECOs' acceptance were fixed
+(F28 to F34). Every figure below is from the flow before those changes.
 
 ## Targets and results
 
@@ -41,7 +46,7 @@ its timing on A's paths.
 | Core clock, slow corner | 7.5 ns, WNS at least 0 | -0.477 ns at sign-off, 73 endpoints (trellis loop, state metric to state metric; open); best so far -0.438 ns (runs 021 and 028); run 030: -0.478 | -0.477 ns, A's path |
 | Control and radio clocks | 15 ns, 8.138 ns | met at sign-off | met at sign-off |
 | Hold | no violation | met at every corner and mode at sign-off (+0.049 ns fast) | met in both modes (+0.004 ns fast, from the HALVE flop into the core's register; run 030: +0.009) |
-| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.293 ns of their mean at slow, clock-pin slew 91.5 ps at typical; every clock-tree pin within the own check's limits (worst 149.1 ps slow, 97.1 ps typical; run 030: 134.7 and 80.1); trellis skew 0.132 ns slow, 0.095 ns typical, 0.072 ns fast (own check; run 030: 0.154, 0.108 and 0.080); clk_radio stages within 0.029 ns of their mean | sign-off's clocks check passes; otherwise A's |
+| Clock trees | clock-pin slew 150 ps typical, 180 ps on clock paths at slow; port registers within 0.5 ns of the mean; trellis skew about 150 ps | sign-off's clocks check passes: clk_core's port registers within 0.293 ns of their mean at slow, clock-pin slew 91.5 ps at typical; every clock-tree pin within the own check's limits (worst 149.1 ps slow, 97.1 ps typical; run 030: 134.7 and 80.1); trellis skew 0.132 ns slow, 0.095 ns typical, 0.072 ns fast (own check; run 030: 0.154, 0.108 and 0.080); clk_radio stages within 0.029 ns of their mean | sign-off's clocks check passes; the own clock and clock-slew checks ran on A's layout in run 040 (F29) |
 | Outline | 2.2:1, die area at most 2,060,000 um2 | die 2,110.56 x 960.12 um (2.198, 2,026,391 um2; sign-off's placement check) | A's outline, held by its frozen check |
 | Starting utilization | 52% | 51.9% in the floorplan stage's sizing (OpenROAD), which counts 137 spare groups; with the 190 inserted, 52.7% at detailed placement (that stage's 639,696 um2 of cells over the 1,214,371 um2 that `scripts/check_targets.tcl` counts, run 040) | - |
 | Placed cells | about 31,000 (estimate) | 44,041 logic cells synthesized (sign-off's size check of run 040 on the Yosys netlist, buffers and ties aside; Yosys `stat`: 51,739 cells with the 10 macros); 57,962 standard cells final (own spare check), 824,648 um2 (finishing stage, OpenROAD) | A's cells; no instance added, moved or resized |
@@ -63,10 +68,17 @@ Sign-off of run 040 (signoff 1.6d, `--record`, at 3a8ccac), the same as run
 gatesim, lvs, drc, routing, parasitics, antenna, ir, power, mutants and
 coverage among them), slack open; revision B **SIGNOFF OPEN**, 29
 checks pass (frozen, lock, clocks, electrical and antenna among them), slack
-open with A's figure. Own checks: scan shift, X check, targets, clocks
-(trellis skew 0.132 ns at slow against 0.150), clock slew (every tree pin,
-corner and mode), spare coverage (A 3.28%, B 3.24% of standard cells, every site within 77.2 um) and B's XOR (empty through
-Contact) pass. The open item is listed below and in `signoff/pending`.
+open with A's figure. Own checks on A's layout: scan shift, X check,
+targets, clocks (trellis skew 0.132 ns at slow against 0.150) and clock slew
+(every tree pin, corner and mode) pass. Spare coverage (A 3.28%, B 3.24% of
+standard cells, every site within 77.2 um) and B's XOR (empty through
+Contact) pass. B's scan shift, X check, targets, clocks and clock slew ran on
+A's database and RTL in runs 033 and 040, so they were not checked on B's
+layout there (F29). `make signoff` ended with "sign-off and own checks
+passed" although both verdicts were SIGNOFF OPEN, because the driver then
+counted only the signoff command's exit code (F28); it now fails unless both
+verdicts are SIGNOFF PASS. The open item is listed below and in
+`signoff/pending`.
 
 Closed: the specification, the reference model, the full RTL (frozen at
 0a0748a, see the specification's RTL freeze section), the self-checking
@@ -88,10 +100,11 @@ and the own clock check (F20: trellis skew 0.132 ns at slow).
 CI (`bash .ci/run`, empty HOME, fresh clone) passes at 8638b23, the
 release commit, in 504 s, and at 7be1deb in 596 s, 6 of 6 steps each, and
 at 6d726f3 (the flow on sign-off's views of run 042) in about 530 s, and at
-d460fd0, with the flow of 3a8ccac again, in 535 s. The
-flow at the head is 3a8ccac's again, on which run 040 ran; the commits
-after 3a8ccac that changed it (runs 042 and 043) were taken back, and every
-stage of run 040's build folder is up to date by its hashes at the head.
+d460fd0, with the flow of 3a8ccac again, in 535 s. Up to d460fd0 the flow
+was 3a8ccac's, on which run 040 ran; the commits after 3a8ccac that changed
+it (runs 042 and 043) were taken back. The fixes of F28 to F34 and the
+floorplan of a0e965b (F35) change the flow again, so run 040's build folder
+is not up to date at the head.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
@@ -139,9 +152,12 @@ records and the design review's findings):
   600 or so nets that it routed again came out longer in the dense trellis
   and the extraction read -0.576 and -0.533 ns against -0.477; with those
   nets' wires kept and only the moved pins joined, -0.496 and -0.514 ns; it
-  is not in the flow. A near-square region for the loop does not fit the frozen
-  outline: rows N and M hold 1,797.6 um of memories in a 2,090.4 um core,
-  and the loop needs about 750 x 750 um (F27).
+  is not in the flow. A near-square region for the loop did not fit the
+  three memory rows of run 040: rows N and M held 1,797.6 um of memories in
+  a 2,090.4 um core, and the loop needs about 750 x 750 um (F27). The
+  floorplan at a0e965b drops the middle row and gives the loop one region of
+  850.56 x 659.88 um between the metric buffers (F35); no sign-off figure of
+  that floorplan is in this README yet.
 - The electrical ECO does not mend an open net that its route leaves (the
   ECO stage does); it then passes the ECO's database on unchanged, as run
   036's trial did, and the misses that it would have fixed stay. Run 033's
