@@ -775,9 +775,13 @@ The rows have no room for the input buffers as well, so those stand upright,
 turned by 90 degrees (the kit's views allow it), at 118.78 x 416.64 um. The
 height between the rows' keep-outs is 659.88 um, which holds a turned 256 x 32
 but not a turned 256 x 64 (784.48 um). The four input buffers form two facing
-pairs, centred between the rows, with 60 um between the pin sides of a pair
-(``column_channel``). After both 20 um keep-outs, that channel leaves a 20 um
-strip of rows for the capture registers.
+pairs, centred between the rows, with 40 um between the pin sides of a pair
+(``column_channel``). That is exactly the two 20 um pin-side keep-outs, which
+meet, so no cell stands between facing memories and the pins are reached by
+wires along the channel. With 60 um, the 20 um strip of rows left between
+the keep-outs drew a correlator lane into the channels, 440 um tall, which
+missed setup by 5.7 ns after placement repair, and legalization split spare
+groups across the memories (floorplan trial of arrangement loop_middle).
 
 .. list-table:: Memories of arrangement loop_middle
    :header-rows: 1
@@ -786,19 +790,19 @@ strip of rows for the capture registers.
    * - Memory
      - Place
      - Turn, pins
-     - Lower-left corner in the trial (um)
+     - Lower-left corner (um)
      - Reason
    * - IB0, IB2
      - Upright, west end
      - R90, east
-     - 10.08, 272.16 and 315.64, 272.16
-     - Above the south sample ports, which enter through the gap below the
-       columns
+     - 10.08, 272.16 and 295.64, 272.16
+     - Facing IB1 and IB3. The sample ports enter through the south row's
+       gap below IB0
    * - IB1, IB3
      - Upright, west end
      - R270, west
-     - 188.86, 272.16 and 494.42, 272.16
-     - Facing IB0 and IB2 across the capture-register channels
+     - 168.86, 272.16 and 454.42, 272.16
+     - Facing IB0 and IB2 across a channel of keep-outs alone
    * - TB0, TB1
      - South and north rows, west
      - MX north, R0 south
@@ -816,28 +820,29 @@ strip of rows for the capture registers.
      - 1,683.84, 11.34 and 1,683.84, 830.00
      - Toward the north LLR ports, with the output unit between them
 
-Data enters at the south gap, is written into the input buffers and read into
-the channels, and flows east through the correlator to the term buffers. The BMU
-reads the term buffers and feeds the branch registers in the loop region, the
-LLR unit reads the metric buffers at the region's edges, and the reorder buffers
-and output unit at the east end drive the north LLR ports.
+Samples enter at the south-west gap, are written into the input buffers and
+read into the channels, and flow east through the correlator to the term
+buffers. The BMU reads the term buffers and feeds the branch registers in the
+loop region, the LLR unit reads the metric buffers at the region's edges, and
+the reorder buffers and output unit at the east end drive the north LLR ports.
 
 ::
 
                   north: llr_* and axi_* in the gap between FM1 and RB1
    +-------------------------------------------------------------------------+
    |     [TB1 pins S             ][FM1 pins S         ]  gap  [RB1 pins S   ]|
-   |                              +----------------------------+             |
-   | +---+   +---+ +---+   +---+  | states 0 to 3              |  LLR,       |
-   | |IB0|   |IB1| |IB2|   |IB3|  |----------------------------|  reorder,   |
-   | | > |   | < | | > |   | < |  | shared strip               |  output,    |
-   | |   |   |   | |   |   |   |  |----------------------------|  registers  |
-   | +---+   +---+ +---+   +---+  | states 4 to 7              |             |
-   |   correlator, TB ports, BMU  |                            |             |
-   | pt stage 1 ------------------|------- pass-through -------|-- pt stage 2|
-   | (smp)[TB0 pins N            ][FM0 pins N         ]       [RB0 pins N   ]|
+   |                          +--------------------------------+             |
+   | +---+ +---+ +---+ +---+  |                                |  LLR,       |
+   | |IB0| |IB1| |IB2| |IB3|  |                                |  reorder,   |
+   | | > | | < | | > | | < |  |  loop region (trellis loop)    |  output,    |
+   | |   | |   | |   | |   |  |                                |  registers  |
+   | +---+ +---+ +---+ +---+  |                                |             |
+   |  correlator, TB ports    |                                |             |
+   | pt stage 1 --------------|--------- pass-through ---------|-- pt stage 2|
+   | (smp)[TB0 pins N            ][FM0 pins N         ] (clk) [RB0 pins N   ]|
    +-------------------------------------------------------------------------+
-    west: pt_in_*      south: smp_*, clocks, resets, test      east: pt_out_*
+    west: pt_in_*   south: smp_* west of TB0, clocks, resets and scan
+                    between FM0 and RB0                        east: pt_out_*
 
 The flow also builds the arrangement loop_west (setting ``arrangement``), with
 the metric buffers and the loop region at the west end, the term buffers next to
@@ -853,63 +858,62 @@ Loop region
 
 The trellis loop is the state-metric registers and the logic back to the
 registers that feed them (the branch registers, the candidate adders, the
-compares and the selects). It is placed in a region that spans the height
+compares and the selects). It is placed in one region that spans the height
 between the pin-side keep-outs of FM0 and FM1 and is as wide as the loop's cell
-area needs at the density ``loop_density`` (0.55), scan flops included. The
+area needs at the density ``loop_density`` (0.525), scan flops included. The
 region is centred on the metric buffers and kept 30 um (``pass_margin``) from
 the core's west and east edges, so that a pass-through stage fits beside it. It
 must be at most 1.3:1 and clear of every memory and keep-out.
 
 ::
 
-   width = A_loop / (0.55 x height)
+   width = A_loop / (0.525 x height)
 
-.. list-table:: Loop region in the floorplan trial of arrangement loop_middle
+.. list-table:: Loop region
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - Loop cell area A_loop at the start
-     - 294,608 um2
-   * - Region (x 844.80 to 1,656.48 um, y 150.12 to 810.00 um)
-     - 811.68 x 659.88 um, 1.23:1
-   * - Loop region's starting density
-     - 0.550
-   * - Rest of the core
-     - 335,577 um2 of cells over 678,698 um2, density 0.494
-   * - Starting utilization
-     - 0.519
+     - 294,608 um2 (run 040's netlist)
+   * - Height between the keep-outs of FM0 and FM1 (y 150.12 to 810.00 um)
+     - 659.88 um
+   * - Region (x 825.60 to 1,676.16 um)
+     - 850.56 x 659.88 um, 1.29:1
+   * - Density of the loop's cells in the region at the start
+     - 0.525
+
+The density is 0.525 rather than the 0.55 of the first trial because other
+cells stand in the region too. At 0.55 the trial's detailed placement read 0.598
+inside the region, over the limit of 0.58, with 11,944 um2 of spare cells, ties,
+the metric buffers' port registers and other trellis logic besides the loop's
+cells (``make check-floorplan``, which counts every cell where its centre
+stands and reads the region from the database). A lower starting density would
+make the region wider than 1.3:1. After placement repair the region may reach
+about 60%. That figure is read from the repair stage of the run of record.
 
 The floorplan writes the region's corners into the database, in database units,
 as the string property ``loop_region``, and every later stage reads it from
-there.
+there. During global placement the loop's cells are held inside the region and
+every other cell is kept out of it. The region holds only during global
+placement, so that the buffers of later stages may stand anywhere.
 
-Global placement divides the region into nine boxes. The group of a destination
-state is its metric registers and every gate that feeds them and no other
-state. The branch registers and the gates that feed several states are shared.
-The shared cells take a strip across the middle of the region, as tall as their
-share of the loop's area, and the eight states take quarters of the width above
-the strip (states 0 to 3) and below it (states 4 to 7). Each state's compares,
-select and register then lie together, the metric broadcast is the loop's only
-long wiring, and the selects drive short wires. The boxes hold only during
-global placement, so that later buffers may stand anywhere. In the trial's
-global placement (OpenROAD) the shared strip was 811.7 x 158.8 um at 0.560, the
-state boxes 203.0 x 249.5 um at 0.534 to 0.556, and the loop's cells covered
-812.5 x 650.9 um.
-
-``make check-floorplan`` measures the starting densities on the detailed
-placement, where every cell, spare cells included, counts where its centre
-stands. It reads the loop region from the database property. On the trial's
-detailed placement it gives 0.527 over the whole core, 0.471 outside the loop
-region and 0.598 inside it, which is over the limit. Besides the loop's cells,
-the region then holds 11,944 um2 of spare cells, the metric buffers' port
-registers and other trellis logic, which the region's width does not allow for.
+The flow can also give each destination state a box of its own inside the
+region (``loop_groups``), with the state's metric registers and the gates that
+feed only that state, and the cells shared by several states in a strip across
+the middle. This is off. Synthesis shares the compare terms of each pair of
+metrics among all eight states, so those terms stood in the shared strip and
+each compare took two long hops, from the metrics to the strip and back to its
+state's box. With the state boxes the loop read -0.375 ns of setup slack after
+placement repair and -1.730 ns after the trees, and with one region +0.293 ns
+after placement repair (floorplan trials of arrangement loop_middle, runs 045
+and 047).
 
 Ports
 ~~~~~
 
-.. list-table:: Port sides in the floorplan trial of arrangement loop_middle
+.. list-table:: Port sides of arrangement loop_middle
    :header-rows: 1
    :widths: 36 10 54
 
@@ -919,12 +923,15 @@ Ports
    * - ``llr_*``, ``axi_*`` (119)
      - North
      - The gap between FM1 and RB1, 134.80 um wide, pins within 126.80 um
-   * - ``smp_*``, ``clk_core``, ``clk_ctrl``, ``rst_core_n``,
-       ``rst_ctrl_n``, ``scan_en``, ``test_mode``, ``scan_in*``,
-       ``scan_out*`` (69)
+   * - ``smp_*`` (43)
      - South
      - The gap between the core's west edge and TB0 (``sample_gap``, 150 um),
        under the upright memories, pins within 146.00 um
+   * - ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``,
+       ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*`` (26)
+     - South
+     - The gap between FM0 and RB0, 134.80 um wide, below the east end of
+       the loop region, pins within 126.80 um
    * - ``pt_in_*`` (72)
      - West
      - 150.12 to 268.16 um from the die's south edge
@@ -933,9 +940,12 @@ Ports
      - 150.12 to 268.16 um from the die's south edge
 
 The north pins need 57 um at a pitch of 0.48 um, and their gap must be at least
-70 um. Every north port lies in one gap of the north row and every south port in
-one gap of the south row. The west and east pins lie above the south row's
-keep-out and below the upright memories. Signal pins are on Metal2 and Metal3.
+70 um. Every north port lies in one gap of the north row. The sample ports lie
+in one gap of the south row, under the upright memories, and the clock, reset
+and scan ports in one other gap of the south row. The clock ports stand there
+so that the trees start beside the loop rather than under the upright
+memories. The west and east pins lie above the south row's keep-out and below
+the upright memories. Signal pins are on Metal2 and Metal3.
 
 The pass-through's first stage sits at the west pins and its second at the east
 pins, in the rows at the core's edges. Because its pins lie below the upright
@@ -948,10 +958,11 @@ Clock trees
 ~~~~~~~~~~~
 
 The logic forms one band between the edge rows, and the designed trees run
-along its middle line (480.06 um above the die's south edge in the trial). The ``clk_radio`` tree is
-balanced between the two ends, so that both stages lie near its mean arrival.
-The ``clk_core`` and ``clk_ctrl`` trees enter from the south and are balanced
-to each other, and the port registers of each interface are placed at its pins.
+along its middle line, 480.06 um above the die's south edge, halfway between
+the rows. The ``clk_radio`` tree is balanced between the two ends, so that both stages lie near its mean arrival.
+The ``clk_core`` and ``clk_ctrl`` trees rise from their ports in the south row's
+gap between FM0 and RB0 and are balanced to each other, and the port registers
+of each interface are placed at its pins.
 ``clk_core``'s port registers that the tree reaches more than 0.15 ns ahead of
 their mean get delay buffers up to the others' mean, since sign-off holds each
 within 0.5 ns of that mean (the sample input's registers near the south port
