@@ -881,10 +881,11 @@ the flow. F35 follows from F25 and F27.
        and 21 of the default draw and mutant 25 of seed 2 (``acs_free``)
        still count as survivors there, because the bench does not kill them.
        ``make formal`` is not in CI.
-     - ``make formal``, and ``make formal-fails``, in which each proof fails
-       on its mutant and the ``acs_waiting`` proof without its reset. Signoff
-       mutants, the same before and after the proofs: 28 of 30 in the default
-       draw (run 040), 29 of 30 in seed 2, control 20 of 20.
+     - ``make formal``, and ``make formal-fails``, in which each rule's
+       proof fails on its mutant and the ``acs_waiting`` proof fails without
+       its reset. Signoff mutants, the same before and after the proofs: 28
+       of 30 in the default draw (run 040), 29 of 30 in seed 2 (at 5c6971d),
+       control 20 of 20.
    * - F31
      - Revision B's guards passed bad layouts. The XOR accepted any change
        on the power grid's layers (TopVia1 to TopMetal2), the spares check
