@@ -1,11 +1,11 @@
 source flow/util.tcl
 load_stage 4_pdn
 
-# The trellis loop is placed inside its region, and inside it each destination state's
-# metric registers with the compares and select that feed them in a box of their own, so that
-# the metric broadcast is the loop's only long wiring. States 0 to 3 take the upper half in
-# quarters of the width and states 4 to 7 the lower half, with the shared cells (branch
-# registers and gates that feed several states) in a strip across the middle. The placer
+# The trellis loop is placed inside its region. With loop_groups set, each destination state's
+# metric registers with the compares and select that feed them take a box of their own inside
+# it: states 0 to 3 the upper half in quarters of the width and states 4 to 7 the lower half,
+# with the shared cells (branch registers and gates that feed several states) in a strip across
+# the middle. The placer
 # honours a region as a power domain's and keeps other cells out of it. It also takes every
 # fixed cell's and keep-out's area off a region's, wherever it stands, so the keep-outs are
 # lifted while it runs. No region is left behind, so that the buffers of later stages, which

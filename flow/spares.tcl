@@ -70,10 +70,12 @@ foreach stretch $stretches {
   lappend samples [list $x1 $y]
 }
 
-# A group stands on three rows and spans about 20 um, so its centre lies within 66 um of every
-# sampled site. That keeps each site within the specified 80 um of every cell of the group,
-# after legalization has moved its cells a little.
-set reach [expr {$spare_reach - 14.0}]
+# A group stands on three rows and spans about 20 um, and a line of it may stand up to its own
+# width off the group's point to stay in its row's free stretch, so its point lies within 60
+# um of every sampled site. That keeps each site within the specified 80 um of every cell of
+# the group after legalization. With 66 um a site below the upright memories lay 84.2 um from
+# the nearest complete group (the first attempt of run 048).
+set reach [expr {$spare_reach - 20.0}]
 
 proc in_reach {rect} {
   lassign $rect x0 y0 x1 y1
