@@ -27,9 +27,13 @@ step() {
 step function signoff run signoff/effingham_eq.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step xcheck bash scripts/xcheck.sh
 step opens make check-opens-inputs
+step verdict make check-verdict-inputs
+step slew make check-slew-margin-inputs
+step formal make formal formal-fails
 step flow make ci-flow THREADS="$jobs"
 step early signoff run signoff/effingham_eq.toml -j "$jobs" --early build/effingham_eq/8_detail_place.odb --out build/signoff/ci-early
 step floorplan make check-floorplan THREADS="$jobs"
+step floorplan-inputs make check-floorplan-inputs THREADS="$jobs"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
