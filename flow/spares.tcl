@@ -73,8 +73,7 @@ foreach stretch $stretches {
 # A group stands on three rows and spans about 20 um, and a line of it may stand up to its own
 # width off the group's point to stay in its row's free stretch, so its point lies within 60
 # um of every sampled site. That keeps each site within the specified 80 um of every cell of
-# the group after legalization. With 66 um a site below the upright memories lay 84.2 um from
-# the nearest complete group (the first attempt of run 048).
+# the group after legalization.
 set reach [expr {$spare_reach - 20.0}]
 
 proc in_reach {rect} {
@@ -219,25 +218,18 @@ proc nearest_flop {x y} {
   return $best
 }
 
-# The free stretch of the row at y that holds x, or else the nearest one. A group's line is
-# kept inside it: centred on a site in the channel between two upright memories, a group spilled
-# over the keep-outs and legalizing split it across the memory.
+# The free stretch of the row at y that holds x, if any. A group's line is kept inside it:
+# centred on a site in the channel between two upright memories, a group spilled over the
+# keep-outs and legalizing split it across the memory. A line whose row is blocked at x stays
+# where it is and is legalized with the rest.
 proc stretch_at {x y} {
-  set best ""
-  set distance 1e30
   foreach stretch $::stretches {
     lassign $stretch x0 x1 y0
-    if {abs($y0 - $y) > 0.01} continue
-    set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
-    if {$d < $distance} {
-      set distance $d
-      set best [list $x0 $x1]
+    if {abs($y0 - $y) <= 0.01 && $x >= $x0 && $x <= $x1} {
+      return [list $x0 $x1]
     }
   }
-  if {$best eq ""} {
-    error "no free stretch in the row at $y"
-  }
-  return $best
+  return {}
 }
 
 proc row_at {x y} {
@@ -303,8 +295,11 @@ foreach point $points {
   set members {}
   foreach slot {0 1 2} {
     set x [expr {$px - [lindex $line_width $slot] / 2.0}]
-    lassign [stretch_at $px [lindex $lines $slot]] free_x0 free_x1
-    set x [expr {max($free_x0, min($x, $free_x1 - [lindex $line_width $slot]))}]
+    set stretch [stretch_at $px [lindex $lines $slot]]
+    if {[llength $stretch]} {
+      lassign $stretch free_x0 free_x1
+      set x [expr {max($free_x0, min($x, $free_x1 - [lindex $line_width $slot]))}]
+    }
     set x [expr {$row_x0 + ceil(($x - $row_x0) / $site_width - 1e-6) * $site_width}]
     set y [dbu [lindex $lines $slot]]
     foreach {name master} [lindex $line_cells $slot] {
