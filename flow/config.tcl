@@ -57,6 +57,12 @@ set column_channel 40.0
 set loop_density 0.525
 # room for the pass-through's stage at an edge beside the loop region
 set pass_margin 30.0
+# In loop_middle the loop region ends this far from the core's east edge. Centred on the
+# metric buffers it left the correlator, the term buffers' port logic and the BMU 252 um
+# beside the upright memories and two strips of 118 um above and below them, while the east
+# end stood half empty: the global route overflowed 14,746 times, nearly all west of x 600 um
+# (the third attempt of run 048).
+set loop_east_room 300.0
 # A box in the loop region for each destination state (1), or one region for the loop (0).
 # Synthesis shares the compare terms of each pair of metrics among all eight states, so in the
 # boxes those terms stood in the shared strip and the compares took two long hops: the loop

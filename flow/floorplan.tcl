@@ -192,8 +192,8 @@ dict for {role place} $places {
 set total_free [expr {$core_width * $core_height - [covered_area $rects [list 0 0 $core_width $core_height]]}]
 
 # The loop region spans the height between the metric buffers' keep-outs and is as wide as
-# loop_density needs, centred on the metric buffers and kept off the core's edges by the
-# pass-through's margin.
+# loop_density needs, centred on the metric buffers (in loop_middle, loop_east_room from the
+# core's east edge) and kept off the core's edges by the pass-through's margin.
 set loop_area 0.0
 foreach inst [trellis_loop_cells] {
   set area [master_area [$inst getMaster]]
@@ -209,6 +209,9 @@ set loop_y0 [expr {$fm0_top + $keepout_pin_side}]
 set loop_y1 [expr {$fm1_bottom - $keepout_pin_side}]
 set loop_width [expr {$loop_area / $loop_density / ($loop_y1 - $loop_y0)}]
 set loop_x0 [expr {($fm_x0 + $fm_x1 - $loop_width) / 2.0}]
+if {$arrangement eq "loop_middle"} {
+  set loop_x0 [expr {$core_width - $loop_east_room - $loop_width}]
+}
 set loop_x0 [expr {min(max($loop_x0, $pass_margin), $core_width - $pass_margin - $loop_width)}]
 set loop_x0 [expr {round($loop_x0 / 0.48) * 0.48}]
 set loop_x1 [expr {$loop_x0 + round($loop_width / 0.48) * 0.48}]
