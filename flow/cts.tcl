@@ -593,6 +593,18 @@ foreach item $memory_pins {
   }
   lassign $chosen distance arrival net
   $iterm connect $net
+
+  # An upright memory's clock pin lies in the middle of its pin side, about 210 um inside the
+  # channel that its keep-out and its neighbour's close to cells, so a buffer of its own at the
+  # channel's nearer end drives that wire alone. In the third attempt of run 048 the pins of IB0
+  # and IB1 hung on leaves 190 and 200 um away and read 0.29 and 0.25 ns of slew at slow.
+  set memory [$iterm getInst]
+  if {[$memory getOrient] in {R90 R270 MXR90 MYR90}} {
+    set box [$memory getBBox]
+    set end_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [dbu 8.0] : [$box yMax] + [dbu 8.0]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta_pin $iterm]] \
+      -location [list [microns $x] [microns $end_y]] -buffer_name memory_clock -net_name memory_clock_net
+  }
   lappend memory_lines [list [$iterm getInst] [sta_pin $iterm] $capture]
   puts [format "memory %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] [microns $distance]]
 }
