@@ -592,7 +592,6 @@ foreach item $memory_pins {
     }
   }
   lassign $chosen distance arrival net
-  $iterm connect $net
 
   # An upright memory's clock pin lies in the middle of its pin side, about 210 um inside the
   # channel that its keep-out and its neighbour's close to cells, so a buffer of its own at the
@@ -602,9 +601,9 @@ foreach item $memory_pins {
   if {[$memory getOrient] in {R90 R270 MXR90 MYR90}} {
     set box [$memory getBBox]
     set end_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [dbu 8.0] : [$box yMax] + [dbu 8.0]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta_pin $iterm]] \
-      -location [list [microns $x] [microns $end_y]] -buffer_name memory_clock -net_name memory_clock_net
+    set net [trunk_buffer memory_clock_[$memory getId] $net $x $end_y sg13g2_buf_8]
   }
+  $iterm connect $net
   lappend memory_lines [list [$iterm getInst] [sta_pin $iterm] $capture]
   puts [format "memory %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] [microns $distance]]
 }
