@@ -27,18 +27,16 @@ foreach pattern $dont_use {
 set_dont_use $dont_use_cells
 
 # Metal2 and Metal3 keep part of their tracks in reserve for pin access, where detailed
-# routing spends most of its time on this kit. The vertical tracks through the channels of the
-# three-row plan's middle row bound there, so less is reserved than the 0.65, 0.5 and 0.15 that served smaller blocks: at 30
-# iterations those gave an overflow of 9,715 and 0.45, 0.35 and 0.1 gave 6,168 on the placement
-# of run 003. On run 011's placement the overflow left after 50 iterations without the trunks'
-# rule (55) was all horizontal, each one track over, in band B at x 727 to 806 um; the rule's
-# nets then lost it one at a time (GRT-0273) and the router started over each time. With one
-# more horizontal track a GCell on Metal3 (0.30) and Metal5 (0.05), the same placement routed
-# globally with no overflow and every trunk keeping its rule, in 92 s.
+# routing spends most of its time on this kit; less is reserved than the 0.65, 0.5 and 0.15
+# that served smaller blocks, which overflowed 9,715 times on run 003's placement. Under the
+# upright input buffers the correlator, the term buffer's port logic and the pass-through bus
+# share a strip 118 um high, where the global route of run 048 overflowed 48 times with 0.30 on
+# Metal3 and 0.05 on Metal5 (clk_core -0.899 ns) and twice with Metal5 unreserved; with 0.25 on
+# Metal3 as well it had none (clk_core -0.526 ns, the loop +0.087 ns).
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route, with the overflow table kept for the report. Detailed routing starts only
