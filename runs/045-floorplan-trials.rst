@@ -122,4 +122,10 @@ loop, with 323,595 um2 of loop cells in 561,268 um2 (0.577), a loop box of
 on its detailed placement missed once: a site below the upright memories lay
 84.2 um from the nearest complete spare group (limit 80). The spare points
 were brought to 60 um (aff0750) and run 048 was started again from empty.
-No trial global route was made of run 046 or 047.
+A trial global route of run 045's tree-stage database (the route stage's
+script with its floor raised, so that it stops after the global route) ran
+50 extra iterations without clearing its overflow, dropped the trunks'
+rule from four clock nets (GRT-0273) and started over, and was stopped by
+hand after about 100 minutes and 61 extra iterations, without a final
+figure. No trial global route was made of run 046 or 047; run 048's own
+global routes stand for the chosen arrangement.

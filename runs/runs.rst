@@ -414,3 +414,30 @@ figure.
      - 0 (global route)
      - 0 (router)
      - 806,374 routed
+   * - 045, loop_middle with per-state boxes (trial)
+     - working tree before a0e965b
+     - the trees
+     - -1.730 (loop)
+     - -56.73
+     - +0.046 (fast)
+     - see the record
+     - -
+     - 879,710
+   * - 046, loop_west with per-state boxes (trial)
+     - working tree before a0e965b
+     - the trees; stopped on DPL-0036
+     - -0.445 after repair (loop)
+     - -4.34 after repair
+     - -
+     - -
+     - -
+     - 782,384 after repair
+   * - 047, loop_middle with one loop region (trial)
+     - working tree before a0e965b
+     - repair; the trees stopped at once
+     - -5.668 after repair (correlator); loop +0.293
+     - -
+     - -
+     - -
+     - -
+     - 711,277 after repair

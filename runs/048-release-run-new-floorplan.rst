@@ -1,0 +1,83 @@
+Run 048: the run of record on the floorplan without the middle memory row
+=========================================================================
+
+Run 048 is ``make signoff THREADS=8`` on cores 0 to 7 in a fresh clone with
+an empty build folder, on the floorplan of a0e965b and its later fixes:
+loop_middle, one loop region of 850.56 x 659.88 um (1.29:1) sized for 0.525,
+the facing input buffers 40 um apart, and the clock, reset and scan ports in
+the south row's gap between FM0 and RB0 (runs 045 to 047 chose it, see
+``045-floorplan-trials.rst``).
+
+Attempts
+--------
+
+Three attempts stopped before routing, each on a fault that the next commit
+mends. The fourth ran through. Stages whose inputs a fix left alone were
+kept by their hashes, so each attempt's result is that of a run from empty
+at its commit.
+
+::
+
+  attempt  commit   stopped at                 cause
+  1        a0e965b  detailed placement         floorplan check: a site below the upright
+                                               memories 84.2 um from all cells of a complete
+                                               spare group (limit 80)
+  2        aff0750  detailed placement         the same check: 92.6 um; a group's line had
+                                               been sent to a free stretch 570 um away, and
+                                               legalizing spread groups by up to 49 um
+  3        79689c7  global route               overflow 14,746, nearly all west of x 600 um;
+                                               clk_core -21.1 ns on global routes
+  4        2e41871  (ran on; see below)        the tree stage at 57bcf4b and bc97275
+
+Attempt 3 met the loop's target after the trees (+0.500 ns at slow, flow's
+timing) but placed the loop region centred on the metric buffers, 825.60 to
+1,676.16 um, which left the correlator, the term buffers' port logic, the
+input unit and the BMU 252 um beside the upright memories and two strips of
+118 um above and below them, while the east end stood half empty. The tree
+stage read -5.091 ns on correlator lane 0, whose nets had been stretched
+round the memories, and 0.294 ns of slew at IB0's clock pin, which hung on a
+leaf 200 um away inside the channel between IB0 and IB1. Attempt 4 moved the
+loop region 176 um east (its east end 300 um from the core's edge,
+2e41871) and gave each upright memory's clock pin a buffer of its own at the
+nearer end of its channel (57bcf4b, made as the trunk buffers are in
+bc97275 after insert_buffer stopped the stage on EST-0104).
+
+Stages
+------
+
+::
+
+  stage                         attempt 3            attempt 4
+  floorplan, start              0.519                0.519
+  detailed placement, density   0.529 (loop 0.579)   0.529 (loop 0.577)
+  repair, worst                 -0.285 (correlator)  +0.298 (loop)
+  repair, loop's worst          +0.295               +0.298
+  repair, loop box              932.2 x 661.5 um     861.1 x 669.1 um
+  repair, loop's longest net    1,200.4 um           1,264.5 um
+  repair, select's longest net  666.7 um             624.5 um
+  trees, worst                  -5.091 (correlator)  -0.423 (correlator lane 0)
+  trees, loop's worst           +0.500               +0.501
+  trees, hold at fast           -0.002               +0.048
+  trees, trellis skew           0.155 ns             0.251 ns
+  trees, clock pin slew         0.294 ns (IB0)       0.231 ns (tb1.rdata[4])
+  trees, cell area              796,173 um2          778,517 um2
+  global route                  overflow 14,746      overflow 48, then 0
+  global route, clk_core        -21.122              -0.899, then -0.526
+  global route, the loop        -                    +0.087 (the second)
+
+Attempt 4's first global route overflowed 48 times in the strip under the
+upright input buffers (Metal3 and Metal5, x 324 to 374 um, y 130 to 310 um)
+and read -0.899 ns on ``correlator.partial[0][19]``, below the route stage's
+floor of -0.80 ns. Trial global routes on the same database (route.tcl with
+the layer adjustments varied, stopped after the global route):
+
+::
+
+  Metal2  Metal3  Metal4  Metal5    overflow   clk_core   the loop
+  0.45    0.30    0.1     0.05      48         -0.899     -
+  0.45    0.30    0.1     0.0       2          -0.598     +0.093
+  0.45    0.25    0.1     0.0       0          -0.526     +0.087
+  0.40    0.20    0.1     0.0       0          -0.546     +0.056
+
+The third row became the flow's (7838ebe), and attempt 4 went on from the
+route stage, stages 1 to 10 being up to date by their hashes.
