@@ -72,9 +72,9 @@ proc global_overflow {log} {
 if {[info exists ::env(ECO_GLOBAL)]} {
   read_db $out/$::env(ECO_GLOBAL).odb
   set_global_routing_layer_adjustment Metal2 0.45
-  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal3 0.25
   set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.05
+  set_global_routing_layer_adjustment Metal5 0.0
   set_routing_layers -signal $signal_layers -clock $clock_layers
   tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/$::env(ECO_GLOBAL).congestion -verbose]
   set file [open $out/$::env(ECO_GLOBAL).global w]
@@ -100,9 +100,9 @@ if {[info exists ::env(ECO_MEND)]} {
   set names [split [string trim [read $file]] "\n"]
   close $file
   set_global_routing_layer_adjustment Metal2 0.45
-  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal3 0.25
   set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.05
+  set_global_routing_layer_adjustment Metal5 0.0
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -start_incremental -allow_congestion
   foreach name $names {
@@ -201,9 +201,9 @@ set_dont_use $dont_use_cells
 
 # the same layers and reserves as the routing stage
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A corner file must name this design and carry the delimiters and units that its scale was

@@ -58,9 +58,9 @@ set_dont_use $dont_use_cells
 
 # the same layers and reserves as the routing stage and the ECO
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set keep_setup_tolerance 0.005

@@ -583,9 +583,9 @@ puts [format "tail state %d start bit 8: %s moves from %s to %s, the nearest spa
 
 # Global routes of every net first, so that the router follows the changes below.
 set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental -allow_congestion
 
