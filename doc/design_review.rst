@@ -970,7 +970,33 @@ the flow. F35 follows from F25 and F27.
        placement repair with one region (floorplan trials of arrangement
        loop_middle, runs 045 and 047). The boxes stay in the flow as an
        option (``loop_groups``) and are off.
-     - The run of record at a0e965b: the placement picture by unit, the
-       loop region's density after placement repair (at most about 60%),
-       and the loop's box, longest net, the select's longest net and slack
-       after repair, after the trees, on global routes and at sign-off.
+     - Run 048 (fourth attempt, the region moved to 300 um from the east
+       edge by 2e41871): loop density 0.574 after repair and 0.579 after
+       the trees; the loop's box 861.1 x 669.1 um after repair (F25: 1,755
+       x 612 um), its longest net 1,264.5 um, the select's longest net
+       624.5 um; the loop's slack +0.298 ns after repair, +0.501 ns after
+       the trees (run 040: +0.269), +0.087 ns on global routes and -0.619
+       ns extracted before the ECO. Placement picture
+       ``runs/048-placed.png``.
+   * - F36
+     - The upright input buffers at the west end leave the correlator, the
+       term buffers' port logic and the input unit a block beside them and
+       strips of 118 um above and below them, which the pass-through bus
+       and the sample ports cross too. Run 048's correlator lane 0 lost 2.3
+       ns between the global route and the extraction (-0.526 to -2.799 ns)
+       on gates of unit drive strength driving 50 to 100 fF, its nets
+       detoured round the congested strip under the columns; its clock tree
+       took leaves across both strips (0.416 ns of slew at one tree pin and
+       0.231 ns at ``tb1.rdata[4]``'s clock pin after the trees, against a
+       limit of 0.180), and IB0's and IB1's clock pins lie 210 um inside
+       channels closed to cells.
+     - Moving the loop region 176 um east took the first global route from
+       14,746 overflows to 48, and 0.25 on Metal3 with Metal5 unreserved to
+       none (7838ebe); each upright memory's clock pin has a buffer of its
+       own (57bcf4b). Not yet changed: a region for the correlator beside the
+       columns, the pass-through bus and sample ports out of the lower strip,
+       and the trees' west taps placed in the strips rather than on the
+       band's middle line, which runs through the columns.
+     - Run 048's extracted figures for the correlator and its own clock
+       and clock-slew checks; the next run's global route against
+       extraction for the correlator's worst endpoints.

@@ -879,8 +879,10 @@ must be at most 1.3:1 and clear of every memory and keep-out.
      - 294,608 um2 (run 040's netlist)
    * - Height between the keep-outs of FM0 and FM1 (y 150.12 to 810.00 um)
      - 659.88 um
-   * - Region (x 825.60 to 1,676.16 um)
+   * - Region (x 949.92 to 1,800.48 um)
      - 850.56 x 659.88 um, 1.29:1
+   * - Core east of the region
+     - 300 um
    * - Density of the loop's cells in the region at the start
      - 0.525
 
@@ -890,8 +892,16 @@ inside the region, over the limit of 0.58, with 11,944 um2 of spare cells, ties,
 the metric buffers' port registers and other trellis logic besides the loop's
 cells (``make check-floorplan``, which counts every cell where its centre
 stands and reads the region from the database). A lower starting density would
-make the region wider than 1.3:1. After placement repair the region may reach
-about 60%. That figure is read from the repair stage of the run of record.
+make the region wider than 1.3:1. After placement repair the loop's cells take
+322,087 um2 of the region's 561,268 um2 (0.574), and after the trees 324,805
+um2 (0.579; run 048, ``loop_lines`` in the repair and tree reports).
+
+The region ends 300 um from the core's east edge rather than centred on the
+metric buffers. Centred (x 825.60 to 1,676.16 um) it left the correlator, the
+term buffers' port logic, the input unit and the BMU 252 um beside the upright
+memories and strips of 118 um above and below them while the east end stood
+half empty, and the global route overflowed 14,746 times west of x 600 um
+(run 048, third attempt).
 
 The floorplan writes the region's corners into the database, in database units,
 as the string property ``loop_region``, and every later stage reads it from

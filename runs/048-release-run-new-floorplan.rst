@@ -81,3 +81,36 @@ the layer adjustments varied, stopped after the global route):
 
 The third row became the flow's (7838ebe), and attempt 4 went on from the
 route stage, stages 1 to 10 being up to date by their hashes.
+
+Routing
+-------
+
+The route stage of attempt 4 (7838ebe) routed with no overflow, no router
+violation and no antenna net after two rounds of antenna repair, on 778,517
+um2 of standard cells (run 040: 811,507). Extracted before the ECO, at slow:
+
+::
+
+  clk_core setup     -2.799 ns, TNS -69.662 (correlator lane 0)
+  the loop's worst   -0.619 ns (trellis.metric[7][8]), run 040: -0.955 after
+                     the ECO's design-rule repair
+  hold               -0.018 ns slow, -0.115 ns fast
+  pins over limits   318 slew and 41 capacitance at slow
+
+The 20 worst endpoints on global routes against their extraction
+(``12_eco.endpoints``) are all in the correlator: lane 0's second product
+lost 1.8 to 2.3 ns, its partial sums 0.8 to 0.9 ns, lane 2's products 0.4 to
+0.6 ns, and lane 1's first product gained 0.45 ns. On lane 0's worst path,
+from ``sample_operand[15]`` to ``product_second[18]``, gates of unit drive
+strength (``xor2_1``, ``nor2_1``, ``buf_1``) drive 50 to 100 fF each, where
+the placement estimate had counted short nets: the lane stands in the strip
+under the upright input buffers, where the global route had overflowed until
+Metal3 and Metal5 were given more tracks, and its routed nets detour round
+that strip. The loop's endpoints are not among the 20.
+
+The timing ECO's first attempt (7838ebe) stopped after 480 s: its own
+sessions still reserved 0.30 of Metal3 and 0.05 of Metal5, and the global
+route of the whole block overflowed 85 times (86 in a session of its own).
+Its sizing had reached -0.583 ns in the resizer's view, with the estimate
+after legalizing at -2.793 ns. The ECO sessions take the routing stage's
+reserves since a927f73, and the ECO ran again from the routed database.

@@ -441,3 +441,12 @@ figure.
      - -
      - -
      - 711,277 after repair
+   * - 048, the floorplan without the middle memory row (run of record's attempt)
+     - 7838ebe (route), a927f73 (ECO)
+     - see the record
+     - -0.423 after the trees (correlator); -2.799 extracted before the ECO
+     - -69.66 extracted
+     - -0.115 (fast, extracted)
+     - 0 (global route)
+     - 0 (router)
+     - 778,517 routed

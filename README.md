@@ -19,19 +19,26 @@ and every other check of sign-off passes in both revisions. The own checks
 passed, but in runs 033 and 040 revision B's scan shift, X check, targets,
 clocks and clock slew ran on A's database and RTL; only B's own sign-off, its
 XOR against A and its spare coverage read B's layout (design review F29).
-Run 040 (`runs/040-release-run-from-empty.rst`) is the run of
-record: `make signoff THREADS=8` from an empty build folder in a fresh clone
-at 3a8ccac, every stage of both revisions, their sign-off and the own checks
-in one command. It reproduces run 033's databases bit for bit (run 033 had
-reused run 030's stages 1 to 12 by their hashes, `runs/033-release-run.rst`),
-gives every figure that run 033 recorded, and its GDS files differ from run
-033's only in the dates of their headers. Both revisions are routed to GDS
-with no overflow, no router violation, no antenna miss and no open net. See
-Status for the verdicts; the figures below name their source. The flow has
-changed since run 040: the floorplan at a0e965b has no middle memory row and
-gives the trellis loop a region of its own (design review F35), and the
-sign-off driver, revision B's checks and the ECOs' acceptance were fixed
-(F28 to F34). Every figure below is from the flow before those changes.
+Run 040 (`runs/040-release-run-from-empty.rst`) is the last complete run:
+`make signoff THREADS=8` from an empty build folder in a fresh clone at
+3a8ccac, every stage of both revisions, their sign-off and the own checks in
+one command. It reproduces run 033's databases bit for bit and gives every
+figure that run 033 recorded. Both revisions are routed to GDS with no
+overflow, no router violation, no antenna miss and no open net.
+
+The flow at the head differs from run 040's. Its floorplan has no middle
+memory row: TB, FM and one 256x32 memory stand in each edge row, the four
+input buffers stand upright in facing pairs at the west end, and the trellis
+loop has a region of its own between FM0 and FM1 (design review F35, runs
+045 to 048). The sign-off driver, revision B's own checks and guards, the
+ECOs' acceptance, the data slew limit (0.9375 ns) and the integration notes
+were fixed as well (F28 to F34). Run 048 (`runs/048-release-run-new-floorplan.rst`)
+runs this flow from empty: the loop meets the +0.5 ns that the plan asks
+after the trees (+0.501 ns at slow in the flow's timing, against +0.269 ns in
+run 040) and reads +0.087 ns on global routes, but the correlator, placed round the upright input buffers, lost 2.3 ns
+between the global route and the extraction (-2.799 ns, extracted before
+the ECO). Its sign-off has not yet been recorded here; the figures below are
+run 033's and run 040's unless named otherwise.
 
 ## Targets and results
 
