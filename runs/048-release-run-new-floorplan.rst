@@ -114,3 +114,31 @@ route of the whole block overflowed 85 times (86 in a session of its own).
 Its sizing had reached -0.583 ns in the resizer's view, with the estimate
 after legalizing at -2.793 ns. The ECO sessions take the routing stage's
 reserves since a927f73, and the ECO ran again from the routed database.
+
+Tree-stage report of attempt 4 (``10_cts.rpt``, flow's timing, placement parasitics, 8 threads):
+
+::
+
+  setup_wns_clk_core_slow_1p08V_125C      -0.423   setup_tns_clk_core_slow_1p08V_125C       -1.907
+  hold_wns_clk_core_slow_1p08V_125C        0.098   hold_tns_clk_core_slow_1p08V_125C         0.000
+  setup_wns_clk_ctrl_slow_1p08V_125C       5.113   setup_tns_clk_ctrl_slow_1p08V_125C        0.000
+  hold_wns_clk_ctrl_slow_1p08V_125C        0.256   hold_tns_clk_ctrl_slow_1p08V_125C         0.000
+  setup_wns_clk_radio_slow_1p08V_125C      2.443   setup_tns_clk_radio_slow_1p08V_125C       0.000
+  hold_wns_clk_radio_slow_1p08V_125C       0.221   hold_tns_clk_radio_slow_1p08V_125C        0.000
+  setup_wns_clk_core_fast_1p32V_m40C       1.993   setup_tns_clk_core_fast_1p32V_m40C        0.000
+  hold_wns_clk_core_fast_1p32V_m40C        0.048   hold_tns_clk_core_fast_1p32V_m40C         0.000
+  setup_wns_clk_ctrl_fast_1p32V_m40C       6.126   setup_tns_clk_ctrl_fast_1p32V_m40C        0.000
+  hold_wns_clk_ctrl_fast_1p32V_m40C        0.060   hold_tns_clk_ctrl_fast_1p32V_m40C         0.000
+  setup_wns_clk_radio_fast_1p32V_m40C      3.480   setup_tns_clk_radio_fast_1p32V_m40C       0.000
+  hold_wns_clk_radio_fast_1p32V_m40C       0.054   hold_tns_clk_radio_fast_1p32V_m40C        0.000
+
+Extracted before the ECO (``12_eco.log``, before_*), at slow:
+
+::
+
+  before_setup_wns_clk_core_slow_1p08V_125C     -2.799   before_setup_tns_clk_core_slow_1p08V_125C     -69.662
+  before_hold_wns_clk_core_slow_1p08V_125C      -0.018   before_hold_tns_clk_core_slow_1p08V_125C       -0.018
+  before_setup_wns_clk_ctrl_slow_1p08V_125C       4.99   before_setup_tns_clk_ctrl_slow_1p08V_125C       0.000
+  before_hold_wns_clk_ctrl_slow_1p08V_125C        0.29   before_hold_tns_clk_ctrl_slow_1p08V_125C        0.000
+  before_setup_wns_clk_radio_slow_1p08V_125C     2.306   before_setup_tns_clk_radio_slow_1p08V_125C      0.000
+  before_hold_wns_clk_radio_slow_1p08V_125C      0.218   before_hold_tns_clk_radio_slow_1p08V_125C       0.000
