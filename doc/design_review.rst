@@ -976,7 +976,15 @@ the flow. F35 follows from F25 and F27.
        x 612 um), its longest net 1,264.5 um, the select's longest net
        624.5 um; the loop's slack +0.298 ns after repair, +0.501 ns after
        the trees (run 040: +0.269), +0.087 ns on global routes and -0.619
-       ns extracted before the ECO. Placement picture
+       ns extracted before the ECO (-0.650 ns after the ECO's first pass).
+       The region holds up to the global route and is lost in detailed
+       routing: on the worst extracted path the capture clock arrives
+       0.240 ns before the launch clock, inside the stock subtrees below the
+       trellis taps (trellis skew 0.251 ns after the trees), and the
+       metric's fanout buffers drive up to 0.152 pF. Next: balance the
+       trellis registers below the taps (the tree stage's 0.251 ns against
+       run 040's 0.210 and the own check's 0.150), and judge the loop's nets
+       on the routed layout before the ECO. Placement picture
        ``runs/048-placed.png``.
    * - F36
      - The upright input buffers at the west end leave the correlator, the
@@ -997,6 +1005,8 @@ the flow. F35 follows from F25 and F27.
        columns, the pass-through bus and sample ports out of the lower strip,
        and the trees' west taps placed in the strips rather than on the
        band's middle line, which runs through the columns.
-     - Run 048's extracted figures for the correlator and its own clock
-       and clock-slew checks; the next run's global route against
-       extraction for the correlator's worst endpoints.
+     - Run 048: extracted before the ECO -2.799 ns on lane 0 (global route
+       -0.526), -3.625 ns after the ECO's first pass, whose sizing read
+       -0.583 ns on Steiner estimates and -2.793 ns once legalized; the
+       next run's global route against extraction for the correlator's worst
+       endpoints, and its own clock and clock-slew checks.

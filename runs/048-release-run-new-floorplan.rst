@@ -142,3 +142,32 @@ Extracted before the ECO (``12_eco.log``, before_*), at slow:
   before_hold_wns_clk_ctrl_slow_1p08V_125C        0.29   before_hold_tns_clk_ctrl_slow_1p08V_125C        0.000
   before_setup_wns_clk_radio_slow_1p08V_125C     2.306   before_setup_tns_clk_radio_slow_1p08V_125C      0.000
   before_hold_wns_clk_radio_slow_1p08V_125C      0.218   before_hold_tns_clk_radio_slow_1p08V_125C       0.000
+
+Timing ECO
+----------
+
+The ECO at a927f73 routed the whole block again without overflow and
+extracted it. Its first pass read, at slow (``12_eco.log``, after_*):
+
+::
+
+  clk_core setup     -3.625 ns, TNS -87.896 (correlator lane 0, against -2.799
+                     before the ECO)
+  the loop's worst   -0.650 ns (trellis.metric[7][8]), -0.619 before
+  hold               -0.195 ns slow, -0.269 ns fast (TNS -7.109)
+
+The resizer had read -0.583 ns when its sizing stopped, and the estimate
+after legalizing -2.793 ns: sizing cannot shorten the correlator's detoured
+nets. The loop lost 0.7 ns between its global routes (+0.087 ns) and the
+extraction (-0.619 ns). On its worst extracted path the capturing register's
+clock arrives 0.240 ns before the launching one's (2.033 against 2.273 ns),
+inside the stock subtrees below the trellis taps, which the tree stage read
+as 0.251 ns of trellis skew and the ECO's balance of the taps (tap spread
+0.079 ns, no buffer moved) does not reach; the metric's fanout buffers drive
+up to 0.152 pF, and a ``nand2b_1`` in the compare drives 66 fF in 0.54 ns.
+
+The touch-up round of the ECO was running when this record was last
+written, with the keep rule (F32) to judge the first pass against the routed
+database; nothing after it is recorded here. The routed database and its
+extraction (``11_route.odb``, ``12_eco_before*.spef``) and the first pass
+(``first_12_eco*``) stand in the run's build folder.

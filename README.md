@@ -35,10 +35,13 @@ ECOs' acceptance, the data slew limit (0.9375 ns) and the integration notes
 were fixed as well (F28 to F34). Run 048 (`runs/048-release-run-new-floorplan.rst`)
 runs this flow from empty: the loop meets the +0.5 ns that the plan asks
 after the trees (+0.501 ns at slow in the flow's timing, against +0.269 ns in
-run 040) and reads +0.087 ns on global routes, but the correlator, placed round the upright input buffers, lost 2.3 ns
-between the global route and the extraction (-2.799 ns, extracted before
-the ECO). Its sign-off has not yet been recorded here; the figures below are
-run 033's and run 040's unless named otherwise.
+run 040) and reads +0.087 ns on global routes, but detailed routing took 0.7 ns from the loop (-0.619 ns extracted, with
+0.24 ns of clock skew against its worst path) and 2.3 ns from the
+correlator, which stands round the upright input buffers (-2.799 ns
+extracted). The timing ECO's first pass read -3.625 ns (the loop -0.650 ns),
+and run 048 had not reached sign-off when this was written (design review
+F35, F36). The figures below are run 033's and run 040's unless named
+otherwise.
 
 ## Targets and results
 
