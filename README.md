@@ -113,8 +113,10 @@ at 6d726f3 (the flow on sign-off's views of run 042) in about 530 s, and at
 d460fd0, with the flow of 3a8ccac again, in 535 s. Up to d460fd0 the flow
 was 3a8ccac's, on which run 040 ran; the commits after 3a8ccac that changed
 it (runs 042 and 043) were taken back. The fixes of F28 to F34 and the
-floorplan of a0e965b (F35) change the flow again, so run 040's build folder
-is not up to date at the head.
+floorplan of a0e965b and its later fixes (F35, F36) change the flow again,
+so run 040's build folder is not up to date at the head. CI passes at
+7838ebe in about 650 s and at f66a824 in 659 s, 10 of 10 steps each,
+with the bad-input tests and the proofs added.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
@@ -165,9 +167,12 @@ records and the design review's findings):
   is not in the flow. A near-square region for the loop did not fit the
   three memory rows of run 040: rows N and M held 1,797.6 um of memories in
   a 2,090.4 um core, and the loop needs about 750 x 750 um (F27). The
-  floorplan at a0e965b drops the middle row and gives the loop one region of
-  850.56 x 659.88 um between the metric buffers (F35); no sign-off figure of
-  that floorplan is in this README yet.
+  floorplan at the head drops the middle row and gives the loop one region of
+  850.56 x 659.88 um between the metric buffers (F35). In run 048 the loop
+  met +0.501 ns after the trees and +0.087 ns on global routes, and read
+  -0.619 ns once routed and extracted (0.24 ns of it clock skew below the
+  trellis taps); the correlator beside the upright input buffers read
+  -2.799 ns (F36). No sign-off figure of that floorplan is recorded yet.
 - The electrical ECO does not mend an open net that its route leaves (the
   ECO stage does); it then passes the ECO's database on unchanged, as run
   036's trial did, and the misses that it would have fixed stay. Run 033's
@@ -230,8 +235,8 @@ records and the design review's findings):
 ## Required tools
 
 `signoff` (the project's sign-off command), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the
-IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`) with Z3,
+Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
@@ -240,9 +245,11 @@ The test command, which CI runs:
     bash .ci/run
 
 It runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
-X check after reset, the flow through detailed placement with its constraint,
-macro and supply checks, `signoff run --early` on the placed database, and the
-floorplan and scan check.
+X check after reset, the opens check's, the verdict reader's, the slew margin
+listing's and the floorplan check's bad inputs, the RTL proofs and their
+failing inputs (`make formal formal-fails`), the flow through detailed
+placement with its constraint, macro and supply checks, `signoff run --early`
+on the placed database, and the floorplan and scan check.
 
 The flow, one stage per script, each saving a database in
 `build/effingham_eq/`:
