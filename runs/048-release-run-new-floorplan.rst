@@ -166,8 +166,11 @@ as 0.251 ns of trellis skew and the ECO's balance of the taps (tap spread
 0.079 ns, no buffer moved) does not reach; the metric's fanout buffers drive
 up to 0.152 pF, and a ``nand2b_1`` in the compare drives 66 fF in 0.54 ns.
 
-The touch-up round of the ECO was running when this record was last
-written, with the keep rule (F32) to judge the first pass against the routed
-database; nothing after it is recorded here. The routed database and its
+The touch-up round of the ECO started at 06:08 and was still in its
+detailed route two hours later, with 208 router violations left after its
+313th progress step (08:04), so the stage had not yet applied its keep rule
+(F32) when this record was last written, and the run ended with the session
+before the electrical ECO, the finishing stages, revision B and sign-off.
+Nothing after the first pass is recorded here. The routed database and its
 extraction (``11_route.odb``, ``12_eco_before*.spef``) and the first pass
 (``first_12_eco*``) stand in the run's build folder.

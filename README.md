@@ -38,9 +38,9 @@ after the trees (+0.501 ns at slow in the flow's timing, against +0.269 ns in
 run 040) and reads +0.087 ns on global routes, but detailed routing took 0.7 ns from the loop (-0.619 ns extracted, with
 0.24 ns of clock skew against its worst path) and 2.3 ns from the
 correlator, which stands round the upright input buffers (-2.799 ns
-extracted). The timing ECO's first pass read -3.625 ns (the loop -0.650 ns),
-and run 048 had not reached sign-off when this was written (design review
-F35, F36). The figures below are run 033's and run 040's unless named
+extracted). The timing ECO's first pass read -3.625 ns (the loop -0.650 ns);
+its touch-up round was still routing two hours later, and run 048 ended
+without reaching sign-off (design review F35, F36). The figures below are run 033's and run 040's unless named
 otherwise.
 
 ## Targets and results
