@@ -62,7 +62,19 @@ set pass_margin 30.0
 # beside the upright memories and two strips of 118 um above and below them, while the east
 # end stood half empty: the global route overflowed 14,746 times, nearly all west of x 600 um
 # (the third attempt of run 048).
-set loop_east_room 300.0
+# At 300 um (run 048) the east end stood at a density of 0.40 after placement repair while the
+# block beside the upright memories stood at 0.62 and the strip under them at 0.74, and the
+# correlator spread into that strip. 180 um gives the west end 120 um more.
+set loop_east_room 180.0
+# The correlator takes a region of its own beside the upright memories, from their keep-outs
+# east, as high as the loop region and as wide as this density needs at the start. In run 048,
+# without it, a fifth of the correlator stood in the strips above and below the memories, its
+# lane 0 in the lower one, whose nets the router detoured round the strip: 2.3 ns lost between
+# global route and extraction. Spares, ties and buffers in the region took a start of 0.56 to
+# 0.630 at detailed placement (floorplan trial of run 049).
+set correlator_density 0.50
+# least width left for the branch-metric unit and the rest between the correlator and loop regions
+set correlator_loop_gap 120.0
 # A box in the loop region for each destination state (1), or one region for the loop (0).
 # Synthesis shares the compare terms of each pair of metrics among all eight states, so in the
 # boxes those terms stood in the shared strip and the compares took two long hops: the loop

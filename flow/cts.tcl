@@ -25,8 +25,8 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
-# The logic forms one band between the north and south memory rows, and the trees run along
-# its middle line. The upright memories at the ends stand inside it.
+# The logic forms one band between the north and south memory rows; the upright memories at
+# the west end stand inside it.
 set memories [find_memories]
 proc row_box {roles} {
   set boxes [lmap role $roles {[dict get $::memories $role] getBBox}]
@@ -37,7 +37,6 @@ proc row_box {roles} {
 lassign [row_box {TB0 FM0 RB0}] - - - row_s_top
 lassign [row_box {TB1 FM1 RB1}] - row_n_bottom - -
 set core [[block] getCoreArea]
-set band_middle [dict create B [expr {($row_s_top + $row_n_bottom) / 2}]]
 proc band_of {x y} {
   return B
 }
@@ -85,11 +84,54 @@ proc legalize {} {
 # Trunk buffers are placed at their points and legalized with the rest. They stay inside the
 # core, so that the one at a port does not fall outside the rows.
 set trunk_cell sg13g2_buf_16
+
+# A tree point inside a memory's keep-out moves to the nearest point outside every keep-out,
+# along one axis. The binary trees' points stand at their registers' centroids, which for
+# registers both above and below the upright memories lie inside them; legalized from there,
+# the buffers went to whatever site was free.
+set keepout_boxes [lmap blockage [[block] getBlockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc in_keepout {x y} {
+  foreach box $::keepout_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc free_point {x y} {
+  if {![in_keepout $x $y]} {
+    return [list $x $y]
+  }
+  set margin [dbu 6.0]
+  set best ""
+  foreach box $::keepout_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+        [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+      lassign $candidate cx cy
+      if {$cx < [$::core xMin] || $cx > [$::core xMax] || $cy < [$::core yMin] || $cy > [$::core yMax] || [in_keepout $cx $cy]} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error [format "no free point near %.1f %.1f um" [microns $x] [microns $y]]
+  }
+  return [lrange $best 1 2]
+}
+
 proc trunk_buffer {name input x y {cell ""}} {
   set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::trunk_cell : $cell}]]
   set inst [odb::dbInst_create [block] $master $name]
   set x [expr {min(max($x, [$::core xMin] + [$master getWidth]), [$::core xMax] - 2 * [$master getWidth])}]
   set y [expr {min(max($y, [$::core yMin] + [$master getHeight]), [$::core yMax] - 2 * [$master getHeight])}]
+  lassign [free_point $x $y] x y
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create [block] ${name}_net]
@@ -183,9 +225,9 @@ proc point_along {path length} {
   return [lindex $path end]
 }
 
-# A tree below a port or a clock gate: a root buffer at the driver, repeaters along the band's
-# middle to the centre of each group of registers, then in each group a binary tree along the
-# middle down to regions of about region_width. Registers hang on the region taps, and the
+# A tree below a port or a clock gate: a root buffer at the driver, repeaters up to the level
+# of each group's centre and along it to the centre, then in each group a binary tree down to
+# regions of about region_width on a side. Registers hang on the region taps, and the
 # stock builder makes the trees below them. Every group is reached through the same number of
 # stages, which is returned. No buffer of the trunk drives more than about trunk_span of wire
 # to each of its loads.
@@ -226,7 +268,7 @@ proc build_tree {label input origin_x origin_y root_cell} {
   foreach iterm $registers {
     lassign [iterm_location $iterm] x y
     set group [expr {[dict exists $::trellis [[$iterm getInst] getName]] ? "B_trellis" : [band_of $x $y]}]
-    dict lappend sinks $group [list $x $iterm]
+    dict lappend sinks $group [list $x $y $iterm]
   }
   set first_net [llength $::trunk_nets]
   set root [trunk_buffer ${label}_root $input $origin_x $origin_y $root_cell]
@@ -234,12 +276,13 @@ proc build_tree {label input origin_x origin_y root_cell} {
 
   # repeater points from the root to each group's centre, and the tree below each centre
   set span [dbu $::trunk_span]
-  set own_band [band_of $origin_x $origin_y]
   set plans {}
   dict for {group items} $sinks {
     set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
     set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [dict get $::band_middle $own_band]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [free_point $centre $y] centre y
     set path [list [list $origin_x $origin_y] [list $origin_x $y] [list $centre $y]]
     set length [path_length $path]
     set count [expr {max(1, int(ceil($length / double($span))))}]
@@ -247,7 +290,7 @@ proc build_tree {label input origin_x origin_y root_cell} {
     for {set k 1} {$k <= $count} {incr k} {
       lappend points [lmap value [point_along $path [expr {$length * double($k) / $count}]] {expr {round($value)}}]
     }
-    set levels [split_levels $items $centre]
+    set levels [split_levels $items $centre $y]
     dict set plans $group [list $points $levels [tree_stages $levels]]
   }
 
@@ -268,16 +311,15 @@ proc build_tree {label input origin_x origin_y root_cell} {
       dict set stages $net [expr {[llength $points] - $k + $below}]
       set net [trunk_buffer ${label}_${group}_trunk_[incr k] $net {*}$point]
     }
-    set y [dict get $::band_middle [string index $group 0]]
     if {![llength $levels]} {
-      set levels [list [list [list [dict get $sinks $group] [lindex $points end 0] -1]]]
+      set levels [list [list [list [dict get $sinks $group] {*}[lindex $points end] -1]]]
     }
-    set taps [build_levels ${label}_${group} $levels $net $y stages]
+    set taps [build_levels ${label}_${group} $levels $net stages]
     foreach tap $taps {
       lassign $tap items net
       dict set stages $net 0
       foreach item $items {
-        [lindex $item 1] connect $net
+        [lindex $item 2] connect $net
       }
       lappend ::leaf_nets [$net getName]
     }
@@ -334,34 +376,46 @@ proc build_tree {label input origin_x origin_y root_cell} {
   return [expr {$longest + 1}]
 }
 
-# The levels of a band's binary tree, from the centre down to regions of about region_width.
-# A node splits its registers near their median in x, at the widest gap between the first and
-# the third quarter, so that taps get about as many registers and no tap spans a gap. Each
-# node is {registers x parent}.
-proc split_levels {items centre} {
-  set items [lsort -integer -index 0 $items]
-  set width [expr {[lindex $items end 0] - [lindex $items 0 0]}]
-  set depth 0
-  while {$width / (1 << $depth) > [dbu $::region_width]} {
-    incr depth
-  }
-  set levels [list [list [list $items $centre -1]]]
-  for {set index 1} {$index <= $depth} {incr index} {
+# The levels of a group's binary tree, from the centre down to regions of about
+# region_width on a side. Every node of a level splits across its wider side, near the median
+# of its registers, at the widest gap between the first and the third quarter, so that taps
+# get about as many registers and no tap spans a gap. A level is added while a node is wider
+# or taller than region_width. Each node is {registers x y parent}, at its registers' centroid
+# moved out of the keep-outs. Run 048 split the loop region (850 x 660 um) in x alone, into
+# taps of 212 x 660 um, and the stock trees below them read 0.251 ns of trellis skew.
+proc node_spread {part axis} {
+  set values [lmap item $part {lindex $item $axis}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+proc split_levels {items centre_x centre_y} {
+  set levels [list [list [list $items $centre_x $centre_y -1]]]
+  set limit [dbu $::region_width]
+  while 1 {
+    set wide 0
+    foreach node [lindex $levels end] {
+      set part [lindex $node 0]
+      if {[llength $part] >= 2 && max([node_spread $part 0], [node_spread $part 1]) > $limit} {
+        set wide 1
+      }
+    }
+    if {!$wide} break
     set nodes {}
     set parent 0
     foreach node [lindex $levels end] {
       set part [lindex $node 0]
       set count [llength $part]
       if {$count < 2} {
-        lappend nodes [list $part [lindex $node 1] $parent]
+        lappend nodes [list $part [lindex $node 1] [lindex $node 2] $parent]
         incr parent
         continue
       }
-      set spread [expr {[lindex $part end 0] - [lindex $part 0 0]}]
+      set axis [expr {[node_spread $part 1] > [node_spread $part 0] ? 1 : 0}]
+      set part [lsort -integer -index $axis $part]
+      set spread [node_spread $part $axis]
       set cut [expr {$count / 2}]
       set score ""
       for {set k [expr {max(1, $count / 4)}]} {$k <= max(1, 3 * $count / 4)} {incr k} {
-        set gap [expr {[lindex $part $k 0] - [lindex $part [expr {$k - 1}] 0]}]
+        set gap [expr {[lindex $part $k $axis] - [lindex $part [expr {$k - 1}] $axis]}]
         set value [expr {$gap - 0.5 * $spread * abs($k - $count / 2.0) / $count}]
         if {$score eq "" || $value > $score} {
           set score $value
@@ -370,7 +424,8 @@ proc split_levels {items centre} {
       }
       foreach half [list [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 0}]] / [llength $half]}]
-        lappend nodes [list $half $x $parent]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 1}]] / [llength $half]}]
+        lappend nodes [list $half {*}[free_point $x $y] $parent]
       }
       incr parent
     }
@@ -385,8 +440,9 @@ proc level_repeaters {levels} {
   for {set index 1} {$index < [llength $levels]} {incr index} {
     set count 0
     foreach node [lindex $levels $index] {
-      lassign $node - x parent
-      set distance [expr {abs($x - [lindex $levels [expr {$index - 1}] $parent 1])}]
+      lassign $node - x y parent
+      lassign [lindex $levels [expr {$index - 1}] $parent] - parent_x parent_y
+      set distance [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
       set count [expr {max($count, int(ceil($distance / [dbu $::trunk_span])) - 1)}]
     }
     lappend counts $count
@@ -403,7 +459,7 @@ proc tree_stages {levels} {
 
 # Buffers of a band's binary tree below the net at its centre. Records the stages below each
 # net and returns the taps as {registers net}.
-proc build_levels {label levels input y stages_name} {
+proc build_levels {label levels input stages_name} {
   upvar $stages_name stages
   set counts [level_repeaters $levels]
   set nets [list $input]
@@ -414,14 +470,16 @@ proc build_levels {label levels input y stages_name} {
     set next {}
     set node 0
     foreach child [lindex $levels $index] {
-      lassign $child - x parent
+      lassign $child - x y parent
       set net [lindex $nets $parent]
-      set parent_x [lindex $parents $parent 1]
+      lassign [lindex $parents $parent] - parent_x parent_y
       incr node
+      set path [hookup_path $parent_x $parent_y $x $y]
+      set length [path_length $path]
       for {set k 1} {$k <= $count + 1} {incr k} {
         dict set stages $net [expr {$remaining - $k + 1}]
-        set point [expr {round($parent_x + ($x - $parent_x) * double($k) / ($count + 1))}]
-        set net [trunk_buffer ${label}_tree_${index}_${node}_$k $net $point $y]
+        lassign [point_along $path [expr {$length * double($k) / ($count + 1)}]] point_x point_y
+        set net [trunk_buffer ${label}_tree_${index}_${node}_$k $net [expr {round($point_x)}] [expr {round($point_y)}]]
       }
       lappend next $net
     }
@@ -440,16 +498,19 @@ proc build_levels {label levels input y stages_name} {
 proc place_gate {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
     lassign [iterm_location $iterm] x y
     lappend xs $x
+    lappend ys $y
   }
   if {![llength $xs]} {
     error "clock gate [$gate getName] clocks no register"
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [dict get $::band_middle B]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [free_point $x $y] x y
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   set label [string map {. _ \\ {}} [plain_name [$gate getName]]]
@@ -565,6 +626,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set memory_reach [dbu 150.0]
 set memory_lines {}
+set own_buffers {}
 foreach item $memory_pins {
   lassign $item root iterm
   lassign [iterm_location $iterm] x y
@@ -602,6 +664,7 @@ foreach item $memory_pins {
     set box [$memory getBBox]
     set end_y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [dbu 8.0] : [$box yMax] + [dbu 8.0]}]
     set net [trunk_buffer memory_clock_[$memory getId] $net $x $end_y sg13g2_buf_8]
+    lappend own_buffers [list $memory $iterm $root $capture [[$net getFirstOutput] getInst]]
   }
   $iterm connect $net
   lappend memory_lines [list [$iterm getInst] [sta_pin $iterm] $capture]
@@ -610,6 +673,61 @@ foreach item $memory_pins {
 
 legalize
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The own buffer and its wire make an upright memory's clock later than the leaf that it hangs
+# on, by 0.4 ns at slow in the tree-stage trial of run 049, which costs hold on the write side
+# and setup on the read side. The buffer moves to the net of the same tree, leaf or inner, whose
+# arrival plus that offset comes closest to the capture registers' mean.
+proc nets_below {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          set below [[[$iterm getInst] findITerm X] getNet]
+          if {$below ne "NULL"} {
+            lappend next $below
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $nets
+}
+foreach item $own_buffers {
+  lassign $item memory iterm root capture buffer
+  set input [$buffer findITerm A]
+  set offset [expr {[get_property [sta_pin $iterm] arrival_max_rise] - [get_property [sta_pin $input] arrival_max_rise]}]
+  set target [expr {[mean_latency $capture] - $offset}]
+  lassign [iterm_location $input] x y
+  set best ""
+  foreach net [nets_below $root] {
+    if {$net eq [$input getNet] || [$net getFirstOutput] eq "NULL"} continue
+    set loads 0
+    foreach load [$net getITerms] {
+      incr loads [$load isInputSignal]
+    }
+    if {$loads >= 8} continue
+    set driver [$net getFirstOutput]
+    lassign [iterm_location $driver] net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $memory_reach} continue
+    set arrival [get_property [sta_pin $driver] arrival_max_rise]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $net]
+    }
+  }
+  set current [get_property [sta_pin [[$input getNet] getFirstOutput]] arrival_max_rise]
+  if {$best ne "" && abs([lindex $best 0] - $target) < abs($current - $target) - 0.02} {
+    $input disconnect
+    $input connect [lindex $best 1]
+    puts [format "memory %s: own buffer moved to %s, offset %.3f ns" [$memory getName] [[lindex $best 1] getName] $offset]
+  }
+}
 estimate_parasitics -placement
 
 # The stock trees' inner buffers drive buf_16. Extraction reads far more capacitance on their

@@ -545,6 +545,10 @@ proc legalize_cells {cells} {
 # its result, whose sizing again stopped at -0.485 ns, read -0.518 ns and 16 pins, was not
 # kept, and took 58 minutes. A round beyond the limit ends at once and changes nothing.
 set touch_rounds 1
+# A round's session is stopped after this many seconds, and the first pass's result stands.
+# Run 048's round was still in its detailed route after two hours, at its 13th iteration with
+# 208 router violations left; run 030's whole round took 43 minutes.
+set touch_seconds 2700
 set first_pass_files {12_eco.odb 12_eco.drc 12_eco.antenna 12_eco_after.spef 12_eco_after_slow_1p08V_125C.spef 12_eco_after_fast_1p32V_m40C.spef}
 if {[info exists ::env(ECO_TOUCH)]} {
   set round $::env(ECO_TOUCH)
@@ -1015,7 +1019,10 @@ if {$repaired} {
       file delete $out/first_$file
     }
     # a round that stops (a router error, a crash) leaves the result before it, restored here
-    if {[catch {exec env ECO_TOUCH=$round openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+    if {[catch {exec env ECO_TOUCH=$round timeout $touch_seconds openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr} message]} {
+      if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
+        set message "stopped after $touch_seconds s"
+      }
       lappend lines "touch${round}_kept 0" "touch${round}_stopped {[lindex [split [string trim $message] "\n"] end]}"
       foreach file $first_pass_files {
         if {[file exists $out/first_$file]} {

@@ -217,9 +217,34 @@ set loop_x0 [expr {round($loop_x0 / 0.48) * 0.48}]
 set loop_x1 [expr {$loop_x0 + round($loop_width / 0.48) * 0.48}]
 set loop_box [list $loop_x0 $loop_y0 $loop_x1 $loop_y1]
 set loop_free [expr {($loop_x1 - $loop_x0) * ($loop_y1 - $loop_y0) - [covered_area $rects $loop_box]}]
-set rest_free [expr {$total_free - $loop_free}]
-set rest_area [expr {$start_area - $loop_area}]
-foreach {label used free} [list loop $loop_area $loop_free rest $rest_area $rest_free] {
+
+# The correlator region starts at the upright memories' keep-outs, spans the loop region's
+# height and is as wide as correlator_density needs.
+set correlator_area 0.0
+foreach inst [correlator_cells] {
+  set area [master_area [$inst getMaster]]
+  set name [$inst getName]
+  if {[dict exists $scan_growth $name]} {
+    set area [expr {$area + [dict get $scan_growth $name]}]
+  }
+  set correlator_area [expr {$correlator_area + $area}]
+}
+set columns_x1 [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [keepout_rect $role [dict get $places $role]] 2}]]
+set columns_x0 [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [keepout_rect $role [dict get $places $role]] 0}]]
+if {$arrangement ne "loop_middle"} {
+  error "the correlator region is planned for loop_middle only"
+}
+set correlator_x0 [expr {ceil($columns_x1 / 0.48) * 0.48}]
+set correlator_x1 [expr {$correlator_x0 + round($correlator_area / $correlator_density / ($loop_y1 - $loop_y0) / 0.48) * 0.48}]
+if {$correlator_x1 > $loop_x0 - $correlator_loop_gap} {
+  error [format "the correlator region would end at %.2f um, less than %.0f um from the loop region (%.2f)" $correlator_x1 $correlator_loop_gap $loop_x0]
+}
+set correlator_box [list $correlator_x0 $loop_y0 $correlator_x1 $loop_y1]
+set correlator_free [expr {($correlator_x1 - $correlator_x0) * ($loop_y1 - $loop_y0) - [covered_area $rects $correlator_box]}]
+
+set rest_free [expr {$total_free - $loop_free - $correlator_free}]
+set rest_area [expr {$start_area - $loop_area - $correlator_area}]
+foreach {label used free} [list loop $loop_area $loop_free correlator $correlator_area $correlator_free rest $rest_area $rest_free] {
   if {$used / $free > $band_density_limit} {
     error [format "the %s region would start at %.3f, above %.2f" $label [expr {$used / $free}] $band_density_limit]
   }
@@ -288,8 +313,10 @@ dict for {role place} $places {
 cut_rows -halo_width_x $keepout_other_side -halo_width_y $keepout_other_side
 
 # Ports by side: north ports leave through the gap of the north row, south ports through the
-# gap of the south row beside the input buffers, and the pass-through bus along the south row
-# below the upright memories.
+# gap of the south row beside the input buffers, and the pass-through bus along the north row
+# above the upright memories. Along the south row, in run 048, the bus shared the strip under
+# the memories with the sample ports, the input unit and the term buffer's pins; the north
+# strip holds only the term buffer's pins.
 proc right_edge {role} {
   return [lindex [macro_box $role [dict get $::places $role]] 2]
 }
@@ -315,9 +342,9 @@ foreach side {north samples south} {
   set ${side}_from [expr {$core_margin_x + $from + $keepout_other_side}]
   set ${side}_to [expr {$core_margin_x + $to - $keepout_other_side}]
 }
-set column_bottom [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [macro_box $role [dict get $places $role]] 1}]]
-set pass_from [expr {$core_margin_y + $height + $keepout_pin_side}]
-set pass_to [expr {$core_margin_y + $column_bottom - $keepout_other_side}]
+set column_top [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [macro_box $role [dict get $places $role]] 3}]]
+set pass_from [expr {$core_margin_y + $column_top + $keepout_other_side}]
+set pass_to [expr {$core_margin_y + $core_height - $height - $keepout_pin_side}]
 set sides [dict create \
   top [list [format "top:%.2f-%.2f" $north_from $north_to] {llr_* axi_*}] \
   samples [list [format "bottom:%.2f-%.2f" $samples_from $samples_to] {smp_*}] \
@@ -350,6 +377,8 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_i
 # later stages read the loop region from the database
 odb::dbStringProperty_create [block] loop_region [join [lmap value [list [expr {$core_margin_x + $loop_x0}] [expr {$core_margin_y + $loop_y0}] \
   [expr {$core_margin_x + $loop_x1}] [expr {$core_margin_y + $loop_y1}]] {dbu $value}]]
+odb::dbStringProperty_create [block] correlator_region [join [lmap value [list [expr {$core_margin_x + $correlator_x0}] [expr {$core_margin_y + $loop_y0}] \
+  [expr {$core_margin_x + $correlator_x1}] [expr {$core_margin_y + $loop_y1}]] {dbu $value}]]
 
 save_stage 2_floorplan
 
@@ -368,6 +397,10 @@ lappend lines [format "loop_region_um %.2f %.2f %.2f %.2f (%.2f x %.2f, %.2f:1)"
   [expr {$core_margin_x + $loop_x0}] [expr {$core_margin_y + $loop_y0}] [expr {$core_margin_x + $loop_x1}] [expr {$core_margin_y + $loop_y1}] \
   [expr {$loop_x1 - $loop_x0}] [expr {$loop_y1 - $loop_y0}] [expr {max($loop_x1 - $loop_x0, $loop_y1 - $loop_y0) / min($loop_x1 - $loop_x0, $loop_y1 - $loop_y0)}]]
 lappend lines [format "loop_region area_um2 %.0f free_um2 %.0f density %.3f" $loop_area $loop_free [expr {$loop_area / $loop_free}]]
+lappend lines [format "correlator_region_um %.2f %.2f %.2f %.2f (%.2f x %.2f)" \
+  [expr {$core_margin_x + $correlator_x0}] [expr {$core_margin_y + $loop_y0}] [expr {$core_margin_x + $correlator_x1}] [expr {$core_margin_y + $loop_y1}] \
+  [expr {$correlator_x1 - $correlator_x0}] [expr {$loop_y1 - $loop_y0}]]
+lappend lines [format "correlator_region area_um2 %.0f free_um2 %.0f density %.3f" $correlator_area $correlator_free [expr {$correlator_area / $correlator_free}]]
 lappend lines [format "rest area_um2 %.0f free_um2 %.0f density %.3f" $rest_area $rest_free [expr {$rest_area / $rest_free}]]
 lappend lines [format "north_gap_um %.2f" [expr {$north_to - $north_from}]]
 lappend lines [format "sample_gap_um %.2f" [expr {$samples_to - $samples_from}]]

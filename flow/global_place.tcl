@@ -77,6 +77,27 @@ dict for {name cells} $groups {
   lappend fences [list $region $group $domain]
 }
 
+# The correlator's cells take the region that the floorplan gave them beside the upright
+# memories, in the same way and for the same time as the loop's.
+set correlator [correlator_cells]
+set in_loop {}
+foreach inst $loop_cells {
+  dict set in_loop $inst 1
+}
+set region [odb::dbRegion_create [block] correlator]
+odb::dbBox_create $region {*}[lmap value [correlator_region_box] {expr {$value}}]
+set group [odb::dbGroup_create $region correlator]
+$group setType POWER_DOMAIN
+set domain [odb::dbPowerDomain_create [block] correlator]
+$domain setGroup $group
+set correlator_fenced 0
+foreach inst $correlator {
+  if {[dict exists $in_loop $inst]} continue
+  $group addInst $inst
+  incr correlator_fenced
+}
+lappend fences [list $region $group $domain]
+
 # The pass-through's first stage stands at the west pins and its second at the east pins, as
 # the plan asks; the placer would leave the first stage anywhere along the bus, since its
 # input and output nets weigh the same. The stages are put in legal rows at the core's edges
@@ -182,6 +203,16 @@ foreach inst [[block] getInsts] {
     incr intruders
   }
 }
+lassign [correlator_region_box] cx0 cy0 cx1 cy1
+set correlator_outside 0
+foreach inst $correlator {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} {
+    incr correlator_outside
+  }
+}
 set loop_figures [loop_placement_lines $loop_cells [list $loop_x0 $loop_y0 $loop_x1 $loop_y1] $loop_area]
 set group_lines {}
 dict for {name cells} $groups {
@@ -264,6 +295,7 @@ save_stage 5_global_place
 
 write_report 5_global_place [concat \
   [list "loop_cells_outside_their_box $outside" "other_cells_in_loop_region $intruders" \
+    "correlator_cells_fenced $correlator_fenced" "correlator_cells_outside_region $correlator_outside" \
     "pass_through_flops_moved $pass_moved" "ties_added $ties_added" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
   $loop_figures $group_lines \
   [clock_slack_lines]]

@@ -387,6 +387,46 @@ proc loop_region_box {} {
   return [$property getValue]
 }
 
+# The correlator's cells: every standard cell under the instance paths of type eq_correlator
+# (from the synthesis stage's unit list), loop cells excluded.
+proc correlator_cells {} {
+  set paths {}
+  set unit_file [open $::out/1_synth.units]
+  foreach line [split [string trim [read $unit_file]] "\n"] {
+    lassign $line path type
+    if {$type eq "eq_correlator"} {
+      lappend paths $path.
+    }
+  }
+  close $unit_file
+  if {![llength $paths]} {
+    error "the unit list names no eq_correlator"
+  }
+  set cells {}
+  foreach inst [[block] getInsts] {
+    if {![is_standard_cell $inst]} continue
+    set name [plain_name [$inst getName]]
+    foreach path $paths {
+      if {[string first $path $name] == 0} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {![llength $cells]} {
+    error "no cell stands under [join $paths {, }]"
+  }
+  return $cells
+}
+
+proc correlator_region_box {} {
+  set property [odb::dbStringProperty_find [block] correlator_region]
+  if {$property eq "NULL"} {
+    error "the database holds no correlator region"
+  }
+  return [$property getValue]
+}
+
 # fence, the loop cells' box and their longest net, as lines of a stage report
 proc loop_placement_lines {loop_cells fence area} {
   lassign $fence fx0 fy0 fx1 fy1

@@ -150,6 +150,7 @@ dict for {role inst} $memories {
 set row_s_top [tcl::mathfunc::max {*}[lmap role {TB0 FM0 RB0} {lindex [dict get $boxes $role] 3}]]
 set row_n_bottom [tcl::mathfunc::min {*}[lmap role {TB1 FM1 RB1} {lindex [dict get $boxes $role] 1}]]
 set column_bottom [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [dict get $boxes $role] 1}]]
+set column_top [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [dict get $boxes $role] 3}]]
 set middle [expr {($row_s_top + $row_n_bottom) / 2.0}]
 set row_keepouts {}
 dict for {role inst} $memories {
@@ -304,7 +305,7 @@ dict for {side patterns} $sides {
         lappend wrong "$name on $at"
       } elseif {$side in {north samples south}} {
         dict set used_gaps $side [gap_of [dict get $gaps $side] $x0 $x1] 1
-      } elseif {$y0 < $row_s_top || $y1 > $column_bottom} {
+      } elseif {$y0 < $column_top || $y1 > $row_n_bottom} {
         lappend off_band $name
       }
       foreach pin [$bterm getBPins] {
@@ -350,8 +351,8 @@ foreach side {north samples south} {
     }
   }
 }
-judge [expr {![llength $off_band]}] [format "pass-through ports, clk_radio and rst_radio_n between the south row (top %.2f) and the upright memories (bottom %.2f)%s" \
-  $row_s_top $column_bottom [expr {[llength $off_band] ? ", outside: [lrange $off_band 0 9]" : ""}]]
+judge [expr {![llength $off_band]}] [format "pass-through ports, clk_radio and rst_radio_n between the upright memories (top %.2f) and the north row (bottom %.2f)%s" \
+  $column_top $row_n_bottom [expr {[llength $off_band] ? ", outside: [lrange $off_band 0 9]" : ""}]]
 judge [expr {![llength [lsearch -all -inline -regexp [dict keys $pin_layers] {^(TopMetal|Metal[1])}]]}] "signal pins on [lsort [dict keys $pin_layers]] (Metal2 to Metal5)"
 set supply_layers_found {}
 foreach net {VDD VSS} {
@@ -369,9 +370,23 @@ foreach net {VDD VSS} {
 }
 judge [expr {[dict keys $supply_layers_found] eq "TopMetal2"}] "supply pins on [dict keys $supply_layers_found] (TopMetal2)"
 
+# The correlator region, which the floorplan writes into the database too: beside the upright
+# memories, clear of every memory and keep-out, apart from the loop region.
+if {[catch {correlator_region_box} region]} {
+  judge 0 "correlator region: $region"
+  set correlator {}
+} else {
+  set correlator [lmap value $region {microns $value}]
+  lassign $correlator kx0 ky0 kx1 ky1
+  set taken [union_area $obstacles $correlator]
+  set apart [expr {![llength $loop] || $kx1 <= $lx0 || $kx0 >= $lx1 || $ky1 <= $ly0 || $ky0 >= $ly1}]
+  judge [expr {$taken < 0.01 && $apart && $kx0 >= $column_x1}] [format "correlator region %.2f %.2f %.2f %.2f (%.2f x %.2f), %.0f um2 of memories and keep-outs inside, %s the loop region, %s of the upright memories (east edge %.2f)" \
+    $kx0 $ky0 $kx1 $ky1 [expr {$kx1 - $kx0}] [expr {$ky1 - $ky0}] $taken [expr {$apart ? "apart from" : "overlapping"}] [expr {$kx0 >= $column_x1 ? "east" : "not east"}] $column_x1]
+}
+
 # Utilization over the core less the memories and their keep-outs, and the density of the loop
-# region and of the rest of the core. A cell counts where its centre stands.
-set used {all 0.0 loop 0.0 rest 0.0}
+# region, the correlator region and the rest of the core. A cell counts where its centre stands.
+set used {all 0.0 loop 0.0 correlator 0.0 rest 0.0}
 foreach cell $cells {
   lassign $cell inst x0 y0 x1 y1
   set area [expr {($x1 - $x0) * ($y1 - $y0)}]
@@ -380,21 +395,25 @@ foreach cell $cells {
   set region rest
   if {[llength $loop] && $x >= $lx0 && $x < $lx1 && $y >= $ly0 && $y < $ly1} {
     set region loop
+  } elseif {[llength $correlator] && $x >= $kx0 && $x < $kx1 && $y >= $ky0 && $y < $ky1} {
+    set region correlator
   }
   dict set used all [expr {[dict get $used all] + $area}]
   dict set used $region [expr {[dict get $used $region] + $area}]
 }
 set free [dict create all [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $obstacles $core]}]]
 dict set free loop [expr {[llength $loop] ? ($lx1 - $lx0) * ($ly1 - $ly0) - [union_area $obstacles $loop] : 0.0}]
-dict set free rest [expr {[dict get $free all] - [dict get $free loop]}]
-foreach name {all loop rest} {
+dict set free correlator [expr {[llength $correlator] ? ($kx1 - $kx0) * ($ky1 - $ky0) - [union_area $obstacles $correlator] : 0.0}]
+dict set free rest [expr {[dict get $free all] - [dict get $free loop] - [dict get $free correlator]}]
+foreach name {all loop correlator rest} {
   set density [expr {[dict get $free $name] > 0.0 ? [dict get $used $name] / [dict get $free $name] : 1e9}]
   dict set densities $name $density
   puts [format "figure %s: cells %.0f um2, free %.0f um2, density %.3f" $name [dict get $used $name] [dict get $free $name] $density]
 }
 judge [expr {abs([dict get $densities all] - 0.52) <= 0.01}] [format "starting utilization %.3f (0.52 within 0.01)" [dict get $densities all]]
 judge [expr {[llength $loop] && [dict get $densities loop] <= 0.58}] [format "loop region density %.3f (at most 0.58)" [dict get $densities loop]]
-judge [expr {[dict get $densities rest] <= 0.58}] [format "density of the core outside the loop region %.3f (at most 0.58)" [dict get $densities rest]]
+judge [expr {[llength $correlator] && [dict get $densities correlator] <= 0.58}] [format "correlator region density %.3f (at most 0.58)" [dict get $densities correlator]]
+judge [expr {[dict get $densities rest] <= 0.58}] [format "density of the core outside the loop and correlator regions %.3f (at most 0.58)" [dict get $densities rest]]
 
 # scan chains: ten, one clock each, every scan flop in exactly one, none ending on a
 # synchronizer's first stage
