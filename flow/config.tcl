@@ -64,17 +64,22 @@ set pass_margin 30.0
 # (the third attempt of run 048).
 # At 300 um (run 048) the east end stood at a density of 0.40 after placement repair while the
 # block beside the upright memories stood at 0.62 and the strip under them at 0.74, and the
-# correlator spread into that strip. 180 um gives the west end 120 um more.
-set loop_east_room 180.0
+# correlator spread into that strip. At 220 um it still stood at 0.39, and the block between
+# the correlator and loop regions at 0.68 (floorplan trial of run 049).
+set loop_east_room 140.0
 # The correlator takes a region of its own beside the upright memories, from their keep-outs
-# east, as high as the loop region and as wide as this density needs at the start. In run 048,
-# without it, a fifth of the correlator stood in the strips above and below the memories, its
-# lane 0 in the lower one, whose nets the router detoured round the strip: 2.3 ns lost between
-# global route and extraction. Spares, ties and buffers in the region took a start of 0.56 to
-# 0.630 at detailed placement (floorplan trial of run 049).
+# east, as wide as this density needs at the start. In run 048, without it, a fifth of the
+# correlator stood in the strips above and below the memories, its lane 0 in the lower one,
+# whose nets the router detoured round the strip: 2.3 ns lost between global route and
+# extraction. Spares, ties and buffers in the region took a start of 0.56 to 0.630 at
+# detailed placement (floorplan trial of run 049).
 set correlator_density 0.50
-# least width left for the branch-metric unit and the rest between the correlator and loop regions
-set correlator_loop_gap 120.0
+set correlator_fence 1
+# The region stays this far from the term buffers' keep-outs, so that their port registers
+# stand at their pins. Over the pins the trial region pushed them and the BMU away.
+set correlator_row_margin 40.0
+# least width left for the BMU and the rest between the correlator and loop regions
+set correlator_loop_gap 100.0
 # A box in the loop region for each destination state (1), or one region for the loop (0).
 # Synthesis shares the compare terms of each pair of metrics among all eight states, so in the
 # boxes those terms stood in the shared strip and the compares took two long hops: the loop

@@ -84,19 +84,23 @@ set in_loop {}
 foreach inst $loop_cells {
   dict set in_loop $inst 1
 }
-set region [odb::dbRegion_create [block] correlator]
-odb::dbBox_create $region {*}[lmap value [correlator_region_box] {expr {$value}}]
-set group [odb::dbGroup_create $region correlator]
-$group setType POWER_DOMAIN
-set domain [odb::dbPowerDomain_create [block] correlator]
-$domain setGroup $group
-set correlator_fenced 0
-foreach inst $correlator {
-  if {[dict exists $in_loop $inst]} continue
-  $group addInst $inst
-  incr correlator_fenced
+if {$correlator_fence} {
+  set region [odb::dbRegion_create [block] correlator]
+  odb::dbBox_create $region {*}[lmap value [correlator_region_box] {expr {$value}}]
+  set group [odb::dbGroup_create $region correlator]
+  $group setType POWER_DOMAIN
+  set domain [odb::dbPowerDomain_create [block] correlator]
+  $domain setGroup $group
+  set correlator_fenced 0
+  foreach inst $correlator {
+    if {[dict exists $in_loop $inst]} continue
+    $group addInst $inst
+    incr correlator_fenced
+  }
+  lappend fences [list $region $group $domain]
+} else {
+  set correlator_fenced 0
 }
-lappend fences [list $region $group $domain]
 
 # The pass-through's first stage stands at the west pins and its second at the east pins, as
 # the plan asks; the placer would leave the first stage anywhere along the bus, since its
