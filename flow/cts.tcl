@@ -233,6 +233,11 @@ proc point_along {path length} {
 # to each of its loads.
 set trunk_span 250.0
 set region_width 300.0
+# A tap spans at most this much in y. Split at 300 um in y as well, run 049's first trees had
+# 2,605 buffers against run 048's 1,382, and the extra buf_16 crowded the strips above and
+# below the upright memories to a density of 0.84, so that legalizing pushed BMU cells up to
+# 474 um along them and the BMU missed setup by 4.2 ns.
+set region_height 450.0
 set trunk_nets {}
 set leaf_nets {}
 set memory_pins {}
@@ -377,10 +382,10 @@ proc build_tree {label input origin_x origin_y root_cell} {
 }
 
 # The levels of a group's binary tree, from the centre down to regions of about
-# region_width on a side. Every node of a level splits across its wider side, near the median
-# of its registers, at the widest gap between the first and the third quarter, so that taps
-# get about as many registers and no tap spans a gap. A level is added while a node is wider
-# or taller than region_width. Each node is {registers x y parent}, at its registers' centroid
+# region_width by region_height. Every node of a level splits across the side that exceeds its
+# limit most, near the median of its registers, at the widest gap between the first and the
+# third quarter, so that taps get about as many registers and no tap spans a gap. A level is
+# added while a node is wider or taller than its limit. Each node is {registers x y parent}, at its registers' centroid
 # moved out of the keep-outs. Run 048 split the loop region (850 x 660 um) in x alone, into
 # taps of 212 x 660 um, and the stock trees below them read 0.251 ns of trellis skew.
 proc node_spread {part axis} {
@@ -389,12 +394,13 @@ proc node_spread {part axis} {
 }
 proc split_levels {items centre_x centre_y} {
   set levels [list [list [list $items $centre_x $centre_y -1]]]
-  set limit [dbu $::region_width]
+  set limit_x [dbu $::region_width]
+  set limit_y [dbu $::region_height]
   while 1 {
     set wide 0
     foreach node [lindex $levels end] {
       set part [lindex $node 0]
-      if {[llength $part] >= 2 && max([node_spread $part 0], [node_spread $part 1]) > $limit} {
+      if {[llength $part] >= 2 && ([node_spread $part 0] > $limit_x || [node_spread $part 1] > $limit_y)} {
         set wide 1
       }
     }
@@ -409,7 +415,7 @@ proc split_levels {items centre_x centre_y} {
         incr parent
         continue
       }
-      set axis [expr {[node_spread $part 1] > [node_spread $part 0] ? 1 : 0}]
+      set axis [expr {double([node_spread $part 1]) / $limit_y > double([node_spread $part 0]) / $limit_x ? 1 : 0}]
       set part [lsort -integer -index $axis $part]
       set spread [node_spread $part $axis]
       set cut [expr {$count / 2}]
