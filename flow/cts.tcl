@@ -86,9 +86,10 @@ proc legalize {} {
 set trunk_cell sg13g2_buf_16
 
 # A tree point inside a memory's keep-out moves to the nearest point outside every keep-out,
-# along one axis. The binary trees' points stand at their registers' centroids, which for
-# registers both above and below the upright memories lie inside them; legalized from there,
-# the buffers went to whatever site was free.
+# across x where an upright memory's keep-out holds it. The binary trees' points stand at their registers' centroids, which
+# for registers both above and below the upright memories lie inside them; legalized from
+# there, the buffers went to whatever site was free. Moved up or down instead, they crowded
+# the strips above and below the memories (third attempt of run 049).
 set keepout_boxes [lmap blockage [[block] getBlockages] {
   set box [$blockage getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -107,14 +108,21 @@ proc free_point {x y} {
     return [list $x $y]
   }
   set margin [dbu 6.0]
+  set upright 0
+  foreach box $::keepout_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 && $y1 - $y0 > $x1 - $x0} {
+      set upright 1
+    }
+  }
   set best ""
   foreach box $::keepout_boxes {
     lassign $box x0 y0 x1 y1
-    foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
-        [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
-      lassign $candidate cx cy
+    foreach candidate [list [list [expr {$x0 - $margin}] $y 0] [list [expr {$x1 + $margin}] $y 0] \
+        [list $x [expr {$y0 - $margin}] $upright] [list $x [expr {$y1 + $margin}] $upright]] {
+      lassign $candidate cx cy across_y
       if {$cx < [$::core xMin] || $cx > [$::core xMax] || $cy < [$::core yMin] || $cy > [$::core yMax] || [in_keepout $cx $cy]} continue
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      set distance [expr {abs($cx - $x) + abs($cy - $y) + $across_y * [dbu 1000.0]}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $cx $cy]
       }

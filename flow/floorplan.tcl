@@ -315,10 +315,10 @@ dict for {role place} $places {
 cut_rows -halo_width_x $keepout_other_side -halo_width_y $keepout_other_side
 
 # Ports by side: north ports leave through the gap of the north row, south ports through the
-# gap of the south row beside the input buffers, and the pass-through bus along the north row
-# above the upright memories. Along the south row, in run 048, the bus shared the strip under
-# the memories with the sample ports, the input unit and the term buffer's pins; the north
-# strip holds only the term buffer's pins.
+# gap of the south row beside the input buffers, and the pass-through bus along the south row
+# below the upright memories. Above them, in the third attempt of run 049, the bus's stages
+# crowded the north strip and the north-east corner beside the LLR ports, and legalizing moved
+# cells there by up to 200 um.
 proc right_edge {role} {
   return [lindex [macro_box $role [dict get $::places $role]] 2]
 }
@@ -344,9 +344,9 @@ foreach side {north samples south} {
   set ${side}_from [expr {$core_margin_x + $from + $keepout_other_side}]
   set ${side}_to [expr {$core_margin_x + $to - $keepout_other_side}]
 }
-set column_top [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [macro_box $role [dict get $places $role]] 3}]]
-set pass_from [expr {$core_margin_y + $column_top + $keepout_other_side}]
-set pass_to [expr {$core_margin_y + $core_height - $height - $keepout_pin_side}]
+set column_bottom [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [macro_box $role [dict get $places $role]] 1}]]
+set pass_from [expr {$core_margin_y + $height + $keepout_pin_side}]
+set pass_to [expr {$core_margin_y + $column_bottom - $keepout_other_side}]
 set sides [dict create \
   top [list [format "top:%.2f-%.2f" $north_from $north_to] {llr_* axi_*}] \
   samples [list [format "bottom:%.2f-%.2f" $samples_from $samples_to] {smp_*}] \

@@ -150,7 +150,6 @@ dict for {role inst} $memories {
 set row_s_top [tcl::mathfunc::max {*}[lmap role {TB0 FM0 RB0} {lindex [dict get $boxes $role] 3}]]
 set row_n_bottom [tcl::mathfunc::min {*}[lmap role {TB1 FM1 RB1} {lindex [dict get $boxes $role] 1}]]
 set column_bottom [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [dict get $boxes $role] 1}]]
-set column_top [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [dict get $boxes $role] 3}]]
 set middle [expr {($row_s_top + $row_n_bottom) / 2.0}]
 set row_keepouts {}
 dict for {role inst} $memories {
@@ -305,7 +304,7 @@ dict for {side patterns} $sides {
         lappend wrong "$name on $at"
       } elseif {$side in {north samples south}} {
         dict set used_gaps $side [gap_of [dict get $gaps $side] $x0 $x1] 1
-      } elseif {$y0 < $column_top || $y1 > $row_n_bottom} {
+      } elseif {$y0 < $row_s_top || $y1 > $column_bottom} {
         lappend off_band $name
       }
       foreach pin [$bterm getBPins] {
@@ -351,8 +350,8 @@ foreach side {north samples south} {
     }
   }
 }
-judge [expr {![llength $off_band]}] [format "pass-through ports, clk_radio and rst_radio_n between the upright memories (top %.2f) and the north row (bottom %.2f)%s" \
-  $column_top $row_n_bottom [expr {[llength $off_band] ? ", outside: [lrange $off_band 0 9]" : ""}]]
+judge [expr {![llength $off_band]}] [format "pass-through ports, clk_radio and rst_radio_n between the south row (top %.2f) and the upright memories (bottom %.2f)%s" \
+  $row_s_top $column_bottom [expr {[llength $off_band] ? ", outside: [lrange $off_band 0 9]" : ""}]]
 judge [expr {![llength [lsearch -all -inline -regexp [dict keys $pin_layers] {^(TopMetal|Metal[1])}]]}] "signal pins on [lsort [dict keys $pin_layers]] (Metal2 to Metal5)"
 set supply_layers_found {}
 foreach net {VDD VSS} {
