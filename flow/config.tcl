@@ -62,23 +62,19 @@ set pass_margin 30.0
 # beside the upright memories and two strips of 118 um above and below them, while the east
 # end stood half empty: the global route overflowed 14,746 times, nearly all west of x 600 um
 # (the third attempt of run 048).
-# At 300 um (run 048) the east end stood at a density of 0.40 after placement repair while the
-# block beside the upright memories stood at 0.62 and the strip under them at 0.74, and the
-# correlator spread into that strip. At 220 um it still stood at 0.39, and the block between
-# the correlator and loop regions at 0.68 (floorplan trial of run 049).
-set loop_east_room 140.0
-# The correlator takes a region of its own beside the upright memories, from their keep-outs
-# east, as wide as this density needs at the start. In run 048, without it, a fifth of the
-# correlator stood in the strips above and below the memories, its lane 0 in the lower one,
-# whose nets the router detoured round the strip: 2.3 ns lost between global route and
-# extraction. Spares, ties and buffers in the region took a start of 0.56 to 0.630 at
-# detailed placement (floorplan trial of run 049).
+# 300 um from the east edge. Moved to 140 um to make room for the correlator region, the loop
+# region stood under the north row's pins and port gap, and the global route overflowed 1,137
+# times between y 800 and 900 um from x 1,100 to 1,960 um (fourth attempt of run 049).
+set loop_east_room 300.0
+# The correlator can take a region of its own beside the upright memories (correlator_fence),
+# from their keep-outs east, as wide as correlator_density needs at the start, and
+# correlator_row_margin clear of the term buffers' keep-outs so that their port registers stand
+# at their pins. It is off: with it, the loop region had to move east (above), and the BMU,
+# the term buffers' port logic and the tree buffers crowded the space left beside the columns
+# (third and fourth attempts of run 049, design review F37).
 set correlator_density 0.50
-set correlator_fence 1
-# The region stays this far from the term buffers' keep-outs, so that their port registers
-# stand at their pins. Over the pins the trial region pushed them and the BMU away.
+set correlator_fence 0
 set correlator_row_margin 40.0
-# least width left for the BMU and the rest between the correlator and loop regions
 set correlator_loop_gap 100.0
 # A box in the loop region for each destination state (1), or one region for the loop (0).
 # Synthesis shares the compare terms of each pair of metrics among all eight states, so in the

@@ -221,32 +221,38 @@ set loop_free [expr {($loop_x1 - $loop_x0) * ($loop_y1 - $loop_y0) - [covered_ar
 # The correlator region starts at the upright memories' keep-outs, spans the loop region's
 # height less correlator_row_margin at each end and is as wide as correlator_density needs.
 set correlator_area 0.0
-foreach inst [correlator_cells] {
-  set area [master_area [$inst getMaster]]
-  set name [$inst getName]
-  if {[dict exists $scan_growth $name]} {
-    set area [expr {$area + [dict get $scan_growth $name]}]
+set correlator_free 0.0
+if {$correlator_fence} {
+  if {$arrangement ne "loop_middle"} {
+    error "the correlator region is planned for loop_middle only"
   }
-  set correlator_area [expr {$correlator_area + $area}]
+  foreach inst [correlator_cells] {
+    set area [master_area [$inst getMaster]]
+    set name [$inst getName]
+    if {[dict exists $scan_growth $name]} {
+      set area [expr {$area + [dict get $scan_growth $name]}]
+    }
+    set correlator_area [expr {$correlator_area + $area}]
+  }
+  set columns_x1 [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [keepout_rect $role [dict get $places $role]] 2}]]
+  set correlator_x0 [expr {ceil($columns_x1 / 0.48) * 0.48}]
+  set correlator_y0 [expr {round(($loop_y0 + $correlator_row_margin) / 3.78) * 3.78}]
+  set correlator_y1 [expr {round(($loop_y1 - $correlator_row_margin) / 3.78) * 3.78}]
+  set correlator_x1 [expr {$correlator_x0 + round($correlator_area / $correlator_density / ($correlator_y1 - $correlator_y0) / 0.48) * 0.48}]
+  if {$correlator_x1 > $loop_x0 - $correlator_loop_gap} {
+    error [format "the correlator region would end at %.2f um, less than %.0f um from the loop region (%.2f)" $correlator_x1 $correlator_loop_gap $loop_x0]
+  }
+  set correlator_box [list $correlator_x0 $correlator_y0 $correlator_x1 $correlator_y1]
+  set correlator_free [expr {($correlator_x1 - $correlator_x0) * ($correlator_y1 - $correlator_y0) - [covered_area $rects $correlator_box]}]
 }
-set columns_x1 [tcl::mathfunc::max {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [keepout_rect $role [dict get $places $role]] 2}]]
-set columns_x0 [tcl::mathfunc::min {*}[lmap role {IB0 IB1 IB2 IB3} {lindex [keepout_rect $role [dict get $places $role]] 0}]]
-if {$arrangement ne "loop_middle"} {
-  error "the correlator region is planned for loop_middle only"
-}
-set correlator_x0 [expr {ceil($columns_x1 / 0.48) * 0.48}]
-set correlator_y0 [expr {round(($loop_y0 + $correlator_row_margin) / 3.78) * 3.78}]
-set correlator_y1 [expr {round(($loop_y1 - $correlator_row_margin) / 3.78) * 3.78}]
-set correlator_x1 [expr {$correlator_x0 + round($correlator_area / $correlator_density / ($correlator_y1 - $correlator_y0) / 0.48) * 0.48}]
-if {$correlator_x1 > $loop_x0 - $correlator_loop_gap} {
-  error [format "the correlator region would end at %.2f um, less than %.0f um from the loop region (%.2f)" $correlator_x1 $correlator_loop_gap $loop_x0]
-}
-set correlator_box [list $correlator_x0 $correlator_y0 $correlator_x1 $correlator_y1]
-set correlator_free [expr {($correlator_x1 - $correlator_x0) * ($correlator_y1 - $correlator_y0) - [covered_area $rects $correlator_box]}]
 
 set rest_free [expr {$total_free - $loop_free - $correlator_free}]
 set rest_area [expr {$start_area - $loop_area - $correlator_area}]
-foreach {label used free} [list loop $loop_area $loop_free correlator $correlator_area $correlator_free rest $rest_area $rest_free] {
+set densities [list loop $loop_area $loop_free rest $rest_area $rest_free]
+if {$correlator_fence} {
+  lappend densities correlator $correlator_area $correlator_free
+}
+foreach {label used free} $densities {
   if {$used / $free > $band_density_limit} {
     error [format "the %s region would start at %.3f, above %.2f" $label [expr {$used / $free}] $band_density_limit]
   }
@@ -379,8 +385,10 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_i
 # later stages read the loop region from the database
 odb::dbStringProperty_create [block] loop_region [join [lmap value [list [expr {$core_margin_x + $loop_x0}] [expr {$core_margin_y + $loop_y0}] \
   [expr {$core_margin_x + $loop_x1}] [expr {$core_margin_y + $loop_y1}]] {dbu $value}]]
-odb::dbStringProperty_create [block] correlator_region [join [lmap value [list [expr {$core_margin_x + $correlator_x0}] [expr {$core_margin_y + $correlator_y0}] \
-  [expr {$core_margin_x + $correlator_x1}] [expr {$core_margin_y + $correlator_y1}]] {dbu $value}]]
+if {$correlator_fence} {
+  odb::dbStringProperty_create [block] correlator_region [join [lmap value [list [expr {$core_margin_x + $correlator_x0}] [expr {$core_margin_y + $correlator_y0}] \
+    [expr {$core_margin_x + $correlator_x1}] [expr {$core_margin_y + $correlator_y1}]] {dbu $value}]]
+}
 
 save_stage 2_floorplan
 
@@ -399,10 +407,12 @@ lappend lines [format "loop_region_um %.2f %.2f %.2f %.2f (%.2f x %.2f, %.2f:1)"
   [expr {$core_margin_x + $loop_x0}] [expr {$core_margin_y + $loop_y0}] [expr {$core_margin_x + $loop_x1}] [expr {$core_margin_y + $loop_y1}] \
   [expr {$loop_x1 - $loop_x0}] [expr {$loop_y1 - $loop_y0}] [expr {max($loop_x1 - $loop_x0, $loop_y1 - $loop_y0) / min($loop_x1 - $loop_x0, $loop_y1 - $loop_y0)}]]
 lappend lines [format "loop_region area_um2 %.0f free_um2 %.0f density %.3f" $loop_area $loop_free [expr {$loop_area / $loop_free}]]
-lappend lines [format "correlator_region_um %.2f %.2f %.2f %.2f (%.2f x %.2f)" \
-  [expr {$core_margin_x + $correlator_x0}] [expr {$core_margin_y + $correlator_y0}] [expr {$core_margin_x + $correlator_x1}] [expr {$core_margin_y + $correlator_y1}] \
-  [expr {$correlator_x1 - $correlator_x0}] [expr {$correlator_y1 - $correlator_y0}]]
-lappend lines [format "correlator_region area_um2 %.0f free_um2 %.0f density %.3f" $correlator_area $correlator_free [expr {$correlator_area / $correlator_free}]]
+if {$correlator_fence} {
+  lappend lines [format "correlator_region_um %.2f %.2f %.2f %.2f (%.2f x %.2f)" \
+    [expr {$core_margin_x + $correlator_x0}] [expr {$core_margin_y + $correlator_y0}] [expr {$core_margin_x + $correlator_x1}] [expr {$core_margin_y + $correlator_y1}] \
+    [expr {$correlator_x1 - $correlator_x0}] [expr {$correlator_y1 - $correlator_y0}]]
+  lappend lines [format "correlator_region area_um2 %.0f free_um2 %.0f density %.3f" $correlator_area $correlator_free [expr {$correlator_area / $correlator_free}]]
+}
 lappend lines [format "rest area_um2 %.0f free_um2 %.0f density %.3f" $rest_area $rest_free [expr {$rest_area / $rest_free}]]
 lappend lines [format "north_gap_um %.2f" [expr {$north_to - $north_from}]]
 lappend lines [format "sample_gap_um %.2f" [expr {$samples_to - $samples_from}]]

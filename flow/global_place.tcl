@@ -207,14 +207,16 @@ foreach inst [[block] getInsts] {
     incr intruders
   }
 }
-lassign [correlator_region_box] cx0 cy0 cx1 cy1
 set correlator_outside 0
-foreach inst $correlator {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} {
-    incr correlator_outside
+if {$correlator_fence} {
+  lassign [correlator_region_box] cx0 cy0 cx1 cy1
+  foreach inst $correlator {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} {
+      incr correlator_outside
+    }
   }
 }
 set loop_figures [loop_placement_lines $loop_cells [list $loop_x0 $loop_y0 $loop_x1 $loop_y1] $loop_area]

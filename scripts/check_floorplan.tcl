@@ -371,7 +371,9 @@ judge [expr {[dict keys $supply_layers_found] eq "TopMetal2"}] "supply pins on [
 
 # The correlator region, which the floorplan writes into the database too: beside the upright
 # memories, clear of every memory and keep-out, apart from the loop region.
-if {[catch {correlator_region_box} region]} {
+if {!$correlator_fence} {
+  set correlator {}
+} elseif {[catch {correlator_region_box} region]} {
   judge 0 "correlator region: $region"
   set correlator {}
 } else {
@@ -404,14 +406,16 @@ set free [dict create all [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $ob
 dict set free loop [expr {[llength $loop] ? ($lx1 - $lx0) * ($ly1 - $ly0) - [union_area $obstacles $loop] : 0.0}]
 dict set free correlator [expr {[llength $correlator] ? ($kx1 - $kx0) * ($ky1 - $ky0) - [union_area $obstacles $correlator] : 0.0}]
 dict set free rest [expr {[dict get $free all] - [dict get $free loop] - [dict get $free correlator]}]
-foreach name {all loop correlator rest} {
+foreach name [expr {$correlator_fence ? {all loop correlator rest} : {all loop rest}}] {
   set density [expr {[dict get $free $name] > 0.0 ? [dict get $used $name] / [dict get $free $name] : 1e9}]
   dict set densities $name $density
   puts [format "figure %s: cells %.0f um2, free %.0f um2, density %.3f" $name [dict get $used $name] [dict get $free $name] $density]
 }
 judge [expr {abs([dict get $densities all] - 0.52) <= 0.01}] [format "starting utilization %.3f (0.52 within 0.01)" [dict get $densities all]]
 judge [expr {[llength $loop] && [dict get $densities loop] <= 0.58}] [format "loop region density %.3f (at most 0.58)" [dict get $densities loop]]
-judge [expr {[llength $correlator] && [dict get $densities correlator] <= 0.58}] [format "correlator region density %.3f (at most 0.58)" [dict get $densities correlator]]
+if {$correlator_fence} {
+  judge [expr {[llength $correlator] && [dict get $densities correlator] <= 0.58}] [format "correlator region density %.3f (at most 0.58)" [dict get $densities correlator]]
+}
 judge [expr {[dict get $densities rest] <= 0.58}] [format "density of the core outside the loop and correlator regions %.3f (at most 0.58)" [dict get $densities rest]]
 
 # scan chains: ten, one clock each, every scan flop in exactly one, none ending on a
