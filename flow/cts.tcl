@@ -37,6 +37,15 @@ proc row_box {roles} {
 lassign [row_box {TB0 FM0 RB0}] - - - row_s_top
 lassign [row_box {TB1 FM1 RB1}] - row_n_bottom - -
 set core [[block] getCoreArea]
+set band_middle [expr {($row_s_top + $row_n_bottom) / 2}]
+
+# The designed trees either run along the band's middle line and split in x alone (band), or
+# split in both directions with their points at the registers' centroids (both). Split both
+# ways, the trees read less trellis skew and clock slew after the tree stage but had more
+# buffers, and the legalizing that follows the hold repair then moved cells further: setup
+# after the tree stage read -2.293 to -6.818 ns in run 049's attempts, against -0.423 ns in
+# run 048 on the band line.
+set tree_split band
 proc band_of {x y} {
   return B
 }
@@ -134,12 +143,21 @@ proc free_point {x y} {
   return [lrange $best 1 2]
 }
 
+proc tree_point {x y} {
+  if {$::tree_split eq "band"} {
+    return [list $x $::band_middle]
+  }
+  return [free_point $x $y]
+}
+
 proc trunk_buffer {name input x y {cell ""}} {
   set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::trunk_cell : $cell}]]
   set inst [odb::dbInst_create [block] $master $name]
   set x [expr {min(max($x, [$::core xMin] + [$master getWidth]), [$::core xMax] - 2 * [$master getWidth])}]
   set y [expr {min(max($y, [$::core yMin] + [$master getHeight]), [$::core yMax] - 2 * [$master getHeight])}]
-  lassign [free_point $x $y] x y
+  if {$::tree_split eq "both"} {
+    lassign [free_point $x $y] x y
+  }
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create [block] ${name}_net]
@@ -295,7 +313,7 @@ proc build_tree {label input origin_x origin_y root_cell} {
     set ys [lmap item $items {lindex $item 1}]
     set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lassign [free_point $centre $y] centre y
+    lassign [tree_point $centre $y] centre y
     set path [list [list $origin_x $origin_y] [list $origin_x $y] [list $centre $y]]
     set length [path_length $path]
     set count [expr {max(1, int(ceil($length / double($span))))}]
@@ -404,15 +422,23 @@ proc split_levels {items centre_x centre_y} {
   set levels [list [list [list $items $centre_x $centre_y -1]]]
   set limit_x [dbu $::region_width]
   set limit_y [dbu $::region_height]
+  set depth 0
+  while {$::tree_split eq "band" && [node_spread $items 0] / (1 << $depth) > $limit_x} {
+    incr depth
+  }
   while 1 {
-    set wide 0
-    foreach node [lindex $levels end] {
-      set part [lindex $node 0]
-      if {[llength $part] >= 2 && ([node_spread $part 0] > $limit_x || [node_spread $part 1] > $limit_y)} {
-        set wide 1
+    if {$::tree_split eq "band"} {
+      if {[llength $levels] > $depth} break
+    } else {
+      set wide 0
+      foreach node [lindex $levels end] {
+        set part [lindex $node 0]
+        if {[llength $part] >= 2 && ([node_spread $part 0] > $limit_x || [node_spread $part 1] > $limit_y)} {
+          set wide 1
+        }
       }
+      if {!$wide} break
     }
-    if {!$wide} break
     set nodes {}
     set parent 0
     foreach node [lindex $levels end] {
@@ -423,7 +449,7 @@ proc split_levels {items centre_x centre_y} {
         incr parent
         continue
       }
-      set axis [expr {double([node_spread $part 1]) / $limit_y > double([node_spread $part 0]) / $limit_x ? 1 : 0}]
+      set axis [expr {$::tree_split eq "both" && double([node_spread $part 1]) / $limit_y > double([node_spread $part 0]) / $limit_x ? 1 : 0}]
       set part [lsort -integer -index $axis $part]
       set spread [node_spread $part $axis]
       set cut [expr {$count / 2}]
@@ -439,7 +465,7 @@ proc split_levels {items centre_x centre_y} {
       foreach half [list [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 0}]] / [llength $half]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 1}]] / [llength $half]}]
-        lappend nodes [list $half {*}[free_point $x $y] $parent]
+        lappend nodes [list $half {*}[tree_point $x $y] $parent]
       }
       incr parent
     }
@@ -524,7 +550,7 @@ proc place_gate {gate} {
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [free_point $x $y] x y
+  lassign [tree_point $x $y] x y
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   set label [string map {. _ \\ {}} [plain_name [$gate getName]]]
