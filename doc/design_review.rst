@@ -276,7 +276,7 @@ Findings after the first routed design
 Each of these was found by reading a run's paths, congestion or extraction;
 the run records give the figures. F28 to F34 were found by reading the project
 at 780e095 as a hand-off would be read, with runs 033 and 040, without running
-the flow. F35 follows from F25 and F27.
+the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
 
 .. list-table::
    :header-rows: 1
@@ -1010,3 +1010,33 @@ the flow. F35 follows from F25 and F27.
        -0.583 ns on Steiner estimates and -2.793 ns once legalized; the
        next run's global route against extraction for the correlator's worst
        endpoints, and its own clock and clock-slew checks.
+   * - F37
+     - The west end has too little room for what must stand beside the
+       upright memories. A region that holds the correlator beside the
+       columns (the first item left open in F36) leaves the BMU, the term
+       buffers' port logic and the tree's buffers a strip of 143 um and the
+       strips above and below the memories, and needs the loop region 160 um
+       further east, under the north row's pins and port gap. Trees split
+       in both directions (the third item) read less skew and slew but add
+       buffers where the rows are full. In every attempt the legalizing
+       that follows the tree stage's hold repair (750 to 1,000 buffers,
+       most of them at memory data pins inside the keep-outs and channels)
+       moved over 1,000 cells by more than 50 um, and setup after the tree
+       stage read far worse than after its own repair.
+     - The correlator region (``correlator_fence``) and the two-way tree
+       split (``tree_split both``) stay in the flow as options and are off.
+       The loop region stays 300 um from the east edge and the pass-through
+       bus under the memories. Each upright memory's own clock buffer now
+       hangs on the net of its tree that brings its clock within 0.04 to
+       0.20 ns of its capture registers (0.21 to 0.67 ns late in run 048). The
+       ECO's touch-up round stops after 45 minutes. Next: place the hold
+       buffers of memory data pins at the channel ends before legalizing
+       them, or legalize the tree stage's additions by incremental global
+       placement, so that the tree stage keeps its repair; then judge the
+       correlator region and the two-way trees again.
+     - Run 049 (``runs/049-west-end-and-clock-trees.rst``): with the region,
+       the BMU read -4.188 ns after the tree stage (second attempt), and the
+       global route overflowed 227 and 1,137 times in the north band
+       (third and fourth); two-way trees on run 048's placement read 0.179
+       ns of trellis skew, 0.086 ns of clock-pin slew and -9.350 ns of setup
+       after the tree stage.

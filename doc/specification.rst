@@ -920,6 +920,27 @@ placement repair and -1.730 ns after the trees, and with one region +0.293 ns
 after placement repair (floorplan trials of arrangement loop_middle, runs 045
 and 047).
 
+Correlator region
+~~~~~~~~~~~~~~~~~
+
+The flow can hold the correlator (every cell of ``eq_correlator``) in a region
+of its own during global placement, as the loop's cells are held
+(``correlator_fence``). The region starts at the upright memories' keep-outs,
+stays 40 um (``correlator_row_margin``) clear of the term buffers' keep-outs so
+that their port registers stand at their pins, and is as wide as the
+correlator's cell area needs at the density ``correlator_density`` (0.50). The
+floorplan writes it into the database as the string property
+``correlator_region``. The option is off. A region of 390.24 x 582.12 um
+needs the loop region 140 um from the core's east edge to leave 100 um for the
+BMU between them, and the loop region then stands under the north row's pins
+and port gap, where the global route overflowed 1,137 times (fourth attempt of
+run 049). With the loop region in place, the BMU, the term buffers' port
+logic and the tree's buffers crowded the space left beside the columns, and
+the BMU read -4.188 ns after the tree stage (second attempt). Sized at 0.56
+and over the term buffers' pins, the region read 0.630 at detailed placement,
+over the limit of 0.58, and pushed the term buffers' read registers and the
+BMU out of it (floorplan trial of run 049).
+
 Ports
 ~~~~~
 
@@ -978,21 +999,43 @@ their mean get delay buffers up to the others' mean, since sign-off holds each
 within 0.5 ns of that mean (the sample input's registers near the south port
 were 0.655 ns early once extracted in run 017), unless what they launch then
 has under 0.6 ns of setup slack. Each tree climbs from its port to the middle
-line and runs along it to the centre of each group of registers. A clock gate
+line and runs along it to the centre of each group of registers
+(``tree_split band``). A clock gate
 stands on the middle line at its registers' centroid. The registers of a gate
 hang on the taps of a binary tree along the middle line down to regions of
 about 300 um, and the trellis registers of a gate form a group with a tree of
 their own. Run 018 hung the trellis registers of each gate on one tap, and the
 stock builder's tree below it spanned the trellis's 1.4 mm (0.740 ns of trellis
 skew at the tree stage, against 0.279 ns with the binary tree in run 019's
-trial on the same placement). The stock builder's trees below the designed taps
-have buf_16 inner buffers and buf_8 or buf_4 leaves. Their nets cross the
+trial on the same placement).
+
+The flow can also split each group's tree in both directions (``tree_split
+both``), down to taps of about 300 um in x and 450 um in y, with each node's
+buffer at its registers' centroid and a point that falls inside an upright
+memory's keep-out moved east of the columns. This is off. On run 048's
+placement it took the trellis skew after the tree stage from 0.251 to 0.179 ns
+and the worst clock-pin slew from 0.231 to 0.086 ns, but the trees had 1,850 to
+2,605 buffers against run 048's 1,382, and the legalizing after the tree
+stage's hold repair then moved cells further: setup after the tree stage read
+-2.293 to -9.350 ns in run 049's attempts and trials, against -0.423 ns.
+
+The stock builder's trees below the designed taps have buf_16 inner buffers and buf_8 or buf_4 leaves. Their nets cross the
 trellis's dense wiring, where run 017's extraction read up to four times the
 estimated capacitance, most of it coupling, and a stronger driver halves the
 delay that this adds. Before the gates' trees are balanced, a register over
 0.15 ns of clock slew at the slow corner and more than 150 um from its clock
 net's driver (60 um on a leaf) moves to a nearby leaf of the same gate, and
 other clock sinks over that slew take a buffer of their own.
+
+A memory's clock pin hangs on the leaf of its register tree, within 150 um,
+whose arrival is closest to the mean of the registers that capture its read
+data. An upright memory's clock pin lies about 210 um inside a channel closed
+to cells, so it has a buf_8 of its own at the channel's nearer end. That buffer
+and its wire delay the pin by 0.17 to 0.23 ns, so the buffer then moves to the
+net of the same tree, within 150 um, whose arrival plus that delay comes
+closest to the capture registers' mean. In run 048 the input buffers' clocks
+arrived 0.4 to 0.7 ns after their capture registers' mean, and in run 049's
+attempts within 0.11 ns.
 
 Power grid
 ~~~~~~~~~~

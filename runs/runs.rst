@@ -450,3 +450,21 @@ figure.
      - 0 (global route)
      - 0 (router)
      - 778,517 routed
+   * - 049, attempts 2 to 5: correlator region, two-way clock trees (trials)
+     - fb05530 to c0de37e
+     - the trees; attempts 3 and 4 global route
+     - -2.293 to -6.818 after the trees; -3.929 and -4.653 on global routes
+     - -
+     - +0.045 to +0.050 (fast) after the trees
+     - 227 and 1,137 (global route)
+     - -
+     - 804,033 to 837,030 after the trees
+   * - 049, attempt 6: run 048's floorplan and trees, memories' clock buffers matched
+     - 2bf284b
+     - see the record
+     - +0.327 after the trees (loop +0.502); -0.725 on global routes (correlator)
+     - -
+     - +0.050 (fast) after the trees; -0.262 (fast) on global routes
+     - 0 (global route)
+     - -
+     - 775,458 after the trees

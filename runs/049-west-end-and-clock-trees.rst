@@ -1,0 +1,138 @@
+Run 049: the west end and the clock trees on the new floorplan
+================================================================
+
+Run 049 takes up what run 048 left (design review F35 and F36): the correlator
+stood in the strips above and below the upright input buffers and lost 2.3 ns
+between the global route and extraction, the trees' west taps hung registers
+from both strips on one tap, and the trellis skew read 0.251 ns after the
+trees. Each attempt is ``make signoff THREADS=8`` in a fresh clone on cores 0
+to 7, or resumed from an earlier attempt's build folder where only later
+stages changed, so that each result is that of a run from empty at its commit.
+Five attempts stopped at or before the global route. The sixth, at 2bf284b,
+keeps run 048's floorplan and trees and adds only the memories' clock buffers
+and the touch-up round's limit (design review F37).
+
+Changes
+-------
+
+* Clock trees (flow/cts.tcl). Each node of a group's binary tree splits its
+  registers across the side that exceeds its limit most, and its buffer
+  stands at their centroid rather than on the band's middle line, which runs
+  through the upright memories. A tree point inside a memory's keep-out moves
+  to the nearest point outside every keep-out, across x where an upright
+  memory holds it. An upright memory's own clock buffer moves to the net of
+  its tree whose arrival, plus the buffer's own delay, comes closest to its
+  capture registers' mean.
+* Correlator region (flow/floorplan.tcl, flow/global_place.tcl). An option
+  (``correlator_fence``) that holds the correlator's cells in a region beside
+  the upright memories during global placement, as the loop's are held.
+* The timing ECO's touch-up round is stopped after 45 minutes
+  (``touch_seconds``), and the first pass's result stands.
+
+The correlator region and the two-way trees stay as options and are off at
+2bf284b (``correlator_fence 0``, ``tree_split band``).
+
+Trials and attempts
+-------------------
+
+::
+
+  trial or attempt            commit    what changed                    stopped at       result
+  tree trial on 048           210e554   trees split at 300 um both      tree stage       trellis skew 0.179 ns,
+                                        ways, 3 threads                                  pin slew 0.086, -9.350 ns
+  floorplan trial             210e554   correlator region full height   tree stage       region 0.630 at detailed
+                                        at 0.56, loop 220 um from east                   placement, BMU -2.571 ns
+  attempt 1                   210e554   region 0.50, loop 180 um        global place     stopped (region over the
+                                                                                         term buffers' pins)
+  attempt 2                   fb05530   region 40 um clear of the       tree stage       -4.188 ns (BMU),
+                                        term buffers, loop 140 um                        2,605 clock buffers
+  attempt 3                   ddf8d7d   taps up to 450 um in y          global route     overflow 227, -3.929 ns
+  trial without the region    fb05530   correlator_fence 0, 4 threads   tree stage       -4.942 ns, loop -0.431
+  attempt 4                   1b5d7e3   pass-through pins south again,  global route     overflow 1,137, -4.653 ns
+                                        tree points moved across x
+  attempt 5                   c0de37e   region off, loop 300 um from    tree stage       -6.818 ns (correlator
+                                        east (run 048's floorplan)                       lane 0)
+  trial with x-split trees    c0de37e   region_height 700, cores 8-14   tree stage       -2.456 ns (sequencer)
+  attempt 6                   2bf284b   run 048's band-line trees       see below
+
+Run 048's tree stage read -0.423 ns (correlator lane 0), the loop +0.501 ns, a
+trellis skew of 0.251 ns and 1,382 clock buffers.
+
+The tree trial hung run 048's repaired placement on the new trees. The trellis
+skew fell from 0.251 to 0.179 ns, the worst clock-pin slew from 0.231 to 0.086
+ns and the worst tree slew from 0.416 to 0.134 ns, for 0.45 ns more insertion
+delay. But the trees had 2,158 buffers, their points moved up or down out of
+the columns into the strips, and once the hold buffers were legalized
+(displacements up to 394 um) correlator lane 0 read -9.028 ns.
+
+Attempt 2's region (x 577.44 to 967.68 um, y 189.00 to 771.12 um) held the
+correlator at a density of 0.546 at detailed placement, and the loop's slack
+after placement repair was +0.278 ns. Its trees, split at 300 um in both
+directions, had 2,605 buffers. The strips above and below the memories then
+held 55,400 um2 of cells in about 66,000 um2 of rows, 13,000 um2 of it clock
+buffers, and legalizing moved BMU cells up to 474 um along the strips. The
+BMU's worst path read -4.188 ns after the tree stage.
+
+Attempt 3 (``region_height`` 450 um) had 1,850 clock buffers and a trellis
+skew of 0.167 ns. Its legalizations still moved 1,264 cells by more than 50 um,
+most of them in the north strip and the north-east corner, where the
+pass-through's stages then stood, and the sequencer's 32-bit burst counter read
+-2.674 ns after the tree stage, with its capture clock 0.67 ns before the
+launch clock. Its global route (continued with ``ROUTE_SETUP_FLOOR=-4``)
+overflowed 227 times in the north port gap.
+
+Attempt 4 had the pass-through pins back under the memories, 1,912 clock
+buffers (298 buf_16 in the designed trees, against 36 in run 048) and a
+trellis skew of 0.124 ns, with every memory's clock within 0.11 ns of its
+capture registers. After the tree stage the sequencer read -2.293 ns and the
+loop -0.033 ns, and the global route overflowed 1,137 times between y 800 and
+900 um from x 1,100 to 1,960 um, where the loop region, moved to 140 um from
+the east edge to leave room for the correlator region, stood under the north
+row's pins and port gap.
+
+Attempt 5 put the floorplan back to run 048's (stages 1 to 9 read the same
+figures as run 048's: +0.298 ns after placement repair on the loop) and kept
+the two-way trees. After the tree stage, correlator lane 0 read -6.818 ns, the
+legalizations after the hold repair having moved cells up to 289 um. The trial
+with the trees split in x alone, but with their points at the registers'
+centroids and moved across x out of the columns, read -2.456 ns on the
+sequencer's burst counter. Attempt 6 therefore builds run 048's trees on the
+band's middle line.
+
+Tree-stage figures
+------------------
+
+::
+
+                              run 048   att. 2    att. 3    att. 4    att. 5    att. 6
+  worst setup (ns)            -0.423    -4.188    -2.674    -2.293    -6.818    +0.327
+  loop's worst (ns)           +0.501    +0.423    +0.327    -0.033    +0.031    +0.502
+  hold at fast (ns)           +0.048    -         +0.047    +0.045    +0.050    +0.050
+  trellis skew (ns)           0.251     0.133     0.167     0.124     0.156     0.251
+  clock-pin slew (ns)         0.231     0.084     0.111     0.116     0.130     0.226
+  tree slew (ns)              0.416     0.131     0.130     0.133     0.134     0.321
+  clock buffers               1,382     2,605     1,850     1,912     1,930     1,381
+  hold buffers                921       795       796       747       890       815
+  cell area (um2)             778,517   837,030   804,033   806,054   806,127   775,458
+
+Attempt 6 differs from run 048 up to here only in the input buffers' clock
+buffers, which now hang where their clocks arrive within 0.04 to 0.20 ns of
+their capture registers (run 048: 0.21 to 0.67 ns late). The hold repair then
+needed 815 buffers against 921, and the legalizing after it left -0.114 ns on
+correlator lane 0 before the last setup repairs (run 048: -1.312 ns), which
+took clk_core to +0.327 ns.
+
+Global route of attempt 6 (``11_route.rpt``): no overflow on Metal2 to Metal5
+(59.6, 53.2, 32.7 and 22.2% used), clk_core -0.725 ns at slow
+(``correlator.partial[0][19]``; the loop is not among the 20 worst), hold
+-0.262 ns at fast.
+
+Pictures
+--------
+
+``049-region-placed.png`` is attempt 2 after the tree stage, with the
+correlator (blue) in its region east of the upright memories, the BMU (purple)
+between it and the loop region (red), and the LLR unit (teal) partly pushed
+into the BMU's strip. ``049-placed.png`` is attempt 6 after the tree stage.
+Both were drawn by ``make picture`` (``scripts/placement_picture.tcl`` and
+``scripts/placement_picture.py``) from the tree stage's database.

@@ -40,7 +40,19 @@ run 040) and reads +0.087 ns on global routes, but detailed routing took 0.7 ns 
 correlator, which stands round the upright input buffers (-2.799 ns
 extracted). The timing ECO's first pass read -3.625 ns (the loop -0.650 ns);
 its touch-up round was still routing two hours later, and run 048 ended
-without reaching sign-off (design review F35, F36). The figures below are run 033's and run 040's unless named
+without reaching sign-off (design review F35, F36).
+
+Run 049 (`runs/049-west-end-and-clock-trees.rst`) tried the open items of F36:
+a placement region for the correlator beside the upright memories, the
+pass-through bus above them, and clock trees split in both directions. The
+trees cut the trellis skew after the tree stage from 0.251 to 0.124 to 0.167
+ns, but each of these attempts lost 2 to 7 ns of setup in the legalizing that
+follows the tree stage's hold repair, or overflowed on global routes in the
+north band (design review F37). The flow keeps them as options, off. Its
+sixth attempt, at 2bf284b, runs run 048's floorplan and trees with the upright
+memories' clock buffers hung where their clocks match their capture registers,
+and reads +0.327 ns after the tree stage (loop +0.502 ns) and -0.725 ns on
+global routes with no overflow. The figures below are run 033's and run 040's unless named
 otherwise.
 
 ## Targets and results
