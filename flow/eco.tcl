@@ -543,8 +543,10 @@ proc legalize_cells {cells} {
 # Rounds of the touch-up pass. On run 027's database one round took setup from -0.827 to
 # -0.533 ns extracted and the pins over their limits at slow from 54 to 12; a second round on
 # its result, whose sizing again stopped at -0.485 ns, read -0.518 ns and 16 pins, was not
-# kept, and took 58 minutes. A round beyond the limit ends at once and changes nothing.
-set touch_rounds 1
+# kept, and took 58 minutes. A round beyond the limit ends at once and changes nothing. The
+# round is off: with it, run 049 could not reach sign-off inside its session, and in run 048
+# it was still routing after two hours.
+set touch_rounds 0
 # A round's session is stopped after this many seconds, and the first pass's result stands.
 # Run 048's round was still in its detailed route after two hours, at its 13th iteration with
 # 208 router violations left; run 030's whole round took 43 minutes.
