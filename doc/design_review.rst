@@ -1029,7 +1029,8 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
        bus under the memories. Each upright memory's own clock buffer now
        hangs on the net of its tree that brings its clock within 0.04 to
        0.20 ns of its capture registers (0.21 to 0.67 ns late in run 048). The
-       ECO's touch-up round stops after 45 minutes. Next: place the hold
+       ECO's touch-up round is off (``touch_rounds`` 0), and when on it
+       stops after 45 minutes. Next: place the hold
        buffers of memory data pins at the channel ends before legalizing
        them, or legalize the tree stage's additions by incremental global
        placement, so that the tree stage keeps its repair; then judge the

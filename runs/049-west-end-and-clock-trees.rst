@@ -10,7 +10,9 @@ to 7, or resumed from an earlier attempt's build folder where only later
 stages changed, so that each result is that of a run from empty at its commit.
 Five attempts stopped at or before the global route. The sixth, at 2bf284b,
 keeps run 048's floorplan and trees and adds only the memories' clock buffers
-and the touch-up round's limit (design review F37).
+(design review F37). Its stages up to the route ran at 2bf284b and the ECO
+and later stages at c65edbf, which turns the touch-up round off and changes
+no input of the earlier stages.
 
 Changes
 -------
@@ -27,7 +29,9 @@ Changes
   (``correlator_fence``) that holds the correlator's cells in a region beside
   the upright memories during global placement, as the loop's are held.
 * The timing ECO's touch-up round is stopped after 45 minutes
-  (``touch_seconds``), and the first pass's result stands.
+  (``touch_seconds``), and the first pass's result stands. At c65edbf the
+  round is off (``touch_rounds`` 0), so that attempt 6 could reach sign-off
+  inside its session.
 
 The correlator region and the two-way trees stay as options and are off at
 2bf284b (``correlator_fence 0``, ``tree_split band``).
