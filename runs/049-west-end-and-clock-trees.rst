@@ -10,9 +10,10 @@ to 7, or resumed from an earlier attempt's build folder where only later
 stages changed, so that each result is that of a run from empty at its commit.
 Five attempts stopped at or before the global route. The sixth, at 2bf284b,
 keeps run 048's floorplan and trees and adds only the memories' clock buffers
-(design review F37). Its stages up to the route ran at 2bf284b and the ECO
-and later stages at c65edbf, which turns the touch-up round off and changes
-no input of the earlier stages.
+(design review F37). Its stages from synthesis to placement repair are attempt
+5's (c0de37e, whose inputs to them are the same), the tree stage and the route
+ran at 2bf284b, and the ECO and later stages at c65edbf, which turns the
+touch-up round off and changes no input of the earlier stages.
 
 Changes
 -------
