@@ -1018,11 +1018,12 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
        strips above and below the memories, and needs the loop region 160 um
        further east, under the north row's pins and port gap. Trees split
        in both directions (the third item) read less skew and slew but add
-       buffers where the rows are full. In every attempt the legalizing
-       that follows the tree stage's hold repair (750 to 1,000 buffers,
-       most of them at memory data pins inside the keep-outs and channels)
-       moved over 1,000 cells by more than 50 um, and setup after the tree
-       stage read far worse than after its own repair.
+       buffers where the rows are full. In those attempts the tree stage's
+       legalizing, the passes after its hold repair (750 to 1,000 buffers,
+       the worst misses at memory data pins inside the keep-outs and
+       channels) among them, moved over 1,000 cells by more than 50 um
+       (attempts 3 and 4), and setup at the stage's end read 2 to 7 ns
+       worse than after its first setup repair.
      - The correlator region (``correlator_fence``) and the two-way tree
        split (``tree_split both``) stay in the flow as options and are off.
        The loop region stays 300 um from the east edge and the pass-through
@@ -1030,14 +1031,24 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
        hangs on the net of its tree that brings its clock within 0.04 to
        0.20 ns of its capture registers (0.21 to 0.67 ns late in run 048). The
        ECO's touch-up round is off (``touch_rounds`` 0), and when on it
-       stops after 45 minutes. Next: place the hold
-       buffers of memory data pins at the channel ends before legalizing
-       them, or legalize the tree stage's additions by incremental global
-       placement, so that the tree stage keeps its repair; then judge the
-       correlator region and the two-way trees again.
+       stops after 45 minutes. Next, in this order: let the ECO pass the
+       routed database on when its reroute leaves antenna nets, as its keep
+       rule does for a worse result, so that a run reaches sign-off; split
+       the trellis group's tree in both directions while the other groups
+       stay on the band line, since the loop's worst extracted path has
+       0.283 ns of skew; place the hold buffers of memory data pins at the
+       channel ends before legalizing them, or legalize the tree stage's
+       additions by incremental global placement; and give the correlator's
+       partial sums and their lanes room together, since their nets lose
+       0.5 to 0.9 ns between global route and extraction.
      - Run 049 (``runs/049-west-end-and-clock-trees.rst``): with the region,
        the BMU read -4.188 ns after the tree stage (second attempt), and the
        global route overflowed 227 and 1,137 times in the north band
        (third and fourth); two-way trees on run 048's placement read 0.179
        ns of trellis skew, 0.086 ns of clock-pin slew and -9.350 ns of setup
-       after the tree stage.
+       after the tree stage. Sixth attempt (run 048's floorplan and trees,
+       2bf284b and c65edbf): +0.327 ns after the tree stage (loop +0.502),
+       -0.725 ns on global routes with no overflow, -1.461 ns extracted
+       before the ECO (correlator partial sums; loop -0.555 ns), hold -0.252
+       ns at fast; the ECO's reroute left three antenna nets and the stage
+       stopped.

@@ -132,6 +132,44 @@ Global route of attempt 6 (``11_route.rpt``): no overflow on Metal2 to Metal5
 (``correlator.partial[0][19]``; the loop is not among the 20 worst), hold
 -0.262 ns at fast.
 
+Attempt 6: routing and the ECO
+------------------------------
+
+The route stage (3,552 s) routed with no overflow, no router violation and no
+antenna net after three rounds of antenna repair, on 775,458 um2 of standard
+cells and 109,508 instances. Extracted before the ECO, at slow unless named:
+
+::
+
+  clk_core setup       -1.461 ns (correlator.partial[4][19]; run 048: -2.799)
+  the loop's worst     -0.555 ns (trellis.metric[7][4]; run 048: -0.619)
+  hold                 -0.169 ns slow, -0.252 ns fast
+  clk_ctrl, clk_radio  +4.860 and +2.348 ns setup
+  pins over limits     202 slew and 21 capacitance at slow
+
+The 20 worst endpoints on global routes against their extraction
+(``12_eco.endpoints``) are correlator endpoints but for one sequencer and two
+BMU registers. Fifteen lose more than 0.3 ns: partial sums 0 and 4 lose 0.53
+to 0.86 ns, and the products of lanes 2 and 3 0.32 to 0.58 ns. Lane 1's first
+products and the sequencer's error count gain 0.36 to 0.47 ns. On the
+worst path, from ``lanes[0].product_first[0]`` to ``partial[0][19]``, a
+``buf_2`` that repair put on the sum's long net drives 0.363 pF with 1.148 ns
+of slew and takes 1.52 ns with the next repeater, and the capture clock arrives
+0.271 ns before the launch clock (2.403 against 2.674 ns). On the loop's worst
+path the capture clock arrives 0.283 ns before the launch clock (2.017 against
+2.300 ns, the trellis skew of the band-line trees), and two ``buf_1`` fanout
+buffers drive 0.133 and 0.135 pF at 0.69 and 0.85 ns of slew.
+
+The timing ECO (c65edbf) sized and buffered on the extraction, estimated
+-2.059 ns at slow and +0.011 ns of hold at fast once legalized, and rerouted
+the whole block (53,667 nets) without overflow or router violation. Three
+rounds of antenna repair left three antenna nets, one of them on
+``ib1.macro/A_DIN[15]``, and the stage stopped there after 3,604 s, as its
+route check requires (design review F32). The run ends with that stop. The
+routed database and its extraction stand in the build folder, the electrical
+ECO, the finishing stages, revision B and sign-off were not run, and run 040
+stays the last complete run.
+
 Pictures
 --------
 

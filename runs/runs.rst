@@ -460,11 +460,11 @@ figure.
      - -
      - 804,033 to 837,030 after the trees
    * - 049, attempt 6: run 048's floorplan and trees, memories' clock buffers matched
-     - 2bf284b
-     - see the record
-     - +0.327 after the trees (loop +0.502); -0.725 on global routes (correlator)
+     - 2bf284b (to the route), c65edbf (ECO)
+     - timing ECO, stopped on three antenna nets after its reroute
+     - +0.327 after the trees (loop +0.502); -0.725 on global routes; -1.461 extracted before the ECO (correlator; loop -0.555)
      - -
-     - +0.050 (fast) after the trees; -0.262 (fast) on global routes
+     - -0.252 (fast, extracted)
      - 0 (global route)
-     - -
-     - 775,458 after the trees
+     - 0 (router)
+     - 775,458 routed

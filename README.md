@@ -51,8 +51,11 @@ follows the tree stage's hold repair, or overflowed on global routes in the
 north band (design review F37). The flow keeps them as options, off. Its
 sixth attempt, at 2bf284b, runs run 048's floorplan and trees with the upright
 memories' clock buffers hung where their clocks match their capture registers,
-and reads +0.327 ns after the tree stage (loop +0.502 ns) and -0.725 ns on
-global routes with no overflow. The figures below are run 033's and run 040's unless named
+and reads +0.327 ns after the tree stage (loop +0.502 ns), -0.725 ns on global
+routes with no overflow, and -1.461 ns extracted before the ECO (correlator
+partial sums; the loop -0.555 ns, run 048: -2.799 and -0.619). Its timing
+ECO's reroute left three antenna nets and the stage stopped, so run 049 has no
+sign-off verdict either. The figures below are run 033's and run 040's unless named
 otherwise.
 
 ## Targets and results
@@ -185,7 +188,16 @@ records and the design review's findings):
   met +0.501 ns after the trees and +0.087 ns on global routes, and read
   -0.619 ns once routed and extracted (0.24 ns of it clock skew below the
   trellis taps); the correlator beside the upright input buffers read
-  -2.799 ns (F36). No sign-off figure of that floorplan is recorded yet.
+  -2.799 ns (F36). In run 049's sixth attempt, with the upright memories'
+  clocks matched to their capture registers, the same floorplan read -0.555
+  ns on the loop (0.283 ns of clock skew on its worst path) and -1.461 ns on
+  the correlator's partial sums once routed and extracted. A region for the
+  correlator and trees split in both directions were tried in run 049 and
+  are options, off (F37). No sign-off figure of that floorplan is recorded
+  yet.
+- The timing ECO stops when its reroute leaves an antenna net after three
+  rounds of repair, as in run 049 (three nets, one on an input buffer's data
+  pin), instead of passing the routed database on (F37).
 - The electrical ECO does not mend an open net that its route leaves (the
   ECO stage does); it then passes the ECO's database on unchanged, as run
   036's trial did, and the misses that it would have fixed stay. Run 033's
