@@ -43,10 +43,11 @@ Trials and attempts
 ::
 
   trial or attempt            commit    what changed                    stopped at       result
-  tree trial on 048           210e554   trees split at 300 um both      tree stage       trellis skew 0.179 ns,
-                                        ways, 3 threads                                  pin slew 0.086, -9.350 ns
-  floorplan trial             210e554   correlator region full height   tree stage       region 0.630 at detailed
-                                        at 0.56, loop 220 um from east                   placement, BMU -2.571 ns
+  tree trial on 048           before    trees split at 300 um both      tree stage       trellis skew 0.179 ns,
+                              210e554   ways, 3 threads                                  pin slew 0.086, -9.350 ns
+  floorplan trial             before    correlator region full height   tree stage       region 0.630 at detailed
+                              210e554   at 0.56, loop 220 um from east, (not finished)   placement, BMU -2.571 ns
+                                        4 threads
   attempt 1                   210e554   region 0.50, loop 180 um        global place     stopped (region over the
                                                                                          term buffers' pins)
   attempt 2                   fb05530   region 40 um clear of the       tree stage       -4.188 ns (BMU),
@@ -62,6 +63,12 @@ Trials and attempts
 
 Run 048's tree stage read -0.423 ns (correlator lane 0), the loop +0.501 ns, a
 trellis skew of 0.251 ns and 1,382 clock buffers.
+
+The two trials ran in working trees ahead of 210e554, which committed what
+they tried with the region's density and the loop's place changed as below.
+The floorplan trial's tree stage did not finish cleanly: its script was edited
+while the stage ran, so only the figures read before that point (the BMU's
+-2.571 ns once the hold buffers were legalized) are recorded.
 
 The tree trial hung run 048's repaired placement on the new trees. The trellis
 skew fell from 0.251 to 0.179 ns, the worst clock-pin slew from 0.231 to 0.086
