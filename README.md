@@ -131,8 +131,8 @@ it (runs 042 and 043) were taken back. The fixes of F28 to F34 and the
 floorplan of a0e965b and its later fixes (F35, F36) change the flow again,
 so run 040's build folder is not up to date at the head. CI passes at
 7838ebe in about 650 s and at f66a824 in 659 s, 10 of 10 steps each,
-with the bad-input tests and the proofs added, and at fb05530 in 752 s and
-f762beb in 662 s (run 049's flow).
+with the bad-input tests and the proofs added, and at fb05530 in 752 s,
+f762beb in 662 s and 11ec811 in 619 s (run 049's flow).
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
