@@ -1038,9 +1038,10 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
        stay on the band line, since the loop's worst extracted path has
        0.283 ns of skew; place the hold buffers of memory data pins at the
        channel ends before legalizing them, or legalize the tree stage's
-       additions by incremental global placement; and give the correlator's
+       additions by incremental global placement; give the correlator's
        partial sums and their lanes room together, since their nets lose
-       0.5 to 0.9 ns between global route and extraction.
+       0.5 to 0.9 ns between global route and extraction; and add spare
+       groups near the HALVE loads for revision B.
      - Run 049 (``runs/049-west-end-and-clock-trees.rst``): with the region,
        the BMU read -4.188 ns after the tree stage (second attempt), and the
        global route overflowed 227 and 1,137 times in the north band
@@ -1051,4 +1052,9 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
        -0.725 ns on global routes with no overflow, -1.461 ns extracted
        before the ECO (correlator partial sums; loop -0.555 ns), hold -0.252
        ns at fast; the ECO's reroute left three antenna nets and the stage
-       stopped.
+       stopped. Continued with the ECO's repair off, the electrical ECO's
+       result was not kept, revision A signed off alone read SIGNOFF FAIL
+       (setup -1.228 ns, hold -0.225 ns fast, 185 slew pins, clock-pin
+       slew 409 ps at typical; DRC, LVS, antenna and IR pass), and
+       revision B's ECO found no spare group near the HALVE loads that it
+       could take and keep every site within 80 um of another.

@@ -172,10 +172,50 @@ The timing ECO (c65edbf) sized and buffered on the extraction, estimated
 the whole block (53,667 nets) without overflow or router violation. Three
 rounds of antenna repair left three antenna nets, one of them on
 ``ib1.macro/A_DIN[15]``, and the stage stopped there after 3,604 s, as its
-route check requires (design review F32). The run ends with that stop. The
-routed database and its extraction stand in the build folder, the electrical
-ECO, the finishing stages, revision B and sign-off were not run, and run 040
-stays the last complete run.
+route check requires (design review F32).
+
+The run went on with ``make signoff THREADS=8 ECO_REPAIR=0`` in the same
+build folder, so that the routed database passed the timing ECO unrepaired
+(77 s, extraction and opens check only). The electrical ECO (2,317 s) added
+94 buffers and resized 17 trellis leaves, took the pins over their limits at
+slow from 220 to 24 and setup to -1.249 ns, and routed without violation, but
+the trellis leaves' spread rose from 0.262 to 0.267 ns and hold at fast stayed
+at -0.238 ns, so its keep rule passed the routed database on. The finishing
+stage wrote revision A's GDS from it (setup -1.461 ns and hold -0.252 ns in
+the flow's timing). Revision B's ECO then stopped at once: no unused spare
+group near the loop's HALVE loads could be taken without leaving a site more
+than 80 um from every other unused group. The spare lattice of the new
+floorplan leaves B no group to spare there.
+
+Revision A's sign-off
+---------------------
+
+Revision A's finished database was signed off alone (``signoff run
+signoff/effingham_eq.toml -j 8`` with an output folder of its own, signoff
+1.6d, without ``--record``), since ``make signoff`` needs both revisions:
+
+::
+
+  SIGNOFF FAIL effingham_eq (not signed off): 26 passed; failed: clocks,
+  electrical, record; open: slack
+
+  slack        setup -1.228 ns at slow (lanes[0].product_first[0] to
+               correlator.partial[4][19], 110 of 7,338 endpoints, 25.74 ns in
+               all); hold -0.225 ns at fast (correlator.tb_wdata[13] to
+               tb1.rdata[10]/SCD, 27 endpoints in func, 16 in shift)
+  electrical   185 pins over the slew limit at slow (worst 2.205 ns at
+               wire21977/A), 21 over capacitance (ib2.macro/A_DOUT[17] 201.6 fF)
+  clocks       clock-pin slew 409.3 ps at typical (sample_input.pending_addr[4],
+               6 of 3,541 pins over 150 ps)
+  record       the figures differ from run 033's, against which the
+               configuration compares them
+  passed       drc, lvs, antenna, ir, power, rtl, gatesim, mutants, bench and
+               the rest
+
+The timing ECO's estimate had hold at +0.011 ns at fast, and the electrical
+ECO took the pins over their limits at slow from 220 to 24 in the flow's
+timing, but neither result was kept. The own checks were not run.
+Sign-off's figures: 776,230 um2 of cells, 3,649,200 um of wire, 94.268 mW.
 
 Pictures
 --------
@@ -186,3 +226,6 @@ between it and the loop region (red), and the LLR unit (teal) partly pushed
 into the BMU's strip. ``049-placed.png`` is attempt 6 after the tree stage.
 Both were drawn by ``make picture`` (``scripts/placement_picture.tcl`` and
 ``scripts/placement_picture.py``) from the tree stage's database.
+``049-routed.png`` is attempt 6's revision A after the finishing stage, drawn
+by the commands of ``make routed-image`` (``flow/image.tcl`` and
+``flow/image.py``) from ``final.odb``.

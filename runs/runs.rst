@@ -460,8 +460,8 @@ figure.
      - -
      - 804,033 to 837,030 after the trees
    * - 049, attempt 6: run 048's floorplan and trees, memories' clock buffers matched
-     - 2bf284b (to the route), c65edbf (ECO)
-     - timing ECO, stopped on three antenna nets after its reroute
+     - 2bf284b (to the route), c65edbf (ECO and later)
+     - timing ECO stopped on three antenna nets after its reroute; with ECO_REPAIR=0, revision A finished and signed off alone, revision B's ECO stopped (no spare group to take)
      - +0.327 after the trees (loop +0.502); -0.725 on global routes; -1.461 extracted before the ECO (correlator; loop -0.555)
      - -
      - -0.252 (fast, extracted)

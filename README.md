@@ -54,8 +54,12 @@ memories' clock buffers hung where their clocks match their capture registers,
 and reads +0.327 ns after the tree stage (loop +0.502 ns), -0.725 ns on global
 routes with no overflow, and -1.461 ns extracted before the ECO (correlator
 partial sums; the loop -0.555 ns, run 048: -2.799 and -0.619). Its timing
-ECO's reroute left three antenna nets and the stage stopped, so run 049 has no
-sign-off verdict either. The figures below are run 033's and run 040's unless named
+ECO's reroute left three antenna nets and the stage stopped. Continued with
+the ECO's repair off (`ECO_REPAIR=0`), revision A signed off alone reads
+SIGNOFF FAIL (setup -1.228 ns, hold -0.225 ns fast, pins over the slew limit,
+clock-pin slew 409 ps at typical; DRC, LVS, antenna and IR pass), and revision
+B's ECO found no spare group near the loop's HALVE loads that it could take,
+so no run on the new floorplan has both revisions signed off. The figures below are run 033's and run 040's unless named
 otherwise.
 
 ## Targets and results
