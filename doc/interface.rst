@@ -328,7 +328,8 @@ The block checks the framing with ``smp_first`` alone.
   discarded and counted as one framing error.
 * A beat with ``smp_first`` = 1 in the place of header beat 1 or of a sample
   abandons the partial burst, which is neither processed nor output. It counts
-  as one framing error and is taken as header beat 0 of a new burst.
+  as one framing error and is taken as header beat 0 of a new burst, whatever
+  CTRL.ENABLE is.
 
 LLR stream
 ----------
@@ -363,7 +364,8 @@ and ``llr_ready`` are both high. ``llr_valid`` comes from a register, and
 ``llr_data`` and ``llr_last`` hold their value while ``llr_valid`` is high and
 the beat has not been taken. ``llr_ready`` enables the load of the output
 register directly, so that the next beat replaces the current one at the edge
-that transfers it. While ``llr_ready`` is high, the 148 beats of a burst leave
+that transfers it. ``llr_valid`` rises when a beat is ready, whatever
+``llr_ready`` is. While ``llr_ready`` is high, the 148 beats of a burst leave
 on consecutive cycles. ``llr_ready`` may stay low for any time, and the block
 then slows its intake as described below. The latency limit and the burst
 interval are given in *Effingham-EQ specification*, section Burst schedule.
@@ -460,16 +462,19 @@ AXI4-Lite.
    * - 31:4
      - Read as 0.
 
-All four flags read 0 when the block is idle. STATUS, BURSTS and FRAME_ERRORS
+All four flags read 0 when the block is idle. A flag is set from the start of
+its stage's work on a burst to the handover, and a burst that waits in a memory
+half for the next stage sets no flag. STATUS, BURSTS and FRAME_ERRORS
 are core-domain registers that the control side reads over timed synchronous
 paths, so a read returns one consistent value. BURSTS and FRAME_ERRORS are
 cleared only by ``rst_core_n``.
 
 A write to CTRL updates byte 0 (ENABLE and HALVE) when ``axi_wstrb[0]`` is set
 and byte 1 (SHIFT) when ``axi_wstrb[1]`` is set. Strobes 3 and 2 have no effect.
-A write to CTRL is answered with OKAY. A write to any other offset is ignored
-and answered with SLVERR. A read of offsets 0x00 to 0x0C returns the register
-with OKAY, and a read of any other offset returns 0 with SLVERR.
+A write to CTRL (0x00 to 0x03) is answered with OKAY. A write to any other byte
+address is ignored and answered with SLVERR. A read of byte addresses 0x00 to
+0x0F returns the register with OKAY, and a read of 0x10 to 0xFF returns 0 with
+SLVERR.
 
 The block takes the write address and the write data in either order and
 answers with one write response. It takes one write and one read at a time, and
@@ -478,8 +483,10 @@ the transfer of their beat until the write response has been transferred, and
 ``axi_arready`` stays low from the transfer of the read address until the read
 data have been transferred. The ready and valid outputs come from registers.
 ``axi_bready`` and ``axi_rready`` control the load of the response registers
-directly, and the other AXI inputs go into registers. The response latency is
-not fixed, so a master must not rely on it.
+directly, and the other AXI inputs go into registers. A response is valid by the
+second ``clk_ctrl`` edge after the transfer of the request's last beat, and each
+ready output is high whenever the rule above does not hold it low, outside a
+control reset. A master must not rely on a fixed latency.
 
 Pass-through
 ------------
@@ -520,16 +527,29 @@ until it releases.
      - Takes effect at the next header. A header that meets the change is
        either taken and processed in full or held off (order free). While ENABLE is 0, ``smp_ready`` stays
        low between bursts, and admission resumes when it returns to 1.
+       ``smp_ready`` then rises for a header by the third ``clk_core`` edge
+       after the one at which ``axi_bvalid`` rises, if admission allows.
    * - Write to SHIFT while bursts are in flight
      - The correlator samples SHIFT when it starts each burst, and the burst
        uses that value for all its terms and for c. A write that meets the
        start gives either value (order free).
+       A write whose response is transferred before a burst's last sample is
+       taken applies to that burst, and one whose response is transferred
+       after the burst's first LLR does not. Between the two, the burst uses
+       either value (order free).
    * - Write to HALVE while bursts are in flight (revision B)
      - The core samples HALVE at the start of each backward pass, and the
        burst uses that value for all its LLRs. A write that meets the start
        gives either value (order free).
+       A write whose response is transferred before a burst's last sample is
+       taken applies to that burst, and one whose response is transferred
+       after the burst's first LLR does not. Between the two, the burst uses
+       either value (order free).
    * - Counter increment and AXI read of that counter
      - Order free. The read returns the value before or after the increment.
+       A read returns the registers as they stand at the ``clk_ctrl`` edge at
+       which ``axi_rvalid`` rises, and BURSTS and FRAME_ERRORS count an event
+       by the second ``clk_core`` edge after its transfer.
    * - Header offered while a core reset is pending
      - The beat may be taken, and the burst is then dropped with the rest of
        the core's work. It is neither output nor counted.
@@ -539,14 +559,17 @@ until it releases.
    * - Core reset during a burst
      - All bursts in flight are dropped. An LLR burst that has started to
        leave is cut short without ``llr_last``, so the decoder must discard
-       it.
+       it. The next burst follows with all 148 beats, so a decoder that is not
+       reset with the block keeps the 148 beats that end with ``llr_last``.
    * - Reads of STATUS, BURSTS or FRAME_ERRORS during a core reset
      - Return 0 with OKAY from the first core edge after the synchronized
        reset asserts until it releases. A read that meets the assertion
        returns the old value or 0 (order free).
    * - Control reset during an AXI access
      - The access is dropped without a response, and no AXI transfer is taken
-       until the reset releases. The master must be reset with the block.
+       until the reset releases. A dropped write may have changed CTRL before
+       CTRL takes its reset values (order free). The master must be reset with
+       the block.
    * - Control reset while bursts are in flight
      - The bursts continue. A correlator that starts after CTRL has reset uses
        SHIFT = 11, and ENABLE returns to 1.
@@ -557,6 +580,7 @@ until it releases.
      - The output holds its beat and its memory half, the stages behind it
        wait for their halves, and no header is admitted while a stage waits.
        Samples are taken only as admission allows, and nothing is lost. The
-       latency limit does not apply to a burst that meets the stall.
+       block takes up to four bursts. The latency limit does not apply to a
+       burst that meets the stall.
    * - Malformed burst
      - Handled by the framing rules in section Sample stream.

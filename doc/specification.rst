@@ -382,7 +382,7 @@ The output cannot start before the backward pass has produced symbol 0, because
 symbol 0 leaves first. With ``llr_ready`` high, a burst's 148 beats leave on
 consecutive cycles. The ACS sets the burst interval, which must not exceed 340
 cycles. At 4 multipliers the correlator's work doubles to 594 cycles and its
-share becomes 609. The correlator then sets the interval (about 620 cycles),
+share becomes 609. The correlator then sets the interval (at most 620 cycles),
 the latency limit is 1,100 cycles and the chip's carrier count falls to match.
 
 ACS pass
@@ -514,7 +514,8 @@ no exception. The closest edge pair leaves 7.5 ns, and the two clock trees are
 balanced to each other. Only values held in registers cross. The core reads
 the control register, and the control side reads the core's status flags and
 32-bit counters, so no one-cycle core event can fall between control edges. ``clk_radio`` shares nothing with the other domains except the test
-ports.
+ports. ``clk_radio`` may stop while ``clk_core`` and ``clk_ctrl`` run, and those
+two may stop together while ``clk_radio`` runs.
 
 Resets
 ~~~~~~
@@ -1215,9 +1216,11 @@ value of 0x0000_0B01 in both revisions.
 A burst takes the HALVE value held when its backward pass starts. That instant
 lies after the burst's last sample, because the pass starts from symbol 147, and
 at least 147 cycles before its first LLR leaves, because symbol 0's LLR is the
-last of the pass. A write in the middle of a burst therefore acts from the
-next burst on, and a write that meets the start gives either value (review row
-R12). A control reset alone clears HALVE, and a burst whose backward pass has
+last of the pass. A HALVE write whose response is transferred before the
+burst's last sample is taken therefore applies to the burst, and one whose
+response is transferred after its first LLR leaves does not. A write between
+the two, such as one that meets the start, gives either value (review row R12).
+A control reset alone clears HALVE, and a burst whose backward pass has
 started keeps the value it took.
 
 Gate list
