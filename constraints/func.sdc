@@ -31,6 +31,13 @@ set core [at_mean_arrival clk_core]
 set ctrl [at_mean_arrival clk_ctrl]
 set radio [at_mean_arrival clk_radio]
 
+# The chip advances clk_core and clk_ctrl together, by clk_core's mean arrival at its registers,
+# and aligns their ports to 0.1 ns (the crossing's uncertainty above). The clock tree stage brings
+# clk_ctrl's mean arrival to clk_core's, and scripts/check_clocks.tcl holds the two within
+# ctrl_offset at every corner. Each port timed on clk_ctrl counts from clk_ctrl's own mean, so
+# its delays carry ctrl_offset more on both sides, and hold from the one advance.
+set ctrl_offset 0.100
+
 # sample input
 set sample_in [get_ports {smp_valid smp_first smp_data[*]}]
 set_input_delay {*}$core -max 3.0 $sample_in
@@ -48,10 +55,10 @@ set_input_delay {*}$core -min 0.0 [get_ports llr_ready]
 # register interface
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_input_delay {*}$ctrl -max 6.8 $axi_in
-set_input_delay {*}$ctrl -min 0.0 $axi_in
-set_output_delay {*}$ctrl -max 6.8 $axi_out
-set_output_delay {*}$ctrl -min 0.0 $axi_out
+set_input_delay {*}$ctrl -max [expr {6.8 + $ctrl_offset}] $axi_in
+set_input_delay {*}$ctrl -min [expr {0.0 - $ctrl_offset}] $axi_in
+set_output_delay {*}$ctrl -max [expr {6.8 + $ctrl_offset}] $axi_out
+set_output_delay {*}$ctrl -min [expr {0.0 - $ctrl_offset}] $axi_out
 
 # pass-through bus, in on the west edge and out on the east edge
 set_input_delay {*}$radio -max 3.7 [get_ports {pt_in_data[*] pt_in_valid pt_in_side[*]}]
@@ -61,25 +68,27 @@ set_output_delay {*}$radio -min 0.0 [get_ports {pt_out_data[*] pt_out_valid pt_o
 
 # scan chains 0 to 7 on the core clock, 8 on the control clock, 9 on the radio clock
 foreach {chain clock period} {0 core 7.5 1 core 7.5 2 core 7.5 3 core 7.5 4 core 7.5 5 core 7.5 6 core 7.5 7 core 7.5 8 ctrl 15.0 9 radio 8.138} {
-  set_input_delay {*}[set $clock] -max [expr {0.4 * $period}] [get_ports scan_in[$chain]]
-  set_input_delay {*}[set $clock] -min 0.0 [get_ports scan_in[$chain]]
-  set_output_delay {*}[set $clock] -max [expr {0.4 * $period}] [get_ports scan_out[$chain]]
-  set_output_delay {*}[set $clock] -min 0.0 [get_ports scan_out[$chain]]
+  set offset [expr {$clock eq "ctrl" ? $ctrl_offset : 0.0}]
+  set_input_delay {*}[set $clock] -max [expr {0.4 * $period + $offset}] [get_ports scan_in[$chain]]
+  set_input_delay {*}[set $clock] -min [expr {0.0 - $offset}] [get_ports scan_in[$chain]]
+  set_output_delay {*}[set $clock] -max [expr {0.4 * $period + $offset}] [get_ports scan_out[$chain]]
+  set_output_delay {*}[set $clock] -min [expr {0.0 - $offset}] [get_ports scan_out[$chain]]
 }
 
 # test controls reach every domain
 set test_in [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 3.0 $test_in
 set_input_delay {*}$core -min 0.0 $test_in
-set_input_delay {*}$ctrl -max 6.0 -add_delay $test_in
-set_input_delay {*}$ctrl -min 0.0 -add_delay $test_in
+set_input_delay {*}$ctrl -max [expr {6.0 + $ctrl_offset}] -add_delay $test_in
+set_input_delay {*}$ctrl -min [expr {0.0 - $ctrl_offset}] -add_delay $test_in
 set_input_delay {*}$radio -max 3.256 -add_delay $test_in
 set_input_delay {*}$radio -min 0.0 -add_delay $test_in
 
 # resets, each on its own domain's clock
 foreach {port clock period} {rst_core_n core 7.5 rst_ctrl_n ctrl 15.0 rst_radio_n radio 8.138} {
-  set_input_delay {*}[set $clock] -max [expr {0.4 * $period}] [get_ports $port]
-  set_input_delay {*}[set $clock] -min 0.0 [get_ports $port]
+  set offset [expr {$clock eq "ctrl" ? $ctrl_offset : 0.0}]
+  set_input_delay {*}[set $clock] -max [expr {0.4 * $period + $offset}] [get_ports $port]
+  set_input_delay {*}[set $clock] -min [expr {0.0 - $offset}] [get_ports $port]
 }
 
 # The resets are asynchronous and each reaches only the first stage of its own domain's

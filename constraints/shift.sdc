@@ -24,6 +24,10 @@ set core [at_mean_arrival clk_core]
 set ctrl [at_mean_arrival clk_ctrl]
 set radio [at_mean_arrival clk_radio]
 
+# clk_core and clk_ctrl are advanced together by clk_core's mean, as in func: ports timed on
+# clk_ctrl carry ctrl_offset more on both sides.
+set ctrl_offset 0.100
+
 # every port at 40% of its clock
 set edge 20.0
 
@@ -38,10 +42,10 @@ set_output_delay {*}$core -min 0.0 $core_out
 # control clock: register interface, chain 8
 set ctrl_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready scan_in[8]}]
 set ctrl_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] scan_out[8]}]
-set_input_delay {*}$ctrl -max $edge $ctrl_in
-set_input_delay {*}$ctrl -min 0.0 $ctrl_in
-set_output_delay {*}$ctrl -max $edge $ctrl_out
-set_output_delay {*}$ctrl -min 0.0 $ctrl_out
+set_input_delay {*}$ctrl -max [expr {$edge + $ctrl_offset}] $ctrl_in
+set_input_delay {*}$ctrl -min [expr {0.0 - $ctrl_offset}] $ctrl_in
+set_output_delay {*}$ctrl -max [expr {$edge + $ctrl_offset}] $ctrl_out
+set_output_delay {*}$ctrl -min [expr {0.0 - $ctrl_offset}] $ctrl_out
 
 # radio clock: pass-through bus, chain 9
 set radio_in [get_ports {pt_in_data[*] pt_in_valid pt_in_side[*] scan_in[9]}]

@@ -94,9 +94,14 @@ edge at the block's port, taken midway between the early and the late arrival.
 It is measured with the extracted parasitics of one corner at a time, and from
 the pin itself, since the chip's own driver takes the place of the driving cell
 that the constraints assume. The mean over all registers of a clock is the
-reference for every port delay of that clock (see Port timing), so the chip
-should deliver each clock to the block earlier than to its own registers by that
-mean. The timing models give the earliest and the latest register arrival,
+reference for the port delays of that clock (see Port timing). The chip
+delivers ``clk_core`` and ``clk_ctrl`` to the block earlier than to its own
+registers by one amount, ``clk_core``'s mean at the corner, and ``clk_radio``
+earlier by its own mean. The block's tree stage delays ``clk_ctrl`` until the
+mean at its registers is ``clk_core``'s, and the project's own clock check
+holds the two means within 0.1 ns of each other at every corner. The
+constraints time each port of ``clk_ctrl`` with 0.1 ns more on both sides of
+its budget, so the budgets hold from the one advance. The timing models give the earliest and the latest register arrival,
 without derates, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of each clock pin.
 
@@ -178,14 +183,14 @@ times every path between the two clocks as synchronous on their rising edges.
 The chip must deliver each rising edge of ``clk_ctrl`` to its port within
 0.1 ns of the coinciding rising edge of ``clk_core`` at its port, either one
 first, at every corner and in both modes. The figure covers the divider and the
-chip's clock network up to the two ports. Where the chip advances a clock to
-meet the block's insertion delay (see Clocks), it advances both by the same
-amount, so that the ports stay aligned.
+chip's clock network up to the two ports. The chip advances both clocks by
+``clk_core``'s mean insertion delay (see Clocks), so that the ports stay
+aligned.
 
 The block's constraints add the 0.1 ns to the clock uncertainty of every path
-between the two clocks, in both directions and for setup and hold, and the
-block balances its two trees to each other at the crossing registers. The chip
-therefore needs no other allowance for the crossing. A chip that cannot hold
+between the two clocks, in both directions and for setup and hold, and time
+those paths through both trees from aligned ports. The chip therefore needs no
+other allowance for the crossing. A chip that cannot hold
 0.1 ns needs the block's constraints and timing views rebuilt with its own
 figure.
 
@@ -207,7 +212,10 @@ Port timing
 Every input is constrained as driven by ``sg13g2_buf_4`` and every output as
 driving 20 fF. Each external delay counts from the mean arrival of its clock at
 the block's registers, which the constraints express as a reference to the
-register clock pin nearest that mean at all three corners. The maximum input
+register clock pin nearest that mean at all three corners. The delays on
+``clk_ctrl`` count from ``clk_core``'s mean, the one advance of both clocks
+(see Clocks), and the constraints write them 0.1 ns wider on both sides from
+``clk_ctrl``'s own mean. The maximum input
 delay is the latest time after that edge at which an input settles, and the
 minimum the earliest time at which it may change. The maximum output delay is
 the time that the chip's path from an output to its own register takes, so the

@@ -510,8 +510,8 @@ Clocks, resets and modes
 
 Timing is at the slow corner, 1.08 V and 125 C. Paths between ``clk_core`` and
 ``clk_ctrl`` are timed as ordinary synchronous paths, with no synchronizer and
-no exception. The closest edge pair leaves 7.5 ns, and the two clock trees are
-balanced to each other. Only values held in registers cross. The core reads
+no exception. The closest edge pair leaves 7.5 ns, and the two clock trees
+have the same mean arrival at their registers. Only values held in registers cross. The core reads
 the control register, and the control side reads the core's status flags and
 32-bit counters, so no one-cycle core event can fall between control edges. ``clk_radio`` shares nothing with the other domains except the test
 ports. ``clk_radio`` may stop while ``clk_core`` and ``clk_ctrl`` run, and those
@@ -993,8 +993,10 @@ The logic forms one band between the edge rows, and the designed trees run
 along its middle line, 480.06 um above the die's south edge, halfway between
 the rows. The ``clk_radio`` tree is balanced between the two ends, so that both stages lie near its mean arrival.
 The ``clk_core`` and ``clk_ctrl`` trees rise from their ports in the south row's
-gap between FM0 and RB0 and are balanced to each other, and the port registers
-of each interface are placed at its pins.
+gap between FM0 and RB0, and the port registers of each interface are placed at
+its pins. ``clk_ctrl`` is delayed at its root until the mean arrival at its
+registers is ``clk_core``'s, so that one advance of both clocks serves the
+ports of both (*Effingham-EQ integration notes*, section Clocks).
 ``clk_core``'s port registers that the tree reaches more than 0.15 ns ahead of
 their mean get delay buffers up to the others' mean, since sign-off holds each
 within 0.5 ns of that mean (the sample input's registers near the south port

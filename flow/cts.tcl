@@ -1307,8 +1307,13 @@ if {[llength $early_port_clocks] && [llength $other_port_clocks]} {
   lappend balance_lines [format "clk_core_port_register_nets %d" [dict size $early_by_net]]
 }
 
-# Paths between the core and control clocks are timed as synchronous, so the control tree is
-# delayed at its root until its crossing registers see the core tree's latency at theirs.
+# The chip advances clk_core and clk_ctrl together, by clk_core's mean arrival at its registers,
+# and the port budgets of both clocks count from that one advance (the constraints' ctrl_offset).
+# So the control tree is delayed at its root until its registers' mean arrival is the core
+# registers' mean, as the constraints measure it (macros and clock gates left out). Balanced
+# on the crossing registers alone (up to run 049), clk_ctrl's registers stood 0.37 ns ahead of
+# clk_core's mean at slow. Paths between the two clocks are timed as synchronous on the result,
+# and the hold repair below takes what the crossing's registers lose.
 proc crossing_registers {from to} {
   set launch {}
   set capture {}
@@ -1334,7 +1339,21 @@ if {![llength $core_crossing] || ![llength $ctrl_crossing]} {
 }
 set ctrl_port_net [[[block] findBTerm clk_ctrl] getNet]
 array unset terminal_cache
-delay_group clk_ctrl.crossing [terminals $ctrl_port_net] $ctrl_crossing [mean_latency $core_crossing]
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach item [clock_sinks $clock] {
+    set iterm [lindex $item 0]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lappend pins [sta_pin $iterm]
+  }
+  if {![llength $pins]} {
+    error "$clock reaches no register"
+  }
+  return $pins
+}
+set core_registers [register_clock_pins clk_core]
+set ctrl_registers [register_clock_pins clk_ctrl]
+delay_group clk_ctrl.registers [terminals $ctrl_port_net] $ctrl_registers [mean_latency $core_registers]
 
 # The pass-through's first stage stands at the west pins and its second at the east pins. The
 # trunk reaches both through the same number of stages, and the earlier stage is delayed to
@@ -1404,6 +1423,7 @@ proc tree_lines {} {
   lappend lines [format "trellis_skew_ns %.3f" [expr {$high - $low}]]
   lassign [summary [lmap pin $::core_crossing {get_property $pin arrival_max_rise}]] core_low core_mean core_high
   lassign [summary [lmap pin $::ctrl_crossing {get_property $pin arrival_max_rise}]] ctrl_low ctrl_mean ctrl_high
+  lappend lines [format "registers_mean_ns clk_core %.3f clk_ctrl %.3f" [mean_latency $::core_registers] [mean_latency $::ctrl_registers]]
   lappend lines [format "crossing_clk_core_ns %.3f %.3f %.3f" $core_low $core_mean $core_high]
   lappend lines [format "crossing_clk_ctrl_ns %.3f %.3f %.3f" $ctrl_low $ctrl_mean $ctrl_high]
   lassign [summary [lmap pin $::west_clock {get_property $pin arrival_max_rise}]] west_low west_mean west_high

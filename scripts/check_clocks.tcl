@@ -118,6 +118,30 @@ foreach clock {clk_core clk_ctrl clk_radio} {
   puts [format "%s_skew_ns %.3f" $clock [expr {$high - $low}]]
 }
 
+# The chip advances clk_core and clk_ctrl together, by clk_core's mean arrival at its registers,
+# and the constraints time each port on clk_ctrl from clk_ctrl's own mean with ctrl_offset more
+# on both sides. So the two means may differ by ctrl_offset at most, at every corner. Case
+# analysis of the modes changes no clock arrival, so the func constraints serve both modes.
+if {![info exists ctrl_offset] || ![string is double -strict $ctrl_offset]} {
+  fail "clock means: constraints/func.sdc sets no ctrl_offset"
+} elseif {![dict exists $registers clk_core] || ![dict exists $registers clk_ctrl]} {
+  fail "clock means: clk_core or clk_ctrl reaches no register"
+} else {
+  set core_values [latencies "clk_core registers" [dict get $registers clk_core]]
+  set ctrl_values [latencies "clk_ctrl registers" [dict get $registers clk_ctrl]]
+  if {[llength $core_values] && [llength $ctrl_values]} {
+    set core_mean [lindex [summary $core_values] 1]
+    set ctrl_mean [lindex [summary $ctrl_values] 1]
+    set offset [expr {$ctrl_mean - $core_mean}]
+    puts [format "register_mean_ns clk_core %.3f (%d registers) clk_ctrl %.3f (%d registers)" \
+      $core_mean [llength $core_values] $ctrl_mean [llength $ctrl_values]]
+    puts [format "ctrl_offset_ns %.3f (limit %.3f)" $offset $ctrl_offset]
+    if {abs($offset) > $ctrl_offset} {
+      fail [format "clk_ctrl's mean arrival %.3f ns from clk_core's, over the constraints' %.3f" $offset $ctrl_offset]
+    }
+  }
+}
+
 # The trellis loop closes in one cycle through the state-metric registers and the branch
 # registers beside its adders, so skew among them comes straight off the loop's 7.5 ns. The
 # designed tree aims at 150 ps there.
