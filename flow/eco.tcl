@@ -784,6 +784,7 @@ if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   set hold_miss 0
 }
 set repaired 0
+set route_failed ""
 if {$setup_miss || $hold_miss} {
   remove_fillers
   set cells_before {}
@@ -971,13 +972,15 @@ if {$setup_miss || $hold_miss} {
   }
   set router_violations [drt::detailed_route_num_drvs]
   lappend lines "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations $router_violations" "routed_s [elapsed]"
+  # A reroute that fails its route check (run 049: three antenna nets left after three rounds)
+  # is not kept: the routed database passes on, as when the result loses on the keep rule.
   if {[catch {check_route 12_eco $router_violations $antenna_nets $out/12_eco.drc $out/12_eco.antenna} message]} {
-    write_report 12_eco $lines
-    error $message
+    set route_failed [lindex [split [string trim $message] "\n"] 0]
+    lappend lines "route_check_failed {$route_failed}"
+  } else {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
   }
-
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
   set repaired 1
 } else {
   # nothing to repair: the routing stage's markers stand for this stage's
@@ -987,12 +990,14 @@ if {$setup_miss || $hold_miss} {
 connect_supplies
 
 # The database is written before extraction, which drops the router's patches.
-save_stage 12_eco
+if {$route_failed eq ""} {
+  save_stage 12_eco
 
-# no net may be open (scripts/check_spef_opens.py)
-lappend lines {*}[mend_opens]
+  # no net may be open (scripts/check_spef_opens.py)
+  lappend lines {*}[mend_opens]
+}
 
-if {$repaired} {
+if {$repaired && $route_failed eq ""} {
   read_corner_spefs 12_eco_after
   set after [slack_lines after]
   lappend lines {*}$after
@@ -1014,7 +1019,7 @@ lappend lines "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.
 # The touch-up pass on the saved database (above), whose lines join this report, in as many
 # rounds as touch_rounds allows; a round runs when the one before it was kept and left a setup
 # miss or a pin over its limit.
-if {$repaired} {
+if {$repaired && $route_failed eq ""} {
   for {set round 1} {$round <= $touch_rounds} {incr round} {
     file delete $out/12_eco.touch
     foreach file $first_pass_files {
@@ -1111,7 +1116,10 @@ proc keep_decision {before after} {
   return [list 1 $lines]
 }
 
-if {$repaired} {
+if {$route_failed ne ""} {
+  set kept 0
+  lappend lines "eco_result passed_on, the routed database, because the reroute failed its route check"
+} elseif {$repaired} {
   exec env "ECO_FIGURES=12_eco 12_eco_after $out/12_eco.after.figures" openroad -no_init -no_splash -exit -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
   lassign [keep_decision [read_figures $out/12_eco.before.figures] [read_figures $out/12_eco.after.figures]] kept keep_lines
   lappend lines {*}$keep_lines

@@ -25,7 +25,7 @@ source flow/util.tcl
 #
 # The stage's result is kept only where, extracted, it has fewer pins over their limits at slow
 # (or none, and less trellis spread), setup no more than keep_setup_tolerance worse, no new
-# hold miss, no more trellis spread, and every resized leaf within the constraints' 0.180 ns
+# hold miss, no more than keep_spread_tolerance more trellis spread, and every resized leaf within the constraints' 0.180 ns
 # of clock-path slew at slow; otherwise the ECO's database passes on unchanged. Both outcomes
 # are in its report.
 set start [clock seconds]
@@ -64,6 +64,11 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set keep_setup_tolerance 0.005
+# Run 049's result took the pins over their limits at slow from 220 to 24 and setup from -1.461
+# to -1.249 ns, and was not kept for a trellis spread of 0.267 against 0.262 ns, within what the
+# extraction moves between two routes of the same nets; the spread's cost shows in setup, which
+# is held above.
+set keep_spread_tolerance 0.010
 # The spread is read on late arrivals at slow, derated; the own clock check reads the midpoint
 # of the early and late arrival, which spread 0.154 ns on sign-off's extraction where the
 # flow's read 0.165 ns here (run 030).
@@ -541,7 +546,7 @@ if {[catch {
   report_checks -scenes fast_1p32V_m40C -path_delay min -fields {fanout capacitance slew} -digits 3 >> $out/12_eco_drv.paths
   set kept [expr {([llength $pins_after] < [llength $pins_over] || ([llength $pins_after] == 0 && $spread_after < $spread_before))
     && $setup_after >= $setup_before - $keep_setup_tolerance && min($hold_after, 0.0) >= min($hold_before, 0.0)
-    && $spread_after <= $spread_before && $leaf_slew <= 0.180}]
+    && $spread_after <= $spread_before + $keep_spread_tolerance && $leaf_slew <= 0.180}]
 } message]} {
   lappend lines "failed {$message}"
   set kept 0

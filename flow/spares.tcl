@@ -184,6 +184,38 @@ foreach pattern {registers.* trellis.llr_unit.* {trellis.metric\[*}} {
   lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Two more at the core's loads of halve_bit (the LLR unit's per-burst HALVE register), which
+# revision B drives through two spare inverters of a group near them. In run 049 the six groups
+# nearest those loads could each be taken only by leaving a nearby site more than 77 um from
+# another unused group. Of two groups one row band apart, B takes one and the other keeps the
+# reach.
+set halve_loads {}
+foreach inst [[block] getInsts] {
+  if {[string first registers.halve_tie. [plain_name [$inst getName]]] != 0} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match trellis.* [plain_name [[$load getInst] getName]]]} {
+        lappend halve_loads [$load getInst]
+      }
+    }
+  }
+}
+if {![llength $halve_loads]} {
+  error "halve_bit (registers.halve_tie) has no load in the trellis for the extra spare groups"
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $halve_loads {
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+}
+set halve_x [expr {$sum_x / [llength $halve_loads]}]
+set halve_y [expr {$sum_y / [llength $halve_loads]}]
+lappend points [list $halve_x [expr {$halve_y - 7.56}]] [list $halve_x [expr {$halve_y + 7.56}]]
+puts [format "extra spare groups at the %d HALVE loads in the trellis, %.1f %.1f um" [llength $halve_loads] $halve_x $halve_y]
+
 set ties_low [spare_ties_low]
 
 # flops that spares can join, by clock domain
