@@ -277,6 +277,8 @@ Each of these was found by reading a run's paths, congestion or extraction;
 the run records give the figures. F28 to F34 were found by reading the project
 at 780e095 as a hand-off would be read, with runs 033 and 040, without running
 the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
+F38 was found by reading the integration notes' clock sections against their
+insertion-delay table, and F39 by reading run 050's sign-off reports.
 
 .. list-table::
    :header-rows: 1
@@ -1058,3 +1060,53 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
        slew 409 ps at typical; DRC, LVS, antenna and IR pass), and
        revision B's ECO found no spare group near the HALVE loads that it
        could take and keep every site within 80 um of another.
+   * - F38
+     - The integration notes asked the chip to advance each clock by its own
+       mean arrival at the block's registers (Clocks) and to bring each
+       ``clk_ctrl`` edge to its port within 0.1 ns of the coinciding
+       ``clk_core`` edge (Clock alignment). The tree stage delayed
+       ``clk_ctrl`` only until its crossing registers matched
+       ``clk_core``'s, so the two means stood 0.373, 0.239 and 0.164 ns apart
+       at slow, typical and fast (run 033), and no chip could follow both.
+       Following the first moved every crossing by up to 0.373 ns against its
+       constraints; following the second moved the AXI budgets by as much.
+       The own clock check printed the crossing skew without a limit.
+     - The chip advances ``clk_core`` and ``clk_ctrl`` by one amount,
+       ``clk_core``'s mean. The tree stage delays ``clk_ctrl`` at its root
+       until the mean over its registers is ``clk_core``'s, the constraints
+       give every port on ``clk_ctrl`` 0.1 ns more on both sides of its
+       budget (``ctrl_offset``, func and shift), and the own clock check
+       fails where the two means differ by more than that at any corner.
+     - Run 050 (``runs/050-one-clock-delivery.rst``): the check failed at
+       every corner on the tree database of the flow before the change
+       (offsets -0.198, -0.161 and -0.133 ns) and passed on run 050's
+       (+0.033, -0.022 and -0.042 ns, placement parasitics). On run 050's
+       final layout sign-off's means are 2.167 and 2.144, 1.373 and 1.344,
+       0.935 and 0.916 ns at slow, typical and fast (offsets -0.023, -0.028
+       and -0.019 ns), and the sign-off of revision A passes hold at every
+       corner (+0.014 ns fast). Its setup, electrical and clocks checks fail
+       for other causes, listed in the run record.
+   * - F39
+     - With the clocks delivered as F38 gives, run 050's layout misses at the
+       west end and in its ECOs. The tree stage re-hangs a register over the
+       slew limit on another leaf up to 150 um from that leaf's driver, and
+       then splits a leaf with a buffer at its sinks' centroid, which the
+       legalizer can move across the upright memories
+       (``sample_input.ant0_addr[6]`` on a ``buf_8`` 560 um away); 29 tree
+       pins read over 180 ps at slow and three register clock pins 257 ps at
+       typical. Five sample-input port registers arrive up to 0.634 ns after
+       ``clk_core``'s mean. The timing ECO's full reroute read 0.88 ns worse
+       than its estimate, and the electrical ECO's data buffers turned a
+       0.76 ns clock skew at ``correlator.y[1][11]`` into a hold miss, so
+       neither result was kept and 169 slew pins stay over the limit.
+     - Not yet changed. Next, in this order: place a split leaf's buffer at a
+       free point beside the sinks over the limit, and re-hang a register only
+       where its new leaf's sinks stand within reach of it; check the port
+       registers' arrivals after the re-hang and the splits; give the
+       electrical ECO a hold repair on the cells that it adds; route only the
+       nets that the timing ECO touches, as the electrical ECO does; then the
+       remaining steps of F37 (the trellis group's tree split both ways, room
+       for the correlator's partial sums).
+     - Run 050 (``runs/050-one-clock-delivery.rst``): sign-off of revision A
+       (setup -0.697 ns, the loop -0.408 ns; hold +0.014 ns fast), the own
+       clock and clock-slew checks, and the ECO reports.

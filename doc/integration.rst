@@ -101,79 +101,79 @@ earlier by its own mean. The block's tree stage delays ``clk_ctrl`` until the
 mean at its registers is ``clk_core``'s, and the project's own clock check
 holds the two means within 0.1 ns of each other at every corner. The
 constraints time each port of ``clk_ctrl`` with 0.1 ns more on both sides of
-its budget, so the budgets hold from the one advance. The timing models give the earliest and the latest register arrival,
-without derates, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of each clock pin.
+its budget, so the budgets hold from the one advance. The timing models give
+the earliest and the latest register arrival, without derates, as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin.
 
-.. list-table:: Insertion delay, run 033 (ns)
+.. list-table:: Insertion delay, run 050 (ns)
    :header-rows: 1
    :widths: 20 24 20 18 18
 
    * - Clock
      - Corner
-     - Mean at port registers (sign-off)
+     - Mean at registers (sign-off)
      - Earliest (model)
      - Latest (model)
    * - ``clk_core``
      - slow_1p08V_125C
-     - 2.276
-     - 1.648
-     - 2.842
+     - 2.167
+     - 1.715
+     - 3.159
    * - ``clk_core``
      - typ_1p20V_25C
-     - 1.443
-     - 1.039
-     - 1.807
+     - 1.373
+     - 1.081
+     - 2.040
    * - ``clk_core``
      - fast_1p32V_m40C
-     - 0.987
-     - 0.713
-     - 1.243
-   * - ``clk_ctrl``
-     - slow_1p08V_125C
-     - 1.903
-     - 1.642
-     - 2.052
-   * - ``clk_ctrl``
-     - typ_1p20V_25C
-     - 1.204
-     - 1.042
-     - 1.297
-   * - ``clk_ctrl``
-     - fast_1p32V_m40C
-     - 0.823
-     - 0.714
-     - 0.887
-   * - ``clk_radio``
-     - slow_1p08V_125C
-     - 1.766
-     - 1.664
-     - 1.737
-   * - ``clk_radio``
-     - typ_1p20V_25C
-     - 1.122
-     - 1.059
-     - 1.109
-   * - ``clk_radio``
-     - fast_1p32V_m40C
-     - 0.774
+     - 0.935
      - 0.733
-     - 0.771
+     - 1.413
+   * - ``clk_ctrl``
+     - slow_1p08V_125C
+     - 2.144
+     - 1.958
+     - 2.237
+   * - ``clk_ctrl``
+     - typ_1p20V_25C
+     - 1.344
+     - 1.230
+     - 1.405
+   * - ``clk_ctrl``
+     - fast_1p32V_m40C
+     - 0.916
+     - 0.844
+     - 0.961
+   * - ``clk_radio``
+     - slow_1p08V_125C
+     - 2.154
+     - 1.789
+     - 2.204
+   * - ``clk_radio``
+     - typ_1p20V_25C
+     - 1.381
+     - 1.139
+     - 1.428
+   * - ``clk_radio``
+     - fast_1p32V_m40C
+     - 0.960
+     - 0.790
+     - 1.004
 
 The earliest and latest arrivals are the rising-edge ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of run 033's timing models (``make views``,
+and ``max_clock_tree_path`` arcs of run 050's timing models (``make views``,
 written one corner a session from the constraints without their
-``set_driving_cell`` lines). The means are sign-off's, taken over each clock's
-port registers on run 033's final layout; they include the ``sg13g2_buf_4``
-that the constraints place on each clock port, which the models leave out
-(in run 006 this made sign-off's means 0.21 to 0.31 ns longer at the slow
-corner), and sign-off's late arrival, so a radio mean can exceed the model's
-latest rising arc. ``clk_core``'s latest registers are the trellis's; its
-port registers lie within 0.293 ns of their mean at the slow corner, inside
-the 0.5 ns that sign-off's clocks check holds (run 030: 0.293 ns, run 027:
-0.279 ns, run 021: 0.511 ns). The earliest, ``correlator.lanes[1].product_first[17]`` at 1.984
-ns, takes its data from a port, so the chip sees it 0.293 ns before the
-mean.
+``set_driving_cell`` lines). The means are sign-off's, taken over each
+clock's registers on run 050's final layout; they include the
+``sg13g2_buf_4`` that the constraints place on each clock port, which the
+models leave out, and a mean can therefore exceed the model's latest arc.
+``clk_ctrl``'s mean lies 0.023, 0.028 and 0.019 ns before ``clk_core``'s at
+slow, typical and fast (the own clock check on sign-off's parasitics reads the
+same), within the 0.1 ns that the constraints allow for.
+``clk_core``'s latest registers are the trellis's. Five of its 89 port
+registers lie more than the 0.5 ns that sign-off's clocks check holds from
+their mean at the slow corner, the latest ``sample_input.beat_data[31]`` at
+2.802 ns against 2.167, so run 050's layout does not meet that limit.
 
 Clock alignment
 ---------------

@@ -468,3 +468,12 @@ figure.
      - 0 (global route)
      - 0 (router)
      - 775,458 routed
+   * - 050, one delivery of clk_core and clk_ctrl (run 049's floorplan and trees)
+     - 5eb2605
+     - both revisions to GDS and sign-off; neither ECO's result kept, revision A's GDS is the routed database
+     - +0.437 after the trees (loop +0.502); -0.381 on global routes; -0.905 extracted before the ECO; -0.697 at sign-off (correlator; loop -0.408)
+     - -18.99 at sign-off
+     - +0.014 (fast, sign-off)
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 776,044 routed
