@@ -132,3 +132,90 @@ without violation or antenna net (823 s).
 ``050-routed.png`` is revision A's final layout, drawn by the commands of
 ``make routed-image`` (``flow/image.tcl`` and ``flow/image.py``) from the
 copy's ``final.def``.
+
+Revision A's sign-off
+---------------------
+
+``make signoff`` runs ``signoff run signoff/effingham_eq.toml -j 8 --record``
+(signoff 1.6d) on revision A, then the own checks:
+
+::
+
+  SIGNOFF FAIL effingham_eq (not signed off): 26 passed; failed: clocks,
+  electrical; open: slack; not applicable: frozen, rebuilt, levels, faults,
+  record
+
+  slack        setup -0.697 ns at slow (lanes[0].product_second[1] to
+               correlator.partial[0][14], 115 of 7,340 endpoints, 18.99 ns
+               in all); the loop's worst -0.408 ns (trellis.metric[1][8] to
+               metric[7][8]); hold +0.014 ns fast, +0.109 slow (func)
+  electrical   169 slew pins at slow (worst wire21846/A 2.254 ns), 23
+               capacitance pins (ib2.macro/A_DOUT[11] 317.1 fF); 37 and 15
+               at typical, 2 and 12 at fast
+  clocks       port skew 0.634 ns at slow (sample_input.beat_data[31] at
+               2.802 ns, mean 2.167; 5 of 89 port registers over 0.5 ns);
+               clock-pin slew 257.1 ps at typical (correlator.y[1][11], 3 of
+               3,543 pins over 150 ps)
+  passed       lock, design, bench, coverage, mutants, gatesim, size, equiv,
+               rtl, structure, crossings, placement, macros, grid, routing,
+               antenna, power, ir, drc, lvs, corners, parasitics, sdc,
+               constrained, exceptions, goals
+
+Sign-off's figures: 776,861 um2 of cells, 3,625,727 um of wire, 94.05 mW on
+the workload, IR drop 0.65%, mutants 28 of 30 and 20 of 20 control, 100% of
+lines and 99.6% of branches. Its mean clock arrivals are those of the
+integration notes' table.
+
+Own checks on revision A's layout, with sign-off's parasitics:
+
+::
+
+  scan shift       PASS (chains 0 to 9)
+  X check          PASS (19 control outputs known for 2,000 cycles after reset)
+  targets          PASS (spares 3.64% of 56,258 instances, every site within
+                   66.3 um of a complete group; utilization 0.639)
+  clocks           ctrl_offset -0.023, -0.028, -0.019 ns at slow, typical and
+                   fast (limit 0.100): pass at every corner; trellis skew
+                   0.262 and 0.159 ns at slow and typical (limit 0.150):
+                   FAIL, 0.104 ns at fast
+  clock slew       29, 12 and 4 tree pins over the limit at slow, typical and
+                   fast in both modes (worst clock_leaf_split_623371/A 352.6
+                   ps, correlator.y[1][11] 345.3 ps at slow): FAIL
+
+Revision B's sign-off
+---------------------
+
+::
+
+  SIGNOFF FAIL effingham_eq_revb (not signed off): 27 passed; failed: clocks,
+  electrical; open: slack; not applicable: rebuilt, levels, faults, record
+
+  slack        setup -0.697 ns at slow on A's paths (115 of 7,341 endpoints,
+               18.96 ns in all); hold +0.014 ns fast in func, +0.022 in shift
+  electrical   A's pins (169 slew and 23 capacitance pins at slow)
+  clocks       port skew 0.635 ns (sample_input.beat_data[31]); clock-pin slew
+               257.1 ps at typical (correlator.y[1][11])
+  passed       frozen, lock, lvs, drc, antenna, rtl, equiv, gatesim, mutants
+               (28 of 30, 20 of 20 control), coverage (100% of lines and
+               branches) and the rest
+
+Own checks of revision B on its own layout and RTL: scan shift, X check and
+targets pass; the clock check passes its limit on the two means (-0.019,
+-0.026 and -0.017 ns) and fails on the trellis skew (0.261 and 0.158 ns at
+slow and typical); the clock-slew check fails as A's does. The XOR against A
+(``scripts/xor_gds.py``) is empty on every front-end, marker and supply layer;
+2 Metal1, 431 Metal2, 178 Metal3, 100 Metal4 and 29 Metal5 shapes differ.
+Spare coverage: A has 2,050 unused spare cells in 205 groups (3.64% of
+56,258 standard cells, every site within 66.3 um of an unused group), B
+2,030 in 203 (3.61%, 75.8 um), and no group of A was moved or rewired
+otherwise. ``make signoff`` ended with ``NOT SIGNED OFF``, listing both
+verdicts, the clock checks and the clock-slew checks of both revisions.
+
+``runs/signoff.csv`` holds run 050's figures, which ``--record`` wrote.
+
+Not done
+--------
+
+The run's own ECO and electrical ECO were not repeated with any change, and
+no trial was made on the causes in design review F39. The trellis-group tree
+split of F37 was not tried.

@@ -58,13 +58,40 @@ ECO's reroute left three antenna nets and the stage stopped. Continued with
 the ECO's repair off (`ECO_REPAIR=0`), revision A signed off alone reads
 SIGNOFF FAIL (setup -1.228 ns, hold -0.225 ns fast, pins over the slew limit,
 clock-pin slew 409 ps at typical; DRC, LVS, antenna and IR pass), and revision
-B's ECO found no spare group near the loop's HALVE loads that it could take,
-so no run on the new floorplan has both revisions signed off. The figures below are run 033's and run 040's unless named
-otherwise.
+B's ECO found no spare group near the loop's HALVE loads that it could take.
+
+Run 050 (`runs/050-one-clock-delivery.rst`) lays out the head's flow
+(5eb2605) once, from an empty build folder. It delivers `clk_core` and
+`clk_ctrl` with one advance, `clk_core`'s mean (design review F38): the tree
+stage delays `clk_ctrl` until its registers' mean arrival is `clk_core`'s, the
+ports on `clk_ctrl` are constrained 0.1 ns wider on both sides, and the own
+clock check fails where the two means differ by more than 0.1 ns at any
+corner. That check failed on the earlier flow's tree database at every corner
+(-0.198, -0.161 and -0.133 ns) and passes on run 050's final layout with
+sign-off's parasitics (-0.023, -0.028 and -0.019 ns). The timing ECO's
+result read -1.452 ns against the routed database's -0.905 ns and the
+electrical ECO's left -0.102 ns of hold at fast, so both keep rules passed the
+routed database on, and revision A's GDS is the routed layout. Revision B's
+ECO took its HALVE inverters from a new spare group 8.2 um from the loads.
+Signed off (signoff 1.6d, `--record`), revision A reads **SIGNOFF FAIL**:
+setup -0.697 ns at slow (the correlator's partial sums, 115 endpoints; the
+loop's worst -0.408 ns), hold met at every corner (+0.014 ns fast), 169 slew
+and 23 capacitance pins over their limits at slow, five of `clk_core`'s 89
+port registers more than 0.5 ns from their mean (0.634 ns) and three clock
+pins at 257 ps at typical; DRC, LVS, antenna, IR, power, RTL, gate-level and
+the function checks pass. Revision B, its metal ECO on that layout, reads
+**SIGNOFF FAIL** on the same three counts with A's figures (27 checks pass,
+its frozen check among them); its XOR against A is empty through Contact,
+and 205 spare groups in A and 203 in B keep every site within 66.3 and 75.8
+um of an unused group. The own clock check passes its new limit in both
+revisions and fails on the trellis skew (0.262 ns at slow), and the own
+clock-slew check fails (29 tree pins over 180 ps at slow). No run on the new
+floorplan is signed off.
+The figures below are run 033's and run 040's unless named otherwise.
 
 ## Targets and results
 
-Figures from run 033, which run 040, the run of record, reproduces bit for
+Figures from run 033 (release 1.1), which run 040 reproduces bit for
 bit, unless named otherwise. Revision B shares A's layout below Metal1 and
 its timing on A's paths.
 
@@ -90,6 +117,15 @@ its timing on A's paths.
 | GDS XOR, B against A | empty through Contact | - | empty through Contact; 9 Metal1, 665 Metal2, 314 Metal3, 88 Metal4, 21 Metal5 shapes differ (own check `scripts/xor_gds.py`, KLayout) |
 
 ## Status
+
+Sign-off of run 050 (signoff 1.6d, `--record`, at 5eb2605), the flow at the
+head: revision A **SIGNOFF FAIL**, 26 checks pass, clocks and electrical
+fail, slack open (setup -0.697 ns; hold met); revision B **SIGNOFF FAIL**, 27
+checks pass, the same failures on A's figures. Own checks: scan shift, X
+check, targets, B's XOR and both spare checks pass; the clock check passes
+the limit on the two clocks' means and fails on the trellis skew, and the
+clock-slew check fails, in both revisions. `runs/signoff.csv` holds run
+050's figures. The targets table above keeps release 1.1's (run 033's).
 
 Sign-off of run 040 (signoff 1.6d, `--record`, at 3a8ccac), the same as run
 033's at 56c20d0: revision A
@@ -136,7 +172,9 @@ floorplan of a0e965b and its later fixes (F35, F36) change the flow again,
 so run 040's build folder is not up to date at the head. CI passes at
 7838ebe in about 650 s and at f66a824 in 659 s, 10 of 10 steps each,
 with the bad-input tests and the proofs added, and at fb05530 in 752 s,
-f762beb in 662 s and 11ec811 in 619 s (run 049's flow).
+f762beb in 662 s and 11ec811 in 619 s (run 049's flow), and at 5eb2605 in
+1,116 s, 10 of 10 steps, on seven cores beside run 050's route (run 050's
+flow).
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
@@ -199,9 +237,25 @@ records and the design review's findings):
   correlator and trees split in both directions were tried in run 049 and
   are options, off (F37). No sign-off figure of that floorplan is recorded
   yet.
-- The timing ECO stops when its reroute leaves an antenna net after three
-  rounds of repair, as in run 049 (three nets, one on an input buffer's data
-  pin), instead of passing the routed database on (F37).
+- Run 050's misses at sign-off, besides setup (F39): 169 slew and 23
+  capacitance pins over their limits at slow (worst `wire21846/A` 2.254 ns,
+  `ib2.macro/A_DOUT[11]` 317.1 fF), because neither ECO's result was kept;
+  five of `clk_core`'s port registers up to 0.634 ns from their mean
+  (`sample_input.beat_data[31]`, limit 0.5 ns); clock-pin slew 257 ps at
+  typical on three correlator registers, and 29 tree pins over 180 ps at slow
+  in the own clock-slew check, on leaves that the tree stage split or re-hung
+  across the upright memories; trellis skew 0.262 ns at slow and 0.159 ns at
+  typical in the own clock check (limit 0.150).
+- The timing ECO reroutes the whole block, and in run 050 its result read
+  0.88 ns worse extracted than its own estimate (-1.452 against -0.570 ns),
+  so the keep rule passed the routed database on. A reroute that fails its
+  route check now passes the routed database on too, as run 049's three
+  antenna nets would have.
+- The electrical ECO has no hold repair. In run 050 its `buf_8` on
+  `corr_ib_rdata[31]` sped up the path from `ib3.rdata[11]` to
+  `correlator.y[1][11]`, whose clock arrives 0.76 ns after the launch clock
+  at fast on one of the slow west-end leaves, and left -0.102 ns of hold, so
+  its result (224 to 9 pins over their limits) was not kept.
 - The electrical ECO does not mend an open net that its route leaves (the
   ECO stage does); it then passes the ECO's database on unchanged, as run
   036's trial did, and the misses that it would have fixed stay. Run 033's
