@@ -7,7 +7,10 @@ Ports
 ``effingham_eq`` has three clock domains. The sample and LLR streams are on
 ``clk_core``, the AXI4-Lite register port on ``clk_ctrl`` and the pass-through
 bus on ``clk_radio``. The budget of a port is the largest external delay, from 0
-to the figure given, counted from the mean clock arrival at the port registers.
+to the figure given, counted from ``clk_core``'s mean clock arrival at the
+block's registers for the ports on ``clk_core`` and ``clk_ctrl``, and from
+``clk_radio``'s for the pass-through (*Effingham-EQ integration notes*, section
+Clocks).
 Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
 .. list-table:: Ports

@@ -7,9 +7,11 @@ setup in the trellis loop stays open, after the attempts that the README's
 Status section and the design review list. Every other check of sign-off
 passes in both revisions, and every own check that was run passes. Revision
 B's scan shift, X check, targets, clocks and clock slew were run on A's
-database and RTL, not on B's (design review F29). The release is made with
-the setup miss open. It is listed below with its best figure and what limits
-it.
+database and RTL, not on B's (design review F29). The release also misses
+the one delivery of ``clk_core`` and ``clk_ctrl`` that the integration notes
+ask for, because run 033's two clock means lie up to 0.373 ns apart. The
+release is made with both misses open. They are listed below with their best
+figures and what limits them.
 Release 1.1 replaces release 1.0 (run 030, below), whose slew, capacitance
 and trellis-skew misses run 033's electrical ECO closed.
 
@@ -60,7 +62,9 @@ the revision's RTL ports by ``scripts/check_views.tcl``:
 The integration notes (``doc/integration.rst``) cover both revisions: the
 outline and pins, insertion delays and clock alignment, resets, the power
 feed points and IR drop, port timing by mode, scan, revision B's register
-map and spare cells, and how to rebuild the views.
+map and spare cells, and how to rebuild the views. Their sections Clocks and
+Clock alignment, with the insertion-delay table, hold for run 050's layout
+and not for this release's (see Open items).
 
 GDS checksums
 -------------
@@ -126,6 +130,18 @@ Open items
        The flow times with the kit's Liberty views, which read the loop
        0.14 ns slower than sign-off's (F24), and an ideal clock schedule at
        the leaf buffers gains at most 0.125 ns (run 035).
+   * - Clock delivery, ``clk_core`` and ``clk_ctrl`` (both revisions)
+     - ``clk_ctrl``'s mean arrival at its registers 0.373, 0.239 and
+       0.164 ns before ``clk_core``'s at slow, typical and fast, against the
+       0.1 ns that the constraints and the own clock check allow
+     - Within 0.023, 0.028 and 0.019 ns (run 050, not released)
+     - Run 033's tree stage delayed ``clk_ctrl`` only until its crossing
+       registers matched ``clk_core``'s (design review F38). A chip that
+       advances both clocks by ``clk_core``'s mean, as the integration notes
+       ask, moves the AXI budgets by up to 0.373 ns, and the AXI outputs lose
+       up to 0.164 ns of hold margin at fast. Advancing each clock by its own
+       mean moves every path between the two clocks by as much against its
+       constraints instead.
 
 Release 1.0
 -----------

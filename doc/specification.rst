@@ -511,7 +511,7 @@ Clocks, resets and modes
 Timing is at the slow corner, 1.08 V and 125 C. Paths between ``clk_core`` and
 ``clk_ctrl`` are timed as ordinary synchronous paths, with no synchronizer and
 no exception. The closest edge pair leaves 7.5 ns, and the two clock trees
-have the same mean arrival at their registers. Only values held in registers cross. The core reads
+have mean arrivals at their registers within 0.1 ns of each other. Only values held in registers cross. The core reads
 the control register, and the control side reads the core's status flags and
 32-bit counters, so no one-cycle core event can fall between control edges. ``clk_radio`` shares nothing with the other domains except the test
 ports. ``clk_radio`` may stop while ``clk_core`` and ``clk_ctrl`` run, and those
@@ -646,8 +646,10 @@ Timing budgets
      - Registers at both ends
 
 The inside budgets follow from the external port delays in *Effingham-EQ
-interface*, section Ports, which count from the mean clock arrival at the port
-registers.
+interface*, section Ports, which count from ``clk_core``'s mean clock arrival at
+the block's registers for the ports on ``clk_core`` and ``clk_ctrl``, and from
+``clk_radio``'s for the pass-through (*Effingham-EQ integration notes*, section
+Clocks).
 
 Electrical limits
 ~~~~~~~~~~~~~~~~~

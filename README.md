@@ -15,7 +15,14 @@ database.
 
 Release 1.1 is made from run 033 (`doc/release.rst`), which is **not signed
 off**: setup in the trellis loop stays open after the attempts listed below,
-and every other check of sign-off passes in both revisions. The own checks
+and every other check of sign-off passes in both revisions. Release 1.1 also
+misses the one clock delivery that the integration notes ask for: run 033's
+`clk_ctrl` arrives at its registers 0.373, 0.239 and 0.164 ns before
+`clk_core` on the mean at slow, typical and fast, more than the 0.1 ns that
+the constraints and the own clock check allow, so a chip that advances both
+clocks by `clk_core`'s mean moves the AXI budgets by up to 0.373 ns (design
+review F38). The integration notes' clock sections and insertion-delay table
+hold for run 050's layout, not for release 1.1. The own checks
 passed, but in runs 033 and 040 revision B's scan shift, X check, targets,
 clocks and clock slew ran on A's database and RTL; only B's own sign-off, its
 XOR against A and its spare coverage read B's layout (design review F29).
@@ -277,7 +284,8 @@ records and the design review's findings):
   ns.
 - The ECO's memory-crossing shorts seen in a trial on run 018's database
   (F14) have not been seen since; nothing was changed for them.
-- Release 1.1 (`doc/release.rst`) is made with the setup miss open.
+- Release 1.1 (`doc/release.rst`) is made with the setup miss and the
+  clock-delivery miss open.
 - The placed cell count is about 1.8 times the specification's estimate of
   31,000. The parallel compare that keeps the ACS loop inside the period costs
   most of it; `CORR_MULTS` = 4 would break the 340-cycle burst interval.
