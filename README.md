@@ -131,8 +131,12 @@ fail, slack open (setup -0.697 ns; hold met); revision B **SIGNOFF FAIL**, 27
 checks pass, the same failures on A's figures. Own checks: scan shift, X
 check, targets, B's XOR and both spare checks pass; the clock check passes
 the limit on the two clocks' means and fails on the trellis skew, and the
-clock-slew check fails, in both revisions. `runs/signoff.csv` holds run
-050's figures. The targets table above keeps release 1.1's (run 033's).
+clock-slew check fails, in both revisions. `signoff/pending` lists each of
+these misses with its figure and cause; with it, `signoff run --only
+slack,clocks,electrical` on run 050's build reads all three checks open in
+both revisions (the whole sign-off was not run again). `runs/signoff.csv`
+holds run 050's figures. The targets table above keeps release 1.1's (run
+033's).
 
 Sign-off of run 040 (signoff 1.6d, `--record`, at 3a8ccac), the same as run
 033's at 56c20d0: revision A
