@@ -185,7 +185,8 @@ so run 040's build folder is not up to date at the head. CI passes at
 with the bad-input tests and the proofs added, and at fb05530 in 752 s,
 f762beb in 662 s and 11ec811 in 619 s (run 049's flow), and at 5eb2605 in
 1,116 s, 10 of 10 steps, on seven cores beside run 050's route (run 050's
-flow), and at 1e5eae1 in 880 s; the commits after 5eb2605 change documents,
+flow), at 1e5eae1 in 880 s and at 0a1ecc7 in 934 s; the commits after
+5eb2605 change documents,
 the pending list and the recorded figures only.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
