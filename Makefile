@@ -9,7 +9,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON = flow/config.tcl flow/util.tcl
 SDC = constraints/func.sdc constraints/common.sdc
 
-.PHONY: formal formal-fails check-opens-inputs slew-margin check-slew-margin-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
+.PHONY: formal formal-fails check-antenna check-antenna-inputs check-antenna-gds-inputs check-opens-inputs slew-margin check-slew-margin-inputs signoff synth floorplan scan pdn global_place stitch spares detail_place repair place \
 	image routed-image picture ci-flow check-floorplan check-floorplan-inputs ci clean
 
 synth:
@@ -92,6 +92,35 @@ check-opens-inputs:
 	python3 scripts/check_spef_opens.py tests/spef/open.spef | grep -x "open trunk_net: 2 pieces: trunk_a:X trunk_b:A | trunk_c:A"
 	! python3 scripts/check_spef_opens.py tests/spef/open.spef > /dev/null
 	python3 scripts/check_spef_opens.py tests/spef/truncated.spef; test $$? -eq 2
+
+# The stricter antenna count on each revision's final GDS, with the metal and gates inside the
+# memories (scripts/check_antenna.sh, KLayout with the kit's antenna deck changed at run time so
+# that a diode or driver counts only from the metal that joins it). Takes over half an hour a
+# revision; any marker fails.
+check-antenna:
+	bash scripts/check_antenna.sh $(OUT)/final.gds build/antenna/effingham_eq
+	bash scripts/check_antenna.sh build/revb/final.gds build/antenna/effingham_eq_revb
+
+# the antenna report reader on hand-written reports: a clear one passes, a marker fails with its
+# rule, and a marker of an undeclared rule, a report cut off at 400 bytes (truncated.lyrdb, the
+# first 400 bytes of marker.lyrdb) or a missing report cannot be read
+check-antenna-inputs:
+	python3 scripts/antenna_report.py tests/cases/antenna/clear.lyrdb
+	python3 scripts/antenna_report.py tests/cases/antenna/marker.lyrdb | grep -x '  Ant.b_Metal4: 1'
+	python3 scripts/antenna_report.py tests/cases/antenna/marker.lyrdb > /dev/null; test $$? -eq 1
+	python3 scripts/antenna_report.py tests/cases/antenna/undeclared.lyrdb; test $$? -eq 2
+	python3 scripts/antenna_report.py tests/cases/antenna/truncated.lyrdb; test $$? -eq 2
+	python3 scripts/antenna_report.py tests/cases/antenna/missing.lyrdb; test $$? -eq 2
+
+# the whole antenna check on two small layouts (tests/antenna/memory_wire.py): the kit's 256x48
+# memory alone passes, and the same with a 200 um Metal2 wire on A_ADDR[0] and no diode fails on
+# Metal2
+ANTENNA_CASES = build/antenna/cases
+check-antenna-gds-inputs:
+	"$(PYTHON_EXE)" tests/antenna/memory_wire.py $(ANTENNA_CASES)
+	bash scripts/check_antenna.sh $(ANTENNA_CASES)/memory.gds $(ANTENNA_CASES)/memory
+	bash scripts/check_antenna.sh $(ANTENNA_CASES)/memory_wire.gds $(ANTENNA_CASES)/memory_wire > $(ANTENNA_CASES)/memory_wire.log; test $$? -eq 1
+	grep -E '^  Ant.b_Metal2: [0-9]+$$' $(ANTENNA_CASES)/memory_wire.log
 
 # pins within 5% of the data slew limit, from the max_slew reports of a sign-off run
 SLEW_SIGNOFF ?= build/signoff/effingham_eq

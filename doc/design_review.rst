@@ -278,7 +278,9 @@ the run records give the figures. F28 to F34 were found by reading the project
 at 780e095 as a hand-off would be read, with runs 033 and 040, without running
 the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
 F38 was found by reading the integration notes' clock sections against their
-insertion-delay table, and F39 by reading run 050's sign-off reports.
+insertion-delay table, and F39 by reading run 050's sign-off reports. F40
+comes from a stricter antenna count on run 050's final GDS of both revisions,
+one that reads the metal and gates inside the memories.
 
 .. list-table::
    :header-rows: 1
@@ -1110,3 +1112,27 @@ insertion-delay table, and F39 by reading run 050's sign-off reports.
      - Run 050 (``runs/050-one-clock-delivery.rst``): sign-off of revision A
        (setup -0.697 ns, the loop -0.408 ns; hold +0.014 ns fast), the own
        clock and clock-slew checks, and the ECO reports.
+   * - F40
+     - Run 050's final GDS breaks the antenna rule on one net in both
+       revisions: ``ib1.macro/A_ADDR[7]`` (``net18229``) reads a cumulative
+       ratio of 253 on Metal4 against the technology LEF's 200, counted with
+       the memory's own wire and gates and with a driver or diode counted
+       only from the metal layer that joins it. The memories' abstracts give
+       only their pins' Metal2 wire, so the flow's ``check_antennas`` and the
+       signoff command's antenna check passed it, and the kit's own antenna
+       deck counts a driver that only a higher metal joins. The memories' own
+       wire can take about 41% of the limit, so the repair's ratio margin
+       does not reach such nets, and a new route moves the fault to others.
+     - The routing stage puts an ``sg13g2_antennanp`` beside each memory
+       input, in a 12 um band along the memory's pin edge that the keepout
+       leaves free for them, and beside each gate that a memory output
+       drives, before global routing (``flow/diodes.tcl``); the timing and
+       electrical ECOs add one wherever their edits put a new gate or memory
+       pin on such a net. ``scripts/check_antenna.sh`` runs the stricter
+       count on each revision's GDS as an own check of ``make signoff``
+       (``make check-antenna``), and fails on any marker.
+     - Run 060 (``runs/060-memory-diodes.rst``): the check fails on a
+       memory with a 200 um Metal2 wire on ``A_ADDR[0]`` and no diode, and
+       passes on the memory alone (``make check-antenna-gds-inputs``). Run
+       060 had not reached its final GDS when this was written, so the check
+       has not yet been run on a layout with the diodes.

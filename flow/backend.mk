@@ -13,19 +13,19 @@ cts: repair
 
 route: cts
 	@$(STAGE) 11_route $(OUT)/11_route.odb "ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) $(OPENROAD) flow/route.tcl" -- \
-		$(OUT)/10_cts.hash flow/route.tcl $(COMMON) $(SDC) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
+		$(OUT)/10_cts.hash flow/route.tcl flow/diodes.tcl $(COMMON) $(SDC) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR)
 
 # design rules, setup and hold repaired against the extracted routes, then the block routed again
 eco: route
 	@$(STAGE) 12_eco $(OUT)/12_eco.odb "ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE) $(OPENROAD) flow/eco.tcl" -- \
-		$(OUT)/11_route.hash flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE)
+		$(OUT)/11_route.hash flow/eco.tcl flow/diodes.tcl scripts/check_spef_opens.py $(COMMON) $(SDC) ECO_REPAIR=$(ECO_REPAIR) ECO_TRELLIS_BALANCE=$(ECO_TRELLIS_BALANCE)
 
 # the electrical ECO: buffers where the extracted layout leaves a net over its slew or
 # capacitance limit and ahead of the trellis's earliest clock leaves, and only the nets whose
 # pins changed routed again (flow/eco_drv.tcl)
 eco_drv: eco
 	@$(STAGE) 12_eco_drv $(OUT)/12_eco_drv.odb "$(OPENROAD) flow/eco_drv.tcl" -- \
-		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
+		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl flow/diodes.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
 final: eco_drv
 	@$(STAGE) 13_final $(OUT)/final.gds "FINISH_FROM=12_eco_drv $(OPENROAD) flow/finish.tcl" -- \

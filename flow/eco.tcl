@@ -1,4 +1,5 @@
 source flow/util.tcl
+source flow/diodes.tcl
 
 set start [clock seconds]
 # Extraction with the kit's rules, which are nominal: the slow and fast corners take 12% more
@@ -596,7 +597,10 @@ if {[info exists ::env(ECO_TOUCH)]} {
   with_scan_enable_free {repair_timing -hold -hold_margin 0.05}
   rename design_is_routed {}
   rename design_is_routed_by_wires design_is_routed
+  # a diode for each memory pin or gate that the repair put on a memory's net (flow/diodes.tcl)
+  lassign [place_block_diodes touch${round}] diodes diodes_served
   legalize_cells [changed_cells $cells_before]
+  lappend lines {*}[diode_report touch${round} $diodes $diodes_served $out/12_eco_touch${round}.diodes]
 
   set changed [changed_cells $cells_before]
   set added 0
@@ -854,6 +858,9 @@ if {$setup_miss || $hold_miss} {
   rename design_is_routed {}
   rename design_is_routed_by_wires design_is_routed
 
+  # a diode for each memory pin or gate that the repair put on a memory's net (flow/diodes.tcl)
+  lassign [place_block_diodes eco] diodes diodes_served
+
   # only new and resized cells are legalized
   set changed_cells {}
   foreach inst [[block] getInsts] {
@@ -864,6 +871,7 @@ if {$setup_miss || $hold_miss} {
   }
   legalize_cells $changed_cells
   set changed_cells [changed_cells $cells_before]
+  lappend lines {*}[diode_report eco $diodes $diodes_served $out/12_eco.diodes]
 
   # what the repair changed
   set added 0

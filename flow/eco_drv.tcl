@@ -1,4 +1,5 @@
 source flow/util.tcl
+source flow/diodes.tcl
 
 # The electrical ECO (stage 12_eco_drv), on the ECO's routed, extracted and saved database
 # (12_eco), between it and the finishing stage. It adds a few buffers where the routed layout
@@ -420,6 +421,9 @@ foreach leaf $early_leaves {
 }
 lappend lines "trellis_leaves_resized [dict size $resized]"
 
+# a diode for each memory pin or gate that the buffers put on a memory's net (flow/diodes.tcl)
+lassign [place_block_diodes eco_drv] diodes diodes_served
+
 # only the new cells are legalized
 set added {}
 foreach inst [[block] getInsts] {
@@ -455,6 +459,7 @@ foreach inst [[block] getInsts] {
   }
 }
 lappend lines "cells_added [dict size $added]" [format "largest_legalizing_move_um %.1f" $displacement]
+lappend lines {*}[diode_report eco_drv $diodes $diodes_served $out/12_eco_drv.diodes]
 
 set touched {}
 foreach net [[block] getNets] {

@@ -26,6 +26,15 @@ foreach pattern $dont_use {
 }
 set_dont_use $dont_use_cells
 
+# A diode beside each memory input and beside each gate that a memory output drives
+# (flow/diodes.tcl), legalized with every other cell in place, before global routing.
+source flow/diodes.tcl
+lassign [place_block_diodes route] diodes diodes_served
+legalize_diodes $diodes
+set diode_lines [diode_report route $diodes $diodes_served $out/11_route.diodes]
+puts [join $diode_lines "\n"]
+connect_supplies
+
 # Metal2 and Metal3 keep part of their tracks in reserve for pin access, where detailed
 # routing spends most of its time on this kit; less is reserved than the 0.65, 0.5 and 0.15
 # that served smaller blocks, which overflowed 9,715 times on run 003's placement. Under the
@@ -87,7 +96,7 @@ if {[info exists ::env(ROUTE_SETUP_FLOOR)] && $::env(ROUTE_SETUP_FLOOR) ne ""} {
 }
 if {$overflow > 0 || $core_wns < $route_setup_floor} {
   save_stage 11_route_global
-  write_report 11_route [concat [list "global_route_overflow $overflow"] $global_lines]
+  write_report 11_route [concat $diode_lines [list "global_route_overflow $overflow"] $global_lines]
   error [format "global route: overflow %d, clk_core setup %.3f ns (detailed routing needs no overflow and at least %.2f ns)" $overflow $core_wns $route_setup_floor]
 }
 
@@ -122,5 +131,6 @@ save_stage 11_route
 
 write_report 11_route [concat \
   [list "instances [llength [[block] getInsts]]" [format "cell_area_um2 %.0f" [standard_cell_area]]] \
+  $diode_lines \
   [list "global_route_overflow $overflow" "antenna_rounds $antenna_rounds" "antenna_nets $antenna_nets" "router_violations $router_violations"] \
   $global_lines]

@@ -477,3 +477,12 @@ figure.
      - 0 (global route)
      - 0 (router and sign-off)
      - 776,044 routed
+   * - 060, antenna diodes at the memories (run 050's flow otherwise)
+     - this row's commit (route and later); fabac46 (synthesis to trees)
+     - detailed routing when recorded
+     - +0.437 after the trees; -0.727 on global routes
+     - -
+     - -0.159 (fast, global route)
+     - 0 (global route)
+     - -
+     - -

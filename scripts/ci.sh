@@ -29,6 +29,7 @@ step xcheck bash scripts/xcheck.sh
 step opens make check-opens-inputs
 step verdict make check-verdict-inputs
 step slew make check-slew-margin-inputs
+step antenna make check-antenna-inputs check-antenna-gds-inputs
 step formal make formal formal-fails
 step flow make ci-flow THREADS="$jobs"
 step early signoff run signoff/effingham_eq.toml -j "$jobs" --early build/effingham_eq/8_detail_place.odb --out build/signoff/ci-early

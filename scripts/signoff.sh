@@ -76,6 +76,17 @@ own_checks "" "$db" design.json build/signoff/effingham_eq/parasitics
 signoff_run signoff_revb effingham_eq_revb
 own_checks _revb "$db_revb" design_revb.json build/signoff/effingham_eq_revb/parasitics
 run xor_revb "$PYTHON_EXE" scripts/xor_gds.py "$db_gds" build/revb/final.gds build/revb/xor.rpt
+# the stricter antenna count on each revision's GDS (scripts/check_antenna.sh), both revisions
+# side by side, each on one core
+echo "== antenna, antenna_revb"
+bash scripts/check_antenna.sh "$db_gds" build/antenna/effingham_eq >"$log/antenna.log" 2>&1 &
+antenna_a=$!
+bash scripts/check_antenna.sh build/revb/final.gds build/antenna/effingham_eq_revb >"$log/antenna_revb.log" 2>&1 &
+antenna_b=$!
+wait "$antenna_a" || failed+=("antenna")
+tail -n 8 "$log/antenna.log"
+wait "$antenna_b" || failed+=("antenna_revb")
+tail -n 8 "$log/antenna_revb.log"
 run spares env DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
 run spares_revb env DB="$db_revb" BASE_DB="$db" openroad -no_init -no_splash -exit -threads "$jobs" scripts/check_spares.tcl
 

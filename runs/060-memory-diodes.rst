@@ -1,0 +1,86 @@
+Run 060: antenna diodes at the memories
+=======================================
+
+Run 050's final GDS breaks the antenna rule on one net in both revisions,
+``ib1.macro/A_ADDR[7]`` (``net18229``): a cumulative ratio of 253 on Metal4
+against the technology LEF's 200, counted with the metal and gates inside the
+memory, and with a diode or driver counted only from the metal layer that
+joins it (design review F40). The flow's ``check_antennas`` reads only the
+memories' abstracts, and the signoff command's antenna check passed the
+layout. Run 050's build no longer exists, so that count was not run again
+here on run 050's GDS.
+
+Run 060 lays the block out with the diodes of ``flow/diodes.tcl``. It is
+``make final final_revb THREADS=8 ECO_REPAIR=0`` in the checkout's build
+folder on cores 0 to 7, with the stages from synthesis to the clock trees
+run at the flow of fabac46 (their inputs did not change) and the routing
+stage and later at the flow of the commit that adds this record.
+``ECO_REPAIR=0`` passes the routed database on through the timing ECO, as in
+run 050, whose timing ECO's result was not kept.
+
+Changes
+-------
+
+* Routing stage (``flow/route.tcl``, ``flow/diodes.tcl``). Before global
+  routing, an ``sg13g2_antennanp`` beside each memory input and beside each
+  gate that a memory output drives. A memory input's diode goes on the free
+  row site nearest its pin in a 12 um band along the memory's pin edge,
+  which the keepout's placement blockage leaves free for them (the rows
+  begin 4 um from the edge); the rest of the keepout stays blocked. A gate's
+  diode is legalized with every other cell in place. Each diode carries the
+  pin that it serves.
+* Timing and electrical ECOs (``flow/eco.tcl``, ``flow/eco_drv.tcl``). After
+  their edits, a diode for each memory pin or gate that the edits put on a
+  memory's net, legalized with their new cells.
+* Own check (``scripts/check_antenna.sh``, ``scripts/antenna_report.py``).
+  The kit's antenna deck, changed at run time so that a diode or driver
+  counts only from the metal that joins it, on each revision's final GDS
+  (``make check-antenna``, and in ``make signoff``). Any marker fails, and a
+  missing deck or report, a deck that the change no longer matches, or a
+  report that cannot be read fails as well.
+
+The check on bad inputs
+-----------------------
+
+``make check-antenna-gds-inputs`` writes the kit's 256x48 memory under a top
+cell, alone and with a 200 um Metal2 wire on ``A_ADDR[0]`` and no diode
+(``tests/antenna/memory_wire.py``). The memory alone reads no marker (31
+rules read, 17 s); with the wire the check fails with 12 markers, two on each
+of Metal2 to TopMetal2 (rule Ant.b), at the pin's gates inside the memory.
+``make check-antenna-inputs`` runs the report reader on hand-written reports
+(a clear one, one marker, an undeclared rule, a cut-off and a missing
+report).
+
+Tree stage and routing
+----------------------
+
+The tree stage's report equals run 050's in the figures read (worst setup
++0.437 ns, trellis skew 0.245 ns, clock-pin slew 0.299 ns at slow).
+
+::
+
+  route stage                                       run 050      run 060
+  diodes at memory inputs                           -            1,924
+    farthest from its pin (um, x + y)               -            22.8
+    more than 12 um from its pin                    -            96
+  diodes at gates that memory outputs drive         -            340
+    farthest from its gate's centre (um, x + y)     -            78.8
+    more than 12 um from it                         -            225
+  global route overflow                             0            0
+  global route, clk_core setup at slow (ns)         -0.381       -0.727
+  global route, clk_core hold at fast (ns)          -0.069       -0.159
+  antenna repair after global route, violations     -            64, 3, 0
+
+The gates' diodes stand where the legalizer found a free site with every
+other cell in place; beside the registers that take the memories' read data
+the rows are full, so 225 of them stand more than 12 um away. The memory
+inputs' diodes fill the band's first rows, about 4 to 8 um from the edge.
+The global route's setup is 0.35 ns worse than run 050's; its paths were not
+read before this record was written.
+
+Not yet run
+-----------
+
+At the time of writing the routing stage was in detailed routing. The ECO
+stages, finishing, revision B's ECO, the antenna check on the final GDS and
+sign-off had not been run on this layout.

@@ -125,6 +125,23 @@ its timing on A's paths.
 
 ## Status
 
+Run 050's final GDS breaks the antenna rule on one net in both revisions:
+`ib1.macro/A_ADDR[7]` reads a cumulative ratio of 253 on Metal4 against the
+technology LEF's 200 when the memory's own wire and gates are counted and a
+diode or driver counts only from the metal that joins it (design review
+F40). Neither the flow's `check_antennas` nor the signoff command's antenna
+check sees it. The flow now puts a diode beside each memory input and beside
+each gate that a memory output drives before global routing, and the ECOs
+add one where their edits put a gate or memory pin on such a net
+(`flow/diodes.tcl`). `make signoff` runs the stricter count on both
+revisions' GDS as an own check (`scripts/check_antenna.sh`, KLayout with the
+kit's antenna deck changed at run time); it fails on a memory with a long
+Metal2 wire on an input and no diode, and passes on the memory alone. Run 060
+(`runs/060-memory-diodes.rst`) lays the block out with the diodes; it had
+not reached its final GDS when this was written, so neither the antenna
+count nor sign-off has been run on a layout with them, and this fault stays
+open. The figures below are run 050's.
+
 Sign-off of run 050 (signoff 1.6d, `--record`, at 5eb2605), the flow at the
 head: revision A **SIGNOFF FAIL**, 26 checks pass, clocks and electrical
 fail, slack open (setup -0.697 ns; hold met); revision B **SIGNOFF FAIL**, 27
@@ -191,6 +208,10 @@ the pending list and the recorded figures only.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
+- Antenna rule in the GDS at the memories: run 050's `ib1.macro/A_ADDR[7]`
+  at 253 on Metal4 against 200 in both revisions (F40). The diodes of
+  `flow/diodes.tcl` are in the flow; the own antenna check has not yet run
+  on a layout with them.
 - Setup on clk_core in the trellis loop: -0.477 ns in run 033 (-0.478 in
   run 030); the best figures so far are run 021's and run 028's -0.438 ns.
   The loop's worst paths are data paths: its cells spread over 1,755 x 612
@@ -343,7 +364,9 @@ The test command, which CI runs:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 X check after reset, the opens check's, the verdict reader's, the slew margin
-listing's and the floorplan check's bad inputs, the RTL proofs and their
+listing's, the antenna check's (its report reader, and the whole check on a
+memory with and without a long wire on an input) and the floorplan check's
+bad inputs, the RTL proofs and their
 failing inputs (`make formal formal-fails`), the flow through detailed
 placement with its constraint, macro and supply checks, `signoff run --early`
 on the placed database, and the floorplan and scan check.
@@ -359,6 +382,7 @@ The flow, one stage per script, each saving a database in
     make signoff                # both revisions to GDS, then signoff and the own checks
     bash scripts/scan_shift.sh build/effingham_eq/9_repair.odb
     make slew-margin            # pins within 5% of the data slew limit, from sign-off's reports
+    make check-antenna          # the stricter antenna count on both revisions' final GDS (over half an hour each)
     make formal                 # proofs on the RTL (tests/formal), SBY on smtbmc z3
     make formal-fails           # the same proofs on bad inputs, which must fail
 
