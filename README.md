@@ -203,8 +203,11 @@ with the bad-input tests and the proofs added, and at fb05530 in 752 s,
 f762beb in 662 s and 11ec811 in 619 s (run 049's flow), and at 5eb2605 in
 1,116 s, 10 of 10 steps, on seven cores beside run 050's route (run 050's
 flow), at 1e5eae1 in 880 s and at 0a1ecc7 in 934 s; the commits after
-5eb2605 change documents,
-the pending list and the recorded figures only.
+5eb2605 up to fabac46 change documents,
+the pending list and the recorded figures only. CI passes at 67e4b1e (the
+memories' diodes and the antenna check) in 901 s, 11 of 11 steps, on seven
+cores beside run 060's route; its steps stop at detailed placement, so they
+do not run the diodes' code.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
