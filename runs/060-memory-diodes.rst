@@ -75,12 +75,28 @@ The gates' diodes stand where the legalizer found a free site with every
 other cell in place; beside the registers that take the memories' read data
 the rows are full, so 225 of them stand more than 12 um away. The memory
 inputs' diodes fill the band's first rows, about 4 to 8 um from the edge.
-The global route's setup is 0.35 ns worse than run 050's; its paths were not
-read before this record was written.
+
+The global route's setup is 0.35 ns worse than run 050's. A global route of
+the tree database with and without the diodes, each in a session of its own
+on three threads, reproduces both figures (-0.381 ns without them, run
+050's, and -0.727 ns with them). With the diodes the worst endpoints are
+still the correlator's partial sums (``partial[0][19]`` -0.727,
+``partial[4][19]`` -0.686 ns, against ``partial[4][14]`` -0.381 ns without);
+on the worst path a repair buffer, ``wire17470`` (``buf_2``), drives
+0.244 pF, 0.632 ns, so that net's global route runs far longer than the
+placement's estimate. The congestion map of the two routes was not compared.
+
+The routing stage took 3,205 s: no overflow, no router violation and no
+antenna net after one round of antenna repair, 113,650 instances. The ECO
+stage, with ``ECO_REPAIR=0``, passed the routed database on; extracted, it
+reads -1.248 ns of setup at slow (run 050: -0.905 ns), -50.71 ns of total
+negative slack, and -0.051 ns of hold at fast (run 050: -0.007 ns).
 
 Not yet run
 -----------
 
-At the time of writing the routing stage was in detailed routing. The ECO
-stages, finishing, revision B's ECO, the antenna check on the final GDS and
-sign-off had not been run on this layout.
+At the time of writing the electrical ECO was running. Finishing, revision
+B's ECO, the antenna check on the final GDS and sign-off had not been run on
+this layout. A GDS of the routed database (``flow/finish.tcl`` from
+``11_route``, outside the build folder) and the antenna check on it had
+been started.

@@ -479,10 +479,10 @@ figure.
      - 776,044 routed
    * - 060, antenna diodes at the memories (run 050's flow otherwise)
      - this row's commit (route and later); fabac46 (synthesis to trees)
-     - detailed routing when recorded
-     - +0.437 after the trees; -0.727 on global routes
-     - -
-     - -0.159 (fast, global route)
+     - electrical ECO when recorded
+     - +0.437 after the trees; -0.727 on global routes; -1.248 extracted before the ECO (correlator)
+     - -50.71 extracted
+     - -0.051 (fast, extracted)
      - 0 (global route)
-     - -
-     - -
+     - 0 (router)
+     - 776,044 routed
