@@ -1128,11 +1128,16 @@ one that reads the metal and gates inside the memories.
        leaves free for them, and beside each gate that a memory output
        drives, before global routing (``flow/diodes.tcl``); the timing and
        electrical ECOs add one wherever their edits put a new gate or memory
-       pin on such a net. ``scripts/check_antenna.sh`` runs the stricter
-       count on each revision's GDS as an own check of ``make signoff``
-       (``make check-antenna``), and fails on any marker.
+       pin on such a net. A stage after the electrical ECO (``12_eco_ant``)
+       runs the stricter count on that database's GDS and puts a diode beside
+       each gate that it marks, routing only those nets again, since the
+       count also marks gates away from the memories that ``check_antennas``
+       passes. ``scripts/check_antenna.sh`` runs the stricter count on each
+       revision's GDS as an own check of ``make signoff`` (``make
+       check-antenna``), and fails on any marker.
      - Run 060 (``runs/060-memory-diodes.rst``): the check fails on a
        memory with a 200 um Metal2 wire on ``A_ADDR[0]`` and no diode, and
-       passes on the memory alone (``make check-antenna-gds-inputs``). Run
-       060 had not reached its final GDS when this was written, so the check
-       has not yet been run on a layout with the diodes.
+       passes on the memory alone (``make check-antenna-gds-inputs``). On run
+       060's final GDS without the antenna stage it read no marker at a
+       memory and 24 at three other gates in each revision; the stage's
+       result is given in the run record.

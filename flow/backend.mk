@@ -5,7 +5,7 @@ MODES = func shift
 # check read 0.154 ns of trellis skew at slow (run 027 without it: 0.262 ns).
 ECO_TRELLIS_BALANCE ?= 1
 
-.PHONY: cts route eco eco_drv final check-clocks
+.PHONY: cts route eco eco_drv eco_ant final check-clocks
 
 cts: repair
 	@$(STAGE) 10_cts $(OUT)/10_cts.odb "$(OPENROAD) flow/cts.tcl" -- \
@@ -27,9 +27,16 @@ eco_drv: eco
 	@$(STAGE) 12_eco_drv $(OUT)/12_eco_drv.odb "$(OPENROAD) flow/eco_drv.tcl" -- \
 		$(OUT)/12_eco.hash flow/eco_drv.tcl flow/eco.tcl flow/diodes.tcl scripts/check_spef_opens.py $(COMMON) $(SDC)
 
-final: eco_drv
-	@$(STAGE) 13_final $(OUT)/final.gds "FINISH_FROM=12_eco_drv $(OPENROAD) flow/finish.tcl" -- \
-		$(OUT)/12_eco_drv.hash flow/finish.tcl $(COMMON) $(SDC) FINISH_FROM=12_eco_drv
+# the antenna ECO: a diode beside each gate that the stricter antenna count marks on the
+# electrical ECO's GDS, and only those nets routed again (flow/eco_antenna.sh)
+eco_ant: eco_drv
+	@$(STAGE) 12_eco_ant $(OUT)/12_eco_ant.odb "bash flow/eco_antenna.sh" -- \
+		$(OUT)/12_eco_drv.hash flow/eco_antenna.sh flow/eco_antenna.tcl flow/diodes.tcl flow/finish.tcl \
+		scripts/check_antenna.sh scripts/antenna_report.py $(COMMON) $(SDC)
+
+final: eco_ant
+	@$(STAGE) 13_final $(OUT)/final.gds "FINISH_FROM=12_eco_ant $(OPENROAD) flow/finish.tcl" -- \
+		$(OUT)/12_eco_ant.hash flow/finish.tcl $(COMMON) $(SDC) FINISH_FROM=12_eco_ant
 
 # insertion delay and skew of each tree, at the crossing and across the pass-through
 check-clocks: final

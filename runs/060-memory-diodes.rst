@@ -92,11 +92,63 @@ stage, with ``ECO_REPAIR=0``, passed the routed database on; extracted, it
 reads -1.248 ns of setup at slow (run 050: -0.905 ns), -50.71 ns of total
 negative slack, and -0.051 ns of hold at fast (run 050: -0.007 ns).
 
-Not yet run
------------
+The ECOs, finishing and revision B
+----------------------------------
 
-At the time of writing the electrical ECO was running. Finishing, revision
-B's ECO, the antenna check on the final GDS and sign-off had not been run on
-this layout. A GDS of the routed database (``flow/finish.tcl`` from
-``11_route``, outside the build folder) and the antenna check on it had
-been started.
+The electrical ECO kept its result (1,204 s): 106 cells added, 19 of them
+diodes at gates that its memory-pin buffers put on memory nets, 14 trellis
+leaves resized, pins over their limits at slow from 215 to 13, setup from
+-1.248 to -0.672 ns, hold at fast from -0.051 to -0.043 ns, trellis spread
+0.260 to 0.264 ns. Finishing took 62 s; revision B's ECO rerouted 16 nets
+without violation or antenna net (318 s).
+
+The stricter antenna count
+--------------------------
+
+``scripts/check_antenna.sh`` on that final GDS (860 s for A, 870 s for B)
+reads 24 markers in each revision and none at a memory: rule Ant.b on
+Metal4, Metal5, TopMetal1 and TopMetal2 at three gates, ``trellis.cell11641``
+input A (``net20020``), ``fanout19537`` input A (``_04903_``) and
+``ib3.rdata[5]_reg`` (D or SCD). ``ib1.macro/A_ADDR[7]``'s fault is gone.
+The deck reports the marked gates, not their ratios. The same count on a GDS
+of the routed database (before the ECOs) read the same three gates.
+
+These nets are not on a memory's pins, so the flow gains a stage,
+``12_eco_ant`` (``flow/eco_antenna.sh``, ``flow/eco_antenna.tcl``): it writes
+the electrical ECO's database to GDS in a folder of its own, runs the
+stricter count, and puts a diode beside each marked gate's input (every input
+within 0.3 um of the nearest pin shape), legalized with every other cell in
+place, then routes only those nets again. A first trial on the routed
+database, with a diode on the nearest input only, cleared two of the three
+gates; ``ib3.rdata[5]_reg`` kept its markers, since the gate lies 0.02 um
+from SCD's pin shapes and 0.18 um from D's, which is why the stage now takes
+every input within the margin.
+
+The stage ran in a copy of run 060's build folder (1,336 s): 24 markers
+read, four diodes added (``trellis.cell11641/A``, ``fanout19537/A``,
+``ib3.rdata[5]_reg`` D and SCD; farthest 13.4 um from its gate), no router
+violation and no antenna net. Finishing then read setup -0.668 ns at slow and
+hold -0.043 ns at fast in the flow's timing; revision B's ECO again rerouted
+16 nets without violation or antenna net.
+
+Sign-off
+--------
+
+``THREADS=7 bash scripts/signoff.sh`` (signoff 1.6d, ``--record``) ran on
+run 060's layout before the antenna ECO stage was added, on cores 2 to 7
+and 14. Revision A reads **SIGNOFF OPEN** (26 pass, 5 n/a, 3 open), with
+every miss in ``signoff/pending``: setup -0.514 ns at slow
+(``trellis.metric[1][3]`` to ``trellis.metric[3][2]``, 99 of 7,340
+endpoints), hold -0.0157 ns at fast in func and shift
+(``ib0.rdata[17]`` to ``correlator.y[0][17]``, 3 endpoints), clk_core's
+port registers 0.6048 ns from their mean at slow, clock-pin slew 385.13 ps at
+typical (9 pins), 5 slew and 5 capacitance pins over their limits at slow
+(worst ``eco_drv24496/A`` 2.048 ns, ``ib2.macro/A_DOUT[14]`` 70.2 fF).
+The pending rows still give run 050's figures, and ``runs/signoff.csv``
+keeps run 050's, since revision B's sign-off in this run is not one of
+record: the driver was called directly, not through ``make signoff``, so
+revision B's patched RTL (``make rtl_revb synth_revb``) had not been made,
+and B read SIGNOFF FAIL on its design, bench, rtl, equiv and the checks that
+need that RTL, with slack, clocks and electrical open; B's layout checks
+(lvs, drc and others) passed. Sign-off was not run on the layout with the
+antenna ECO, nor again on revision B.
