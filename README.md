@@ -137,10 +137,17 @@ add one where their edits put a gate or memory pin on such a net
 revisions' GDS as an own check (`scripts/check_antenna.sh`, KLayout with the
 kit's antenna deck changed at run time); it fails on a memory with a long
 Metal2 wire on an input and no diode, and passes on the memory alone. Run 060
-(`runs/060-memory-diodes.rst`) lays the block out with the diodes; it had
-not reached its final GDS when this was written, so neither the antenna
-count nor sign-off has been run on a layout with them, and this fault stays
-open. The figures below are run 050's.
+(`runs/060-memory-diodes.rst`) lays the block out with the diodes. On its
+final GDS the stricter count found no marker at a memory but 24 at three
+other gates in each revision, nets that `check_antennas` passes, so a stage
+after the electrical ECO (`12_eco_ant`, `flow/eco_antenna.sh`) now runs the
+count on that database's GDS and puts a diode beside each marked gate. The
+count on the final GDS with that stage is given in the run record. Sign-off
+ran on run 060's layout before that stage: revision A reads SIGNOFF OPEN
+(setup -0.514 ns, hold -0.016 ns at fast, clocks and electrical open);
+revision B's sign-off was not one of record (its patched RTL had not been
+made), and neither revision was signed off with the stage. The figures below
+are run 050's.
 
 Sign-off of run 050 (signoff 1.6d, `--record`, at 5eb2605), the flow at the
 head: revision A **SIGNOFF FAIL**, 26 checks pass, clocks and electrical
@@ -211,10 +218,10 @@ do not run the diodes' code.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
-- Antenna rule in the GDS at the memories: run 050's `ib1.macro/A_ADDR[7]`
-  at 253 on Metal4 against 200 in both revisions (F40). The diodes of
-  `flow/diodes.tcl` are in the flow; the own antenna check has not yet run
-  on a layout with them.
+- Antenna rule in the GDS: run 050's `ib1.macro/A_ADDR[7]` at 253 on
+  Metal4 against 200 in both revisions (F40). With the memories' diodes
+  and the antenna ECO stage, the count on run 060's final GDS is in its
+  record; sign-off has not been run on that layout.
 - Setup on clk_core in the trellis loop: -0.477 ns in run 033 (-0.478 in
   run 030); the best figures so far are run 021's and run 028's -0.438 ns.
   The loop's worst paths are data paths: its cells spread over 1,755 x 612
