@@ -152,3 +152,7 @@ and B read SIGNOFF FAIL on its design, bench, rtl, equiv and the checks that
 need that RTL, with slack, clocks and electrical open; B's layout checks
 (lvs, drc and others) passed. Sign-off was not run on the layout with the
 antenna ECO, nor again on revision B.
+
+The stricter count on the final GDS with the antenna ECO stage (the copy of
+the build folder, ``scripts/check_antenna.sh``): revision A no marker (31
+rules read, 1,037 s), revision B no marker (1,042 s).

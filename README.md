@@ -220,8 +220,8 @@ Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
 - Antenna rule in the GDS: run 050's `ib1.macro/A_ADDR[7]` at 253 on
   Metal4 against 200 in both revisions (F40). With the memories' diodes
-  and the antenna ECO stage, the count on run 060's final GDS is in its
-  record; sign-off has not been run on that layout.
+  and the antenna ECO stage, the count reads no marker on run 060's final
+  GDS in either revision; sign-off has not been run on that layout.
 - Setup on clk_core in the trellis loop: -0.477 ns in run 033 (-0.478 in
   run 030); the best figures so far are run 021's and run 028's -0.438 ns.
   The loop's worst paths are data paths: its cells spread over 1,755 x 612
