@@ -280,7 +280,8 @@ the flow. F35 follows from F25 and F27, and F37 from the attempts on F36.
 F38 was found by reading the integration notes' clock sections against their
 insertion-delay table, and F39 by reading run 050's sign-off reports. F40
 comes from a stricter antenna count on run 050's final GDS of both revisions,
-one that reads the metal and gates inside the memories.
+one that reads the metal and gates inside the memories, and F41 from run
+060's spare checks.
 
 .. list-table::
    :header-rows: 1
@@ -1139,5 +1140,22 @@ one that reads the metal and gates inside the memories.
        memory with a 200 um Metal2 wire on ``A_ADDR[0]`` and no diode, and
        passes on the memory alone (``make check-antenna-gds-inputs``). On run
        060's final GDS without the antenna stage it read no marker at a
-       memory and 24 at three other gates in each revision; the stage's
-       result is given in the run record.
+       memory and 24 at three other gates in each revision; with the stage
+       it reads no marker in either revision, and both revisions read
+       SIGNOFF OPEN in ``make signoff``.
+   * - F41
+     - The routing stage takes the keepout's placement blockage off a 12 um
+       band along each memory's pin edge for the memory inputs' diodes (F40),
+       so the bands' sites count as placement sites. In run 060 those in the
+       channels between the upright memories ib0 to ib3 lie up to 251.6 um
+       from a complete spare group (limit 80) in the targets and spare checks
+       of both revisions, and the electrical ECO put 23 buffers at memory
+       data outputs in the bands. A blockage cannot stay over the fixed
+       diodes, since the placer's check then reads them as cells outside the
+       rows.
+     - Open. A trial that legalized the ECOs' new cells with the bands
+       blocked moved the buffers at ib2's and ib3's outputs 153.5 to 252.7 um
+       from their pins, so it is not in the flow. Spare groups within 80 um
+       of the channels would meet the reach.
+     - Run 060's record: the checks' figures, a probe with the bands
+       blocked (66.3 um) and the trial.

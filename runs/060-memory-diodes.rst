@@ -131,28 +131,107 @@ violation and no antenna net. Finishing then read setup -0.668 ns at slow and
 hold -0.043 ns at fast in the flow's timing; revision B's ECO again rerouted
 16 nets without violation or antenna net.
 
-Sign-off
---------
+Sign-off before the antenna ECO stage
+-------------------------------------
 
 ``THREADS=7 bash scripts/signoff.sh`` (signoff 1.6d, ``--record``) ran on
 run 060's layout before the antenna ECO stage was added, on cores 2 to 7
-and 14. Revision A reads **SIGNOFF OPEN** (26 pass, 5 n/a, 3 open), with
-every miss in ``signoff/pending``: setup -0.514 ns at slow
-(``trellis.metric[1][3]`` to ``trellis.metric[3][2]``, 99 of 7,340
-endpoints), hold -0.0157 ns at fast in func and shift
-(``ib0.rdata[17]`` to ``correlator.y[0][17]``, 3 endpoints), clk_core's
-port registers 0.6048 ns from their mean at slow, clock-pin slew 385.13 ps at
-typical (9 pins), 5 slew and 5 capacitance pins over their limits at slow
-(worst ``eco_drv24496/A`` 2.048 ns, ``ib2.macro/A_DOUT[14]`` 70.2 fF).
-The pending rows still give run 050's figures, and ``runs/signoff.csv``
-keeps run 050's, since revision B's sign-off in this run is not one of
-record: the driver was called directly, not through ``make signoff``, so
-revision B's patched RTL (``make rtl_revb synth_revb``) had not been made,
-and B read SIGNOFF FAIL on its design, bench, rtl, equiv and the checks that
-need that RTL, with slack, clocks and electrical open; B's layout checks
-(lvs, drc and others) passed. Sign-off was not run on the layout with the
-antenna ECO, nor again on revision B.
+and 14. Revision A read **SIGNOFF OPEN** (26 pass, 5 n/a, 3 open): setup
+-0.514 ns at slow, hold -0.0157 ns at fast, clocks and electrical open.
+Revision B's sign-off in that run is not one of record: the driver was
+called directly, not through ``make signoff``, so revision B's patched RTL
+(``make rtl_revb synth_revb``) had not been made, and B read SIGNOFF FAIL on
+its design, bench, rtl, equiv and the checks that need that RTL.
 
 The stricter count on the final GDS with the antenna ECO stage (the copy of
 the build folder, ``scripts/check_antenna.sh``): revision A no marker (31
 rules read, 1,037 s), revision B no marker (1,042 s).
+
+Sign-off
+--------
+
+``make signoff THREADS=8 ECO_REPAIR=0`` (signoff 1.6d, ``--record``), on
+cores 0 to 7, in a copy of the build folder that holds the antenna ECO
+stage: every stage from synthesis to both revisions' GDS read up to date at
+the commit that adds this section, and the driver made revision B's patched
+RTL and its synthesis (49 s) before the sign-off. Both revisions read
+**SIGNOFF OPEN**, every miss on ``signoff/pending``. That run read the
+pending rows with run 050's figures; with the rows rewritten to run 060's,
+``signoff run --only slack,clocks,electrical`` on the same build folder
+reads the three checks open in both revisions (SIGNOFF PARTIAL, as
+``--only`` gives). ``060-signoff.txt`` holds the verdicts and the own checks'
+result lines:
+
+::
+
+  sign-off                                run 050          run 060
+  verdict A / B                           FAIL / FAIL      OPEN / OPEN
+  checks passed A / B                     26 / 27          26 / 27
+  setup at slow (ns)                      -0.697           -0.510
+    worst path                            correlator       trellis loop
+    endpoints missing                     115              99
+  hold at fast (ns)                       +0.014           -0.016 (3 endpoints)
+  clk_core port registers at slow (ns)    0.634            0.605
+  clock-pin slew at typical (ps)          257.1 (3 pins)   385.1 (9 pins)
+  pins over slew limit, slow / typical    169 / 37         5 / 2
+  pins over capacitance limit, slow       23               5
+  cell area (um2)                         776,861          790,735
+  power on the workload (mW)              94.05            94.00
+
+Revision B reads A's figures on A's paths (setup over 7,341 endpoints).
+The hold miss is new: ``ib0.rdata[17]`` to ``correlator.y[0][17]`` at fast,
+0.373 ns of data path against a capture clock that arrives 0.477 ns after
+the launch's through the correlator gate's split leaf
+``clock_leaf_split_223367`` (buf_8, 260.7 fF). The electrical slew misses
+are one net, ``correlator.lanes[3].sample_word[18]`` (2.048 ns at slow),
+whose o21ai_1 driver drives the electrical ECO's buf_8, legalized 35.3 um
+from its place beside the driver, and three pins at 0.967 ns; the
+capacitance misses are five memory data outputs at 65.6 to 70.2 fF against
+64, each driving one repeater or register and its diode.
+
+Own checks, both revisions: scan shift, X check and B's XOR pass. The clock
+check fails on the trellis skew (0.252 ns at slow, 0.151 at typical, limit
+0.150) and the clock-slew check on 31, 14 and 5 pins at slow, typical and
+fast, as in run 050. The targets check fails on spare coverage, which run
+050 passed (next section). The stricter antenna count
+(``scripts/check_antenna.sh``) reads no marker on either revision's final
+GDS (31 rules read; 745 s for A, 784 s for B, side by side). The spare
+checks (``scripts/check_spares.tcl``) pass the share (A 2,050 unused spare
+cells, 3.64% of 56,345 standard cells; B 2,030 in 203 unused groups, 3.60%)
+and the base check of B, and fail the reach at 251.6 um, as the targets
+check does.
+
+``060-routed.png`` is revision A's final layout, with the antenna ECO
+stage, drawn by ``make routed-image`` from the copy's ``final.def``.
+
+Spare coverage and the diode bands
+----------------------------------
+
+The targets check reads row sites up to 251.6 um from a complete spare
+group in both revisions (limit 80), the worst at 139.44, 478.17 um, in the
+band along ib0's east edge, and the spare check reads the same. The routing
+stage takes the keepout's placement blockage off a 12 um band along each
+memory's pin edge for the memory inputs' diodes, so the bands' sites are
+placement sites now, and no spare group stands in the channels between the
+upright memories ib0 to ib3. A probe that put a blockage back over the ten
+bands of the final database read 66.3 um with the same check (on a copy of
+the database, not a check of record), so every site beyond 80 um lies in a
+band. Besides fillers, the bands hold 2,031 diodes and 23 buffers
+(``buf_4`` and ``buf_8``) that the electrical ECO put at memory data
+outputs.
+
+A blockage over a band cannot stay in the database: the placer's check reads
+a fixed diode under a blockage as a cell outside the rows (1,924 such
+failures in a probe on the tree database). A trial in a copy of the build
+folder had the timing and electrical ECOs legalize their new cells with a
+blockage over each band, taken off again for the check, and fail on any
+cell in a band other than a diode or a filler. The electrical ECO's result
+was kept (setup -0.672 ns at slow, hold -0.045 ns at fast, pins over their
+limits at slow from 215 to 15), but its buffers at the outputs of ib2 and
+ib3, which face the channels, were legalized 153.5 to 252.7 um from their
+places at the pins (run 060: 4.8 to 8.1 um), so they no longer take the
+memory pins' wire, and the trial was stopped before its antenna stage. The
+flow keeps the bands open, and the coverage miss stands in
+``signoff/pending`` (``own_spare_coverage``). Meeting it needs complete
+groups within 80 um of the channels' sites, which the spare stage does not
+place there.

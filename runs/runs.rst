@@ -477,12 +477,12 @@ figure.
      - 0 (global route)
      - 0 (router and sign-off)
      - 776,044 routed
-   * - 060, antenna diodes at the memories (run 050's flow otherwise)
-     - this row's commit (route and later); fabac46 (synthesis to trees)
-     - electrical ECO when recorded
-     - +0.437 after the trees; -0.727 on global routes; -1.248 extracted before the ECO (correlator)
-     - -50.71 extracted
-     - -0.051 (fast, extracted)
+   * - 060, antenna diodes at the memories and the antenna ECO stage (run 050's flow otherwise)
+     - 67e4b1e (route to electrical ECO), a440e01 (antenna ECO stage and later); fabac46 (synthesis to trees)
+     - both revisions to GDS and sign-off, SIGNOFF OPEN in both; the stricter antenna count reads no marker; spare reach fails in the diode bands (251.6 um)
+     - +0.437 after the trees; -0.727 on global routes; -1.248 extracted before the ECO (correlator); -0.672 after the electrical ECO; -0.510 at sign-off (trellis loop)
+     - -16.22 at sign-off
+     - -0.016 (fast, sign-off)
      - 0 (global route)
-     - 0 (router)
-     - 776,044 routed
+     - 0 (router and sign-off)
+     - 777,797 after the electrical ECO

@@ -133,34 +133,41 @@ F40). Neither the flow's `check_antennas` nor the signoff command's antenna
 check sees it. The flow now puts a diode beside each memory input and beside
 each gate that a memory output drives before global routing, and the ECOs
 add one where their edits put a gate or memory pin on such a net
-(`flow/diodes.tcl`). `make signoff` runs the stricter count on both
-revisions' GDS as an own check (`scripts/check_antenna.sh`, KLayout with the
-kit's antenna deck changed at run time); it fails on a memory with a long
-Metal2 wire on an input and no diode, and passes on the memory alone. Run 060
-(`runs/060-memory-diodes.rst`) lays the block out with the diodes. On its
-final GDS the stricter count found no marker at a memory but 24 at three
-other gates in each revision, nets that `check_antennas` passes, so a stage
-after the electrical ECO (`12_eco_ant`, `flow/eco_antenna.sh`) now runs the
-count on that database's GDS and puts a diode beside each marked gate. The
-count on the final GDS with that stage is given in the run record. Sign-off
-ran on run 060's layout before that stage: revision A reads SIGNOFF OPEN
-(setup -0.514 ns, hold -0.016 ns at fast, clocks and electrical open);
-revision B's sign-off was not one of record (its patched RTL had not been
-made), and neither revision was signed off with the stage. The figures below
-are run 050's.
+(`flow/diodes.tcl`). A stage after the electrical ECO (`12_eco_ant`,
+`flow/eco_antenna.sh`) runs the stricter count on that database's GDS and
+puts a diode beside each gate that it marks. `make signoff` runs the
+stricter count on both revisions' GDS as an own check
+(`scripts/check_antenna.sh`, KLayout with the kit's antenna deck changed at
+run time); it fails on a memory with a long Metal2 wire on an input and no
+diode, and passes on the memory alone.
 
-Sign-off of run 050 (signoff 1.6d, `--record`, at 5eb2605), the flow at the
-head: revision A **SIGNOFF FAIL**, 26 checks pass, clocks and electrical
+Run 060 (`runs/060-memory-diodes.rst`) is the run of record: `make signoff
+THREADS=8 ECO_REPAIR=0` on the flow at the head, in a build folder whose
+stages all read up to date. The stricter count reads no marker on either
+revision's final GDS. Both revisions read **SIGNOFF OPEN** (A 26 checks
+pass, B 27), every miss on `signoff/pending`: setup -0.510 ns at slow in
+the trellis loop, hold -0.016 ns at fast on three endpoints, clk_core's port
+registers 0.605 ns from their mean at slow, clock-pin slew 385 ps at
+typical, and 5 slew and 5 capacitance pins over their limits at slow. Own
+checks in both revisions: scan shift, X check, the antenna count and B's
+XOR pass; the clock check (trellis skew 0.252 ns at slow), the clock-slew
+check, and the targets and spare checks fail. The spare checks' reach is
+new: the memory inputs' diodes stand in 12 um bands of the memories'
+keepouts, and the bands' sites in the channels between the upright memories
+lie up to 251.6 um from a complete spare group (limit 80). `make signoff`
+therefore ends NOT SIGNED OFF. `runs/signoff.csv` holds run 060's figures.
+The targets table above keeps release 1.1's (run 033's).
+
+Sign-off of run 050 (signoff 1.6d, `--record`, at 5eb2605), before the
+diodes: revision A **SIGNOFF FAIL**, 26 checks pass, clocks and electrical
 fail, slack open (setup -0.697 ns; hold met); revision B **SIGNOFF FAIL**, 27
 checks pass, the same failures on A's figures. Own checks: scan shift, X
 check, targets, B's XOR and both spare checks pass; the clock check passes
 the limit on the two clocks' means and fails on the trellis skew, and the
-clock-slew check fails, in both revisions. `signoff/pending` lists each of
-these misses with its figure and cause; with it, `signoff run --only
-slack,clocks,electrical` on run 050's build reads all three checks open in
-both revisions (the whole sign-off was not run again). `runs/signoff.csv`
-holds run 050's figures. The targets table above keeps release 1.1's (run
-033's).
+clock-slew check fails, in both revisions. With a pending row for each of
+these misses, `signoff run --only
+slack,clocks,electrical` on run 050's build read all three checks open in
+both revisions (the whole sign-off was not run again).
 
 Sign-off of run 040 (signoff 1.6d, `--record`, at 3a8ccac), the same as run
 033's at 56c20d0: revision A
@@ -218,10 +225,21 @@ do not run the diodes' code.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
-- Antenna rule in the GDS: run 050's `ib1.macro/A_ADDR[7]` at 253 on
-  Metal4 against 200 in both revisions (F40). With the memories' diodes
-  and the antenna ECO stage, the count reads no marker on run 060's final
-  GDS in either revision; sign-off has not been run on that layout.
+- Spare reach (F41): the memory inputs' diodes stand in 12 um bands that
+  the routing stage takes out of the memories' keepouts, and in run 060 the
+  bands' sites in the channels between the upright memories lie up to
+  251.6 um from a complete spare group (limit 80) in both revisions; with
+  the bands blocked, a probe reads 66.3 um. A blockage cannot stay over the
+  fixed diodes, and a trial that kept the ECOs' new cells out of the bands
+  moved the electrical ECO's buffers at ib2's and ib3's outputs up to
+  252.7 um from their pins, so it was not kept. Meeting the reach needs
+  spare groups within 80 um of the channels.
+- The memories' diodes (F40) cost setup before the ECOs: on global routes
+  -0.727 ns against run 050's -0.381 (reproduced with and without them),
+  extracted -1.248 against -0.905; the congestion maps of the two routes
+  were not compared. The diodes of the gates that memory outputs drive
+  stand where the legalizer found room, up to 78.8 um from their gates (225
+  of 340 beyond 12 um); the stricter count passes them on run 060's GDS.
 - Setup on clk_core in the trellis loop: -0.477 ns in run 033 (-0.478 in
   run 030); the best figures so far are run 021's and run 028's -0.438 ns.
   The loop's worst paths are data paths: its cells spread over 1,755 x 612
@@ -279,17 +297,22 @@ records and the design review's findings):
   ns on the loop (0.283 ns of clock skew on its worst path) and -1.461 ns on
   the correlator's partial sums once routed and extracted. A region for the
   correlator and trees split in both directions were tried in run 049 and
-  are options, off (F37). No sign-off figure of that floorplan is recorded
-  yet.
-- Run 050's misses at sign-off, besides setup (F39): 169 slew and 23
-  capacitance pins over their limits at slow (worst `wire21846/A` 2.254 ns,
-  `ib2.macro/A_DOUT[11]` 317.1 fF), because neither ECO's result was kept;
-  five of `clk_core`'s port registers up to 0.634 ns from their mean
-  (`sample_input.beat_data[31]`, limit 0.5 ns); clock-pin slew 257 ps at
-  typical on three correlator registers, and 29 tree pins over 180 ps at slow
-  in the own clock-slew check, on leaves that the tree stage split or re-hung
-  across the upright memories; trellis skew 0.262 ns at slow and 0.159 ns at
-  typical in the own clock check (limit 0.150).
+  are options, off (F37). On that floorplan sign-off read -0.697 ns in run
+  050 (the correlator's partial sums, neither ECO kept) and -0.510 ns in run
+  060 (the loop, 99 endpoints, the electrical ECO kept).
+- Run 060's misses at sign-off, besides setup: hold -0.016 ns at fast on
+  three endpoints (`ib0.rdata[17]` to `correlator.y[0][17]`, whose capture
+  clock arrives 0.477 ns after the launch's through a split leaf; run 050
+  passed at +0.014 ns); 5 slew pins at slow (one net, whose o21ai_1 driver
+  drives the electrical ECO's `buf_8` 35.3 um away, 2.048 ns) and 5 memory
+  data outputs at 65.6 to 70.2 fF against 64; five of `clk_core`'s port
+  registers up to 0.605 ns from their mean (`sample_input.beat_data[35]`,
+  limit 0.5 ns); clock-pin slew 385 ps at typical on 9 pins, and 31 tree
+  pins over 180 ps at slow in the own clock-slew check; trellis skew 0.252
+  ns at slow and 0.151 ns at typical in the own clock check (limit 0.150).
+  Run 050's (F39) were 169 slew and 23 capacitance pins at slow, because
+  neither ECO's result was kept there, port registers 0.634 ns from their
+  mean and clock-pin slew 257 ps.
 - The timing ECO reroutes the whole block, and in run 050 its result read
   0.88 ns worse extracted than its own estimate (-1.452 against -0.570 ns),
   so the keep rule passed the routed database on. A reroute that fails its
