@@ -221,7 +221,8 @@ flow), at 1e5eae1 in 880 s and at 0a1ecc7 in 934 s; the commits after
 the pending list and the recorded figures only. CI passes at 67e4b1e (the
 memories' diodes and the antenna check) in 901 s, 11 of 11 steps, on seven
 cores beside run 060's route; its steps stop at detailed placement, so they
-do not run the diodes' code.
+do not run the diodes' code. CI passes at 422c2e8 (run 060's sign-off
+recorded), 11 of 11 steps on seven cores, the steps taking 665 s in all.
 
 Open after the attempts listed (figures in `signoff/pending`, the run
 records and the design review's findings):
